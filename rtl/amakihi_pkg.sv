@@ -1,0 +1,32 @@
+// ============================================================================
+// amakihi_pkg.sv
+// Shared sizes and timing constants
+// ============================================================================
+
+package amakihi_pkg;
+
+  // Engines per partition and partitions
+  localparam int ENGINES     = 8;
+  localparam int PARTITIONS  = 4;
+
+  // Beat and block geometry
+  localparam int SYMBOLS     = 32;
+  localparam int SAMPLE_BITS = 6;
+  localparam int BEAT_BITS   = SYMBOLS * SAMPLE_BITS;
+  localparam int BLOCK_LEN   = 192;
+  localparam int HEAD_LEN    = 16;
+  localparam int PAYLOAD_ROWS = 5;
+
+  // Input contract and link loss
+  localparam int LINK_GAP    = 16;
+
+  // Engine start wait before overrun
+  localparam int WAIT_LIMIT  = 16;
+
+  // Cycles from the measurement clear to the first accepted beat
+  localparam int PREAMBLE    = 24;
+
+  // Fixed latency from the sample pin register to the output registers
+  localparam int LATENCY     = 264;
+
+endpackage
