@@ -1,0 +1,65 @@
+# ============================================================================
+# place_chan.tcl
+# Scan flops, placement and repair of the partition
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set design  mlse_chan
+set out_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $out_dir/3_pdn.odb
+read_timing_views
+
+# ----------------------------------------------------------------------------
+# Scan flops and ties
+# ----------------------------------------------------------------------------
+
+replace_scan_flops scan_en
+repair_tie_fanout [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
+repair_tie_fanout [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
+
+read_constraints $project_dir/constraints/mlse_chan_func.sdc
+
+# The scan enable is a constant here, which repair_design would leave
+# unbuffered. It is freed so that its tree gets built, and held to the shift
+# budget (3 ns in, 10 ns period) rather than to the functional period.
+unset_case_analysis [get_ports scan_en]
+set_max_delay 6500 -from [get_ports scan_en]
+
+set_dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -density 0.62 -pad_left 1 -pad_right 1 \
+  -timing_driven -routability_driven
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+require_constrained_endpoints $out_dir/place_unconstrained.rpt
+write_db $out_dir/4_place.odb
+report_stage 4_place

@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeregfile_128x64.sv
+// Simulation model of the two-port 128x64 macro
+// ============================================================================
+
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  // Write under the bit mask
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // A read at the edge of a write to the same word returns the old word
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule

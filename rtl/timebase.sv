@@ -1,0 +1,247 @@
+// ============================================================================
+// timebase.sv
+// Interval strobe capture, numbering and swap requests
+// ============================================================================
+
+module timebase (
+  input  logic             tb_clk,
+  input  logic             tb_reset,
+  input  logic             tb_strobe,
+  input  logic [47:0]      tb_time,
+  input  logic             clk,
+  input  logic             cfg_reset,
+  input  logic             core_reset,
+  input  logic             running,
+  input  logic             start_taken,
+  input  logic             stat_clocked,
+  input  logic             active_bank,
+  output logic [31:0]      interval,
+  output logic [47:0]      interval_time,
+  output logic [1:0][31:0] bank_interval,
+  output logic [1:0][47:0] bank_time,
+  output logic             swap_toggle,
+  output logic             swap_busy,
+  output logic             swap_late
+);
+
+  // ==========================================================================
+  // Timebase clock side
+  // ==========================================================================
+
+  logic        strobe_pin;
+  logic [47:0] time_pin;
+  logic        strobe_seen;
+  logic        strobe_rise;
+  logic        strobe_toggle;
+  logic [47:0] strobe_time;
+  logic        sample_request;
+  logic        sample_request_tb;
+  logic        sample_ack;
+  logic [47:0] sample_time;
+
+  always_ff @(posedge tb_clk) begin
+    strobe_pin <= tb_strobe;
+    time_pin   <= tb_time;
+  end
+
+  // A strobe that is high when the reset ends is taken as already seen, so
+  // only a rising edge after the reset counts.
+  assign strobe_rise = strobe_pin && !strobe_seen && !tb_reset;
+
+  always_ff @(posedge tb_clk) begin
+    if (tb_reset) begin
+      strobe_seen   <= 1'b1;
+      strobe_toggle <= 1'b0;
+    end else begin
+      strobe_seen <= strobe_pin;
+      if (strobe_rise) begin
+        strobe_toggle <= !strobe_toggle;
+      end
+    end
+  end
+
+  always_ff @(posedge tb_clk) begin
+    if (strobe_rise) begin
+      strobe_time <= time_pin;
+    end
+  end
+
+  // Start time sample, four-phase request and acknowledge
+  sync_cell #(.WIDTH(1)) u_request_sync (
+    .clk (tb_clk),
+    .d   (sample_request),
+    .q   (sample_request_tb)
+  );
+
+  always_ff @(posedge tb_clk) begin
+    if (tb_reset) begin
+      sample_ack <= 1'b0;
+    end else if (sample_request_tb && !sample_ack) begin
+      sample_ack <= 1'b1;
+    end else if (!sample_request_tb) begin
+      sample_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge tb_clk) begin
+    if (!tb_reset && sample_request_tb && !sample_ack) begin
+      sample_time <= time_pin;
+    end
+  end
+
+  // ==========================================================================
+  // Crossing into cfg_clk
+  // ==========================================================================
+
+  logic tb_reset_cfg;
+  logic strobe_toggle_cfg;
+  logic strobe_toggle_last;
+  logic strobe_event;
+  logic sample_ack_cfg;
+
+  sync_cell #(.WIDTH(3)) u_timebase_sync (
+    .clk (clk),
+    .d   ({tb_reset, strobe_toggle, sample_ack}),
+    .q   ({tb_reset_cfg, strobe_toggle_cfg, sample_ack_cfg})
+  );
+
+  // A timebase reset returns the toggle to 0. Its reset level arrives here at
+  // least one tb_clk cycle before that change and clears at least two tb_clk
+  // cycles before the next strobe can toggle, so the toggle is followed
+  // without an edge while the level is seen.
+  always_ff @(posedge clk) begin
+    strobe_toggle_last <= strobe_toggle_cfg;
+  end
+
+  assign strobe_event = strobe_toggle_cfg != strobe_toggle_last && !tb_reset_cfg && !cfg_reset && running;
+
+  // ==========================================================================
+  // Start time request
+  // ==========================================================================
+
+  logic sample_wanted;
+  logic sample_needed;
+  logic sample_done;
+  logic sample_load;
+
+  assign sample_done = sample_request && sample_ack_cfg;
+  assign sample_load = sample_done && sample_needed && !sample_wanted;
+
+  always_ff @(posedge clk) begin
+    if (cfg_reset) begin
+      sample_request <= 1'b0;
+      sample_wanted  <= 1'b0;
+      sample_needed  <= 1'b0;
+    end else begin
+      if (sample_done) begin
+        sample_request <= 1'b0;
+      end else if (sample_wanted && !sample_request && !sample_ack_cfg) begin
+        sample_request <= 1'b1;
+        sample_wanted  <= 1'b0;
+      end
+      if (sample_load || strobe_event) begin
+        sample_needed <= 1'b0;
+      end
+      if (start_taken) begin
+        sample_wanted <= 1'b1;
+        sample_needed <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Interval number and start time
+  // ==========================================================================
+
+  logic [47:0] time_next;
+
+  always_comb begin
+    time_next = interval_time;
+    if (strobe_event) begin
+      time_next = strobe_time;
+    end else if (sample_load) begin
+      time_next = sample_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_reset) begin
+      interval      <= '0;
+      interval_time <= '0;
+    end else begin
+      interval_time <= time_next;
+      if (strobe_event || start_taken) begin
+        interval <= interval + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Swap requests
+  // ==========================================================================
+
+  logic swap_pending;
+  logic swap_outstanding;
+  logic swap_bank;
+  logic swap_send;
+
+  assign swap_busy = swap_pending || swap_outstanding;
+  assign swap_send = swap_pending && !swap_outstanding && stat_clocked;
+
+  // The toggle is cleared with the core, whose side of it resets to 0 too.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      swap_toggle      <= 1'b0;
+      swap_pending     <= 1'b0;
+      swap_outstanding <= 1'b0;
+      swap_bank        <= 1'b0;
+      swap_late        <= 1'b0;
+    end else begin
+      swap_late <= strobe_event && swap_busy;
+      if (swap_send) begin
+        swap_toggle      <= !swap_toggle;
+        swap_outstanding <= 1'b1;
+        swap_bank        <= !active_bank;
+      end else if (swap_outstanding && active_bank == swap_bank) begin
+        swap_outstanding <= 1'b0;
+      end
+      if (strobe_event) begin
+        swap_pending <= 1'b1;
+      end else if (swap_send) begin
+        swap_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bank labels
+  // ==========================================================================
+
+  // A bank takes the current interval when it becomes the active bank. A start
+  // sample that arrives later also updates the bank that holds its interval.
+  logic        active_bank_last;
+  logic [47:0] label_time;
+
+  assign label_time = sample_load ? sample_time : interval_time;
+
+  always_ff @(posedge clk) begin
+    active_bank_last <= active_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bank_interval <= '0;
+      bank_time     <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (active_bank != active_bank_last && active_bank == 1'(bank)) begin
+          bank_interval[bank] <= interval;
+          bank_time[bank]     <= label_time;
+        end else if (sample_load && bank_interval[bank] == interval && active_bank == 1'(bank)) begin
+          bank_time[bank] <= sample_time;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1980 @@
+// ============================================================================
+// amakihi_tb.sv
+// Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module amakihi_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] ADDR_ID               = 16'h0000;
+  localparam logic [15:0] ADDR_PARAMS           = 16'h0004;
+  localparam logic [15:0] ADDR_CTRL             = 16'h0008;
+  localparam logic [15:0] ADDR_CONFIG           = 16'h000C;
+  localparam logic [15:0] ADDR_STATUS           = 16'h0010;
+  localparam logic [15:0] ADDR_EVENTS           = 16'h0014;
+  localparam logic [15:0] ADDR_IRQ_ENABLE       = 16'h0018;
+  localparam logic [15:0] ADDR_INTERVAL         = 16'h0020;
+  localparam logic [15:0] ADDR_INTERVAL_TIME_LO = 16'h0024;
+  localparam logic [15:0] ADDR_INTERVAL_TIME_HI = 16'h0028;
+  localparam logic [15:0] ADDR_BANK_INTERVAL    = 16'h0030;
+  localparam logic [15:0] ADDR_BANK_TIME_LO     = 16'h0034;
+  localparam logic [15:0] ADDR_BANK_TIME_HI     = 16'h0038;
+  localparam logic [15:0] ADDR_SYMBOLS          = 16'h0050;
+  localparam logic [15:0] ADDR_SYMBOL_ERRORS    = 16'h0058;
+  localparam logic [15:0] ADDR_BIT_ERRORS       = 16'h0060;
+  localparam logic [15:0] ADDR_DROPPED          = 16'h0068;
+  localparam logic [15:0] ADDR_BEATS            = 16'h0090;
+  localparam logic [15:0] ADDR_MISSING_BEATS    = 16'h0094;
+  localparam logic [15:0] ADDR_LINK_LOSSES      = 16'h0098;
+  localparam logic [15:0] ADDR_MISSING_WORDS    = 16'h009C;
+  localparam logic [15:0] ADDR_OVERRUNS         = 16'h00A0;
+  localparam logic [15:0] ADDR_TARGET           = 16'h00C0;
+  localparam logic [15:0] ADDR_HIST             = 16'h1000;
+
+  localparam logic [31:0] ID_VALUE      = 32'h414D_4B42;
+  localparam logic [31:0] CONFIG_RESET  = 32'h0000_0020;
+  localparam logic [31:0] STAT_OPEN     = 32'h0000_0100;
+
+  localparam int STATE_IDLE     = 0;
+  localparam int STATE_STARTING = 1;
+  localparam int STATE_RUNNING  = 2;
+  localparam int STATE_STOPPING = 3;
+
+  localparam int STATUS_BANKS_FINAL  = 2;
+  localparam int STATUS_LOCK         = 3;
+  localparam int STATUS_ACTIVE_BANK  = 4;
+  localparam int STATUS_BANK0_READY  = 5;
+  localparam int STATUS_STAT_CLOCKED = 7;
+
+  localparam int EVENT_OVERRUN    = 0;
+  localparam int EVENT_MISSING    = 1;
+  localparam int EVENT_LINK_LOST  = 2;
+  localparam int EVENT_LOCK_LOST  = 3;
+  localparam int EVENT_BANK_READY = 4;
+  localparam int EVENT_SWAP_LATE  = 5;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // Bench-only code for a transfer dropped by a host reset
+  localparam logic [1:0] RESP_DROPPED = 2'b01;
+
+  // ==========================================================================
+  // Bench sizes
+  // ==========================================================================
+
+  localparam int RING      = 1024;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_REGS  = 2048;
+  localparam int CFG_WORDS = 64;
+
+  // Minimum reset lengths at the pins: core and cfg in cfg_clk cycles, tb in
+  // tb_clk cycles
+  localparam int CORE_RESET_MIN = 4;
+  localparam int CFG_RESET_MIN  = 4;
+  localparam int TB_RESET_MIN   = 4;
+
+  localparam logic [47:0] TB_TIME_BASE = 48'h00A5_FFFF_FE00;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic    core_clk = 1'b0;
+  logic    cfg_clk  = 1'b0;
+  logic    tb_clk   = 1'b0;
+  real     period_ns = 1.0;
+  realtime core_drive  = 0.1;
+  realtime core_sample = 0.3;
+  realtime cfg_drive   = 0.2;
+  longint  cycle = 0;
+
+  // cfg_clk toggles on every core_clk rising edge, so the two rise together.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_drive  = period_ns * 0.1;
+    core_sample = period_ns * 0.3;
+    cfg_drive   = period_ns * 0.2;
+    host.set_period(2.0 * period_ns);
+    #(period_ns);
+    forever begin
+      core_clk = 1'b1;
+      cfg_clk  = ~cfg_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle = cycle + 1;
+
+  initial begin
+    #0.37;
+    forever begin
+      tb_clk = 1'b1;
+      #3.2;
+      tb_clk = 1'b0;
+      #3.2;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic          core_rst_n = 1'b0;
+  logic          cfg_rst_n  = 1'b0;
+  logic          tb_rst_n   = 1'b0;
+
+  logic          smp_valid = 1'b0;
+  logic [191:0]  smp_data  = '0;
+  logic          dec_valid;
+  logic [63:0]   dec_data;
+  logic [31:0]   dec_err;
+  logic          dec_lock;
+
+  logic [15:0]   s_axi_awaddr;
+  logic [2:0]    s_axi_awprot;
+  logic          s_axi_awvalid;
+  logic          s_axi_awready;
+  logic [31:0]   s_axi_wdata;
+  logic [3:0]    s_axi_wstrb;
+  logic          s_axi_wvalid;
+  logic          s_axi_wready;
+  logic [1:0]    s_axi_bresp;
+  logic          s_axi_bvalid;
+  logic          s_axi_bready;
+  logic [15:0]   s_axi_araddr;
+  logic [2:0]    s_axi_arprot;
+  logic          s_axi_arvalid;
+  logic          s_axi_arready;
+  logic [31:0]   s_axi_rdata;
+  logic [1:0]    s_axi_rresp;
+  logic          s_axi_rvalid;
+  logic          s_axi_rready;
+  logic          irq;
+
+  logic          tb_strobe = 1'b0;
+  logic [47:0]   tb_time   = TB_TIME_BASE;
+
+  logic          scan_en  = 1'b0;
+  logic [39:0]   scan_in  = '0;
+  logic [39:0]   scan_out;
+
+  amakihi_top dut (.*);
+
+  axi_lite_master host (
+    .clk        (cfg_clk),
+    .core_cycle (cycle),
+    .awaddr     (s_axi_awaddr),
+    .awprot     (s_axi_awprot),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready),
+    .bresp      (s_axi_bresp),
+    .bvalid     (s_axi_bvalid),
+    .bready     (s_axi_bready),
+    .araddr     (s_axi_araddr),
+    .arprot     (s_axi_arprot),
+    .arvalid    (s_axi_arvalid),
+    .arready    (s_axi_arready),
+    .rdata      (s_axi_rdata),
+    .rresp      (s_axi_rresp),
+    .rvalid     (s_axi_rvalid),
+    .rready     (s_axi_rready)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int    failures = 0;
+  string test_name = "workload";
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= 40)
+      $display("CHECK FAILED at %0t (cycle %0d): %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic core_slot();
+    @(posedge core_clk);
+    #(core_drive);
+  endtask
+
+  task automatic cfg_slot();
+    @(posedge cfg_clk);
+    #(cfg_drive);
+  endtask
+
+  task automatic wait_core(input longint cycles);
+    repeat (cycles)
+      core_slot();
+  endtask
+
+  task automatic wait_until_cycle(input longint target);
+    while (cycle < target)
+      core_slot();
+  endtask
+
+  // ==========================================================================
+  // Timebase
+  // ==========================================================================
+
+  // Strobes are two tb_clk cycles long and spaced by at least 20 cycles.
+  // The time that labels a strobe is tb_time presented with its first high
+  // cycle; tb_time counts every tb_clk cycle.
+  int          strobe_requests = 0;
+  int          strobes_sent    = 0;
+  logic [47:0] strobe_time     = '0;
+  longint      tb_count        = 0;
+  longint      last_strobe_tb  = -100;
+  int          strobe_high     = 0;
+  longint      tb_offset       = 0;
+  bit          tb_jump         = 1'b0;
+
+  always @(posedge tb_clk) begin
+    #1.0;
+    tb_count++;
+    tb_time = TB_TIME_BASE + 48'(tb_count + tb_offset);
+    if (tb_jump) begin
+      tb_offset = tb_offset + longint'({tb_time[47:32], 32'hFFFF_FFFF}) + 1 - 40 - longint'(tb_time);
+      tb_jump   = 1'b0;
+    end
+    if (strobe_high > 0) begin
+      strobe_high--;
+      if (strobe_high == 0)
+        tb_strobe = 1'b0;
+    end else if (strobe_requests > strobes_sent && tb_count - last_strobe_tb >= 20) begin
+      tb_strobe      = 1'b1;
+      strobe_high    = 2;
+      strobe_time    = tb_time;
+      last_strobe_tb = tb_count;
+      strobes_sent++;
+    end
+  end
+
+  task automatic send_strobe(output logic [47:0] time_label);
+    int target;
+    strobe_requests++;
+    target = strobe_requests;
+    while (strobes_sent < target)
+      cfg_slot();
+    time_label = strobe_time;
+  endtask
+
+  // ==========================================================================
+  // Test cases
+  // ==========================================================================
+
+  logic [199:0] in_mem  [MAX_BEATS];
+  logic [99:0]  out_mem [MAX_BEATS];
+  logic [79:0]  reg_mem [MAX_REGS];
+  logic [31:0]  cfg_mem [CFG_WORDS];
+  string        case_dir   = "tests/cases/";
+  string        case_name  = "";
+  int           case_beats = 0;
+  int           case_outs  = 0;
+  int           case_regs  = 0;
+  logic [31:0]  case_flags = '0;
+  bit           case_ok    = 1'b0;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string stem;
+    stem      = {case_dir, name};
+    case_name = name;
+    case_ok   = 1'b0;
+    if (!file_exists({stem, ".cfg.hex"}) || !file_exists({stem, ".in.hex"}) ||
+        !file_exists({stem, ".out.hex"}) || !file_exists({stem, ".reg.hex"})) begin
+      fail($sformatf("case %s: files missing under %s", name, case_dir));
+      return;
+    end
+    for (int i = 0; i < CFG_WORDS; i++)
+      cfg_mem[i] = '0;
+    $readmemh({stem, ".cfg.hex"}, cfg_mem);
+    case_beats = int'(cfg_mem[1]);
+    case_regs  = int'(cfg_mem[2]);
+    case_flags = cfg_mem[3];
+    case_outs  = (cfg_mem[40] != 0) ? int'(cfg_mem[40]) : case_beats;
+    if (case_beats <= 0 || case_beats > MAX_BEATS || case_regs > MAX_REGS || case_outs > case_beats) begin
+      fail($sformatf("case %s: bad header (beats %0d, regs %0d)", name, case_beats, case_regs));
+      return;
+    end
+    $readmemh({stem, ".in.hex"}, in_mem, 0, case_beats - 1);
+    $readmemh({stem, ".out.hex"}, out_mem, 0, case_outs - 1);
+    if (case_regs > 0)
+      $readmemh({stem, ".reg.hex"}, reg_mem, 0, case_regs - 1);
+    case_ok = 1'b1;
+    $display("case %s: %0d beats, %0d registers, flags %0h", name, case_beats, case_regs, case_flags);
+  endtask
+
+  // ==========================================================================
+  // Output monitor
+  // ==========================================================================
+
+  // Every expected output sits in a ring indexed by the cycle in which it
+  // must be in the output registers. A beat marked optional may be refused
+  // or flushed by a stop or reset, but the beats that do come out must be a
+  // contiguous prefix of those sent.
+  bit          ring_valid    [RING];
+  int          ring_beat     [RING];
+  bit          ring_optional [RING];
+  bit          ring_compare  [RING];
+  longint      ring_accept   [RING];
+
+  int          latency      = 0;
+  int          engines      = 0;
+  bit          monitor_on   = 1'b0;
+  bit          probe_mode   = 1'b0;
+  bit          optional_now = 1'b0;
+  bit          compare_now  = 1'b1;
+  bit          optional_lost = 1'b0;
+
+  longint      probe_first  = -1;
+  longint      probe_last   = -1;
+  int          probe_count  = 0;
+
+  int          beats_sent      = 0;
+  int          beats_seen      = 0;
+  int          beats_lost      = 0;
+  int          last_beat_seen  = -1;
+  longint      first_out_cycle = -1;
+  longint      last_out_cycle  = -1;
+  realtime     first_out_time  = 0;
+  realtime     last_out_time   = 0;
+  int          mismatch_prints = 0;
+
+  logic [63:0] last_dec_data = '0;
+  logic [31:0] last_dec_err  = '0;
+  logic        last_dec_lock = 1'b0;
+  bit          hold_check    = 1'b0;
+
+  initial begin
+    for (int i = 0; i < RING; i++) begin
+      ring_valid[i]    = 1'b0;
+      ring_beat[i]     = 0;
+      ring_optional[i] = 1'b0;
+      ring_compare[i]  = 1'b0;
+      ring_accept[i]   = 0;
+    end
+  end
+
+  function automatic void expect_beat(input longint accept, input int beat);
+    int index;
+    index = int'((accept + latency) % RING);
+    if (ring_valid[index])
+      fail("monitor ring overflow");
+    ring_valid[index]    = 1'b1;
+    ring_beat[index]     = beat;
+    ring_optional[index] = optional_now;
+    ring_compare[index]  = compare_now;
+    ring_accept[index]   = accept;
+    beats_sent++;
+  endfunction
+
+  // Beats accepted from cycle 'from' on may be lost; with 'keep_compare'
+  // clear their data is not compared either.
+  function automatic void make_optional(input longint from, input bit keep_compare);
+    for (int i = 0; i < RING; i++) begin
+      if (ring_valid[i] && ring_accept[i] >= from) begin
+        ring_optional[i] = 1'b1;
+        if (!keep_compare)
+          ring_compare[i] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void clear_ring();
+    for (int i = 0; i < RING; i++)
+      ring_valid[i] = 1'b0;
+  endfunction
+
+  function automatic int gray_level(input logic [1:0] bits);
+    case (bits)
+      2'b00:   return 0;
+      2'b01:   return 1;
+      2'b11:   return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    #(core_sample);
+    monitor_step();
+  end
+
+  task automatic monitor_step();
+    int   index;
+    bit   expected;
+    int   beat;
+    index    = int'(cycle % RING);
+    expected = ring_valid[index];
+    beat     = ring_beat[index];
+    ring_valid[index] = 1'b0;
+
+    if (!monitor_on)
+      return;
+
+    if ($isunknown({dec_valid, dec_lock, irq})) begin
+      fail("X or Z on dec_valid, dec_lock or irq");
+      return;
+    end
+
+    if (probe_mode) begin
+      if (dec_valid) begin
+        if (probe_first < 0)
+          probe_first = cycle;
+        probe_last = cycle;
+        probe_count++;
+      end
+      return;
+    end
+
+    if (!dec_valid) begin
+      if (hold_check && (dec_data !== last_dec_data || dec_err !== last_dec_err || dec_lock !== last_dec_lock))
+        fail("dec_data, dec_err or dec_lock changed in a cycle without dec_valid");
+      if (expected) begin
+        if (ring_optional[index]) begin
+          optional_lost = 1'b1;
+          beats_lost++;
+        end else begin
+          fail($sformatf("beat %0d of %s: no dec_valid at accept + N (accepted at %0d)",
+                         beat, case_name, ring_accept[index]));
+        end
+      end
+      return;
+    end
+
+    if (!expected) begin
+      fail("dec_valid without an accepted beat N cycles earlier");
+      return;
+    end
+    if (ring_optional[index] && optional_lost)
+      fail($sformatf("beat %0d came out after an earlier beat was lost", beat));
+
+    last_dec_data = dec_data;
+    last_dec_err  = dec_err;
+    last_dec_lock = dec_lock;
+    hold_check    = 1'b1;
+    beats_seen++;
+    last_beat_seen = beat;
+    if (first_out_cycle < 0) begin
+      first_out_cycle = cycle;
+      first_out_time  = $realtime;
+    end
+    last_out_cycle = cycle;
+    last_out_time  = $realtime;
+
+    if (ring_compare[index] && case_ok && beat < case_outs)
+      compare_beat(beat);
+    shadow_beat(dec_data, dec_err, dec_lock);
+  endtask
+
+  task automatic compare_beat(input int beat);
+    logic [99:0] want;
+    want = out_mem[beat];
+    if (dec_data !== want[63:0] || dec_err !== want[95:64] || dec_lock !== want[96]) begin
+      fail($sformatf("%s beat %0d: output differs from the model", case_name, beat));
+      if (mismatch_prints < 6) begin
+        mismatch_prints++;
+        $display("    want lock %b err %08h data %016h%s", want[96], want[95:64], want[63:0],
+                 want[97] ? " (missing word)" : "");
+        $display("    got  lock %b err %08h data %016h", dec_lock, dec_err, dec_data);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Statistics shadow
+  // ==========================================================================
+
+  // Rebuilt from the output ports alone. A run of consecutive locked beats is
+  // one segment: bursts, gaps and codewords restart at each segment, and a
+  // burst still open when the segment ends is counted then.
+  longint shadow_locked;
+  longint shadow_errors;
+  longint shadow_level_errors [4];
+  longint shadow_burst [64];
+  longint shadow_gap   [64];
+  longint shadow_word  [64];
+  longint shadow_lock_losses;
+  bit     shadow_segment;
+  int     shadow_burst_length;
+  bit     shadow_gap_armed;
+  longint shadow_gap_length;
+  int     shadow_word_beats;
+  int     shadow_word_count;
+  int     shadow_group_symbols;
+  bit     shadow_group_error;
+
+  function automatic void shadow_reset();
+    shadow_locked        = 0;
+    shadow_errors        = 0;
+    shadow_lock_losses   = 0;
+    shadow_segment       = 1'b0;
+    shadow_burst_length  = 0;
+    shadow_gap_armed     = 1'b0;
+    shadow_gap_length    = 0;
+    shadow_word_beats    = 0;
+    shadow_word_count    = 0;
+    shadow_group_symbols = 0;
+    shadow_group_error   = 1'b0;
+    for (int i = 0; i < 4; i++)
+      shadow_level_errors[i] = 0;
+    for (int i = 0; i < 64; i++) begin
+      shadow_burst[i] = 0;
+      shadow_gap[i]   = 0;
+      shadow_word[i]  = 0;
+    end
+  endfunction
+
+  function automatic int bit_length(input longint value);
+    int length;
+    length = 0;
+    while (value != 0) begin
+      length++;
+      value = value >> 1;
+    end
+    return length;
+  endfunction
+
+  function automatic void shadow_end_segment();
+    if (shadow_segment && shadow_burst_length > 0)
+      shadow_burst[(shadow_burst_length > 64 ? 64 : shadow_burst_length) - 1]++;
+    shadow_segment      = 1'b0;
+    shadow_burst_length = 0;
+  endfunction
+
+  function automatic void shadow_beat(input logic [63:0] data, input logic [31:0] errors, input logic lock);
+    int length;
+    if (!lock) begin
+      if (shadow_segment)
+        shadow_lock_losses++;
+      shadow_end_segment();
+      return;
+    end
+    if (!shadow_segment) begin
+      shadow_segment       = 1'b1;
+      shadow_burst_length  = 0;
+      shadow_gap_armed     = 1'b0;
+      shadow_gap_length    = 0;
+      shadow_word_beats    = 0;
+      shadow_word_count    = 0;
+      shadow_group_symbols = 0;
+      shadow_group_error   = 1'b0;
+    end
+    shadow_locked++;
+    for (int s = 0; s < 32; s++) begin
+      if (errors[s]) begin
+        shadow_errors++;
+        shadow_level_errors[gray_level(data[2*s +: 2])]++;
+        if (shadow_gap_armed && shadow_gap_length > 0) begin
+          length = bit_length(shadow_gap_length);
+          shadow_gap[(length > 64 ? 64 : length) - 1]++;
+        end
+        shadow_gap_armed  = 1'b1;
+        shadow_gap_length = 0;
+        shadow_burst_length++;
+      end else begin
+        if (shadow_burst_length > 0)
+          shadow_burst[(shadow_burst_length > 64 ? 64 : shadow_burst_length) - 1]++;
+        shadow_burst_length = 0;
+        if (shadow_gap_armed)
+          shadow_gap_length++;
+      end
+      shadow_group_error = shadow_group_error | errors[s];
+      shadow_group_symbols++;
+      if (shadow_group_symbols == 5) begin
+        if (shadow_group_error)
+          shadow_word_count++;
+        shadow_group_symbols = 0;
+        shadow_group_error   = 1'b0;
+      end
+    end
+    shadow_word_beats++;
+    if (shadow_word_beats == 85) begin
+      shadow_word[shadow_word_count > 63 ? 63 : shadow_word_count]++;
+      shadow_word_beats = 0;
+      shadow_word_count = 0;
+    end
+  endfunction
+
+  function automatic longint shadow_events();
+    longint total;
+    total = shadow_errors;
+    for (int i = 0; i < 64; i++)
+      total += shadow_burst[i] + shadow_gap[i] + shadow_word[i];
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic read_response(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    bit timed_out;
+    host.read(addr, data, resp, timed_out);
+    if (timed_out)
+      fail($sformatf("read of %04h never completed", addr));
+    if (host.abandoned)
+      resp = RESP_DROPPED;
+  endtask
+
+  task automatic write_response(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp);
+    bit timed_out;
+    host.write(addr, data, 4'hF, resp, timed_out);
+    if (timed_out)
+      fail($sformatf("write of %04h never completed", addr));
+    if (host.abandoned)
+      resp = RESP_DROPPED;
+  endtask
+
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    read_response(addr, data, resp);
+    if (resp !== RESP_OKAY)
+      fail($sformatf("read of %04h answered %b, not OKAY", addr, resp));
+  endtask
+
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    write_response(addr, data, resp);
+    if (resp !== RESP_OKAY)
+      fail($sformatf("write of %04h answered %b, not OKAY", addr, resp));
+  endtask
+
+  task automatic check_register(input logic [15:0] addr, input logic [31:0] want,
+                                input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    read_register(addr, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("%s (%04h) reads %08h, expected %08h under mask %08h", what, addr, data, want, mask));
+  endtask
+
+  task automatic read_wide(input logic [15:0] addr, output logic [47:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(addr, low);
+    read_register(addr + 16'h4, high);
+    value = {high[15:0], low};
+    if (high[31:16] !== 16'h0)
+      fail($sformatf("upper half at %04h has bits above 47 set", addr + 16'h4));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(ADDR_STATUS, status);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value,
+                             input int limit, input string what);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    read_status(status);
+    while ((status & mask) !== value && tries < limit) begin
+      read_status(status);
+      tries++;
+    end
+    if ((status & mask) !== value)
+      fail($sformatf("STATUS never reached %s (last %08h)", what, status));
+  endtask
+
+  // ==========================================================================
+  // Measurement control
+  // ==========================================================================
+
+  longint accept_offset = -1;
+  longint stop_offset   = -1;
+  longint stop_issue    = -1;
+  longint stop_parity   = 0;
+  int     active_bank   = 0;
+
+  task automatic stop_and_wait();
+    write_register(ADDR_CTRL, 32'h2);
+    wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL");
+  endtask
+
+  // The first START of a run is a probe: beats are offered in every cycle,
+  // and the first and last outputs give the cycles, counted from the START
+  // and STOP handshakes, in which the ingress opens and closes.
+  task automatic measure_offsets();
+    longint start_handshake;
+    longint stop_handshake;
+    longint stop_call;
+    int     writes;
+    probe_mode  = 1'b1;
+    probe_first = -1;
+    probe_last  = -1;
+    probe_count = 0;
+    write_register(ADDR_EVENTS, 32'h3F);
+    writes = host.write_count;
+    fork
+      write_register(ADDR_CTRL, 32'h1);
+      begin
+        wait (host.write_count != writes);
+        start_handshake = host.write_cycle;
+        while (cycle < start_handshake + 80) begin
+          core_slot();
+          smp_valid = 1'b1;
+          smp_data  = {6{$urandom}};
+        end
+      end
+    join
+    wait_until_cycle(start_handshake + 80);
+    while (cycle % 2 != start_handshake % 2)
+      core_slot();
+    stop_call   = cycle;
+    stop_parity = cycle % 2;
+    writes      = host.write_count;
+    fork
+      write_register(ADDR_CTRL, 32'h2);
+      begin
+        wait (host.write_count != writes);
+        stop_handshake = host.write_cycle;
+        while (cycle < stop_handshake + 60) begin
+          core_slot();
+          smp_valid = 1'b1;
+          smp_data  = {6{$urandom}};
+        end
+        core_slot();
+        smp_valid = 1'b0;
+      end
+    join
+    wait_until_cycle(stop_handshake + 60 + latency + 40);
+    wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL after the probe");
+    probe_mode = 1'b0;
+
+    if (probe_first < 0) begin
+      fail("probe: no beat was accepted after START");
+      accept_offset = 40;
+      stop_offset   = 8;
+      stop_issue    = 4;
+      return;
+    end
+    accept_offset = probe_first - latency - start_handshake;
+    stop_offset   = probe_last + 1 - latency - stop_handshake;
+    stop_issue    = stop_handshake - stop_call;
+    if (probe_count != probe_last - probe_first + 1)
+      fail($sformatf("probe: %0d outputs between cycles %0d and %0d, not one per cycle",
+                     probe_count, probe_first, probe_last));
+    $display("probe: ingress opens %0d cycles after the START handshake, closes %0d cycles after STOP",
+             accept_offset, stop_offset);
+  endtask
+
+  bit     streaming    = 1'b0;
+  bit     stream_abort = 1'b0;
+  longint stream_open  = 0;
+  longint last_accept  = 0;
+
+  task automatic stream_beats(input longint open_cycle, input int first, input int count);
+    longint due;
+    int     beat;
+    beat = first;
+    due  = open_cycle + longint'(in_mem[beat][199:192]);
+    if (due - 1 <= cycle)
+      fail($sformatf("stream of %s starts too late (due %0d, now %0d)", case_name, due, cycle));
+    streaming   = 1'b1;
+    stream_open = open_cycle;
+    while (beat < first + count && !stream_abort) begin
+      core_slot();
+      if (cycle + 1 >= due) begin
+        smp_valid   = 1'b1;
+        smp_data    = in_mem[beat][191:0];
+        last_accept = cycle + 1;
+        expect_beat(cycle + 1, beat);
+        beat++;
+        if (beat < first + count)
+          due = due + 1 + longint'(in_mem[beat][199:192]);
+      end else begin
+        smp_valid = 1'b0;
+        smp_data  = {6{$urandom}};
+      end
+    end
+    core_slot();
+    smp_valid = 1'b0;
+    streaming = 1'b0;
+  endtask
+
+  function automatic void measurement_reset();
+    shadow_reset();
+    beats_sent      = 0;
+    beats_seen      = 0;
+    beats_lost      = 0;
+    last_beat_seen  = -1;
+    first_out_cycle = -1;
+    last_out_cycle  = -1;
+    optional_now    = 1'b0;
+    compare_now     = 1'b1;
+    optional_lost   = 1'b0;
+    mismatch_prints = 0;
+    hold_check      = 1'b0;
+    stream_abort    = 1'b0;
+  endfunction
+
+  // START the loaded case and stream its first 'count' beats in step with
+  // the measured opening of the ingress.
+  bit data_checks = 1'b1;
+
+  task automatic start_case(input int count, input logic [31:0] config_bits, input bit write_targets);
+    int writes;
+    longint open_cycle;
+    measurement_reset();
+    compare_now = !case_flags[1] && data_checks;
+    write_register(ADDR_CONFIG, config_bits);
+    if (write_targets && case_flags[0]) begin
+      wait_status(32'h80, 32'h80, 200, "STAT_CLOCKED before target writes");
+      for (int i = 0; i < 16; i++) begin
+        write_register(ADDR_TARGET + 16'(4 * i), cfg_mem[4 + i]);
+        check_register(ADDR_TARGET + 16'(4 * i), {cfg_mem[4 + i][5:0], 4'h0}, 32'h3FF, "TARGET after write");
+      end
+    end
+    write_register(ADDR_EVENTS, 32'h3F);
+    writes = host.write_count;
+    fork
+      write_register(ADDR_CTRL, 32'h1);
+      begin
+        wait (host.write_count != writes);
+        open_cycle = host.write_cycle + accept_offset;
+        stream_beats(open_cycle, 0, count);
+      end
+    join
+  endtask
+
+  task automatic finish_case_outputs();
+    wait_until_cycle(last_accept + latency + 100);
+    if (beats_seen + beats_lost != beats_sent)
+      fail($sformatf("%s: %0d beats sent, %0d came out, %0d lost", case_name, beats_sent, beats_seen, beats_lost));
+  endtask
+
+  // ==========================================================================
+  // Bank checks
+  // ==========================================================================
+
+  logic [47:0] bank_hist [256];
+  logic [47:0] bank_symbols;
+  logic [47:0] bank_symbol_errors;
+  logic [47:0] bank_bit_errors;
+  logic [47:0] bank_dropped;
+  bit          hist_read_ok;
+
+  function automatic logic [15:0] bank_address(input logic [15:0] addr, input int bank);
+    if (bank == 0)
+      return addr;
+    if (addr >= 16'h0030 && addr <= 16'h003C)
+      return addr + 16'h0010;
+    if (addr >= 16'h0040 && addr <= 16'h004C)
+      return addr - 16'h0010;
+    if (addr >= 16'h0050 && addr <= 16'h006C)
+      return addr + 16'h0020;
+    if (addr >= 16'h0070 && addr <= 16'h008C)
+      return addr - 16'h0020;
+    if (addr >= 16'h1000 && addr <= 16'h17FC)
+      return addr + 16'h0800;
+    if (addr >= 16'h1800 && addr <= 16'h1FFC)
+      return addr - 16'h0800;
+    return addr;
+  endfunction
+
+  task automatic read_bank_counters(input int bank);
+    logic [15:0] offset;
+    offset = 16'(32 * bank);
+    read_wide(ADDR_SYMBOLS + offset, bank_symbols);
+    read_wide(ADDR_SYMBOL_ERRORS + offset, bank_symbol_errors);
+    read_wide(ADDR_BIT_ERRORS + offset, bank_bit_errors);
+    read_wide(ADDR_DROPPED + offset, bank_dropped);
+  endtask
+
+  task automatic read_bank_hist(input int bank, input int first, input int last, input bit with_high);
+    logic [15:0] addr;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0]  resp;
+    hist_read_ok = 1'b1;
+    for (int j = first; j <= last; j++) begin
+      addr = ADDR_HIST + 16'(2048 * bank) + 16'(8 * j);
+      read_response(addr, low, resp);
+      if (resp !== RESP_OKAY) begin
+        fail($sformatf("HIST read of %04h answered %b with STAT clocked", addr, resp));
+        hist_read_ok = 1'b0;
+      end
+      high = '0;
+      if (with_high)
+        read_register(addr + 16'h4, high);
+      bank_hist[j] = {high[15:0], low};
+    end
+  endtask
+
+  function automatic longint hist_sum(input int first, input int last);
+    longint total;
+    total = 0;
+    for (int j = first; j <= last; j++)
+      total += longint'(bank_hist[j]);
+    return total;
+  endfunction
+
+  // Checks that hold for one interval on its own
+  function automatic void check_interval_sums(input string what);
+    longint error_bins;
+    error_bins = hist_sum(0, 63);
+    if (bank_dropped == 0 && error_bins != longint'(bank_symbol_errors))
+      fail($sformatf("%s: error bins sum to %0d, SYMBOL_ERRORS is %0d", what, error_bins, bank_symbol_errors));
+    if (error_bins > longint'(bank_symbol_errors) ||
+        longint'(bank_symbol_errors) - error_bins > longint'(bank_dropped))
+      fail($sformatf("%s: error bins %0d against SYMBOL_ERRORS %0d and DROPPED %0d",
+                     what, error_bins, bank_symbol_errors, bank_dropped));
+    if (bank_bit_errors < bank_symbol_errors || bank_bit_errors > 2 * bank_symbol_errors)
+      fail($sformatf("%s: BIT_ERRORS %0d outside 1..2 per symbol error (%0d)", what, bank_bit_errors, bank_symbol_errors));
+    if (bank_symbols % 32 != 0)
+      fail($sformatf("%s: SYMBOLS %0d is not whole beats", what, bank_symbols));
+  endfunction
+
+  // Checks of a whole measurement held in one bank against the shadow
+  function automatic void check_bank_against_shadow(input string what);
+    longint read_events;
+    longint level_bins;
+    if (bank_symbols != 48'(32 * shadow_locked))
+      fail($sformatf("%s: SYMBOLS %0d, outputs show %0d locked beats", what, bank_symbols, shadow_locked));
+    if (bank_symbol_errors != 48'(shadow_errors))
+      fail($sformatf("%s: SYMBOL_ERRORS %0d, outputs flag %0d", what, bank_symbol_errors, shadow_errors));
+    check_interval_sums(what);
+    read_events = hist_sum(0, 255);
+    if (bank_dropped == 0) begin
+      for (int d = 0; d < 4; d++) begin
+        level_bins = 0;
+        for (int p = 0; p < 4; p++)
+          for (int t = 0; t < 4; t++)
+            level_bins += longint'(bank_hist[16 * p + 4 * t + d]);
+        if (level_bins != shadow_level_errors[d])
+          fail($sformatf("%s: error bins with decided level %0d sum to %0d, outputs show %0d",
+                         what, d, level_bins, shadow_level_errors[d]));
+      end
+      for (int i = 0; i < 64; i++) begin
+        if (longint'(bank_hist[64 + i]) != shadow_burst[i])
+          fail($sformatf("%s: burst bin %0d is %0d, outputs give %0d", what, i, bank_hist[64 + i], shadow_burst[i]));
+        if (longint'(bank_hist[128 + i]) != shadow_gap[i])
+          fail($sformatf("%s: gap bin %0d is %0d, outputs give %0d", what, i, bank_hist[128 + i], shadow_gap[i]));
+        if (longint'(bank_hist[192 + i]) != shadow_word[i])
+          fail($sformatf("%s: codeword bin %0d is %0d, outputs give %0d", what, i, bank_hist[192 + i], shadow_word[i]));
+      end
+    end else if (read_events + longint'(bank_dropped) != shadow_events()) begin
+      fail($sformatf("%s: %0d events counted plus %0d dropped, outputs give %0d",
+                     what, read_events, bank_dropped, shadow_events()));
+    end
+  endfunction
+
+  // Register list of the case, bank-relative, with the bank image read once
+  task automatic check_case_registers(input int bank);
+    logic [15:0] addr;
+    logic [31:0] want;
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [15:0] real_addr;
+    int          j;
+    for (int r = 0; r < case_regs; r++) begin
+      addr      = reg_mem[r][79:64];
+      want      = reg_mem[r][63:32];
+      mask      = reg_mem[r][31:0];
+      real_addr = bank_address(addr, bank);
+      if (addr >= 16'h1000 && addr <= 16'h17FC && quick_end)
+        continue;
+      if (addr >= 16'h1000 && addr <= 16'h17FC) begin
+        j    = int'((addr - 16'h1000) >> 3);
+        data = addr[2] ? {16'h0, bank_hist[j][47:32]} : bank_hist[j][31:0];
+      end else if (addr >= 16'h0050 && addr <= 16'h006C) begin
+        case (addr & 16'hFFF8)
+          16'h0050: data = addr[2] ? {16'h0, bank_symbols[47:32]} : bank_symbols[31:0];
+          16'h0058: data = addr[2] ? {16'h0, bank_symbol_errors[47:32]} : bank_symbol_errors[31:0];
+          16'h0060: data = addr[2] ? {16'h0, bank_bit_errors[47:32]} : bank_bit_errors[31:0];
+          default:  data = addr[2] ? {16'h0, bank_dropped[47:32]} : bank_dropped[31:0];
+        endcase
+      end else begin
+        read_register(real_addr, data);
+      end
+      if ((data & mask) !== (want & mask))
+        fail($sformatf("%s register %04h (read at %04h) is %08h, model %08h, mask %08h",
+                       case_name, addr, real_addr, data, want, mask));
+    end
+  endtask
+
+  // After a STOP: open STAT, read the result bank whole and check it. A quick
+  // end leaves the histogram out, for the short runs that follow resets.
+  bit quick_end = 1'b0;
+
+  task automatic check_case_end(input bit use_model, input bit other_bank);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] config_now;
+    read_register(ADDR_CONFIG, config_now);
+    write_register(ADDR_CONFIG, config_now | STAT_OPEN);
+    wait_status(32'h80, 32'h80, 200, "STAT_CLOCKED with STAT_OPEN");
+    read_status(status);
+    active_bank = int'(status[STATUS_ACTIVE_BANK]) ^ int'(other_bank);
+    if (!status[STATUS_BANK0_READY + active_bank])
+      fail("result bank is not marked ready after the stop");
+    read_register(ADDR_BEATS, data);
+    if (data != 32'(beats_seen))
+      fail($sformatf("%s: BEATS is %0d, %0d beats came out", case_name, data, beats_seen));
+    read_bank_counters(active_bank);
+    if (quick_end) begin
+      if (bank_symbols != 48'(32 * shadow_locked) || bank_symbol_errors != 48'(shadow_errors))
+        fail($sformatf("%s: bank counters %0d/%0d, outputs show %0d/%0d", case_name,
+                       bank_symbols, bank_symbol_errors, 32 * shadow_locked, shadow_errors));
+    end else begin
+      read_bank_hist(active_bank, 0, 255, 1'b1);
+      check_bank_against_shadow({case_name, " result bank"});
+    end
+    if (use_model && case_ok) begin
+      check_case_registers(active_bank);
+      if (cfg_mem[36] != 0 || cfg_mem[38] != 0) begin
+        if (bank_symbol_errors != 48'(cfg_mem[36]) || bank_bit_errors != 48'(cfg_mem[37]) ||
+            bank_symbols != 48'(cfg_mem[38]))
+          fail($sformatf("%s: bank totals %0d/%0d/%0d, model %0d/%0d/%0d", case_name,
+                         bank_symbol_errors, bank_bit_errors, bank_symbols,
+                         cfg_mem[36], cfg_mem[37], cfg_mem[38]));
+      end
+    end
+  endtask
+
+  // A whole case: START, stream, link-loss close, STOP and every check
+  task automatic run_case(input string name);
+    load_case(name);
+    if (!case_ok)
+      return;
+    start_case(case_beats, cfg_mem[0] | STAT_OPEN, 1'b1);
+    finish_case_outputs();
+    check_register(ADDR_STATUS, 32'(STATE_RUNNING), 32'h3, "STATE while running");
+    stop_and_wait();
+    check_case_end(1'b1, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Reset and power-on checks
+  // ==========================================================================
+
+  function automatic logic [9:0] default_target(input int index);
+    int level [4];
+    int half  [4];
+    level = '{-21, -7, 7, 21};
+    half  = '{-10, -4, 4, 10};
+    return 10'((32 + level[index % 4] + half[index / 4]) * 16);
+  endfunction
+
+  task automatic check_reset_values(input bit cfg_domain, input bit core_domain);
+    logic [31:0] data;
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    read_register(ADDR_PARAMS, data);
+    if (int'(data[24:16]) != latency || int'(data[7:0]) != engines)
+      fail($sformatf("PARAMS changed to %08h", data));
+    if (cfg_domain) begin
+      check_register(ADDR_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "CONFIG after reset");
+      check_register(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after reset");
+      check_register(ADDR_STATUS, 32'h0, 32'h7, "STATUS after reset");
+      check_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reads zero");
+      if (irq !== 1'b0)
+        fail("irq is set after reset");
+    end
+    if (cfg_domain) begin
+      check_register(ADDR_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS after reset");
+      check_register(ADDR_INTERVAL, 32'h0, 32'hFFFF_FFFF, "INTERVAL after reset");
+      check_register(ADDR_INTERVAL_TIME_LO, 32'h0, 32'hFFFF_FFFF, "INTERVAL_TIME_LO after reset");
+      check_register(ADDR_INTERVAL_TIME_HI, 32'h0, 32'hFFFF, "INTERVAL_TIME_HI after reset");
+    end
+    if (core_domain) begin
+      check_register(ADDR_STATUS, 32'h0, 32'h77, "STATUS after a core reset");
+      for (int i = 0; i < 16; i++)
+        check_register(ADDR_TARGET + 16'(4 * i), 32'(default_target(i)), 32'h3FF, "TARGET after reset");
+      for (int bank = 0; bank < 2; bank++) begin
+        check_register(ADDR_BANK_INTERVAL + 16'(16 * bank), 32'h0, 32'hFFFF_FFFF, "bank interval after reset");
+        check_register(ADDR_BANK_TIME_LO + 16'(16 * bank), 32'h0, 32'hFFFF_FFFF, "bank time after reset");
+        for (int k = 0; k < 4; k++)
+          check_register(ADDR_SYMBOLS + 16'(32 * bank + 8 * k), 32'h0, 32'hFFFF_FFFF, "bank counter after reset");
+      end
+      check_register(ADDR_BEATS, 32'h0, 32'hFFFF_FFFF, "BEATS after reset");
+      check_register(ADDR_MISSING_BEATS, 32'h0, 32'hFFFF_FFFF, "MISSING_BEATS after reset");
+      check_register(ADDR_LINK_LOSSES, 32'h0, 32'hFFFF_FFFF, "LINK_LOSSES after reset");
+      check_register(ADDR_MISSING_WORDS, 32'h0, 32'hFFFF_FFFF, "MISSING_WORDS after reset");
+      check_register(ADDR_OVERRUNS, 32'h0, 32'hFFFF_FFFF, "OVERRUNS after reset");
+      if (dec_valid !== 1'b0 || dec_data !== '0 || dec_err !== '0 || dec_lock !== 1'b0)
+        fail("decision outputs are not zero after a core reset");
+    end
+  endtask
+
+  // At power-up all three resets are held together for the longest minimum
+  // length, which is the timebase reset's. The resets run holds them for
+  // exactly that; the other runs add margin.
+  task automatic power_on(input bit shortest);
+    realtime length;
+    length     = real'(TB_RESET_MIN) * 6.4 + (shortest ? 0.0 : 20.0);
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    tb_rst_n   = 1'b0;
+    #(length);
+    cfg_slot();
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    tb_rst_n   = 1'b1;
+    repeat (8)
+      cfg_slot();
+    host.checks_on = 1'b1;
+    monitor_on     = 1'b1;
+  endtask
+
+  // Holds each chosen reset for its minimum length and returns in the cfg_clk
+  // slot in which the last one is released.
+  task automatic pulse_resets(input bit core, input bit cfg, input bit tb);
+    realtime began;
+    realtime core_length;
+    realtime cfg_length;
+    realtime tb_length;
+    core_length = real'(CORE_RESET_MIN) * 2.0 * period_ns;
+    cfg_length  = real'(CFG_RESET_MIN) * 2.0 * period_ns;
+    tb_length   = real'(TB_RESET_MIN) * 6.4;
+    began       = $realtime;
+    hold_check  = 1'b0;
+    if (core)
+      core_rst_n = 1'b0;
+    if (cfg) begin
+      cfg_rst_n  = 1'b0;
+      host.abort = 1'b1;
+    end
+    if (tb)
+      tb_rst_n = 1'b0;
+    while (!core_rst_n || !cfg_rst_n || !tb_rst_n) begin
+      cfg_slot();
+      if (!core_rst_n && $realtime - began >= core_length)
+        core_rst_n = 1'b1;
+      if (!cfg_rst_n && $realtime - began >= cfg_length) begin
+        cfg_rst_n  = 1'b1;
+        host.abort = 1'b0;
+      end
+      if (!tb_rst_n && $realtime - began >= tb_length)
+        tb_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic read_parameters();
+    logic [31:0] data;
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    read_register(ADDR_PARAMS, data);
+    latency = int'(data[24:16]);
+    engines = int'(data[7:0]);
+    $display("PARAMS: E = %0d, N = %0d", engines, latency);
+    if (engines < 6 || engines > 10)
+      fail($sformatf("PARAMS gives E = %0d, outside 6 to 10", engines));
+    if (latency < 1 || latency > 400)
+      fail($sformatf("PARAMS gives N = %0d, outside 1 to 400", latency));
+    if (latency < 1)
+      latency = 1;
+  endtask
+
+  // ==========================================================================
+  // Tests: data path
+  // ==========================================================================
+
+  task automatic test_workload();
+    real rate_out;
+    real rate_in;
+    run_case("workload");
+    if (beats_seen < 2) begin
+      fail("workload: too few outputs for a throughput figure");
+      return;
+    end
+    rate_out = 32.0 * real'(beats_seen) / real'(last_out_cycle - first_out_cycle + 1);
+    rate_in  = 32.0 * real'(beats_sent) / real'(last_accept - (first_out_cycle - latency) + 1);
+    $display("workload: %0d beats in, %0d out, input %0.3f and output %0.3f symbols per cycle",
+             beats_sent, beats_seen, rate_in, rate_out);
+    $display("FIGURE symbols_per_cycle %0.3f", rate_out);
+    $display("FIGURE workload_start_ns %0.1f", first_out_time);
+    $display("FIGURE workload_end_ns %0.1f", last_out_time);
+    if (rate_out < 26.6)
+      fail($sformatf("workload carries %0.3f symbols per cycle, below 26.6", rate_out));
+  endtask
+
+  task automatic test_nominal();
+    run_case("nominal");
+  endtask
+
+  task automatic test_adapt();
+    logic [31:0] data;
+    int          target;
+    int          level;
+    int          worst;
+    run_case("adapt");
+    if (!case_ok || !case_flags[2])
+      return;
+    worst = 0;
+    for (int i = 0; i < 16; i++) begin
+      read_register(ADDR_TARGET + 16'(4 * i), data);
+      target = int'(data[9:4]);
+      level  = int'(cfg_mem[20 + i][5:0]);
+      if (target - level > worst)
+        worst = target - level;
+      if (level - target > worst)
+        worst = level - target;
+    end
+    $display("adapt: largest distance from a channel level after the run is %0d", worst);
+    if (worst > 2)
+      fail($sformatf("adaptation did not converge (largest distance %0d)", worst));
+  endtask
+
+  task automatic test_prbs();
+    logic [31:0] data;
+    run_case("prbs13_lock");
+    read_register(ADDR_EVENTS, data);
+    if (shadow_lock_losses == 0)
+      fail("prbs13_lock: the outputs never show a loss of lock");
+    if (!data[EVENT_LOCK_LOST])
+      fail("prbs13_lock: EVENTS.LOCK_LOST is clear after a loss of lock");
+    run_case("prbs31_lock");
+    read_register(ADDR_EVENTS, data);
+    if (shadow_lock_losses == 0)
+      fail("prbs31_lock: the outputs never show a loss of lock");
+    if (!data[EVENT_LOCK_LOST])
+      fail("prbs31_lock: EVENTS.LOCK_LOST is clear after a loss of lock");
+    run_case("drops");
+    if (case_ok && bank_dropped == 0)
+      fail("drops: no event was dropped");
+  endtask
+
+  task automatic test_contract();
+    logic [31:0] data;
+    write_register(ADDR_IRQ_ENABLE, 32'h1);
+    run_case("contract_limit");
+    check_register(ADDR_OVERRUNS, 32'h0, 32'hFFFF_FFFF, "OVERRUNS at the contract's limit");
+    check_register(ADDR_EVENTS, 32'h0, 32'h1, "EVENTS.OVERRUN at the contract's limit");
+    if (irq !== 1'b0)
+      fail("irq set at the contract's limit");
+
+    run_case("contract_broken");
+    read_register(ADDR_OVERRUNS, data);
+    if (data == 0)
+      fail("OVERRUNS is zero with the contract broken");
+    check_register(ADDR_EVENTS, 32'h1, 32'h1, "EVENTS.OVERRUN with the contract broken");
+    if (irq !== 1'b1)
+      fail("irq clear with OVERRUN pending and enabled");
+    write_register(ADDR_EVENTS, 32'h0);
+    check_register(ADDR_EVENTS, 32'h1, 32'h1, "EVENTS.OVERRUN after writing 0");
+    write_register(ADDR_EVENTS, 32'h1);
+    check_register(ADDR_EVENTS, 32'h0, 32'h1, "EVENTS.OVERRUN after writing 1");
+    cfg_slot();
+    if (irq !== 1'b0)
+      fail("irq still set after OVERRUN was cleared");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Tests: interval swaps
+  // ==========================================================================
+
+  longint swap_symbols;
+  longint swap_errors;
+  longint swap_bits;
+  longint swap_dropped;
+
+  task automatic wait_swap(input int old_bank);
+    logic [31:0] mask;
+    logic [31:0] value;
+    mask  = 32'h10 | (32'h20 << old_bank);
+    value = (old_bank == 0 ? 32'h10 : 32'h0) | (32'h20 << old_bank);
+    wait_status(mask, value, 4000, $sformatf("swap away from bank %0d with the bank ready", old_bank));
+  endtask
+
+  task automatic check_labels(input int bank, input logic [31:0] interval, input logic [47:0] label,
+                              input string what);
+    logic [47:0] value;
+    check_register(ADDR_BANK_INTERVAL + 16'(16 * bank), interval, 32'hFFFF_FFFF, {what, ": bank interval"});
+    read_wide(ADDR_BANK_TIME_LO + 16'(16 * bank), value);
+    if (value !== label)
+      fail($sformatf("%s: bank %0d start time %012h, strobe was at %012h", what, bank, value, label));
+  endtask
+
+  task automatic collect_interval(input int bank, input logic [31:0] interval, input string what);
+    check_register(ADDR_BANK_INTERVAL + 16'(16 * bank), interval, 32'hFFFF_FFFF, {what, ": bank interval"});
+    read_bank_counters(bank);
+    read_bank_hist(bank, 0, 63, 1'b0);
+    check_interval_sums(what);
+    swap_symbols += longint'(bank_symbols);
+    swap_errors  += longint'(bank_symbol_errors);
+    swap_bits    += longint'(bank_bit_errors);
+    swap_dropped += longint'(bank_dropped);
+    $display("%s: bank %0d, %0d symbols, %0d symbol errors, %0d dropped",
+             what, bank, bank_symbols, bank_symbol_errors, bank_dropped);
+  endtask
+
+  // Moves tb_time so that its upper half steps about 40 tb_clk cycles later
+  task automatic step_time_soon(output logic [15:0] upper_before);
+    tb_jump = 1'b1;
+    while (tb_jump)
+      cfg_slot();
+    upper_before = tb_time[47:32];
+  endtask
+
+  task automatic test_swaps();
+    logic [31:0] status;
+    logic [31:0] first_interval;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [47:0] label [5];
+    logic [47:0] value;
+    logic [15:0] upper_before;
+    logic [31:0] old_bins    [64];
+    logic [31:0] during_bins [64];
+    bit          during_seen [64];
+    int          bank0;
+    int          reads;
+    bit          swapped;
+    swap_symbols = 0;
+    swap_errors  = 0;
+    swap_bits    = 0;
+    swap_dropped = 0;
+    load_case("errors_high");
+    if (!case_ok)
+      return;
+
+    fork
+      start_case(case_beats, cfg_mem[0] | STAT_OPEN, 1'b1);
+      begin
+        wait (streaming);
+        wait_core(100);
+        read_status(status);
+        bank0 = int'(status[STATUS_ACTIVE_BANK]);
+        read_register(ADDR_INTERVAL, first_interval);
+
+        // Plain swap
+        wait_core(800);
+        send_strobe(label[1]);
+        wait_swap(bank0);
+        check_register(ADDR_INTERVAL, first_interval + 1, 32'hFFFF_FFFF, "INTERVAL after a strobe");
+        read_wide(ADDR_INTERVAL_TIME_LO, value);
+        if (value !== label[1])
+          fail($sformatf("INTERVAL_TIME %012h, strobe was at %012h", value, label[1]));
+        check_labels(1 - bank0, first_interval + 1, label[1], "after strobe 1");
+        collect_interval(bank0, first_interval, "interval 0");
+
+        // Swap between the halves of a 48-bit read. The time's upper half
+        // steps between the two strobes, so a late latch would show.
+        wait_core(300);
+        step_time_soon(upper_before);
+        read_register(ADDR_INTERVAL_TIME_LO, low);
+        while (tb_time[47:32] == upper_before)
+          cfg_slot();
+        send_strobe(label[2]);
+        wait_swap(1 - bank0);
+        read_register(ADDR_INTERVAL_TIME_HI, data);
+        if (low !== label[1][31:0] || data[15:0] !== label[1][47:32])
+          fail($sformatf("INTERVAL_TIME read across a swap gives %04h_%08h, expected %012h",
+                         data[15:0], low, label[1]));
+        read_wide(ADDR_INTERVAL_TIME_LO, value);
+        if (value !== label[2])
+          fail($sformatf("INTERVAL_TIME %012h after strobe 2, strobe was at %012h", value, label[2]));
+        check_labels(bank0, first_interval + 2, label[2], "after strobe 2");
+        collect_interval(1 - bank0, first_interval + 1, "interval 1");
+
+        // Swap between the halves of a counter read
+        wait_core(300);
+        read_register(ADDR_SYMBOLS + 16'(32 * bank0), low);
+        send_strobe(label[3]);
+        wait_swap(bank0);
+        read_register(ADDR_SYMBOLS + 16'(32 * bank0) + 16'h4, data);
+        if (data !== 32'h0)
+          fail($sformatf("SYMBOLS upper half read across a swap is %08h", data));
+        check_labels(1 - bank0, first_interval + 3, label[3], "after strobe 3");
+        collect_interval(bank0, first_interval + 2, "interval 2");
+        if (longint'(low) > longint'(bank_symbols))
+          fail($sformatf("SYMBOLS read before the swap (%0d) exceeds the final count %0d", low, bank_symbols));
+        for (int j = 0; j < 64; j++) begin
+          old_bins[j]    = bank_hist[j][31:0];
+          during_seen[j] = 1'b0;
+        end
+
+        // Swap during a histogram read of the other bank
+        wait_core(300);
+        swapped = 1'b0;
+        reads   = 0;
+        fork
+          begin
+            send_strobe(label[4]);
+            wait_swap(1 - bank0);
+            swapped = 1'b1;
+          end
+          begin
+            while (!swapped || reads < 64) begin
+              read_register(ADDR_HIST + 16'(2048 * bank0) + 16'(8 * (reads % 64)), data);
+              if (data !== old_bins[reads % 64]) begin
+                during_bins[reads % 64] = data;
+                during_seen[reads % 64] = 1'b1;
+              end
+              reads++;
+            end
+          end
+        join
+        check_labels(bank0, first_interval + 4, label[4], "after strobe 4");
+        collect_interval(1 - bank0, first_interval + 3, "interval 3");
+      end
+    join
+
+    finish_case_outputs();
+    stop_and_wait();
+    write_register(ADDR_CONFIG, cfg_mem[0] | STAT_OPEN);
+    wait_status(32'h80, 32'h80, 200, "STAT_CLOCKED");
+    collect_interval(bank0, first_interval + 4, "interval 4");
+    for (int j = 0; j < 64; j++)
+      if (during_seen[j] && during_bins[j] > bank_hist[j][31:0])
+        fail($sformatf("error bin %0d read %0d during the swap, neither the old %0d nor within the new interval's %0d",
+                       j, during_bins[j], old_bins[j], bank_hist[j][31:0]));
+    check_register(ADDR_EVENTS, 32'h10, 32'h30, "EVENTS: BANK_READY set, SWAP_LATE clear");
+
+    if (swap_symbols != 32 * shadow_locked || swap_errors != shadow_errors)
+      fail($sformatf("intervals hold %0d symbols and %0d errors, outputs show %0d and %0d",
+                     swap_symbols, swap_errors, 32 * shadow_locked, shadow_errors));
+    if (swap_symbols != longint'(cfg_mem[38]) || swap_errors != longint'(cfg_mem[36]) ||
+        swap_bits != longint'(cfg_mem[37]) || swap_dropped != longint'(cfg_mem[41]))
+      fail($sformatf("interval totals %0d/%0d/%0d/%0d, model %0d/%0d/%0d/%0d",
+                     swap_symbols, swap_errors, swap_bits, swap_dropped,
+                     cfg_mem[38], cfg_mem[36], cfg_mem[37], cfg_mem[41]));
+  endtask
+
+  // ==========================================================================
+  // Tests: stop and start
+  // ==========================================================================
+
+  task automatic stop_in_traffic(input longint after);
+    wait (streaming);
+    wait_core(after);
+    optional_now = 1'b1;
+    compare_now  = 1'b0;
+    make_optional(cycle - 8, 1'b0);
+    write_register(ADDR_CTRL, 32'h2);
+  endtask
+
+  task automatic test_stopstart();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [47:0] first_errors;
+    int          first_bank;
+    longint      refuse;
+    longint      call;
+
+    // Stop in mid-traffic; the refused beats never come out
+    load_case("errors_high");
+    if (!case_ok)
+      return;
+    fork
+      start_case(case_beats < 1500 ? case_beats : 1500, cfg_mem[0], 1'b1);
+      stop_in_traffic(900);
+    join
+    wait_until_cycle(last_accept + latency + 40);
+    wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL after a stop in traffic");
+    if (beats_lost == 0)
+      fail("stop in traffic: every beat was accepted");
+    $display("stop in traffic: %0d beats accepted, %0d refused", beats_seen, beats_lost);
+
+    // Only STAT open, then read the stopped measurement
+    write_register(ADDR_CONFIG, cfg_mem[0] | STAT_OPEN);
+    wait_status(32'h83, 32'h80, 200, "IDLE with only STAT clocked");
+    check_case_end(1'b0, 1'b0);
+    first_bank   = active_bank;
+    first_errors = bank_symbol_errors;
+    if (first_errors == 0)
+      fail("stop in traffic: the first measurement saw no errors");
+
+    // Second measurement counts no error
+    run_case("clean");
+    if (active_bank == first_bank)
+      fail("the second measurement used the first one's bank");
+    if (bank_symbol_errors != 0 || shadow_errors != 0)
+      fail($sformatf("second measurement counted %0d errors", bank_symbol_errors));
+    read_wide(ADDR_SYMBOL_ERRORS + 16'(32 * first_bank), bank_symbol_errors);
+    if (bank_symbol_errors != first_errors)
+      fail("the first measurement's bank changed during the second");
+
+    // Stop in the gap after the last beat, before the link-loss close
+    load_case("stopstart");
+    if (!case_ok)
+      return;
+    fork
+      start_case(case_beats, cfg_mem[0] | STAT_OPEN, 1'b1);
+      begin
+        wait (streaming);
+        refuse = stream_open + longint'(cfg_mem[39]) + 9;
+        call   = refuse - stop_offset - stop_issue;
+        if (call <= cycle)
+          fail("stopstart: the STOP cannot be placed in the gap");
+        wait_until_cycle(call);
+        while (cycle % 2 != stop_parity)
+          core_slot();
+        write_register(ADDR_CTRL, 32'h2);
+        if (host.write_cycle + stop_offset < stream_open + longint'(cfg_mem[39]) + 2 ||
+            host.write_cycle + stop_offset > stream_open + longint'(cfg_mem[39]) + 16)
+          fail("stopstart: the STOP missed the gap");
+      end
+    join
+    wait_until_cycle(last_accept + latency + 40);
+    wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL");
+    check_case_end(1'b1, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Tests: STAT stopped
+  // ==========================================================================
+
+  task automatic test_stat_stopped();
+    logic [31:0] data;
+    logic [31:0] interval_running;
+    logic [31:0] bank_interval [2];
+    logic [31:0] held_value;
+    logic [47:0] label;
+    logic [1:0]  resp;
+    logic [15:0] addr;
+    int          refused;
+
+    // Histogram and target access with STAT stopped
+    write_register(ADDR_CONFIG, CONFIG_RESET);
+    wait_status(32'h83, 32'h0, 200, "IDLE with STAT stopped");
+    read_response(ADDR_HIST + 16'h28, data, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("HIST read with STAT stopped answered %b, not SLVERR", resp));
+    read_response(ADDR_HIST + 16'h0800 + 16'h640, data, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("HIST read of bank 1 with STAT stopped answered %b, not SLVERR", resp));
+    write_response(ADDR_TARGET + 16'h8, 32'h15, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("TARGET write with STAT stopped answered %b, not SLVERR", resp));
+    check_register(ADDR_TARGET + 16'h8, 32'(default_target(2)), 32'h3FF, "TARGET after a refused write");
+
+    // Interval edges while stopping and while stopped
+    load_case("clean");
+    if (!case_ok)
+      return;
+    start_case(case_beats, cfg_mem[0], 1'b0);
+    finish_case_outputs();
+    read_register(ADDR_INTERVAL, interval_running);
+    read_register(ADDR_BANK_INTERVAL, bank_interval[0]);
+    read_register(ADDR_BANK_INTERVAL + 16'h10, bank_interval[1]);
+    fork
+      write_register(ADDR_CTRL, 32'h2);
+      send_strobe(label);
+    join
+    check_register(ADDR_STATUS, 32'(STATE_STOPPING), 32'h3, "STATE just after the strobe that follows STOP");
+    wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL");
+    send_strobe(label);
+    repeat (40)
+      cfg_slot();
+    check_register(ADDR_INTERVAL, interval_running, 32'hFFFF_FFFF, "INTERVAL after strobes during a stop");
+    check_register(ADDR_BANK_INTERVAL, bank_interval[0], 32'hFFFF_FFFF, "BANK0_INTERVAL after strobes during a stop");
+    check_register(ADDR_BANK_INTERVAL + 16'h10, bank_interval[1], 32'hFFFF_FFFF, "BANK1_INTERVAL after strobes during a stop");
+    check_register(ADDR_EVENTS, 32'h0, 32'h20, "EVENTS.SWAP_LATE after strobes during a stop");
+    read_response(ADDR_HIST + 16'h600, data, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("HIST read after a stop with STAT stopped answered %b, not SLVERR", resp));
+    check_case_end(1'b1, 1'b0);
+
+    // Core reset during a histogram read
+    addr    = ADDR_HIST + 16'(2048 * active_bank) + 16'(8 * 192);
+    held_value  = bank_hist[192][31:0];
+    refused = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      fork
+        read_response(addr, data, resp);
+        begin
+          repeat (delay)
+            cfg_slot();
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        end
+      join
+      if (resp === RESP_SLVERR)
+        refused++;
+      else if (resp !== RESP_OKAY)
+        fail($sformatf("HIST read across a core reset answered %b", resp));
+      else if (data !== held_value && data !== 32'h0)
+        fail($sformatf("HIST read across a core reset returned %08h, neither %08h nor 0", data, held_value));
+      wait_core(400);
+      read_response(addr, data, resp);
+      if (resp !== RESP_OKAY || data !== 32'h0)
+        fail($sformatf("HIST read after a core reset answered %b with %08h, expected OKAY with 0", resp, data));
+      held_value = 32'h0;
+    end
+    $display("core reset during a histogram read: %0d of 12 reads answered SLVERR", refused);
+    if (refused == 0)
+      fail("no histogram read was in flight when the core reset came");
+    check_reset_values(1'b0, 1'b1);
+    run_case("clean");
+  endtask
+
+  // ==========================================================================
+  // Tests: access after each reset
+  // ==========================================================================
+
+  task automatic test_reset_access();
+    logic [31:0] data;
+    logic [31:0] interval;
+    logic [31:0] status;
+    logic [47:0] label;
+    logic [47:0] value;
+    logic [1:0]  resp;
+
+    // Host reset, then a read and a write in the first cycle after
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read in the first cycle after a cfg reset");
+    check_reset_values(1'b1, 1'b1);
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    write_register(ADDR_IRQ_ENABLE, 32'h2A);
+    check_register(ADDR_IRQ_ENABLE, 32'h2A, 32'h3F, "IRQ_ENABLE written in the first cycle after a cfg reset");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+
+    // Core reset, then core-side accesses in the first cycle after
+    write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    check_register(ADDR_TARGET + 16'h14, 32'(default_target(5)), 32'h3FF, "TARGET read in the first cycle after a core reset");
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    write_response(ADDR_TARGET + 16'hC, 32'h2A, resp);
+    if (resp === RESP_OKAY)
+      check_register(ADDR_TARGET + 16'hC, 32'h2A0, 32'h3FF, "TARGET written in the first cycle after a core reset");
+    else if (resp === RESP_SLVERR)
+      check_register(ADDR_TARGET + 16'hC, 32'(default_target(3)), 32'h3FF, "TARGET refused in the first cycle after a core reset");
+    else
+      fail($sformatf("TARGET write after a core reset answered %b", resp));
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    read_response(ADDR_HIST + 16'h38, data, resp);
+    if (!(resp === RESP_SLVERR || (resp === RESP_OKAY && data === 32'h0)))
+      fail($sformatf("HIST read in the first cycle after a core reset answered %b with %08h", resp, data));
+    check_reset_values(1'b0, 1'b1);
+
+    // Timebase reset in traffic, a read in the first cycle after it, and a
+    // strobe right after the next one
+    load_case("clean");
+    if (!case_ok)
+      return;
+    fork
+      start_case(case_beats, cfg_mem[0] | STAT_OPEN, 1'b1);
+      begin
+        wait (streaming);
+        wait_core(150);
+        pulse_resets(1'b0, 1'b0, 1'b1);
+        read_register(ADDR_INTERVAL_TIME_LO, data);
+      end
+    join
+    finish_case_outputs();
+    read_register(ADDR_INTERVAL, interval);
+    read_status(status);
+
+    // A strobe raised in the first tb_clk cycle after the pin is released
+    // is still high when the internal reset ends, so it must be ignored.
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    send_strobe(label);
+    repeat (60)
+      cfg_slot();
+    check_register(ADDR_INTERVAL, interval, 32'hFFFF_FFFF, "INTERVAL after a strobe inside the tb reset tail");
+    check_register(ADDR_STATUS, status, 32'h10, "ACTIVE_BANK after a strobe inside the tb reset tail");
+    send_strobe(label);
+    wait_swap(int'(status[STATUS_ACTIVE_BANK]));
+    check_register(ADDR_INTERVAL, interval + 1, 32'hFFFF_FFFF, "INTERVAL after a strobe that follows a tb reset");
+    read_wide(ADDR_INTERVAL_TIME_LO, value);
+    if (value !== label)
+      fail($sformatf("INTERVAL_TIME %012h after a tb reset, strobe was at %012h", value, label));
+    stop_and_wait();
+    check_case_end(1'b1, 1'b1);
+
+    // Link lost in mid-block
+    run_case("link_loss");
+    if (case_ok && cfg_mem[36] == 0 && shadow_errors != 0)
+      fail("link loss: errors were flagged on a clean stream");
+  endtask
+
+  // ==========================================================================
+  // Tests: resets
+  // ==========================================================================
+
+  // Register traffic, strobes and histogram reads in random order
+  task automatic random_activity(input longint cycles);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    longint      stop_at;
+    stop_at = cycle + cycles;
+    while (cycle < stop_at) begin
+      case ($urandom % 6)
+        0:       write_response(ADDR_CONFIG, $urandom & 32'h173, resp);
+        1:       write_response(ADDR_IRQ_ENABLE, $urandom & 32'h3F, resp);
+        2:       write_response(ADDR_TARGET + 16'(4 * ($urandom % 16)), $urandom & 32'h3F, resp);
+        3:       strobe_requests = strobes_sent + 1;
+        4:       read_response(ADDR_HIST + 16'($urandom & 32'h0FF8), data, resp);
+        default: read_response(ADDR_STATUS, data, resp);
+      endcase
+    end
+    while (strobes_sent < strobe_requests)
+      cfg_slot();
+    repeat (40)
+      cfg_slot();
+  endtask
+
+  task automatic drive_junk(input longint cycles);
+    repeat (cycles) begin
+      core_slot();
+      smp_valid = 1'($urandom);
+      smp_data  = {6{$urandom}};
+    end
+    core_slot();
+    smp_valid = 1'b0;
+  endtask
+
+  task automatic restore_targets();
+    write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
+    wait_status(32'h80, 32'h80, 400, "STAT_CLOCKED");
+    for (int i = 0; i < 16; i++)
+      write_register(ADDR_TARGET + 16'(4 * i), 32'(default_target(i) >> 4));
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Random state with traffic, then the chosen resets at their minimum length
+  task automatic reset_from_random_state(input bit core, input bit cfg, input bit tb, input string what);
+    logic [31:0] interval;
+    logic [31:0] config_value;
+    logic [31:0] events;
+    logic [31:0] data;
+    logic [47:0] label;
+    load_case("clean");
+    if (!case_ok)
+      return;
+    data_checks = 1'b0;
+    fork
+      start_case(case_beats, cfg_mem[0] | STAT_OPEN, 1'b0);
+      begin
+        wait (streaming);
+        random_activity(100 + longint'($urandom % 200));
+        read_register(ADDR_INTERVAL, interval);
+        read_register(ADDR_CONFIG, config_value);
+        read_register(ADDR_EVENTS, events);
+        if (core || cfg) begin
+          stream_abort = 1'b1;
+          optional_now = 1'b1;
+          make_optional(cycle - latency - 8, 1'b1);
+        end
+        fork
+          pulse_resets(core, cfg, tb);
+          if (core || cfg)
+            drive_junk(40);
+        join
+      end
+    join
+    data_checks = 1'b1;
+    wait_core(latency + 20);
+    $display("%s: resets released", what);
+
+    if (core || cfg) begin
+      check_reset_values(cfg, 1'b1);
+      if (!cfg) begin
+        check_register(ADDR_INTERVAL, interval, 32'hFFFF_FFFF, {what, ": INTERVAL kept"});
+        check_register(ADDR_CONFIG, config_value, 32'hFFFF_FFFF, {what, ": CONFIG kept"});
+        check_register(ADDR_EVENTS, events, events, {what, ": EVENTS kept"});
+      end
+    end else begin
+      check_register(ADDR_STATUS, 32'(STATE_RUNNING), 32'h3, {what, ": STATE"});
+      check_register(ADDR_INTERVAL, interval, 32'hFFFF_FFFF, {what, ": INTERVAL after a tb reset"});
+      send_strobe(label);
+      repeat (60)
+        cfg_slot();
+      check_register(ADDR_INTERVAL, interval + 1, 32'hFFFF_FFFF, {what, ": INTERVAL after the next strobe"});
+      check_register(ADDR_INTERVAL_TIME_LO, label[31:0], 32'hFFFF_FFFF, {what, ": INTERVAL_TIME after the next strobe"});
+      finish_case_outputs();
+      stop_and_wait();
+    end
+
+    restore_targets();
+    quick_end = 1'b1;
+    run_case("clean");
+    quick_end = 1'b0;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] interval;
+    logic [47:0] label;
+    logic [1:0]  resp;
+    int          writes;
+    int          sent;
+
+    // From power-up at the minimum length, then each reset alone and all
+    // together from a random state in traffic
+    check_reset_values(1'b1, 1'b1);
+    reset_from_random_state(1'b1, 1'b0, 1'b0, "core reset");
+    reset_from_random_state(1'b0, 1'b1, 1'b0, "cfg reset");
+    reset_from_random_state(1'b0, 1'b0, 1'b1, "tb reset");
+    reset_from_random_state(1'b1, 1'b1, 1'b1, "all resets");
+
+    // Core reset in each cycle of a target write
+    write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
+    for (int delay = 0; delay < 8; delay++) begin
+      fork
+        write_response(ADDR_TARGET + 16'h18, 32'h33, resp);
+        begin
+          repeat (delay)
+            cfg_slot();
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        end
+      join
+      read_register(ADDR_TARGET + 16'h18, data);
+      if (!(resp === RESP_SLVERR || resp === RESP_OKAY))
+        fail($sformatf("TARGET write across a core reset answered %b", resp));
+      else if (data[9:0] !== default_target(6) && !(resp === RESP_OKAY && data[9:0] === 10'h330))
+        fail($sformatf("TARGET after a write across a core reset is %03h (response %b)", data[9:0], resp));
+      wait_core(20);
+    end
+
+    // Core reset in each cycle of a START
+    for (int delay = 0; delay < 10; delay++) begin
+      writes = host.write_count;
+      fork
+        write_register(ADDR_CTRL, 32'h1);
+        begin
+          wait (host.write_count != writes);
+          repeat (delay)
+            core_slot();
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        end
+      join
+      wait_core(40);
+      check_register(ADDR_STATUS, 32'h0, 32'h7, "STATUS after a core reset across a START");
+    end
+
+    // Host reset in each cycle of a histogram read
+    for (int delay = 0; delay < 10; delay++) begin
+      write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
+      wait_core(600);
+      fork
+        read_response(ADDR_HIST + 16'h0808, data, resp);
+        begin
+          repeat (delay)
+            cfg_slot();
+          pulse_resets(1'b0, 1'b1, 1'b0);
+        end
+      join
+      if (!(resp === RESP_DROPPED || resp === RESP_SLVERR || (resp === RESP_OKAY && data === 32'h0)))
+        fail($sformatf("HIST read across a cfg reset answered %b with %08h", resp, data));
+      check_register(ADDR_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "CONFIG after a cfg reset across a read");
+    end
+
+    // Timebase reset in each cycle of a strobe's crossing
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING");
+    for (int delay = 0; delay < 8; delay++) begin
+      read_register(ADDR_INTERVAL, interval);
+      sent = strobes_sent;
+      fork
+        send_strobe(label);
+        begin
+          wait (strobes_sent != sent);
+          #(real'(delay) * 6.4);
+          pulse_resets(1'b0, 1'b0, 1'b1);
+        end
+      join
+      repeat (40)
+        cfg_slot();
+      read_register(ADDR_INTERVAL, data);
+      if (data != interval && data != interval + 1)
+        fail($sformatf("INTERVAL moved from %0d to %0d over a tb reset", interval, data));
+      send_strobe(label);
+      repeat (40)
+        cfg_slot();
+      check_register(ADDR_INTERVAL, data + 1, 32'hFFFF_FFFF, "INTERVAL after a strobe that follows a tb reset");
+      check_register(ADDR_INTERVAL_TIME_LO, label[31:0], 32'hFFFF_FFFF, "INTERVAL_TIME after a tb reset");
+    end
+
+    // Core reset in each cycle of a swap request
+    for (int delay = 0; delay < 8; delay++) begin
+      wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING");
+      read_register(ADDR_INTERVAL, interval);
+      sent = strobes_sent;
+      fork
+        send_strobe(label);
+        begin
+          wait (strobes_sent != sent);
+          repeat (2 + delay)
+            cfg_slot();
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        end
+      join
+      wait_core(40);
+      check_register(ADDR_STATUS, 32'h0, 32'h77, "STATUS after a core reset across a swap");
+      check_register(ADDR_BANK_INTERVAL, 32'h0, 32'hFFFF_FFFF, "BANK0_INTERVAL after a core reset across a swap");
+      check_register(ADDR_BANK_INTERVAL + 16'h10, 32'h0, 32'hFFFF_FFFF, "BANK1_INTERVAL after a core reset across a swap");
+      read_register(ADDR_INTERVAL, data);
+      if (data != interval && data != interval + 1)
+        fail($sformatf("INTERVAL moved from %0d to %0d over a swap and a core reset", interval, data));
+      write_register(ADDR_CTRL, 32'h1);
+    end
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING");
+    stop_and_wait();
+
+    restore_targets();
+    run_case("clean");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  realtime watchdog_ns = 400000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    $display("test %s", test_name);
+    $timeformat(-9, 1, " ns", 0);
+    power_on(test_name == "resets");
+    read_parameters();
+    check_reset_values(1'b1, 1'b1);
+    measure_offsets();
+
+    case (test_name)
+      "workload":     test_workload();
+      "nominal":      test_nominal();
+      "adapt":        test_adapt();
+      "reset_access": test_reset_access();
+      "swaps":        test_swaps();
+      "stopstart":    test_stopstart();
+      "contract":     test_contract();
+      "stat_stopped": test_stat_stopped();
+      "resets":       test_resets();
+      "prbs":         test_prbs();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (8)
+      cfg_slot();
+    if (host.protocol_errors != 0)
+      fail($sformatf("%0d AXI protocol errors", host.protocol_errors));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(watchdog_ns);
+    $display("watchdog: test %s still running at %0t", test_name, $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
