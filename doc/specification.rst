@@ -521,3 +521,363 @@ next cycle, whether or not the integer part changed. A host write of
 and in its cycle the LMS update is dropped. After each start, before the first
 beat is accepted, all 16 targets are broadcast in index order so that every
 partition's register file holds the current set.
+
+8 Clocks, Modes, Resets and Regions
+===================================
+
+8.1 Clocks and modes
+--------------------
+
+The block has three clock pins on the north edge. The clocks are listed in the
+table below.
+
+==========  ==========================  =======  ====================================================
+Clock       Pin                         Period   Drives
+==========  ==========================  =======  ====================================================
+core_clk    ``core_clk``                1.0 ns   every datapath flip-flop and SRAM, through six gates
+cfg_clk     ``cfg_clk``                 2.0 ns   host interface, registers, clock control, reset synchronizers
+tb_clk      ``tb_clk``                  6.4 ns   capture of ``tb_strobe`` and ``tb_time``
+scan_clk    all three pins              10.0 ns  every scan flip-flop, in shift only
+==========  ==========================  =======  ====================================================
+
+``cfg_clk`` comes from the same PLL as ``core_clk``. It rises with every second
+``core_clk`` edge, and the paths between the two clocks are timed on their
+common edges, so signals cross between them without synchronizers. A level
+driven from ``cfg_clk`` lasts two core cycles. A core unit that must act once
+per request therefore takes the request from a toggle (target write,
+histogram read, swap) or from the rising edge of a level (measurement clear).
+The host reads core values directly at a ``cfg_clk`` edge. ``cfg_clk`` is not
+gated, so the ``cfg_clk`` side keeps running while every region is stopped.
+
+``tb_clk`` is asynchronous to both. It crosses into the ``cfg_clk`` domain
+only, by a toggle with a hold register and by a four-phase request for the
+start time, each through two ``cfg_clk`` flip-flops (section 8.4). These paths
+are bounded by one ``cfg_clk`` period and have no hold check. No ``tb_clk``
+signal reaches the core.
+
+There are two modes, listed in the table below.
+
+=======  =========  ===================================================================
+Mode     scan_en    Clocks and gates
+=======  =========  ===================================================================
+func     0          the three functional clocks, each gate follows its enable
+shift    1          100 MHz scan clock on all three pins, every gate held open
+=======  =========  ===================================================================
+
+In shift, ``scan_en`` drives the test enable of all six regional gates. The
+scan chains never mix clock domains, and the three trees are balanced to one
+insertion delay, so shift needs no lockup latches.
+
+8.2 Regions and clock gates
+---------------------------
+
+The core clock reaches its flip-flops and SRAMs through six regional gates,
+one per region. The regions are listed in the table below with the bit of
+the enable register that opens each.
+
+======  ====  ===========================================================================
+Region  Bit   Contents
+======  ====  ===========================================================================
+CH0     0     partition 0
+CH1     1     partition 1
+CH2     2     partition 2
+CH3     3     partition 3
+DIST    4     ingress, dealer, band stages of the sample and return buses, valid delay,
+              reorder, checker, overrun count
+STAT    5     statistics, adaptation, band stage of the target bus
+======  ====  ===========================================================================
+
+Each gate is an ICG cell on ``core_clk`` in a bank at the centre of the north
+band. Its enable is one of six ``cfg_clk`` registers placed beside the bank,
+and its test enable is ``scan_en``. An enable that changes at a ``cfg_clk``
+edge acts from the next ``core_clk`` edge, so a region opened at edge ``c``
+receives its first edge at ``c+1``, and a region closed at edge ``c`` receives
+its last edge at ``c``. Every core flip-flop and SRAM clock pin is behind
+exactly one gate.
+
+The enables follow the measurement state, as listed in the table below.
+
+===============================================  ================  ===========================
+Condition                                        CH0 to CH3, DIST  STAT
+===============================================  ================  ===========================
+internal core reset, and 4 cfg cycles after it   open              open
+STARTING, RUNNING, STOPPING                      open              open
+IDLE, until the banks are written after a reset  closed            open
+IDLE                                             closed            open when ``STAT_OPEN`` is 1
+===============================================  ================  ===========================
+
+The gates are forced open from the ``cfg_clk`` edge at which the internal core
+reset rises until four ``cfg_clk`` cycles after it falls. The partitions take
+their clear through the dealer's register and, for CH2 and CH3, one band
+stage, so the four extra cycles let them see the clear fall. The statistics
+region then stays open until it has written both banks (256 core cycles) and
+reports itself drained.
+
+A stopped region holds its last outputs. To avoid a receiver taking a frozen
+valid in every cycle, every valid that crosses from one region to another is
+ANDed with the enable of its source region and registered in the receiving
+region. The qualified signals are listed in the table below. Data fields are
+not qualified, and the ``cfg_clk`` levels need no qualification because their
+clock never stops.
+
+=====================================  ======  ==================  ============
+Signals                                From    To                  Qualified by
+=====================================  ======  ==================  ============
+``sw_we``, ``sw_start``                DIST    CH0 to CH3          DIST
+``tgt_valid``                          STAT    CH0 to CH3          STAT
+``dr_valid``, ``dr_overrun``           CHp     DIST, STAT          CHp
+returns of CH0, CH1 after their stage  DIST    STAT                DIST
+``st_valid``, ``st_resync``            DIST    STAT                DIST
+=====================================  ======  ==================  ============
+
+The six gates close together only when DIST is idle and STAT has drained, so
+no valid is in flight when its source stops.
+
+8.3 Start and stop sequences
+----------------------------
+
+Measurements are started and stopped by writes to ``CTRL``. The enables are
+never written directly. In this section ``h`` is the ``cfg_clk`` edge at which
+the address handshake of the ``CTRL`` write completes, offsets count
+``core_clk`` edges after it, and ``cfg_clk`` edges fall on even offsets. The
+start sequence is listed in the table below.
+
+================  ========================================================================
+Edge              START in IDLE
+================  ========================================================================
+``h+2``           ``meas_clear`` and all six enables rise, STATE is STARTING,
+                  ``INTERVAL`` counts up
+``h+3``           first gated edge of every region, DIST and STAT clear for two cycles
+``h+4``           ``meas_clear`` falls, the write response is valid, start-time request
+``h+5``           STAT takes the start swap (``ACTIVE_BANK`` toggles), first preamble target
+``h+6``           the bank holding the previous results is ready
+``h+5`` to 20     preamble of targets 0 to 15, in every partition's target file by ``h+24``
+``h+26``          ``meas_run`` rises, STATE is RUNNING
+``h+27``          first cycle in which a beat in the pin register is accepted
+================  ========================================================================
+
+The clear reaches the partitions through the dealer's ``sw_clear`` register,
+one cycle after DIST, and CH2 and CH3 one cycle later again. Clock control
+counts ``PREAMBLE / 2 = 12`` ``cfg_clk`` cycles in STARTING, and the ingress
+registers ``meas_run`` once, so the first accepting cycle comes ``PREAMBLE =
+24`` core cycles after the first clear cycle. The start clears the ingress,
+dealer, partitions, valid delay, reorder tags, checker and the measurement
+counters (*Amakihi-BERT Ports and Registers*, section 6.1), and it keeps the
+target accumulators.
+
+The stop sequence is listed in the table below, with ``a`` the pin-register
+cycle of the last accepted beat.
+
+===============  ========================================================================
+Edge             STOP in RUNNING
+===============  ========================================================================
+``h+2``          ``meas_run`` falls, STATE is STOPPING
+``h+3``          the ingress refuses beats and closes an open block with its start command
+``a+N``          last output beat
+``a+N+2``        DIST reports idle
+4th quiet edge   the gates close, STATE is IDLE and ``BANKS_FINAL`` rises in the same edge
+===============  ========================================================================
+
+A quiet edge is a ``cfg_clk`` edge at which DIST is idle, STAT has drained and
+no swap is pending or outstanding. The fourth consecutive quiet edge closes
+the gates. DIST is idle when no accepted beat is still in the valid delay, no
+block is open and ``dec_valid`` is 0. STAT has drained when its pipeline,
+event queue and flush hold nothing and no swap is being taken or held. With
+no beat in flight the gates close at ``h+10``. After traffic they close at
+``a+N+9`` or ``a+N+10``, and later while the statistics still flush events.
+A block closed by the stop counts neither as a link loss nor as missing beats.
+STAT stays open after the close when ``STAT_OPEN`` is 1.
+
+START and STOP act in one state each, as listed in the table below. A
+request in any other state is ignored and answered OKAY, and a START is also
+ignored while the internal core reset is high. A write of both bits acts on
+the one that fits the state.
+
+==========  ===================  ====================
+State       START                STOP
+==========  ===================  ====================
+IDLE        starts               ignored
+STARTING    ignored              ignored
+RUNNING     ignored              stops
+STOPPING    ignored              ignored
+==========  ===================  ====================
+
+In IDLE, ``STAT_OPEN`` opens or closes STAT alone at edge ``h+4`` of its
+``CONFIG`` write, for histogram reads and target writes. ``STATUS.STAT_CLOCKED``
+shows whether STAT is clocked and out of reset.
+
+8.4 Timebase and intervals
+--------------------------
+
+``tb_strobe`` and ``tb_time`` are registered at every ``tb_clk`` edge. A
+rising edge of the registered strobe copies the registered time into a hold
+register and toggles a flag, so the captured time is ``tb_time`` at the edge
+of the first high strobe sample. The flag and the ``tb_clk`` reset cross into
+the ``cfg_clk`` domain through two flip-flops. The ``cfg_clk`` side reads the
+hold register after it sees the toggle, which is safe because strobes are at
+least 16 ``tb_clk`` cycles apart.
+
+While STATE is RUNNING each strobe increments ``INTERVAL``, loads the captured
+time into ``INTERVAL_TIME`` and makes a swap request pending. Both registers
+change at the third or fourth ``cfg_clk`` edge after the ``tb_clk`` edge that
+toggles the flag. Strobes in IDLE, STARTING and STOPPING are ignored, so the
+interval that a START begins lasts until the first strobe in RUNNING.
+
+A pending swap is sent to STAT as a change of the swap toggle once STAT is
+clocked and no earlier swap is outstanding. STAT takes it in its first cycle
+after the change, unless the previous bank is still draining, in which case
+it takes it when the drain ends. The request stays outstanding until the
+``cfg_clk`` side sees ``ACTIVE_BANK`` change. At the first ``cfg_clk`` edge
+after that change, the bank that became active is labelled with ``INTERVAL``
+and ``INTERVAL_TIME``. A strobe that arrives while a swap is pending or
+outstanding sets ``SWAP_LATE``. It still counts ``INTERVAL`` up, but no second
+swap is made, so the bank then holds two intervals under the later number.
+
+A START counts ``INTERVAL`` up at ``h+2`` and swaps through the statistics
+clear at ``h+5``, not through a swap request. Its start time is sampled by a
+four-phase request to the ``tb_clk`` side, raised at ``h+4``. The value taken
+is ``tb_time`` as registered at a ``tb_clk`` edge 6.4 ns to 19.2 ns after the
+request, and ``INTERVAL_TIME`` shows it within 40 ns of ``h``. The new bank
+takes its label time when the sample arrives. Until then ``INTERVAL_TIME``
+holds the previous start time. A strobe taken before the sample arrives
+supplies the start time instead, and the sample is then discarded. While the
+timebase is in reset the request waits and is served after the reset.
+
+The stop sequence waits for any pending swap, so no request is left once
+``BANKS_FINAL`` rises. From then on STAT ignores swap requests, strobes are
+ignored in IDLE, and both banks keep their results and labels. The next START
+begins its interval in the bank that does not hold the last results.
+
+8.5 Resets
+----------
+
+Each clock domain has its own active-low reset pin. Every pin is asynchronous,
+taken in by two flip-flops of the clock named in the table below, and then
+used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+The core reset is taken in by ``cfg_clk``, because every ``core_clk``
+flip-flop is behind a gate.
+
+==============  ===========  ===============================================  ====================
+Pin             Clock        Internal level                                   Delay from the pin
+==============  ===========  ===============================================  ====================
+``cfg_rst_n``   cfg_clk      cfg reset                                        2 or 3 cfg cycles
+``core_rst_n``  cfg_clk      core reset, also raised by the cfg reset         3 or 4 cfg cycles
+``tb_rst_n``    tb_clk       tb reset                                         2 or 3 tb cycles
+==============  ===========  ===============================================  ====================
+
+The delay holds for both edges. Each core region registers the core reset once
+more behind its own gate. The partitions take it through the dealer's
+``sw_clear`` register and their own pin register, CH2 and CH3 through one more
+band stage.
+
+A core reset alone does the following.
+
+* Every core region is reset: ingress, dealer, partitions (the target files
+  excepted), valid delay, reorder, checker with ``dec_*`` at 0, overrun
+  count, statistics (counters 0, ``ACTIVE_BANK`` 0, both ``READY`` bits 0,
+  then 256 cycles writing both banks) and adaptation (default targets).
+* Clock control goes to IDLE in the first ``cfg_clk`` cycle in which the
+  synchronized pin is seen, with ``meas_clear``, ``meas_run`` and
+  ``BANKS_FINAL`` at 0. A measurement in progress is abandoned. The six gates
+  are forced open (section 8.2).
+* On the ``cfg_clk`` side the swap, target-write and histogram-read toggles,
+  the pending and outstanding swaps and the bank labels are cleared.
+  ``INTERVAL``, ``INTERVAL_TIME``, ``CONFIG``, ``EVENTS``, ``IRQ_ENABLE`` and
+  the high-half latch are kept, and a start-time sample in progress completes.
+* The host bus keeps working. Histogram reads and target writes are answered
+  SLVERR while the internal core reset is high, and START is ignored. Counter
+  and lock events are masked because STATE is IDLE, and ``BANK_READY`` is
+  masked during the reset.
+
+A cfg reset alone returns every ``cfg_clk`` register to its reset value
+(``CONFIG`` ``0x20``, ``EVENTS``, ``IRQ_ENABLE``, ``irq``, ``INTERVAL`` and
+``INTERVAL_TIME`` 0, STATE IDLE). The AXI slave drops a transaction in
+progress without a response. The core is reset as by a core reset, because
+it cannot run without its enables and sequence state. The start-time request
+is withdrawn, and the ``tb_clk`` side lowers its acknowledge when it sees
+that.
+
+A tb reset alone clears the strobe toggle and the start-time acknowledge and
+marks the strobe as already seen, so a strobe held high through the reset is
+not an edge. The ``cfg_clk`` side makes no interval edge while it sees the
+reset, and a strobe that rose before the reset was seen there may be lost.
+``INTERVAL``, ``INTERVAL_TIME``, the labels and the swaps are untouched, and no
+other domain is affected.
+
+The minimum low time of each pin is listed in the table below, with the
+clocks that must run during it. Resets may be asserted in any order and may
+overlap.
+
+==============  ==============================================  ====================
+Pin             Minimum low time                                Running clocks
+==============  ==============================================  ====================
+``core_rst_n``  4 cfg_clk cycles, 8 core_clk cycles (8 ns)      cfg_clk, core_clk
+``cfg_rst_n``   4 cfg_clk cycles, 8 core_clk cycles (8 ns)      cfg_clk, core_clk
+``tb_rst_n``    4 tb_clk cycles (25.6 ns, 12.8 cfg_clk cycles)  tb_clk, cfg_clk
+==============  ==============================================  ====================
+
+A pin held low for ``n`` cycles of its synchronizing clock gives an internal
+reset of at least ``n - 1`` cycles, because the edge near either end of the
+pulse can resolve either way.
+
+The core reset must clear the request toggles on both sides. The ``cfg_clk``
+side clears them one ``cfg_clk`` cycle after the internal core reset rises,
+and STAT copies them only while its own reset is high, which ends one core
+cycle after the internal reset falls. An internal reset of one ``cfg_clk``
+cycle leaves exactly one STAT edge with the toggles cleared and the reset high,
+with no margin. Two internal cycles are required, and they give one
+``cfg_clk`` cycle of margin. Every other core control register clears in one
+cycle of its reset, each region sees its reset for two core cycles per
+internal ``cfg_clk`` cycle, and the gates are open from the first of them.
+Three pin cycles guarantee two internal cycles, and the fourth is margin.
+
+The cfg reset clears every ``cfg_clk`` register and the AXI state in one
+cycle, but it drives the core reset, so it needs the same four cycles.
+
+The tb reset must return the strobe toggle to 0 without a false interval
+edge. The toggle changes one ``tb_clk`` cycle after the internal tb reset
+rises, and the ``cfg_clk`` side ignores toggle changes while it sees the
+reset, which crosses through the same synchronizer. An internal tb reset of
+two cycles outlasts the toggle change by one ``tb_clk`` cycle (6.4 ns, more
+than three ``cfg_clk`` cycles), which covers the one-cycle skew between the
+two synchronizer paths. Three pin cycles guarantee two internal cycles, and
+the fourth is margin. ``cfg_clk`` must run, or the toggle change could be
+seen after the reset.
+
+No port accepts a transfer while the logic behind it is in reset. The ports
+in reset are listed in the table below.
+
+=================  ====================================================================
+Ports              In reset
+=================  ====================================================================
+samples            refused during the core reset, the preamble and outside RUNNING
+decisions          0 within 10 core cycles of the pin, until the first output beat
+host               cfg reset: no ready, no response valid, responses and data 0
+host               core reset: histogram reads and target writes SLVERR, START ignored
+``irq``            0 in cfg reset, kept through a core reset
+timebase           ignored during the tb reset, a strobe high at release is no edge
+partition          ``sw_we`` and ``sw_start`` ignored while ``sw_clear``, ``dr_*`` 0
+scan               not reset, ``scan_en`` opens every gate
+=================  ====================================================================
+
+After the release, the first access of each kind is taken as follows. The
+first AXI address handshake completes at the second ``cfg_clk`` edge after the
+internal cfg reset falls. A START is accepted in the first ``cfg_clk`` cycle
+after the internal core reset falls, also while STAT is still writing its
+banks, and histogram reads in that time wait for the writing to end. The first
+strobe counted after a tb reset needs one low sample of ``tb_strobe`` after the
+internal tb reset falls.
+
+8.6 SLVERR rules
+----------------
+
+STAT is the only region whose answer the host interface waits for, and it can
+be stopped or in reset. The interface therefore answers for it in two cases.
+A histogram low-word read gets SLVERR when STAT is not clocked as the read
+arrives or stops being clocked before it answers, including by a core reset.
+A target write gets SLVERR, and changes nothing, when STAT is not clocked as
+it arrives. Every other access is OKAY, so the host bus never hangs. A
+histogram read abandoned after it reached STAT is answered there once STAT
+runs again, and the next histogram read waits for that answer, so answers
+never mix. The accesses and their timing are tabulated in *Amakihi-BERT Ports
+and Registers*, section 5.2.

@@ -10,12 +10,16 @@ set out_dir $::env(BUILD_DIR)
 
 read_db $out_dir/4_place.odb
 read_timing_views
-read_constraints $project_dir/constraints/mlse_chan_func.sdc
+
+# write_timing_model counts the driving cell of the clock port into every arc,
+# and before the tree that cell drives all the flip-flops alone. The view is
+# therefore written from the functional constraints without driving cells.
+set constraints [read_file $project_dir/constraints/mlse_chan_func.sdc]
+write_file $out_dir/abstract.sdc [regsub -all -line {^set_driving_cell .*$} $constraints {}]
+read_constraints $out_dir/abstract.sdc
+
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-# The clock is still ideal here, so the view carries no insertion delay and
-# the driving cell on core_clk does not enter its arcs. The top takes every
-# figure that rests on it as an estimate.
 write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 write_timing_model -library_name $design -cell_name $design $out_dir/$design.lib

@@ -310,7 +310,16 @@ foreach inst $scan_flops {
 }
 set detail "[llength $scan_flops] scan flip-flops, $looped with SI on their own QN"
 if {$stitched} {
-  result [expr {$looped == 0}] chains "$detail, stitching claimed"
+  set open_ends {}
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_[io][nu]*} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend open_ends [$bterm getName]
+    }
+  }
+  result [expr {$looped == 0 && ![llength $open_ends]}] chains \
+    "$detail, [llength $open_ends] scan ports unconnected [lrange $open_ends 0 4], stitching claimed"
 } else {
   puts [format "INFO %-18s %s" chains "not stitched yet ($detail)"]
 }

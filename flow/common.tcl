@@ -20,7 +20,10 @@ set place_vts {L SL}
 
 set macro_names {fakeregfile_128x64 fakeram_256x64}
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# DFFHQx4 has no scan twin, so it is kept out of mapping. Scan flops are
+# placed by hand and may then be resized by repair.
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set dont_resize_into {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 
 set buffer_cell   BUFx4_ASAP7_75t_L
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
@@ -133,11 +136,6 @@ proc read_timing_views {{abstracts {}}} {
   }
 }
 
-proc set_dont_use_cells {} {
-  global dont_use_cells
-  set_dont_use $dont_use_cells
-}
-
 # A name in the SDC that matches nothing is only a warning in OpenSTA, so the
 # log of the read is searched and the stage stopped on the first one.
 proc read_constraints {sdc} {
@@ -159,6 +157,15 @@ proc require_constrained_endpoints {report} {
     puts [join [lrange $lines 0 20] "\n"]
     error "unconstrained endpoints, see $report"
   }
+}
+
+# Bit names of a bus, least significant first.
+proc bits {name msb lsb} {
+  set pins {}
+  for {set bit $lsb} {$bit <= $msb} {incr bit} {
+    lappend pins "${name}\[$bit\]"
+  }
+  return $pins
 }
 
 proc read_file {path} {

@@ -13,6 +13,7 @@ read_timing_views
 read_verilog $out_dir/1_synth.v
 link_design $design
 read_constraints $project_dir/constraints/mlse_chan_func.sdc
+require_constrained_endpoints $out_dir/floorplan_unconstrained.rpt
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -21,7 +22,7 @@ read_constraints $project_dir/constraints/mlse_chan_func.sdc
 # The core is sized for 54% on the routed database. The width is a multiple
 # of 0.432 um (sites and M5 tracks) and the height of 2.16 um (rows and M4
 # tracks), so that every mirrored copy lands on the same grids.
-set die_width   87.696
+set die_width   83.376
 set die_height  190.08
 set core_margin 1.08
 
@@ -44,9 +45,8 @@ set core_top    [ord::dbu_to_microns [$core yMax]]
 # Four SRAMs sit in a row above the south pin band. Pairs face each other
 # across a channel (FN, N, FN, N), so the write and read logic of two SRAMs
 # shares one channel, and the pinless backs of the middle pair abut.
-set sram_masters {fakeregfile_128x64}
 set srams [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   $inst getName
 }]]
 if {[llength $srams] != 4} {
@@ -86,14 +86,6 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 # Bits of the beat enter below the channel of the SRAM that stores them, in
 # bit order. Block start, address and scan sit between the two groups.
-proc bits {name msb lsb} {
-  set pins {}
-  for {set bit $lsb} {$bit <= $msb} {incr bit} {
-    lappend pins "${name}\[$bit\]"
-  }
-  return $pins
-}
-
 set west_store [concat [bits sw_data 95 0] [bits sw_we 1 0]]
 set east_store [concat [bits sw_data 191 96] [bits sw_we 3 2]]
 set control [concat sw_clear sw_start [bits sw_addr 6 0] [bits sw_slot 4 0] \

@@ -14,6 +14,7 @@ read_timing_views [list $chan_dir/mlse_chan.lib]
 read_verilog $out_dir/1_synth.v
 link_design $design
 read_constraints $project_dir/constraints/amakihi_top_func.sdc
+require_constrained_endpoints $out_dir/floorplan_unconstrained.rpt
 
 set block [ord::get_db_block]
 
@@ -132,12 +133,12 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 # The six regional gates stand side by side in one row at the centre of the
 # north band, under the clock pin, so that the trunk reaches all of them
-# with one short net. A site gap between them leaves room for the row's taps.
+# with one short net. Four sites between neighbours leave room for pin access.
 set gates [instances_of ICG*]
 if {[llength $gates] != 6} {
   error "expected six regional clock gates, found [llength $gates]"
 }
-set gate_master [[ord::get_db] findMaster [[[$block findInst [lindex $gates 0]] getMaster] getName]]
+set gate_master [[$block findInst [lindex $gates 0]] getMaster]
 set gate_width  [ord::dbu_to_microns [$gate_master getWidth]]
 set gate_pitch  [expr {$gate_width + 0.216}]
 set gate_row_y  [snap [expr {$core_top - 4.32}] 0.54]
@@ -153,14 +154,6 @@ foreach name $gates index {0 1 2 3 4 5} {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-
-proc bits {name msb lsb} {
-  set pins {}
-  for {set bit $lsb} {$bit <= $msb} {incr bit} {
-    lappend pins "${name}\[$bit\]"
-  }
-  return $pins
-}
 
 proc span {edge from to} {
   global die_width die_height

@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set design  mlse_chan
 set out_dir $::env(BUILD_DIR)
 
 read_db $out_dir/2_floorplan.odb

@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set design  mlse_chan
 set out_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
@@ -28,7 +27,7 @@ read_constraints $project_dir/constraints/mlse_chan_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_max_delay 6500 -from [get_ports scan_en]
 
-set_dont_use_cells
+set_dont_use $dont_resize_into
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 

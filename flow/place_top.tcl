@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set design   amakihi_top
 set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)
 set_thread_count $::env(THREADS)
@@ -27,9 +26,10 @@ read_constraints $project_dir/constraints/amakihi_top_func.sdc
 # unbuffered. It is freed so that its tree gets built, and held to the shift
 # budget (3 ns in, 10 ns period) rather than to the functional period.
 unset_case_analysis [get_ports scan_en]
+set_input_delay -clock core_clk 0 [get_ports scan_en]
 set_max_delay 6500 -from [get_ports scan_en]
 
-set_dont_use_cells
+set_dont_use $dont_resize_into
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 

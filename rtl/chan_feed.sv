@@ -24,8 +24,8 @@ module chan_feed
   localparam int GROUPS = (ENGINES + 7) / 8;
 
   // Symbol i of a block reaches its engine FEED_DELAY + i cycles after the
-  // start. The first read of a block waits up to 15 cycles for its SRAM pair,
-  // so three words are held per engine and the delay cannot be shortened.
+  // start. The first read of a block can wait 15 cycles for its SRAM pair,
+  // which sets the delay, and three held words then cover the earliest read.
   localparam int         FEED_DELAY = 20;
   localparam logic [4:0] LEAD_LOAD  = 5'(FEED_DELAY - 2);
   localparam logic [4:0] LAST_WORD  = 5'(BLOCK_LEN / 8 - 1);
@@ -44,6 +44,11 @@ module chan_feed
   logic [3:0]               port_enable;
   logic [3:0][6:0]          port_address;
 
+  // ==========================================================================
+  // Read schedule
+  // ==========================================================================
+
+  // Slot phase: engine phase[2:0] of each group, SRAM parity phase[3]
   always_ff @(posedge clk) begin
     if (clear) begin
       phase <= '0;
@@ -51,10 +56,6 @@ module chan_feed
       phase <= phase + 4'd1;
     end
   end
-
-  // ==========================================================================
-  // Read schedule
-  // ==========================================================================
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [7:0]      member_active;

@@ -40,21 +40,25 @@ module clock_control
   // PREAMBLE is given in core cycles, and this unit counts cfg cycles.
   localparam int PREAMBLE_CYCLES = (PREAMBLE + 1) / 2;
 
-  // DIST idle and STAT drained must hold for this many cfg cycles before the
-  // gates close, to cover the last beat's trip from the checker into the
-  // statistics pre-counters.
+  // A stop lets the regions run for the latency N first, so every accepted
+  // beat has reached the checker, and then waits for DIST idle and STAT
+  // drained. These must hold for SETTLE_CYCLES cfg cycles in a row, to cover
+  // the last beat's trip from the checker into the statistics pre-counters.
+  localparam int FLUSH_CYCLES  = (LATENCY + 1) / 2;
   localparam int SETTLE_CYCLES = 4;
+  localparam int CLOSE_COUNT   = FLUSH_CYCLES + SETTLE_CYCLES - 1;
 
   // The regions stay open for this many cfg cycles after the core reset ends,
   // so the partitions see their clear fall through the band pipelines.
   localparam int TAIL_CYCLES = 4;
 
-  localparam int COUNT_BITS = $clog2(PREAMBLE_CYCLES + SETTLE_CYCLES + 1);
+  localparam int COUNT_BITS = $clog2(PREAMBLE_CYCLES + CLOSE_COUNT + 1);
   localparam int TAIL_BITS  = $clog2(TAIL_CYCLES + 1);
 
   logic                  reset_now;
   logic                  force_open;
   logic                  quiet;
+  logic                  closing;
   logic [COUNT_BITS-1:0] count;
   logic [TAIL_BITS-1:0]  tail;
   logic                  stat_settling;
@@ -99,6 +103,7 @@ module clock_control
   assign start_taken = start_request && state == IDLE && !reset_now && !core_reset;
   assign running     = state == RUNNING;
   assign quiet       = dist_idle && stat_drained && !swap_busy;
+  assign closing     = state == STOPPING && quiet && count == COUNT_BITS'(CLOSE_COUNT);
 
   always_ff @(posedge clk) begin
     if (reset_now) begin
@@ -133,9 +138,11 @@ module clock_control
           end
         end
         default: begin
-          if (!quiet) begin
-            count <= '0;
-          end else if (count == COUNT_BITS'(SETTLE_CYCLES - 1)) begin
+          if (count < COUNT_BITS'(FLUSH_CYCLES)) begin
+            count <= count + 1'b1;
+          end else if (!quiet) begin
+            count <= COUNT_BITS'(FLUSH_CYCLES);
+          end else if (count == COUNT_BITS'(CLOSE_COUNT)) begin
             state       <= IDLE;
             banks_final <= 1'b1;
             count       <= '0;
@@ -159,7 +166,7 @@ module clock_control
       region_enable <= '1;
     end else if (state == IDLE) begin
       region_enable <= {stat_open || stat_settling, 5'b0};
-    end else if (state == STOPPING && quiet && count == COUNT_BITS'(SETTLE_CYCLES - 1)) begin
+    end else if (closing) begin
       region_enable <= {stat_open, 5'b0};
     end else begin
       region_enable <= '1;

@@ -146,7 +146,12 @@ module host_regs
   logic [31:0]           missing_word_last;
   logic [31:0]           link_loss_last;
   logic                  lock_lost_last;
-  logic [1:0]            bank_ready_last;
+  logic [1:0]            ready_last;
+  logic [1:0]            ready;
+
+  // STAT raises a bank's ready only after a swap. Once a stop has drained,
+  // the active bank holds final results too, so it is reported ready as well.
+  assign ready = bank_ready | ({active_bank, !active_bank} & {2{banks_final}});
 
   // Core counters and toggles are compared with their value one cfg cycle
   // earlier, so an event is seen even when a counter steps twice in between.
@@ -155,7 +160,7 @@ module host_regs
     missing_word_last <= missing_word_count;
     link_loss_last    <= link_loss_count;
     lock_lost_last    <= lock_lost_toggle;
-    bank_ready_last   <= bank_ready;
+    ready_last   <= ready;
   end
 
   assign measuring = state[1];
@@ -164,7 +169,7 @@ module host_regs
   assign event_set[1] = measuring && missing_word_count != missing_word_last;
   assign event_set[2] = measuring && link_loss_count != link_loss_last;
   assign event_set[3] = measuring && lock_lost_toggle != lock_lost_last;
-  assign event_set[4] = !core_reset && (bank_ready & ~bank_ready_last) != 2'b00;
+  assign event_set[4] = !core_reset && (ready & ~ready_last) != 2'b00;
   assign event_set[5] = swap_late;
 
   assign event_clear = (write && word_address == EVENTS_ADDR && request_wstrb[0]) ? request_wdata[EVENT_BITS-1:0] : '0;
@@ -265,7 +270,7 @@ module host_regs
         read_data[2]   = banks_final;
         read_data[3]   = lock;
         read_data[4]   = active_bank;
-        read_data[6:5] = bank_ready;
+        read_data[6:5] = ready;
         read_data[7]   = stat_clocked;
       end
       EVENTS_ADDR: begin

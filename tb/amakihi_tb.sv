@@ -263,7 +263,7 @@ module amakihi_tb;
     end
   end
 
-  task automatic send_strobe(output logic [47:0] time_label);
+  task automatic send_strobe_body(output logic [47:0] time_label);
     int target;
     strobe_requests++;
     target = strobe_requests;
@@ -297,7 +297,7 @@ module amakihi_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case(input string name);
+  task automatic load_case_body(input string name);
     string stem;
     stem      = {case_dir, name};
     case_name = name;
@@ -647,21 +647,21 @@ module amakihi_tb;
       resp = RESP_DROPPED;
   endtask
 
-  task automatic read_register(input logic [15:0] addr, output logic [31:0] data);
+  task automatic read_register_body(input logic [15:0] addr, output logic [31:0] data);
     logic [1:0] resp;
     read_response(addr, data, resp);
     if (resp !== RESP_OKAY)
       fail($sformatf("read of %04h answered %b, not OKAY", addr, resp));
   endtask
 
-  task automatic write_register(input logic [15:0] addr, input logic [31:0] data);
+  task automatic write_register_body(input logic [15:0] addr, input logic [31:0] data);
     logic [1:0] resp;
     write_response(addr, data, resp);
     if (resp !== RESP_OKAY)
       fail($sformatf("write of %04h answered %b, not OKAY", addr, resp));
   endtask
 
-  task automatic check_register(input logic [15:0] addr, input logic [31:0] want,
+  task automatic check_register_body(input logic [15:0] addr, input logic [31:0] want,
                                 input logic [31:0] mask, input string what);
     logic [31:0] data;
     read_register(addr, data);
@@ -669,7 +669,7 @@ module amakihi_tb;
       fail($sformatf("%s (%04h) reads %08h, expected %08h under mask %08h", what, addr, data, want, mask));
   endtask
 
-  task automatic read_wide(input logic [15:0] addr, output logic [47:0] value);
+  task automatic read_wide_body(input logic [15:0] addr, output logic [47:0] value);
     logic [31:0] low;
     logic [31:0] high;
     read_register(addr, low);
@@ -683,7 +683,7 @@ module amakihi_tb;
     read_register(ADDR_STATUS, status);
   endtask
 
-  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value,
+  task automatic wait_status_body(input logic [31:0] mask, input logic [31:0] value,
                              input int limit, input string what);
     logic [31:0] status;
     int tries;
@@ -707,7 +707,7 @@ module amakihi_tb;
   longint stop_parity   = 0;
   int     active_bank   = 0;
 
-  task automatic stop_and_wait();
+  task automatic stop_and_wait_body();
     write_register(ADDR_CTRL, 32'h2);
     wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL");
   endtask
@@ -784,7 +784,7 @@ module amakihi_tb;
   longint stream_open  = 0;
   longint last_accept  = 0;
 
-  task automatic stream_beats(input longint open_cycle, input int first, input int count);
+  task automatic stream_beats_body(input longint open_cycle, input int first, input int count);
     longint due;
     int     beat;
     beat = first;
@@ -833,7 +833,7 @@ module amakihi_tb;
   // the measured opening of the ingress.
   bit data_checks = 1'b1;
 
-  task automatic start_case(input int count, input logic [31:0] config_bits, input bit write_targets);
+  task automatic start_case_body(input int count, input logic [31:0] config_bits, input bit write_targets);
     int writes;
     longint open_cycle;
     measurement_reset();
@@ -858,7 +858,7 @@ module amakihi_tb;
     join
   endtask
 
-  task automatic finish_case_outputs();
+  task automatic finish_case_outputs_body();
     wait_until_cycle(last_accept + latency + 100);
     if (beats_seen + beats_lost != beats_sent)
       fail($sformatf("%s: %0d beats sent, %0d came out, %0d lost", case_name, beats_sent, beats_seen, beats_lost));
@@ -893,7 +893,7 @@ module amakihi_tb;
     return addr;
   endfunction
 
-  task automatic read_bank_counters(input int bank);
+  task automatic read_bank_counters_body(input int bank);
     logic [15:0] offset;
     offset = 16'(32 * bank);
     read_wide(ADDR_SYMBOLS + offset, bank_symbols);
@@ -902,7 +902,7 @@ module amakihi_tb;
     read_wide(ADDR_DROPPED + offset, bank_dropped);
   endtask
 
-  task automatic read_bank_hist(input int bank, input int first, input int last, input bit with_high);
+  task automatic read_bank_hist_body(input int bank, input int first, input int last, input bit with_high);
     logic [15:0] addr;
     logic [31:0] low;
     logic [31:0] high;
@@ -981,7 +981,7 @@ module amakihi_tb;
   endfunction
 
   // Register list of the case, bank-relative, with the bank image read once
-  task automatic check_case_registers(input int bank);
+  task automatic check_case_registers_body(input int bank);
     logic [15:0] addr;
     logic [31:0] want;
     logic [31:0] mask;
@@ -1018,7 +1018,7 @@ module amakihi_tb;
   // end leaves the histogram out, for the short runs that follow resets.
   bit quick_end = 1'b0;
 
-  task automatic check_case_end(input bit use_model, input bit other_bank);
+  task automatic check_case_end_body(input bit use_model, input bit other_bank);
     logic [31:0] status;
     logic [31:0] data;
     logic [31:0] config_now;
@@ -1054,7 +1054,7 @@ module amakihi_tb;
   endtask
 
   // A whole case: START, stream, link-loss close, STOP and every check
-  task automatic run_case(input string name);
+  task automatic run_case_body(input string name);
     load_case(name);
     if (!case_ok)
       return;
@@ -1077,7 +1077,7 @@ module amakihi_tb;
     return 10'((32 + level[index % 4] + half[index / 4]) * 16);
   endfunction
 
-  task automatic check_reset_values(input bit cfg_domain, input bit core_domain);
+  task automatic check_reset_values_body(input bit cfg_domain, input bit core_domain);
     logic [31:0] data;
     check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     read_register(ADDR_PARAMS, data);
@@ -1139,7 +1139,7 @@ module amakihi_tb;
 
   // Holds each chosen reset for its minimum length and returns in the cfg_clk
   // slot in which the last one is released.
-  task automatic pulse_resets(input bit core, input bit cfg, input bit tb);
+  task automatic pulse_resets_body(input bit core, input bit cfg, input bit tb);
     realtime began;
     realtime core_length;
     realtime cfg_length;
@@ -1183,6 +1183,320 @@ module amakihi_tb;
       fail($sformatf("PARAMS gives N = %0d, outside 1 to 400", latency));
     if (latency < 1)
       latency = 1;
+  endtask
+
+  // ==========================================================================
+  // Routine calls
+  // ==========================================================================
+
+  // Verilator copies a task into every place that calls it, and these
+  // routines are called from many places. Each call therefore runs as a
+  // process started by one dispatcher, and the callers use short wrappers,
+  // which keeps the compiled bench small.
+  typedef enum int {
+    CALL_READ,
+    CALL_WRITE,
+    CALL_CHECK,
+    CALL_READ_WIDE,
+    CALL_WAIT_STATUS,
+    CALL_STOP,
+    CALL_PULSE_RESETS,
+    CALL_LOAD_CASE,
+    CALL_START_CASE,
+    CALL_FINISH_OUTPUTS,
+    CALL_CASE_END,
+    CALL_RUN_CASE,
+    CALL_RESET_VALUES,
+    CALL_BANK_COUNTERS,
+    CALL_BANK_HIST,
+    CALL_CASE_REGISTERS,
+    CALL_COLLECT,
+    CALL_LABELS,
+    CALL_STROBE,
+    CALL_WAIT_SWAP,
+    CALL_RESTORE_TARGETS,
+    CALL_RANDOM_ACTIVITY,
+    CALL_DRIVE_JUNK,
+    CALL_RANDOM_RESET,
+    CALL_STREAM_BEATS,
+    CALL_STOP_IN_TRAFFIC
+  } routine_t;
+
+  typedef struct {
+    routine_t    routine;
+    logic [63:0] arg0;
+    logic [63:0] arg1;
+    logic [63:0] arg2;
+    logic [63:0] arg3;
+    string       text;
+  } call_t;
+
+  call_t       call_queue  [$];
+  int          calls_posted  = 0;
+  int          calls_started = 0;
+  bit          call_done   [int];
+  logic [63:0] call_result [int];
+
+  task automatic call(input routine_t routine, input logic [63:0] arg0, input logic [63:0] arg1,
+                      input logic [63:0] arg2, input logic [63:0] arg3, input string text,
+                      output logic [63:0] result);
+    call_t request;
+    int    ticket;
+    request.routine = routine;
+    request.arg0    = arg0;
+    request.arg1    = arg1;
+    request.arg2    = arg2;
+    request.arg3    = arg3;
+    request.text    = text;
+    ticket          = calls_posted;
+    calls_posted++;
+    call_queue.push_back(request);
+    wait (call_done.exists(ticket));
+    result = call_result[ticket];
+    call_done.delete(ticket);
+    call_result.delete(ticket);
+  endtask
+
+  task automatic execute(input call_t request, input int ticket);
+    logic [31:0] word;
+    logic [47:0] wide;
+    logic [63:0] result;
+    result = '0;
+    case (request.routine)
+      CALL_READ: begin
+          read_register_body(request.arg0[15:0], word);
+          result = 64'(word);
+        end
+      CALL_WRITE: begin
+          write_register_body(request.arg0[15:0], request.arg1[31:0]);
+        end
+      CALL_CHECK: begin
+          check_register_body(request.arg0[15:0], request.arg1[31:0], request.arg2[31:0], request.text);
+        end
+      CALL_READ_WIDE: begin
+          read_wide_body(request.arg0[15:0], wide);
+          result = 64'(wide);
+        end
+      CALL_WAIT_STATUS: begin
+          wait_status_body(request.arg0[31:0], request.arg1[31:0], int'(request.arg2), request.text);
+        end
+      CALL_STOP: begin
+          stop_and_wait_body();
+        end
+      CALL_PULSE_RESETS: begin
+          pulse_resets_body(request.arg0[0], request.arg1[0], request.arg2[0]);
+        end
+      CALL_LOAD_CASE: begin
+          load_case_body(request.text);
+        end
+      CALL_START_CASE: begin
+          start_case_body(int'(request.arg0), request.arg1[31:0], request.arg2[0]);
+        end
+      CALL_FINISH_OUTPUTS: begin
+          finish_case_outputs_body();
+        end
+      CALL_CASE_END: begin
+          check_case_end_body(request.arg0[0], request.arg1[0]);
+        end
+      CALL_RUN_CASE: begin
+          run_case_body(request.text);
+        end
+      CALL_RESET_VALUES: begin
+          check_reset_values_body(request.arg0[0], request.arg1[0]);
+        end
+      CALL_BANK_COUNTERS: begin
+          read_bank_counters_body(int'(request.arg0));
+        end
+      CALL_BANK_HIST: begin
+          read_bank_hist_body(int'(request.arg0), int'(request.arg1), int'(request.arg2), request.arg3[0]);
+        end
+      CALL_CASE_REGISTERS: begin
+          check_case_registers_body(int'(request.arg0));
+        end
+      CALL_COLLECT: begin
+          collect_interval_body(int'(request.arg0), request.arg1[31:0], request.text);
+        end
+      CALL_LABELS: begin
+          check_labels_body(int'(request.arg0), request.arg1[31:0], request.arg2[47:0], request.text);
+        end
+      CALL_STROBE: begin
+          send_strobe_body(wide);
+          result = 64'(wide);
+        end
+      CALL_WAIT_SWAP: begin
+          wait_swap_body(int'(request.arg0));
+        end
+      CALL_RESTORE_TARGETS: begin
+          restore_targets_body();
+        end
+      CALL_RANDOM_ACTIVITY: begin
+          random_activity_body(longint'(request.arg0));
+        end
+      CALL_DRIVE_JUNK: begin
+          drive_junk_body(longint'(request.arg0));
+        end
+      CALL_RANDOM_RESET: begin
+          reset_from_random_state_body(request.arg0[0], request.arg1[0], request.arg2[0], request.text);
+        end
+      CALL_STREAM_BEATS: begin
+          stream_beats_body(longint'(request.arg0), int'(request.arg1), int'(request.arg2));
+        end
+      CALL_STOP_IN_TRAFFIC: begin
+          stop_in_traffic_body(longint'(request.arg0));
+        end
+    endcase
+    call_result[ticket] = result;
+    call_done[ticket]   = 1'b1;
+  endtask
+
+  initial begin
+    call_t request;
+    forever begin
+      wait (call_queue.size() != 0);
+      request = call_queue.pop_front();
+      fork
+        automatic call_t job    = request;
+        automatic int    number = calls_started;
+        execute(job, number);
+      join_none
+      calls_started++;
+    end
+  end
+
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] data);
+    logic [63:0] result;
+    call(CALL_READ, 64'(addr), 64'h0, 64'h0, 64'h0, "", result);
+    data = result[31:0];
+  endtask
+
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] data);
+    logic [63:0] result;
+    call(CALL_WRITE, 64'(addr), 64'(data), 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic check_register(input logic [15:0] addr, input logic [31:0] want,
+                              input logic [31:0] mask, input string what);
+    logic [63:0] result;
+    call(CALL_CHECK, 64'(addr), 64'(want), 64'(mask), 64'h0, what, result);
+  endtask
+
+  task automatic read_wide(input logic [15:0] addr, output logic [47:0] value);
+    logic [63:0] result;
+    call(CALL_READ_WIDE, 64'(addr), 64'h0, 64'h0, 64'h0, "", result);
+    value = result[47:0];
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value,
+                           input int limit, input string what);
+    logic [63:0] result;
+    call(CALL_WAIT_STATUS, 64'(mask), 64'(value), 64'(limit), 64'h0, what, result);
+  endtask
+
+  task automatic stop_and_wait();
+    logic [63:0] result;
+    call(CALL_STOP, 64'h0, 64'h0, 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic pulse_resets(input bit core, input bit cfg, input bit tb);
+    logic [63:0] result;
+    call(CALL_PULSE_RESETS, 64'(core), 64'(cfg), 64'(tb), 64'h0, "", result);
+  endtask
+
+  task automatic load_case(input string name);
+    logic [63:0] result;
+    call(CALL_LOAD_CASE, 64'h0, 64'h0, 64'h0, 64'h0, name, result);
+  endtask
+
+  task automatic start_case(input int count, input logic [31:0] config_bits, input bit write_targets);
+    logic [63:0] result;
+    call(CALL_START_CASE, 64'(count), 64'(config_bits), 64'(write_targets), 64'h0, "", result);
+  endtask
+
+  task automatic finish_case_outputs();
+    logic [63:0] result;
+    call(CALL_FINISH_OUTPUTS, 64'h0, 64'h0, 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic check_case_end(input bit use_model, input bit other_bank);
+    logic [63:0] result;
+    call(CALL_CASE_END, 64'(use_model), 64'(other_bank), 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic run_case(input string name);
+    logic [63:0] result;
+    call(CALL_RUN_CASE, 64'h0, 64'h0, 64'h0, 64'h0, name, result);
+  endtask
+
+  task automatic check_reset_values(input bit cfg_domain, input bit core_domain);
+    logic [63:0] result;
+    call(CALL_RESET_VALUES, 64'(cfg_domain), 64'(core_domain), 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic read_bank_counters(input int bank);
+    logic [63:0] result;
+    call(CALL_BANK_COUNTERS, 64'(bank), 64'h0, 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic read_bank_hist(input int bank, input int first, input int last, input bit with_high);
+    logic [63:0] result;
+    call(CALL_BANK_HIST, 64'(bank), 64'(first), 64'(last), 64'(with_high), "", result);
+  endtask
+
+  task automatic check_case_registers(input int bank);
+    logic [63:0] result;
+    call(CALL_CASE_REGISTERS, 64'(bank), 64'h0, 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic collect_interval(input int bank, input logic [31:0] interval, input string what);
+    logic [63:0] result;
+    call(CALL_COLLECT, 64'(bank), 64'(interval), 64'h0, 64'h0, what, result);
+  endtask
+
+  task automatic check_labels(input int bank, input logic [31:0] interval, input logic [47:0] label,
+                              input string what);
+    logic [63:0] result;
+    call(CALL_LABELS, 64'(bank), 64'(interval), 64'(label), 64'h0, what, result);
+  endtask
+
+  task automatic send_strobe(output logic [47:0] time_label);
+    logic [63:0] result;
+    call(CALL_STROBE, 64'h0, 64'h0, 64'h0, 64'h0, "", result);
+    time_label = result[47:0];
+  endtask
+
+  task automatic wait_swap(input int old_bank);
+    logic [63:0] result;
+    call(CALL_WAIT_SWAP, 64'(old_bank), 64'h0, 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic restore_targets();
+    logic [63:0] result;
+    call(CALL_RESTORE_TARGETS, 64'h0, 64'h0, 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic random_activity(input longint cycles);
+    logic [63:0] result;
+    call(CALL_RANDOM_ACTIVITY, 64'(cycles), 64'h0, 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic drive_junk(input longint cycles);
+    logic [63:0] result;
+    call(CALL_DRIVE_JUNK, 64'(cycles), 64'h0, 64'h0, 64'h0, "", result);
+  endtask
+
+  task automatic reset_from_random_state(input bit core, input bit cfg, input bit tb, input string what);
+    logic [63:0] result;
+    call(CALL_RANDOM_RESET, 64'(core), 64'(cfg), 64'(tb), 64'h0, what, result);
+  endtask
+
+  task automatic stream_beats(input longint open_cycle, input int first, input int count);
+    logic [63:0] result;
+    call(CALL_STREAM_BEATS, 64'(open_cycle), 64'(first), 64'(count), 64'h0, "", result);
+  endtask
+
+  task automatic stop_in_traffic(input longint after);
+    logic [63:0] result;
+    call(CALL_STOP_IN_TRAFFIC, 64'(after), 64'h0, 64'h0, 64'h0, "", result);
   endtask
 
   // ==========================================================================
@@ -1289,7 +1603,7 @@ module amakihi_tb;
   longint swap_bits;
   longint swap_dropped;
 
-  task automatic wait_swap(input int old_bank);
+  task automatic wait_swap_body(input int old_bank);
     logic [31:0] mask;
     logic [31:0] value;
     mask  = 32'h10 | (32'h20 << old_bank);
@@ -1297,7 +1611,7 @@ module amakihi_tb;
     wait_status(mask, value, 4000, $sformatf("swap away from bank %0d with the bank ready", old_bank));
   endtask
 
-  task automatic check_labels(input int bank, input logic [31:0] interval, input logic [47:0] label,
+  task automatic check_labels_body(input int bank, input logic [31:0] interval, input logic [47:0] label,
                               input string what);
     logic [47:0] value;
     check_register(ADDR_BANK_INTERVAL + 16'(16 * bank), interval, 32'hFFFF_FFFF, {what, ": bank interval"});
@@ -1306,7 +1620,7 @@ module amakihi_tb;
       fail($sformatf("%s: bank %0d start time %012h, strobe was at %012h", what, bank, value, label));
   endtask
 
-  task automatic collect_interval(input int bank, input logic [31:0] interval, input string what);
+  task automatic collect_interval_body(input int bank, input logic [31:0] interval, input string what);
     check_register(ADDR_BANK_INTERVAL + 16'(16 * bank), interval, 32'hFFFF_FFFF, {what, ": bank interval"});
     read_bank_counters(bank);
     read_bank_hist(bank, 0, 63, 1'b0);
@@ -1456,7 +1770,7 @@ module amakihi_tb;
   // Tests: stop and start
   // ==========================================================================
 
-  task automatic stop_in_traffic(input longint after);
+  task automatic stop_in_traffic_body(input longint after);
     wait (streaming);
     wait_core(after);
     optional_now = 1'b1;
@@ -1704,7 +2018,7 @@ module amakihi_tb;
   // ==========================================================================
 
   // Register traffic, strobes and histogram reads in random order
-  task automatic random_activity(input longint cycles);
+  task automatic random_activity_body(input longint cycles);
     logic [31:0] data;
     logic [1:0]  resp;
     longint      stop_at;
@@ -1725,7 +2039,7 @@ module amakihi_tb;
       cfg_slot();
   endtask
 
-  task automatic drive_junk(input longint cycles);
+  task automatic drive_junk_body(input longint cycles);
     repeat (cycles) begin
       core_slot();
       smp_valid = 1'($urandom);
@@ -1735,7 +2049,7 @@ module amakihi_tb;
     smp_valid = 1'b0;
   endtask
 
-  task automatic restore_targets();
+  task automatic restore_targets_body();
     write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
     wait_status(32'h80, 32'h80, 400, "STAT_CLOCKED");
     for (int i = 0; i < 16; i++)
@@ -1744,7 +2058,7 @@ module amakihi_tb;
   endtask
 
   // Random state with traffic, then the chosen resets at their minimum length
-  task automatic reset_from_random_state(input bit core, input bit cfg, input bit tb, input string what);
+  task automatic reset_from_random_state_body(input bit core, input bit cfg, input bit tb, input string what);
     logic [31:0] interval;
     logic [31:0] config_value;
     logic [31:0] events;
@@ -1932,6 +2246,102 @@ module amakihi_tb;
   // ==========================================================================
 
   realtime watchdog_ns = 400000.0;
+  bit      test_go       = 1'b0;
+  bit      test_finished = 1'b0;
+
+  // One process per test keeps each test's code in its own function of the
+  // compiled bench, which keeps the C++ build short.
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "nominal") begin
+      test_nominal();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "adapt") begin
+      test_adapt();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_access") begin
+      test_reset_access();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "swaps") begin
+      test_swaps();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "stopstart") begin
+      test_stopstart();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "contract") begin
+      test_contract();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "stat_stopped") begin
+      test_stat_stopped();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "resets") begin
+      test_resets();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "prbs") begin
+      test_prbs();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    case (test_name)
+      "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart",
+      "contract", "stat_stopped", "resets", "prbs": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_finished = 1'b1;
+      end
+    endcase
+  end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1943,19 +2353,8 @@ module amakihi_tb;
     check_reset_values(1'b1, 1'b1);
     measure_offsets();
 
-    case (test_name)
-      "workload":     test_workload();
-      "nominal":      test_nominal();
-      "adapt":        test_adapt();
-      "reset_access": test_reset_access();
-      "swaps":        test_swaps();
-      "stopstart":    test_stopstart();
-      "contract":     test_contract();
-      "stat_stopped": test_stat_stopped();
-      "resets":       test_resets();
-      "prbs":         test_prbs();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_go = 1'b1;
+    wait (test_finished);
 
     repeat (8)
       cfg_slot();

@@ -1,6 +1,6 @@
 // ============================================================================
 // axi_lite_master.sv
-// AXI4-Lite host tasks for the testbench
+// AXI4-Lite host for the testbench
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -30,30 +30,28 @@ module axi_lite_master (
 );
 
   // ==========================================================================
-  // Settings
+  // Settings and records
   // ==========================================================================
 
-  // Drive 10% after the rising edge and sample 30% after it, so neither
-  // races the edge or the combinational settling of the slave.
-  realtime drive_delay   = 0.2;
-  realtime sample_delay  = 0.4;
-  int      timeout       = 4000;
-  bit      backpressure  = 1'b1;
+  // Drive 10% of the period after the rising edge and sample 20% later, so
+  // neither races the edge or the slave's combinational settling.
+  realtime drive_delay     = 0.2;
+  realtime sample_delay    = 0.4;
+  int      timeout         = 4000;
+  bit      backpressure    = 1'b1;
 
-  // Handshake records for callers that align to a write
-  longint  write_cycle   = 0;
-  int      write_count   = 0;
-  longint  read_cycle    = 0;
+  longint  write_cycle     = 0;
+  int      write_count     = 0;
   int      protocol_errors = 0;
-  int      timeouts      = 0;
+  bit      checks_on       = 1'b0;
 
-  // A host reset drops the transfer in flight, so the tasks give it up
+  // A host reset drops the transfer in flight, so the transfer is given up
   // without a response while 'abort' is set.
-  bit      abort         = 1'b0;
-  bit      abandoned     = 1'b0;
-  bit      busy          = 1'b0;
-  bit      read_open     = 1'b0;
-  bit      write_open    = 1'b0;
+  bit      abort           = 1'b0;
+  bit      abandoned       = 1'b0;
+
+  bit      read_open       = 1'b0;
+  bit      write_open      = 1'b0;
 
   initial begin
     awaddr  = '0;
@@ -74,15 +72,62 @@ module axi_lite_master (
     sample_delay = period * 0.2;
   endtask
 
+  // ==========================================================================
+  // Requests
+  // ==========================================================================
+
+  // Callers post one transfer at a time and wait for it. One process runs
+  // every transfer, so the handshake code exists once in the compiled bench.
+  int          posted         = 0;
+  int          served         = 0;
+  bit          request_write  = 1'b0;
+  logic [15:0] request_addr   = '0;
+  logic [31:0] request_data   = '0;
+  logic [3:0]  request_strb   = '0;
+  logic [31:0] reply_data     = '0;
+  logic [1:0]  reply_resp     = '0;
+  bit          reply_timeout  = 1'b0;
+  bit          reply_dropped  = 1'b0;
+
+  // Called in a drive slot, the valid signals rise in that same slot, so a
+  // caller can present a transfer in the first cycle after a reset.
+  task automatic transfer(input bit write_access, input logic [15:0] addr, input logic [31:0] data,
+                          input logic [3:0] strb, output logic [31:0] read_data,
+                          output logic [1:0] resp, output bit timed_out);
+    int ticket;
+    while (posted != served)
+      wait (posted == served);
+    request_write = write_access;
+    request_addr  = addr;
+    request_data  = data;
+    request_strb  = strb;
+    posted++;
+    ticket = posted;
+    wait (served == ticket);
+    read_data = reply_data;
+    resp      = reply_resp;
+    timed_out = reply_timeout;
+    abandoned = reply_dropped;
+  endtask
+
+  task automatic write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                       output logic [1:0] resp, output bit timed_out);
+    logic [31:0] unused;
+    transfer(1'b1, addr, data, strb, unused, resp, timed_out);
+  endtask
+
+  task automatic read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                      output bit timed_out);
+    transfer(1'b0, addr, 32'h0, 4'h0, data, resp, timed_out);
+  endtask
+
+  // ==========================================================================
+  // Transfer engine
+  // ==========================================================================
+
   task automatic slot();
     @(posedge clk);
     #(drive_delay);
-  endtask
-
-  task automatic acquire();
-    while (busy)
-      slot();
-    busy = 1'b1;
   endtask
 
   task automatic random_wait();
@@ -94,139 +139,93 @@ module axi_lite_master (
       slot();
   endtask
 
-  // ==========================================================================
-  // Write
-  // ==========================================================================
-
-  // Called in a drive slot; returns in a drive slot. AWVALID and WVALID are
-  // raised together in the calling slot, so a caller can present a transfer
-  // in the first cycle after a reset.
-  task automatic write(input logic [15:0] addr, input logic [31:0] data,
-                       input logic [3:0] strb, output logic [1:0] resp,
-                       output bit timed_out);
-    bit aw_done;
-    bit w_done;
-    bit aw_take;
-    bit w_take;
-    bit b_take;
+  initial begin
+    bit address_done;
+    bit data_done;
+    bit address_take;
+    bit data_take;
+    bit response_take;
     int cycles;
 
-    acquire();
-    timed_out  = 1'b0;
-    resp       = 2'b00;
-    awaddr     = addr;
-    awprot     = 3'b000;
-    awvalid    = 1'b1;
-    wdata      = data;
-    wstrb      = strb;
-    wvalid     = 1'b1;
-    write_open = 1'b1;
-    aw_done    = 1'b0;
-    w_done     = 1'b0;
-    cycles     = 0;
+    forever begin
+      wait (posted != served);
+      reply_data    = '0;
+      reply_resp    = 2'b00;
+      reply_timeout = 1'b0;
+      address_done  = 1'b0;
+      data_done     = 1'b0;
+      response_take = 1'b0;
+      cycles        = 0;
 
-    abandoned  = 1'b0;
-    while (!(aw_done && w_done) && !timed_out && !abort) begin
-      #(sample_delay);
-      aw_take = awvalid && awready;
-      w_take  = wvalid && wready;
-      slot();
-      if (aw_take) begin
-        awvalid = 1'b0;
-        aw_done = 1'b1;
+      // Address and data phases
+      if (request_write) begin
+        awaddr     = request_addr;
+        awprot     = 3'b000;
+        awvalid    = 1'b1;
+        wdata      = request_data;
+        wstrb      = request_strb;
+        wvalid     = 1'b1;
+        write_open = 1'b1;
+      end else begin
+        araddr    = request_addr;
+        arprot    = 3'b000;
+        arvalid   = 1'b1;
+        read_open = 1'b1;
+        data_done = 1'b1;
       end
-      if (w_take) begin
-        wvalid = 1'b0;
-        w_done = 1'b1;
+      while (!(address_done && data_done) && !reply_timeout && !abort) begin
+        #(sample_delay);
+        address_take = request_write ? (awvalid && awready) : (arvalid && arready);
+        data_take    = wvalid && wready;
+        slot();
+        if (address_take) begin
+          awvalid      = 1'b0;
+          arvalid      = 1'b0;
+          address_done = 1'b1;
+        end
+        if (data_take) begin
+          wvalid    = 1'b0;
+          data_done = 1'b1;
+        end
+        cycles++;
+        if (cycles > timeout)
+          reply_timeout = 1'b1;
       end
-      cycles++;
-      if (cycles > timeout)
-        timed_out = 1'b1;
-    end
-    if (!abort) begin
-      write_cycle = core_cycle;
-      write_count++;
-      random_wait();
-    end
-    bready = 1'b1;
-    b_take = 1'b0;
-    cycles = 0;
-    while (!b_take && !timed_out && !abort) begin
-      #(sample_delay);
-      b_take = bvalid;
-      if (b_take)
-        resp = bresp;
-      slot();
-      cycles++;
-      if (cycles > timeout)
-        timed_out = 1'b1;
-    end
-    abandoned  = abort && !b_take;
-    bready     = 1'b0;
-    awvalid    = 1'b0;
-    wvalid     = 1'b0;
-    write_open = 1'b0;
-    if (timed_out)
-      timeouts++;
-    busy = 1'b0;
-  endtask
-
-  // ==========================================================================
-  // Read
-  // ==========================================================================
-
-  task automatic read(input logic [15:0] addr, output logic [31:0] data,
-                      output logic [1:0] resp, output bit timed_out);
-    bit ar_take;
-    bit r_take;
-    int cycles;
-
-    acquire();
-    timed_out = 1'b0;
-    data      = '0;
-    resp      = 2'b00;
-    araddr    = addr;
-    arprot    = 3'b000;
-    arvalid   = 1'b1;
-    read_open = 1'b1;
-    cycles    = 0;
-    ar_take   = 1'b0;
-
-    abandoned = 1'b0;
-    while (!ar_take && !timed_out && !abort) begin
-      #(sample_delay);
-      ar_take = arready;
-      slot();
-      cycles++;
-      if (cycles > timeout)
-        timed_out = 1'b1;
-    end
-    arvalid    = 1'b0;
-    read_cycle = core_cycle;
-    if (!abort)
-      random_wait();
-    rready = 1'b1;
-    r_take = 1'b0;
-    cycles = 0;
-    while (!r_take && !timed_out && !abort) begin
-      #(sample_delay);
-      r_take = rvalid;
-      if (r_take) begin
-        data = rdata;
-        resp = rresp;
+      if (request_write && !abort) begin
+        write_cycle = core_cycle;
+        write_count++;
       end
-      slot();
-      cycles++;
-      if (cycles > timeout)
-        timed_out = 1'b1;
+
+      // Response phase
+      if (!abort)
+        random_wait();
+      bready = request_write;
+      rready = !request_write;
+      cycles = 0;
+      while (!response_take && !reply_timeout && !abort) begin
+        #(sample_delay);
+        response_take = request_write ? bvalid : rvalid;
+        if (response_take) begin
+          reply_resp = request_write ? bresp : rresp;
+          reply_data = request_write ? 32'h0 : rdata;
+        end
+        slot();
+        cycles++;
+        if (cycles > timeout)
+          reply_timeout = 1'b1;
+      end
+
+      reply_dropped = abort && !response_take;
+      awvalid       = 1'b0;
+      wvalid        = 1'b0;
+      arvalid       = 1'b0;
+      bready        = 1'b0;
+      rready        = 1'b0;
+      write_open    = 1'b0;
+      read_open     = 1'b0;
+      served++;
     end
-    abandoned = abort && !r_take;
-    rready    = 1'b0;
-    read_open = 1'b0;
-    if (timed_out)
-      timeouts++;
-    busy = 1'b0;
-  endtask
+  end
 
   // ==========================================================================
   // Protocol checks
@@ -241,26 +240,25 @@ module axi_lite_master (
   logic        last_rready = 1'b0;
   logic [31:0] last_rdata  = '0;
   logic [1:0]  last_rresp  = '0;
-  bit          checks_on   = 1'b0;
 
   always @(posedge clk) begin
     #(drive_delay + sample_delay);
-    if (checks_on) begin
+    if (checks_on && !abort) begin
       if (bvalid === 1'b1 && !write_open) begin
         protocol_errors++;
-        $display("AXI PROTOCOL: BVALID with no write open at %0t", $realtime);
+        $display("AXI protocol: BVALID with no write open at %0t", $realtime);
       end
       if (rvalid === 1'b1 && !read_open) begin
         protocol_errors++;
-        $display("AXI PROTOCOL: RVALID with no read open at %0t", $realtime);
+        $display("AXI protocol: RVALID with no read open at %0t", $realtime);
       end
       if (last_bvalid && !last_bready && (bvalid !== 1'b1 || bresp !== last_bresp)) begin
         protocol_errors++;
-        $display("AXI PROTOCOL: B channel changed before BREADY at %0t", $realtime);
+        $display("AXI protocol: B channel changed before BREADY at %0t", $realtime);
       end
       if (last_rvalid && !last_rready && (rvalid !== 1'b1 || rdata !== last_rdata || rresp !== last_rresp)) begin
         protocol_errors++;
-        $display("AXI PROTOCOL: R channel changed before RREADY at %0t", $realtime);
+        $display("AXI protocol: R channel changed before RREADY at %0t", $realtime);
       end
     end
     last_bvalid = bvalid;

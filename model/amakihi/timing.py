@@ -42,7 +42,7 @@ START_TO_SYMBOL = {6: 21, 7: 21, 8: 21, 9: 21, 10: 21}
 # Symbol at the engine input to the cycle the half that ends with it may
 # take its return slot: input and metric registers, one step, 15 symbols of
 # survivor, decision and packing registers
-HALF_READY = 20
+HALF_READY = 22
 
 # A target on the partition's tgt_ pins in cycle V is copied by a start with
 # S > V, so a write can land one cycle before the start and still count
