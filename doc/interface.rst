@@ -67,8 +67,8 @@ against the 100 MHz scan clock.
 3.1 Clocks and resets
 ---------------------
 
-The clock and reset ports are listed in the table below. The clocks and the
-reset sequence are specified in the specification, sections 8.1 and 8.5.
+The clock and reset ports are listed in the table below. Clocking and reset
+are described in sections 8.1 and 8.5 of the specification.
 
 ==============  ===  =====  ==============================================================
 Port            Dir  Width  Description
@@ -185,7 +185,7 @@ The scan ports are listed in the table below.
 Port            Dir  Width  Description
 ==============  ===  =====  ==============================================================
 ``scan_en``     in   1      shift enable, drives the test enable of all six regional gates
-``scan_in``     in   40     chain inputs, ``[8p+7:8p]`` to partition ``p``, 39 to 32 for the top
+``scan_in``     in   40     chain inputs, ``[8p+7:8p]`` to partition ``p``, 39 to 32 unused in the RTL
 ``scan_out``    out  40     chain outputs
 ==============  ===  =====  ==============================================================
 
@@ -241,7 +241,7 @@ Input in cycle ``t``                        Result
 ``sw_we``, ``sw_addr``, ``sw_data``         word in the SRAM from cycle ``t+2``
 ``tgt_valid``                               target file holds the value from cycle ``t+2``
 ``sw_start``, engine free                   engine starts in cycle ``t+2``
-``sw_start``, engine busy or pending        ``dr_overrun`` pulse in cycle ``t+2`` (see below)
+``sw_start``, late start (see below)        ``dr_overrun`` pulse in cycle ``t+2``
 ``sw_start``                                half ``u`` of word ``w`` on ``dr_*`` in cycle ``t + 76 + 32w + 16u + d``
 ==========================================  ==================================================
 
@@ -342,8 +342,8 @@ core reset is given in section 7.
 -------
 
 Addresses are byte addresses of 32-bit words. The registers are listed in the
-table below. The column Cleared gives the resets that return a register to its
-reset value (cfg includes core, because the cfg reset also resets the core).
+table below. The column "Cleared by" gives the resets that return a register to
+its reset value (a cfg reset also resets the core, so it clears "core" entries too).
 Read-only counters whose region is stopped read their held value.
 
 =================  =========================  ======  ==============  ========================================
@@ -446,16 +446,18 @@ Bits   Field             Meaning
 2      BANKS_FINAL       a stop sequence has ended, both banks are final
 3      LOCK              the checker is in lock
 4      ACTIVE_BANK       bank that collects the current interval
-5      BANK0_READY       bank 0 holds a finished, fully drained interval
-6      BANK1_READY       bank 1 holds a finished, fully drained interval
+5      BANK0_READY       bank 0 holds a finished interval that has fully drained
+6      BANK1_READY       bank 1 holds a finished interval that has fully drained
 7      STAT_CLOCKED      the statistics region is clocked and out of core reset
 =====  ================  ====================================================================
 
 A core reset returns every field to 0. ``STAT_CLOCKED`` is then 1 from the end
 of the reset until the statistics region has written both banks, about 260 core
 cycles, and 0 afterwards unless ``STAT_OPEN`` is set. ``BANKS_FINAL`` falls at
-the next START. After a stop, the active bank keeps its ``READY`` bit at 0, and
-``BANKS_FINAL`` marks it as final.
+the next START. The active bank reads ready only while ``BANKS_FINAL`` is 1,
+because its interval is then final. At a START its ``READY`` bit falls with
+``BANKS_FINAL`` and rises again four core cycles later, when the start swap
+has made the other bank active.
 
 6.4 EVENTS and IRQ_ENABLE
 -------------------------
@@ -477,7 +479,8 @@ Bit    Event           Set when
 Each source is compared with its value one ``cfg_clk`` cycle earlier, so a
 counter that steps more than once in that time sets its bit once. Writing 1 to
 a bit with ``WSTRB[0] = 1`` clears it, and writing 0 leaves it. A bit that is
-set in the cycle it is cleared stays set. ``BANK_READY`` is also set at every
+set in the cycle it is cleared stays set. ``BANK_READY`` is set after every
+swap once the old bank has drained, when a stop sequence ends, and at every
 START, when the bank holding the previous results becomes ready.
 ``IRQ_ENABLE`` is written from byte 0.
 
@@ -621,9 +624,10 @@ active again.
 8.4 After a STOP
 ----------------
 
-The stop sequence ends with ``STATE`` IDLE and ``BANKS_FINAL`` 1. The active
-bank holds the last interval and the other bank the interval before it. Labels
-and counters are read at any time. Histogram reads need ``STAT_OPEN`` set, and
+The stop sequence ends with ``STATE`` IDLE and ``BANKS_FINAL`` 1, at least
+``N + 10`` core cycles after the STOP handshake, and sets ``BANK_READY``. The
+active bank holds the last interval and the other bank the interval before it,
+and both read ready. Labels and counters are read at any time. Histogram reads need ``STAT_OPEN`` set, and
 are refused with SLVERR otherwise. Both banks keep their contents until the
 next START, which keeps the last interval in its bank, marks that bank ready
 and begins in the other.

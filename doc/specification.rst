@@ -99,7 +99,7 @@ The SRAM order therefore repeats 2, 3, 0, 1 for the whole block.
 
 The sample pins are registered every cycle. The cycle in which beat ``b`` is
 held in this pin register is called ``a_b``, and every latency in this
-document counts from it. The beat is accepted in cycle ``a_b + 1`` when
+document counts from it. The beat is accepted in that cycle when
 ``smp_valid`` is 1 and the measurement is running (section 8.3). Beats are
 refused during core reset, during the start preamble and after a stop request.
 
@@ -463,16 +463,20 @@ queue one cycle later. When the queue is full, the whole bundle is dropped and
 its events are counted. The flush drains the oldest bundle's events in order
 by read-modify-write on the active bank's SRAM: a read, then a write two cycles
 later of ``(touched ? old : 0) + count``. Back to back this gives two events in
-four cycles. A word's first update in an interval writes instead of adding,
-because a touched bitmap of 256 bits per bank records which words belong to
-the current interval. A read of an untouched word returns 0, so a bank needs no
-clearing pass. After a core reset both banks are written as untouched in 256
-cycles before any other port operation.
+four cycles. A word's first update in an interval writes instead of adding.
+Each SRAM word carries, in bits 56 to 48, a written flag and the 8-bit number
+of the bank activation that last wrote it, so a word is touched only when its
+number equals the bank's current one. A read of an untouched word returns 0,
+and a bank needs no clearing pass. Each activation also rewrites one word as
+untouched (the refresh write, which steps through the 256 words), so a word
+left alone for 256 activations can never match a wrapped activation number.
+After a core reset both banks are written as untouched in 256 cycles before
+any other port operation.
 
 6.4 Swap, drain and bank ready
 ------------------------------
 
-The cfg side sends a swap request for every timebase interval (section 8.5).
+The cfg side sends a swap request for every timebase interval (section 8.4).
 The statistics region takes it in the first cycle it sees it, whether or not a
 beat is present, and a beat in that cycle counts wholly in the new interval.
 The new active bank starts with zero flip-flop counters, an empty touched map
@@ -535,7 +539,7 @@ table below.
 Clock       Pin                         Period   Drives
 ==========  ==========================  =======  ====================================================
 core_clk    ``core_clk``                1.0 ns   every datapath flip-flop and SRAM, through six gates
-cfg_clk     ``cfg_clk``                 2.0 ns   host interface, registers, clock control, reset synchronizers
+cfg_clk     ``cfg_clk``                 2.0 ns   host interface, registers, clock control, cfg and core reset synchronizers
 tb_clk      ``tb_clk``                  6.4 ns   capture of ``tb_strobe`` and ``tb_time``
 scan_clk    all three pins              10.0 ns  every scan flip-flop, in shift only
 ==========  ==========================  =======  ====================================================
@@ -642,19 +646,19 @@ the address handshake of the ``CTRL`` write completes, offsets count
 ``core_clk`` edges after it, and ``cfg_clk`` edges fall on even offsets. The
 start sequence is listed in the table below.
 
-================  ========================================================================
-Edge              START in IDLE
-================  ========================================================================
-``h+2``           ``meas_clear`` and all six enables rise, STATE is STARTING,
-                  ``INTERVAL`` counts up
-``h+3``           first gated edge of every region, DIST and STAT clear for two cycles
-``h+4``           ``meas_clear`` falls, the write response is valid, start-time request
-``h+5``           STAT takes the start swap (``ACTIVE_BANK`` toggles), first preamble target
-``h+6``           the bank holding the previous results is ready
-``h+5`` to 20     preamble of targets 0 to 15, in every partition's target file by ``h+24``
-``h+26``          ``meas_run`` rises, STATE is RUNNING
-``h+27``          first cycle in which a beat in the pin register is accepted
-================  ========================================================================
+====================  ==========================================================================
+Edge                  START in IDLE
+====================  ==========================================================================
+``h+2``               ``meas_clear`` and all six enables rise, STATE is STARTING,
+                      ``INTERVAL`` counts up
+``h+3``               first gated edge of every region, DIST and STAT clear for two cycles
+``h+4``               ``meas_clear`` falls, the write response is valid, start-time request
+``h+5``               STAT takes the start swap (``ACTIVE_BANK`` toggles), first preamble target
+``h+6``               the bank holding the previous results is ready
+``h+5`` to ``h+20``   preamble of targets 0 to 15, in every partition's target file by ``h+24``
+``h+26``              ``meas_run`` rises, STATE is RUNNING
+``h+27``              first cycle in which a beat in the pin register is accepted
+====================  ==========================================================================
 
 The clear reaches the partitions through the dealer's ``sw_clear`` register,
 one cycle after DIST, and CH2 and CH3 one cycle later again. Clock control
@@ -666,7 +670,7 @@ counters (*Amakihi-BERT Ports and Registers*, section 6.1), and it keeps the
 target accumulators.
 
 The stop sequence is listed in the table below, with ``a`` the pin-register
-cycle of the last accepted beat.
+cycle of the last accepted beat (``a <= h+2``).
 
 ===============  ========================================================================
 Edge             STOP in RUNNING
@@ -675,18 +679,22 @@ Edge             STOP in RUNNING
 ``h+3``          the ingress refuses beats and closes an open block with its start command
 ``a+N``          last output beat
 ``a+N+2``        DIST reports idle
+``h+268``        first ``cfg_clk`` edge at which quiet is checked
 4th quiet edge   the gates close, STATE is IDLE and ``BANKS_FINAL`` rises in the same edge
 ===============  ========================================================================
 
-A quiet edge is a ``cfg_clk`` edge at which DIST is idle, STAT has drained and
-no swap is pending or outstanding. The fourth consecutive quiet edge closes
-the gates. DIST is idle when no accepted beat is still in the valid delay, no
-block is open and ``dec_valid`` is 0. STAT has drained when its pipeline,
-event queue and flush hold nothing and no swap is being taken or held. With
-no beat in flight the gates close at ``h+10``. After traffic they close at
-``a+N+9`` or ``a+N+10``, and later while the statistics still flush events.
-A block closed by the stop counts neither as a link loss nor as missing beats.
-STAT stays open after the close when ``STAT_OPEN`` is 1.
+Clock control first lets the regions run for ``N`` core cycles (132
+``cfg_clk`` cycles), so every accepted beat has reached the checker. A quiet
+edge is then a ``cfg_clk`` edge at which DIST is idle, STAT has drained and no
+swap is pending or outstanding, and the fourth consecutive quiet edge from
+``h+268`` on closes the gates. A non-quiet edge restarts the count of four.
+DIST is idle when no accepted beat is still in the valid delay, no block is
+open and ``dec_valid`` is 0. STAT has drained when its pipeline, event queue
+and flush hold nothing and no swap is being taken or held. The gates close at
+``h+274`` when nothing is in flight, at ``h+276`` after a beat accepted in
+``h+2``, and later while the statistics still flush events. A block closed by
+the stop counts neither as a link loss nor as missing beats. STAT stays open
+after the close when ``STAT_OPEN`` is 1.
 
 START and STOP act in one state each, as listed in the table below. A
 request in any other state is ignored and answered OKAY, and a START is also

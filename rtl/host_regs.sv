@@ -197,7 +197,7 @@ module host_regs
 
   assign target_refused = write && is_target && !stat_clocked;
 
-  // The toggle is cleared with the core, whose side of it resets to 0 too.
+  // The toggle restarts at 0 with the core, so no request outlives a core reset.
   always_ff @(posedge clk) begin
     if (reset || core_reset) begin
       tgt_wr_toggle <= 1'b0;

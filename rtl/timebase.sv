@@ -188,7 +188,7 @@ module timebase (
   assign swap_busy = swap_pending || swap_outstanding;
   assign swap_send = swap_pending && !swap_outstanding && stat_clocked;
 
-  // The toggle is cleared with the core, whose side of it resets to 0 too.
+  // The toggle restarts at 0 with the core, so no request outlives a core reset.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       swap_toggle      <= 1'b0;
