@@ -58,7 +58,7 @@ chan-synth:     $(CHAN)/1_synth.v
 chan-floorplan: $(CHAN)/2_floorplan.odb
 chan-pdn:       $(CHAN)/3_pdn.odb
 chan-place:     $(CHAN)/4_place.odb
-chan-abstract:  $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan.lib
+chan-abstract:  $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib
 
 $(CHAN)/1_synth.v.inputs: $(RTL) flow/synth_chan.tcl $(COMMON) FORCE
 	$(call hash_inputs, $(RTL_PACKAGE) rtl/mlse_chan.sv)
@@ -87,8 +87,10 @@ $(CHAN)/4_place.odb: $(CHAN)/4_place.odb.inputs
 $(CHAN)/mlse_chan.lef.inputs: $(CHAN)/4_place.odb flow/abstract_chan.tcl constraints/mlse_chan_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
-$(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan.lib &: $(CHAN)/mlse_chan.lef.inputs
-	$(call run_stage,$(CHAN)/abstract.log,env BUILD_DIR=$(CHAN) $(OPENROAD) flow/abstract_chan.tcl)
+$(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib &: $(CHAN)/mlse_chan.lef.inputs
+	$(call run_stage,$(CHAN)/abstract_SS.log,env BUILD_DIR=$(CHAN) CORNER=SS $(OPENROAD) flow/abstract_chan.tcl)
+	$(call run_stage,$(CHAN)/abstract_TT.log,env BUILD_DIR=$(CHAN) CORNER=TT $(OPENROAD) flow/abstract_chan.tcl)
+	$(call run_stage,$(CHAN)/abstract_FF.log,env BUILD_DIR=$(CHAN) CORNER=FF $(OPENROAD) flow/abstract_chan.tcl)
 
 chan-check: $(CHAN)/4_place.odb
 	env BUILD_DIR=$(CHAN) LEVEL=chan $(OPENROAD) flow/check_floorplan.tcl
@@ -104,7 +106,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn:       $(TOP)/3_pdn.odb
 top-place:     $(TOP)/4_place.odb
 
-TOP_VIEWS := $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan.lib
+TOP_VIEWS := $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib
 
 $(TOP)/1_synth.v.inputs: $(RTL) flow/synth_top.tcl $(COMMON) FORCE
 	$(call hash_inputs, $(RTL_PACKAGE) rtl/amakihi_top.sv)
@@ -171,3 +173,11 @@ clean-chan:
 
 clean-top:
 	rm -rf $(TOP)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci_checks.sh

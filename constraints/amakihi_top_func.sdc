@@ -101,15 +101,19 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks tb_clk]
 # Resets
 # ----------------------------------------------------------------------------
 
-# The resets are asynchronous at their pins and taken in by two flip-flops of
-# cfg_clk or tb_clk, so each keeps a bound of one cfg_clk period and no hold
-# check. The input delays name the synchronizing clock only, so that every
-# port and endpoint counts as constrained.
 set resets [get_ports {core_rst_n cfg_rst_n tb_rst_n}]
 
+# The input delays name only the synchronizing clock, so that every reset
+# port and its first flip-flop count as constrained.
 set_input_delay {*}$cfg_outside 0 [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay {*}$tb_outside  0 [get_ports tb_rst_n]
+
+# The resets are asynchronous at their pins and taken in by two flip-flops of
+# cfg_clk or tb_clk, so each keeps a bound of one cfg_clk period.
 set_max_delay 2000 -ignore_clock_latency -from $resets
+
+# A reset may change at any time relative to the synchronizing clock, so no
+# hold check applies to it.
 set_false_path -hold -from $resets
 
 # ----------------------------------------------------------------------------

@@ -325,21 +325,55 @@ so ``dec_valid`` repeats it exactly and is 0 once the last accepted beat has
 left.
 
 ``N`` must cover the latest write of any payload word into the reorder under
-the input contract. The worst case is the last payload word of a block whose
-tail arrives as late as the contract allows. Word 4 is beat ``5k+4``. The tail
-beat may follow it by up to 16 cycles, and the start may wait up to 16 cycles
-for its engine before overrun. From the start, the engine decides the last
-symbol of word 4 (block symbol 175) at step 190, and the upper half then waits
-up to ``E - 1`` cycles for its return slot. The fixed pipeline delays are
-listed in the table below (section 4.5).
+the input contract. Payload word ``w`` of a block is decided when block symbol
+``47 + 32w`` leaves the decision register, and its upper half is the later of
+its two halves. The block's start command comes with its tail beat, and each
+of the ``5 - w`` beats after beat ``5k+w`` may follow the one before by up to
+16 cycles (a missing beat closes the block at the same cycle). The worst case
+is therefore the last word, ``w = 4``, on the partition farther down the south
+band. The delays are listed in the table below, measured on the RTL.
 
-4.5 Fixed delays
-----------------
+====================================================  =========  =============
+Step                                                   Cycles     Source
+====================================================  =========  =============
+Tail beat after beat ``5k+4`` (contract gap bound)     16         contract
+Start command to the engine start, CH0 and CH1         2          dealer, pins
+South band register, CH2 and CH3                       0 or 1     band pipeline
+Engine start to block symbol 0 at the engine           21         feed
+Block symbol 0 to symbol 175                           175        one a cycle
+Last symbol to the half in the holding register        22         engine
+Wait for the return slot                               0 to E-1   time division
+Holding register to the top's return register          2          pins
+North band register, CH0 and CH1                       1 or 0     band pipeline
+Return register to the output register                 5          reorder read
+====================================================  =========  =============
 
-The delays that make up ``N`` are listed in the table below, measured on the
-RTL at E = 8.
+The south and north band registers add to one cycle on every partition, so the
+sum is ``243 + E``. The package sets ``N = 256 + E``, which leaves 13 cycles of
+margin for every engine count and stays well under the 400-cycle cap. The
+table below gives the figures for each accepted E, as printed by
+``model/derive_latency.py``.
 
-The table is completed from the implementation in section 11.
+=====  ===========  =====
+E      Minimum N    N
+=====  ===========  =====
+6      249          262
+7      250          263
+8      251          264
+9      252          265
+10     253          266
+=====  ===========  =====
+
+At E = 8 a block occupies its reorder slot from its first return until its
+last word is read, which is less than ``N + 5 x 16`` cycles, so fewer than 45
+blocks (about 11 per partition) are in flight against the 32 slots each
+partition owns.
+
+A start that waits for its engine (section 3.6) is not in this budget. Under
+the contract an engine's starts are at least 192 cycles apart, so a wait occurs
+only when the contract is broken, or when two link losses close blocks of one
+engine closer than 192 cycles. Such a late block still starts, and any of its
+words that misses its read time is reported missing.
 
 5 Checker
 =========

@@ -122,10 +122,10 @@ proc read_platform {{abstracts {}}} {
   }
 }
 
-proc read_timing_views {{abstracts {}}} {
+proc read_timing_views {{abstracts {}} {corner SS}} {
   global place_vts platform_dir
   source $platform_dir/liberty_suppressions.tcl
-  foreach lib [liberty_files SS $place_vts] {
+  foreach lib [liberty_files $corner $place_vts] {
     read_liberty $lib
   }
   foreach lib [macro_liberty_files] {

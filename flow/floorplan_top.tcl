@@ -10,7 +10,7 @@ set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)
 
 read_platform [list $chan_dir/mlse_chan.lef]
-read_timing_views [list $chan_dir/mlse_chan.lib]
+read_timing_views [list $chan_dir/mlse_chan_SS.lib]
 read_verilog $out_dir/1_synth.v
 link_design $design
 read_constraints $project_dir/constraints/amakihi_top_func.sdc

@@ -10,7 +10,7 @@ set chan_dir $::env(CHAN_DIR)
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/3_pdn.odb
-read_timing_views [list $chan_dir/mlse_chan.lib]
+read_timing_views [list $chan_dir/mlse_chan_SS.lib]
 
 # ----------------------------------------------------------------------------
 # Scan flops and ties

@@ -79,7 +79,7 @@ def broken(count):
     out = channel.gaps_five_in_six(count)
     for j in range(500, 820):
         out[j] = 0
-    out[820] = 300
+    out[820] = 250
     return out
 
 
@@ -191,6 +191,8 @@ def write_case(case):
     link, gaps, words, cycles, targets, result = run(case)
     stem = os.path.join(CASES, case.name)
 
+    if max(gaps) > 255:
+        raise ValueError("%s has an idle run too long for the beat file" % case.name)
     lines = ["%02x%048x" % (idle, word) for idle, word in zip(gaps, words)]
     write_lines(stem + ".in.hex", lines)
 

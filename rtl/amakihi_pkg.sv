@@ -26,7 +26,8 @@ package amakihi_pkg;
   // Cycles from the measurement clear to the first accepted beat
   localparam int PREAMBLE    = 24;
 
-  // Fixed latency from the sample pin register to the output registers
-  localparam int LATENCY     = 264;
+  // Fixed latency from the sample pin register to the output registers,
+  // the worst case 243 + E plus 13 cycles of margin
+  localparam int LATENCY     = 256 + ENGINES;
 
 endpackage

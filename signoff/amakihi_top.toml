@@ -32,6 +32,6 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "mlse_chan"
-lef  = "build/chan/views/mlse_chan.lef"
+lef  = "build/chan/mlse_chan.lef"
 gds  = "build/chan/6_final.gds"
-lib  = { slow = "build/chan/views/mlse_chan_SS.lib", typical = "build/chan/views/mlse_chan_TT.lib", fast = "build/chan/views/mlse_chan_FF.lib" }
+lib  = { slow = "build/chan/mlse_chan_SS.lib", typical = "build/chan/mlse_chan_TT.lib", fast = "build/chan/mlse_chan_FF.lib" }

@@ -25,3 +25,22 @@ sdc  = ["constraints/mlse_chan_shift.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Partition port budgets, set from the top floorplan: every pin is registered
+# next to it, and the top's band wiring takes 600 ps of the 1000 ps period.
+[[timing.port]]
+name      = ["sw_*", "tgt_*", "dr_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

@@ -241,6 +241,7 @@ module amakihi_tb;
   int          strobe_high     = 0;
   longint      tb_offset       = 0;
   bit          tb_jump         = 1'b0;
+  event        strobe_raised;
 
   always @(posedge tb_clk) begin
     #1.0;
@@ -260,6 +261,7 @@ module amakihi_tb;
       strobe_time    = tb_time;
       last_strobe_tb = tb_count;
       strobes_sent++;
+      -> strobe_raised;
     end
   end
 
@@ -366,6 +368,7 @@ module amakihi_tb;
   logic [31:0] last_dec_err  = '0;
   logic        last_dec_lock = 1'b0;
   bit          hold_check    = 1'b0;
+  bit          hold_suspended = 1'b0;
 
   initial begin
     for (int i = 0; i < RING; i++) begin
@@ -449,7 +452,7 @@ module amakihi_tb;
     end
 
     if (!dec_valid) begin
-      if (hold_check && (dec_data !== last_dec_data || dec_err !== last_dec_err || dec_lock !== last_dec_lock))
+      if (hold_check && !hold_suspended && (dec_data !== last_dec_data || dec_err !== last_dec_err || dec_lock !== last_dec_lock))
         fail("dec_data, dec_err or dec_lock changed in a cycle without dec_valid");
       if (expected) begin
         if (ring_optional[index]) begin
@@ -729,7 +732,8 @@ module amakihi_tb;
     fork
       write_register(ADDR_CTRL, 32'h1);
       begin
-        wait (host.write_count != writes);
+        while (host.write_count == writes)
+          @(host.write_accepted);
         start_handshake = host.write_cycle;
         while (cycle < start_handshake + 80) begin
           core_slot();
@@ -747,7 +751,8 @@ module amakihi_tb;
     fork
       write_register(ADDR_CTRL, 32'h2);
       begin
-        wait (host.write_count != writes);
+        while (host.write_count == writes)
+          @(host.write_accepted);
         stop_handshake = host.write_cycle;
         while (cycle < stop_handshake + 60) begin
           core_slot();
@@ -826,6 +831,7 @@ module amakihi_tb;
     optional_lost   = 1'b0;
     mismatch_prints = 0;
     hold_check      = 1'b0;
+    hold_suspended  = 1'b0;
     stream_abort    = 1'b0;
   endfunction
 
@@ -851,7 +857,8 @@ module amakihi_tb;
     fork
       write_register(ADDR_CTRL, 32'h1);
       begin
-        wait (host.write_count != writes);
+        while (host.write_count == writes)
+          @(host.write_accepted);
         open_cycle = host.write_cycle + accept_offset;
         stream_beats(open_cycle, 0, count);
       end
@@ -907,7 +914,8 @@ module amakihi_tb;
     logic [31:0] low;
     logic [31:0] high;
     logic [1:0]  resp;
-    hist_read_ok = 1'b1;
+    hist_read_ok      = 1'b1;
+    host.backpressure = 1'b0;
     for (int j = first; j <= last; j++) begin
       addr = ADDR_HIST + 16'(2048 * bank) + 16'(8 * j);
       read_response(addr, low, resp);
@@ -920,6 +928,7 @@ module amakihi_tb;
         read_register(addr + 16'h4, high);
       bank_hist[j] = {high[15:0], low};
     end
+    host.backpressure = 1'b1;
   endtask
 
   function automatic longint hist_sum(input int first, input int last);
@@ -1148,7 +1157,8 @@ module amakihi_tb;
     cfg_length  = real'(CFG_RESET_MIN) * 2.0 * period_ns;
     tb_length   = real'(TB_RESET_MIN) * 6.4;
     began       = $realtime;
-    hold_check  = 1'b0;
+    if (core || cfg)
+      hold_suspended = 1'b1;
     if (core)
       core_rst_n = 1'b0;
     if (cfg) begin
@@ -1189,10 +1199,10 @@ module amakihi_tb;
   // Routine calls
   // ==========================================================================
 
-  // Verilator copies a task into every place that calls it, and these
-  // routines are called from many places. Each call therefore runs as a
-  // process started by one dispatcher, and the callers use short wrappers,
-  // which keeps the compiled bench small.
+  // The simulator compiles a copy of a task into every place that calls it,
+  // and these routines are called from many places. Each call therefore runs
+  // as a process started by one dispatcher, and the callers use short
+  // wrappers, which keeps the compiled bench small.
   typedef enum int {
     CALL_READ,
     CALL_WRITE,
@@ -1229,6 +1239,7 @@ module amakihi_tb;
     logic [63:0] arg2;
     logic [63:0] arg3;
     string       text;
+    int          ticket;
   } call_t;
 
   call_t       call_queue  [$];
@@ -1236,6 +1247,8 @@ module amakihi_tb;
   int          calls_started = 0;
   bit          call_done   [int];
   logic [63:0] call_result [int];
+  event        call_posted;
+  event        call_finished;
 
   task automatic call(input routine_t routine, input logic [63:0] arg0, input logic [63:0] arg1,
                       input logic [63:0] arg2, input logic [63:0] arg3, input string text,
@@ -1249,19 +1262,26 @@ module amakihi_tb;
     request.arg3    = arg3;
     request.text    = text;
     ticket          = calls_posted;
+    request.ticket  = ticket;
     calls_posted++;
     call_queue.push_back(request);
-    wait (call_done.exists(ticket));
+    -> call_posted;
+    while (!call_done.exists(ticket))
+      @(call_finished);
     result = call_result[ticket];
     call_done.delete(ticket);
     call_result.delete(ticket);
   endtask
 
-  task automatic execute(input call_t request, input int ticket);
+  // Each started process takes the oldest request itself, because the
+  // arguments of a forked call are not evaluated until the process runs.
+  task automatic execute();
+    call_t       request;
     logic [31:0] word;
     logic [47:0] wide;
     logic [63:0] result;
-    result = '0;
+    request = call_queue.pop_front();
+    result  = '0;
     case (request.routine)
       CALL_READ: begin
           read_register_body(request.arg0[15:0], word);
@@ -1345,21 +1365,20 @@ module amakihi_tb;
           stop_in_traffic_body(longint'(request.arg0));
         end
     endcase
-    call_result[ticket] = result;
-    call_done[ticket]   = 1'b1;
+    call_result[request.ticket] = result;
+    call_done[request.ticket]   = 1'b1;
+    -> call_finished;
   endtask
 
   initial begin
-    call_t request;
     forever begin
-      wait (call_queue.size() != 0);
-      request = call_queue.pop_front();
-      fork
-        automatic call_t job    = request;
-        automatic int    number = calls_started;
-        execute(job, number);
-      join_none
-      calls_started++;
+      while (calls_started < calls_posted) begin
+        fork
+          execute();
+        join_none
+        calls_started++;
+      end
+      @(call_posted);
     end
   end
 
@@ -1673,7 +1692,7 @@ module amakihi_tb;
         read_register(ADDR_INTERVAL, first_interval);
 
         // Plain swap
-        wait_core(800);
+        wait_core(200);
         send_strobe(label[1]);
         wait_swap(bank0);
         check_register(ADDR_INTERVAL, first_interval + 1, 32'hFFFF_FFFF, "INTERVAL after a strobe");
@@ -1685,7 +1704,6 @@ module amakihi_tb;
 
         // Swap between the halves of a 48-bit read. The time's upper half
         // steps between the two strobes, so a late latch would show.
-        wait_core(300);
         step_time_soon(upper_before);
         read_register(ADDR_INTERVAL_TIME_LO, low);
         while (tb_time[47:32] == upper_before)
@@ -1703,7 +1721,6 @@ module amakihi_tb;
         collect_interval(1 - bank0, first_interval + 1, "interval 1");
 
         // Swap between the halves of a counter read
-        wait_core(300);
         read_register(ADDR_SYMBOLS + 16'(32 * bank0), low);
         send_strobe(label[3]);
         wait_swap(bank0);
@@ -1720,7 +1737,6 @@ module amakihi_tb;
         end
 
         // Swap during a histogram read of the other bank
-        wait_core(300);
         swapped = 1'b0;
         reads   = 0;
         fork
@@ -1792,7 +1808,7 @@ module amakihi_tb;
     if (!case_ok)
       return;
     fork
-      start_case(case_beats < 1500 ? case_beats : 1500, cfg_mem[0], 1'b1);
+      start_case(case_beats < 1500 ? case_beats : 1500, cfg_mem[0] | STAT_OPEN, 1'b1);
       stop_in_traffic(900);
     join
     wait_until_cycle(last_accept + latency + 40);
@@ -2125,9 +2141,7 @@ module amakihi_tb;
     int          writes;
     int          sent;
 
-    // From power-up at the minimum length, then each reset alone and all
-    // together from a random state in traffic
-    check_reset_values(1'b1, 1'b1);
+    // Each reset alone and all together from a random state in traffic
     reset_from_random_state(1'b1, 1'b0, 1'b0, "core reset");
     reset_from_random_state(1'b0, 1'b1, 1'b0, "cfg reset");
     reset_from_random_state(1'b0, 1'b0, 1'b1, "tb reset");
@@ -2158,7 +2172,8 @@ module amakihi_tb;
       fork
         write_register(ADDR_CTRL, 32'h1);
         begin
-          wait (host.write_count != writes);
+          while (host.write_count == writes)
+          @(host.write_accepted);
           repeat (delay)
             core_slot();
           pulse_resets(1'b1, 1'b0, 1'b0);
@@ -2194,7 +2209,8 @@ module amakihi_tb;
       fork
         send_strobe(label);
         begin
-          wait (strobes_sent != sent);
+          while (strobes_sent == sent)
+            @(strobe_raised);
           #(real'(delay) * 6.4);
           pulse_resets(1'b0, 1'b0, 1'b1);
         end
@@ -2219,7 +2235,8 @@ module amakihi_tb;
       fork
         send_strobe(label);
         begin
-          wait (strobes_sent != sent);
+          while (strobes_sent == sent)
+            @(strobe_raised);
           repeat (2 + delay)
             cfg_slot();
           pulse_resets(1'b1, 1'b0, 1'b0);

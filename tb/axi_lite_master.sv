@@ -88,6 +88,8 @@ module axi_lite_master (
   logic [1:0]  reply_resp     = '0;
   bit          reply_timeout  = 1'b0;
   bit          reply_dropped  = 1'b0;
+  event        transfer_served;
+  event        write_accepted;
 
   // Called in a drive slot, the valid signals rise in that same slot, so a
   // caller can present a transfer in the first cycle after a reset.
@@ -103,7 +105,8 @@ module axi_lite_master (
     request_strb  = strb;
     posted++;
     ticket = posted;
-    wait (served == ticket);
+    while (served < ticket)
+      @(transfer_served);
     read_data = reply_data;
     resp      = reply_resp;
     timed_out = reply_timeout;
@@ -194,6 +197,7 @@ module axi_lite_master (
       if (request_write && !abort) begin
         write_cycle = core_cycle;
         write_count++;
+        -> write_accepted;
       end
 
       // Response phase
@@ -224,6 +228,7 @@ module axi_lite_master (
       write_open    = 1'b0;
       read_open     = 1'b0;
       served++;
+      -> transfer_served;
     end
   end
 

@@ -164,12 +164,10 @@ class Statistics:
         self.queue = deque()
         self.reads = {}
         self.incoming = None
-        self.cycle_number = None
         self.pushed = 0
 
     def step(self, cycle, valid=False, resync=False, sent=None, decided=None, bit_errors=None):
         """Advance one STAT cycle; call for every cycle in order."""
-        self.cycle_number = cycle
         occupancy = len(self.queue)
 
         # Flush read decision for the read presented next cycle

@@ -77,7 +77,6 @@ class Top:
         updates = defaultdict(list)
         decisions = {}
         upper_arrival = {}
-        started = {}
         last = max([s for s, _ in starts] + [0]) + engine.BLOCK + 100
 
         for cycle in range(0, last):
@@ -87,7 +86,7 @@ class Top:
                     self.adaptation.host_write(index, value)
                     files.broadcast(cycle, index, value & 0x3F)
             elif m.adapt and updates.get(cycle):
-                p, index, sample = min(updates[cycle])
+                _, index, sample = min(updates[cycle])
                 self.adaptation.updates_taken += 1
                 self.adaptation.updates_dropped += len(updates[cycle]) - 1
                 files.broadcast(cycle, index, self.adaptation.update(index, sample, m.mu))
@@ -99,7 +98,6 @@ class Top:
                 samples = block_samples(block, m.words)
                 decided = engine.decode(samples, targets, block.head_fill, block.real)
                 decisions[block.number] = decided
-                started[block.number] = cycle
                 for word, upper, arrival in partition.arrivals(block, cycle, engines):
                     if not upper:
                         continue
