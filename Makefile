@@ -181,3 +181,18 @@ clean-top:
 .PHONY: ci
 ci:
 	bash scripts/ci_checks.sh
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the run records
+# ----------------------------------------------------------------------------
+
+# picture LEVEL, STAGE, WIDTH, HEIGHT
+define picture
+	env DB=$(BUILD)/$(1)/$(2).odb OUT=$(BUILD)/$(1)/$(2).boxes $(OPENROAD) scripts/dump_placement.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/$(1)/$(2).boxes -rd out=runs/$(1)_$(2).png -rd width=$(3) -rd height=$(4)
+endef
+
+.PHONY: pictures
+pictures: $(CHAN)/4_place.odb $(TOP)/4_place.odb
+	$(call picture,chan,4_place,400,900)
+	$(call picture,top,4_place,1200,620)

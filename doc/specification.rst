@@ -923,3 +923,100 @@ histogram read abandoned after it reached STAT is answered there once STAT
 runs again, and the next histogram read waits for that answer, so answers
 never mix. The accesses and their timing are tabulated in *Amakihi-BERT Ports
 and Registers*, section 5.2.
+
+9 Floorplan and Clocking Plan
+=============================
+
+9.1 Partition
+-------------
+
+The first synthesis of ``mlse_chan`` at E = 8 gave 47,828 cells (6,319 um^2,
+about 7,000 flip-flops), of which the eight engines are about 80%. The plan's
+24,000 cells per partition rested on a smaller engine; E cannot go below 8 at
+26.5625 GBd (section 2.6), so E = 8 is the count nearest the plan, and the
+partition is sized from the measured area. With taps and the four SRAMs
+(1,124 um^2) the placed area is 7,977 um^2. The core is sized as
+
+    core area = placed area x 1.025 / 0.54 = 15,262 um^2,
+
+where the 2.5% allows for the clock tree and hold repair, so that the routed
+database lands at 54%. The height is fixed at 88 rows (187.92 um), which gives
+a core of 81.216 um by 187.92 um and a die of 83.376 um by 190.08 um.
+
+The four sample SRAMs sit in a row above a 8.64 um pin band at the south
+edge, next to the ``sw_`` pins, and face each other in pairs (FN, N, FN, N)
+so that the write and read logic of two SRAMs shares one channel. The beat
+bits enter below the SRAM that stores them. The ``tgt_`` and ``dr_`` pins are
+on the north edge, and ``core_clk`` is on the north edge at the master's east
+end. All signal pins are on M5. The partition routes signals on M2 to M6 and
+offers its supply as M6 straps at a 5.4 um pitch, which the top reaches from
+M7.
+
+9.2 Top and bands
+-----------------
+
+The top's own logic synthesized to 22,928 cells (3,060 um^2), with 4,633
+flip-flops, six clock gates and ten SRAMs. Over a partition the top has only
+vertical M7, so every east-west top wire runs in a band on M4 and M6. At the
+ASAP7 pitches (48 nm on M4, 64 nm on M6) the two layers give 36.4 tracks per
+um. Half of them, less the straps, leaves about 17.5 wires per um for a band.
+The band heights follow from their wires as shown in the table below.
+
+=======  ================================================  =====  =========  =========
+Band     Wires                                             Count  Wiring um  Height um
+=======  ================================================  =====  =========  =========
+South    beat 192, write controls 44, start fields 21        257    14.7       19.44
+North    four return buses of 52, targets 11, control 40     259    14.8       25.92
+=======  ================================================  =====  =========  =========
+
+Each band adds rows for its own logic (the south band's pipeline register and
+the north band's gate bank and host logic). The die height is the partition
+height plus both bands and the margins, 239.76 um, and the width is twice the
+height, 479.52 um. Across the die the four partitions are placed N, FN, N, FN
+with 10.8 um channels, the two reorder SRAM columns and the histogram banks
+fill the east strip next to the decision pins, and the west strip (43.4 um)
+holds the ingress and dealer next to the sample pins. The mirroring puts the
+clock pins of CH0 and CH1 on either side of their shared channel, and those of
+CH2 and CH3 likewise.
+
+9.3 Clock trunk and gate bank
+-----------------------------
+
+``core_clk`` enters at the middle of the north edge. A short buffered trunk
+runs to the bank of six regional clock gates (CH0 to CH3, DIST, STAT) placed
+in one row at the centre of the north band, 4.32 um below the core top, so
+that the six gate arrivals differ only by the bank's own width. Below each
+gate its region has its own tree: the four partition branches run down the
+two shared channels as matched pairs to the partition clock pins, and the
+partition's own tree starts at its pin. The budget is given in the table
+below.
+
+==========================================  ===========
+Segment                                     Budget ps
+==========================================  ===========
+Pin to gate bank (trunk)                    100
+Clock gate                                  40
+Branch and region tree, to every leaf       350
+Margin                                      100
+Insertion delay, pin to any flip-flop       590 or less
+Skew across the block                       100 or less
+Skew within a partition                     80 or less
+Gate arrivals, six gates                    25 or less
+==========================================  ===========
+
+The gate enables are ``cfg_clk`` registers beside the bank. Their path to the
+gate gets the period less the difference between leaf and gate latency, about
+1000 - 450 = 550 ps at the planned latencies, which the short distance from
+the registers to the bank meets. The ``cfg_clk`` and ``tb_clk`` trees are
+balanced to the core insertion delay, so that shift needs no lockup latches
+and the 2:1 crossings see little skew.
+
+9.4 Power grid
+--------------
+
+The partition has M2 rails and M5 and M6 straps, with its supply pins on M6.
+The top adds M5 and M6 straps over its own areas, M7 straps at a 10.8 um pitch
+over everything, and M8 and M9 straps at a 21.6 um pitch that carry power
+only, with the top's supply pins on M9. The static drop limit of 3% is shared
+as 2% inside the partition and 1% in the top. For the analysis each 128x64
+SRAM draws 1.2 mW and each 256x64 SRAM 1.5 mW.

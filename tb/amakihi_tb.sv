@@ -23,7 +23,6 @@ module amakihi_tb;
   localparam logic [15:0] ADDR_INTERVAL_TIME_HI = 16'h0028;
   localparam logic [15:0] ADDR_BANK_INTERVAL    = 16'h0030;
   localparam logic [15:0] ADDR_BANK_TIME_LO     = 16'h0034;
-  localparam logic [15:0] ADDR_BANK_TIME_HI     = 16'h0038;
   localparam logic [15:0] ADDR_SYMBOLS          = 16'h0050;
   localparam logic [15:0] ADDR_SYMBOL_ERRORS    = 16'h0058;
   localparam logic [15:0] ADDR_BIT_ERRORS       = 16'h0060;
@@ -40,23 +39,13 @@ module amakihi_tb;
   localparam logic [31:0] CONFIG_RESET  = 32'h0000_0020;
   localparam logic [31:0] STAT_OPEN     = 32'h0000_0100;
 
-  localparam int STATE_IDLE     = 0;
-  localparam int STATE_STARTING = 1;
   localparam int STATE_RUNNING  = 2;
   localparam int STATE_STOPPING = 3;
 
-  localparam int STATUS_BANKS_FINAL  = 2;
-  localparam int STATUS_LOCK         = 3;
   localparam int STATUS_ACTIVE_BANK  = 4;
   localparam int STATUS_BANK0_READY  = 5;
-  localparam int STATUS_STAT_CLOCKED = 7;
 
-  localparam int EVENT_OVERRUN    = 0;
-  localparam int EVENT_MISSING    = 1;
-  localparam int EVENT_LINK_LOST  = 2;
   localparam int EVENT_LOCK_LOST  = 3;
-  localparam int EVENT_BANK_READY = 4;
-  localparam int EVENT_SWAP_LATE  = 5;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -73,8 +62,8 @@ module amakihi_tb;
   localparam int MAX_REGS  = 2048;
   localparam int CFG_WORDS = 64;
 
-  // Minimum reset lengths at the pins: core and cfg in cfg_clk cycles, tb in
-  // tb_clk cycles
+  // Minimum reset lengths at the pins, in cfg_clk cycles for the core and
+  // cfg resets and in tb_clk cycles for the timebase reset
   localparam int CORE_RESET_MIN = 4;
   localparam int CFG_RESET_MIN  = 4;
   localparam int TB_RESET_MIN   = 4;
@@ -231,8 +220,8 @@ module amakihi_tb;
   // ==========================================================================
 
   // Strobes are two tb_clk cycles long and spaced by at least 20 cycles.
-  // The time that labels a strobe is tb_time presented with its first high
-  // cycle; tb_time counts every tb_clk cycle.
+  // tb_time counts every tb_clk cycle, and the time that labels a strobe is
+  // the one presented with its first high cycle.
   int          strobe_requests = 0;
   int          strobes_sent    = 0;
   logic [47:0] strobe_time     = '0;
@@ -357,7 +346,6 @@ module amakihi_tb;
   int          beats_sent      = 0;
   int          beats_seen      = 0;
   int          beats_lost      = 0;
-  int          last_beat_seen  = -1;
   longint      first_out_cycle = -1;
   longint      last_out_cycle  = -1;
   realtime     first_out_time  = 0;
@@ -393,8 +381,8 @@ module amakihi_tb;
     beats_sent++;
   endfunction
 
-  // Beats accepted from cycle 'from' on may be lost; with 'keep_compare'
-  // clear their data is not compared either.
+  // Beats accepted from cycle 'from' on may be lost. With 'keep_compare'
+  // clear, their data is not compared either.
   function automatic void make_optional(input longint from, input bit keep_compare);
     for (int i = 0; i < RING; i++) begin
       if (ring_valid[i] && ring_accept[i] >= from) begin
@@ -478,7 +466,6 @@ module amakihi_tb;
     last_dec_lock = dec_lock;
     hold_check    = 1'b1;
     beats_seen++;
-    last_beat_seen = beat;
     if (first_out_cycle < 0) begin
       first_out_cycle = cycle;
       first_out_time  = $realtime;
@@ -510,8 +497,9 @@ module amakihi_tb;
   // ==========================================================================
 
   // Rebuilt from the output ports alone. A run of consecutive locked beats is
-  // one segment: bursts, gaps and codewords restart at each segment, and a
-  // burst still open when the segment ends is counted then.
+  // one segment, and bursts, gaps and codewords restart with each segment. A
+  // burst still open when its segment ends is counted then, but one still
+  // open at the end of a measurement is never counted.
   longint shadow_locked;
   longint shadow_errors;
   longint shadow_level_errors [4];
@@ -823,7 +811,6 @@ module amakihi_tb;
     beats_sent      = 0;
     beats_seen      = 0;
     beats_lost      = 0;
-    last_beat_seen  = -1;
     first_out_cycle = -1;
     last_out_cycle  = -1;
     optional_now    = 1'b0;
@@ -880,7 +867,6 @@ module amakihi_tb;
   logic [47:0] bank_symbol_errors;
   logic [47:0] bank_bit_errors;
   logic [47:0] bank_dropped;
-  bit          hist_read_ok;
 
   function automatic logic [15:0] bank_address(input logic [15:0] addr, input int bank);
     if (bank == 0)
@@ -914,14 +900,12 @@ module amakihi_tb;
     logic [31:0] low;
     logic [31:0] high;
     logic [1:0]  resp;
-    hist_read_ok      = 1'b1;
     host.backpressure = 1'b0;
     for (int j = first; j <= last; j++) begin
       addr = ADDR_HIST + 16'(2048 * bank) + 16'(8 * j);
       read_response(addr, low, resp);
       if (resp !== RESP_OKAY) begin
         fail($sformatf("HIST read of %04h answered %b with STAT clocked", addr, resp));
-        hist_read_ok = 1'b0;
       end
       high = '0;
       if (with_high)
@@ -1128,7 +1112,7 @@ module amakihi_tb;
 
   // At power-up all three resets are held together for the longest minimum
   // length, which is the timebase reset's. The resets run holds them for
-  // exactly that; the other runs add margin.
+  // exactly that, and the other runs add margin.
   task automatic power_on(input bit shortest);
     realtime length;
     length     = real'(TB_RESET_MIN) * 6.4 + (shortest ? 0.0 : 20.0);
@@ -1284,86 +1268,63 @@ module amakihi_tb;
     result  = '0;
     case (request.routine)
       CALL_READ: begin
-          read_register_body(request.arg0[15:0], word);
-          result = 64'(word);
-        end
-      CALL_WRITE: begin
-          write_register_body(request.arg0[15:0], request.arg1[31:0]);
-        end
-      CALL_CHECK: begin
-          check_register_body(request.arg0[15:0], request.arg1[31:0], request.arg2[31:0], request.text);
-        end
+        read_register_body(request.arg0[15:0], word);
+        result = 64'(word);
+      end
+      CALL_WRITE:
+        write_register_body(request.arg0[15:0], request.arg1[31:0]);
+      CALL_CHECK:
+        check_register_body(request.arg0[15:0], request.arg1[31:0], request.arg2[31:0], request.text);
       CALL_READ_WIDE: begin
-          read_wide_body(request.arg0[15:0], wide);
-          result = 64'(wide);
-        end
-      CALL_WAIT_STATUS: begin
-          wait_status_body(request.arg0[31:0], request.arg1[31:0], int'(request.arg2), request.text);
-        end
-      CALL_STOP: begin
-          stop_and_wait_body();
-        end
-      CALL_PULSE_RESETS: begin
-          pulse_resets_body(request.arg0[0], request.arg1[0], request.arg2[0]);
-        end
-      CALL_LOAD_CASE: begin
-          load_case_body(request.text);
-        end
-      CALL_START_CASE: begin
-          start_case_body(int'(request.arg0), request.arg1[31:0], request.arg2[0]);
-        end
-      CALL_FINISH_OUTPUTS: begin
-          finish_case_outputs_body();
-        end
-      CALL_CASE_END: begin
-          check_case_end_body(request.arg0[0], request.arg1[0]);
-        end
-      CALL_RUN_CASE: begin
-          run_case_body(request.text);
-        end
-      CALL_RESET_VALUES: begin
-          check_reset_values_body(request.arg0[0], request.arg1[0]);
-        end
-      CALL_BANK_COUNTERS: begin
-          read_bank_counters_body(int'(request.arg0));
-        end
-      CALL_BANK_HIST: begin
-          read_bank_hist_body(int'(request.arg0), int'(request.arg1), int'(request.arg2), request.arg3[0]);
-        end
-      CALL_CASE_REGISTERS: begin
-          check_case_registers_body(int'(request.arg0));
-        end
-      CALL_COLLECT: begin
-          collect_interval_body(int'(request.arg0), request.arg1[31:0], request.text);
-        end
-      CALL_LABELS: begin
-          check_labels_body(int'(request.arg0), request.arg1[31:0], request.arg2[47:0], request.text);
-        end
+        read_wide_body(request.arg0[15:0], wide);
+        result = 64'(wide);
+      end
+      CALL_WAIT_STATUS:
+        wait_status_body(request.arg0[31:0], request.arg1[31:0], int'(request.arg2), request.text);
+      CALL_STOP:
+        stop_and_wait_body();
+      CALL_PULSE_RESETS:
+        pulse_resets_body(request.arg0[0], request.arg1[0], request.arg2[0]);
+      CALL_LOAD_CASE:
+        load_case_body(request.text);
+      CALL_START_CASE:
+        start_case_body(int'(request.arg0), request.arg1[31:0], request.arg2[0]);
+      CALL_FINISH_OUTPUTS:
+        finish_case_outputs_body();
+      CALL_CASE_END:
+        check_case_end_body(request.arg0[0], request.arg1[0]);
+      CALL_RUN_CASE:
+        run_case_body(request.text);
+      CALL_RESET_VALUES:
+        check_reset_values_body(request.arg0[0], request.arg1[0]);
+      CALL_BANK_COUNTERS:
+        read_bank_counters_body(int'(request.arg0));
+      CALL_BANK_HIST:
+        read_bank_hist_body(int'(request.arg0), int'(request.arg1), int'(request.arg2), request.arg3[0]);
+      CALL_CASE_REGISTERS:
+        check_case_registers_body(int'(request.arg0));
+      CALL_COLLECT:
+        collect_interval_body(int'(request.arg0), request.arg1[31:0], request.text);
+      CALL_LABELS:
+        check_labels_body(int'(request.arg0), request.arg1[31:0], request.arg2[47:0], request.text);
       CALL_STROBE: begin
-          send_strobe_body(wide);
-          result = 64'(wide);
-        end
-      CALL_WAIT_SWAP: begin
-          wait_swap_body(int'(request.arg0));
-        end
-      CALL_RESTORE_TARGETS: begin
-          restore_targets_body();
-        end
-      CALL_RANDOM_ACTIVITY: begin
-          random_activity_body(longint'(request.arg0));
-        end
-      CALL_DRIVE_JUNK: begin
-          drive_junk_body(longint'(request.arg0));
-        end
-      CALL_RANDOM_RESET: begin
-          reset_from_random_state_body(request.arg0[0], request.arg1[0], request.arg2[0], request.text);
-        end
-      CALL_STREAM_BEATS: begin
-          stream_beats_body(longint'(request.arg0), int'(request.arg1), int'(request.arg2));
-        end
-      CALL_STOP_IN_TRAFFIC: begin
-          stop_in_traffic_body(longint'(request.arg0));
-        end
+        send_strobe_body(wide);
+        result = 64'(wide);
+      end
+      CALL_WAIT_SWAP:
+        wait_swap_body(int'(request.arg0));
+      CALL_RESTORE_TARGETS:
+        restore_targets_body();
+      CALL_RANDOM_ACTIVITY:
+        random_activity_body(longint'(request.arg0));
+      CALL_DRIVE_JUNK:
+        drive_junk_body(longint'(request.arg0));
+      CALL_RANDOM_RESET:
+        reset_from_random_state_body(request.arg0[0], request.arg1[0], request.arg2[0], request.text);
+      CALL_STREAM_BEATS:
+        stream_beats_body(longint'(request.arg0), int'(request.arg1), int'(request.arg2));
+      CALL_STOP_IN_TRAFFIC:
+        stop_in_traffic_body(longint'(request.arg0));
     endcase
     call_result[request.ticket] = result;
     call_done[request.ticket]   = 1'b1;
@@ -1545,27 +1506,32 @@ module amakihi_tb;
     run_case("nominal");
   endtask
 
+  function automatic int distance(input int first, input int second);
+    return first > second ? first - second : second - first;
+  endfunction
+
   task automatic test_adapt();
     logic [31:0] data;
-    int          target;
     int          level;
-    int          worst;
+    int          start_worst;
+    int          end_worst;
     run_case("adapt");
     if (!case_ok || !case_flags[2])
       return;
-    worst = 0;
+    start_worst = 0;
+    end_worst   = 0;
     for (int i = 0; i < 16; i++) begin
       read_register(ADDR_TARGET + 16'(4 * i), data);
-      target = int'(data[9:4]);
-      level  = int'(cfg_mem[20 + i][5:0]);
-      if (target - level > worst)
-        worst = target - level;
-      if (level - target > worst)
-        worst = level - target;
+      level = int'(cfg_mem[20 + i][5:0]);
+      if (distance(int'(cfg_mem[4 + i][5:0]), level) > start_worst)
+        start_worst = distance(int'(cfg_mem[4 + i][5:0]), level);
+      if (distance(int'(data[9:4]), level) > end_worst)
+        end_worst = distance(int'(data[9:4]), level);
     end
-    $display("adapt: largest distance from a channel level after the run is %0d", worst);
-    if (worst > 2)
-      fail($sformatf("adaptation did not converge (largest distance %0d)", worst));
+    $display("adapt: largest distance from a channel level %0d at the start, %0d at the end",
+             start_worst, end_worst);
+    if (end_worst > 2 || end_worst >= start_worst)
+      fail($sformatf("adaptation did not converge (largest distance %0d, from %0d)", end_worst, start_worst));
   endtask
 
   task automatic test_prbs();
@@ -1801,9 +1767,9 @@ module amakihi_tb;
     logic [47:0] first_errors;
     int          first_bank;
     longint      refuse;
-    longint      call;
+    longint      stop_call;
 
-    // Stop in mid-traffic; the refused beats never come out
+    // Stop in mid-traffic, after which refused beats never come out
     load_case("errors_high");
     if (!case_ok)
       return;
@@ -1845,10 +1811,10 @@ module amakihi_tb;
       begin
         wait (streaming);
         refuse = stream_open + longint'(cfg_mem[39]) + 9;
-        call   = refuse - stop_offset - stop_issue;
-        if (call <= cycle)
+        stop_call = refuse - stop_offset - stop_issue;
+        if (stop_call <= cycle)
           fail("stopstart: the STOP cannot be placed in the gap");
-        wait_until_cycle(call);
+        wait_until_cycle(stop_call);
         while (cycle % 2 != stop_parity)
           core_slot();
         write_register(ADDR_CTRL, 32'h2);
@@ -2262,7 +2228,7 @@ module amakihi_tb;
   // Main
   // ==========================================================================
 
-  realtime watchdog_ns = 400000.0;
+  realtime watchdog_ns = 200000.0;
   bit      test_go       = 1'b0;
   bit      test_finished = 1'b0;
 

@@ -112,6 +112,7 @@ module reset_x_tb;
                      s_axi_arready, s_axi_rvalid, scan_out};
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     #26.0;
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
