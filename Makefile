@@ -196,3 +196,4 @@ endef
 pictures: $(CHAN)/4_place.odb $(TOP)/4_place.odb
 	$(call picture,chan,4_place,400,900)
 	$(call picture,top,4_place,1200,620)
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/top/4_place.boxes -rd out=runs/top_4_place_small.png -rd width=480 -rd height=250

@@ -8,42 +8,50 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 LOGS=$BUILD/ci
+rm -rf "$LOGS"
 mkdir -p "$LOGS"
-passed=0
-failed=0
 
-# step NAME COMMAND...: run one check, keep its log, count the verdict
+# step NAME COMMAND...: run one check, keep its log and its verdict
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" > "$LOGS/$name.verdict"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -n 25 "$LOGS/$name.log"
+    echo "FAIL  $name ($((SECONDS - start)) s), see $LOGS/$name.log" > "$LOGS/$name.verdict"
   fi
+  cat "$LOGS/$name.verdict"
 }
 
-# Reference model
-step model_selftest python3 model/selftest.py
+# Testbench, mutants and the sign-off front end, beside the flow
+step signoff_function signoff run signoff/amakihi_top.toml --only lock,design,bench,mutants -j 6 --out "$BUILD/signoff/ci_function" &
+function_job=$!
 
-# Four-state reset simulation
+# Reference model and four-state reset simulation
+step model_selftest python3 model/selftest.py
 step reset_x bash tb/run_reset_x.sh
 
-# Testbench and sign-off front end
-step signoff_bench signoff run signoff/amakihi_top.toml --only lock,design,bench --out "$BUILD/signoff/ci_bench"
-
 # Partition through global placement, floorplan check and its damaged copy
-step flow_partition make flow-ci
+step flow_partition make THREADS=4 flow-ci
 
 # Constraints at every level
 step early_partition signoff run signoff/mlse_chan.toml --early "$BUILD/chan/4_place.odb" --out "$BUILD/signoff/ci_early_chan"
-step partition_views make chan-abstract
-step top_synthesis make top-synth
+step partition_views make THREADS=4 chan-abstract
+step top_synthesis make THREADS=4 top-synth
 step early_top signoff run signoff/amakihi_top.toml --early "$BUILD/top/1_synth.v" --out "$BUILD/signoff/ci_early_top"
 
+wait "$function_job"
+
+# Summary
+passed=$(grep -l '^PASS' "$LOGS"/*.verdict | wc -l)
+failed=$(grep -l '^FAIL' "$LOGS"/*.verdict | wc -l)
+for verdict in "$LOGS"/*.verdict; do
+  if grep -q '^FAIL' "$verdict"; then
+    name=$(basename "$verdict" .verdict)
+    echo "---- last lines of $name"
+    tail -n 25 "$LOGS/$name.log"
+  fi
+done
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

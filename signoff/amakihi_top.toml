@@ -35,3 +35,10 @@ name = "mlse_chan"
 lef  = "build/chan/mlse_chan.lef"
 gds  = "build/chan/6_final.gds"
 lib  = { slow = "build/chan/mlse_chan_SS.lib", typical = "build/chan/mlse_chan_TT.lib", fast = "build/chan/mlse_chan_FF.lib" }
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added at placement; the RTL only declares the ports and ties scan_out low"

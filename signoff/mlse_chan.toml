@@ -44,3 +44,10 @@ output_pct = [0.0, 30.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added at placement; the RTL only declares the ports and ties scan_out low"

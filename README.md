@@ -1,0 +1,80 @@
+# Amakihi-BERT
+
+Amakihi-BERT is the PAM4 MLSE bit-error-rate analyzer for one 26.5625 GBd lane of
+a 200G PAM4 port, implemented in ASAP7 at 1.0 GHz. It takes 32 six-bit samples
+per core beat, decides the symbols with 32 four-state MLSE engines in four
+hardened copies of the channel partition `mlse_chan`, Gray-decodes and checks
+them against PRBS13Q or PRBS31Q, and keeps error statistics in ping-pong
+histogram banks. The top level `amakihi_top` holds the four partitions, 26
+SRAMs, six regional clock gates and an AXI4-Lite host interface.
+
+![Placed top level (R03): four partitions, reorder and histogram SRAMs in the east strip](runs/top_4_place_small.png)
+
+The design is **not signed off**. Both levels are placed; clock trees,
+routing, GDS and the full sign-off run have not been done yet.
+
+## Targets and results
+
+Each figure names the run record in `runs/` and the commit that gave it.
+Timing figures are at SS (0.63 V, 100 C), func mode, ideal clocks and
+placement parasitics, and rest on the SRAMs' typical-only views, so they are
+estimates.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | bench `+test=workload`, 6216ac9 | met |
+| Latency, sample to flags | constant, at most 400 cycles | N = 264 (minimum 251 at E = 8) | specification 4.4, 6216ac9 | met |
+| Setup, mlse_chan | closed in both modes | +135.6 ps func, placed | R02, 6216ac9 | open (no tree, no routing) |
+| Setup, amakihi_top | closed in both modes | +19.8 ps func, placed | R03, 6216ac9 | open |
+| Hold, both levels | closed, also at FF | -10.1 ps and -9.6 ps before repair | R02, R03 | open |
+| Core insertion delay | at most 590 ps | not measured (no clock tree) | none | open |
+| Skew | 100 ps block, 80 ps partition | not measured | none | open |
+| Regional gate arrivals | within 25 ps | not measured | none | open |
+| Idle power, six regions stopped | at most 15% of full load | not measured | none | open |
+| SLVT share | at most 32% of cells | 0% | R02, R03 | met at placement |
+| Partition utilization | 54% on the routed database | 52.3% placed | R02, 6216ac9 | open until routed |
+| Channels between partitions | at most 12 um | 10.8 um | R03, 6216ac9 | met |
+| Static IR drop | 3% (2% partition, 1% top) | not measured | none | open |
+| Bench | every run passes | 10 of 10 | `signoff --only bench`, 6216ac9 | met |
+| Mutants | 85% and 70% caught | 77% and 65% | `signoff --only mutants`, 6216ac9 | open |
+
+Open items with their figures are listed in `signoff/pending`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface (ports and registers), design review results |
+| `rtl/` | SystemVerilog of both levels, macro behavioural models in `rtl/macros/` |
+| `model/` | Python reference model; `model/gen_cases.py` writes `tests/cases/` |
+| `tb/` | top-level testbench and the four-state reset simulation |
+| `constraints/` | SDC of each level and mode (ps, fF) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `runs/` | table of runs, run records and layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off),
+Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
+KLayout (pictures only), Python 3.11 with the standard library, GNU make and
+the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+## Use
+
+The test command is `bash .ci/run`, which runs `make ci`: the model self-test,
+the four-state reset simulation, the sign-off front end
+(`signoff run signoff/amakihi_top.toml --only lock,design,bench,mutants`), the
+partition flow through placement with the floorplan check (and its check on a
+damaged copy), and `signoff run --early` on both levels.
+
+| Command | Result |
+|---|---|
+| `make chan-place` | partition synthesized, floorplanned, gridded and placed in `build/chan` |
+| `make chan-abstract` | partition LEF and one Liberty view per corner |
+| `make top-place` | top placed with four partition instances in `build/top` |
+| `make pictures` | placement pictures in `runs/` |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+
+A stage is redone when the content of its inputs changes, so `build/` may be
+kept between sessions or removed at will.
