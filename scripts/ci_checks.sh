@@ -31,6 +31,7 @@ function_job=$!
 # Reference model and four-state reset simulation
 step model_selftest python3 model/selftest.py
 step reset_x bash tb/run_reset_x.sh
+step reset_x_sees_unknown bash -c '! bash tb/run_reset_x.sh +no_reset'
 
 # Partition through global placement, floorplan check and its damaged copy
 step flow_partition make THREADS=4 flow-ci

@@ -111,8 +111,15 @@ module reset_x_tb;
   assign controls = {irq, dec_valid, dec_lock, s_axi_awready, s_axi_wready, s_axi_bvalid,
                      s_axi_arready, s_axi_rvalid, scan_out};
 
+  // A run with +no_reset releases the resets at time zero, which must fail
+  // and shows that the check can see an unknown output.
   initial begin
     $timeformat(-9, 1, " ns", 0);
+    if ($test$plusargs("no_reset")) begin
+      core_rst_n = 1'b1;
+      cfg_rst_n  = 1'b1;
+      tb_rst_n   = 1'b1;
+    end
     #26.0;
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;

@@ -21,7 +21,7 @@ if ! iverilog -g2012 -o "$work/reset_x.vvp" -s reset_x_tb \
 fi
 
 # Simulate
-vvp -n "$work/reset_x.vvp" | tee "$work/run.log"
+vvp -n "$work/reset_x.vvp" "$@" | tee "$work/run.log"
 if grep -q '^RESET X PASS$' "$work/run.log"; then
   exit 0
 fi
