@@ -37,6 +37,7 @@ repair.
 * ``r02_partition_placement.rst``: the partition through placement.
 * ``r03_top_placement.rst``: the top with four partition instances.
 * ``r04_early_signoff.rst``: constraints and taps of both levels.
+* ``r05_own_checks.rst``: the project's own checks on bad inputs.
 
 The placement pictures are ``chan_4_place.png`` and ``top_4_place.png``,
 made by ``make pictures``.
