@@ -83,6 +83,36 @@ def broken(count):
     return out
 
 
+def fills(count):
+    """Long runs at the contract's rate and short runs, each closed by a link loss.
+
+    The short runs make head-filled and part-filled blocks, and the long ones
+    end with a part-filled block that starts while its engine still reads the
+    block before it.
+    """
+    draw = channel.Xorshift32(0xF127)
+    out = []
+    long_run = True
+    while len(out) < count:
+        if long_run:
+            length = 165 + draw.below(36)
+            shorts = 4 + draw.below(8)
+        else:
+            length = 1 + draw.below(14)
+        dense = length - 20 - draw.below(40) if long_run else length
+        for place in range(length):
+            if place == 0 and out:
+                out.append(16 + draw.below(25))
+            else:
+                out.append(1 if place % 6 == 5 and place < dense else 0)
+        if long_run:
+            long_run = False
+        else:
+            shorts -= 1
+            long_run = shorts == 0
+    return out[:count]
+
+
 def spaced(every, first=20, symbol=7):
     return tuple((beat, (symbol + 5 * beat) % 31) for beat in range(first, 100000, every))
 
@@ -95,6 +125,15 @@ def adapt_channel():
     return channel.Channel.partial_response("2/5", gain="9/10", noise=1, seed=0xADA)
 
 
+def fill_channel():
+    # Target 0 has bit 3 set, and the noise leaves some decisions close
+    return channel.Channel(levels=(-18, -6, 6, 18), history=(-5, -2, 2, 5), noise=2, seed=0xF11)
+
+
+def nominal_channel():
+    return channel.Channel(noise=2, seed=0x0312)
+
+
 def wrong_targets():
     return [min(t + 3, 63) for t in channel.default_targets()]
 
@@ -102,8 +141,8 @@ def wrong_targets():
 def cases():
     return [
         Case("workload", 6000, channel.gaps_five_in_six, error_rate=(1, 4000), seed=11),
-        Case("nominal", 6000, channel.gaps_nominal, pattern=prbs.PRBS31,
-             error_rate=(1, 4000), seed=12),
+        Case("nominal", 15000, channel.gaps_nominal, pattern=prbs.PRBS31,
+             channel=nominal_channel(), error_rate=(1, 4000), seed=12),
         Case("adapt", 7500, channel.gaps_five_in_six, channel=adapt_channel(), adapt=True,
              mu=1, start_targets=wrong_targets(), seed=13),
         Case("link_loss", 2000,
@@ -119,6 +158,8 @@ def cases():
              error_rate=(1, 4000), bursts=((500, 4, 20), (900, 3, 20), (1200, 5, 20)), seed=18),
         Case("contract_limit", 3000, channel.gaps_limit, error_rate=(1, 4000), seed=19),
         Case("contract_broken", 1500, broken, error_rate=(1, 4000), seed=20),
+        Case("fills", 9000, fills, channel=fill_channel(), adapt=True, mu=2,
+             start_targets=fill_channel().true_targets(), seed=23),
         Case("clean", 300, channel.gaps_five_in_six, noise=0, seed=21),
         Case("stopstart", 300, channel.gaps_five_in_six, noise=0, stop_in_gap=True, seed=22),
     ]

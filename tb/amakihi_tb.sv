@@ -1532,6 +1532,51 @@ module amakihi_tb;
              start_worst, end_worst);
     if (end_worst > 2 || end_worst >= start_worst)
       fail($sformatf("adaptation did not converge (largest distance %0d, from %0d)", end_worst, start_worst));
+    test_fills();
+  endtask
+
+  // Link losses close blocks on every engine, head-filled and part-filled,
+  // while the targets adapt on a noisy channel
+  // The ingress counters are also read while the beats stream in. They
+  // must never step back or pass their final values.
+  function automatic logic [31:0] case_register(input logic [15:0] addr);
+    for (int r = 0; r < case_regs; r++)
+      if (reg_mem[r][79:64] == addr)
+        return reg_mem[r][63:32];
+    return '1;
+  endfunction
+
+  task automatic poll_counters();
+    logic [15:0] addr [3];
+    logic [31:0] last [3];
+    logic [31:0] data;
+    int          reads;
+    addr  = '{ADDR_BEATS, ADDR_MISSING_BEATS, ADDR_LINK_LOSSES};
+    last  = '{0, 0, 0};
+    reads = 0;
+    wait (streaming);
+    while (streaming) begin
+      for (int i = 0; i < 3; i++) begin
+        read_register(addr[i], data);
+        if (data < last[i] || data > case_register(addr[i]))
+          fail($sformatf("%s: counter %04h reads %0d after %0d, final value %0d",
+                         case_name, addr[i], data, last[i], case_register(addr[i])));
+        last[i] = data;
+      end
+      reads++;
+    end
+    $display("%s: ingress counters read %0d times while running", case_name, reads);
+  endtask
+
+  task automatic test_fills();
+    logic [31:0] data;
+    fork
+      run_case("fills");
+      poll_counters();
+    join
+    read_register(ADDR_LINK_LOSSES, data);
+    if (case_ok && data < 32)
+      fail($sformatf("fills: only %0d link losses", data));
   endtask
 
   task automatic test_prbs();
@@ -1746,6 +1791,84 @@ module amakihi_tb;
       fail($sformatf("interval totals %0d/%0d/%0d/%0d, model %0d/%0d/%0d/%0d",
                      swap_symbols, swap_errors, swap_bits, swap_dropped,
                      cfg_mem[38], cfg_mem[36], cfg_mem[37], cfg_mem[41]));
+    test_busy_swaps();
+  endtask
+
+  // Reads of a bank that reads ready must not change later
+  task automatic check_ready_bank(input int bank, input string what);
+    logic [31:0] early [4];
+    logic [31:0] data;
+    int          watched [4];
+    watched = '{64, 65, 0, 131};
+    for (int i = 0; i < 4; i++)
+      read_register(ADDR_HIST + 16'(2048 * bank) + 16'(8 * watched[i]), early[i]);
+    wait_core(300);
+    for (int i = 0; i < 4; i++) begin
+      read_register(ADDR_HIST + 16'(2048 * bank) + 16'(8 * watched[i]), data);
+      if (data !== early[i])
+        fail($sformatf("%s: bin %0d of ready bank %0d read %0d, later %0d", what, watched[i], bank, early[i], data));
+    end
+  endtask
+
+  // A swap in an error burst, while the event queue is full, then strobes
+  // with the link down
+  task automatic test_busy_swaps();
+    logic [31:0] status;
+    logic [31:0] interval;
+    logic [31:0] first_interval;
+    logic [47:0] label;
+    longint      strobe_cycle;
+    int          bank;
+    swap_symbols = 0;
+    swap_errors  = 0;
+    swap_bits    = 0;
+    swap_dropped = 0;
+    load_case("drops");
+    if (!case_ok)
+      return;
+    fork
+      start_case(case_beats, cfg_mem[0] | STAT_OPEN, 1'b1);
+      begin
+        wait (streaming);
+        read_register(ADDR_INTERVAL, first_interval);
+        read_status(status);
+        bank = int'(status[STATUS_ACTIVE_BANK]);
+        wait_until_cycle(stream_open + 1500);
+        send_strobe(label);
+        wait_swap(bank);
+        check_ready_bank(bank, "swap in a burst");
+        collect_interval(bank, first_interval, "burst interval 0");
+        bank = 1 - bank;
+      end
+    join
+    finish_case_outputs();
+
+    // Link down, measurement running
+    for (int i = 1; i <= 3; i++) begin
+      read_register(ADDR_INTERVAL, interval);
+      write_register(ADDR_EVENTS, 32'h30);
+      send_strobe(label);
+      strobe_cycle = cycle;
+      wait_swap(bank);
+      if (cycle - strobe_cycle > 200)
+        fail($sformatf("link down: bank %0d ready %0d cycles after the strobe", bank, cycle - strobe_cycle));
+      check_register(ADDR_INTERVAL, interval + 1, 32'hFFFF_FFFF, "INTERVAL after a strobe with the link down");
+      check_register(ADDR_EVENTS, 32'h10, 32'h30, "EVENTS after a strobe with the link down");
+      collect_interval(bank, first_interval + i, $sformatf("link-down interval %0d", i));
+      bank = 1 - bank;
+    end
+    check_register(ADDR_STATUS, 32'(STATE_RUNNING), 32'h3, "STATE with the link down");
+    stop_and_wait();
+    write_register(ADDR_CONFIG, cfg_mem[0] | STAT_OPEN);
+    wait_status(32'h80, 32'h80, 200, "STAT_CLOCKED");
+    collect_interval(bank, first_interval + 4, "last burst interval");
+    if (swap_symbols != 32 * shadow_locked || swap_errors != shadow_errors)
+      fail($sformatf("burst intervals hold %0d symbols and %0d errors, outputs show %0d and %0d",
+                     swap_symbols, swap_errors, 32 * shadow_locked, shadow_errors));
+    if (swap_symbols != longint'(cfg_mem[38]) || swap_errors != longint'(cfg_mem[36]) ||
+        swap_bits != longint'(cfg_mem[37]))
+      fail($sformatf("burst interval totals %0d/%0d/%0d, model %0d/%0d/%0d",
+                     swap_symbols, swap_errors, swap_bits, cfg_mem[38], cfg_mem[36], cfg_mem[37]));
   endtask
 
   // ==========================================================================
@@ -1912,7 +2035,48 @@ module amakihi_tb;
     if (refused == 0)
       fail("no histogram read was in flight when the core reset came");
     check_reset_values(1'b0, 1'b1);
+    test_abandoned_reads();
     run_case("clean");
+  endtask
+
+  // Histogram reads run into the closing of STAT at the end of a stop, and
+  // the next read follows the START at once, while STAT may still owe the
+  // answer to the abandoned one.
+  task automatic test_abandoned_reads();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          writes;
+    int          tries;
+    for (int delay = 0; delay < 8; delay++) begin
+      write_register(ADDR_CONFIG, CONFIG_RESET);
+      write_register(ADDR_CTRL, 32'h1);
+      wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING");
+      write_register(ADDR_CTRL, 32'h2);
+      repeat (120 + delay)
+        cfg_slot();
+      tries = 0;
+      resp  = RESP_OKAY;
+      while (resp === RESP_OKAY && tries < 100) begin
+        read_response(ADDR_HIST + 16'(8 * tries), data, resp);
+        tries++;
+      end
+      if (resp !== RESP_SLVERR)
+        fail($sformatf("HIST reads across the close of STAT answered %b", resp));
+      wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL after an abandoned read");
+      writes = host.write_count;
+      fork
+        write_register(ADDR_CTRL, 32'h1);
+        begin
+          while (host.write_count == writes)
+            @(host.write_accepted);
+          read_response(ADDR_HIST + 16'h0808, data, resp);
+          if (resp !== RESP_OKAY)
+            fail($sformatf("HIST read just after a START answered %b", resp));
+        end
+      join
+      wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING after an abandoned read");
+      stop_and_wait();
+    end
   endtask
 
   // ==========================================================================
