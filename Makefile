@@ -197,3 +197,16 @@ pictures: $(CHAN)/4_place.odb $(TOP)/4_place.odb
 	$(call picture,chan,4_place,400,900)
 	$(call picture,top,4_place,1200,620)
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/top/4_place.boxes -rd out=runs/top_4_place_small.png -rd width=480 -rd height=250
+
+# ----------------------------------------------------------------------------
+# Trial global route of the top (band capacity)
+# ----------------------------------------------------------------------------
+
+$(TOP)/5_groute.odb.inputs: $(TOP)/4_place.odb flow/groute_top.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/5_groute.odb: $(TOP)/5_groute.odb.inputs
+	$(call run_stage,$(TOP)/groute.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/groute_top.tcl)
+
+.PHONY: top-groute
+top-groute: $(TOP)/5_groute.odb

@@ -83,7 +83,8 @@ by their ``+test`` argument.
      - high
      - Returns as 32-bit halves, targets as index and value, band heights
        from track demand.
-     - global route of the top, band derivation in the specification
+     - trial global route of the top with no overflow on any layer (run
+       record R06), band derivation in specification 9.2
    * - DR9
      - At 60 x 140 um the partition is about 55% at synthesis and 58 to 65%
        once scan, the tree and repair are in.

@@ -25,7 +25,7 @@ estimates.
 | Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | bench `+test=workload`, 6216ac9 | met |
 | Latency, sample to flags | constant, at most 400 cycles | N = 264 (minimum 251 at E = 8) | specification 4.4, 6216ac9 | met |
 | Setup, mlse_chan | closed in both modes | +135.6 ps func, placed | R02, 6216ac9 | open (no tree, no routing) |
-| Setup, amakihi_top | closed in both modes | +19.8 ps func, placed | R03, 6216ac9 | open |
+| Setup, amakihi_top | closed in both modes | +19.8 ps func placed, -451.1 ps at global route | R03, R06, 6216ac9 | open |
 | Hold, both levels | closed, also at FF | -10.1 ps and -9.6 ps before repair | R02, R03 | open |
 | Core insertion delay | at most 590 ps | not measured (no clock tree) | none | open |
 | Skew | 100 ps block, 80 ps partition | not measured | none | open |
@@ -35,8 +35,9 @@ estimates.
 | Partition utilization | 54% on the routed database | 52.3% placed | R02, 6216ac9 | open until routed |
 | Channels between partitions | at most 12 um | 10.8 um | R03, 6216ac9 | met |
 | Static IR drop | 3% (2% partition, 1% top) | not measured | none | open |
-| Bench | every run passes | 10 of 10 | `signoff --only bench`, 6216ac9 | met |
-| Mutants | 85% and 70% caught | 77% and 65% | `signoff --only mutants`, 6216ac9 | open |
+| Bench | every run passes | 10 of 10 | `signoff --only bench`, bb7d077 | met |
+| Mutants | 85% and 70% caught | 90% and 80% (27 of 30, 16 of 20) | `signoff --only mutants`, bb7d077 | met |
+| Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, 6216ac9 | met |
 
 Open items with their figures are listed in `signoff/pending`.
 
