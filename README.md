@@ -79,3 +79,36 @@ damaged copy), and `signoff run --early` on both levels.
 
 A stage is redone when the content of its inputs changes, so `build/` may be
 kept between sessions or removed at will.
+
+## Known weaknesses
+
+These were found by simulation, by the sign-off runs or by reading the design,
+and are not yet fixed or tested.
+
+- Six mutants survive the bench (the bars of 85% and 70% are met): a beat
+  counter's carry past 196,608 beats in one interval, the statistics drain
+  done flag, the STAT clock gate's test enable stuck at 1, the abandoned
+  histogram read path of the host registers, an engine's first-symbol clear,
+  and two reorder tag-write conditions (partition 2 valid, tag entry epoch).
+  Each needs a longer or more targeted case.
+- The reorder tag holds a count of completed words per block, so a withheld
+  word followed by a later word of the same block would read as present.
+  Engines return words in order, which the design relies on.
+- Two link losses close together can make a block wait 17 to 20 cycles for
+  its engine, which raises OVERRUN although the input contract holds. No word
+  misses its read time in the cases that show it.
+- The statistics take at most five events from a beat (specification 6.2).
+  In bursty traffic the middle errors of bursts longer than two are counted as
+  dropped; at a symbol error rate of 1e-2 with isolated errors 38% of events
+  are dropped. Totals stay exact.
+- A STOP written during the 24-cycle start preamble is ignored, and strobes
+  during the start and stop sequences are ignored.
+- The timebase reset is kept from creating an interval edge by the relative
+  delay of two synchronizers, which the crossing check does not judge.
+- A core reset does not cancel a start-time sample in flight, which can load
+  INTERVAL_TIME for the abandoned measurement.
+- Counter upper halves above 2^32 were never reached in simulation.
+- The model does not cover resets, the host interface, clock control or the
+  timebase; those runs take their expected values from the specification.
+- Setup at the top is -451 ps with global-route parasitics (R06); the power
+  grid of the top reports 86 PDN-0195 warnings beside a reorder SRAM.
