@@ -115,14 +115,16 @@ by their ``+test`` argument.
      - high
      - A first-beat mark travels with each beat in the valid delay and moves
        the read address to word 0 of the next block.
-     - ``reset_access`` (link lost mid-block, every later beat checked)
+     - ``reset_access`` and ``adapt`` (a case with 327 link losses, every
+       later beat checked against the model)
    * - DR13
      - A stop or link loss fills the tail with a fixed level, which is decoded
        normally and can turn a correct last symbol into a counted error.
      - medium
      - Every filled symbol (head, payload or tail) has all branch metrics
        forced to zero.
-     - ``reset_access`` and ``stopstart``: no false error at a close
+     - ``adapt`` (the same case, with a noisy channel where filling changes
+       decisions) and ``stopstart``: no false error at a close
    * - DR14
      - While the link is down DIST is still clocked but no beat arrives, so a
        swap that waits for a beat boundary never happens and bank-ready stays
