@@ -95,7 +95,9 @@
       "+test=contract",
       "+test=stat_stopped",
       "+test=resets",
-      "+test=prbs"
+      "+test=prbs",
+      "+test=host",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

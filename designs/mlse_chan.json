@@ -47,6 +47,7 @@
       "rtl/reorder_tags.sv",
       "rtl/reset_sync.sv",
       "rtl/sram_256x64_1p.sv",
+      "rtl/macros/fakeram_256x64.sv",
       "rtl/stat_counter.sv",
       "rtl/stat_counters.sv",
       "rtl/stat_events.sv",
@@ -66,7 +67,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_ch0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=adapt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,6 +35,7 @@ FLAG_TARGETS = 1
 FLAG_UNCHECKED = 2
 FLAG_LEVELS = 4
 FLAG_STOP = 8
+FLAG_LOOPED = 16
 
 
 @dataclass
@@ -52,6 +53,7 @@ class Case:
     mu: int = 2
     start_targets: list = None
     stop_in_gap: bool = False
+    looped: bool = False
     seed: int = 1
     notes: list = field(default_factory=list)
 
@@ -113,6 +115,11 @@ def fills(count):
     return out[:count]
 
 
+def five_in_six_looped(count):
+    """Five in six with an idle cycle ahead of beat 0, so the case can be sent again and again."""
+    return [1 if j % 5 == 0 else 0 for j in range(count)]
+
+
 def spaced(every, first=20, symbol=7):
     return tuple((beat, (symbol + 5 * beat) % 31) for beat in range(first, 100000, every))
 
@@ -132,6 +139,10 @@ def fill_channel():
 
 def nominal_channel():
     return channel.Channel(noise=2, seed=0x0312)
+
+
+# One PRBS13Q period in beats, since 32 symbols per beat share no factor with 8191
+LOOP_BEATS = 8191
 
 
 def wrong_targets():
@@ -161,6 +172,9 @@ def cases():
         Case("fills", 9000, fills, channel=fill_channel(), adapt=True, mu=2,
              start_targets=fill_channel().true_targets(), seed=23),
         Case("clean", 300, channel.gaps_five_in_six, noise=0, seed=21),
+        Case("full_bursts", 1200, channel.gaps_five_in_six, noise=0,
+             bursts=((300, 3, 32), (600, 2, 32), (900, 1, 32)), seed=24),
+        Case("looped", LOOP_BEATS, five_in_six_looped, noise=0, looped=True, seed=25),
         Case("stopstart", 300, channel.gaps_five_in_six, noise=0, stop_in_gap=True, seed=22),
     ]
 
@@ -172,7 +186,9 @@ def cases():
 def run(case):
     link = case.channel or channel.Channel(noise=case.noise, seed=case.seed)
     stimulus = channel.Stimulus(case.pattern, link, seed=0x1000 + case.seed)
-    _, words = stimulus.beats(case.beats, case.error_rate, case.bursts, case.positions)
+    levels, words = stimulus.beats(case.beats, case.error_rate, case.bursts, case.positions)
+    if case.looped:
+        words = looped_words(case, link, levels)
     gaps = case.gaps(case.beats)
     cycles = []
     cycle = -1
@@ -193,7 +209,34 @@ def run(case):
     result = top.Top(adaptation).run(measurement)
     if result.statistics.stream.last_error:
         raise ValueError("%s ends inside an error burst" % case.name)
+    if case.looped:
+        check_looped(case, levels, result)
     return link, gaps, words, cycles, targets, result
+
+
+# ============================================================================
+# Looped case
+# ============================================================================
+
+def looped_words(case, link, levels):
+    """Samples of a whole pattern period, the first symbol after the period's last.
+
+    The testbench sends the period repeatedly, so the stream runs on without a
+    seam and must stay locked with no error.
+    """
+    if case.pattern != prbs.PRBS13 or case.beats % LOOP_BEATS or case.noise or case.error_rate[0]:
+        raise ValueError("%s must be whole noiseless PRBS13Q periods" % case.name)
+    sent = [level for beat in levels for level in beat]
+    samples = link.samples(sent, previous=sent[-1])
+    count = channel.SYMBOLS
+    return [channel.pack_beat(samples[count * b:count * (b + 1)]) for b in range(case.beats)]
+
+
+def check_looped(case, levels, result):
+    """Every decision is the sent symbol, so a repeat can be checked from this pass."""
+    for beat, output in enumerate(result.outputs):
+        if output.missing or output.errors or output.data != prbs.levels_to_word(levels[beat]):
+            raise ValueError("%s beat %d is not decided without error" % (case.name, beat))
 
 
 # ============================================================================
@@ -252,6 +295,8 @@ def write_case(case):
         flags |= FLAG_LEVELS
     if case.stop_in_gap:
         flags |= FLAG_STOP
+    if case.looped:
+        flags |= FLAG_LOOPED
     config = case.pattern | (int(case.adapt) << 1) | (case.mu << 4)
     bank = result.bank
     words_out = [config, len(words), len(registers), flags]

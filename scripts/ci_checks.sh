@@ -25,8 +25,9 @@ step() {
 }
 
 # Testbench, mutants and the sign-off front end, beside the flow
-step signoff_function signoff run signoff/amakihi_top.toml --only lock,design,bench,mutants -j 6 --out "$BUILD/signoff/ci_function" &
+step signoff_function signoff run signoff/amakihi_top.toml --only lock,design,bench,mutants,coverage -j 6 --out "$BUILD/signoff/ci_function" &
 function_job=$!
+step partition_coverage signoff run signoff/mlse_chan.toml --only coverage -j 4 --out "$BUILD/signoff/ci_coverage_chan"
 
 # Reference model and four-state reset simulation
 step model_selftest python3 model/selftest.py

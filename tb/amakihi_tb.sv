@@ -475,6 +475,8 @@ module amakihi_tb;
 
     if (ring_compare[index] && case_ok && beat < case_outs)
       compare_beat(beat);
+    else if (ring_compare[index] && case_ok && case_flags[4])
+      compare_repeat(beat);
     shadow_beat(dec_data, dec_err, dec_lock);
   endtask
 
@@ -487,6 +489,21 @@ module amakihi_tb;
         mismatch_prints++;
         $display("    want lock %b err %08h data %016h%s", want[96], want[95:64], want[63:0],
                  want[97] ? " (missing word)" : "");
+        $display("    got  lock %b err %08h data %016h", dec_lock, dec_err, dec_data);
+      end
+    end
+  endtask
+
+  // A looped case is sent again after its last beat. Every repeated beat
+  // carries the decisions of its first pass, locked and without error.
+  task automatic compare_repeat(input int beat);
+    logic [99:0] want;
+    want = out_mem[beat % case_beats];
+    if (dec_data !== want[63:0] || dec_err !== '0 || dec_lock !== 1'b1) begin
+      fail($sformatf("%s beat %0d (repeat of %0d): output differs", case_name, beat, beat % case_beats));
+      if (mismatch_prints < 6) begin
+        mismatch_prints++;
+        $display("    want lock 1 err 00000000 data %016h", want[63:0]);
         $display("    got  lock %b err %08h data %016h", dec_lock, dec_err, dec_data);
       end
     end
@@ -781,7 +798,7 @@ module amakihi_tb;
     longint due;
     int     beat;
     beat = first;
-    due  = open_cycle + longint'(in_mem[beat][199:192]);
+    due  = open_cycle + longint'(in_mem[beat % case_beats][199:192]);
     if (due - 1 <= cycle)
       fail($sformatf("stream of %s starts too late (due %0d, now %0d)", case_name, due, cycle));
     streaming   = 1'b1;
@@ -790,12 +807,12 @@ module amakihi_tb;
       core_slot();
       if (cycle + 1 >= due) begin
         smp_valid   = 1'b1;
-        smp_data    = in_mem[beat][191:0];
+        smp_data    = in_mem[beat % case_beats][191:0];
         last_accept = cycle + 1;
         expect_beat(cycle + 1, beat);
         beat++;
         if (beat < first + count)
-          due = due + 1 + longint'(in_mem[beat][199:192]);
+          due = due + 1 + longint'(in_mem[beat % case_beats][199:192]);
       end else begin
         smp_valid = 1'b0;
         smp_data  = {6{$urandom}};
@@ -1596,6 +1613,82 @@ module amakihi_tb;
     run_case("drops");
     if (case_ok && bank_dropped == 0)
       fail("drops: no event was dropped");
+
+    // Three whole beats in error keep the lock. Bursts of 64 symbols and
+    // more share the last burst bin.
+    run_case("full_bursts");
+    if (case_ok && shadow_lock_losses != 0)
+      fail("full_bursts: lock was lost in a run of three bad beats");
+    if (case_ok && bank_hist[127] < 2)
+      fail($sformatf("full_bursts: burst bin 127 is %0d, two bursts reach 64 symbols", bank_hist[127]));
+  endtask
+
+  // ==========================================================================
+  // Tests: counter carries
+  // ==========================================================================
+
+  // The looped case is one PRBS13Q period, sent again and again without a
+  // seam until BEATS has passed 2^16 and its upper half has stepped.
+  localparam int LOOP_TOTAL = 66560;
+  localparam int WRAP_BEATS = 65536;
+
+  // BEATS read across the carry must never step back or run ahead of the pins
+  task automatic watch_beat_count();
+    logic [31:0] data;
+    logic [31:0] last;
+    int          sent;
+    int          reads;
+    last  = '0;
+    reads = 0;
+    while (beats_sent < WRAP_BEATS - 200)
+      cfg_slot();
+    while (beats_sent < WRAP_BEATS + 200) begin
+      sent = beats_sent;
+      read_register(ADDR_BEATS, data);
+      if (data < last || data > 32'(beats_sent) || data + 8 < 32'(sent))
+        fail($sformatf("BEATS reads %0d after %0d, with %0d beats sent before the read and %0d after",
+                       data, last, sent, beats_sent));
+      last = data;
+      reads++;
+    end
+    $display("looped: BEATS read %0d times across the carry into bit 16", reads);
+  endtask
+
+  task automatic test_counters();
+    int unlocked;
+    load_case("looped");
+    if (!case_ok)
+      return;
+    if (!case_flags[4]) begin
+      fail("looped: the case is not marked as a loop");
+      return;
+    end
+    unlocked = 0;
+    for (int b = 0; b < case_beats; b++)
+      if (!out_mem[b][96])
+        unlocked++;
+
+    fork
+      start_case(LOOP_TOTAL, cfg_mem[0] | STAT_OPEN, 1'b1);
+      watch_beat_count();
+    join
+    finish_case_outputs();
+    check_register(ADDR_STATUS, 32'h8 | 32'(STATE_RUNNING), 32'hB, "LOCK and STATE after the loop");
+    stop_and_wait();
+    check_case_end(1'b0, 1'b0);
+
+    // Every beat after the first pass's search is checked without error
+    check_register(ADDR_BEATS, 32'(LOOP_TOTAL), 32'hFFFF_FFFF, "BEATS after the loop");
+    check_register(ADDR_MISSING_BEATS, 32'h0, 32'hFFFF_FFFF, "MISSING_BEATS after the loop");
+    check_register(ADDR_LINK_LOSSES, 32'h1, 32'hFFFF_FFFF, "LINK_LOSSES after the loop");
+    check_register(ADDR_MISSING_WORDS, 32'h0, 32'hFFFF_FFFF, "MISSING_WORDS after the loop");
+    check_register(ADDR_OVERRUNS, 32'h0, 32'hFFFF_FFFF, "OVERRUNS after the loop");
+    check_register(ADDR_EVENTS, 32'h4, 32'hF, "EVENTS after the loop");
+    if (bank_symbols != 48'(32 * (LOOP_TOTAL - unlocked)) || bank_symbol_errors != 0 || bank_dropped != 0)
+      fail($sformatf("looped: bank counts %0d symbols, %0d errors, %0d dropped, expected %0d symbols and none",
+                     bank_symbols, bank_symbol_errors, bank_dropped, 32 * (LOOP_TOTAL - unlocked)));
+    if (shadow_lock_losses != 0)
+      fail("looped: lock was lost");
   endtask
 
   task automatic test_contract();
@@ -2080,6 +2173,146 @@ module amakihi_tb;
   endtask
 
   // ==========================================================================
+  // Tests: host bus
+  // ==========================================================================
+
+  task automatic write_strobes(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobes);
+    logic [1:0] resp;
+    bit         timed_out;
+    host.write(addr, data, strobes, resp, timed_out);
+    if (timed_out || resp !== RESP_OKAY)
+      fail($sformatf("write of %04h with strobes %b answered %b", addr, strobes, resp));
+  endtask
+
+  task automatic check_strobes();
+    write_register(ADDR_CONFIG, CONFIG_RESET);
+    wait_status(32'h83, 32'h0, 400, "IDLE with STAT stopped");
+
+    // CONFIG byte 0 holds PATTERN, ADAPT_EN and MU, byte 1 STAT_OPEN
+    write_strobes(ADDR_CONFIG, 32'h0000_0173, 4'b0001);
+    check_register(ADDR_CONFIG, 32'h73, 32'hFFFF_FFFF, "CONFIG after a write of byte 0");
+    repeat (4)
+      cfg_slot();
+    check_register(ADDR_STATUS, 32'h0, 32'h80, "STAT_CLOCKED after a write of byte 0");
+    write_strobes(ADDR_CONFIG, 32'h0000_0100, 4'b0010);
+    check_register(ADDR_CONFIG, 32'h173, 32'hFFFF_FFFF, "CONFIG after a write of byte 1");
+    wait_status(32'h80, 32'h80, 20, "STAT_CLOCKED after a write of byte 1");
+    write_strobes(ADDR_CONFIG, 32'h0, 4'b1100);
+    check_register(ADDR_CONFIG, 32'h173, 32'hFFFF_FFFF, "CONFIG after a write of bytes 2 and 3");
+    write_strobes(ADDR_CONFIG, CONFIG_RESET, 4'b0001);
+    check_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN, 32'hFFFF_FFFF, "CONFIG after restoring byte 0");
+
+    // IRQ_ENABLE and TARGET take byte 0 only
+    write_strobes(ADDR_IRQ_ENABLE, 32'h3F, 4'b1110);
+    check_register(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a write without byte 0");
+    write_strobes(ADDR_IRQ_ENABLE, 32'h15, 4'b0001);
+    check_register(ADDR_IRQ_ENABLE, 32'h15, 32'hFFFF_FFFF, "IRQ_ENABLE after a write of byte 0");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    write_strobes(ADDR_TARGET + 16'h1C, 32'h3F, 4'b1110);
+    check_register(ADDR_TARGET + 16'h1C, 32'(default_target(7)), 32'h3FF, "TARGET after a write without byte 0");
+    write_strobes(ADDR_TARGET + 16'h1C, 32'h3F, 4'b0001);
+    check_register(ADDR_TARGET + 16'h1C, 32'h3F0, 32'h3FF, "TARGET after a write of byte 0");
+    write_register(ADDR_TARGET + 16'h1C, 32'(default_target(7) >> 4));
+
+    // CTRL acts only with byte 0
+    write_strobes(ADDR_CTRL, 32'h1, 4'b1110);
+    repeat (40)
+      cfg_slot();
+    check_register(ADDR_STATUS, 32'h4, 32'h7, "STATUS after a START without byte 0");
+    write_strobes(ADDR_CTRL, 32'h1, 4'b0001);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING after a START of byte 0");
+    write_strobes(ADDR_CTRL, 32'h2, 4'b1110);
+    repeat (200)
+      cfg_slot();
+    check_register(ADDR_STATUS, 32'(STATE_RUNNING), 32'h3, "STATE after a STOP without byte 0");
+    write_strobes(ADDR_CTRL, 32'h2, 4'b0001);
+    wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL after a STOP of byte 0");
+
+    // EVENTS bits clear only with byte 0
+    check_register(ADDR_EVENTS, 32'h10, 32'h10, "EVENTS.BANK_READY after a measurement");
+    write_strobes(ADDR_EVENTS, 32'h3F, 4'b1110);
+    check_register(ADDR_EVENTS, 32'h10, 32'h10, "EVENTS after a clear without byte 0");
+    write_strobes(ADDR_EVENTS, 32'h3F, 4'b0001);
+    check_register(ADDR_EVENTS, 32'h0, 32'h3F, "EVENTS after a clear of byte 0");
+  endtask
+
+  // Responses held by the master for a few cycles must stay put until taken
+  task automatic check_slow_responses(input int bank, input logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
+    wait_status(32'h80, 32'h80, 20, "STAT_CLOCKED for reads with a slow master");
+    for (int delay = 1; delay <= 4; delay++) begin
+      host.ready_delay = delay;
+      write_register(ADDR_IRQ_ENABLE, 32'(delay));
+      check_register(ADDR_IRQ_ENABLE, 32'(delay), 32'hFFFF_FFFF, "IRQ_ENABLE with a slow master");
+      check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID with a slow master");
+      read_response(ADDR_HIST + 16'(2048 * bank) + 16'(8 * 192), data, resp);
+      if (resp !== RESP_OKAY || data !== value)
+        fail($sformatf("HIST read with a slow master answered %b with %0d, expected %0d", resp, data, value));
+      write_response(ADDR_TARGET + 16'h1C, 32'(default_target(7) >> 4), resp);
+      if (resp !== RESP_OKAY)
+        fail($sformatf("TARGET write with a slow master answered %b", resp));
+    end
+    host.ready_delay = 0;
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // A histogram read abandoned when STAT closes at the end of a stop, then
+  // STAT opened by STAT_OPEN and read at once. The answer must be the word
+  // of the new read, not the abandoned one's.
+  task automatic check_reopened_reads();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] codewords;
+    logic [1:0]  resp;
+    int          bank;
+    int          tries;
+    load_case("clean");
+    if (!case_ok)
+      return;
+    codewords = case_register(ADDR_HIST + 16'(8 * 192));
+    if (codewords == 0 || codewords == '1) begin
+      fail("clean: the model gives no codeword count to read back");
+      return;
+    end
+    for (int delay = 0; delay < 4; delay++) begin
+      start_case(case_beats, cfg_mem[0], 1'b0);
+      finish_case_outputs();
+      read_status(status);
+      bank = int'(status[STATUS_ACTIVE_BANK]);
+      write_register(ADDR_CTRL, 32'h2);
+      repeat (120 + 2 * delay)
+        cfg_slot();
+      tries = 0;
+      resp  = RESP_OKAY;
+      while (resp === RESP_OKAY && tries < 100) begin
+        read_response(ADDR_HIST + 16'(2048 * bank), data, resp);
+        tries++;
+      end
+      if (resp !== RESP_SLVERR)
+        fail($sformatf("HIST reads across the close of STAT answered %b", resp));
+      wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL after an abandoned read");
+      host.backpressure = 1'b0;
+      write_register(ADDR_CONFIG, cfg_mem[0] | STAT_OPEN);
+      read_response(ADDR_HIST + 16'(2048 * bank) + 16'(8 * 192), data, resp);
+      host.backpressure = 1'b1;
+      if (resp !== RESP_OKAY || data !== codewords)
+        fail($sformatf("HIST read after reopening STAT answered %b with %0d, expected %0d codewords",
+                       resp, data, codewords));
+      write_register(ADDR_CONFIG, cfg_mem[0]);
+    end
+    check_slow_responses(bank, codewords);
+  endtask
+
+  task automatic test_host();
+    check_strobes();
+    check_reopened_reads();
+    restore_targets();
+    run_case("clean");
+  endtask
+
+  // ==========================================================================
   // Tests: access after each reset
   // ==========================================================================
 
@@ -2480,9 +2713,25 @@ module amakihi_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "counters") begin
+      test_counters();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "host") begin
+      test_host();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     case (test_name)
       "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart",
-      "contract", "stat_stopped", "resets", "prbs": ;
+      "contract", "stat_stopped", "resets", "prbs", "counters", "host": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1'b1;

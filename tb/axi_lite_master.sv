@@ -40,6 +40,10 @@ module axi_lite_master (
   int      timeout         = 4000;
   bit      backpressure    = 1'b1;
 
+  // With a ready delay, BREADY or RREADY rises only after the response has
+  // been valid for that many cycles.
+  int      ready_delay     = 0;
+
   longint  write_cycle     = 0;
   int      write_count     = 0;
   int      protocol_errors = 0;
@@ -148,7 +152,9 @@ module axi_lite_master (
     bit address_take;
     bit data_take;
     bit response_take;
+    bit response_seen;
     int cycles;
+    int held;
 
     forever begin
       wait (posted != served);
@@ -203,17 +209,26 @@ module axi_lite_master (
       // Response phase
       if (!abort)
         random_wait();
-      bready = request_write;
-      rready = !request_write;
+      bready = request_write && ready_delay == 0;
+      rready = !request_write && ready_delay == 0;
       cycles = 0;
+      held   = 0;
       while (!response_take && !reply_timeout && !abort) begin
         #(sample_delay);
-        response_take = request_write ? bvalid : rvalid;
+        response_seen = request_write ? bvalid : rvalid;
+        response_take = response_seen && (request_write ? bready : rready);
         if (response_take) begin
           reply_resp = request_write ? bresp : rresp;
           reply_data = request_write ? 32'h0 : rdata;
         end
         slot();
+        if (response_seen) begin
+          held++;
+          if (held >= ready_delay) begin
+            bready = request_write;
+            rready = !request_write;
+          end
+        end
         cycles++;
         if (cycles > timeout)
           reply_timeout = 1'b1;
