@@ -12,6 +12,7 @@ BUILD   ?= build
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
+PYTHON_EXE       ?= python3
 
 YOSYS    := yosys
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
@@ -23,6 +24,17 @@ COMMON      := flow/common.tcl
 
 CHAN := $(BUILD)/chan
 TOP  := $(BUILD)/top
+
+comma    := ,
+SCAN     := flow/scan.tcl
+CHAN_SDC := constraints/mlse_chan_func.sdc constraints/mlse_chan_shift.sdc
+TOP_SDC  := constraints/amakihi_top_func.sdc constraints/amakihi_top_shift.sdc
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+            $(PLATFORM)/lef/fakeram_256x64.lef
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -48,16 +60,32 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# stream_gds DIR, DESIGN, EXTRA_LEF_AND_GDS: the routed DEF is merged with the
+# cells' layouts. The SRAM models have no layout, so their cells stay empty.
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(CELL_LEF) $(filter %.lef,$(3)) --reference-dir $(abspath $(1))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(abspath $(1))/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(filter %.gds,$(3))" -rd seal_file= -rd out_file=$(1)/6_final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(1)/gds.log; exit 1; }
+	@grep -E '^\[(INFO|WARNING)\] (All LEF|No orphan|LEF Cell)' $(1)/gds.log | sort | uniq -c
+endef
+
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
 
-.PHONY: chan-synth chan-floorplan chan-pdn chan-place chan-abstract chan-check
+.PHONY: chan-synth chan-floorplan chan-pdn chan-place chan-cts chan-groute chan-route chan-final chan-abstract chan-check
 
 chan-synth:     $(CHAN)/1_synth.v
 chan-floorplan: $(CHAN)/2_floorplan.odb
 chan-pdn:       $(CHAN)/3_pdn.odb
 chan-place:     $(CHAN)/4_place.odb
+chan-cts:       $(CHAN)/5_cts.odb
+chan-groute:    $(CHAN)/5_groute.odb
+chan-route:     $(CHAN)/6_final.odb
+chan-final:     $(CHAN)/6_final.v $(CHAN)/6_final.gds
 chan-abstract:  $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib
 
 $(CHAN)/1_synth.v.inputs: $(RTL) flow/synth_chan.tcl $(COMMON) FORCE
@@ -78,19 +106,46 @@ $(CHAN)/3_pdn.odb.inputs: $(CHAN)/2_floorplan.odb flow/pdn_chan.tcl $(COMMON) FO
 $(CHAN)/3_pdn.odb: $(CHAN)/3_pdn.odb.inputs
 	$(call run_stage,$(CHAN)/pdn.log,env BUILD_DIR=$(CHAN) $(OPENROAD) flow/pdn_chan.tcl)
 
-$(CHAN)/4_place.odb.inputs: $(CHAN)/3_pdn.odb flow/place_chan.tcl constraints/mlse_chan_func.sdc $(COMMON) FORCE
+$(CHAN)/4_place.odb.inputs: $(CHAN)/3_pdn.odb flow/place_chan.tcl $(SCAN) constraints/mlse_chan_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/4_place.odb: $(CHAN)/4_place.odb.inputs
 	$(call run_stage,$(CHAN)/place.log,env BUILD_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/place_chan.tcl)
 
-$(CHAN)/mlse_chan.lef.inputs: $(CHAN)/4_place.odb flow/abstract_chan.tcl constraints/mlse_chan_func.sdc $(COMMON) FORCE
+$(CHAN)/5_cts.odb.inputs: $(CHAN)/4_place.odb flow/cts_chan.tcl flow/clock.tcl $(SCAN) constraints/mlse_chan_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
-$(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib &: $(CHAN)/mlse_chan.lef.inputs
-	$(call run_stage,$(CHAN)/abstract_SS.log,env BUILD_DIR=$(CHAN) CORNER=SS $(OPENROAD) flow/abstract_chan.tcl)
-	$(call run_stage,$(CHAN)/abstract_TT.log,env BUILD_DIR=$(CHAN) CORNER=TT $(OPENROAD) flow/abstract_chan.tcl)
-	$(call run_stage,$(CHAN)/abstract_FF.log,env BUILD_DIR=$(CHAN) CORNER=FF $(OPENROAD) flow/abstract_chan.tcl)
+$(CHAN)/5_cts.odb: $(CHAN)/5_cts.odb.inputs
+	$(call run_stage,$(CHAN)/cts.log,env BUILD_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/cts_chan.tcl)
+
+$(CHAN)/5_groute.odb.inputs: $(CHAN)/5_cts.odb flow/groute_chan.tcl constraints/mlse_chan_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(CHAN)/5_groute.odb: $(CHAN)/5_groute.odb.inputs
+	$(call run_stage,$(CHAN)/groute.log,env BUILD_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/groute_chan.tcl)
+
+$(CHAN)/6_final.odb.inputs: $(CHAN)/5_groute.odb flow/route.tcl $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(CHAN)/6_final.odb: $(CHAN)/6_final.odb.inputs
+	$(call run_stage,$(CHAN)/route.log,env BUILD_DIR=$(CHAN) TOP_LAYER=M6 THREADS=$(THREADS) $(OPENROAD) flow/route.tcl)
+
+$(CHAN)/6_final.v.inputs: $(CHAN)/6_final.odb flow/final.tcl $(CHAN_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(CHAN)/6_final.v $(CHAN)/6_final.spef $(CHAN)/6_final.def &: $(CHAN)/6_final.v.inputs
+	$(call run_stage,$(CHAN)/final.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan THREADS=$(THREADS) $(OPENROAD) flow/final.tcl)
+
+$(CHAN)/6_final.gds: $(CHAN)/6_final.def
+	$(call stream_gds,$(CHAN),mlse_chan,)
+
+$(CHAN)/mlse_chan.lef.inputs: $(CHAN)/6_final.v $(CHAN)/6_final.spef flow/abstract.tcl constraints/mlse_chan_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib $(CHAN)/mlse_chan_latency_SS.txt &: $(CHAN)/mlse_chan.lef.inputs
+	$(call run_stage,$(CHAN)/abstract_SS.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,$(CHAN)/abstract_TT.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=TT $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,$(CHAN)/abstract_FF.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=FF $(OPENROAD) flow/abstract.tcl)
 
 chan-check: $(CHAN)/4_place.odb
 	env BUILD_DIR=$(CHAN) LEVEL=chan $(OPENROAD) flow/check_floorplan.tcl
@@ -99,14 +154,19 @@ chan-check: $(CHAN)/4_place.odb
 # Top
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-abstract top-check
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn:       $(TOP)/3_pdn.odb
 top-place:     $(TOP)/4_place.odb
+top-cts:       $(TOP)/5_cts.odb
+top-groute:    $(TOP)/5_groute.odb
+top-route:     $(TOP)/6_final.odb
+top-final:     $(TOP)/6_final.v $(TOP)/6_final.gds
+top-abstract:  $(TOP)/amakihi_top.lef
 
-TOP_VIEWS := $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib
+TOP_VIEWS := $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib
 
 $(TOP)/1_synth.v.inputs: $(RTL) flow/synth_top.tcl $(COMMON) FORCE
 	$(call hash_inputs, $(RTL_PACKAGE) rtl/amakihi_top.sv)
@@ -126,11 +186,46 @@ $(TOP)/3_pdn.odb.inputs: $(TOP)/2_floorplan.odb flow/pdn_top.tcl $(COMMON) FORCE
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.odb.inputs
 	$(call run_stage,$(TOP)/pdn.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(OPENROAD) flow/pdn_top.tcl)
 
-$(TOP)/4_place.odb.inputs: $(TOP)/3_pdn.odb $(TOP_VIEWS) flow/place_top.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/4_place.odb.inputs: $(TOP)/3_pdn.odb $(TOP_VIEWS) flow/place_top.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.odb.inputs
 	$(call run_stage,$(TOP)/place.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/place_top.tcl)
+
+$(TOP)/5_cts.odb.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/cts_top.tcl flow/clock.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/5_cts.odb: $(TOP)/5_cts.odb.inputs
+	$(call run_stage,$(TOP)/cts.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/cts_top.tcl)
+
+$(TOP)/5_groute.odb.inputs: $(TOP)/5_cts.odb flow/groute_top.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/5_groute.odb: $(TOP)/5_groute.odb.inputs
+	$(call run_stage,$(TOP)/groute.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/groute_top.tcl)
+
+$(TOP)/6_final.odb.inputs: $(TOP)/5_groute.odb flow/route.tcl $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs
+	$(call run_stage,$(TOP)/route.log,env BUILD_DIR=$(TOP) TOP_LAYER=M7 THREADS=$(THREADS) $(OPENROAD) flow/route.tcl)
+
+$(TOP)/6_final.v.inputs: $(TOP)/6_final.odb $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.def &: $(TOP)/6_final.v.inputs
+	$(call run_stage,$(TOP)/final.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top THREADS=$(THREADS) $(OPENROAD) flow/final.tcl)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(CHAN)/6_final.gds $(CHAN)/mlse_chan.lef
+	$(call stream_gds,$(TOP),amakihi_top,$(CHAN)/mlse_chan.lef $(CHAN)/6_final.gds)
+
+$(TOP)/amakihi_top.lef.inputs: $(TOP)/6_final.v $(TOP)/6_final.spef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib flow/abstract.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/amakihi_top.lef $(TOP)/amakihi_top_SS.lib $(TOP)/amakihi_top_TT.lib $(TOP)/amakihi_top_FF.lib &: $(TOP)/amakihi_top.lef.inputs
+	$(call run_stage,$(TOP)/abstract_SS.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,$(TOP)/abstract_TT.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top CORNER=TT $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,$(TOP)/abstract_FF.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top CORNER=FF $(OPENROAD) flow/abstract.tcl)
 
 top-check: $(TOP)/4_place.odb
 	env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) LEVEL=top $(OPENROAD) flow/check_floorplan.tcl
@@ -175,6 +270,61 @@ clean-top:
 	rm -rf $(TOP)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of both
+# levels, gathered in one folder for integration.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(CHAN)/6_final.gds $(CHAN)/mlse_chan.lef $(TOP)/6_final.gds $(TOP)/amakihi_top.lef
+	@mkdir -p $(HANDOFF)
+	for level in chan:mlse_chan top:amakihi_top; do \
+	  dir=$(BUILD)/$${level%%:*}; name=$${level#*:}; \
+	  cp $$dir/6_final.gds $(HANDOFF)/$$name.gds; \
+	  cp $$dir/6_final.v $(HANDOFF)/$$name.v; \
+	  cp $$dir/6_final.spef $(HANDOFF)/$$name.spef; \
+	  cp $$dir/$$name.lef $$dir/$${name}_SS.lib $$dir/$${name}_TT.lib $$dir/$${name}_FF.lib $(HANDOFF)/; \
+	  cp constraints/$${name}_func.sdc constraints/$${name}_shift.sdc $(HANDOFF)/; \
+	done
+	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from the sources to GDS, the sign-off command on each, and the
+# project's own checks. A failing check does not stop the others, and the
+# target fails at the end if any did.
+OWN_CHECKS := check-scan check-clocks-chan check-clocks check-flat check-power check-vt check-utilization
+
+.PHONY: signoff signoff-chan signoff-top own-checks
+
+signoff:
+	@failed=0; \
+	for target in signoff-chan signoff-top own-checks; do \
+	  $(MAKE) $$target || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-chan: $(CHAN)/6_final.gds $(CHAN)/6_final.v $(CHAN)/mlse_chan.lef
+	signoff run signoff/mlse_chan.toml
+
+signoff-top: $(TOP)/6_final.gds $(TOP)/6_final.v
+	signoff run signoff/amakihi_top.toml
+
+own-checks:
+	@failed=0; \
+	for target in $(OWN_CHECKS); do \
+	  echo "==== $$target"; \
+	  $(MAKE) $$target || { failed=1; echo "==== $$target FAILED"; }; \
+	done; \
+	exit $$failed
+
+-include $(sort $(wildcard mk/*.mk))
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -192,21 +342,19 @@ define picture
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/$(1)/$(2).boxes -rd out=runs/$(1)_$(2).png -rd width=$(3) -rd height=$(4)
 endef
 
+# gds_picture LEVEL, LAYERS, WIDTH, HEIGHT: routed metal of a level's GDS
+define gds_picture
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/$(1)/6_final.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+	  -rd layer_names=$(2) -rd out=runs/$(1)_6_final.png -rd width=$(3) -rd height=$(4)
+endef
+
+.PHONY: routed-pictures
+routed-pictures: $(CHAN)/6_final.gds $(TOP)/6_final.gds
+	$(call gds_picture,chan,M3$(comma)M4$(comma)M5,400,900)
+	$(call gds_picture,top,M4$(comma)M5$(comma)M6$(comma)M7,1200,620)
+
 .PHONY: pictures
 pictures: $(CHAN)/4_place.odb $(TOP)/4_place.odb
 	$(call picture,chan,4_place,400,900)
 	$(call picture,top,4_place,1200,620)
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/top/4_place.boxes -rd out=runs/top_4_place_small.png -rd width=480 -rd height=250
-
-# ----------------------------------------------------------------------------
-# Trial global route of the top (band capacity)
-# ----------------------------------------------------------------------------
-
-$(TOP)/5_groute.odb.inputs: $(TOP)/4_place.odb flow/groute_top.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
-	$(call hash_inputs)
-
-$(TOP)/5_groute.odb: $(TOP)/5_groute.odb.inputs
-	$(call run_stage,$(TOP)/groute.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/groute_top.tcl)
-
-.PHONY: top-groute
-top-groute: $(TOP)/5_groute.odb

@@ -943,10 +943,14 @@ where the 2.5% allows for the clock tree and hold repair, so that the routed
 database lands at 54%. The height is fixed at 88 rows (187.92 um), which gives
 a core of 81.216 um by 187.92 um and a die of 83.376 um by 190.08 um.
 
-The four sample SRAMs sit in a row above a 8.64 um pin band at the south
+The four sample SRAMs sit in a row above a 9.72 um pin band at the south
 edge, next to the ``sw_`` pins, and face each other in pairs (FN, N, FN, N)
-so that the write and read logic of two SRAMs shares one channel. The beat
-bits enter below the SRAM that stores them. The ``tgt_`` and ``dr_`` pins are
+so that the write and read logic of two SRAMs shares one channel. Each SRAM
+has about 150 pins on one vertical M4 edge. The rows stop 4.32 um short of
+that edge, so that the pin wires leave the SRAM free of cells and rail vias,
+and the SRAM row starts at 10.8 um, a multiple of the M4 pitch (48 nm), so
+that every pin lies on an M4 track. The same two rules hold for the SRAMs of
+the top. The beat bits enter below the SRAM that stores them. The ``tgt_`` and ``dr_`` pins are
 on the north edge, and ``core_clk`` is on the north edge at the master's east
 end. All signal pins are on M5. The partition routes signals on M2 to M6 and
 offers its supply as M6 straps at a 5.4 um pitch, which the top reaches from

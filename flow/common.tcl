@@ -136,6 +136,26 @@ proc read_timing_views {{abstracts {}} {corner SS}} {
   }
 }
 
+# Slow and fast corners in one session, for repair after the clock tree. The
+# SRAMs and the partition views have their own file at each corner or one
+# typical view for both.
+proc read_repair_corners {{abstracts {}}} {
+  global place_vts platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [liberty_files $corner $place_vts] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib [macro_liberty_files] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $abstracts {
+      read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $lib]
+    }
+  }
+}
+
 # A name in the SDC that matches nothing is only a warning in OpenSTA, so the
 # log of the read is searched and the stage stopped on the first one.
 proc read_constraints {sdc} {
@@ -221,41 +241,29 @@ proc require_supply_connections {} {
   }
 }
 
-# scan_replace fails on this kit, so each DFFHQN is rebuilt as the SDFH of
-# the same drive and Vt by hand. Until the chains are stitched, SI is looped
-# to the flop's own QN, which leaves no input floating and gives the placer
-# about the load that a chain will add.
-proc replace_scan_flops {enable_name} {
-  set db    [ord::get_db]
-  set block [ord::get_db_block]
-  set enable [$block findNet $enable_name]
-  if {$enable eq "NULL"} {
-    error "no net $enable_name for the scan enable"
-  }
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_([A-Z]+)$} $master -> drive vt]} continue
-    set name [$inst getName]
-    set nets {}
-    foreach pin {D CLK QN} {
-      dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-    dict for {pin net} $nets {
-      if {$net ne "NULL"} {
-        [$scan findITerm $pin] connect $net
-      }
-    }
-    [$scan findITerm SE] connect $enable
-    if {[dict get $nets QN] ne "NULL"} {
-      [$scan findITerm SI] connect [dict get $nets QN]
-    }
-    incr count
-  }
-  puts "Replaced $count flip-flops by scan flip-flops"
-  return $count
+# ----------------------------------------------------------------------------
+# Routing, fill and repair settings
+# ----------------------------------------------------------------------------
+
+set hold_margin        10
+set fill_cells         [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  string cat ${name}_ASAP7_75t_L
+}]
+set rc_rules           $platform_dir/rcx_patterns.rules
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# The scan enable is a constant in the functional constraints, which repair
+# would leave unbuffered. It is freed so that its tree gets built, and held
+# to the shift budget (3 ns in, 10 ns period) rather than to the functional
+# period.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_max_delay 6500 -from [get_ports scan_en]
 }
 
 proc threshold_share {} {

@@ -56,7 +56,10 @@ if {[llength $srams] != 4} {
 set sram_master  [[ord::get_db] findMaster fakeregfile_128x64]
 set sram_width   [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height  [ord::dbu_to_microns [$sram_master getHeight]]
-set band_height  8.64
+# The SRAM pins sit on the M4 track grid only when the macro's origin is a
+# multiple of the M4 pitch (48 nm). The band makes the SRAM row start at
+# 10.8 um, a multiple of both that pitch and the row height.
+set band_height  9.72
 set sram_bottom  [expr {$core_bottom + $band_height}]
 set channel      [expr {($core_right - $core_left - 4 * $sram_width) / 2}]
 
@@ -76,9 +79,14 @@ foreach name $srams left $sram_left orient $sram_orient {
 # Rows and taps
 # ----------------------------------------------------------------------------
 
-set macro_halo 1.08
+# About 150 pins on one edge of each SRAM escape on M4. The rows stop
+# 4.32 um short of that edge, so that the pin wires have room, free of cells
+# and rail vias, before they turn down to the logic. The other sides abut
+# the core edge or the neighbouring SRAM.
+set macro_halo_x 4.32
+set macro_halo_y 1.08
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -99,8 +99,12 @@ set west_strip  [expr {$chan_left - $core_left}]
 if {$west_strip < $channel} {
   error [format "the west strip is %.2f um wide, the partitions do not fit" $west_strip]
 }
+# The partitions' M5 pins land on the top's M5 tracks (offset 12 nm, pitch
+# 48 nm) when an upright copy starts on a multiple of the pitch and a
+# mirrored one half a pitch off it.
 foreach index {0 1 2 3} orient {R0 MY R0 MY} {
-  set left [snap [expr {$chan_left + $index * ($chan_width + $channel)}] 0.054]
+  set offset [expr {$orient eq "MY" ? 0.024 : 0.0}]
+  set left [expr {[snap [expr {$chan_left + $index * ($chan_width + $channel) - $offset}] 0.048] + $offset}]
   place_macro -macro_name u_ch$index -location [list $left $chan_bottom] -orientation $orient -exact
 }
 
@@ -109,13 +113,13 @@ foreach name $reorder index {0 1 2 3 4 5 6 7} {
   set column [expr {$index % 2}]
   set left   [expr {$column ? $column_b_left : $column_a_left}]
   set orient [expr {$column ? "R0" : "MY"}]
-  set bottom [expr {floor(([dict get $column_top $column] - $reorder_height) / 0.27) * 0.27}]
+  set bottom [expr {floor(([dict get $column_top $column] - $reorder_height) / 0.048) * 0.048}]
   dict set column_top $column $bottom
   place_macro -macro_name $name -location [list $left $bottom] -orientation $orient -exact
 }
 
 foreach name $banks index {0 1} {
-  set bottom [snap [expr {$chan_bottom + $index * $bank_height}] 0.27]
+  set bottom [snap [expr {$chan_bottom + $index * $bank_height}] 0.048]
   place_macro -macro_name $name -location [list $bank_left $bottom] -orientation R0 -exact
 }
 
@@ -123,9 +127,12 @@ foreach name $banks index {0 1} {
 # Rows and taps
 # ----------------------------------------------------------------------------
 
-set macro_halo 1.08
+# The SRAM pins escape on M4 from their vertical edges, so the rows stop
+# 4.32 um short of those edges, as in the partition.
+set macro_halo   1.08
+set macro_halo_x 4.32
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
 # Gate bank

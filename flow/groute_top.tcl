@@ -1,6 +1,6 @@
 # ============================================================================
 # groute_top.tcl
-# Trial global route of the placed top
+# Global route and repair of the top
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -9,19 +9,59 @@ set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $out_dir/4_place.odb
-read_timing_views [list $chan_dir/mlse_chan_SS.lib]
+read_db $out_dir/5_cts.odb
+read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
+set ::clock_tree_built 1
 read_constraints $project_dir/constraints/amakihi_top_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_max_delay 6500 -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set_dont_use $dont_resize_into
 source $platform_dir/setRC.tcl
 
-# Routing layers and adjustments
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Over the partitions the top has only M7, so the bands carry every
+# east-west wire on M4 and M6.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.3
 
-global_route -congestion_report_file $out_dir/5_groute_congestion.rpt -allow_congestion -verbose
-
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $out_dir/5_groute_congestion.rpt
 estimate_parasitics -global_routing
-report_stage groute
+report_stage 5_groute_before_repair
 
+# ----------------------------------------------------------------------------
+# Repair with routed wires
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_groute_congestion_design.rpt
+
+# repair_timing reroutes incrementally by itself. On the top that once
+# stopped with GRT-0229, so a failure is reported and the stage goes on with
+# the design repair alone.
+estimate_parasitics -global_routing
+if {[catch {
+  repair_timing -setup -skip_last_gasp -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+} message]} {
+  puts "Warning: timing repair after global route stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_groute_congestion_timing.rpt
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+estimate_parasitics -global_routing
 write_db $out_dir/5_groute.odb
+report_stage 5_groute

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scan.tcl]
 
 set out_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
@@ -21,11 +22,7 @@ repair_tie_fanout [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 
 read_constraints $project_dir/constraints/mlse_chan_func.sdc
 
-# The scan enable is a constant here, which repair_design would leave
-# unbuffered. It is freed so that its tree gets built, and held to the shift
-# budget (3 ns in, 10 ns period) rather than to the functional period.
-unset_case_analysis [get_ports scan_en]
-set_max_delay 6500 -from [get_ports scan_en]
+free_scan_enable
 
 set_dont_use $dont_resize_into
 source $platform_dir/setRC.tcl

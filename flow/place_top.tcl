@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scan.tcl]
 
 set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)

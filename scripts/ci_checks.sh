@@ -37,11 +37,11 @@ step reset_x_sees_unknown bash -c '! bash tb/run_reset_x.sh +no_reset'
 # Partition through global placement, floorplan check and its damaged copy
 step flow_partition make THREADS=4 flow-ci
 
-# Constraints at every level
+# Partition constraints on the placed database, top synthesis. The top's
+# constraints need the routed partition's views, so they are judged by
+# make signoff.
 step early_partition signoff run signoff/mlse_chan.toml --early "$BUILD/chan/4_place.odb" --out "$BUILD/signoff/ci_early_chan"
-step partition_views make THREADS=4 chan-abstract
 step top_synthesis make THREADS=4 top-synth
-step early_top signoff run signoff/amakihi_top.toml --early "$BUILD/top/1_synth.v" --out "$BUILD/signoff/ci_early_top"
 
 wait "$function_job"
 

@@ -1,0 +1,84 @@
+# ============================================================================
+# cts_chan.tcl
+# Scan chains, clock tree and repair of the partition
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scan.tcl]
+source [file join $flow_dir clock.tcl]
+
+set out_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $out_dir/4_place.odb
+read_repair_corners
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+stitch_scan_chains $out_dir/scan_chains.rpt
+
+# ----------------------------------------------------------------------------
+# Constraints and wire models
+# ----------------------------------------------------------------------------
+
+read_constraints $project_dir/constraints/mlse_chan_func.sdc
+free_scan_enable
+
+set_dont_use $dont_resize_into
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The platform's clock wire estimate (51 ohm/um) is for thin layers. The tree
+# is routed on M4 to M6, so it is estimated on M5.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the four SRAMs on a macro tree of their own,
+# clocked well ahead of the flip-flops. Their clock pins are taken off the
+# net and later hung on the nearest leaf of the register tree.
+set sram_clocks [detach_macro_clocks]
+
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -dont_use_dummy_load
+
+attach_macro_clocks $sram_clocks
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+report_clock_latency_summary $out_dir/5_cts.clock.rpt
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the tree's mean arrival, so the constraints are
+# read once more.
+read_constraints $project_dir/constraints/mlse_chan_func.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+require_constrained_endpoints $out_dir/cts_unconstrained.rpt
+write_db $out_dir/5_cts.odb
+report_stage 5_cts

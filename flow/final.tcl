@@ -1,0 +1,62 @@
+# ============================================================================
+# final.tcl
+# Extraction, netlist, DEF and timing of a routed level
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set out_dir $::env(BUILD_DIR)
+set design  $::env(DESIGN)
+set_thread_count $::env(THREADS)
+
+set abstracts {}
+if {[info exists ::env(CHAN_DIR)]} {
+  set abstracts [list $::env(CHAN_DIR)/mlse_chan.lef]
+}
+read_db $out_dir/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Extraction and hand-off files
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/6_final.spef
+
+# The netlist leaves out the cells that carry no logic (taps, fill, decap).
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $out_dir/6_final.v
+write_def $out_dir/6_final.def
+
+# ----------------------------------------------------------------------------
+# Timing at both corners and in both modes
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+foreach corner {SS FF} {
+  foreach mode {func shift} {
+    set report $out_dir/6_final_${mode}_$corner.timing.rpt
+    set script $out_dir/6_final_${mode}_$corner.tcl
+    write_file $script [join [list \
+      "source $flow_dir/common.tcl" \
+      "read_db $out_dir/6_final.odb" \
+      "read_timing_views [list [lmap lef $abstracts { string map {.lef _$corner.lib} $lef }]] $corner" \
+      "set ::clock_tree_built 1" \
+      "read_spef $out_dir/6_final.spef" \
+      "read_constraints $project_dir/constraints/${design}_$mode.sdc" \
+      "set_propagated_clock \[all_clocks\]" \
+      "report_checks -path_delay max -group_path_count 5 -digits 1 > $report" \
+      "report_checks -path_delay min -group_path_count 5 -digits 1 >> $report" \
+      "report_wns -digits 1 >> $report" \
+      "report_tns -digits 1 >> $report" \
+      "report_worst_slack -min -digits 1 >> $report" \
+      "report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report" \
+      "report_clock_skew -digits 1 >> $report" \
+      "report_clock_skew -hold -digits 1 >> $report" \
+      "set gates \[get_pins -quiet */ENA\]" \
+      "if {\[llength \$gates\]} { report_checks -path_delay min_max -to \$gates -group_path_count 12 -format end -digits 1 >> $report }"] "\n"]
+    exec openroad -no_init -exit $script > $out_dir/6_final_${mode}_$corner.log 2>@1
+    puts "$mode $corner: [string trim [exec grep -E {^(wns|tns|worst slack)} $report]]"
+  }
+}
+
+report_design_area
+puts [threshold_share]
