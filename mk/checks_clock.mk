@@ -1,0 +1,177 @@
+# ============================================================================
+# checks_clock.mk
+# Clock tree and flat timing checks on routed levels
+# ============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    ?= /tmp
+
+.DELETE_ON_ERROR:
+
+CLOCK_REPORTS ?= $(BUILD)/checks
+CLOCK_STA     := sta -no_init -no_splash -threads $(THREADS) -exit
+CLOCK_MODES   := func shift
+
+CHAN_FINAL_NETLIST ?= $(BUILD)/chan/6_final.v
+CHAN_FINAL_SPEF    ?= $(BUILD)/chan/6_final.spef
+TOP_FINAL_NETLIST  ?= $(BUILD)/top/6_final.v
+TOP_FINAL_SPEF     ?= $(BUILD)/top/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# Targets of the requirements, as budgeted in the specification, section 9.3
+CLOCK_INSERTION_PS      ?= 590
+CLOCK_SKEW_BLOCK_PS     ?= 100
+CLOCK_SKEW_PARTITION_PS ?= 80
+CLOCK_GATE_SPREAD_PS    ?= 25
+
+# The partition's own tree is part of the 350 ps segment from the regional
+# gate to every leaf (specification, section 9.3), so a partition judged
+# alone must stay inside it.
+CLOCK_PARTITION_TREE_PS ?= 350
+
+# Clock-pin slew that the sign-off clocks check allows on ASAP7 at typical.
+# It is reported here, not judged.
+CLOCK_PIN_SLEW_TT_PS    ?= 60
+
+CLOCK_LIMITS = CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) \
+               CLOCK_SKEW_BLOCK_PS=$(CLOCK_SKEW_BLOCK_PS) \
+               CLOCK_SKEW_PARTITION_PS=$(CLOCK_SKEW_PARTITION_PS) \
+               CLOCK_GATE_SPREAD_PS=$(CLOCK_GATE_SPREAD_PS) \
+               CLOCK_PARTITION_TREE_PS=$(CLOCK_PARTITION_TREE_PS) \
+               CLOCK_PIN_SLEW_TT_PS=$(CLOCK_PIN_SLEW_TT_PS)
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+# clock_sessions SCRIPT, REPORT_DIR, PREFIX, CORNERS, ENVIRONMENT
+# One sta session for each mode and corner. All of them run, and the target
+# fails if any session fails or ends without a result line.
+define clock_sessions
+	@mkdir -p $(2)
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(4); do \
+	    report=$(2)/$(3)_$${mode}_$${corner}.rpt; \
+	    echo "$(CLOCK_STA) $(1) > $$report"; \
+	    env $(5) MODE=$$mode CORNER=$$corner REPORT_DIR=$(2) \
+	      $(CLOCK_STA) $(1) > $$report 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|INFO|RESULT|Error)' $$report; \
+	    if ! grep -q '^RESULT PASS' $$report; then \
+	      status=1; \
+	      grep -q '^RESULT' $$report || echo "FAIL  $$report ends without a result"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-clocks-chan check-clocks check-flat
+
+check-clocks-chan:
+	$(call clock_sessions,scripts/clock_check.tcl,$(CLOCK_REPORTS)/clocks_chan,clock,SS TT FF, \
+	  $(CLOCK_LIMITS) LEVEL=chan CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF))
+
+check-clocks:
+	$(call clock_sessions,scripts/clock_check.tcl,$(CLOCK_REPORTS)/clocks_top,clock,SS TT FF, \
+	  $(CLOCK_LIMITS) LEVEL=top CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF) \
+	  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF))
+
+check-flat:
+	$(call clock_sessions,scripts/flat_timing.tcl,$(CLOCK_REPORTS)/flat,flat,SS FF, \
+	  CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF) \
+	  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF))
+
+# ----------------------------------------------------------------------------
+# Checks on bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check must reject a damaged copy of its inputs for the stated reason.
+CLOCK_BAD := $(CLOCK_REPORTS)/bad/clocks
+
+# clock_expect_failure SCRIPT, REPORT, PATTERN, ENVIRONMENT
+define clock_expect_failure
+	@mkdir -p $(dir $(2))
+	@if env $(4) REPORT_DIR=$(dir $(2)) $(CLOCK_STA) $(1) > $(2) 2>&1; then \
+	  echo "$(notdir $(1)) passed a bad input, see $(2)"; exit 1; \
+	elif ! grep -Eq '$(3)' $(2); then \
+	  echo "$(notdir $(1)) failed, but not with '$(3)', see $(2)"; exit 1; \
+	else \
+	  grep -E '^(FAIL|Error)' $(2); \
+	  echo "$(notdir $(1)) rejected $(patsubst %/,%,$(dir $(2))) as expected"; \
+	fi
+endef
+
+# A leaf clock net of the partition, the first net that reaches a CLK pin,
+# gets 1 pF more on its first ground capacitance.
+$(CLOCK_BAD)/chan_clock_load.spef: $(CHAN_FINAL_SPEF)
+	@mkdir -p $(@D)
+	awk 'done { print; next } \
+	     /^\*D_NET / { clock = 0; adding = 0 } \
+	     /^\*I .*:CLK I/ { clock = 1 } \
+	     clock && /^\*CAP/ { adding = 1; print; next } \
+	     adding && NF == 3 { $$3 += 1000; done = 1 } \
+	     { print } \
+	     END { exit !done }' $< > $@
+
+# The decision valid register, a DIST flip-flop, is moved to the core_clk
+# port net ahead of the regional gates.
+$(CLOCK_BAD)/top_ungated_flop.v: $(TOP_FINAL_NETLIST)
+	@mkdir -p $(@D)
+	awk '/ dec_valid_reg \(/ { inside = 1 } \
+	     inside && sub(/\.CLK\([^)]*\)/, ".CLK(core_clk)") { done = 1 } \
+	     inside && /\);/ { inside = 0 } \
+	     { print } \
+	     END { exit !done }' $< > $@
+
+# Its parasitics follow it: the pin leaves the leaf net, whose wire to it
+# stays as a dangling node, and joins the port net by a short resistor.
+$(CLOCK_BAD)/top_ungated_flop.spef: $(TOP_FINAL_SPEF)
+	@mkdir -p $(@D)
+	awk '/^\*D_NET / { net = $$2 } \
+	     net != "core_clk" && /^\*I dec_valid_reg:CLK / { moved = 1; next } \
+	     net != "core_clk" { gsub(/dec_valid_reg:CLK/, net ":99999") } \
+	     { print } \
+	     net == "core_clk" && /^\*CONN/ { print "*I dec_valid_reg:CLK I" } \
+	     net == "core_clk" && /^\*RES/ { print "99999 core_clk dec_valid_reg:CLK 0.001"; joined = 1 } \
+	     END { exit !(moved && joined) }' $< > $@
+
+$(CLOCK_BAD)/clock_slew_limit.sdc:
+	@mkdir -p $(@D)
+	echo 'set_max_transition -clock_path 20 [all_clocks]' > $@
+
+.PHONY: check-clocks-bad check-flat-bad
+
+CLOCK_CHAN_SESSION = LEVEL=chan CHAN_NETLIST=$(CHAN_FINAL_NETLIST)
+CLOCK_TOP_SESSION  = LEVEL=top CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF)
+
+check-clocks-bad: $(CLOCK_BAD)/chan_clock_load.spef $(CLOCK_BAD)/top_ungated_flop.v $(CLOCK_BAD)/top_ungated_flop.spef \
+                      $(CLOCK_BAD)/clock_slew_limit.sdc
+	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/missing/clock.rpt,cannot read, \
+	  $(CLOCK_LIMITS) $(CLOCK_CHAN_SESSION) CHAN_SPEF=$(CLOCK_BAD)/missing.spef MODE=func CORNER=SS)
+	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/chan_load/clock.rpt,FAIL .*skew within the partition, \
+	  $(CLOCK_LIMITS) $(CLOCK_CHAN_SESSION) CHAN_SPEF=$(CLOCK_BAD)/chan_clock_load.spef MODE=func CORNER=SS)
+	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/chan_slew/clock.rpt,FAIL .*clock slew from core_clk, \
+	  $(CLOCK_LIMITS) $(CLOCK_CHAN_SESSION) CHAN_SPEF=$(CHAN_FINAL_SPEF) EXTRA_SDC=$(CLOCK_BAD)/clock_slew_limit.sdc MODE=shift CORNER=TT)
+	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/top_ungated/clock.rpt,behind no gate, \
+	  $(CLOCK_LIMITS) $(CLOCK_TOP_SESSION) TOP_NETLIST=$(CLOCK_BAD)/top_ungated_flop.v \
+	  TOP_SPEF=$(CLOCK_BAD)/top_ungated_flop.spef MODE=func CORNER=SS)
+	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/top_limits/clock.rpt,FAIL .*regional gate arrivals, \
+	  CLOCK_INSERTION_PS=200 CLOCK_SKEW_BLOCK_PS=10 CLOCK_SKEW_PARTITION_PS=10 CLOCK_GATE_SPREAD_PS=0.1 \
+	  CLOCK_PARTITION_TREE_PS=$(CLOCK_PARTITION_TREE_PS) CLOCK_PIN_SLEW_TT_PS=$(CLOCK_PIN_SLEW_TT_PS) \
+	  $(CLOCK_TOP_SESSION) TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) MODE=func CORNER=SS)
+
+check-flat-bad: $(CLOCK_BAD)/chan_clock_load.spef
+	$(call clock_expect_failure,scripts/flat_timing.tcl,$(CLOCK_BAD)/flat_load/flat.rpt,FAIL .*hold slack, \
+	  CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CLOCK_BAD)/chan_clock_load.spef \
+	  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) MODE=func CORNER=SS)
