@@ -297,13 +297,14 @@ handoff: $(CHAN)/6_final.gds $(CHAN)/mlse_chan.lef $(TOP)/6_final.gds $(TOP)/ama
 # Every level from the sources to GDS, the sign-off command on each, and the
 # project's own checks. A failing check does not stop the others, and the
 # target fails at the end if any did.
-OWN_CHECKS := check-scan check-clocks-chan check-clocks check-flat check-power check-vt check-utilization
+OWN_CHECKS := check-scan check-clocks-chan check-clocks check-flat check-power check-vt check-utilization \
+              check-scan-bad check-clocks-bad check-flat-bad check-power-bad check-vt-bad check-utilization-bad
 
 .PHONY: signoff signoff-chan signoff-top own-checks
 
 signoff:
 	@failed=0; \
-	for target in signoff-chan signoff-top own-checks; do \
+	for target in signoff-chan signoff-top handoff own-checks; do \
 	  $(MAKE) $$target || failed=1; \
 	done; \
 	exit $$failed
@@ -321,6 +322,22 @@ own-checks:
 	  $(MAKE) $$target || { failed=1; echo "==== $$target FAILED"; }; \
 	done; \
 	exit $$failed
+
+# Shift through every chain of both levels, and once through a partition
+# netlist with one flop skipped, which must fail.
+.PHONY: check-scan check-scan-bad
+
+check-scan:
+	bash scripts/scan_shift.sh chan --build $(BUILD)
+	bash scripts/scan_shift.sh top --build $(BUILD)
+
+check-scan-bad:
+	@mkdir -p $(BUILD)/checks
+	@if bash scripts/scan_shift.sh chan --build $(BUILD) --damage skip > $(BUILD)/checks/scan_skip.log 2>&1; then \
+	  echo "the scan shift simulation passed a chain with a skipped flop"; exit 1; \
+	else \
+	  grep -E 'FAIL' $(BUILD)/checks/scan_skip.log | head -3; echo "the scan shift simulation rejected the damaged chain"; \
+	fi
 
 -include $(sort $(wildcard mk/*.mk))
 

@@ -1015,6 +1015,25 @@ the registers to the bank meets. The ``cfg_clk`` and ``tb_clk`` trees are
 balanced to the core insertion delay, so that shift needs no lockup latches
 and the 2:1 crossings see little skew.
 
+The trees are built in this order at the top. One BUFx12 above the bank
+drives the six gate clock pins on one net. A BUFx12 beside each CH gate
+drives the branch to its partition, whose clock pin is the only sink. The
+tree builder then builds the DIST and STAT trees and the ``cfg_clk`` and
+``tb_clk`` trees, and leaves the trunk and the branches alone. The four
+branch arrivals are matched to the latest of them. The target for every
+other tree is the mean latency of the partition flip-flops, which is the
+branch arrival plus the partition's own mean latency (written with the
+partition's views). Buffers are added at the root of each tree that comes in
+early until its mean meets the target.
+
+Inside the partition the tree starts at ``core_clk`` with a BUFx12 and has
+five levels of BUFx8 and BUFx12, with leaf clusters of at most 24 sinks
+within 40 um. Each SRAM clock pin loads 25 fF, about as much as 50
+flip-flops, so the SRAMs are taken off the tree before it is built and each
+gets a BUFx12 of its own, hung on the net one level above the nearest leaf.
+Wires of the tree are estimated on M5 during the build and routed on M4 to
+M6.
+
 9.4 Power grid
 --------------
 
@@ -1024,3 +1043,30 @@ over everything, and M8 and M9 straps at a 21.6 um pitch that carry power
 only, with the top's supply pins on M9. The static drop limit of 3% is shared
 as 2% inside the partition and 1% in the top. For the analysis each 128x64
 SRAM draws 1.2 mW and each 256x64 SRAM 1.5 mW.
+
+9.5 Scan chains
+---------------
+
+Every flip-flop is an SDFH scan flip-flop except the first stage of each
+synchronizer, which stays a plain flip-flop so that no chain starts, ends or
+passes through it. The SDFH has only an inverting output, so each chain
+inverts once per flip-flop. The chains are stitched in the layout after
+placement. Each chain holds flip-flops of one clock domain only, ordered in
+a serpentine over vertical stripes of the die, and the chains of one domain
+have equal lengths. Every output port has a buffer of its own, since the
+last flip-flop of a chain also drives logic. The chains are listed in the
+table below.
+
+=========  ================  ======  ========  ================
+Level      Ports             Chains  Domain    Length
+=========  ================  ======  ========  ================
+mlse_chan  ``scan_in[7:0]``  8       core_clk  876
+top        ``[31:0]``        32      core_clk  876 (partition ``p`` on ``[8p+7:8p]``)
+top        ``[39:32]``       6       core_clk  657 or 658
+top        ``[39:32]``       1       cfg_clk   536
+top        ``[39:32]``       1       tb_clk    150
+=========  ================  ======  ========  ================
+
+A shift simulation of the final netlists (``make check-scan``) shifts a
+pseudo-random sequence through every chain of both levels and checks that
+each chain returns it after exactly its length, with its parity.

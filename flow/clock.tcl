@@ -144,6 +144,31 @@ proc clock_group_of {iterm} {
   return ""
 }
 
+proc gate_bank {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+    }
+  }
+  if {[llength $gates] != 6} {
+    error "expected six regional gates, found [llength $gates]"
+  }
+  return [lsort $gates]
+}
+
+proc gate_bank_centre {gates} {
+  set xs {}
+  set ys {}
+  foreach gate $gates {
+    set box [[[ord::get_db_block] findInst $gate] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [$box yMax]
+  }
+  return [list [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+               [ord::dbu_to_microns [tcl::mathfunc::max {*}$ys]]]
+}
+
 proc pin_latency {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   dict for {clock corners} $times {

@@ -246,6 +246,7 @@ proc require_supply_connections {} {
 # ----------------------------------------------------------------------------
 
 set hold_margin        10
+set slew_margin        15
 set fill_cells         [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
   string cat ${name}_ASAP7_75t_L
 }]
@@ -260,10 +261,11 @@ proc connect_supplies {} {
 # The scan enable is a constant in the functional constraints, which repair
 # would leave unbuffered. It is freed so that its tree gets built, and held
 # to the shift budget (3 ns in, 10 ns period) rather than to the functional
-# period.
+# period. It is a constant in both modes, so its hold is not repaired.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_max_delay 6500 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 proc threshold_share {} {

@@ -19,6 +19,10 @@ read_repair_corners
 
 stitch_scan_chains $out_dir/scan_chains.rpt
 
+# The last flop of a chain also feeds logic, so every output port gets a
+# buffer of its own.
+buffer_ports -outputs -buffer_cell $buffer_cell
+
 # ----------------------------------------------------------------------------
 # Constraints and wire models
 # ----------------------------------------------------------------------------
@@ -67,6 +71,7 @@ estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 

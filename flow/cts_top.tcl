@@ -20,16 +20,23 @@ read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
 
 stitch_scan_chains $out_dir/scan_chains.rpt
 
+# The last flop of a chain also feeds logic, so every output port gets a
+# buffer of its own.
+buffer_ports -outputs -buffer_cell $buffer_cell
+
 # ----------------------------------------------------------------------------
 # Constraints and wire models
 # ----------------------------------------------------------------------------
 
+# With the scan enable free, the functional constraints time the chains
+# too. The scan inputs are budgeted against core_clk there, so their paths
+# into the cfg_clk and tb_clk chains are left to the shift constraints.
 proc read_top_constraints {} {
   global project_dir
   read_constraints $project_dir/constraints/amakihi_top_func.sdc
-  unset_case_analysis [get_ports scan_en]
   set_input_delay -clock core_clk 0 [get_ports scan_en]
-  set_max_delay 6500 -from [get_ports scan_en]
+  free_scan_enable
+  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {cfg_clk tb_clk}]
 }
 read_top_constraints
 
@@ -42,12 +49,33 @@ set_wire_rc -clock -layer M5
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The trunk from core_clk reaches the six regional gates, and each gate's
-# region gets its own tree. The partitions' clock pins are the only sinks of
-# the CH0 to CH3 branches.
+# One trunk buffer above the bank drives all six gates on one short net, so
+# that their arrivals differ only by the bank's width. Each partition branch
+# gets a buffer beside its gate, and the partition's clock pin is its only
+# sink. The tree builder then works only below the DIST and STAT gates and
+# on cfg_clk and tb_clk, and leaves the trunk and branches alone.
+set gates [gate_bank]
+lassign [gate_bank_centre $gates] bank_x bank_y
+insert_buffer -buffer_cell $clock_root_cell -net core_clk -location [list $bank_x [expr {$bank_y + 1.08}]] \
+  -buffer_name clk_trunk -net_name clk_trunk
+
+set tree_nets {cfg_clk tb_clk}
+foreach gate $gates {
+  set inst [[ord::get_db_block] findInst $gate]
+  set net [[$inst findITerm GCLK] getNet]
+  lassign [$inst getLocation] x y
+  if {[string match u_gate_ch* $gate]} {
+    insert_buffer -buffer_cell $clock_root_cell -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 540}]]] \
+      -buffer_name clk_branch_[string range $gate 7 9] -net_name clk_branch_[string range $gate 7 9]
+  } else {
+    lappend tree_nets [$net getName]
+  }
+}
+
 set sram_clocks [detach_macro_clocks]
 
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -dont_use_dummy_load
 
@@ -94,7 +122,7 @@ estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 50
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 

@@ -37,7 +37,7 @@ report_stage 5_groute_before_repair
 # Repair with routed wires
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_groute_congestion_design.rpt

@@ -13,9 +13,9 @@ read_db $out_dir/5_cts.odb
 read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/amakihi_top_func.sdc
-unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk 0 [get_ports scan_en]
-set_max_delay 6500 -from [get_ports scan_en]
+free_scan_enable
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {cfg_clk tb_clk}]
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_resize_into
@@ -41,7 +41,7 @@ report_stage 5_groute_before_repair
 # Repair with routed wires
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_groute_congestion_design.rpt

@@ -23,12 +23,9 @@ repair_tie_fanout [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 
 read_constraints $project_dir/constraints/amakihi_top_func.sdc
 
-# The scan enable is a constant here, which repair_design would leave
-# unbuffered. It is freed so that its tree gets built, and held to the shift
-# budget (3 ns in, 10 ns period) rather than to the functional period.
-unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk 0 [get_ports scan_en]
-set_max_delay 6500 -from [get_ports scan_en]
+free_scan_enable
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {cfg_clk tb_clk}]
 
 set_dont_use $dont_resize_into
 source $platform_dir/setRC.tcl

@@ -34,6 +34,14 @@ modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 
+# The chains share the functional budget, since the SDC times every data
+# port alike.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
