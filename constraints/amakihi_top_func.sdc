@@ -120,7 +120,27 @@ set_false_path -hold -from $resets
 # Scan
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$core_outside -max 300 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 300 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+# Each chain keeps one clock. Bits 0 to 37 carry core_clk flip-flops, bit
+# 38 the cfg_clk chain and bit 39 the tb_clk chain, each with 30% of its
+# clock's period.
+set core_scan_in  {}
+set core_scan_out {}
+for {set bit 0} {$bit < 38} {incr bit} {
+  lappend core_scan_in  "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+set core_scan_in  [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+
+set_input_delay  {*}$core_outside -max 300  $core_scan_in
+set_input_delay  {*}$core_outside -min 0    $core_scan_in
+set_output_delay {*}$core_outside -max 300  $core_scan_out
+set_output_delay {*}$core_outside -min 0    $core_scan_out
+set_input_delay  {*}$cfg_outside  -max 600  [get_ports {scan_in[38]}]
+set_input_delay  {*}$cfg_outside  -min 0    [get_ports {scan_in[38]}]
+set_output_delay {*}$cfg_outside  -max 600  [get_ports {scan_out[38]}]
+set_output_delay {*}$cfg_outside  -min 0    [get_ports {scan_out[38]}]
+set_input_delay  {*}$tb_outside   -max 1920 [get_ports {scan_in[39]}]
+set_input_delay  {*}$tb_outside   -min 0    [get_ports {scan_in[39]}]
+set_output_delay {*}$tb_outside   -max 1920 [get_ports {scan_out[39]}]
+set_output_delay {*}$tb_outside   -min 0    [get_ports {scan_out[39]}]

@@ -29,14 +29,12 @@ buffer_ports -outputs -buffer_cell $buffer_cell
 # ----------------------------------------------------------------------------
 
 # With the scan enable free, the functional constraints time the chains
-# too. The scan inputs are budgeted against core_clk there, so their paths
-# into the cfg_clk and tb_clk chains are left to the shift constraints.
+# too, so that shift paths get hold repair.
 proc read_top_constraints {} {
   global project_dir
   read_constraints $project_dir/constraints/amakihi_top_func.sdc
   set_input_delay -clock core_clk 0 [get_ports scan_en]
   free_scan_enable
-  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {cfg_clk tb_clk}]
 }
 read_top_constraints
 
@@ -100,13 +98,21 @@ foreach index {0 1 2 3} {
 }
 
 # The partitions hold most of the core flip-flops, so their mean latency
-# (branch arrival plus the partition's own tree) is the target. The DIST and
-# STAT regions and the cfg_clk and tb_clk trees are delayed to it by buffers
-# at their roots.
+# (branch arrival plus the partition's own tree) is the first target. The
+# DIST tree spans the die and may come in later, and then it sets the
+# target. Every other tree, the branches included, is delayed to it by
+# buffers at its root.
 set chan_latency [string trim [read_file $chan_dir/mlse_chan_latency_SS.txt]]
 set target [partition_clock_latency $chan_latency SS]
-puts [format "Partition mean latency at SS: %.1f ps" $target]
+foreach root {u_gate_dist.u_icg u_gate_stat.u_icg} {
+  set target [expr {max($target, [group_mean $root SS])}]
+}
+puts [format "Target mean latency at SS: %.1f ps" $target]
 
+foreach index {0 1 2 3} {
+  balance_clock_root u_gate_ch$index.u_icg [expr {$target - $chan_latency}] SS \
+    [list pin_latency_named u_ch$index/core_clk]
+}
 foreach root {u_gate_dist.u_icg u_gate_stat.u_icg cfg_clk tb_clk} {
   balance_clock_root $root $target SS [list group_mean $root]
 }

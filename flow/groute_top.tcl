@@ -15,7 +15,6 @@ set ::clock_tree_built 1
 read_constraints $project_dir/constraints/amakihi_top_func.sdc
 set_input_delay -clock core_clk 0 [get_ports scan_en]
 free_scan_enable
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {cfg_clk tb_clk}]
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_resize_into

@@ -403,6 +403,15 @@ proc connect_scan_output {output net} {
   return ""
 }
 
+proc compare_stripes {rank first second} {
+  set first_rank  [expr {[dict exists $rank [lindex $first 1]] ? [dict get $rank [lindex $first 1]] : 9}]
+  set second_rank [expr {[dict exists $rank [lindex $second 1]] ? [dict get $rank [lindex $second 1]] : 9}]
+  if {$first_rank != $second_rank} {
+    return [expr {$first_rank - $second_rank}]
+  }
+  return [expr {[lindex $first 0] - [lindex $second 0]}]
+}
+
 # Stitches the scan flops of the level into chains on its free scan_in and
 # scan_out bits, connects the bits that feed a hardened block to the same
 # bits of its scan_out, checks the result and writes the chain report.
@@ -492,6 +501,11 @@ proc stitch_scan_chains {report} {
   }]
   set pins [lsort -integer -index 0 $pins]
   set stripes [lsort -integer -index 0 $stripes]
+
+  # The core chains take the western pins, then cfg_clk, then tb_clk, so
+  # that each scan port keeps one clock that the constraints can name.
+  set rank {core_clk 0 cfg_clk 1 tb_clk 2}
+  set stripes [lsort -command [list compare_stripes $rank] $stripes]
 
   # Connection
   set planned {}
