@@ -47,11 +47,13 @@ global_route -end_incremental -congestion_report_file $out_dir/5_groute_congesti
 
 # repair_timing reroutes incrementally by itself. On the top that once
 # stopped with GRT-0229, so a failure is reported and the stage goes on with
-# the design repair alone.
+# the design repair alone. Hold was repaired after the tree. Here it found
+# 1,296 endpoints (scan paths between the DIST and STAT trees, -255 ps), and
+# its repair ran for over 20 minutes without an end, so hold is left to a
+# repair on the routed database.
 estimate_parasitics -global_routing
 if {[catch {
   repair_timing -setup -skip_last_gasp -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 } message]} {
   puts "Warning: timing repair after global route stopped: $message"
 }

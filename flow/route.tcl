@@ -28,12 +28,14 @@ while {[check_antennas] && $antenna_rounds < 3 && [repair_antennas]} {
   incr antenna_rounds
 }
 check_antennas -report_file $out_dir/5_route_antennas.rpt
+write_db $out_dir/5_route.odb
 
 # ----------------------------------------------------------------------------
 # Fill and checks
 # ----------------------------------------------------------------------------
 
-filler_placement $fill_cells
+# Repair may have used SLVT cells, whose implant needs fillers of their own.
+filler_placement [concat $fill_cells [string map {_L _SL} $fill_cells]]
 connect_supplies
 check_placement -verbose
 require_supply_connections

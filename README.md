@@ -45,36 +45,40 @@ Open items with their figures are listed in `signoff/pending`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface (ports and registers), design review results |
+| `doc/` | specification (with floorplan and clocking), interface (ports and registers), integration notes, design review results |
 | `rtl/` | SystemVerilog of both levels, macro behavioural models in `rtl/macros/` |
 | `model/` | Python reference model; `model/gen_cases.py` writes `tests/cases/` |
-| `tb/` | top-level testbench and the four-state reset simulation |
+| `tb/` | top-level testbench, four-state reset simulation, scan shift and power activity benches |
 | `constraints/` | SDC of each level and mode (ps, fF) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/`, `mk/` | the project's own checks (scan shift, clock tree, flat timing, idle power, SLVT, utilization) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `runs/` | table of runs, run records and layout pictures |
+| `runs/` | table of runs, run records, layout pictures, `signoff.csv` |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
 Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
-KLayout (pictures only), Python 3.11 with the standard library, GNU make and
-the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+KLayout (GDS merge and pictures), Python 3.11 with the standard library, GNU
+make and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the model self-test,
-the four-state reset simulation, the sign-off front end
-(`signoff run signoff/amakihi_top.toml --only lock,design,bench,mutants`), the
-partition flow through placement with the floorplan check (and its check on a
-damaged copy), and `signoff run --early` on both levels.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off front
+end with coverage (`signoff run signoff/amakihi_top.toml --only
+lock,design,bench,mutants,coverage` and the partition's coverage), the model
+self-test, the four-state reset simulation, the partition flow through
+placement with the floorplan check (and its check on a damaged copy),
+`signoff run --early` on the placed partition and the top synthesis.
 
 | Command | Result |
 |---|---|
-| `make chan-place` | partition synthesized, floorplanned, gridded and placed in `build/chan` |
-| `make chan-abstract` | partition LEF and one Liberty view per corner |
-| `make top-place` | top placed with four partition instances in `build/top` |
-| `make pictures` | placement pictures in `runs/` |
+| `make chan-final chan-abstract` | partition from RTL to routed database, GDS, netlist, SPEF and views in `build/chan` |
+| `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | every level from the sources, `signoff run` on both, the hand-off views and all own checks (hours, outside CI) |
+| `make check-scan` and the other `check-*` targets | one own check; each has a `-bad` twin that must fail |
+| `make routed-pictures` | pictures of the routed levels in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 A stage is redone when the content of its inputs changes, so `build/` may be
