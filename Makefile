@@ -369,6 +369,8 @@ endef
 routed-pictures: $(CHAN)/6_final.gds $(TOP)/6_final.gds
 	$(call gds_picture,chan,M3$(comma)M4$(comma)M5,400,900)
 	$(call gds_picture,top,M4$(comma)M5$(comma)M6$(comma)M7,1200,620)
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(TOP)/6_final.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+	  -rd layer_names=M5,M6,M7 -rd out=runs/top_6_final_small.png -rd width=480 -rd height=250
 
 .PHONY: pictures
 pictures: $(CHAN)/4_place.odb $(TOP)/4_place.odb

@@ -39,7 +39,7 @@ foreach corner {SS FF} {
     write_file $script [join [list \
       "source $flow_dir/common.tcl" \
       "read_db $out_dir/6_final.odb" \
-      "read_timing_views [list [lmap lef $abstracts { string map {.lef _$corner.lib} $lef }]] $corner" \
+      "read_timing_views [list [lmap lef $abstracts { string map [list .lef _$corner.lib] $lef }]] $corner" \
       "set ::clock_tree_built 1" \
       "read_spef $out_dir/6_final.spef" \
       "read_constraints $project_dir/constraints/${design}_$mode.sdc" \

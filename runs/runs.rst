@@ -11,11 +11,12 @@ Implementation Runs
 ===============
 
 Each run that decided something is listed in the table below, newest last.
-Timing is at SS (0.63 V, 100 C) in func mode with ideal clocks, placement
-parasitics, 5% derates on cells and nets and 10% on the SRAMs' typical-only
-views, so every figure is an estimate until routing. Overflow is the global
-placer's routability estimate, except for R06, which is a global route. No run has
-reached routing, so no DRC count exists.
+Timing is at SS (0.63 V, 100 C) in func mode with 5% derates on cells and
+nets and 10% on the SRAMs' typical-only views. Up to R06 the clocks are ideal
+and the parasitics estimated from placement. R07 to R09 have clock trees,
+and their figures come from extracted parasitics (R08, at every corner and
+mode) or global-route parasitics (R09). Overflow is the global placer's
+routability estimate for R02 and R03 and a global route from R06 on.
 
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 Run     Level      Stage       WNS ps  TNS ps  Hold ps  Overflow      DRC   Area um^2      Commit
@@ -25,6 +26,9 @@ R02     mlse_chan  placement   +135.6  0       -10.1    0.13% tiles   n/a   7,97
 R03     top        placement   +19.8   0       -9.6     not reported  n/a   70,878         6216ac9
 R04     both       early       n/a     n/a     n/a      n/a           n/a   n/a            6216ac9
 R06     top        groute      -451.1  -16454  n/a      0             n/a   70,878         6216ac9
+R07     mlse_chan  routed      met     0       +6.6     0             0     8,236          251eab9
+R08     mlse_chan  sign-off    +102.0  0       +7.0     0             0     8,239          c4bb326
+R09     top        groute      -56.7   -67.4   -254.8   0             1     see R09        ddd4e98
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
@@ -40,6 +44,11 @@ repair.
 * ``r04_early_signoff.rst``: constraints and taps of both levels.
 * ``r05_own_checks.rst``: the project's own checks on bad inputs.
 * ``r06_top_global_route.rst``: trial global route of the top, band capacity.
+* ``r07_partition_routing.rst``: the partition routed, the SRAM pin grid.
+* ``r08_partition_signoff.rst``: the partition's sign-off, SIGNOFF PASS.
+* ``r09_top_routing.rst``: the top's clock trees, routing and sign-off run.
 
 The placement pictures are ``chan_4_place.png`` and ``top_4_place.png``,
-made by ``make pictures``.
+made by ``make pictures``. The routed pictures are ``chan_6_final.png`` and
+``top_6_final.png``, made by ``make routed-pictures``. Hold is the worst hold
+slack before repair up to R06, and after repair from R07 on.

@@ -8,7 +8,7 @@ them against PRBS13Q or PRBS31Q, and keeps error statistics in ping-pong
 histogram banks. The top level `amakihi_top` holds the four partitions, 26
 SRAMs, six regional clock gates and an AXI4-Lite host interface.
 
-![Placed top level (R03): four partitions, reorder and histogram SRAMs in the east strip](runs/top_4_place_small.png)
+![Routed top level (R09), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
 
 The design is **not signed off**. Both levels are placed; clock trees,
 routing, GDS and the full sign-off run have not been done yet.
