@@ -66,3 +66,42 @@ all                 ...          ...          BUFx4 driver, 5 fF load
 ``cfg_clk`` must rise with every second ``core_clk`` edge, from the same
 PLL. ``tb_clk`` is asynchronous. In shift mode one 100 MHz scan clock drives
 all three clock pins and ``scan_en`` is 1.
+
+4 Measured Clock Figures
+========================
+
+The figures below were measured on the routed databases of runs R08 and R09
+at SS with extracted parasitics (``make check-clocks``, flat across the
+hierarchy). They are the hand-off values of the current layout, which does
+not yet meet every target (section 5).
+
+=============================================  ==============  ===========
+Figure                                         Measured        Target
+=============================================  ==============  ===========
+Trunk latency, ``core_clk`` pin to the gates   36.8 to 37.1 ps 100 ps
+Spread of the six gate arrivals                0.3 ps          25 ps
+Core insertion delay, mean                     470.5 ps
+Core insertion delay, maximum                  701.4 ps        590 ps
+Skew across the block                          304.8 ps        100 ps
+Skew within a partition                        27.9 ps         80 ps
+``cfg_clk`` mean insertion                     469.2 ps        core mean
+``tb_clk`` mean insertion                      472.5 ps        core mean
+Gate-enable setup slack, worst of six          +269.5 ps       0
+Gate-enable hold slack, worst of six           +504.6 ps       0
+=============================================  ==============  ===========
+
+The maximum insertion and the block skew come from the DIST tree, one of
+whose leaves is driven with a 381 ps input slew at SS. The gate enables
+launch from ``cfg_clk`` registers whose clock arrives about 450 ps after the
+gates' (section 9.3 of the specification), which leaves the enable path the
+slack given above (``build/top/6_final_func_SS.timing.rpt``).
+
+5 Known Limitations
+===================
+
+The block is not signed off. The partition passes its sign-off on its own
+(run record R08). The open items of the top, with their figures, are listed
+in ``signoff/pending`` and in the README. Hold at the top was repaired only
+before routing, setup misses by 32.6 ps at SS, the static drop of the top's
+grid is over its 1% share, and the DIST tree breaks the insertion and skew
+targets.

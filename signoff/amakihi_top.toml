@@ -7,6 +7,11 @@ include = "signoff/amakihi_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# cfg_clk comes from the same PLL as core_clk and rises with every second
+# core_clk edge (specification 8.1), so paths between them are timed on
+# their common edges and need no synchronizer.
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/top/1_synth.v"
 odb   = "build/top/6_final.odb"
@@ -42,3 +47,56 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added at placement; the RTL only declares the ports and ties scan_out low"
+
+
+# Crossings from tb_clk and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_timebase.sample_ack_reg", "u_timebase.sample_request_reg", "u_timebase.strobe_toggle_reg"]
+reason = "timebase toggle and four-phase start-time request between tb_clk and cfg_clk, two flip-flops each (specification 8.4)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_timebase.sample_time[*]_reg", "u_timebase.strobe_time[*]_reg"]
+to     = ["bank_time[*]_reg", "interval_time[*]_reg"]
+reason = "time counts held in tb_clk hold registers and loaded in the cfg_clk domain only after the synchronized toggle or acknowledge (specification 8.4)"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["tb_rst_n"]
+to     = ["u_tb_reset_sync.u_sync.meta_reg"]
+reason = "asynchronous reset pin taken in by its own two-stage synchronizer (specification 8.5)"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.u_sync.meta_reg"]
+reason = "asynchronous reset pin taken in by its own two-stage synchronizer (specification 8.5)"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset_sync.u_sync.meta_reg"]
+reason = "asynchronous reset pin taken in by its own two-stage synchronizer (specification 8.5)"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["tb_reset_reg"]
+reason = "timebase reset from the tb_clk domain, taken in by cfg_clk synchronizers (specification 8.5)"
+
+# Host bus bits that the register map does not use
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10) only, so bit 0 is always 0 (ports and registers, section 5.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot[*]", "s_axi_arprot[*]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+          "s_axi_wdata[7]", "s_axi_wdata[9]", "s_axi_wdata[1*]", "s_axi_wdata[2*]", "s_axi_wdata[3*]"]
+reason = "registers are word aligned, protection is ignored, and no writable field uses bit 7 or bits 9 to 31 (ports and registers, section 6)"

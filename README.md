@@ -10,36 +10,43 @@ SRAMs, six regional clock gates and an AXI4-Lite host interface.
 
 ![Routed top level (R09), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
 
-The design is **not signed off**. Both levels are placed; clock trees,
-routing, GDS and the full sign-off run have not been done yet.
+The design is **not signed off**. The partition `mlse_chan` gives SIGNOFF
+PASS on its own (R08). The top is routed to GDS with a complete sign-off
+run, which fails on hold, setup by 32.6 ps, slew, port-register skew, the
+top's IR drop and one router violation; the open items are listed in
+`signoff/pending` with their figures. RTL freeze is declared below.
 
 ## Targets and results
 
-Each figure names the run record in `runs/` and the commit that gave it.
-Timing figures are at SS (0.63 V, 100 C), func mode, ideal clocks and
-placement parasitics, and rest on the SRAMs' typical-only views, so they are
-estimates.
+Each figure names the run record in `runs/` and the commit of the
+databases. Timing is at SS (0.63 V, 100 C) unless stated, with extracted
+parasitics.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | bench `+test=workload`, 6216ac9 | met |
-| Latency, sample to flags | constant, at most 400 cycles | N = 264 (minimum 251 at E = 8) | specification 4.4, 6216ac9 | met |
-| Setup, mlse_chan | closed in both modes | +135.6 ps func, placed | R02, 6216ac9 | open (no tree, no routing) |
-| Setup, amakihi_top | closed in both modes | +19.8 ps func placed, -451.1 ps at global route | R03, R06, 6216ac9 | open |
-| Hold, both levels | closed, also at FF | -10.1 ps and -9.6 ps before repair | R02, R03 | open |
-| Core insertion delay | at most 590 ps | not measured (no clock tree) | none | open |
-| Skew | 100 ps block, 80 ps partition | not measured | none | open |
-| Regional gate arrivals | within 25 ps | not measured | none | open |
-| Idle power, six regions stopped | at most 15% of full load | not measured | none | open |
-| SLVT share | at most 32% of cells | 0% | R02, R03 | met at placement |
-| Partition utilization | 54% on the routed database | 52.3% placed | R02, 6216ac9 | open until routed |
-| Channels between partitions | at most 12 um | 10.8 um | R03, 6216ac9 | met |
-| Static IR drop | 3% (2% partition, 1% top) | not measured | none | open |
-| Bench | every run passes | 10 of 10 | `signoff --only bench`, bb7d077 | met |
-| Mutants | 85% and 70% caught | 90% and 80% (27 of 30, 16 of 20) | `signoff --only mutants`, bb7d077 | met |
-| Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, 6216ac9 | met |
+| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | bench `+test=workload`, R08, c4bb326 | met |
+| Latency, sample to flags | constant, at most 400 cycles | N = 264 (minimum 251 at E = 8) | specification 4.4 | met |
+| Setup and hold, mlse_chan | closed in both modes | setup +102 ps, hold +7.0 ps (FF) | R08, c4bb326 | met |
+| Setup, amakihi_top | closed in both modes | -32.6 ps func (12 endpoints, SRAM read to host data) | R09, ca0e313 | open |
+| Hold, amakihi_top | closed in both modes | -161 ps at FF, 914 endpoints, scan paths | R09, ca0e313 | open |
+| Core insertion delay | at most 590 ps | 701.4 ps maximum, 470.5 ps mean (flat) | R09, ca0e313 | open |
+| Skew | 100 ps block, 80 ps partition | 304.8 ps block, 27.9 ps partition | R08, R09 | open (block) |
+| Regional gate arrivals | within 25 ps | 0.3 ps | R09, ca0e313 | met |
+| Every core flop behind one gate | all | 32,025 of 32,025 | R09, ca0e313 | met |
+| Idle power, six regions stopped | at most 15% of full load | see R09 | R09 | see R09 |
+| SLVT share | at most 32% of cells | 0.05% of 224,935 | R09, ca0e313 | met |
+| Partition utilization | 54% | 54.01% | R08, c4bb326 | met |
+| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R09, ca0e313 | met |
+| Static IR drop | 3% (2% partition, 1% top) | partition 0.62%; top 9.30% VSS, 1.64% VDD | R08, R09 | open (top) |
+| Scan chains | shift through every chain | 40 top-level chains and 8 in the partition pass | R08, R09 | met |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.3% lines, 98.7% branches; 27 of 30, 16 of 20 | CI, 9f475cb | met |
+| Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, R09 | met |
 
-Open items with their figures are listed in `signoff/pending`.
+## RTL freeze
+
+The RTL is frozen at commit 2f315b5, the last commit that changed `rtl/`.
+Since then every RTL change needs a reason from a report, a review or a
+failing test, and is listed here. None has been made.
 
 ## Repository
 
@@ -114,5 +121,21 @@ and are not yet fixed or tested.
 - Counter upper halves above 2^32 were never reached in simulation.
 - The model does not cover resets, the host interface, clock control or the
   timebase; those runs take their expected values from the specification.
-- Setup at the top is -451 ps with global-route parasitics (R06); the power
-  grid of the top reports 86 PDN-0195 warnings beside a reorder SRAM.
+- The DIST clock tree spans the die and spreads over 144 ps after the tree
+  and 305 ps in the routed layout, with one leaf driven at a 381 ps slew.
+  It sets the insertion (701 ps), block skew and port-register skew misses.
+- Hold at the top was repaired after the tree only. Global-route parasitics
+  moved the DIST tree enough to open 1,296 scan-path hold misses, whose
+  repair there did not finish in 20 minutes.
+- The top's VSS drop reads 9.3% at one cell in the south band (83.2, 20.5 um)
+  and VDD 1.64% at a reorder SRAM, against a 1% share; the grid there was
+  not yet examined. The top's power grid also gives 86 PDN-0195 warnings
+  beside a reorder SRAM.
+- The top's scan inputs reach logic with no input buffer, and 41 pins are
+  over the 320 ps slew limit after routing.
+- The partition database of R08 was built with the scan script before its
+  chains were given fixed bits by clock domain. The partition has one domain,
+  so its chains are unchanged, and `make signoff` rebuilds it from the
+  committed script.
+- The own checks for scan, clocks, flat timing, SLVT, utilization and power
+  were seen failing on trial databases, not yet on the routed ones.
