@@ -93,6 +93,7 @@ Hold inside each partition, flat        +7.0 ps at FF
 Hold across the partition boundary      -133.8 ps at FF (u_ch3 dr_data to reorder)
 SLVT share, ``make check-vt``           0.05% of 224,935 cells
 Utilization, ``make check-utilization`` 54.01%, channels 10.776 to 10.824 um
+Idle power, ``make check-power``        4.49% of full load (5.06 of 112.6 mW)
 ======================================  ==================================
 
 The failures of the sign-off run are listed with their figures in

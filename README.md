@@ -33,7 +33,7 @@ parasitics.
 | Skew | 100 ps block, 80 ps partition | 304.8 ps block, 27.9 ps partition | R08, R09 | open (block) |
 | Regional gate arrivals | within 25 ps | 0.3 ps | R09, ca0e313 | met |
 | Every core flop behind one gate | all | 32,025 of 32,025 | R09, ca0e313 | met |
-| Idle power, six regions stopped | at most 15% of full load | see R09 | R09 | see R09 |
+| Idle power, six regions stopped | at most 15% of full load | 4.49% (5.06 of 112.6 mW, standard cells, flat) | R09, ca0e313 | met |
 | SLVT share | at most 32% of cells | 0.05% of 224,935 | R09, ca0e313 | met |
 | Partition utilization | 54% | 54.01% | R08, c4bb326 | met |
 | Channels between partitions | at most 12 um | 10.776 to 10.824 um | R09, ca0e313 | met |
@@ -139,3 +139,5 @@ and are not yet fixed or tested.
   committed script.
 - The own checks for scan, clocks, flat timing, SLVT, utilization and power
   were seen failing on trial databases, not yet on the routed ones.
+- Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
+  activity out of an SRAM, so full load reads low and the ratio errs high.
