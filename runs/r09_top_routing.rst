@@ -103,3 +103,17 @@ unread host-bus bits) and crossings (3,375 unlisted crossings between
 configuration now declares the two clocks related and lists the crossings
 and the unused bits with their reasons, and a run of those two checks alone
 passed.
+
+The verdict of the complete run was:
+
+::
+
+    SIGNOFF FAIL amakihi_top (not signed off): 22 passed; failed: structure,
+    crossings, ir, clocks, electrical, record; open: routing, slack
+
+DRC passed on the 231 windows that the command drew, with the four
+partitions included from their GDS, and so did LVS, the grid, equivalence,
+the bench on the netlists (24 runs) and levels, which accepts the
+partition's passing run of R08. The top's power on the nominal workload is
+167.4 mW with each partition counted at its own 29.2 mW. The checks and
+their verdicts are kept in ``excerpts/amakihi_top_signoff.txt``.
