@@ -87,3 +87,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min    = 26.6
+
+# Outline: partitions at 54% utilization, channels of at most 12 um, bands
+# sized by their wires, twice as wide as tall (479.52 um x 239.76 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 115000

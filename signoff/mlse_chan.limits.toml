@@ -25,3 +25,8 @@ name           = ["scan_clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline: the partition core at 54% utilization (83.376 um x 190.08 um die)
+[[goal]]
+figure = "die_area_um2"
+max    = 15900
