@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from amakihi import channel, prbs, timing, top  # noqa: E402
 from amakihi.adaptation import Adaptation  # noqa: E402
+from amakihi.ingress import contract_break  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -54,6 +55,7 @@ class Case:
     start_targets: list = None
     stop_in_gap: bool = False
     looped: bool = False
+    holds_contract: bool = False
     seed: int = 1
     notes: list = field(default_factory=list)
 
@@ -115,6 +117,36 @@ def fills(count):
     return out[:count]
 
 
+def losses_close(count):
+    """Dense runs that end in one, two or three link losses, within the contract.
+
+    Each arrangement follows beats one in 16 and is cut off by a long gap that
+    lets every engine come free. The count of beats ahead of the dense run
+    places its first beat on a tail, so the run ends in a block of one engine
+    that started a full block a few cycles less than 192 before.
+    """
+    arrangements = (
+        (40, (156,)),        # one loss, a one-row block waits 21 cycles
+        (42, (1, 156)),      # two losses, a one-row block waits 20 cycles
+        (40, (146, 11)),     # two losses, a complete block waits 20 cycles
+        (44, (132, 25)),     # two losses, a late word of a complete block
+        (40, (116, 40)),
+        (44, (1, 1, 151)),   # three losses
+        (43, (158,)),
+    )
+    out = []
+    for lead, runs in arrangements:
+        out += [250 if out else 0] + [15] * lead
+        for place, length in enumerate(runs):
+            if place:
+                out.append(timing.LINK_GAP)
+            out += [0] * (length - 1)
+    out += [250] + [15] * (count - len(out) - 1)
+    if len(out) != count:
+        raise ValueError("losses_close needs %d beats" % len(out))
+    return out
+
+
 def five_in_six_looped(count):
     """Five in six with an idle cycle ahead of beat 0, so the case can be sent again and again."""
     return [1 if j % 5 == 0 else 0 for j in range(count)]
@@ -167,10 +199,12 @@ def cases():
              bursts=((500, 4, 20), (900, 3, 20), (1200, 5, 20)), seed=17),
         Case("prbs31_lock", 1500, channel.gaps_five_in_six, pattern=prbs.PRBS31,
              error_rate=(1, 4000), bursts=((500, 4, 20), (900, 3, 20), (1200, 5, 20)), seed=18),
-        Case("contract_limit", 3000, channel.gaps_limit, error_rate=(1, 4000), seed=19),
+        Case("contract_limit", 3000, channel.gaps_limit, error_rate=(1, 4000), holds_contract=True,
+             seed=19),
         Case("contract_broken", 1500, broken, error_rate=(1, 4000), seed=20),
         Case("fills", 9000, fills, channel=fill_channel(), adapt=True, mu=2,
              start_targets=fill_channel().true_targets(), seed=23),
+        Case("link_losses", 1450, losses_close, error_rate=(1, 4000), holds_contract=True, seed=26),
         Case("clean", 300, channel.gaps_five_in_six, noise=0, seed=21),
         Case("full_bursts", 1200, channel.gaps_five_in_six, noise=0,
              bursts=((300, 3, 32), (600, 2, 32), (900, 1, 32)), seed=24),
@@ -207,6 +241,10 @@ def run(case):
     measurement = top.Measurement(cycles, words, pattern=case.pattern, adapt=case.adapt,
                                   mu=case.mu, stop=stop)
     result = top.Top(adaptation).run(measurement)
+    if case.holds_contract:
+        broken = contract_break(cycles, result.ingress, measurement.engines)
+        if broken is not None:
+            raise ValueError("%s breaks the input contract at cycle %d" % (case.name, broken))
     if result.statistics.stream.last_error:
         raise ValueError("%s ends inside an error burst" % case.name)
     if case.looped:

@@ -1691,6 +1691,15 @@ module amakihi_tb;
       fail("looped: lock was lost");
   endtask
 
+  // Link losses close together after dense runs make blocks wait for their
+  // engines, within the contract
+  task automatic test_link_losses();
+    run_case("link_losses");
+    check_register(ADDR_OVERRUNS, 32'h0, 32'hFFFF_FFFF, "OVERRUNS with link losses close together");
+    check_register(ADDR_EVENTS, 32'h0, 32'h1, "EVENTS.OVERRUN with link losses close together");
+    check_register(ADDR_MISSING_WORDS, 32'h0, 32'hFFFF_FFFF, "MISSING_WORDS with link losses close together");
+  endtask
+
   task automatic test_contract();
     logic [31:0] data;
     write_register(ADDR_IRQ_ENABLE, 32'h1);
@@ -1699,6 +1708,10 @@ module amakihi_tb;
     check_register(ADDR_EVENTS, 32'h0, 32'h1, "EVENTS.OVERRUN at the contract's limit");
     if (irq !== 1'b0)
       fail("irq set at the contract's limit");
+
+    test_link_losses();
+    if (irq !== 1'b0)
+      fail("irq set with link losses close together");
 
     run_case("contract_broken");
     read_register(ADDR_OVERRUNS, data);
@@ -2689,6 +2702,14 @@ module amakihi_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "link_losses") begin
+      test_link_losses();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     if (test_name == "stat_stopped") begin
       test_stat_stopped();
       test_finished = 1'b1;
@@ -2731,7 +2752,7 @@ module amakihi_tb;
     wait (test_go);
     case (test_name)
       "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart",
-      "contract", "stat_stopped", "resets", "prbs", "counters", "host": ;
+      "contract", "link_losses", "stat_stopped", "resets", "prbs", "counters", "host": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1'b1;

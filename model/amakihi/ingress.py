@@ -119,3 +119,33 @@ class Ingress:
                 close_at, reason = stop, "stop"
             self._close(open_block, close_at, reason)
         return self
+
+
+# ============================================================================
+# Input contract
+# ============================================================================
+
+def contract_break(cycles, ingress, engines):
+    """First cycle at which the input contract is broken, or None.
+
+    Every payload row that a link loss leaves missing counts as a beat at the
+    latest cycle the contract allowed it, LINK_GAP cycles after the row before.
+    """
+    window = timing.BLOCK_TIME
+    limit = 20 * engines
+    real = sorted(cycles)
+    counted = list(real)
+    for block in ingress.blocks:
+        if block.closed_by == "link":
+            last = cycles[block.rows[-1]]
+            missing = ROWS - len(block.rows)
+            counted += [last + timing.LINK_GAP * row for row in range(1, missing + 1)]
+    counted.sort()
+    for points in (real, counted):
+        end = 0
+        for begin, cycle in enumerate(points):
+            while end < len(points) and points[end] < cycle + window:
+                end += 1
+            if end - begin > limit:
+                return cycle
+    return None
