@@ -21,11 +21,13 @@ def word_delay(engines, word, partition):
     Under the input contract every beat follows the one before within
     LINK_GAP cycles, and a missing tail closes the block at the same cycle,
     so the tail's start command can come LINK_GAP cycles after each later
-    beat. No engine waits, and the return slot can be up to E - 1 cycles away.
+    beat. The engine can then be busy for up to WAIT_LIMIT cycles more, and
+    the return slot can be up to E - 1 cycles away.
     """
     return (timing.LINK_GAP * (WORDS - word)
             + timing.ACCEPT
             + timing.ISSUE_TO_START + timing.SOUTH[partition]
+            + timing.WAIT_LIMIT
             + timing.start_to_symbol(engines)
             + LAST_SYMBOL[word] + timing.HALF_READY
             + engines - 1

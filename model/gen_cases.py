@@ -75,15 +75,16 @@ def with_gaps(pattern, extra):
 
 
 def broken(count):
-    """Five in six, 320 back-to-back beats, a link loss, then five in six again.
+    """Five in six, 480 back-to-back beats, a link loss, then five in six again.
 
-    The link loss lets every engine catch up, because at the contract's limit
-    a late engine stays late.
+    Each engine falls 32 cycles further behind in every 160 beats, so the
+    third round overruns. The link loss lets every engine catch up, because
+    at the contract's limit a late engine stays late.
     """
     out = channel.gaps_five_in_six(count)
-    for j in range(500, 820):
+    for j in range(500, 980):
         out[j] = 0
-    out[820] = 250
+    out[980] = 250
     return out
 
 
@@ -245,6 +246,8 @@ def run(case):
         broken = contract_break(cycles, result.ingress, measurement.engines)
         if broken is not None:
             raise ValueError("%s breaks the input contract at cycle %d" % (case.name, broken))
+        if result.registers["OVERRUNS"] or result.registers["MISSING_WORDS"]:
+            raise ValueError("%s holds the contract but loses words" % case.name)
     if result.statistics.stream.last_error:
         raise ValueError("%s ends inside an error burst" % case.name)
     if case.looped:

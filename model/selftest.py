@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from amakihi import channel, engine, prbs, timing, top  # noqa: E402
 from amakihi.checker import Checker  # noqa: E402
-from amakihi.ingress import Ingress  # noqa: E402
+from amakihi.ingress import Ingress, contract_break  # noqa: E402
 from amakihi.partition import EngineSlot  # noqa: E402
 from amakihi.stats import EventStream, Statistics  # noqa: E402
 
@@ -170,10 +170,24 @@ class IngressTest(unittest.TestCase):
     def test_overrun(self):
         slot = EngineSlot()
         self.assertEqual(slot.command(0, "a"), [(0, "a")])
-        self.assertEqual(slot.command(192 - 16, "b"), [])
+        self.assertEqual(slot.command(192 - timing.WAIT_LIMIT, "b"), [])
         self.assertEqual(slot.overruns, 0)
         self.assertEqual(slot.command(200, "c"), [(192, "b")])
         self.assertEqual(slot.overruns, 1)
+        self.assertEqual(slot.command(384 - timing.WAIT_LIMIT - 1, "d"), [])
+        self.assertEqual(slot.overruns, 2)
+
+    def test_contract(self):
+        # A one-row block closes at cycle 171 after 156 beats back to back,
+        # and its missing rows count at 171 and 187 within the first 192
+        # cycles. A one-row block at 172 adds a beat and a row at 188, which
+        # fills the window, and a second beat at 173 breaks the rate limit.
+        cycles = list(range(156)) + [172]
+        self.assertIsNone(contract_break(cycles, Ingress(8).run(cycles), 8))
+        cycles = list(range(156)) + [172, 173]
+        self.assertEqual(contract_break(cycles, Ingress(8).run(cycles), 8), 0)
+        cycles = list(range(161))
+        self.assertEqual(contract_break(cycles, Ingress(8).run(cycles), 8), 0)
 
 
 # ============================================================================

@@ -20,14 +20,15 @@ package amakihi_pkg;
   // Input contract and link loss
   localparam int LINK_GAP    = 16;
 
-  // Engine start wait before overrun
-  localparam int WAIT_LIMIT  = 16;
+  // Longest engine start wait under the input contract, LINK_GAP plus the
+  // three missing rows a link loss may still owe the rate limit
+  localparam int WAIT_LIMIT  = 64;
 
   // Cycles from the measurement clear to the first accepted beat
   localparam int PREAMBLE    = 24;
 
   // Fixed latency from the sample pin register to the output registers,
-  // the worst case 243 + E plus 13 cycles of margin
-  localparam int LATENCY     = 256 + ENGINES;
+  // the worst case 243 + E, the start wait and 13 cycles of margin
+  localparam int LATENCY     = 256 + WAIT_LIMIT + ENGINES;
 
 endpackage

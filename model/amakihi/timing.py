@@ -21,7 +21,7 @@ LINK_GAP = 16
 
 # Engine block time and the wait allowed before a start counts as overrun
 BLOCK_TIME = 192
-WAIT_LIMIT = 16
+WAIT_LIMIT = 64
 
 # Extra register stages on the bands, per partition
 SOUTH = (0, 0, 1, 1)
@@ -29,7 +29,7 @@ NORTH = (1, 1, 0, 0)
 TARGET = (1, 1, 0, 0)
 
 # Pin register to the output registers
-LATENCY = 264
+LATENCY = 328
 
 # ============================================================================
 # Partition, measured on mlse_chan
