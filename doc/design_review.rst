@@ -105,9 +105,10 @@ by their ``+test`` argument.
        idle cycle declares a lost link. A burst moved by one cycle finds its
        engine busy.
      - high
-     - Link loss only after 16 idle cycles. A complete block waits up to 16
-       cycles for its engine. Both are counted in N.
-     - ``nominal``, ``contract``
+     - Link loss only after 16 idle cycles. The contract counts the missing
+       rows of a link loss, and a start waits up to 64 cycles for its engine
+       (specification 3.6). Both are counted in N.
+     - ``nominal``, ``contract`` (with ``link_losses``)
    * - DR12
      - After a link gap the reorder reads word 2 of a filled block for the
        first beat of the next block, and every later flag pairs with the wrong

@@ -34,7 +34,7 @@ Scan                 south  81    scan_clk   ``scan_en``, ``scan_in``, ``scan_ou
 ===================  =====  ====  =========  ==========================================
 
 ``PARAMS`` (section 6) reports the engine count ``E = 8`` and the latency
-``N = 264``. Cycle numbers in this document count rising edges of the clock
+``N = 328``. Cycle numbers in this document count rising edges of the clock
 named. A register changes at edge ``t`` when it holds its new value in the
 cycle that begins with that edge.
 
@@ -250,7 +250,7 @@ target update presented up to the cycle of its ``sw_start``. ``d`` is the wait
 for the engine's return slot, 0 to ``E - 1`` cycles. At ``E = 8`` it is the
 same for all ten halves of a block. A start that finds its engine busy waits
 as the engine's single pending start and adds that wait to every time above. It
-raises ``dr_overrun`` when the engine will be free only more than 16 cycles
+raises ``dr_overrun`` when the engine will be free only more than 64 cycles
 later, or when a start is already pending, which it then replaces. The first
 write and the first start presented in the cycle after ``sw_clear`` falls are
 taken. The return slot counter restarts with the clear, so ``d`` of a block

@@ -27,7 +27,7 @@ Samples                   32 per beat, 6 bits unsigned (0 to 63)
 Engines                   E = 8 per partition, 32 in all
 Block                     192 symbols: 16 head, 160 payload, 16 tail
 Capacity                  4E x 160 / 192 = 26.67 symbols per cycle at E = 8
-Latency                   N = 264 core cycles from sample pin to flag output
+Latency                   N = 328 core cycles from sample pin to flag output
 Memories                  16 + 8 two-port 128x64, 2 single-port 256x64
 Clocks                    core 1.0 GHz, cfg 500 MHz (2:1), tb 156.25 MHz
 Host                      AXI4-Lite, 32-bit data, 16-bit address
@@ -144,13 +144,33 @@ so the contract limits only their spacing.
 
 * At most ``20E`` beats in any 192 consecutive core cycles.
 * At most 15 idle cycles between two beats of a running link.
+* The rate limit also holds when every payload row that a link loss leaves
+  missing is counted as a beat at the latest cycle it was due. With the last
+  beat of the closed block in cycle ``t`` and ``r`` rows received, the
+  missing rows count in cycles ``t+16``, ``t+32`` and so on, ``5 - r`` of them.
 
 The contract gives the two properties that the engines rely on. Blocks for
 one engine are ``20E`` beats apart, and their tail beats (``5k+5`` and
-``5(k+4E)+5``) enclose ``20E+1`` beats, which cannot fit in 192 cycles, so one
-engine's start commands are at least 192 cycles apart. The 15-cycle gap bound
-fixes the latest time of every beat of a block after its first, and so the
-worst-case latency (section 4.4). A gap of 16 cycles is a link loss.
+``5(k+4E)+5``) enclose ``20E+1`` beats, which cannot fit in 192 cycles, so
+without link losses one engine's start commands are at least 192 cycles apart.
+The 15-cycle gap bound fixes the latest time of every beat of a block after its
+first, and so the worst-case latency (section 4.4). A gap of 16 cycles is a
+link loss.
+
+The third rule is needed because a block closed by link loss takes an engine
+for 192 cycles but holds only ``r`` beats. Without it the engines fall behind
+for good. Runs of 76 beats back to back, each followed by 16 idle cycles, keep
+the first two rules at E = 8 but make 16 blocks every 92 cycles, where the
+engines decode 15.3, so every engine starts 8 cycles later in each round. The
+wait that the three rules allow is derived in section 3.6.
+
+The third rule is sufficient rather than necessary. A lane on the 425/512
+pattern that comes back at once after a link loss can break it in a window,
+because that pattern's densest window already holds 160 beats, while the 16
+idle cycles of the loss remove about 13 beats. The model's self-test runs that
+pattern with a link loss every 300 beats, which breaks the rule, and no engine
+waits. Such traffic is covered by that run only, not by the derivation of
+section 3.6.
 
 A lane of ``R`` GBd delivers ``R / 32`` beats per 1 GHz cycle. The rate limit
 then allows ``R <= 32 x 20E / 192 = 3.333E`` GBd, less the clock tolerance
@@ -250,10 +270,34 @@ the start, whatever the engine number or the phase of the read schedule.
 
 A start command raises overrun (a one-cycle pulse on ``dr_overrun``, counted
 by the top and held as a sticky status) when its engine will be free only more
-than 16 cycles later, or when another start is already pending for that engine.
+than 64 cycles later, or when another start is already pending for that engine.
 In the second case the newer command replaces the pending one, and the older
 block is never decoded. Its words are then missing at the reorder (section 4.3).
 A late block still starts, but its words can miss their read time.
+
+The 64-cycle limit is the longest wait under the input contract (section
+2.6). Take blocks ``k`` and ``k + 4En`` of one engine, ``n`` rounds apart, with
+start commands in cycles ``C0`` and ``C1``. Count as units the accepted beats
+and the missing rows of every link loss at the cycles the contract counts them.
+Each block after ``k`` brings five units, with one more when the block before
+it was closed by link loss and one fewer when it is itself closed that way.
+These add up to ``20En``, less one when block ``k + 4En`` is closed by link
+loss. Block ``k`` brings at least one more unit from ``C0 - 16`` on: its
+tail beat and fifth row when it is complete, its first missing row at ``C0``
+when it has fewer than five rows, or its fifth row at ``C0 - 16`` when it
+waited for a tail that never came. So at least ``20En + 1`` units lie between ``C0 - 16`` and
+the last missing row of any block that closed in between, which is at most 48
+cycles after ``C1``. The rate limit allows ``20E`` units in 192 cycles, so
+``C1`` is at least ``C0 + 192n - 64``. When block ``k`` is the last block of
+the engine that started without waiting, block ``k + 4En`` starts ``192n``
+cycles after ``C0``, so its wait is at most 64 cycles, for any ``n`` and any
+sequence of link losses.
+
+The bound is not tight at E = 8, where a beat a cycle binds before the rate
+limit. The worst waits found there are 21 cycles for a one-row block that ends
+a run of 156 beats back to back, and 20 cycles for a complete block after two
+link losses 146 beats apart. A wait of 64 cycles never meets a second start, because the next block
+of the engine comes at least ``192 - 64`` cycles later.
 
 4 Decision Return and Reorder
 =============================
@@ -329,15 +373,17 @@ the input contract. Payload word ``w`` of a block is decided when block symbol
 ``47 + 32w`` leaves the decision register, and its upper half is the later of
 its two halves. The block's start command comes with its tail beat, and each
 of the ``5 - w`` beats after beat ``5k+w`` may follow the one before by up to
-16 cycles (a missing beat closes the block at the same cycle). The worst case
-is therefore the last word, ``w = 4``, on the partition farther down the south
-band. The delays are listed in the table below, measured on the RTL.
+16 cycles (a missing beat closes the block at the same cycle). The engine can
+then be busy for up to 64 cycles (section 3.6). The worst case is therefore the
+last word, ``w = 4``, on the partition farther down the south band. The delays
+are listed in the table below, measured on the RTL.
 
 ====================================================  =========  =============
 Step                                                   Cycles     Source
 ====================================================  =========  =============
 Tail beat after beat ``5k+4`` (contract gap bound)     16         contract
 Start command to the engine start, CH0 and CH1         2          dealer, pins
+Wait for a busy engine                                 0 to 64    section 3.6
 South band register, CH2 and CH3                       0 or 1     band pipeline
 Engine start to block symbol 0 at the engine           21         feed
 Block symbol 0 to symbol 175                           175        one a cycle
@@ -349,31 +395,34 @@ Return register to the output register                 5          reorder read
 ====================================================  =========  =============
 
 The south and north band registers add to one cycle on every partition, so the
-sum is ``243 + E``. The package sets ``N = 256 + E``, which leaves 13 cycles of
-margin for every engine count and stays well under the 400-cycle cap. The
-table below gives the figures for each accepted E, as printed by
+sum is ``307 + E``. The package sets ``N = 320 + E``, which leaves 13 cycles of
+margin for every engine count and stays under the 400-cycle cap. The table
+below gives the figures for each accepted E, as printed by
 ``model/derive_latency.py``.
 
 =====  ===========  =====
 E      Minimum N    N
 =====  ===========  =====
-6      249          262
-7      250          263
-8      251          264
-9      252          265
-10     253          266
+6      313          326
+7      314          327
+8      315          328
+9      316          329
+10     317          330
 =====  ===========  =====
 
+The wait is budgeted in full for every block, although a block closed by link
+loss with ``r`` rows has ``32(5 - r)`` cycles of extra margin on its last real
+word. At E = 8 the worst word found in the ``link_losses`` case still has 72
+cycles of margin.
+
 At E = 8 a block occupies its reorder slot from its first return until its
-last word is read, which is less than ``N + 5 x 16`` cycles, so fewer than 45
-blocks (about 11 per partition) are in flight against the 32 slots each
+last word is read, which is less than ``N + 5 x 16`` cycles, so fewer than 69
+blocks (about 17 per partition) are in flight against the 32 slots each
 partition owns.
 
-A start that waits for its engine (section 3.6) is not in this budget. Under
-the contract an engine's starts are at least 192 cycles apart, so a wait occurs
-only when the contract is broken, or when two link losses close blocks of one
-engine closer than 192 cycles. Such a late block still starts, and any of its
-words that misses its read time is reported missing.
+A start that waits longer than 64 cycles, or that meets a pending start, occurs
+only when the contract is broken. Such a late block still starts, and any of
+its words that misses its read time is reported missing.
 
 5 Checker
 =========

@@ -11,7 +11,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from amakihi import channel, engine, prbs, timing, top  # noqa: E402
+from amakihi import channel, engine, partition, prbs, timing, top  # noqa: E402
 from amakihi.checker import Checker  # noqa: E402
 from amakihi.ingress import Ingress, contract_break  # noqa: E402
 from amakihi.partition import EngineSlot  # noqa: E402
@@ -188,6 +188,21 @@ class IngressTest(unittest.TestCase):
         self.assertEqual(contract_break(cycles, Ingress(8).run(cycles), 8), 0)
         cycles = list(range(161))
         self.assertEqual(contract_break(cycles, Ingress(8).run(cycles), 8), 0)
+
+    def test_line_rate_losses(self):
+        # The nominal pattern with a link loss every 300 beats breaks the
+        # missing-row rule in some window, yet no engine waits
+        gaps = channel.gaps_nominal(3000)
+        for beat in range(7, 3000, 300):
+            gaps[beat] = timing.LINK_GAP
+        cycles = list(itertools.accumulate(gap + 1 for gap in gaps))
+        ingress = Ingress(8).run(cycles)
+        self.assertIsNotNone(contract_break(cycles, ingress, 8))
+        starts, overruns = partition.schedule_starts(ingress.blocks, 8)
+        self.assertEqual(overruns, 0)
+        for start, block in starts:
+            seen = block.issue + timing.ISSUE_TO_START + timing.SOUTH[block.partition]
+            self.assertEqual(start, seen)
 
 
 # ============================================================================
