@@ -91,7 +91,7 @@
       "+test=adapt",
       "+test=reset_access",
       "+test=swaps",
-      "+test=stopstart",
+      "+test=stopstart,preamble_stop",
       "+test=contract",
       "+test=stat_stopped",
       "+test=resets",

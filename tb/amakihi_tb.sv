@@ -2622,135 +2622,298 @@ module amakihi_tb;
   endtask
 
   // ==========================================================================
+  // Tests: commands during the start and stop sequences
+  // ==========================================================================
+
+  bit offering = 1'b0;
+
+  // Beats in every cycle, whose outputs are counted but not compared
+  task automatic offer_beats();
+    while (offering) begin
+      core_slot();
+      smp_valid = 1'b1;
+      smp_data  = {6{$urandom}};
+    end
+    core_slot();
+    smp_valid = 1'b0;
+  endtask
+
+  // Brings a measurement that a check left running back to IDLE
+  task automatic settle_idle(input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[1:0] == 2'(STATE_RUNNING))
+      write_register(ADDR_CTRL, 32'h2);
+    wait_status(32'h3, 32'h0, 200, {what, ": IDLE"});
+  endtask
+
+  // A STOP in each cfg_clk cycle of the preamble and just after it, a START
+  // and STOP in one write, and a START during a stop sequence. Beats are
+  // offered in every cycle, so BEATS shows whether the ingress opened.
+  task automatic test_preamble_stop();
+    logic [31:0] data;
+    logic [31:0] status;
+    longint      start_cycle;
+    longint      stop_cycle;
+    int          writes;
+    int          held;
+    int          running;
+    host.backpressure = 1'b0;
+    probe_mode        = 1'b1;
+    offering          = 1'b1;
+    held              = 0;
+    running           = 0;
+    fork
+      offer_beats();
+    join_none
+
+    for (int delay = 0; delay < 16; delay++) begin
+      writes = host.write_count;
+      fork
+        write_register(ADDR_CTRL, 32'h1);
+        begin
+          while (host.write_count == writes)
+            @(host.write_accepted);
+          start_cycle = host.write_cycle;
+          repeat (delay)
+            cfg_slot();
+          write_register(ADDR_CTRL, 32'h2);
+          stop_cycle = host.write_cycle;
+        end
+      join
+      wait_status(32'h7, 32'h4, 100, $sformatf("IDLE with BANKS_FINAL after a STOP %0d cycles after START",
+                                               stop_cycle - start_cycle));
+      read_register(ADDR_BEATS, data);
+      if (stop_cycle + 2 < start_cycle + accept_offset) begin
+        held++;
+        if (data != 0)
+          fail($sformatf("STOP %0d cycles after START, in the preamble: %0d beats accepted",
+                         stop_cycle - start_cycle, data));
+      end else begin
+        running++;
+      end
+      $display("preamble stop: STOP %0d cycles after START, %0d beats accepted", stop_cycle - start_cycle, data);
+      settle_idle("STOP near the preamble");
+    end
+    if (held == 0 || running == 0)
+      fail($sformatf("STOPs in the preamble %0d, after it %0d: the sweep missed the boundary", held, running));
+
+    // START and STOP in one write
+    write_register(ADDR_CTRL, 32'h3);
+    wait_status(32'h7, 32'h4, 100, "IDLE with BANKS_FINAL after START and STOP in one write");
+    check_register(ADDR_BEATS, 32'h0, 32'hFFFF_FFFF, "BEATS after START and STOP in one write");
+    settle_idle("START and STOP in one write");
+
+    // START during a stop sequence
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 100, "RUNNING");
+    write_register(ADDR_CTRL, 32'h2);
+    write_register(ADDR_CTRL, 32'h1);
+    read_status(status);
+    if (status[1:0] != 2'(STATE_STOPPING))
+      fail($sformatf("STATE %0d just after a START written during a stop", status[1:0]));
+    wait_status(32'h3, 32'(STATE_RUNNING), 100, "RUNNING after a START written during a stop");
+    read_register(ADDR_BEATS, data);
+    if (data != 0)
+      fail($sformatf("BEATS is %0d just after the held START, not cleared", data));
+    settle_idle("START during a stop");
+
+    offering          = 1'b0;
+    probe_mode        = 1'b0;
+    host.backpressure = 1'b1;
+    repeat (latency + 20)
+      core_slot();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   realtime watchdog_ns = 200000.0;
-  bit      test_go       = 1'b0;
+  string   test_list [$];
+  string   test_now      = "";
+  event    test_go;
   bit      test_finished = 1'b0;
+
+  // A run names one test or several separated by commas, which run in turn.
+  function automatic void split_tests(input string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i > first)
+          test_list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart", "contract",
+      "stat_stopped", "resets", "prbs", "counters", "host", "preamble_stop":
+        return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
 
   // One process per test keeps each test's code in its own function of the
   // compiled bench, which keeps the C++ build short.
   initial begin
-    wait (test_go);
-    if (test_name == "workload") begin
-      test_workload();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "nominal") begin
-      test_nominal();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "adapt") begin
-      test_adapt();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "reset_access") begin
-      test_reset_access();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "swaps") begin
-      test_swaps();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "stopstart") begin
-      test_stopstart();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "contract") begin
-      test_contract();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "stat_stopped") begin
-      test_stat_stopped();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "resets") begin
-      test_resets();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "prbs") begin
-      test_prbs();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "counters") begin
-      test_counters();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "host") begin
-      test_host();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    case (test_name)
-      "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart",
-      "contract", "stat_stopped", "resets", "prbs", "counters", "host": ;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    forever begin
+      @(test_go);
+      if (test_now == "workload") begin
+        test_workload();
         test_finished = 1'b1;
       end
-    endcase
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "nominal") begin
+        test_nominal();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "adapt") begin
+        test_adapt();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "reset_access") begin
+        test_reset_access();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "swaps") begin
+        test_swaps();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "stopstart") begin
+        test_stopstart();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "contract") begin
+        test_contract();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "stat_stopped") begin
+        test_stat_stopped();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "resets") begin
+        test_resets();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "prbs") begin
+        test_prbs();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "counters") begin
+        test_counters();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "host") begin
+        test_host();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "preamble_stop") begin
+        test_preamble_stop();
+        test_finished = 1'b1;
+      end
+    end
   end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
+    split_tests(test_name);
     $display("test %s", test_name);
     $timeformat(-9, 1, " ns", 0);
-    power_on(test_name == "resets");
+    power_on(test_list.size() > 0 && test_list[0] == "resets");
     read_parameters();
     check_reset_values(1'b1, 1'b1);
     measure_offsets();
 
-    test_go = 1'b1;
-    wait (test_finished);
+    if (test_list.size() == 0)
+      fail("no test named");
+    foreach (test_list[i]) begin
+      if (!known_test(test_list[i])) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+        continue;
+      end
+      $display("test %s begins at %0t", test_list[i], $realtime);
+      cfg_slot();
+      test_now      = test_list[i];
+      test_finished = 1'b0;
+      -> test_go;
+      wait (test_finished);
+    end
 
     repeat (8)
       cfg_slot();
