@@ -420,8 +420,8 @@ written only when the strobe of its byte is 1.
 ============  =====  ============  =================================================================
 Register      Bits   Field         Meaning
 ============  =====  ============  =================================================================
-``CTRL``      0      START         write 1 to start a measurement (IDLE only)
-``CTRL``      1      STOP          write 1 to stop it (RUNNING only)
+``CTRL``      0      START         write 1 to start a measurement (held during a stop sequence)
+``CTRL``      1      STOP          write 1 to stop it (held during the start preamble)
 ``CONFIG``    0      PATTERN       0 for PRBS13Q, 1 for PRBS31Q
 ``CONFIG``    1      ADAPT_EN      1 enables the target adaptation
 ``CONFIG``    6:4    MU            step ``16 >> MU``, values 5 to 7 read back as written and act as 4
@@ -544,10 +544,11 @@ Requests                                       Outcome
 =============================================  ====================================================================
 write and read of one register together        the write is served first, and the read returns the written value
 two histogram reads back to back               served one after the other, the second low read replaces the latch
-START while STARTING, RUNNING or STOPPING      ignored, OKAY
-STOP while IDLE, STARTING or STOPPING          ignored, OKAY (a STOP during the preamble is lost)
-START and STOP in one write                    START is acted on in IDLE, STOP in RUNNING
-``CTRL`` write during a stop sequence          ignored, OKAY, the sequence runs to IDLE
+START while STARTING or RUNNING                ignored, OKAY
+START while STOPPING                           OKAY, held, the new measurement starts one cycle after the stop ends
+STOP while IDLE or STOPPING                    ignored, OKAY
+STOP while STARTING                            OKAY, held, the stop begins at the end of the preamble
+START and STOP in one write                    in IDLE a start that stops at the end of the preamble, otherwise each bit alone
 ``CONFIG`` write during a measurement          PATTERN, ADAPT_EN and MU act at once, STAT_OPEN at the next IDLE
 ``TARGET`` write in the cycle of an LMS step   the written value is stored and broadcast, the LMS step is lost
 ``TARGET`` write during the start preamble     broadcast in its own cycle, the preamble resumes one cycle later
@@ -602,8 +603,10 @@ Before a START the following must hold.
 * ``tb_rst_n`` is released, so that the start time can be sampled.
 
 Beats may arrive at any time. Those before the ingress opens, 27 core cycles
-after the START handshake, are refused. A STOP must wait until ``STATE`` is
-RUNNING.
+after the START handshake, are refused. A STOP may follow the START at once.
+Written during the preamble, it is held to the preamble's end and no beat is
+accepted. A START written while ``STATE`` is STOPPING is held until the stop
+has ended.
 
 8.3 Reading a finished interval
 -------------------------------

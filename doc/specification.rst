@@ -730,19 +730,29 @@ and flush hold nothing and no swap is being taken or held. The gates close at
 the stop counts neither as a link loss nor as missing beats. STAT stays open
 after the close when ``STAT_OPEN`` is 1.
 
-START and STOP act in one state each, as listed in the table below. A
-request in any other state is ignored and answered OKAY, and a START is also
-ignored while the internal core reset is high. A write of both bits acts on
-the one that fits the state.
+Each ``CTRL`` write has the outcome listed in the table below, and every
+write is answered OKAY. A command is never lost. A STOP written during the
+preamble is held and acted on at its last edge (``h+26`` of the START). The
+state goes straight from STARTING to STOPPING there, ``meas_run`` never rises
+and no beat is accepted, and the stop sequence runs as for a STOP whose
+handshake is at ``h+24``. A START written during a stop sequence is held until
+the sequence ends, and the new measurement starts at the next ``cfg_clk``
+edge, so IDLE and ``BANKS_FINAL`` last one ``cfg_clk`` cycle. A START in
+STARTING or RUNNING and a STOP in IDLE or STOPPING ask for what is already
+under way and are ignored. A core reset clears a held command, and a START is
+ignored while the internal core reset is high.
 
-==========  ===================  ====================
-State       START                STOP
-==========  ===================  ====================
-IDLE        starts               ignored
-STARTING    ignored              ignored
-RUNNING     ignored              stops
-STOPPING    ignored              ignored
-==========  ===================  ====================
+==========  ======================================  ======================================
+State       START                                   STOP
+==========  ======================================  ======================================
+IDLE        starts                                  ignored
+STARTING    ignored                                 held, stops at the end of the preamble
+RUNNING     ignored                                 stops
+STOPPING    held, starts when the stop has ended    ignored
+==========  ======================================  ======================================
+
+A write of both bits in IDLE starts a measurement and stops it at the end of
+its preamble. In any other state each bit has the outcome it has alone.
 
 In IDLE, ``STAT_OPEN`` opens or closes STAT alone at edge ``h+4`` of its
 ``CONFIG`` write, for histogram reads and target writes. ``STATUS.STAT_CLOCKED``

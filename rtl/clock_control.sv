@@ -62,6 +62,9 @@ module clock_control
   logic [COUNT_BITS-1:0] count;
   logic [TAIL_BITS-1:0]  tail;
   logic                  stat_settling;
+  logic                  start_held;
+  logic                  stop_held;
+  logic                  preamble_end;
 
   // ==========================================================================
   // Core reset
@@ -100,10 +103,13 @@ module clock_control
   // Sequence
   // ==========================================================================
 
-  assign start_taken = start_request && state == IDLE && !reset_now && !core_reset;
-  assign running     = state == RUNNING;
-  assign quiet       = dist_idle && stat_drained && !swap_busy;
-  assign closing     = state == STOPPING && quiet && count == COUNT_BITS'(CLOSE_COUNT);
+  // A START during a stop sequence is held until the sequence ends, and a
+  // STOP during the preamble until the preamble ends, so no command is lost.
+  assign start_taken  = (start_request || start_held) && state == IDLE && !reset_now && !core_reset;
+  assign preamble_end = state == STARTING && count == COUNT_BITS'(PREAMBLE_CYCLES - 1);
+  assign running      = state == RUNNING;
+  assign quiet        = dist_idle && stat_drained && !swap_busy;
+  assign closing      = state == STOPPING && quiet && count == COUNT_BITS'(CLOSE_COUNT);
 
   always_ff @(posedge clk) begin
     if (reset_now) begin
@@ -112,6 +118,8 @@ module clock_control
       meas_clear  <= 1'b0;
       meas_run    <= 1'b0;
       count       <= '0;
+      start_held  <= 1'b0;
+      stop_held   <= 1'b0;
     end else begin
       meas_clear <= 1'b0;
       case (state)
@@ -121,11 +129,20 @@ module clock_control
             banks_final <= 1'b0;
             meas_clear  <= 1'b1;
             count       <= '0;
+            start_held  <= 1'b0;
+            stop_held   <= stop_request;
           end
         end
         STARTING: begin
           count <= count + 1'b1;
-          if (count == COUNT_BITS'(PREAMBLE_CYCLES - 1)) begin
+          if (stop_request) begin
+            stop_held <= 1'b1;
+          end
+          if (preamble_end && (stop_request || stop_held)) begin
+            state     <= STOPPING;
+            count     <= '0;
+            stop_held <= 1'b0;
+          end else if (preamble_end) begin
             state    <= RUNNING;
             meas_run <= 1'b1;
           end
@@ -138,6 +155,9 @@ module clock_control
           end
         end
         default: begin
+          if (start_request) begin
+            start_held <= 1'b1;
+          end
           if (count < COUNT_BITS'(FLUSH_CYCLES)) begin
             count <= count + 1'b1;
           end else if (!quiet) begin

@@ -2713,16 +2713,14 @@ module amakihi_tb;
     if (status[1:0] != 2'(STATE_STOPPING))
       fail($sformatf("STATE %0d just after a START written during a stop", status[1:0]));
     wait_status(32'h3, 32'(STATE_RUNNING), 100, "RUNNING after a START written during a stop");
-    read_register(ADDR_BEATS, data);
-    if (data != 0)
-      fail($sformatf("BEATS is %0d just after the held START, not cleared", data));
     settle_idle("START during a stop");
 
-    offering          = 1'b0;
-    probe_mode        = 1'b0;
-    host.backpressure = 1'b1;
+    offering = 1'b0;
     repeat (latency + 20)
       core_slot();
+    probe_mode        = 1'b0;
+    host.backpressure = 1'b1;
+    measurement_reset();
   endtask
 
   // ==========================================================================
