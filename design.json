@@ -93,7 +93,7 @@
       "+test=swaps",
       "+test=stopstart,preamble_stop",
       "+test=contract",
-      "+test=stat_stopped",
+      "+test=stat_stopped,edge_strobes",
       "+test=resets",
       "+test=prbs",
       "+test=host",

@@ -2724,6 +2724,204 @@ module amakihi_tb;
   endtask
 
   // ==========================================================================
+  // Tests: strobes at both ends of a measurement
+  // ==========================================================================
+
+  realtime strobe_rise_time = 0;
+
+  // Raises a strobe at the first tb_clk edge after time 'when'
+  task automatic strobe_at(input realtime when, output logic [47:0] time_label);
+    int sent;
+    while ($realtime < when)
+      core_slot();
+    sent = strobes_sent;
+    strobe_requests++;
+    while (strobes_sent == sent)
+      @(strobe_raised);
+    strobe_rise_time = $realtime;
+    time_label       = strobe_time;
+  endtask
+
+  // START with a strobe placed relative to its handshake, and a few beats.
+  // The handshake follows the write by a fixed time while the master applies
+  // no backpressure, so the strobe is placed from the time of the last one.
+  realtime start_lead = 20.0;
+
+  task automatic start_with_strobe(input realtime offset, input int count, output longint start_cycle,
+                                   output logic [47:0] start_time, output logic [47:0] label);
+    int      writes;
+    realtime posted;
+    measurement_reset();
+    compare_now = 1'b1;
+    write_register(ADDR_EVENTS, 32'h3F);
+    host.backpressure = 1'b0;
+    writes = host.write_count;
+    posted = $realtime + 40.0;
+    fork
+      begin
+        while ($realtime < posted)
+          core_slot();
+        posted = $realtime;
+        write_register(ADDR_CTRL, 32'h1);
+      end
+      strobe_at(posted + start_lead + offset, label);
+      begin
+        while (host.write_count == writes)
+          @(host.write_accepted);
+        start_cycle = host.write_cycle;
+        start_time  = tb_time;
+        start_lead  = real'(start_cycle) * period_ns - posted;
+        stream_beats(start_cycle + accept_offset, 0, count);
+      end
+    join
+    host.backpressure = 1'b1;
+  endtask
+
+  // Interval checks common to both ends
+  task automatic check_interval_state(input string what);
+    logic [31:0] status;
+    logic [31:0] interval;
+    logic [31:0] label_interval;
+    read_status(status);
+    read_register(ADDR_INTERVAL, interval);
+    read_register(ADDR_BANK_INTERVAL + 16'(16 * int'(status[STATUS_ACTIVE_BANK])), label_interval);
+    if (label_interval != interval)
+      fail($sformatf("%s: INTERVAL %0d, the active bank is labelled %0d", what, interval, label_interval));
+    if (status[6:5] != 2'b11 || status[2:0] != 3'h4)
+      fail($sformatf("%s: STATUS %08h, expected IDLE, BANKS_FINAL and both banks ready", what, status));
+    check_register(ADDR_EVENTS, 32'h0, 32'h20, {what, ": SWAP_LATE"});
+  endtask
+
+  task automatic test_edge_strobes();
+    logic [31:0] status;
+    logic [31:0] interval_before;
+    logic [31:0] data;
+    logic [47:0] label;
+    logic [47:0] start_time;
+    logic [47:0] value;
+    longint      start_cycle;
+    longint      stop_cycle;
+    realtime     offset;
+    int          bank;
+    int          count_bank;
+    int          counted;
+    int          missed;
+    int          writes;
+    bit          taken;
+    load_case("clean");
+    if (!case_ok)
+      return;
+    write_register(ADDR_CONFIG, cfg_mem[0] | STAT_OPEN);
+    wait_status(32'h80, 32'h80, 200, "STAT_CLOCKED");
+
+    // Start end: a strobe raised from 30 ns before the START handshake to
+    // 42 ns after it. One seen by the cfg_clk side from h+4 on opens a new
+    // interval with its own swap, so the START's interval stays empty.
+    counted = 0;
+    missed  = 0;
+    for (int step = 0; step < 19; step++) begin
+      offset = -30.0 + 4.0 * real'(step);
+      read_register(ADDR_INTERVAL, interval_before);
+      read_status(status);
+      bank = int'(status[STATUS_ACTIVE_BANK]);
+      start_with_strobe(offset, 40, start_cycle, start_time, label);
+      finish_case_outputs();
+      stop_and_wait();
+      read_register(ADDR_INTERVAL, data);
+      taken = data == interval_before + 2;
+      if (taken)
+        counted++;
+      else
+        missed++;
+      $display("start strobe: raised %0.1f ns from the START handshake, INTERVAL %0d to %0d",
+               strobe_rise_time - real'(start_cycle) * period_ns, interval_before, data);
+      if (data != interval_before + 1 && data != interval_before + 2)
+        fail($sformatf("start strobe: INTERVAL %0d after %0d", data, interval_before));
+      if (!taken && strobe_rise_time >= real'(start_cycle) * period_ns - 8.0)
+        fail($sformatf("start strobe raised %0.1f ns after the START handshake opened no interval",
+                       strobe_rise_time - real'(start_cycle) * period_ns));
+      if (taken && strobe_rise_time <= real'(start_cycle) * period_ns - 20.0)
+        fail($sformatf("start strobe raised %0.1f ns before the START handshake opened an interval",
+                       real'(start_cycle) * period_ns - strobe_rise_time));
+      check_interval_state("start strobe");
+
+      // The START's interval is labelled with the start sample in both cases
+      check_register(ADDR_BANK_INTERVAL + 16'(16 * (1 - bank)), interval_before + 1, 32'hFFFF_FFFF, "START bank interval");
+      read_wide(ADDR_BANK_TIME_LO + 16'(16 * (1 - bank)), value);
+      if (value < start_time || value > start_time + 8)
+        fail($sformatf("start strobe: START bank time %012h, tb_time at the handshake %012h", value, start_time));
+      if (taken) begin
+        check_labels(bank, interval_before + 2, label, "start strobe");
+        read_wide(ADDR_INTERVAL_TIME_LO, value);
+        if (value !== label)
+          fail($sformatf("start strobe: INTERVAL_TIME %012h, strobe at %012h", value, label));
+      end
+      count_bank = taken ? bank : 1 - bank;
+      read_bank_counters(count_bank);
+      if (bank_symbols != 48'(32 * shadow_locked))
+        fail($sformatf("start strobe: bank %0d holds %0d symbols, outputs show %0d", count_bank, bank_symbols,
+                       32 * shadow_locked));
+      if (taken) begin
+        read_bank_counters(1 - bank);
+        if (bank_symbols != 0)
+          fail($sformatf("start strobe: the START's empty interval holds %0d symbols", bank_symbols));
+      end
+    end
+    if (counted == 0 || missed == 0)
+      fail($sformatf("start strobes: %0d counted, %0d not, the sweep missed the START", counted, missed));
+
+    // Stop end: a strobe raised from 200 ns to 300 ns after the STOP
+    // handshake, across the close of the gates. One seen before the close
+    // swaps and the close waits for it; one seen after is ignored.
+    counted = 0;
+    missed  = 0;
+    for (int step = 0; step < 26; step++) begin
+      offset = 200.0 + 4.0 * real'(step);
+      start_case(40, cfg_mem[0] | STAT_OPEN, 1'b0);
+      finish_case_outputs();
+      read_register(ADDR_INTERVAL, interval_before);
+      read_status(status);
+      bank   = int'(status[STATUS_ACTIVE_BANK]);
+      writes = host.write_count;
+      fork
+        write_register(ADDR_CTRL, 32'h2);
+        begin
+          while (host.write_count == writes)
+            @(host.write_accepted);
+          stop_cycle = host.write_cycle;
+          strobe_at(real'(stop_cycle) * period_ns + offset, label);
+        end
+      join
+      wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL after a stop strobe");
+      repeat (40)
+        cfg_slot();
+      read_register(ADDR_INTERVAL, data);
+      taken = data == interval_before + 1;
+      if (taken)
+        counted++;
+      else
+        missed++;
+      $display("stop strobe: raised %0.1f ns after the STOP handshake, INTERVAL %0d to %0d",
+               strobe_rise_time - real'(stop_cycle) * period_ns, interval_before, data);
+      if (data != interval_before && data != interval_before + 1)
+        fail($sformatf("stop strobe: INTERVAL %0d after %0d", data, interval_before));
+      if (!taken && strobe_rise_time <= real'(stop_cycle) * period_ns + 250.0)
+        fail($sformatf("stop strobe raised %0.1f ns after the STOP handshake, before the close, made no swap",
+                       strobe_rise_time - real'(stop_cycle) * period_ns));
+      check_interval_state("stop strobe");
+      if (taken) begin
+        check_labels(1 - bank, interval_before + 1, label, "stop strobe");
+        read_bank_counters(bank);
+        if (bank_symbols != 48'(32 * shadow_locked))
+          fail($sformatf("stop strobe: bank %0d holds %0d symbols, outputs show %0d", bank, bank_symbols,
+                         32 * shadow_locked));
+      end
+    end
+    if (counted == 0 || missed == 0)
+      fail($sformatf("stop strobes: %0d counted, %0d not, the sweep missed the close", counted, missed));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2749,7 +2947,7 @@ module amakihi_tb;
   function automatic bit known_test(input string name);
     case (name)
       "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart", "contract",
-      "stat_stopped", "resets", "prbs", "counters", "host", "preamble_stop":
+      "stat_stopped", "resets", "prbs", "counters", "host", "preamble_stop", "edge_strobes":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -2882,6 +3080,16 @@ module amakihi_tb;
       @(test_go);
       if (test_now == "preamble_stop") begin
         test_preamble_stop();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "edge_strobes") begin
+        test_edge_strobes();
         test_finished = 1'b1;
       end
     end
