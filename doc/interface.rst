@@ -557,7 +557,8 @@ histogram read during a swap                   after the swap a read of the new 
 histogram read of a bank while it drains       the value at the read, events still in flight arrive later
 lo and hi counter pair read across a swap      both halves come from the low read, so the pair is consistent
 ``EVENTS`` clear as the same bit is set        the bit stays set
-strobe during STARTING, STOPPING or IDLE       ignored, INTERVAL is unchanged and no swap is made
+strobe during STARTING or STOPPING             taken as in RUNNING with its own swap, a close waits for its swap
+strobe in IDLE                                 ignored, INTERVAL is unchanged and no swap is made
 strobe while a swap is still pending           ``SWAP_LATE`` is set, one swap serves both intervals
 any access while the cfg reset is high         no handshake, a transaction in progress gets no response
 register access while the core reset is high   OKAY, counters read their reset values

@@ -719,8 +719,8 @@ Edge             STOP in RUNNING
 
 Clock control first lets the regions run for ``N`` core cycles (132
 ``cfg_clk`` cycles), so every accepted beat has reached the checker. A quiet
-edge is then a ``cfg_clk`` edge at which DIST is idle, STAT has drained and no
-swap is pending or outstanding, and the fourth consecutive quiet edge from
+edge is then a ``cfg_clk`` edge at which DIST is idle, STAT has drained, no
+swap is pending or outstanding and no strobe is seen, and the fourth consecutive quiet edge from
 ``h+268`` on closes the gates. A non-quiet edge restarts the count of four.
 DIST is idle when no accepted beat is still in the valid delay, no block is
 open and ``dec_valid`` is 0. STAT has drained when its pipeline, event queue
@@ -769,11 +769,23 @@ the ``cfg_clk`` domain through two flip-flops. The ``cfg_clk`` side reads the
 hold register after it sees the toggle, which is safe because strobes are at
 least 16 ``tb_clk`` cycles apart.
 
-While STATE is RUNNING each strobe increments ``INTERVAL``, loads the captured
-time into ``INTERVAL_TIME`` and makes a swap request pending. Both registers
-change at the third or fourth ``cfg_clk`` edge after the ``tb_clk`` edge that
-toggles the flag. Strobes in IDLE, STARTING and STOPPING are ignored, so the
-interval that a START begins lasts until the first strobe in RUNNING.
+A measurement's intervals are opened by its START and by its strobes, and
+the last one is ended by the close of its stop sequence. Every strobe that the
+``cfg_clk`` side sees from ``h+4`` of the START up to and including the edge
+that would close the stop increments ``INTERVAL``, loads the captured time into
+``INTERVAL_TIME`` and makes a swap request pending, in STARTING and STOPPING as
+in RUNNING. Both registers change at the third or fourth ``cfg_clk`` edge after
+the ``tb_clk`` edge that toggles the flag. A strobe seen at ``h+2`` or earlier
+comes before the START and one seen after the close comes after the stop, and
+both are ignored, so every interval of a measurement gets its own swap and no
+strobe inside one is lost. A strobe seen at the edge that would close the stop
+makes that edge not quiet, so the close waits for its swap (section 8.3).
+
+A swap divides the beats where they reach STAT, about ``N`` core cycles after
+they were accepted (section 6.4). A strobe during STARTING, or during the first
+``N`` core cycles of RUNNING, therefore leaves the START's interval empty, and
+one late in STOPPING, after the last beat has been counted, opens an interval
+that stays empty.
 
 A pending swap is sent to STAT as a change of the swap toggle once STAT is
 clocked and no earlier swap is outstanding. STAT takes it in its first cycle
@@ -786,18 +798,24 @@ outstanding sets ``SWAP_LATE``. It still counts ``INTERVAL`` up, but no second
 swap is made, so the bank then holds two intervals under the later number.
 
 A START counts ``INTERVAL`` up at ``h+2`` and swaps through the statistics
-clear at ``h+5``, not through a swap request. Its start time is sampled by a
-four-phase request to the ``tb_clk`` side, raised at ``h+4``. The value taken
+clear at ``h+5``, not through a swap request. At ``h+2`` it also labels the
+bank that the clear makes active with the new ``INTERVAL`` and the previous
+``INTERVAL_TIME``, because a strobe may be counted before the swap, and the
+label event of the start swap itself is skipped. Its start time is sampled by
+a four-phase request to the ``tb_clk`` side, raised at ``h+4``. The value taken
 is ``tb_time`` as registered at a ``tb_clk`` edge 6.4 ns to 19.2 ns after the
-request, and ``INTERVAL_TIME`` shows it within 40 ns of ``h``. The new bank
-takes its label time when the sample arrives. Until then ``INTERVAL_TIME``
-holds the previous start time. A strobe taken before the sample arrives
-supplies the start time instead, and the sample is then discarded. While the
-timebase is in reset the request waits and is served after the reset.
+request, and ``INTERVAL_TIME`` shows it within 40 ns of ``h``. The START's bank
+takes the sample as its label time when it arrives, and until then
+``INTERVAL_TIME`` holds the previous start time. A strobe counted before the
+sample arrives supplies ``INTERVAL_TIME`` instead, but the sample still labels
+the START's bank, unless that bank has been made active again by a later
+swap. While the timebase is in reset the request waits and is served after
+the reset.
 
-The stop sequence waits for any pending swap, so no request is left once
-``BANKS_FINAL`` rises. From then on STAT ignores swap requests, strobes are
-ignored in IDLE, and both banks keep their results and labels. The next START
+The stop sequence waits for any pending swap and for a strobe seen at its
+last edge, so no request is left once ``BANKS_FINAL`` rises. From then on STAT
+ignores swap requests, strobes are ignored in IDLE, and both banks keep their
+results and labels. The next START
 begins its interval in the bank that does not hold the last results.
 
 8.5 Resets

@@ -233,7 +233,7 @@ module amakihi_top
   logic       swap_toggle;
   logic [5:0] region_enable;
   logic       start_taken;
-  logic       running;
+  logic       measuring;
   logic       meas_clear;
   logic       meas_run;
 
@@ -253,7 +253,7 @@ module amakihi_top
     .core_reset      (core_reset),
     .stat_clocked    (stat_clocked),
     .start_taken     (start_taken),
-    .running         (running),
+    .measuring       (measuring),
     .meas_clear      (meas_clear),
     .meas_run        (meas_run)
   );
@@ -266,7 +266,7 @@ module amakihi_top
     .clk           (cfg_clk),
     .cfg_reset     (cfg_reset),
     .core_reset    (core_reset),
-    .running       (running),
+    .measuring     (measuring),
     .start_taken   (start_taken),
     .stat_clocked  (stat_clocked),
     .active_bank   (active_bank),

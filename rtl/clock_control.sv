@@ -21,7 +21,7 @@ module clock_control
   output logic       core_reset,
   output logic       stat_clocked,
   output logic       start_taken,
-  output logic       running,
+  output logic       measuring,
   output logic       meas_clear,
   output logic       meas_run
 );
@@ -107,7 +107,7 @@ module clock_control
   // STOP during the preamble until the preamble ends, so no command is lost.
   assign start_taken  = (start_request || start_held) && state == IDLE && !reset_now && !core_reset;
   assign preamble_end = state == STARTING && count == COUNT_BITS'(PREAMBLE_CYCLES - 1);
-  assign running      = state == RUNNING;
+  assign measuring    = state != IDLE;
   assign quiet        = dist_idle && stat_drained && !swap_busy;
   assign closing      = state == STOPPING && quiet && count == COUNT_BITS'(CLOSE_COUNT);
 

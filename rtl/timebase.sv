@@ -11,7 +11,7 @@ module timebase (
   input  logic             clk,
   input  logic             cfg_reset,
   input  logic             core_reset,
-  input  logic             running,
+  input  logic             measuring,
   input  logic             start_taken,
   input  logic             stat_clocked,
   input  logic             active_bank,
@@ -113,25 +113,30 @@ module timebase (
     strobe_toggle_last <= strobe_toggle_cfg;
   end
 
-  assign strobe_event = strobe_toggle_cfg != strobe_toggle_last && !tb_reset_cfg && !cfg_reset && running;
+  assign strobe_event = strobe_toggle_cfg != strobe_toggle_last && !tb_reset_cfg && !cfg_reset && measuring;
 
   // ==========================================================================
   // Start time request
   // ==========================================================================
 
+  // A request completed while a newer START still waits to raise its own is
+  // stale and is dropped. A strobe before the sample takes INTERVAL_TIME over,
+  // but the sample still labels the START's bank.
   logic sample_wanted;
-  logic sample_needed;
+  logic sample_owed;
+  logic time_due;
   logic sample_done;
-  logic sample_load;
+  logic sample_take;
 
   assign sample_done = sample_request && sample_ack_cfg;
-  assign sample_load = sample_done && sample_needed && !sample_wanted;
+  assign sample_take = sample_done && sample_owed && !sample_wanted;
 
   always_ff @(posedge clk) begin
     if (cfg_reset) begin
       sample_request <= 1'b0;
       sample_wanted  <= 1'b0;
-      sample_needed  <= 1'b0;
+      sample_owed    <= 1'b0;
+      time_due       <= 1'b0;
     end else begin
       if (sample_done) begin
         sample_request <= 1'b0;
@@ -139,12 +144,16 @@ module timebase (
         sample_request <= 1'b1;
         sample_wanted  <= 1'b0;
       end
-      if (sample_load || strobe_event) begin
-        sample_needed <= 1'b0;
+      if (sample_take) begin
+        sample_owed <= 1'b0;
+      end
+      if (sample_take || strobe_event) begin
+        time_due <= 1'b0;
       end
       if (start_taken) begin
         sample_wanted <= 1'b1;
-        sample_needed <= 1'b1;
+        sample_owed   <= 1'b1;
+        time_due      <= 1'b1;
       end
     end
   end
@@ -159,7 +168,7 @@ module timebase (
     time_next = interval_time;
     if (strobe_event) begin
       time_next = strobe_time;
-    end else if (sample_load) begin
+    end else if (sample_take && time_due) begin
       time_next = sample_time;
     end
   end
@@ -182,11 +191,15 @@ module timebase (
 
   logic swap_pending;
   logic swap_outstanding;
+  logic swap_waiting;
   logic swap_bank;
   logic swap_send;
 
-  assign swap_busy = swap_pending || swap_outstanding;
-  assign swap_send = swap_pending && !swap_outstanding && stat_clocked;
+  // A strobe seen in the cycle that would close a stop also keeps it open,
+  // so its swap is made before the banks are final.
+  assign swap_waiting = swap_pending || swap_outstanding;
+  assign swap_busy    = swap_waiting || strobe_event;
+  assign swap_send    = swap_pending && !swap_outstanding && stat_clocked;
 
   // The toggle restarts at 0 with the core, so no request outlives a core reset.
   always_ff @(posedge clk) begin
@@ -197,7 +210,7 @@ module timebase (
       swap_bank        <= 1'b0;
       swap_late        <= 1'b0;
     end else begin
-      swap_late <= strobe_event && swap_busy;
+      swap_late <= strobe_event && swap_waiting;
       if (swap_send) begin
         swap_toggle      <= !swap_toggle;
         swap_outstanding <= 1'b1;
@@ -217,12 +230,18 @@ module timebase (
   // Bank labels
   // ==========================================================================
 
-  // A bank takes the current interval when it becomes the active bank. A start
-  // sample that arrives later also updates the bank that holds its interval.
-  logic        active_bank_last;
-  logic [47:0] label_time;
+  // A bank takes the current interval when it becomes the active bank. The
+  // START labels the bank that its clear will make active at once, because a
+  // strobe may be counted before STAT swaps. That bank takes its time from the
+  // sample, unless the bank is labelled again first.
+  logic active_bank_last;
+  logic label_event;
+  logic start_label;
+  logic label_due;
+  logic label_bank;
+  logic label_other;
 
-  assign label_time = sample_load ? sample_time : interval_time;
+  assign label_event = active_bank != active_bank_last;
 
   always_ff @(posedge clk) begin
     active_bank_last <= active_bank;
@@ -234,13 +253,45 @@ module timebase (
       bank_time     <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (active_bank != active_bank_last && active_bank == 1'(bank)) begin
+        if (start_taken && active_bank != 1'(bank)) begin
+          bank_interval[bank] <= interval + 1'b1;
+          bank_time[bank]     <= interval_time;
+        end else if (label_event && active_bank == 1'(bank) && !start_label) begin
           bank_interval[bank] <= interval;
-          bank_time[bank]     <= label_time;
-        end else if (sample_load && bank_interval[bank] == interval && active_bank == 1'(bank)) begin
+          bank_time[bank]     <= interval_time;
+        end else if (sample_take && label_due && label_bank == 1'(bank)) begin
           bank_time[bank] <= sample_time;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      start_label <= 1'b0;
+      label_due   <= 1'b0;
+    end else begin
+      if (start_taken) begin
+        start_label <= 1'b1;
+      end else if (label_event) begin
+        start_label <= 1'b0;
+      end
+      if (start_taken) begin
+        label_due <= 1'b1;
+      end else if (sample_take) begin
+        label_due <= 1'b0;
+      end else if (label_event && active_bank == label_bank && label_other) begin
+        label_due <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_taken) begin
+      label_bank  <= !active_bank;
+      label_other <= 1'b0;
+    end else if (label_event && active_bank != label_bank) begin
+      label_other <= 1'b1;
     end
   end
 

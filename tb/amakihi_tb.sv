@@ -2090,14 +2090,20 @@ module amakihi_tb;
     send_strobe(label);
     repeat (40)
       cfg_slot();
-    check_register(ADDR_INTERVAL, interval_running, 32'hFFFF_FFFF, "INTERVAL after strobes during a stop");
-    check_register(ADDR_BANK_INTERVAL, bank_interval[0], 32'hFFFF_FFFF, "BANK0_INTERVAL after strobes during a stop");
-    check_register(ADDR_BANK_INTERVAL + 16'h10, bank_interval[1], 32'hFFFF_FFFF, "BANK1_INTERVAL after strobes during a stop");
-    check_register(ADDR_EVENTS, 32'h0, 32'h20, "EVENTS.SWAP_LATE after strobes during a stop");
+
+    // The strobe during the stop opens an interval in the other bank, which
+    // stays empty, and the one after the stop is ignored.
+    for (int bank = 0; bank < 2; bank++)
+      if (bank_interval[bank] != interval_running)
+        bank_interval[bank] = interval_running + 1;
+    check_register(ADDR_INTERVAL, interval_running + 1, 32'hFFFF_FFFF, "INTERVAL after strobes during and after a stop");
+    check_register(ADDR_BANK_INTERVAL, bank_interval[0], 32'hFFFF_FFFF, "BANK0_INTERVAL after strobes during and after a stop");
+    check_register(ADDR_BANK_INTERVAL + 16'h10, bank_interval[1], 32'hFFFF_FFFF, "BANK1_INTERVAL after strobes during and after a stop");
+    check_register(ADDR_EVENTS, 32'h0, 32'h20, "EVENTS.SWAP_LATE after strobes during and after a stop");
     read_response(ADDR_HIST + 16'h600, data, resp);
     if (resp !== RESP_SLVERR)
       fail($sformatf("HIST read after a stop with STAT stopped answered %b, not SLVERR", resp));
-    check_case_end(1'b1, 1'b0);
+    check_case_end(1'b1, 1'b1);
 
     // Core reset during a histogram read
     addr    = ADDR_HIST + 16'(2048 * active_bank) + 16'(8 * 192);
@@ -2871,17 +2877,23 @@ module amakihi_tb;
       fail($sformatf("start strobes: %0d counted, %0d not, the sweep missed the START", counted, missed));
 
     // Stop end: a strobe raised from 200 ns to 300 ns after the STOP
-    // handshake, across the close of the gates. One seen before the close
-    // swaps and the close waits for it; one seen after is ignored.
+    // handshake, across the close of the gates, then near the close with the
+    // STOP moved against tb_clk in steps of one core cycle. One seen before
+    // the close swaps and the close waits for it; one seen after is ignored.
     counted = 0;
     missed  = 0;
-    for (int step = 0; step < 26; step++) begin
-      offset = 200.0 + 4.0 * real'(step);
+    for (int step = 0; step < 42; step++) begin
+      offset = step < 26 ? 200.0 + 4.0 * real'(step) : (step < 34 ? 250.0 : 256.0);
       start_case(40, cfg_mem[0] | STAT_OPEN, 1'b0);
       finish_case_outputs();
       read_register(ADDR_INTERVAL, interval_before);
       read_status(status);
-      bank   = int'(status[STATUS_ACTIVE_BANK]);
+      bank = int'(status[STATUS_ACTIVE_BANK]);
+      if (step >= 26) begin
+        @(posedge tb_clk);
+        repeat ((step - 26) % 8)
+          core_slot();
+      end
       writes = host.write_count;
       fork
         write_register(ADDR_CTRL, 32'h2);
