@@ -89,7 +89,7 @@
       "+test=workload",
       "+test=nominal",
       "+test=adapt",
-      "+test=reset_access",
+      "+test=reset_access,tb_reset_phase",
       "+test=swaps",
       "+test=stopstart,preamble_stop",
       "+test=contract",

@@ -2934,6 +2934,66 @@ module amakihi_tb;
   endtask
 
   // ==========================================================================
+  // Tests: timebase reset against the synchronizer delays
+  // ==========================================================================
+
+  // Short tb_rst_n pulses at five phases against tb_clk, each after one
+  // strobe, so the strobe toggle is 1 when the reset clears it. A pulse of
+  // one to two tb_clk cycles gives an internal reset of one or two cycles,
+  // as a two-cycle pulse does in silicon when the synchronizer resolves its
+  // first or last sample either way. The release also falls at every phase of
+  // cfg_clk over the run. No reset may make an interval edge, and the strobe
+  // after each reset must be counted with its own time.
+  task automatic test_tb_reset_phase();
+    logic [31:0] interval;
+    logic [31:0] data;
+    logic [47:0] label;
+    logic [47:0] value;
+    realtime     lengths [4];
+    realtime     released;
+    int          phases_seen [5];
+    lengths = '{7.0, 9.6, 12.8, 25.6};
+    for (int i = 0; i < 5; i++)
+      phases_seen[i] = 0;
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING");
+    for (int length = 0; length < 4; length++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        read_register(ADDR_INTERVAL, interval);
+        send_strobe(label);
+        repeat (40)
+          cfg_slot();
+        check_register(ADDR_INTERVAL, interval + 1, 32'hFFFF_FFFF, "INTERVAL after the strobe ahead of a tb reset");
+        read_wide(ADDR_INTERVAL_TIME_LO, value);
+        if (value !== label)
+          fail($sformatf("INTERVAL_TIME %012h ahead of a tb reset, strobe at %012h", value, label));
+
+        @(posedge tb_clk);
+        #(0.5 + 1.2 * real'(phase));
+        tb_rst_n = 1'b0;
+        #(lengths[length]);
+        tb_rst_n = 1'b1;
+        released = $realtime;
+        phases_seen[int'(released / 0.4) % 5]++;
+        repeat (60)
+          cfg_slot();
+        read_register(ADDR_INTERVAL, data);
+        if (data != interval + 1)
+          fail($sformatf("tb reset of %0.1f ns at phase %0.1f ns made INTERVAL %0d from %0d",
+                         lengths[length], 0.5 + 1.2 * real'(phase), data, interval + 1));
+      end
+    end
+    read_register(ADDR_INTERVAL, interval);
+    send_strobe(label);
+    repeat (40)
+      cfg_slot();
+    check_register(ADDR_INTERVAL, interval + 1, 32'hFFFF_FFFF, "INTERVAL after the last tb reset and a strobe");
+    $display("tb reset phase: releases at cfg_clk phases (0.4 ns steps) %0d %0d %0d %0d %0d",
+             phases_seen[0], phases_seen[1], phases_seen[2], phases_seen[3], phases_seen[4]);
+    stop_and_wait();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2959,7 +3019,8 @@ module amakihi_tb;
   function automatic bit known_test(input string name);
     case (name)
       "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart", "contract",
-      "stat_stopped", "resets", "prbs", "counters", "host", "preamble_stop", "edge_strobes":
+      "stat_stopped", "resets", "prbs", "counters", "host", "preamble_stop", "edge_strobes",
+      "tb_reset_phase":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -3102,6 +3163,16 @@ module amakihi_tb;
       @(test_go);
       if (test_now == "edge_strobes") begin
         test_edge_strobes();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "tb_reset_phase") begin
+        test_tb_reset_phase();
         test_finished = 1'b1;
       end
     end
