@@ -173,8 +173,10 @@ Port            Dir  Width  Description
 A strobe must be high for at least one ``tb_clk`` cycle and low for at least
 one between strobes, and rising edges must be at least 16 ``tb_clk`` cycles
 apart. The time captured with a strobe is ``tb_time`` as sampled at the same
-edge as the first high sample of ``tb_strobe``. A strobe that is high when the
-timebase reset ends is not an edge.
+edge as the first high sample of ``tb_strobe``. After a timebase reset, strobes
+are captured again by the later of 11 ``tb_clk`` cycles after the internal
+reset rises and 5 after it falls (specification, section 8.5). A strobe that is
+high at that point is not an edge.
 
 3.6 Scan
 --------
@@ -587,7 +589,7 @@ two are timed as synchronous, so the chip must deliver both edges balanced at
 the pins. ``tb_clk`` may have any phase. All three clocks must run during a
 reset, because every reset is synchronized and then used synchronously. The
 resets may be asserted and released in any order. At power-up all three are
-asserted together for at least 4 ``tb_clk`` cycles (25.6 ns), which covers the
+asserted together for at least 2 ``tb_clk`` cycles (12.8 ns), which covers the
 minimum of each. The minimum lengths are derived in the specification, section
 8.5.
 

@@ -588,8 +588,9 @@ The host reads core values directly at a ``cfg_clk`` edge. ``cfg_clk`` is not
 gated, so the ``cfg_clk`` side keeps running while every region is stopped.
 
 ``tb_clk`` is asynchronous to both. It crosses into the ``cfg_clk`` domain
-only, by a toggle with a hold register and by a four-phase request for the
-start time, each through two ``cfg_clk`` flip-flops (section 8.4). These paths
+only, by a toggle with a hold register, by a four-phase request for the start
+time and by a four-phase clear of the toggle, each bit through two flip-flops
+of its receiving clock (sections 8.4 and 8.5). These paths
 are bounded by one ``cfg_clk`` period and have no hold check. No ``tb_clk``
 signal reaches the core.
 
@@ -764,8 +765,9 @@ shows whether STAT is clocked and out of reset.
 ``tb_strobe`` and ``tb_time`` are registered at every ``tb_clk`` edge. A
 rising edge of the registered strobe copies the registered time into a hold
 register and toggles a flag, so the captured time is ``tb_time`` at the edge
-of the first high strobe sample. The flag and the ``tb_clk`` reset cross into
-the ``cfg_clk`` domain through two flip-flops. The ``cfg_clk`` side reads the
+of the first high strobe sample. The flag crosses into the ``cfg_clk``
+domain through two flip-flops, and a tb reset returns it to 0 by the
+handshake of section 8.5. The ``cfg_clk`` side reads the
 hold register after it sees the toggle, which is safe because strobes are at
 least 16 ``tb_clk`` cycles apart.
 
@@ -867,12 +869,12 @@ it cannot run without its enables and sequence state. The start-time request
 is withdrawn, and the ``tb_clk`` side lowers its acknowledge when it sees
 that.
 
-A tb reset alone clears the strobe toggle and the start-time acknowledge and
-marks the strobe as already seen, so a strobe held high through the reset is
-not an edge. The ``cfg_clk`` side makes no interval edge while it sees the
-reset, and a strobe that rose before the reset was seen there may be lost.
-``INTERVAL``, ``INTERVAL_TIME``, the labels and the swaps are untouched, and no
-other domain is affected.
+A tb reset alone clears the start-time acknowledge and starts a clear
+handshake of the strobe toggle (below), during which no strobe is captured. A
+strobe that is high when capture resumes is not an edge. A strobe captured
+just before the reset counts if its toggle change reaches the ``cfg_clk`` side
+before the hold, and is lost otherwise. ``INTERVAL``, ``INTERVAL_TIME``, the
+labels and the swaps are untouched, and no other domain is affected.
 
 The minimum low time of each pin is listed in the table below, with the
 clocks that must run during it. Resets may be asserted in any order and may
@@ -883,7 +885,7 @@ Pin             Minimum low time                                Running clocks
 ==============  ==============================================  ====================
 ``core_rst_n``  4 cfg_clk cycles, 8 core_clk cycles (8 ns)      cfg_clk, core_clk
 ``cfg_rst_n``   4 cfg_clk cycles, 8 core_clk cycles (8 ns)      cfg_clk, core_clk
-``tb_rst_n``    4 tb_clk cycles (25.6 ns, 12.8 cfg_clk cycles)  tb_clk, cfg_clk
+``tb_rst_n``    2 tb_clk cycles (12.8 ns, 6.4 cfg_clk cycles)   tb_clk
 ==============  ==============================================  ====================
 
 A pin held low for ``n`` cycles of its synchronizing clock gives an internal
@@ -905,14 +907,40 @@ The cfg reset clears every ``cfg_clk`` register and the AXI state in one
 cycle, but it drives the core reset, so it needs the same four cycles.
 
 The tb reset must return the strobe toggle to 0 without a false interval
-edge. The toggle changes one ``tb_clk`` cycle after the internal tb reset
-rises, and the ``cfg_clk`` side ignores toggle changes while it sees the
-reset, which crosses through the same synchronizer. An internal tb reset of
-two cycles outlasts the toggle change by one ``tb_clk`` cycle (6.4 ns, more
-than three ``cfg_clk`` cycles), which covers the one-cycle skew between the
-two synchronizer paths. Three pin cycles guarantee two internal cycles, and
-the fourth is margin. ``cfg_clk`` must run, or the toggle change could be
-seen after the reset.
+edge, whatever the delays of the synchronizers between the two clocks. The
+design relies neither on the order in which two synchronized bits arrive nor
+on the cycles between them. The toggle is cleared inside a four-phase
+handshake instead, in the steps below.
+
+#. The internal tb reset sets a clear request in the ``tb_clk`` domain and
+   stops strobe capture.
+#. The ``cfg_clk`` side sees the request and sets a clear acknowledge, which
+   holds its edge detector. While the hold is set, toggle changes are followed
+   without an interval edge.
+#. The ``tb_clk`` side sees the acknowledge and clears the toggle. It drops the
+   request once the toggle is 0 and the reset has ended.
+#. The ``cfg_clk`` side releases the hold when it sees the request low and the
+   toggle at 0. The toggle was 0 before the request fell and cannot change
+   until the ``tb_clk`` side sees the acknowledge fall, so the edge detector
+   then holds the toggle's value.
+#. The ``tb_clk`` side resumes capture when it sees the acknowledge low, so the
+   next toggle change reaches a released edge detector and counts.
+
+Each step waits until the step before it has been seen, so a synchronizer
+that takes one more cycle only delays the handshake. A tb reset during the
+handshake raises the request again, and the handshake continues with the
+toggle already at 0. The acknowledge has no cfg reset, because a cfg reset in
+step 3 would otherwise release the hold while the toggle change is still in a
+synchronizer. It takes its value from the tb reset that every power-up
+applies. With ``cfg_clk`` running, capture resumes by the later of 11 ``tb_clk``
+cycles after the internal tb reset rises and 5 after it falls. Each bound
+counts one extra cycle in every synchronizer, and simulation without those
+gives 7 and 3.
+
+The tb reset itself needs one internal cycle, in which it sets the request,
+clears the start-time acknowledge and stops capture. Two pin cycles guarantee
+it. ``cfg_clk`` need not run during the reset, but the handshake and so the
+capture of strobes wait for it.
 
 No port accepts a transfer while the logic behind it is in reset. The ports
 in reset are listed in the table below.
@@ -925,7 +953,7 @@ decisions          0 within 10 core cycles of the pin, until the first output be
 host               cfg reset: no ready, no response valid, responses and data 0
 host               core reset: histogram reads and target writes SLVERR, START ignored
 ``irq``            0 in cfg reset, kept through a core reset
-timebase           ignored during the tb reset, a strobe high at release is no edge
+timebase           ignored during the tb reset and its handshake, a strobe high at its end is no edge
 partition          ``sw_we`` and ``sw_start`` ignored while ``sw_clear``, ``dr_*`` 0
 scan               not reset, ``scan_en`` opens every gate
 =================  ====================================================================
@@ -935,8 +963,8 @@ first AXI address handshake completes at the second ``cfg_clk`` edge after the
 internal cfg reset falls. A START is accepted in the first ``cfg_clk`` cycle
 after the internal core reset falls, also while STAT is still writing its
 banks, and histogram reads in that time wait for the writing to end. The first
-strobe counted after a tb reset needs one low sample of ``tb_strobe`` after the
-internal tb reset falls.
+strobe counted after a tb reset needs one low sample of ``tb_strobe`` after
+capture has resumed.
 
 8.6 SLVERR rules
 ----------------

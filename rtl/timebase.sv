@@ -34,6 +34,10 @@ module timebase (
   logic        strobe_rise;
   logic        strobe_toggle;
   logic [47:0] strobe_time;
+  logic        clear_request;
+  logic        clear_ack;
+  logic        clear_ack_tb;
+  logic        capture_on;
   logic        sample_request;
   logic        sample_request_tb;
   logic        sample_ack;
@@ -44,19 +48,42 @@ module timebase (
     time_pin   <= tb_time;
   end
 
-  // A strobe that is high when the reset ends is taken as already seen, so
-  // only a rising edge after the reset counts.
-  assign strobe_rise = strobe_pin && !strobe_seen && !tb_reset;
+  // Toggle clear handshake
+  sync_cell #(.WIDTH(2)) u_request_sync (
+    .clk (tb_clk),
+    .d   ({sample_request, clear_ack}),
+    .q   ({sample_request_tb, clear_ack_tb})
+  );
 
+  // A tb reset asks the cfg_clk side to hold its edge detector. The toggle
+  // returns to 0 only once the hold is acknowledged, and capture resumes only
+  // after the hold is released, so neither change of the toggle can be taken
+  // as a strobe, whatever the delays of the synchronizers.
   always_ff @(posedge tb_clk) begin
     if (tb_reset) begin
-      strobe_seen   <= 1'b1;
-      strobe_toggle <= 1'b0;
+      clear_request <= 1'b1;
+    end else if (clear_ack_tb && !strobe_toggle) begin
+      clear_request <= 1'b0;
+    end
+  end
+
+  assign capture_on  = !tb_reset && !clear_request && !clear_ack_tb;
+  assign strobe_rise = strobe_pin && !strobe_seen && capture_on;
+
+  // A strobe that is high when capture resumes is taken as already seen.
+  always_ff @(posedge tb_clk) begin
+    if (!capture_on) begin
+      strobe_seen <= 1'b1;
     end else begin
       strobe_seen <= strobe_pin;
-      if (strobe_rise) begin
-        strobe_toggle <= !strobe_toggle;
-      end
+    end
+  end
+
+  always_ff @(posedge tb_clk) begin
+    if (clear_request && clear_ack_tb) begin
+      strobe_toggle <= 1'b0;
+    end else if (strobe_rise) begin
+      strobe_toggle <= !strobe_toggle;
     end
   end
 
@@ -67,12 +94,6 @@ module timebase (
   end
 
   // Start time sample, four-phase request and acknowledge
-  sync_cell #(.WIDTH(1)) u_request_sync (
-    .clk (tb_clk),
-    .d   (sample_request),
-    .q   (sample_request_tb)
-  );
-
   always_ff @(posedge tb_clk) begin
     if (tb_reset) begin
       sample_ack <= 1'b0;
@@ -93,7 +114,7 @@ module timebase (
   // Crossing into cfg_clk
   // ==========================================================================
 
-  logic tb_reset_cfg;
+  logic clear_request_cfg;
   logic strobe_toggle_cfg;
   logic strobe_toggle_last;
   logic strobe_event;
@@ -101,19 +122,27 @@ module timebase (
 
   sync_cell #(.WIDTH(3)) u_timebase_sync (
     .clk (clk),
-    .d   ({tb_reset, strobe_toggle, sample_ack}),
-    .q   ({tb_reset_cfg, strobe_toggle_cfg, sample_ack_cfg})
+    .d   ({clear_request, strobe_toggle, sample_ack}),
+    .q   ({clear_request_cfg, strobe_toggle_cfg, sample_ack_cfg})
   );
 
-  // A timebase reset returns the toggle to 0. Its reset level arrives here at
-  // least one tb_clk cycle before that change and clears at least two tb_clk
-  // cycles before the next strobe can toggle, so the toggle is followed
-  // without an edge while the level is seen.
+  // The hold is released once the request has gone and the toggle is seen at
+  // 0. It has no cfg reset, so a cfg reset cannot release it while the toggle
+  // change is still in a synchronizer. The tb reset that every power-up
+  // needs gives it a value.
+  always_ff @(posedge clk) begin
+    if (clear_request_cfg) begin
+      clear_ack <= 1'b1;
+    end else if (!strobe_toggle_cfg) begin
+      clear_ack <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     strobe_toggle_last <= strobe_toggle_cfg;
   end
 
-  assign strobe_event = strobe_toggle_cfg != strobe_toggle_last && !tb_reset_cfg && !cfg_reset && measuring;
+  assign strobe_event = strobe_toggle_cfg != strobe_toggle_last && !clear_ack && !cfg_reset && measuring;
 
   // ==========================================================================
   // Start time request

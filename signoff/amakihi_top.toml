@@ -52,8 +52,9 @@ reason = "scan flip-flops and chains are added at placement; the RTL only declar
 # Crossings from tb_clk and the reset pins
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_timebase.sample_ack_reg", "u_timebase.sample_request_reg", "u_timebase.strobe_toggle_reg"]
-reason = "timebase toggle and four-phase start-time request between tb_clk and cfg_clk, two flip-flops each (specification 8.4)"
+from   = ["u_timebase.sample_ack_reg", "u_timebase.sample_request_reg", "u_timebase.strobe_toggle_reg",
+          "u_timebase.clear_request_reg", "u_timebase.clear_ack_reg"]
+reason = "timebase toggle, four-phase start-time request and four-phase toggle clear between tb_clk and cfg_clk, two flip-flops each (specification 8.4 and 8.5)"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,11 +83,6 @@ from   = ["cfg_rst_n"]
 to     = ["u_cfg_reset_sync.u_sync.meta_reg"]
 reason = "asynchronous reset pin taken in by its own two-stage synchronizer (specification 8.5)"
 
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["tb_reset_reg"]
-reason = "timebase reset from the tb_clk domain, taken in by cfg_clk synchronizers (specification 8.5)"
 
 # Host bus bits that the register map does not use
 [[allow]]

@@ -66,7 +66,7 @@ module amakihi_tb;
   // cfg resets and in tb_clk cycles for the timebase reset
   localparam int CORE_RESET_MIN = 4;
   localparam int CFG_RESET_MIN  = 4;
-  localparam int TB_RESET_MIN   = 4;
+  localparam int TB_RESET_MIN   = 2;
 
   localparam logic [47:0] TB_TIME_BASE = 48'h00A5_FFFF_FE00;
 
@@ -2955,6 +2955,7 @@ module amakihi_tb;
     lengths = '{7.0, 9.6, 12.8, 25.6};
     for (int i = 0; i < 5; i++)
       phases_seen[i] = 0;
+    measurement_reset();
     write_register(ADDR_CTRL, 32'h1);
     wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING");
     for (int length = 0; length < 4; length++) begin

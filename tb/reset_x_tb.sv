@@ -103,7 +103,7 @@ module reset_x_tb;
   // ==========================================================================
 
   // All three resets are held together for the longest minimum length
-  // (four tb_clk cycles), then every control output is sampled on each
+  // (two tb_clk cycles), then every control output is sampled on each
   // falling core_clk edge until the statistics initialization has finished.
   logic [48:0] controls;
   int          unknown_cycles = 0;
@@ -120,7 +120,7 @@ module reset_x_tb;
       cfg_rst_n  = 1'b1;
       tb_rst_n   = 1'b1;
     end
-    #26.0;
+    #13.0;
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
     tb_rst_n   = 1'b1;
