@@ -94,7 +94,7 @@
       "+test=stopstart,preamble_stop",
       "+test=contract",
       "+test=stat_stopped,edge_strobes",
-      "+test=resets",
+      "+test=resets,start_sample_reset",
       "+test=prbs",
       "+test=host",
       "+test=counters"

@@ -2995,6 +2995,111 @@ module amakihi_tb;
   endtask
 
   // ==========================================================================
+  // Tests: core reset against the start-time sample
+  // ==========================================================================
+
+  // A core reset pulse of minimum length that leaves a held timebase reset
+  task automatic core_reset_alone();
+    hold_suspended = 1'b1;
+    core_rst_n     = 1'b0;
+    repeat (CORE_RESET_MIN)
+      cfg_slot();
+    core_rst_n = 1'b1;
+  endtask
+
+  // The START's time sample is held in flight by a timebase reset while a
+  // core reset abandons the measurement, and then a START follows the core
+  // reset while the first sample still waits. Last, a core reset falls in
+  // each cycle of an unhindered sample. No sample may load INTERVAL_TIME or a
+  // label after the core reset that abandoned its START.
+  task automatic test_start_sample_reset();
+    logic [47:0] kept;
+    logic [47:0] value;
+    logic [47:0] later;
+    logic [47:0] start_time;
+    logic [47:0] release_time;
+    int          writes;
+    int          loaded;
+    measurement_reset();
+    write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
+
+    // Sample abandoned by a core reset
+    read_wide(ADDR_INTERVAL_TIME_LO, kept);
+    tb_rst_n = 1'b0;
+    repeat (4)
+      cfg_slot();
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING with the timebase in reset");
+    core_reset_alone();
+    wait_core(20);
+    tb_rst_n = 1'b1;
+    repeat (80)
+      cfg_slot();
+    read_wide(ADDR_INTERVAL_TIME_LO, value);
+    if (value !== kept)
+      fail($sformatf("INTERVAL_TIME %012h after a core reset abandoned its START, was %012h", value, kept));
+    for (int bank = 0; bank < 2; bank++)
+      check_register(ADDR_BANK_TIME_LO + 16'(16 * bank), 32'h0, 32'hFFFF_FFFF, "bank time after an abandoned sample");
+
+    // A new START while the abandoned sample still waits
+    tb_rst_n = 1'b1;
+    tb_rst_n = 1'b0;
+    repeat (4)
+      cfg_slot();
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING with the timebase in reset");
+    core_reset_alone();
+    wait_core(20);
+    writes = host.write_count;
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING after the core reset");
+    repeat (20)
+      cfg_slot();
+    release_time = tb_time;
+    tb_rst_n     = 1'b1;
+    repeat (80)
+      cfg_slot();
+    read_wide(ADDR_INTERVAL_TIME_LO, value);
+    if (value < release_time || value > release_time + 20)
+      fail($sformatf("INTERVAL_TIME %012h for the START after a core reset, timebase released at %012h",
+                     value, release_time));
+    stop_and_wait();
+
+    // Core reset in each cycle of the sample
+    loaded = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      read_wide(ADDR_INTERVAL_TIME_LO, kept);
+      writes = host.write_count;
+      fork
+        write_register(ADDR_CTRL, 32'h1);
+        begin
+          while (host.write_count == writes)
+            @(host.write_accepted);
+          start_time = tb_time;
+          repeat (delay)
+            cfg_slot();
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        end
+      join
+      read_wide(ADDR_INTERVAL_TIME_LO, value);
+      repeat (60)
+        cfg_slot();
+      read_wide(ADDR_INTERVAL_TIME_LO, later);
+      if (later !== value)
+        fail($sformatf("INTERVAL_TIME moved from %012h to %012h after a core reset %0d cycles into a START",
+                       value, later, delay));
+      if (value !== kept && (value < start_time || value > start_time + 8))
+        fail($sformatf("INTERVAL_TIME %012h after a core reset in a START at %012h", value, start_time));
+      if (value !== kept)
+        loaded++;
+      check_register(ADDR_STATUS, 32'h0, 32'h3, "STATE after a core reset in a START");
+    end
+    $display("start sample reset: %0d of 16 samples arrived before the core reset", loaded);
+    if (loaded == 0 || loaded == 16)
+      fail("the core resets missed the sample's arrival");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3021,7 +3126,7 @@ module amakihi_tb;
     case (name)
       "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart", "contract",
       "stat_stopped", "resets", "prbs", "counters", "host", "preamble_stop", "edge_strobes",
-      "tb_reset_phase":
+      "tb_reset_phase", "start_sample_reset":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -3174,6 +3279,16 @@ module amakihi_tb;
       @(test_go);
       if (test_now == "tb_reset_phase") begin
         test_tb_reset_phase();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "start_sample_reset") begin
+        test_start_sample_reset();
         test_finished = 1'b1;
       end
     end
