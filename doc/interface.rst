@@ -566,6 +566,7 @@ any access while the cfg reset is high         no handshake, a transaction in pr
 register access while the core reset is high   OKAY, counters read their reset values
 histogram read or target write in core reset   SLVERR, nothing written
 START while the core reset is high             ignored, OKAY
+core reset during a START's time sample        the sample is dropped, ``INTERVAL_TIME`` keeps its value
 histogram read in flight as STAT stops         SLVERR, unless the statistics region has already answered
 =============================================  ====================================================================
 

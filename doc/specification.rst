@@ -811,8 +811,10 @@ takes the sample as its label time when it arrives, and until then
 ``INTERVAL_TIME`` holds the previous start time. A strobe counted before the
 sample arrives supplies ``INTERVAL_TIME`` instead, but the sample still labels
 the START's bank, unless that bank has been made active again by a later
-swap. While the timebase is in reset the request waits and is served after
-the reset.
+swap. A sample that completes while a newer START waits to raise its own
+request is stale and is dropped, and a core reset drops the sample of the
+START that it abandons (section 8.5). While the timebase is in reset the
+request waits and is served after the reset.
 
 The stop sequence waits for any pending swap and for a strobe seen at its
 last edge, so no request is left once ``BANKS_FINAL`` rises. From then on STAT
@@ -855,7 +857,11 @@ A core reset alone does the following.
 * On the ``cfg_clk`` side the swap, target-write and histogram-read toggles,
   the pending and outstanding swaps and the bank labels are cleared.
   ``INTERVAL``, ``INTERVAL_TIME``, ``CONFIG``, ``EVENTS``, ``IRQ_ENABLE`` and
-  the high-half latch are kept, and a start-time sample in progress completes.
+  the high-half latch are kept. The start-time sample of the abandoned START
+  is dropped unless it was taken before the edge at which those toggles are
+  cleared, so it never loads ``INTERVAL_TIME`` or a label after the reset. A
+  request already raised still runs through its four phases, and the sample
+  of a START after the reset is requested only when they have ended.
 * The host bus keeps working. Histogram reads and target writes are answered
   SLVERR while the internal core reset is high, and START is ignored. Counter
   and lock events are masked because STATE is IDLE, and ``BANK_READY`` is

@@ -150,7 +150,9 @@ module timebase (
 
   // A request completed while a newer START still waits to raise its own is
   // stale and is dropped. A strobe before the sample takes INTERVAL_TIME over,
-  // but the sample still labels the START's bank.
+  // but the sample still labels the START's bank. A core reset abandons the
+  // START, so its sample is dropped too, but a request already raised runs
+  // through all four phases to keep the handshake in step.
   logic sample_wanted;
   logic sample_owed;
   logic time_due;
@@ -158,7 +160,7 @@ module timebase (
   logic sample_take;
 
   assign sample_done = sample_request && sample_ack_cfg;
-  assign sample_take = sample_done && sample_owed && !sample_wanted;
+  assign sample_take = sample_done && sample_owed && !sample_wanted && !core_reset;
 
   always_ff @(posedge clk) begin
     if (cfg_reset) begin
@@ -173,10 +175,13 @@ module timebase (
         sample_request <= 1'b1;
         sample_wanted  <= 1'b0;
       end
-      if (sample_take) begin
+      if (core_reset) begin
+        sample_wanted <= 1'b0;
+      end
+      if (sample_take || core_reset) begin
         sample_owed <= 1'b0;
       end
-      if (sample_take || strobe_event) begin
+      if (sample_take || strobe_event || core_reset) begin
         time_due <= 1'b0;
       end
       if (start_taken) begin
