@@ -800,9 +800,9 @@ outstanding sets ``SWAP_LATE``. It still counts ``INTERVAL`` up, but no second
 swap is made, so the bank then holds two intervals under the later number.
 
 A START counts ``INTERVAL`` up at ``h+2`` and swaps through the statistics
-clear at ``h+5``, not through a swap request. At ``h+2`` it also labels the
-bank that the clear makes active with the new ``INTERVAL`` and the previous
-``INTERVAL_TIME``, because a strobe may be counted before the swap, and the
+clear at ``h+5``, not through a swap request. At ``h+4`` it labels the bank
+that the clear makes active with the new ``INTERVAL`` and the previous
+``INTERVAL_TIME``, before a strobe counted at ``h+4`` can change them, and the
 label event of the start swap itself is skipped. Its start time is sampled by
 a four-phase request to the ``tb_clk`` side, raised at ``h+4``. The value taken
 is ``tb_time`` as registered at a ``tb_clk`` edge 6.4 ns to 19.2 ns after the
@@ -810,8 +810,10 @@ request, and ``INTERVAL_TIME`` shows it within 40 ns of ``h``. The START's bank
 takes the sample as its label time when it arrives, and until then
 ``INTERVAL_TIME`` holds the previous start time. A strobe counted before the
 sample arrives supplies ``INTERVAL_TIME`` instead, but the sample still labels
-the START's bank, unless that bank has been made active again by a later
-swap. A sample that completes while a newer START waits to raise its own
+the START's bank. No later swap can make that bank active again first,
+because a raised request is served within three ``tb_clk`` cycles of reaching
+the ``tb_clk`` side out of reset, while strobes are at least 16 cycles apart and
+none is captured during a tb reset and its handshake. A sample that completes while a newer START waits to raise its own
 request is stale and is dropped, and a core reset drops the sample of the
 START that it abandons (section 8.5). While the timebase is in reset the
 request waits and is served after the reset.

@@ -265,15 +265,15 @@ module timebase (
   // ==========================================================================
 
   // A bank takes the current interval when it becomes the active bank. The
-  // START labels the bank that its clear will make active at once, because a
-  // strobe may be counted before STAT swaps. That bank takes its time from the
-  // sample, unless the bank is labelled again first.
+  // START labels the bank that its clear will make active in the next cycle,
+  // because a strobe may be counted before STAT swaps. That bank takes its time from the
+  // sample, which always comes before a second strobe could swap back to it.
   logic active_bank_last;
   logic label_event;
+  logic start_write;
   logic start_label;
   logic label_due;
   logic label_bank;
-  logic label_other;
 
   assign label_event = active_bank != active_bank_last;
 
@@ -287,10 +287,7 @@ module timebase (
       bank_time     <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (start_taken && active_bank != 1'(bank)) begin
-          bank_interval[bank] <= interval + 1'b1;
-          bank_time[bank]     <= interval_time;
-        end else if (label_event && active_bank == 1'(bank) && !start_label) begin
+        if ((start_write && label_bank == 1'(bank)) || (label_event && active_bank == 1'(bank) && !start_label)) begin
           bank_interval[bank] <= interval;
           bank_time[bank]     <= interval_time;
         end else if (sample_take && label_due && label_bank == 1'(bank)) begin
@@ -302,9 +299,11 @@ module timebase (
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      start_write <= 1'b0;
       start_label <= 1'b0;
       label_due   <= 1'b0;
     end else begin
+      start_write <= start_taken;
       if (start_taken) begin
         start_label <= 1'b1;
       end else if (label_event) begin
@@ -314,18 +313,13 @@ module timebase (
         label_due <= 1'b1;
       end else if (sample_take) begin
         label_due <= 1'b0;
-      end else if (label_event && active_bank == label_bank && label_other) begin
-        label_due <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_taken) begin
-      label_bank  <= !active_bank;
-      label_other <= 1'b0;
-    end else if (label_event && active_bank != label_bank) begin
-      label_other <= 1'b1;
+      label_bank <= !active_bank;
     end
   end
 
