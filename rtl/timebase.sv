@@ -265,9 +265,10 @@ module timebase (
   // ==========================================================================
 
   // A bank takes the current interval when it becomes the active bank. The
-  // START labels the bank that its clear will make active in the next cycle,
-  // because a strobe may be counted before STAT swaps. That bank takes its time from the
-  // sample, which always comes before a second strobe could swap back to it.
+  // START labels the bank that its clear will make active one cycle later,
+  // because a strobe may be counted before STAT swaps. That bank takes its
+  // time from the sample, which always comes before a second strobe could
+  // swap back to it.
   logic active_bank_last;
   logic label_event;
   logic start_write;
