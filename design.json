@@ -89,12 +89,12 @@
       "+test=workload",
       "+test=nominal",
       "+test=adapt",
-      "+test=reset_access",
+      "+test=reset_access,tb_reset_phase",
       "+test=swaps",
-      "+test=stopstart",
+      "+test=stopstart,preamble_stop",
       "+test=contract",
-      "+test=stat_stopped",
-      "+test=resets",
+      "+test=stat_stopped,edge_strobes",
+      "+test=resets,start_sample_reset",
       "+test=prbs",
       "+test=host",
       "+test=counters"

@@ -173,8 +173,10 @@ Port            Dir  Width  Description
 A strobe must be high for at least one ``tb_clk`` cycle and low for at least
 one between strobes, and rising edges must be at least 16 ``tb_clk`` cycles
 apart. The time captured with a strobe is ``tb_time`` as sampled at the same
-edge as the first high sample of ``tb_strobe``. A strobe that is high when the
-timebase reset ends is not an edge.
+edge as the first high sample of ``tb_strobe``. After a timebase reset, strobes
+are captured again by the later of 11 ``tb_clk`` cycles after the internal
+reset rises and 5 after it falls (specification, section 8.5). A strobe that is
+high at that point is not an edge.
 
 3.6 Scan
 --------
@@ -420,8 +422,8 @@ written only when the strobe of its byte is 1.
 ============  =====  ============  =================================================================
 Register      Bits   Field         Meaning
 ============  =====  ============  =================================================================
-``CTRL``      0      START         write 1 to start a measurement (IDLE only)
-``CTRL``      1      STOP          write 1 to stop it (RUNNING only)
+``CTRL``      0      START         write 1 to start a measurement (held during a stop sequence)
+``CTRL``      1      STOP          write 1 to stop it (held during the start preamble)
 ``CONFIG``    0      PATTERN       0 for PRBS13Q, 1 for PRBS31Q
 ``CONFIG``    1      ADAPT_EN      1 enables the target adaptation
 ``CONFIG``    6:4    MU            step ``16 >> MU``, values 5 to 7 read back as written and act as 4
@@ -544,10 +546,11 @@ Requests                                       Outcome
 =============================================  ====================================================================
 write and read of one register together        the write is served first, and the read returns the written value
 two histogram reads back to back               served one after the other, the second low read replaces the latch
-START while STARTING, RUNNING or STOPPING      ignored, OKAY
-STOP while IDLE, STARTING or STOPPING          ignored, OKAY (a STOP during the preamble is lost)
-START and STOP in one write                    START is acted on in IDLE, STOP in RUNNING
-``CTRL`` write during a stop sequence          ignored, OKAY, the sequence runs to IDLE
+START while STARTING or RUNNING                ignored, OKAY
+START while STOPPING                           OKAY, held, the new measurement starts one cycle after the stop ends
+STOP while IDLE or STOPPING                    ignored, OKAY
+STOP while STARTING                            OKAY, held, the stop begins at the end of the preamble
+START and STOP in one write                    in IDLE a start that stops at the end of the preamble, otherwise each bit alone
 ``CONFIG`` write during a measurement          PATTERN, ADAPT_EN and MU act at once, STAT_OPEN at the next IDLE
 ``TARGET`` write in the cycle of an LMS step   the written value is stored and broadcast, the LMS step is lost
 ``TARGET`` write during the start preamble     broadcast in its own cycle, the preamble resumes one cycle later
@@ -556,12 +559,14 @@ histogram read during a swap                   after the swap a read of the new 
 histogram read of a bank while it drains       the value at the read, events still in flight arrive later
 lo and hi counter pair read across a swap      both halves come from the low read, so the pair is consistent
 ``EVENTS`` clear as the same bit is set        the bit stays set
-strobe during STARTING, STOPPING or IDLE       ignored, INTERVAL is unchanged and no swap is made
+strobe during STARTING or STOPPING             taken as in RUNNING with its own swap, a close waits for its swap
+strobe in IDLE                                 ignored, INTERVAL is unchanged and no swap is made
 strobe while a swap is still pending           ``SWAP_LATE`` is set, one swap serves both intervals
 any access while the cfg reset is high         no handshake, a transaction in progress gets no response
 register access while the core reset is high   OKAY, counters read their reset values
 histogram read or target write in core reset   SLVERR, nothing written
 START while the core reset is high             ignored, OKAY
+core reset during a START's time sample        the sample is dropped, ``INTERVAL_TIME`` keeps its value
 histogram read in flight as STAT stops         SLVERR, unless the statistics region has already answered
 =============================================  ====================================================================
 
@@ -585,7 +590,7 @@ two are timed as synchronous, so the chip must deliver both edges balanced at
 the pins. ``tb_clk`` may have any phase. All three clocks must run during a
 reset, because every reset is synchronized and then used synchronously. The
 resets may be asserted and released in any order. At power-up all three are
-asserted together for at least 4 ``tb_clk`` cycles (25.6 ns), which covers the
+asserted together for at least 2 ``tb_clk`` cycles (12.8 ns), which covers the
 minimum of each. The minimum lengths are derived in the specification, section
 8.5.
 
@@ -602,8 +607,10 @@ Before a START the following must hold.
 * ``tb_rst_n`` is released, so that the start time can be sampled.
 
 Beats may arrive at any time. Those before the ingress opens, 27 core cycles
-after the START handshake, are refused. A STOP must wait until ``STATE`` is
-RUNNING.
+after the START handshake, are refused. A STOP may follow the START at once.
+Written during the preamble, it is held to the preamble's end and no beat is
+accepted. A START written while ``STATE`` is STOPPING is held until the stop
+has ended.
 
 8.3 Reading a finished interval
 -------------------------------

@@ -637,8 +637,9 @@ The host reads core values directly at a ``cfg_clk`` edge. ``cfg_clk`` is not
 gated, so the ``cfg_clk`` side keeps running while every region is stopped.
 
 ``tb_clk`` is asynchronous to both. It crosses into the ``cfg_clk`` domain
-only, by a toggle with a hold register and by a four-phase request for the
-start time, each through two ``cfg_clk`` flip-flops (section 8.4). These paths
+only, by a toggle with a hold register, by a four-phase request for the start
+time and by a four-phase clear of the toggle, each bit through two flip-flops
+of its receiving clock (sections 8.4 and 8.5). These paths
 are bounded by one ``cfg_clk`` period and have no hold check. No ``tb_clk``
 signal reaches the core.
 
@@ -768,8 +769,8 @@ Edge             STOP in RUNNING
 
 Clock control first lets the regions run for ``N`` core cycles (132
 ``cfg_clk`` cycles), so every accepted beat has reached the checker. A quiet
-edge is then a ``cfg_clk`` edge at which DIST is idle, STAT has drained and no
-swap is pending or outstanding, and the fourth consecutive quiet edge from
+edge is then a ``cfg_clk`` edge at which DIST is idle, STAT has drained, no
+swap is pending or outstanding and no strobe is seen, and the fourth consecutive quiet edge from
 ``h+268`` on closes the gates. A non-quiet edge restarts the count of four.
 DIST is idle when no accepted beat is still in the valid delay, no block is
 open and ``dec_valid`` is 0. STAT has drained when its pipeline, event queue
@@ -779,19 +780,29 @@ and flush hold nothing and no swap is being taken or held. The gates close at
 the stop counts neither as a link loss nor as missing beats. STAT stays open
 after the close when ``STAT_OPEN`` is 1.
 
-START and STOP act in one state each, as listed in the table below. A
-request in any other state is ignored and answered OKAY, and a START is also
-ignored while the internal core reset is high. A write of both bits acts on
-the one that fits the state.
+Each ``CTRL`` write has the outcome listed in the table below, and every
+write is answered OKAY. A command is never lost. A STOP written during the
+preamble is held and acted on at its last edge (``h+26`` of the START). The
+state goes straight from STARTING to STOPPING there, ``meas_run`` never rises
+and no beat is accepted, and the stop sequence runs as for a STOP whose
+handshake is at ``h+24``. A START written during a stop sequence is held until
+the sequence ends, and the new measurement starts at the next ``cfg_clk``
+edge, so IDLE and ``BANKS_FINAL`` last one ``cfg_clk`` cycle. A START in
+STARTING or RUNNING and a STOP in IDLE or STOPPING ask for what is already
+under way and are ignored. A core reset clears a held command, and a START is
+ignored while the internal core reset is high.
 
-==========  ===================  ====================
-State       START                STOP
-==========  ===================  ====================
-IDLE        starts               ignored
-STARTING    ignored              ignored
-RUNNING     ignored              stops
-STOPPING    ignored              ignored
-==========  ===================  ====================
+==========  ======================================  ======================================
+State       START                                   STOP
+==========  ======================================  ======================================
+IDLE        starts                                  ignored
+STARTING    ignored                                 held, stops at the end of the preamble
+RUNNING     ignored                                 stops
+STOPPING    held, starts when the stop has ended    ignored
+==========  ======================================  ======================================
+
+A write of both bits in IDLE starts a measurement and stops it at the end of
+its preamble. In any other state each bit has the outcome it has alone.
 
 In IDLE, ``STAT_OPEN`` opens or closes STAT alone at edge ``h+4`` of its
 ``CONFIG`` write, for histogram reads and target writes. ``STATUS.STAT_CLOCKED``
@@ -803,16 +814,29 @@ shows whether STAT is clocked and out of reset.
 ``tb_strobe`` and ``tb_time`` are registered at every ``tb_clk`` edge. A
 rising edge of the registered strobe copies the registered time into a hold
 register and toggles a flag, so the captured time is ``tb_time`` at the edge
-of the first high strobe sample. The flag and the ``tb_clk`` reset cross into
-the ``cfg_clk`` domain through two flip-flops. The ``cfg_clk`` side reads the
+of the first high strobe sample. The flag crosses into the ``cfg_clk``
+domain through two flip-flops, and a tb reset returns it to 0 by the
+handshake of section 8.5. The ``cfg_clk`` side reads the
 hold register after it sees the toggle, which is safe because strobes are at
 least 16 ``tb_clk`` cycles apart.
 
-While STATE is RUNNING each strobe increments ``INTERVAL``, loads the captured
-time into ``INTERVAL_TIME`` and makes a swap request pending. Both registers
-change at the third or fourth ``cfg_clk`` edge after the ``tb_clk`` edge that
-toggles the flag. Strobes in IDLE, STARTING and STOPPING are ignored, so the
-interval that a START begins lasts until the first strobe in RUNNING.
+A measurement's intervals are opened by its START and by its strobes, and
+the last one is ended by the close of its stop sequence. Every strobe that the
+``cfg_clk`` side sees from ``h+4`` of the START up to and including the edge
+that would close the stop increments ``INTERVAL``, loads the captured time into
+``INTERVAL_TIME`` and makes a swap request pending, in STARTING and STOPPING as
+in RUNNING. Both registers change at the third or fourth ``cfg_clk`` edge after
+the ``tb_clk`` edge that toggles the flag. A strobe seen at ``h+2`` or earlier
+comes before the START and one seen after the close comes after the stop, and
+both are ignored, so every interval of a measurement gets its own swap and no
+strobe inside one is lost. A strobe seen at the edge that would close the stop
+makes that edge not quiet, so the close waits for its swap (section 8.3).
+
+A swap divides the beats where they reach STAT, about ``N`` core cycles after
+they were accepted (section 6.4). A strobe during STARTING, or during the first
+``N`` core cycles of RUNNING, therefore leaves the START's interval empty, and
+one late in STOPPING, after the last beat has been counted, opens an interval
+that stays empty.
 
 A pending swap is sent to STAT as a change of the swap toggle once STAT is
 clocked and no earlier swap is outstanding. STAT takes it in its first cycle
@@ -825,18 +849,28 @@ outstanding sets ``SWAP_LATE``. It still counts ``INTERVAL`` up, but no second
 swap is made, so the bank then holds two intervals under the later number.
 
 A START counts ``INTERVAL`` up at ``h+2`` and swaps through the statistics
-clear at ``h+5``, not through a swap request. Its start time is sampled by a
-four-phase request to the ``tb_clk`` side, raised at ``h+4``. The value taken
+clear at ``h+5``, not through a swap request. At ``h+4`` it labels the bank
+that the clear makes active with the new ``INTERVAL`` and the previous
+``INTERVAL_TIME``, before a strobe counted at ``h+4`` can change them, and the
+label event of the start swap itself is skipped. Its start time is sampled by
+a four-phase request to the ``tb_clk`` side, raised at ``h+4``. The value taken
 is ``tb_time`` as registered at a ``tb_clk`` edge 6.4 ns to 19.2 ns after the
-request, and ``INTERVAL_TIME`` shows it within 40 ns of ``h``. The new bank
-takes its label time when the sample arrives. Until then ``INTERVAL_TIME``
-holds the previous start time. A strobe taken before the sample arrives
-supplies the start time instead, and the sample is then discarded. While the
-timebase is in reset the request waits and is served after the reset.
+request, and ``INTERVAL_TIME`` shows it within 40 ns of ``h``. The START's bank
+takes the sample as its label time when it arrives, and until then
+``INTERVAL_TIME`` holds the previous start time. A strobe counted before the
+sample arrives supplies ``INTERVAL_TIME`` instead, but the sample still labels
+the START's bank. No later swap can make that bank active again first,
+because a raised request is served within three ``tb_clk`` cycles of reaching
+the ``tb_clk`` side out of reset, while strobes are at least 16 cycles apart and
+none is captured during a tb reset and its handshake. A sample that completes while a newer START waits to raise its own
+request is stale and is dropped, and a core reset drops the sample of the
+START that it abandons (section 8.5). While the timebase is in reset the
+request waits and is served after the reset.
 
-The stop sequence waits for any pending swap, so no request is left once
-``BANKS_FINAL`` rises. From then on STAT ignores swap requests, strobes are
-ignored in IDLE, and both banks keep their results and labels. The next START
+The stop sequence waits for any pending swap and for a strobe seen at its
+last edge, so no request is left once ``BANKS_FINAL`` rises. From then on STAT
+ignores swap requests, strobes are ignored in IDLE, and both banks keep their
+results and labels. The next START
 begins its interval in the bank that does not hold the last results.
 
 8.5 Resets
@@ -874,7 +908,11 @@ A core reset alone does the following.
 * On the ``cfg_clk`` side the swap, target-write and histogram-read toggles,
   the pending and outstanding swaps and the bank labels are cleared.
   ``INTERVAL``, ``INTERVAL_TIME``, ``CONFIG``, ``EVENTS``, ``IRQ_ENABLE`` and
-  the high-half latch are kept, and a start-time sample in progress completes.
+  the high-half latch are kept. The start-time sample of the abandoned START
+  is dropped unless it was taken before the edge at which those toggles are
+  cleared, so it never loads ``INTERVAL_TIME`` or a label after the reset. A
+  request already raised still runs through its four phases, and the sample
+  of a START after the reset is requested only when they have ended.
 * The host bus keeps working. Histogram reads and target writes are answered
   SLVERR while the internal core reset is high, and START is ignored. Counter
   and lock events are masked because STATE is IDLE, and ``BANK_READY`` is
@@ -888,12 +926,12 @@ it cannot run without its enables and sequence state. The start-time request
 is withdrawn, and the ``tb_clk`` side lowers its acknowledge when it sees
 that.
 
-A tb reset alone clears the strobe toggle and the start-time acknowledge and
-marks the strobe as already seen, so a strobe held high through the reset is
-not an edge. The ``cfg_clk`` side makes no interval edge while it sees the
-reset, and a strobe that rose before the reset was seen there may be lost.
-``INTERVAL``, ``INTERVAL_TIME``, the labels and the swaps are untouched, and no
-other domain is affected.
+A tb reset alone clears the start-time acknowledge and starts a clear
+handshake of the strobe toggle (below), during which no strobe is captured. A
+strobe that is high when capture resumes is not an edge. A strobe captured
+just before the reset counts if its toggle change reaches the ``cfg_clk`` side
+before the hold, and is lost otherwise. ``INTERVAL``, ``INTERVAL_TIME``, the
+labels and the swaps are untouched, and no other domain is affected.
 
 The minimum low time of each pin is listed in the table below, with the
 clocks that must run during it. Resets may be asserted in any order and may
@@ -904,7 +942,7 @@ Pin             Minimum low time                                Running clocks
 ==============  ==============================================  ====================
 ``core_rst_n``  4 cfg_clk cycles, 8 core_clk cycles (8 ns)      cfg_clk, core_clk
 ``cfg_rst_n``   4 cfg_clk cycles, 8 core_clk cycles (8 ns)      cfg_clk, core_clk
-``tb_rst_n``    4 tb_clk cycles (25.6 ns, 12.8 cfg_clk cycles)  tb_clk, cfg_clk
+``tb_rst_n``    2 tb_clk cycles (12.8 ns, 6.4 cfg_clk cycles)   tb_clk
 ==============  ==============================================  ====================
 
 A pin held low for ``n`` cycles of its synchronizing clock gives an internal
@@ -926,14 +964,40 @@ The cfg reset clears every ``cfg_clk`` register and the AXI state in one
 cycle, but it drives the core reset, so it needs the same four cycles.
 
 The tb reset must return the strobe toggle to 0 without a false interval
-edge. The toggle changes one ``tb_clk`` cycle after the internal tb reset
-rises, and the ``cfg_clk`` side ignores toggle changes while it sees the
-reset, which crosses through the same synchronizer. An internal tb reset of
-two cycles outlasts the toggle change by one ``tb_clk`` cycle (6.4 ns, more
-than three ``cfg_clk`` cycles), which covers the one-cycle skew between the
-two synchronizer paths. Three pin cycles guarantee two internal cycles, and
-the fourth is margin. ``cfg_clk`` must run, or the toggle change could be
-seen after the reset.
+edge, whatever the delays of the synchronizers between the two clocks. The
+design relies neither on the order in which two synchronized bits arrive nor
+on the cycles between them. The toggle is cleared inside a four-phase
+handshake instead, in the steps below.
+
+#. The internal tb reset sets a clear request in the ``tb_clk`` domain and
+   stops strobe capture.
+#. The ``cfg_clk`` side sees the request and sets a clear acknowledge, which
+   holds its edge detector. While the hold is set, toggle changes are followed
+   without an interval edge.
+#. The ``tb_clk`` side sees the acknowledge and clears the toggle. It drops the
+   request once the toggle is 0 and the reset has ended.
+#. The ``cfg_clk`` side releases the hold when it sees the request low and the
+   toggle at 0. The toggle was 0 before the request fell and cannot change
+   until the ``tb_clk`` side sees the acknowledge fall, so the edge detector
+   then holds the toggle's value.
+#. The ``tb_clk`` side resumes capture when it sees the acknowledge low, so the
+   next toggle change reaches a released edge detector and counts.
+
+Each step waits until the step before it has been seen, so a synchronizer
+that takes one more cycle only delays the handshake. A tb reset during the
+handshake raises the request again, and the handshake continues with the
+toggle already at 0. The acknowledge has no cfg reset, because a cfg reset in
+step 3 would otherwise release the hold while the toggle change is still in a
+synchronizer. It takes its value from the tb reset that every power-up
+applies. With ``cfg_clk`` running, capture resumes by the later of 11 ``tb_clk``
+cycles after the internal tb reset rises and 5 after it falls. Each bound
+counts one extra cycle in every synchronizer, and simulation without those
+gives 7 and 3.
+
+The tb reset itself needs one internal cycle, in which it sets the request,
+clears the start-time acknowledge and stops capture. Two pin cycles guarantee
+it. ``cfg_clk`` need not run during the reset, but the handshake and so the
+capture of strobes wait for it.
 
 No port accepts a transfer while the logic behind it is in reset. The ports
 in reset are listed in the table below.
@@ -946,7 +1010,7 @@ decisions          0 within 10 core cycles of the pin, until the first output be
 host               cfg reset: no ready, no response valid, responses and data 0
 host               core reset: histogram reads and target writes SLVERR, START ignored
 ``irq``            0 in cfg reset, kept through a core reset
-timebase           ignored during the tb reset, a strobe high at release is no edge
+timebase           ignored during the tb reset and its handshake, a strobe high at its end is no edge
 partition          ``sw_we`` and ``sw_start`` ignored while ``sw_clear``, ``dr_*`` 0
 scan               not reset, ``scan_en`` opens every gate
 =================  ====================================================================
@@ -956,8 +1020,8 @@ first AXI address handshake completes at the second ``cfg_clk`` edge after the
 internal cfg reset falls. A START is accepted in the first ``cfg_clk`` cycle
 after the internal core reset falls, also while STAT is still writing its
 banks, and histogram reads in that time wait for the writing to end. The first
-strobe counted after a tb reset needs one low sample of ``tb_strobe`` after the
-internal tb reset falls.
+strobe counted after a tb reset needs one low sample of ``tb_strobe`` after
+capture has resumed.
 
 8.6 SLVERR rules
 ----------------

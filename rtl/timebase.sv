@@ -11,7 +11,7 @@ module timebase (
   input  logic             clk,
   input  logic             cfg_reset,
   input  logic             core_reset,
-  input  logic             running,
+  input  logic             measuring,
   input  logic             start_taken,
   input  logic             stat_clocked,
   input  logic             active_bank,
@@ -34,6 +34,10 @@ module timebase (
   logic        strobe_rise;
   logic        strobe_toggle;
   logic [47:0] strobe_time;
+  logic        clear_request;
+  logic        clear_ack;
+  logic        clear_ack_tb;
+  logic        capture_on;
   logic        sample_request;
   logic        sample_request_tb;
   logic        sample_ack;
@@ -44,19 +48,42 @@ module timebase (
     time_pin   <= tb_time;
   end
 
-  // A strobe that is high when the reset ends is taken as already seen, so
-  // only a rising edge after the reset counts.
-  assign strobe_rise = strobe_pin && !strobe_seen && !tb_reset;
+  // Toggle clear handshake
+  sync_cell #(.WIDTH(2)) u_request_sync (
+    .clk (tb_clk),
+    .d   ({sample_request, clear_ack}),
+    .q   ({sample_request_tb, clear_ack_tb})
+  );
 
+  // A tb reset asks the cfg_clk side to hold its edge detector. The toggle
+  // returns to 0 only once the hold is acknowledged, and capture resumes only
+  // after the hold is released, so neither change of the toggle can be taken
+  // as a strobe, whatever the delays of the synchronizers.
   always_ff @(posedge tb_clk) begin
     if (tb_reset) begin
-      strobe_seen   <= 1'b1;
-      strobe_toggle <= 1'b0;
+      clear_request <= 1'b1;
+    end else if (clear_ack_tb && !strobe_toggle) begin
+      clear_request <= 1'b0;
+    end
+  end
+
+  assign capture_on  = !tb_reset && !clear_request && !clear_ack_tb;
+  assign strobe_rise = strobe_pin && !strobe_seen && capture_on;
+
+  // A strobe that is high when capture resumes is taken as already seen.
+  always_ff @(posedge tb_clk) begin
+    if (!capture_on) begin
+      strobe_seen <= 1'b1;
     end else begin
       strobe_seen <= strobe_pin;
-      if (strobe_rise) begin
-        strobe_toggle <= !strobe_toggle;
-      end
+    end
+  end
+
+  always_ff @(posedge tb_clk) begin
+    if (clear_request && clear_ack_tb) begin
+      strobe_toggle <= 1'b0;
+    end else if (strobe_rise) begin
+      strobe_toggle <= !strobe_toggle;
     end
   end
 
@@ -67,12 +94,6 @@ module timebase (
   end
 
   // Start time sample, four-phase request and acknowledge
-  sync_cell #(.WIDTH(1)) u_request_sync (
-    .clk (tb_clk),
-    .d   (sample_request),
-    .q   (sample_request_tb)
-  );
-
   always_ff @(posedge tb_clk) begin
     if (tb_reset) begin
       sample_ack <= 1'b0;
@@ -93,7 +114,7 @@ module timebase (
   // Crossing into cfg_clk
   // ==========================================================================
 
-  logic tb_reset_cfg;
+  logic clear_request_cfg;
   logic strobe_toggle_cfg;
   logic strobe_toggle_last;
   logic strobe_event;
@@ -101,37 +122,52 @@ module timebase (
 
   sync_cell #(.WIDTH(3)) u_timebase_sync (
     .clk (clk),
-    .d   ({tb_reset, strobe_toggle, sample_ack}),
-    .q   ({tb_reset_cfg, strobe_toggle_cfg, sample_ack_cfg})
+    .d   ({clear_request, strobe_toggle, sample_ack}),
+    .q   ({clear_request_cfg, strobe_toggle_cfg, sample_ack_cfg})
   );
 
-  // A timebase reset returns the toggle to 0. Its reset level arrives here at
-  // least one tb_clk cycle before that change and clears at least two tb_clk
-  // cycles before the next strobe can toggle, so the toggle is followed
-  // without an edge while the level is seen.
+  // The hold is released once the request has gone and the toggle is seen at
+  // 0. It has no cfg reset, so a cfg reset cannot release it while the toggle
+  // change is still in a synchronizer. The tb reset that every power-up
+  // needs gives it a value.
+  always_ff @(posedge clk) begin
+    if (clear_request_cfg) begin
+      clear_ack <= 1'b1;
+    end else if (!strobe_toggle_cfg) begin
+      clear_ack <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     strobe_toggle_last <= strobe_toggle_cfg;
   end
 
-  assign strobe_event = strobe_toggle_cfg != strobe_toggle_last && !tb_reset_cfg && !cfg_reset && running;
+  assign strobe_event = strobe_toggle_cfg != strobe_toggle_last && !clear_ack && !cfg_reset && measuring;
 
   // ==========================================================================
   // Start time request
   // ==========================================================================
 
+  // A request completed while a newer START still waits to raise its own is
+  // stale and is dropped. A strobe before the sample takes INTERVAL_TIME over,
+  // but the sample still labels the START's bank. A core reset abandons the
+  // START, so its sample is dropped too, but a request already raised runs
+  // through all four phases to keep the handshake in step.
   logic sample_wanted;
-  logic sample_needed;
+  logic sample_owed;
+  logic time_due;
   logic sample_done;
-  logic sample_load;
+  logic sample_take;
 
   assign sample_done = sample_request && sample_ack_cfg;
-  assign sample_load = sample_done && sample_needed && !sample_wanted;
+  assign sample_take = sample_done && sample_owed && !sample_wanted && !core_reset;
 
   always_ff @(posedge clk) begin
     if (cfg_reset) begin
       sample_request <= 1'b0;
       sample_wanted  <= 1'b0;
-      sample_needed  <= 1'b0;
+      sample_owed    <= 1'b0;
+      time_due       <= 1'b0;
     end else begin
       if (sample_done) begin
         sample_request <= 1'b0;
@@ -139,12 +175,19 @@ module timebase (
         sample_request <= 1'b1;
         sample_wanted  <= 1'b0;
       end
-      if (sample_load || strobe_event) begin
-        sample_needed <= 1'b0;
+      if (core_reset) begin
+        sample_wanted <= 1'b0;
+      end
+      if (sample_take || core_reset) begin
+        sample_owed <= 1'b0;
+      end
+      if (sample_take || strobe_event || core_reset) begin
+        time_due <= 1'b0;
       end
       if (start_taken) begin
         sample_wanted <= 1'b1;
-        sample_needed <= 1'b1;
+        sample_owed   <= 1'b1;
+        time_due      <= 1'b1;
       end
     end
   end
@@ -159,7 +202,7 @@ module timebase (
     time_next = interval_time;
     if (strobe_event) begin
       time_next = strobe_time;
-    end else if (sample_load) begin
+    end else if (sample_take && time_due) begin
       time_next = sample_time;
     end
   end
@@ -182,11 +225,15 @@ module timebase (
 
   logic swap_pending;
   logic swap_outstanding;
+  logic swap_waiting;
   logic swap_bank;
   logic swap_send;
 
-  assign swap_busy = swap_pending || swap_outstanding;
-  assign swap_send = swap_pending && !swap_outstanding && stat_clocked;
+  // A strobe seen in the cycle that would close a stop also keeps it open,
+  // so its swap is made before the banks are final.
+  assign swap_waiting = swap_pending || swap_outstanding;
+  assign swap_busy    = swap_waiting || strobe_event;
+  assign swap_send    = swap_pending && !swap_outstanding && stat_clocked;
 
   // The toggle restarts at 0 with the core, so no request outlives a core reset.
   always_ff @(posedge clk) begin
@@ -197,7 +244,7 @@ module timebase (
       swap_bank        <= 1'b0;
       swap_late        <= 1'b0;
     end else begin
-      swap_late <= strobe_event && swap_busy;
+      swap_late <= strobe_event && swap_waiting;
       if (swap_send) begin
         swap_toggle      <= !swap_toggle;
         swap_outstanding <= 1'b1;
@@ -217,12 +264,19 @@ module timebase (
   // Bank labels
   // ==========================================================================
 
-  // A bank takes the current interval when it becomes the active bank. A start
-  // sample that arrives later also updates the bank that holds its interval.
-  logic        active_bank_last;
-  logic [47:0] label_time;
+  // A bank takes the current interval when it becomes the active bank. The
+  // START labels the bank that its clear will make active one cycle later,
+  // because a strobe may be counted before STAT swaps. That bank takes its
+  // time from the sample, which always comes before a second strobe could
+  // swap back to it.
+  logic active_bank_last;
+  logic label_event;
+  logic start_write;
+  logic start_label;
+  logic label_due;
+  logic label_bank;
 
-  assign label_time = sample_load ? sample_time : interval_time;
+  assign label_event = active_bank != active_bank_last;
 
   always_ff @(posedge clk) begin
     active_bank_last <= active_bank;
@@ -234,13 +288,39 @@ module timebase (
       bank_time     <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (active_bank != active_bank_last && active_bank == 1'(bank)) begin
+        if ((start_write && label_bank == 1'(bank)) || (label_event && active_bank == 1'(bank) && !start_label)) begin
           bank_interval[bank] <= interval;
-          bank_time[bank]     <= label_time;
-        end else if (sample_load && bank_interval[bank] == interval && active_bank == 1'(bank)) begin
+          bank_time[bank]     <= interval_time;
+        end else if (sample_take && label_due && label_bank == 1'(bank)) begin
           bank_time[bank] <= sample_time;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      start_write <= 1'b0;
+      start_label <= 1'b0;
+      label_due   <= 1'b0;
+    end else begin
+      start_write <= start_taken;
+      if (start_taken) begin
+        start_label <= 1'b1;
+      end else if (label_event) begin
+        start_label <= 1'b0;
+      end
+      if (start_taken) begin
+        label_due <= 1'b1;
+      end else if (sample_take) begin
+        label_due <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_taken) begin
+      label_bank <= !active_bank;
     end
   end
 

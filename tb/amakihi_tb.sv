@@ -66,7 +66,7 @@ module amakihi_tb;
   // cfg resets and in tb_clk cycles for the timebase reset
   localparam int CORE_RESET_MIN = 4;
   localparam int CFG_RESET_MIN  = 4;
-  localparam int TB_RESET_MIN   = 4;
+  localparam int TB_RESET_MIN   = 2;
 
   localparam logic [47:0] TB_TIME_BASE = 48'h00A5_FFFF_FE00;
 
@@ -2103,14 +2103,20 @@ module amakihi_tb;
     send_strobe(label);
     repeat (40)
       cfg_slot();
-    check_register(ADDR_INTERVAL, interval_running, 32'hFFFF_FFFF, "INTERVAL after strobes during a stop");
-    check_register(ADDR_BANK_INTERVAL, bank_interval[0], 32'hFFFF_FFFF, "BANK0_INTERVAL after strobes during a stop");
-    check_register(ADDR_BANK_INTERVAL + 16'h10, bank_interval[1], 32'hFFFF_FFFF, "BANK1_INTERVAL after strobes during a stop");
-    check_register(ADDR_EVENTS, 32'h0, 32'h20, "EVENTS.SWAP_LATE after strobes during a stop");
+
+    // The strobe during the stop opens an interval in the other bank, which
+    // stays empty, and the one after the stop is ignored.
+    for (int bank = 0; bank < 2; bank++)
+      if (bank_interval[bank] != interval_running)
+        bank_interval[bank] = interval_running + 1;
+    check_register(ADDR_INTERVAL, interval_running + 1, 32'hFFFF_FFFF, "INTERVAL after strobes during and after a stop");
+    check_register(ADDR_BANK_INTERVAL, bank_interval[0], 32'hFFFF_FFFF, "BANK0_INTERVAL after strobes during and after a stop");
+    check_register(ADDR_BANK_INTERVAL + 16'h10, bank_interval[1], 32'hFFFF_FFFF, "BANK1_INTERVAL after strobes during and after a stop");
+    check_register(ADDR_EVENTS, 32'h0, 32'h20, "EVENTS.SWAP_LATE after strobes during and after a stop");
     read_response(ADDR_HIST + 16'h600, data, resp);
     if (resp !== RESP_SLVERR)
       fail($sformatf("HIST read after a stop with STAT stopped answered %b, not SLVERR", resp));
-    check_case_end(1'b1, 1'b0);
+    check_case_end(1'b1, 1'b1);
 
     // Core reset during a histogram read
     addr    = ADDR_HIST + 16'(2048 * active_bank) + 16'(8 * 192);
@@ -2635,143 +2641,707 @@ module amakihi_tb;
   endtask
 
   // ==========================================================================
+  // Tests: commands during the start and stop sequences
+  // ==========================================================================
+
+  bit offering = 1'b0;
+
+  // Beats in every cycle, whose outputs are counted but not compared
+  task automatic offer_beats();
+    while (offering) begin
+      core_slot();
+      smp_valid = 1'b1;
+      smp_data  = {6{$urandom}};
+    end
+    core_slot();
+    smp_valid = 1'b0;
+  endtask
+
+  // Brings a measurement that a check left running back to IDLE
+  task automatic settle_idle(input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[1:0] == 2'(STATE_RUNNING))
+      write_register(ADDR_CTRL, 32'h2);
+    wait_status(32'h3, 32'h0, 200, {what, ": IDLE"});
+  endtask
+
+  // A STOP in each cfg_clk cycle of the preamble and just after it, a START
+  // and STOP in one write, and a START during a stop sequence. Beats are
+  // offered in every cycle, so BEATS shows whether the ingress opened.
+  task automatic test_preamble_stop();
+    logic [31:0] data;
+    logic [31:0] status;
+    longint      start_cycle;
+    longint      stop_cycle;
+    int          writes;
+    int          held;
+    int          running;
+    host.backpressure = 1'b0;
+    probe_mode        = 1'b1;
+    offering          = 1'b1;
+    held              = 0;
+    running           = 0;
+    fork
+      offer_beats();
+    join_none
+
+    for (int delay = 0; delay < 16; delay++) begin
+      writes = host.write_count;
+      fork
+        write_register(ADDR_CTRL, 32'h1);
+        begin
+          while (host.write_count == writes)
+            @(host.write_accepted);
+          start_cycle = host.write_cycle;
+          repeat (delay)
+            cfg_slot();
+          write_register(ADDR_CTRL, 32'h2);
+          stop_cycle = host.write_cycle;
+        end
+      join
+      wait_status(32'h7, 32'h4, 100, $sformatf("IDLE with BANKS_FINAL after a STOP %0d cycles after START",
+                                               stop_cycle - start_cycle));
+      read_register(ADDR_BEATS, data);
+      if (stop_cycle + 2 < start_cycle + accept_offset) begin
+        held++;
+        if (data != 0)
+          fail($sformatf("STOP %0d cycles after START, in the preamble: %0d beats accepted",
+                         stop_cycle - start_cycle, data));
+      end else begin
+        running++;
+      end
+      $display("preamble stop: STOP %0d cycles after START, %0d beats accepted", stop_cycle - start_cycle, data);
+      settle_idle("STOP near the preamble");
+    end
+    if (held == 0 || running == 0)
+      fail($sformatf("STOPs in the preamble %0d, after it %0d: the sweep missed the boundary", held, running));
+
+    // START and STOP in one write
+    write_register(ADDR_CTRL, 32'h3);
+    wait_status(32'h7, 32'h4, 100, "IDLE with BANKS_FINAL after START and STOP in one write");
+    check_register(ADDR_BEATS, 32'h0, 32'hFFFF_FFFF, "BEATS after START and STOP in one write");
+    settle_idle("START and STOP in one write");
+
+    // START during a stop sequence
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 100, "RUNNING");
+    write_register(ADDR_CTRL, 32'h2);
+    write_register(ADDR_CTRL, 32'h1);
+    read_status(status);
+    if (status[1:0] != 2'(STATE_STOPPING))
+      fail($sformatf("STATE %0d just after a START written during a stop", status[1:0]));
+    wait_status(32'h3, 32'(STATE_RUNNING), 100, "RUNNING after a START written during a stop");
+    settle_idle("START during a stop");
+
+    offering = 1'b0;
+    repeat (latency + 20)
+      core_slot();
+    probe_mode        = 1'b0;
+    host.backpressure = 1'b1;
+    measurement_reset();
+  endtask
+
+  // ==========================================================================
+  // Tests: strobes at both ends of a measurement
+  // ==========================================================================
+
+  realtime strobe_rise_time = 0;
+
+  // Raises a strobe at the first tb_clk edge after time 'when'
+  task automatic strobe_at(input realtime when, output logic [47:0] time_label);
+    int sent;
+    while ($realtime < when)
+      core_slot();
+    sent = strobes_sent;
+    strobe_requests++;
+    while (strobes_sent == sent)
+      @(strobe_raised);
+    strobe_rise_time = $realtime;
+    time_label       = strobe_time;
+  endtask
+
+  // START with a strobe placed relative to its handshake, and a few beats.
+  // The handshake follows the write by a fixed time while the master applies
+  // no backpressure, so the strobe is placed from the time of the last one.
+  realtime start_lead = 20.0;
+
+  task automatic start_with_strobe(input realtime offset, input int count, output longint start_cycle,
+                                   output logic [47:0] start_time, output logic [47:0] label);
+    int      writes;
+    realtime posted;
+    measurement_reset();
+    compare_now = 1'b1;
+    write_register(ADDR_EVENTS, 32'h3F);
+    host.backpressure = 1'b0;
+    writes = host.write_count;
+    posted = $realtime + 40.0;
+    fork
+      begin
+        while ($realtime < posted)
+          core_slot();
+        posted = $realtime;
+        write_register(ADDR_CTRL, 32'h1);
+      end
+      strobe_at(posted + start_lead + offset, label);
+      begin
+        while (host.write_count == writes)
+          @(host.write_accepted);
+        start_cycle = host.write_cycle;
+        start_time  = tb_time;
+        start_lead  = real'(start_cycle) * period_ns - posted;
+        stream_beats(start_cycle + accept_offset, 0, count);
+      end
+    join
+    host.backpressure = 1'b1;
+  endtask
+
+  // Interval checks common to both ends
+  task automatic check_interval_state(input string what);
+    logic [31:0] status;
+    logic [31:0] interval;
+    logic [31:0] label_interval;
+    read_status(status);
+    read_register(ADDR_INTERVAL, interval);
+    read_register(ADDR_BANK_INTERVAL + 16'(16 * int'(status[STATUS_ACTIVE_BANK])), label_interval);
+    if (label_interval != interval)
+      fail($sformatf("%s: INTERVAL %0d, the active bank is labelled %0d", what, interval, label_interval));
+    if (status[6:5] != 2'b11 || status[2:0] != 3'h4)
+      fail($sformatf("%s: STATUS %08h, expected IDLE, BANKS_FINAL and both banks ready", what, status));
+    check_register(ADDR_EVENTS, 32'h0, 32'h20, {what, ": SWAP_LATE"});
+  endtask
+
+  task automatic test_edge_strobes();
+    logic [31:0] status;
+    logic [31:0] interval_before;
+    logic [31:0] data;
+    logic [47:0] label;
+    logic [47:0] start_time;
+    logic [47:0] value;
+    longint      start_cycle;
+    longint      stop_cycle;
+    realtime     offset;
+    int          bank;
+    int          count_bank;
+    int          counted;
+    int          missed;
+    int          writes;
+    bit          taken;
+    load_case("clean");
+    if (!case_ok)
+      return;
+    write_register(ADDR_CONFIG, cfg_mem[0] | STAT_OPEN);
+    wait_status(32'h80, 32'h80, 200, "STAT_CLOCKED");
+
+    // Start end: a strobe raised from 30 ns before the START handshake to
+    // 42 ns after it. One seen by the cfg_clk side from h+4 on opens a new
+    // interval with its own swap, so the START's interval stays empty.
+    counted = 0;
+    missed  = 0;
+    for (int step = 0; step < 19; step++) begin
+      offset = -30.0 + 4.0 * real'(step);
+      read_register(ADDR_INTERVAL, interval_before);
+      read_status(status);
+      bank = int'(status[STATUS_ACTIVE_BANK]);
+      start_with_strobe(offset, 40, start_cycle, start_time, label);
+      finish_case_outputs();
+      stop_and_wait();
+      read_register(ADDR_INTERVAL, data);
+      taken = data == interval_before + 2;
+      if (taken)
+        counted++;
+      else
+        missed++;
+      $display("start strobe: raised %0.1f ns from the START handshake, INTERVAL %0d to %0d",
+               strobe_rise_time - real'(start_cycle) * period_ns, interval_before, data);
+      if (data != interval_before + 1 && data != interval_before + 2)
+        fail($sformatf("start strobe: INTERVAL %0d after %0d", data, interval_before));
+      if (!taken && strobe_rise_time >= real'(start_cycle) * period_ns - 8.0)
+        fail($sformatf("start strobe raised %0.1f ns after the START handshake opened no interval",
+                       strobe_rise_time - real'(start_cycle) * period_ns));
+      if (taken && strobe_rise_time <= real'(start_cycle) * period_ns - 20.0)
+        fail($sformatf("start strobe raised %0.1f ns before the START handshake opened an interval",
+                       real'(start_cycle) * period_ns - strobe_rise_time));
+      check_interval_state("start strobe");
+
+      // The START's interval is labelled with the start sample in both cases
+      check_register(ADDR_BANK_INTERVAL + 16'(16 * (1 - bank)), interval_before + 1, 32'hFFFF_FFFF, "START bank interval");
+      read_wide(ADDR_BANK_TIME_LO + 16'(16 * (1 - bank)), value);
+      if (value < start_time || value > start_time + 8)
+        fail($sformatf("start strobe: START bank time %012h, tb_time at the handshake %012h", value, start_time));
+      if (taken) begin
+        check_labels(bank, interval_before + 2, label, "start strobe");
+        read_wide(ADDR_INTERVAL_TIME_LO, value);
+        if (value !== label)
+          fail($sformatf("start strobe: INTERVAL_TIME %012h, strobe at %012h", value, label));
+      end
+      count_bank = taken ? bank : 1 - bank;
+      read_bank_counters(count_bank);
+      if (bank_symbols != 48'(32 * shadow_locked))
+        fail($sformatf("start strobe: bank %0d holds %0d symbols, outputs show %0d", count_bank, bank_symbols,
+                       32 * shadow_locked));
+      if (taken) begin
+        read_bank_counters(1 - bank);
+        if (bank_symbols != 0)
+          fail($sformatf("start strobe: the START's empty interval holds %0d symbols", bank_symbols));
+      end
+    end
+    if (counted == 0 || missed == 0)
+      fail($sformatf("start strobes: %0d counted, %0d not, the sweep missed the START", counted, missed));
+
+    // Stop end: a strobe raised from 200 ns to 300 ns after the STOP
+    // handshake, across the close of the gates, then near the close with the
+    // STOP moved against tb_clk in steps of one core cycle. One seen before
+    // the close swaps and the close waits for it; one seen after is ignored.
+    counted = 0;
+    missed  = 0;
+    for (int step = 0; step < 42; step++) begin
+      offset = step < 26 ? 200.0 + 4.0 * real'(step) : (step < 34 ? 250.0 : 256.0);
+      start_case(40, cfg_mem[0] | STAT_OPEN, 1'b0);
+      finish_case_outputs();
+      read_register(ADDR_INTERVAL, interval_before);
+      read_status(status);
+      bank = int'(status[STATUS_ACTIVE_BANK]);
+      if (step >= 26) begin
+        @(posedge tb_clk);
+        repeat ((step - 26) % 8)
+          core_slot();
+      end
+      writes = host.write_count;
+      fork
+        write_register(ADDR_CTRL, 32'h2);
+        begin
+          while (host.write_count == writes)
+            @(host.write_accepted);
+          stop_cycle = host.write_cycle;
+          strobe_at(real'(stop_cycle) * period_ns + offset, label);
+        end
+      join
+      wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL after a stop strobe");
+      repeat (40)
+        cfg_slot();
+      read_register(ADDR_INTERVAL, data);
+      taken = data == interval_before + 1;
+      if (taken)
+        counted++;
+      else
+        missed++;
+      $display("stop strobe: raised %0.1f ns after the STOP handshake, INTERVAL %0d to %0d",
+               strobe_rise_time - real'(stop_cycle) * period_ns, interval_before, data);
+      if (data != interval_before && data != interval_before + 1)
+        fail($sformatf("stop strobe: INTERVAL %0d after %0d", data, interval_before));
+      if (!taken && strobe_rise_time <= real'(stop_cycle) * period_ns + 250.0)
+        fail($sformatf("stop strobe raised %0.1f ns after the STOP handshake, before the close, made no swap",
+                       strobe_rise_time - real'(stop_cycle) * period_ns));
+      check_interval_state("stop strobe");
+      if (taken) begin
+        check_labels(1 - bank, interval_before + 1, label, "stop strobe");
+        read_bank_counters(bank);
+        if (bank_symbols != 48'(32 * shadow_locked))
+          fail($sformatf("stop strobe: bank %0d holds %0d symbols, outputs show %0d", bank, bank_symbols,
+                         32 * shadow_locked));
+      end
+    end
+    if (counted == 0 || missed == 0)
+      fail($sformatf("stop strobes: %0d counted, %0d not, the sweep missed the close", counted, missed));
+  endtask
+
+  // ==========================================================================
+  // Tests: timebase reset against the synchronizer delays
+  // ==========================================================================
+
+  // Short tb_rst_n pulses at five phases against tb_clk, each after one
+  // strobe, so the strobe toggle is 1 when the reset clears it. A pulse of
+  // one to two tb_clk cycles gives an internal reset of one or two cycles,
+  // as a two-cycle pulse does in silicon when the synchronizer resolves its
+  // first or last sample either way. The release also falls at every phase of
+  // cfg_clk over the run. No reset may make an interval edge, and the strobe
+  // after each reset must be counted with its own time.
+  task automatic test_tb_reset_phase();
+    logic [31:0] interval;
+    logic [31:0] data;
+    logic [47:0] label;
+    logic [47:0] value;
+    realtime     lengths [4];
+    realtime     released;
+    int          phases_seen [5];
+    lengths = '{7.0, 9.6, 12.8, 25.6};
+    for (int i = 0; i < 5; i++)
+      phases_seen[i] = 0;
+    measurement_reset();
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING");
+    for (int length = 0; length < 4; length++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        read_register(ADDR_INTERVAL, interval);
+        send_strobe(label);
+        repeat (40)
+          cfg_slot();
+        check_register(ADDR_INTERVAL, interval + 1, 32'hFFFF_FFFF, "INTERVAL after the strobe ahead of a tb reset");
+        read_wide(ADDR_INTERVAL_TIME_LO, value);
+        if (value !== label)
+          fail($sformatf("INTERVAL_TIME %012h ahead of a tb reset, strobe at %012h", value, label));
+
+        @(posedge tb_clk);
+        #(0.5 + 1.2 * real'(phase));
+        tb_rst_n = 1'b0;
+        #(lengths[length]);
+        tb_rst_n = 1'b1;
+        released = $realtime;
+        phases_seen[int'(released / 0.4) % 5]++;
+        repeat (60)
+          cfg_slot();
+        read_register(ADDR_INTERVAL, data);
+        if (data != interval + 1)
+          fail($sformatf("tb reset of %0.1f ns at phase %0.1f ns made INTERVAL %0d from %0d",
+                         lengths[length], 0.5 + 1.2 * real'(phase), data, interval + 1));
+      end
+    end
+    read_register(ADDR_INTERVAL, interval);
+    send_strobe(label);
+    repeat (40)
+      cfg_slot();
+    check_register(ADDR_INTERVAL, interval + 1, 32'hFFFF_FFFF, "INTERVAL after the last tb reset and a strobe");
+    $display("tb reset phase: releases at cfg_clk phases (0.4 ns steps) %0d %0d %0d %0d %0d",
+             phases_seen[0], phases_seen[1], phases_seen[2], phases_seen[3], phases_seen[4]);
+    stop_and_wait();
+  endtask
+
+  // ==========================================================================
+  // Tests: core reset against the start-time sample
+  // ==========================================================================
+
+  // A core reset pulse of minimum length that leaves a held timebase reset
+  task automatic core_reset_alone();
+    hold_suspended = 1'b1;
+    core_rst_n     = 1'b0;
+    repeat (CORE_RESET_MIN)
+      cfg_slot();
+    core_rst_n = 1'b1;
+  endtask
+
+  // The START's time sample is held in flight by a timebase reset while a
+  // core reset abandons the measurement, and then a START follows the core
+  // reset while the first sample still waits. Last, a core reset falls in
+  // each cycle of an unhindered sample. No sample may load INTERVAL_TIME or a
+  // label after the core reset that abandoned its START.
+  task automatic test_start_sample_reset();
+    logic [47:0] kept;
+    logic [47:0] value;
+    logic [47:0] later;
+    logic [47:0] start_time;
+    logic [47:0] release_time;
+    int          writes;
+    int          loaded;
+    measurement_reset();
+    write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
+
+    // Sample abandoned by a core reset
+    read_wide(ADDR_INTERVAL_TIME_LO, kept);
+    tb_rst_n = 1'b0;
+    repeat (4)
+      cfg_slot();
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING with the timebase in reset");
+    core_reset_alone();
+    wait_core(20);
+    tb_rst_n = 1'b1;
+    repeat (80)
+      cfg_slot();
+    read_wide(ADDR_INTERVAL_TIME_LO, value);
+    if (value !== kept)
+      fail($sformatf("INTERVAL_TIME %012h after a core reset abandoned its START, was %012h", value, kept));
+    for (int bank = 0; bank < 2; bank++)
+      check_register(ADDR_BANK_TIME_LO + 16'(16 * bank), 32'h0, 32'hFFFF_FFFF, "bank time after an abandoned sample");
+
+    // A new START while the abandoned sample still waits
+    tb_rst_n = 1'b1;
+    tb_rst_n = 1'b0;
+    repeat (4)
+      cfg_slot();
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING with the timebase in reset");
+    core_reset_alone();
+    wait_core(20);
+    writes = host.write_count;
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING after the core reset");
+    repeat (20)
+      cfg_slot();
+    release_time = tb_time;
+    tb_rst_n     = 1'b1;
+    repeat (80)
+      cfg_slot();
+    read_wide(ADDR_INTERVAL_TIME_LO, value);
+    if (value < release_time || value > release_time + 20)
+      fail($sformatf("INTERVAL_TIME %012h for the START after a core reset, timebase released at %012h",
+                     value, release_time));
+    stop_and_wait();
+
+    // Core reset in each cycle of the sample
+    loaded = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      read_wide(ADDR_INTERVAL_TIME_LO, kept);
+      writes = host.write_count;
+      fork
+        write_register(ADDR_CTRL, 32'h1);
+        begin
+          while (host.write_count == writes)
+            @(host.write_accepted);
+          start_time = tb_time;
+          repeat (delay)
+            cfg_slot();
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        end
+      join
+      read_wide(ADDR_INTERVAL_TIME_LO, value);
+      repeat (60)
+        cfg_slot();
+      read_wide(ADDR_INTERVAL_TIME_LO, later);
+      if (later !== value)
+        fail($sformatf("INTERVAL_TIME moved from %012h to %012h after a core reset %0d cycles into a START",
+                       value, later, delay));
+      if (value !== kept && (value < start_time || value > start_time + 8))
+        fail($sformatf("INTERVAL_TIME %012h after a core reset in a START at %012h", value, start_time));
+      if (value !== kept)
+        loaded++;
+      check_register(ADDR_STATUS, 32'h0, 32'h3, "STATE after a core reset in a START");
+    end
+    $display("start sample reset: %0d of 16 samples arrived before the core reset", loaded);
+    if (loaded == 0 || loaded == 16)
+      fail("the core resets missed the sample's arrival");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   realtime watchdog_ns = 200000.0;
-  bit      test_go       = 1'b0;
+  string   test_list [$];
+  string   test_now      = "";
+  event    test_go;
   bit      test_finished = 1'b0;
+
+  // A run names one test or several separated by commas, which run in turn.
+  function automatic void split_tests(input string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i > first)
+          test_list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart", "contract",
+      "link_losses", "stat_stopped", "resets", "prbs", "counters", "host", "preamble_stop", "edge_strobes",
+      "tb_reset_phase", "start_sample_reset":
+        return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
 
   // One process per test keeps each test's code in its own function of the
   // compiled bench, which keeps the C++ build short.
   initial begin
-    wait (test_go);
-    if (test_name == "workload") begin
-      test_workload();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "nominal") begin
-      test_nominal();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "adapt") begin
-      test_adapt();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "reset_access") begin
-      test_reset_access();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "swaps") begin
-      test_swaps();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "stopstart") begin
-      test_stopstart();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "contract") begin
-      test_contract();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "link_losses") begin
-      test_link_losses();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "stat_stopped") begin
-      test_stat_stopped();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "resets") begin
-      test_resets();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "prbs") begin
-      test_prbs();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "counters") begin
-      test_counters();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "host") begin
-      test_host();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    case (test_name)
-      "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart",
-      "contract", "link_losses", "stat_stopped", "resets", "prbs", "counters", "host": ;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    forever begin
+      @(test_go);
+      if (test_now == "workload") begin
+        test_workload();
         test_finished = 1'b1;
       end
-    endcase
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "nominal") begin
+        test_nominal();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "adapt") begin
+        test_adapt();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "reset_access") begin
+        test_reset_access();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "swaps") begin
+        test_swaps();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "stopstart") begin
+        test_stopstart();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "contract") begin
+        test_contract();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "link_losses") begin
+        test_link_losses();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "stat_stopped") begin
+        test_stat_stopped();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "resets") begin
+        test_resets();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "prbs") begin
+        test_prbs();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "counters") begin
+        test_counters();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "host") begin
+        test_host();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "preamble_stop") begin
+        test_preamble_stop();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "edge_strobes") begin
+        test_edge_strobes();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "tb_reset_phase") begin
+        test_tb_reset_phase();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "start_sample_reset") begin
+        test_start_sample_reset();
+        test_finished = 1'b1;
+      end
+    end
   end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
+    split_tests(test_name);
     $display("test %s", test_name);
     $timeformat(-9, 1, " ns", 0);
-    power_on(test_name == "resets");
+    power_on(test_list.size() > 0 && test_list[0] == "resets");
     read_parameters();
     check_reset_values(1'b1, 1'b1);
     measure_offsets();
 
-    test_go = 1'b1;
-    wait (test_finished);
+    if (test_list.size() == 0)
+      fail("no test named");
+    foreach (test_list[i]) begin
+      if (!known_test(test_list[i])) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+        continue;
+      end
+      $display("test %s begins at %0t", test_list[i], $realtime);
+      cfg_slot();
+      test_now      = test_list[i];
+      test_finished = 1'b0;
+      -> test_go;
+      wait (test_finished);
+    end
 
     repeat (8)
       cfg_slot();
