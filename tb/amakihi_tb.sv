@@ -2821,6 +2821,7 @@ module amakihi_tb;
     longint      start_cycle;
     longint      stop_cycle;
     realtime     offset;
+    realtime     close_ns;
     int          bank;
     int          count_bank;
     int          counted;
@@ -2889,14 +2890,16 @@ module amakihi_tb;
     if (counted == 0 || missed == 0)
       fail($sformatf("start strobes: %0d counted, %0d not, the sweep missed the START", counted, missed));
 
-    // Stop end: a strobe raised from 200 ns to 300 ns after the STOP
-    // handshake, across the close of the gates, then near the close with the
-    // STOP moved against tb_clk in steps of one core cycle. One seen before
-    // the close swaps and the close waits for it; one seen after is ignored.
+    // Stop end: a strobe raised from N - 64 to N + 36 core cycles after the
+    // STOP handshake, across the close of the gates, then near the close
+    // with the STOP moved against tb_clk in steps of one core cycle. One seen
+    // before the close swaps and the close waits for it; one seen after is
+    // ignored.
     counted = 0;
     missed  = 0;
+    close_ns = real'(latency) * period_ns;
     for (int step = 0; step < 42; step++) begin
-      offset = step < 26 ? 200.0 + 4.0 * real'(step) : (step < 34 ? 250.0 : 256.0);
+      offset = close_ns + (step < 26 ? -64.0 + 4.0 * real'(step) : (step < 34 ? -14.0 : -8.0));
       start_case(40, cfg_mem[0] | STAT_OPEN, 1'b0);
       finish_case_outputs();
       read_register(ADDR_INTERVAL, interval_before);
@@ -2930,7 +2933,7 @@ module amakihi_tb;
                strobe_rise_time - real'(stop_cycle) * period_ns, interval_before, data);
       if (data != interval_before && data != interval_before + 1)
         fail($sformatf("stop strobe: INTERVAL %0d after %0d", data, interval_before));
-      if (!taken && strobe_rise_time <= real'(stop_cycle) * period_ns + 250.0)
+      if (!taken && strobe_rise_time <= real'(stop_cycle) * period_ns + close_ns - 14.0)
         fail($sformatf("stop strobe raised %0.1f ns after the STOP handshake, before the close, made no swap",
                        strobe_rise_time - real'(stop_cycle) * period_ns));
       check_interval_state("stop strobe");
