@@ -77,6 +77,7 @@
     "top": "amakihi_tb",
     "files": [
       "tb/axi_lite_master.sv",
+      "tb/macro_models.sv",
       "tb/amakihi_tb.sv"
     ],
     "inc": [],

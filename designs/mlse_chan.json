@@ -47,7 +47,6 @@
       "rtl/reorder_tags.sv",
       "rtl/reset_sync.sv",
       "rtl/sram_256x64_1p.sv",
-      "rtl/macros/fakeram_256x64.sv",
       "rtl/stat_counter.sv",
       "rtl/stat_counters.sv",
       "rtl/stat_events.sv",
@@ -57,6 +56,7 @@
       "rtl/timebase.sv",
       "rtl/valid_delay.sv",
       "tb/axi_lite_master.sv",
+      "tb/macro_models.sv",
       "tb/amakihi_tb.sv"
     ],
     "inc": [],
@@ -68,7 +68,9 @@
     "instance": "dut.u_ch0",
     "plusargs": [
       "+test=workload",
-      "+test=adapt"
+      "+test=adapt",
+      "+test=nominal",
+      "+test=contract"
     ]
   },
   "spec": "doc/specification.rst",

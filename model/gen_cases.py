@@ -30,6 +30,7 @@ MEASUREMENT_COUNTERS = (("BEATS", 0x0090), ("MISSING_BEATS", 0x0094),
 TARGETS = 0x00C0
 HISTOGRAM = 0x1000
 EVENT_MASK = 0x0F
+TIMING_EVENT_MASK = 0x07
 
 FLAG_TARGETS = 1
 FLAG_UNCHECKED = 2
@@ -54,6 +55,7 @@ class Case:
     start_targets: list = None
     stop_in_gap: bool = False
     looped: bool = False
+    timing_only: bool = False
     seed: int = 1
     notes: list = field(default_factory=list)
 
@@ -120,6 +122,30 @@ def five_in_six_looped(count):
     return [1 if j % 5 == 0 else 0 for j in range(count)]
 
 
+def late_blocks(count):
+    """120 blocks at five in six, 800 beats back to back, a link loss, five in six.
+
+    Every engine falls 32 cycles further behind in each round of the run, so
+    near its end whole blocks are started after their first word was due,
+    while no sample buffer is yet rewritten before it has been read.
+    """
+    out = channel.gaps_five_in_six(600) + [0] * 800 + [250]
+    out += channel.gaps_five_in_six(count)[1:count - len(out) + 1]
+    return out[:count]
+
+
+def rewrites(count):
+    """105 beats at five in six, 960 back to back, a link loss, five in six.
+
+    The engines fall behind until start commands reach engines 0 to 5 a few
+    cycles after each has begun its previous block. Sample buffers are then
+    rewritten while they are read, so the decisions are not predicted.
+    """
+    out = channel.gaps_five_in_six(105) + [0] * 960 + [250]
+    out += channel.gaps_five_in_six(count)[1:count - len(out) + 1]
+    return out[:count]
+
+
 def spaced(every, first=20, symbol=7):
     return tuple((beat, (symbol + 5 * beat) % 31) for beat in range(first, 100000, every))
 
@@ -143,6 +169,24 @@ def nominal_channel():
 
 # One PRBS13Q period in beats, since 32 symbols per beat share no factor with 8191
 LOOP_BEATS = 8191
+
+
+# A target table with no order among its levels. Host writes may set any
+# table, and with this one every compare of the add-compare-select decides
+# some steps, which the ordered default table never lets happen.
+SCRAMBLED = [17, 18, 6, 46, 59, 41, 51, 3, 29, 62, 45, 46, 48, 19, 43, 39]
+
+
+def scrambled_channel():
+    link = channel.Channel(noise=3, seed=0x5C4A)
+    link.table = [[SCRAMBLED[4 * p + c] for c in range(4)] for p in range(4)]
+    return link
+
+
+def dense_positions(first, last):
+    """Errors at symbols 3 and 19 of every beat, so each beat ends a burst of
+    one and opens a gap of 15 symbols."""
+    return tuple((beat, symbol) for beat in range(first, last) for symbol in (3, 19))
 
 
 def wrong_targets():
@@ -176,6 +220,12 @@ def cases():
              bursts=((300, 3, 32), (600, 2, 32), (900, 1, 32)), seed=24),
         Case("looped", LOOP_BEATS, five_in_six_looped, noise=0, looped=True, seed=25),
         Case("stopstart", 300, channel.gaps_five_in_six, noise=0, stop_in_gap=True, seed=22),
+        Case("scrambled", 2500, channel.gaps_five_in_six, channel=scrambled_channel(),
+             start_targets=SCRAMBLED, seed=27),
+        Case("dense_errors", 1600, channel.gaps_five_in_six, noise=0,
+             positions=dense_positions(200, 1500), seed=28),
+        Case("overrun_late", 1600, late_blocks, error_rate=(1, 4000), seed=29),
+        Case("overrun_rewrite", 1400, rewrites, noise=0, timing_only=True, seed=30),
     ]
 
 
@@ -206,12 +256,25 @@ def run(case):
         adaptation.host_write(index, value)
     measurement = top.Measurement(cycles, words, pattern=case.pattern, adapt=case.adapt,
                                   mu=case.mu, stop=stop)
-    result = top.Top(adaptation).run(measurement)
+    model = TimingOnly(adaptation) if case.timing_only else top.Top(adaptation)
+    result = model.run(measurement)
     if result.statistics.stream.last_error:
         raise ValueError("%s ends inside an error burst" % case.name)
     if case.looped:
         check_looped(case, levels, result)
     return link, gaps, words, cycles, targets, result
+
+
+class TimingOnly(top.Top):
+    """A run in which sample buffers may be rewritten while they are read.
+
+    Those blocks decode samples that the model does not have, so only the
+    counts that follow from timing alone (beats, link losses, missing words
+    and overruns) are written for the testbench.
+    """
+
+    def _check_buffers(self, blocks, starts, ingress, engines):
+        pass
 
 
 # ============================================================================
@@ -250,7 +313,7 @@ def write_lines(path, lines):
         handle.write("\n")
 
 
-def register_lines(result):
+def register_lines(result, timing_only=False):
     lines = []
 
     def entry(address, value, mask=0xFFFFFFFF):
@@ -259,6 +322,9 @@ def register_lines(result):
     registers = result.registers
     for name, address in MEASUREMENT_COUNTERS:
         entry(address, registers[name])
+    if timing_only:
+        entry(EVENTS, registers["EVENTS"], TIMING_EVENT_MASK)
+        return lines
     entry(EVENTS, registers["EVENTS"], EVENT_MASK)
     for name, address in BANK_COUNTERS:
         entry(address, registers[name] & 0xFFFFFFFF)
@@ -287,10 +353,12 @@ def write_case(case):
         lines.append("%025x" % value)
     write_lines(stem + ".out.hex", lines)
 
-    registers = register_lines(result)
+    registers = register_lines(result, case.timing_only)
     write_lines(stem + ".reg.hex", registers)
 
     flags = FLAG_TARGETS
+    if case.timing_only:
+        flags |= FLAG_UNCHECKED
     if case.adapt:
         flags |= FLAG_LEVELS
     if case.stop_in_gap:
@@ -302,8 +370,11 @@ def write_case(case):
     words_out = [config, len(words), len(registers), flags]
     words_out += targets
     words_out += link.true_targets()
-    words_out += [bank.symbol_errors, bank.bit_errors, bank.symbols]
-    words_out += [cycles[-1] if case.stop_in_gap else 0, len(result.outputs), bank.dropped]
+    if case.timing_only:
+        words_out += [0, 0, 0]
+    else:
+        words_out += [bank.symbol_errors, bank.bit_errors, bank.symbols]
+    words_out += [cycles[-1] if case.stop_in_gap else 0, len(result.outputs), 0 if case.timing_only else bank.dropped]
     words_out += [result.worst_margin() & 0xFFFFFFFF]
     write_lines(stem + ".cfg.hex", ["%08x" % (word & 0xFFFFFFFF) for word in words_out])
     return result

@@ -1628,8 +1628,10 @@ module amakihi_tb;
   // ==========================================================================
 
   // The looped case is one PRBS13Q period, sent again and again without a
-  // seam until BEATS has passed 2^16 and its upper half has stepped.
-  localparam int LOOP_TOTAL = 66560;
+  // seam until BEATS has passed 2^16 and its upper half has stepped. The
+  // statistics' beat count of the interval passes 196,608 (0x30000), the
+  // first count that takes bits 16 and 17 of its second carry block.
+  localparam int LOOP_TOTAL = 200000;
   localparam int WRAP_BEATS = 65536;
 
   // BEATS read across the carry must never step back or run ahead of the pins
@@ -2622,10 +2624,331 @@ module amakihi_tb;
   endtask
 
   // ==========================================================================
+  // Tests: over-contract bursts and target tables
+  // ==========================================================================
+
+  // Engines fall so far behind that whole blocks are late, then so far that
+  // start commands meet blocks just begun. The second case is checked on
+  // timing counts alone (FLAG_UNCHECKED).
+  task automatic test_overruns();
+    run_case("overrun_late");
+    if (case_ok && case_register(ADDR_MISSING_WORDS) < 5)
+      fail("overrun_late: the model gives no whole block missing");
+    run_case("overrun_rewrite");
+  endtask
+
+  // A target table with no order among its levels on a noisy channel, so
+  // that every compare of the add-compare-select decides some steps
+  task automatic test_scrambled();
+    run_case("scrambled");
+    restore_targets();
+  endtask
+
+  // ==========================================================================
+  // Tests: bank ready after the drain
+  // ==========================================================================
+
+  // Bins 64 (a burst of one) and 131 (a gap of 15) take an event from every
+  // beat of the dense case.
+  localparam int DENSE_FIRST_SWAP = 500;
+
+  task automatic test_ready_drain();
+    logic [31:0] status;
+    logic [31:0] early [2];
+    logic [31:0] data;
+    logic [47:0] label;
+    int          watched [2];
+    int          bank;
+    watched = '{64, 131};
+    load_case("dense_errors");
+    if (!case_ok)
+      return;
+    write_register(ADDR_IRQ_ENABLE, 32'h10);
+    fork
+      start_case(case_beats, cfg_mem[0] | STAT_OPEN, 1'b1);
+      begin
+        wait (streaming);
+        wait_until_cycle(stream_open + DENSE_FIRST_SWAP);
+        for (int swap = 0; swap < 3; swap++) begin
+          read_status(status);
+          bank = int'(status[STATUS_ACTIVE_BANK]);
+          write_register(ADDR_EVENTS, 32'h10);
+          repeat (2)
+            cfg_slot();
+          if (irq !== 1'b0)
+            fail("irq still set after BANK_READY was cleared");
+
+          // Read the old bank as soon as irq shows it ready
+          host.backpressure = 1'b0;
+          fork
+            send_strobe(label);
+            begin
+              while (irq !== 1'b1)
+                cfg_slot();
+              for (int i = 0; i < 2; i++)
+                read_register(ADDR_HIST + 16'(2048 * bank) + 16'(8 * watched[i]), early[i]);
+            end
+          join
+          host.backpressure = 1'b1;
+          if (early[0] == 0 || early[1] == 0)
+            fail($sformatf("dense_errors: bins 64 and 131 of bank %0d read %0d and %0d at the swap",
+                           bank, early[0], early[1]));
+          wait_core(400);
+          for (int i = 0; i < 2; i++) begin
+            read_register(ADDR_HIST + 16'(2048 * bank) + 16'(8 * watched[i]), data);
+            if (data !== early[i])
+              fail($sformatf("bin %0d of bank %0d read %0d when irq showed it ready, %0d later",
+                             watched[i], bank, early[i], data));
+          end
+        end
+      end
+    join
+    finish_case_outputs();
+    stop_and_wait();
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Tests: TARGET write as STAT stops
+  // ==========================================================================
+
+  // A write that arrives in the last cycle with STAT_CLOCKED set is OKAY, but
+  // STAT takes it only when it runs again (ports and registers, section 7).
+  // The sweep moves the write over the close at the end of a stop, one
+  // cfg_clk cycle per step.
+  localparam int CLOSE_SWEEP_FIRST = 124;
+  localparam int CLOSE_SWEEP_STEPS = 24;
+  localparam int CLOSE_TARGET      = 9;
+
+  task automatic test_target_close();
+    logic [1:0]  resp    [CLOSE_SWEEP_STEPS];
+    logic [31:0] stopped [CLOSE_SWEEP_STEPS];
+    logic [31:0] reopen  [CLOSE_SWEEP_STEPS];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] addr;
+    int          last_okay;
+    int          refused;
+    measurement_reset();
+    addr      = ADDR_TARGET + 16'(4 * CLOSE_TARGET);
+    old_value = 32'(default_target(CLOSE_TARGET));
+    for (int step = 0; step < CLOSE_SWEEP_STEPS; step++) begin
+      write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
+      wait_status(32'h83, 32'h80, 400, "IDLE with STAT clocked");
+      write_register(addr, old_value >> 4);
+      write_register(ADDR_CONFIG, CONFIG_RESET);
+      write_register(ADDR_CTRL, 32'h1);
+      wait_status(32'h3, 32'(STATE_RUNNING), 200, "RUNNING");
+      host.backpressure = 1'b0;
+      write_register(ADDR_CTRL, 32'h2);
+      repeat (CLOSE_SWEEP_FIRST + step)
+        cfg_slot();
+      write_response(addr, 32'(20 + step), resp[step]);
+      host.backpressure = 1'b1;
+      wait_status(32'h87, 32'h4, 2000, "IDLE with BANKS_FINAL and STAT stopped");
+      read_register(addr, stopped[step]);
+      write_register(ADDR_CONFIG, CONFIG_RESET | STAT_OPEN);
+      wait_status(32'h80, 32'h80, 200, "STAT_CLOCKED after reopening");
+      read_register(addr, reopen[step]);
+    end
+
+    // Every write before the close lands at once, the last one when STAT
+    // runs again, and every later one is refused
+    last_okay = -1;
+    refused   = 0;
+    for (int step = 0; step < CLOSE_SWEEP_STEPS; step++) begin
+      if (resp[step] === RESP_OKAY && refused == 0)
+        last_okay = step;
+      else if (resp[step] === RESP_SLVERR)
+        refused++;
+      else
+        fail($sformatf("TARGET write %0d cycles after STOP answered %b after a refused one",
+                       CLOSE_SWEEP_FIRST + step, resp[step]));
+    end
+    if (last_okay < 0 || refused == 0) begin
+      fail($sformatf("TARGET writes across the close: %0d refused, none accepted before", refused));
+      return;
+    end
+    $display("TARGET write across the close: last accepted %0d cycles after STOP", CLOSE_SWEEP_FIRST + last_okay);
+    for (int step = 0; step < CLOSE_SWEEP_STEPS; step++) begin
+      new_value = {22'h0, 6'(20 + step), 4'h0};
+      if (step < last_okay && (stopped[step][9:0] !== new_value[9:0] || reopen[step][9:0] !== new_value[9:0]))
+        fail($sformatf("TARGET written %0d cycles after STOP reads %03h stopped and %03h reopened, expected %03h",
+                       CLOSE_SWEEP_FIRST + step, stopped[step][9:0], reopen[step][9:0], new_value[9:0]));
+      if (step == last_okay && (stopped[step][9:0] !== old_value[9:0] || reopen[step][9:0] !== new_value[9:0]))
+        fail($sformatf("TARGET written in the last STAT cycle reads %03h stopped and %03h reopened, expected %03h then %03h",
+                       stopped[step][9:0], reopen[step][9:0], old_value[9:0], new_value[9:0]));
+      if (step > last_okay && (stopped[step][9:0] !== old_value[9:0] || reopen[step][9:0] !== old_value[9:0]))
+        fail($sformatf("refused TARGET write %0d cycles after STOP changed the target to %03h",
+                       CLOSE_SWEEP_FIRST + step, reopen[step][9:0]));
+    end
+    restore_targets();
+  endtask
+
+  // ==========================================================================
+  // Tests: a histogram counter across 2^32
+  // ==========================================================================
+
+  localparam int          CODEWORD_BIN = 192;
+  localparam logic [47:0] NEAR_CARRY   = 48'h0000_FFFF_FFFE;
+  localparam logic [47:0] SECOND_COUNT = 48'h0002_1234_5678;
+
+  // Replaces the count of one histogram word through the bank's model
+  task automatic preload_bin(input int bank, input int bin, input logic [47:0] count,
+                             output logic [47:0] previous);
+    int done;
+    done = macro_hooks::preloads_done;
+    macro_hooks::preload_bank    = bank;
+    macro_hooks::preload_index   = 8'(bin);
+    macro_hooks::preload_count   = count;
+    macro_hooks::preload_request = 1'b1;
+    for (int i = 0; i < 200 && macro_hooks::preloads_done == done; i++)
+      core_slot();
+    previous = macro_hooks::preload_before;
+    if (macro_hooks::preloads_done == done) begin
+      macro_hooks::preload_request = 1'b0;
+      fail($sformatf("histogram bank %0d took no preload of bin %0d", bank, bin));
+    end
+  endtask
+
+  // The codeword bin of the clean case is set just below 2^32 after its first
+  // update, and the interval's later codewords carry it across.
+  task automatic test_wide_counter();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [47:0] previous;
+    logic [47:0] expected;
+    logic [47:0] value;
+    logic [15:0] addr;
+    longint      total;
+    int          bank;
+    if (macro_hooks::histogram_models != 2) begin
+      fail($sformatf("%0d histogram bank models found, not 2", macro_hooks::histogram_models));
+      return;
+    end
+    load_case("clean");
+    if (!case_ok)
+      return;
+    total  = longint'(case_register(ADDR_HIST + 16'(8 * CODEWORD_BIN)));
+    previous = '0;
+    fork
+      start_case(case_beats, cfg_mem[0] | STAT_OPEN, 1'b1);
+      begin
+        wait (streaming);
+        read_status(status);
+        bank = int'(status[STATUS_ACTIVE_BANK]);
+        addr = ADDR_HIST + 16'(2048 * bank) + 16'(8 * CODEWORD_BIN);
+        data = '0;
+        while (data == 0 && cycle < stream_open + 2000)
+          read_register(addr, data);
+        if (data == 0 || longint'(data) >= total)
+          fail($sformatf("clean: codeword bin read %0d before the preload, of %0d", data, total));
+        preload_bin(bank, CODEWORD_BIN, NEAR_CARRY, previous);
+      end
+    join
+    finish_case_outputs();
+    stop_and_wait();
+
+    // Whole bank against the outputs, with the preload added to the shadow
+    expected = NEAR_CARRY + 48'(total) - previous;
+    shadow_word[0] += longint'(NEAR_CARRY) - longint'(previous);
+    check_case_end(1'b0, 1'b0);
+    if (active_bank != bank)
+      fail($sformatf("clean: results in bank %0d, preloaded bank %0d", active_bank, bank));
+    if (expected[47:32] == 16'h0)
+      fail($sformatf("clean: %0d codewords after the preload leave the count below 2^32", longint'(total) - longint'(previous)));
+    read_register(addr, low);
+    read_register(addr + 16'h4, data);
+    if (low !== expected[31:0] || data !== {16'h0, expected[47:32]})
+      fail($sformatf("codeword bin reads %04h_%08h, expected %012h", data, low, expected));
+    $display("clean: codeword bin preloaded from %0d to %012h, reads %04h_%08h", previous, NEAR_CARRY, data[15:0], low);
+
+    // The high word is the latch of the last low read
+    read_register(addr, low);
+    read_register(addr + 16'h8, data);
+    check_register(addr + 16'h4, 32'h0, 32'hFFFF_FFFF, "HIST high word after a low read of the next bin");
+    read_register(addr, low);
+    read_register(ADDR_STATUS, status);
+    check_register(addr + 16'h4, {16'h0, expected[47:32]}, 32'hFFFF_FFFF, "HIST high word after a STATUS read");
+    read_register(addr, low);
+    preload_bin(bank, CODEWORD_BIN, SECOND_COUNT, previous);
+    if (previous !== expected)
+      fail($sformatf("codeword bin held %012h at the second preload, expected %012h", previous, expected));
+    check_register(addr + 16'h4, {16'h0, expected[47:32]}, 32'hFFFF_FFFF, "HIST high word after the count changed");
+    read_wide(addr, value);
+    if (value !== SECOND_COUNT)
+      fail($sformatf("codeword bin reads %012h after the second preload, expected %012h", value, SECOND_COUNT));
+  endtask
+
+  // ==========================================================================
+  // Further tests of existing runs
+  // ==========================================================================
+
+  // Each starts when its run's own test has finished, and the run ends after it.
+  int follow_pending = 0;
+
+  // Return order in the reorder models, from power-on to the end of the run
+  initial begin
+    wait (monitor_on);
+    macro_hooks::order_checks = 1'b1;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "contract") begin
+      follow_pending++;
+      wait (test_finished);
+      test_overruns();
+      follow_pending--;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "nominal") begin
+      follow_pending++;
+      wait (test_finished);
+      test_scrambled();
+      follow_pending--;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "swaps") begin
+      follow_pending++;
+      wait (test_finished);
+      test_ready_drain();
+      follow_pending--;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "stat_stopped") begin
+      follow_pending++;
+      wait (test_finished);
+      test_target_close();
+      follow_pending--;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "counters") begin
+      follow_pending++;
+      wait (test_finished);
+      test_wide_counter();
+      follow_pending--;
+    end
+  end
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
-  realtime watchdog_ns = 200000.0;
+  realtime watchdog_ns = 400000.0;
   bit      test_go       = 1'b0;
   bit      test_finished = 1'b0;
 
@@ -2751,6 +3074,11 @@ module amakihi_tb;
 
     test_go = 1'b1;
     wait (test_finished);
+    wait (follow_pending == 0);
+    $display("return order: %0d halves checked in %0d reorder SRAMs", macro_hooks::reorder_halves,
+             macro_hooks::reorder_models);
+    if (macro_hooks::reorder_models != 8 || macro_hooks::reorder_halves == 0)
+      fail("the return order was not checked in all eight reorder SRAMs");
 
     repeat (8)
       cfg_slot();
