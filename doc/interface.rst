@@ -552,6 +552,7 @@ START and STOP in one write                    START is acted on in IDLE, STOP i
 ``TARGET`` write in the cycle of an LMS step   the written value is stored and broadcast, the LMS step is lost
 ``TARGET`` write during the start preamble     broadcast in its own cycle, the preamble resumes one cycle later
 ``TARGET`` write between measurements          accumulator only, the partitions receive it at the next START
+``TARGET`` write in the last STAT cycle        OKAY, taken when STAT next runs, and until then TARGET reads the old value
 histogram read during a swap                   after the swap a read of the new active bank returns the new interval
 histogram read of a bank while it drains       the value at the read, events still in flight arrive later
 lo and hi counter pair read across a swap      both halves come from the low read, so the pair is consistent

@@ -1070,3 +1070,124 @@ top        ``[39:32]``       1       tb_clk    150
 A shift simulation of the final netlists (``make check-scan``) shifts a
 pseudo-random sequence through every chain of both levels and checks that
 each chain returns it after exactly its length, with its parity.
+
+10 Verification
+===============
+
+10.1 Testbench runs
+-------------------
+
+The self-checking testbench ``tb/amakihi_tb.sv`` drives the top level at its
+ports only. Each of its twelve runs is named by its ``+test`` argument and
+plays one or more cases from ``tests/cases``, which the reference model
+writes with the expected outputs, registers and histogram of every
+measurement. The model covers one measurement from its start. It leaves out
+resets, the host interface, clock control, the timebase and bank swaps during
+traffic, so the checks of those take their expected values from this
+specification and from *Amakihi-BERT Ports and Registers*. The runs and the
+source of their expected values are listed in the table below.
+
+============  ==============================================  ============================================
+Run           Content                                         Expected values from
+============  ==============================================  ============================================
+workload      6000 beats at 5 in 6, throughput and activity   model, throughput bound of section 1
+nominal       15000 beats at 425 in 512, a scrambled target   model
+              table on a noisy channel
+adapt         adaptation from wrong targets, 327 link losses  model
+reset_access  an access in the first cycle after each reset,  specification, sections 8.5 and 8.6, and
+              timebase reset in traffic, link lost mid-block  ports and registers, sections 5 and 6.1;
+                                                              the cases from the model
+swaps         swaps between the halves of 48-bit reads, in    specification, sections 6.4 and 8.4; the
+              a burst, with the link down, and a bank read    sums of the intervals against the model's
+              at the moment BANK_READY rises                  totals
+stopstart     STOP in traffic and in the gap after the last   specification, section 8.3; the cases from
+              beat                                            the model
+contract      the input contract at its limit and broken,     model; OVERRUN and ``irq`` from ports and
+              whole blocks late, start commands just after    registers, section 6.4
+              a start (counts that follow from timing only)
+stat_stopped  histogram and target access with STAT           specification, sections 6.5 and 8.3, and
+              stopped, strobes during a stop, core reset in   ports and registers, sections 5.2 and 7
+              a read, reads and a TARGET write across the
+              close of STAT
+resets        each reset alone and all together from a        specification, section 8.5, and ports and
+              random state in traffic, and in each cycle of   registers, section 6.1
+              a transfer
+prbs          lock loss with both patterns, dropped events,   model
+              whole beats in error
+counters      200,000 looped beats across the carries of      ports and registers, sections 6.5 and 6.8;
+              ``BEATS`` and the interval beat count, and a    the bank against the testbench's statistics
+              histogram counter taken across 2^32             rebuilt from the ports
+host          write strobes, a slow master, reads after STAT  ports and registers, sections 5, 6 and 7
+              is reopened
+============  ==============================================  ============================================
+
+10.2 Checks in every run
+------------------------
+
+Every run checks the following at the ports, whatever its case.
+
+* Each output beat leaves exactly ``N`` cycles after its input beat, and its
+  decisions, error flags and lock equal the model's where the case is
+  predicted. Outputs hold while ``dec_valid`` is 0.
+* A statistics shadow is rebuilt from the output ports and compared with every
+  bank that is read whole.
+* The AXI4-Lite master checks that a response follows its own request and
+  holds until it is taken.
+
+The reorder relies on each engine returning the halves of a block in order,
+because its tag counts completed words and would take a later word for a
+missing earlier one. The testbench therefore carries its own models of the
+two SRAM macros, with the behaviour of ``rtl/macros``. The reorder SRAM model
+asserts on every write that the block slot's halves arrive as word 0 lower,
+word 0 upper, word 1 lower and so on to word 4 upper, and the run fails
+unless all eight reorder SRAMs were checked. A block may begin again at word
+0 after a clear or reset. The histogram SRAM model can replace the count
+bits of one word at an edge where no read-modify-write of that word is in
+progress, which is how the counters run takes a counter across 2^32.
+
+10.3 Changes that no input can show
+-----------------------------------
+
+Three single-bit changes of the RTL leave every output unchanged under any
+input, for the reasons below. They are counted as survivors by the mutant
+check because its proof does not finish on the top level.
+
+A histogram read that finds an earlier request unanswered waits in the host
+interface (``hist_state == HIST_STALE``). This state is never entered. A
+request is left unanswered only when STAT stops first, and a read that
+arrives while STAT is stopped is refused without a request. STAT runs again
+only after a START or a ``CONFIG`` write (a core reset removes the request),
+and it is running by edge ``H+2`` of that write. The next read reaches the
+histogram logic no earlier than edge ``H+6``, because the write response
+comes at ``H+2`` and the next address handshake at ``H+5`` at the earliest.
+The statistics region answers the old request within four core cycles of
+running again (one cycle of bank refresh at a start, two pipeline stages and
+the answer register), that is by ``H+4``. The smallest gap seen in
+simulation is five core cycles.
+
+The first-symbol flags of an engine (``stage_first``) are cleared by the
+partition's clear, but need not be. A flag left in the four-stage pipeline by
+a clear only restarts the path metrics and makes the packer take the block
+fields, with no valid symbol behind it. Both actions are repeated by the next
+block's own flag before any of its decisions is packed, and the flags leave
+the pipeline four cycles after the clear, while the next block's symbol 0
+reaches the engine at least 21 cycles after its start.
+
+The tag write of partition 2 in the reorder does not need the half's valid.
+The return registers hold the last half that the partition sent, so a write
+without a valid repeats the last upper-half write with the same values. The
+only other case is the few cycles after a START, before the partition's own
+clear has reached its return registers. These cycles give the tag entry of
+the previous measurement's last block ``K`` a count of five, with the epoch of
+``K``. The first block of the new measurement that uses this entry is below
+128, and it is always decoded, because a block is dropped only when its
+start finds another one pending (section 3.6), which takes more than five
+rounds of back-to-back beats. Its own first
+upper half then replaces the entry for every later block of that slot. Before
+that, the entry reads absent, as a cleared one would, unless ``K`` is in epoch
+0 and this block is ``K`` itself. That block starts at most 104 cycles after
+its first payload beat is accepted in cycle ``a`` (83 cycles when its own
+beats are spread by idle runs, or 8 cycles plus 32 for each of at most three
+earlier rounds of back-to-back beats, each 32 cycles short of an engine's
+192). Its word 0 upper half then reaches the reorder by ``a + 204``, before
+word 0 is read at ``a + N - 5 = a + 259``, so no read finds the stale entry.

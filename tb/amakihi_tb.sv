@@ -2830,7 +2830,7 @@ module amakihi_tb;
     load_case("clean");
     if (!case_ok)
       return;
-    total  = longint'(case_register(ADDR_HIST + 16'(8 * CODEWORD_BIN)));
+    total    = longint'(case_register(ADDR_HIST + 16'(8 * CODEWORD_BIN)));
     previous = '0;
     fork
       start_case(case_beats, cfg_mem[0] | STAT_OPEN, 1'b1);
