@@ -77,6 +77,7 @@
     "top": "amakihi_tb",
     "files": [
       "tb/axi_lite_master.sv",
+      "tb/macro_models.sv",
       "tb/amakihi_tb.sv"
     ],
     "inc": [],
@@ -87,17 +88,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=nominal",
+      "+test=nominal,scrambled",
       "+test=adapt",
       "+test=reset_access,tb_reset_phase",
-      "+test=swaps",
+      "+test=swaps,ready_drain",
       "+test=stopstart,preamble_stop",
-      "+test=contract",
-      "+test=stat_stopped,edge_strobes",
+      "+test=contract,overruns",
+      "+test=stat_stopped,target_close,edge_strobes",
       "+test=resets,start_sample_reset",
       "+test=prbs",
       "+test=host",
-      "+test=counters"
+      "+test=counters,wide_counter"
     ]
   },
   "spec": "doc/specification.rst",
