@@ -154,7 +154,7 @@ chan-check: $(CHAN)/4_place.odb
 # Top
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-abstract top-check
+.PHONY: top-eco top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-abstract top-check
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -162,7 +162,8 @@ top-pdn:       $(TOP)/3_pdn.odb
 top-place:     $(TOP)/4_place.odb
 top-cts:       $(TOP)/5_cts.odb
 top-groute:    $(TOP)/5_groute.odb
-top-route:     $(TOP)/6_final.odb
+top-route:     $(TOP)/5_route.odb
+top-eco:       $(TOP)/6_final.odb
 top-final:     $(TOP)/6_final.v $(TOP)/6_final.gds
 top-abstract:  $(TOP)/amakihi_top.lef
 
@@ -192,23 +193,34 @@ $(TOP)/4_place.odb.inputs: $(TOP)/3_pdn.odb $(TOP_VIEWS) flow/place_top.tcl $(SC
 $(TOP)/4_place.odb: $(TOP)/4_place.odb.inputs
 	$(call run_stage,$(TOP)/place.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/place_top.tcl)
 
-$(TOP)/5_cts.odb.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/cts_top.tcl flow/clock.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/5_cts.odb.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/cts_top.tcl flow/clock.tcl flow/distribution.tcl flow/scan_order.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.odb.inputs
 	$(call run_stage,$(TOP)/cts.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/cts_top.tcl)
 
-$(TOP)/5_groute.odb.inputs: $(TOP)/5_cts.odb flow/groute_top.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/5_groute.odb.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/groute_top.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_groute.odb: $(TOP)/5_groute.odb.inputs
 	$(call run_stage,$(TOP)/groute.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/groute_top.tcl)
 
-$(TOP)/6_final.odb.inputs: $(TOP)/5_groute.odb flow/route.tcl $(COMMON) FORCE
+$(TOP)/5_route.odb.inputs: $(TOP)/5_groute.odb flow/route.tcl $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/5_route.odb: $(TOP)/5_route.odb.inputs
+	$(call run_stage,$(TOP)/route.log,env BUILD_DIR=$(TOP) TOP_LAYER=M7 ROUTE_ONLY=1 THREADS=$(THREADS) $(OPENROAD) flow/route.tcl)
+
+# The repair on the routed database runs at a fixed thread count, so that
+# it repeats exactly, and fails when it runs past its time bound.
+ECO_THREADS := 8
+ECO_SECONDS := 3600
+
+$(TOP)/6_final.odb.inputs: $(TOP)/5_route.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/eco.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs
-	$(call run_stage,$(TOP)/route.log,env BUILD_DIR=$(TOP) TOP_LAYER=M7 THREADS=$(THREADS) $(OPENROAD) flow/route.tcl)
+	$(call run_stage,$(TOP)/eco.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(ECO_THREADS) timeout $(ECO_SECONDS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl)
 
 $(TOP)/6_final.v.inputs: $(TOP)/6_final.odb $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)

@@ -1130,14 +1130,52 @@ and the 2:1 crossings see little skew.
 
 The trees are built in this order at the top. One BUFx12 above the bank
 drives the six gate clock pins on one net. A BUFx12 beside each CH gate
-drives the branch to its partition, whose clock pin is the only sink. The
-tree builder then builds the DIST and STAT trees and the ``cfg_clk`` and
-``tb_clk`` trees, and leaves the trunk and the branches alone. The four
-branch arrivals are matched to the latest of them. The target for every
-other tree is the mean latency of the partition flip-flops, which is the
-branch arrival plus the partition's own mean latency (written with the
-partition's views). Buffers are added at the root of each tree that comes in
-early until its mean meets the target.
+drives the branch to its partition, whose clock pin is the only sink. DIST
+and STAT then get the planned distribution described below, and the tree
+builder builds only the local trees below its cluster buffers and the
+``cfg_clk`` and ``tb_clk`` trees. Every tree is then matched to one target
+latency, the latest of the DIST and STAT clusters and the partitions' own
+latency without padding.
+
+The DIST and STAT sinks lie in every part of the die outside the
+partitions, from the sample pins in the west to the reorder SRAMs in the
+east, so a tree grown from the gate alone spreads over 150 ps or more. Their
+distribution is therefore laid out from the floorplan, as follows.
+
+* Spine. The gate drives one BUFx12 in the bank.
+* Arms. The spine buffer drives up to six arms: two along the north band
+  (west and east of the bank), one down the west strip, one down the
+  channel nearest the east clusters, and two (west and east) down the
+  channel nearest their clusters and along the south band. An arm is a
+  chain of BUFx12 repeaters at most 90 um apart and ends in a hub buffer.
+* Clusters. The sinks of each zone (north band, south band, west strip,
+  east strip, each channel between partitions) are grouped into clusters
+  of about 120 sinks and at most about 60 um across. Each cluster has a
+  branch from its hub, with repeaters where it is longer than 90 um, which
+  ends in a BUFx12 cluster buffer at the sink nearest the cluster's centre.
+* Local trees. Below each cluster buffer the tree builder adds a tree of
+  BUFx8 and BUFx12 with leaf clusters of at most 24 sinks within 40 um.
+  Each SRAM clock pin gets a BUFx12 of its own, hung two levels above the
+  nearest leaf, level with the flip-flops of that cluster.
+* Matching. Each cluster's mean latency is raised to the target by BUFx4
+  delay stages in front of its cluster buffer, about 24 ps each at SS,
+  to within half a stage. Padding stands only in front of clusters, where
+  a branch cannot be made longer without leaving its zone.
+
+Clock nets are estimated on M5 while the trees are built and are routed on
+M4 to M7 at the default width. The latency of each segment at SS after the
+tree is given in the table below (R10).
+
+==========================================  ===========
+Segment                                     ps at SS
+==========================================  ===========
+Pin to gate clock pin (trunk)               34
+Gate to spine buffer output                 60
+Arm repeater, each                          55 to 60
+Branch and cluster buffer                   25 to 50
+Delay stage, each                           24
+Local tree below the cluster buffer         90
+==========================================  ===========
 
 Inside the partition the tree starts at ``core_clk`` with a BUFx12 and has
 five levels of BUFx8 and BUFx12, with leaf clusters of at most 24 sinks

@@ -29,10 +29,10 @@ proc detach_macro_clocks {} {
 }
 
 # A macro clock pin loads as much as 50 flip-flops, so each macro gets a
-# buffer of its own beside its pins. The buffer hangs on the net one level
-# above the nearest leaf that the tree built from the pin's own clock net,
-# which puts the macro at about the leaves' latency.
-proc attach_macro_clocks {detached} {
+# buffer of its own beside its pins. The buffer hangs on the net the given
+# number of levels above the nearest leaf that the tree built from the
+# pin's own clock net, which puts the macro at about the leaves' latency.
+proc attach_macro_clocks {detached {levels 1}} {
   global clock_root_cell
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $clock_root_cell]
@@ -79,6 +79,11 @@ proc attach_macro_clocks {detached} {
       error "no leaf of $net_name found for $inst_name"
     }
     set parent [[[$best getInst] findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+      set upper [[$parent getFirstOutput] getInst]
+      if {[$upper findITerm A] eq "NULL"} break
+      set parent [[$upper findITerm A] getNet]
+    }
 
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$count]
     set output [odb::dbNet_create $block clknet_macro_$count]

@@ -5,7 +5,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scan.tcl]
+source [file join $flow_dir scan_order.tcl]
 source [file join $flow_dir clock.tcl]
+source [file join $flow_dir distribution.tcl]
 
 set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)
@@ -13,16 +15,6 @@ set_thread_count $::env(THREADS)
 
 read_db $out_dir/4_place.odb
 read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
-
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-
-stitch_scan_chains $out_dir/scan_chains.rpt
-
-# The last flop of a chain also feeds logic, so every output port gets a
-# buffer of its own.
-buffer_ports -outputs -buffer_cell $buffer_cell
 
 # ----------------------------------------------------------------------------
 # Constraints and wire models
@@ -50,34 +42,52 @@ set_wire_rc -clock -layer M5
 # One trunk buffer above the bank drives all six gates on one short net, so
 # that their arrivals differ only by the bank's width. Each partition branch
 # gets a buffer beside its gate, and the partition's clock pin is its only
-# sink. The tree builder then works only below the DIST and STAT gates and
-# on cfg_clk and tb_clk, and leaves the trunk and branches alone.
+# sink.
 set gates [gate_bank]
 lassign [gate_bank_centre $gates] bank_x bank_y
 insert_buffer -buffer_cell $clock_root_cell -net core_clk -location [list $bank_x [expr {$bank_y + 1.08}]] \
   -buffer_name clk_trunk -net_name clk_trunk
 
-set tree_nets {cfg_clk tb_clk}
-foreach gate $gates {
-  set inst [[ord::get_db_block] findInst $gate]
+foreach index {0 1 2 3} {
+  set inst [[ord::get_db_block] findInst u_gate_ch$index.u_icg]
   set net [[$inst findITerm GCLK] getNet]
   lassign [$inst getLocation] x y
-  if {[string match u_gate_ch* $gate]} {
-    insert_buffer -buffer_cell $clock_root_cell -net [$net getName] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 540}]]] \
-      -buffer_name clk_branch_[string range $gate 7 9] -net_name clk_branch_[string range $gate 7 9]
-  } else {
-    lappend tree_nets [$net getName]
-  }
+  insert_buffer -buffer_cell $clock_root_cell -net [$net getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 540}]]] \
+    -buffer_name clk_branch_ch$index -net_name clk_branch_ch$index
 }
 
+# DIST and STAT get the planned distribution of the specification, section
+# 9.3: a spine buffer, repeated arms to hubs in the bands and strips, and a
+# buffered branch to each cluster of about 120 sinks. The tree builder then
+# builds the local trees below the cluster buffers and the trees of cfg_clk
+# and tb_clk, and leaves everything above alone.
 set sram_clocks [detach_macro_clocks]
+lassign [build_distribution u_gate_dist.u_icg dist] dist_clusters dist_plan
+lassign [build_distribution u_gate_stat.u_icg stat] stat_clusters stat_plan
+write_file $out_dir/5_cts.distribution.rpt "[join [concat $dist_plan $stat_plan] \n]\n"
+set clusters [concat $dist_clusters $stat_clusters]
 
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+clock_tree_synthesis -clk_nets [concat $clusters {cfg_clk tb_clk}] \
+  -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -dont_use_dummy_load
 
-attach_macro_clocks $sram_clocks
+# SRAM buffers hang two levels above the nearest leaf, level with the
+# flip-flops below the local trees of three levels.
+attach_macro_clocks $sram_clocks 2
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The chains are stitched below the finished trees, in the order of their
+# leaves (scan_order.tcl).
+stitch_scan_chains $out_dir/scan_chains.rpt
+
+# The last flop of a chain also feeds logic, and a scan input may reach a
+# flop or a partition pin directly, so every port gets a buffer of its own.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -87,33 +97,25 @@ estimate_parasitics -placement
 # Balance
 # ----------------------------------------------------------------------------
 
-# The four partition branches are matched to the latest of them first.
-set branches {}
-foreach index {0 1 2 3} {
-  lappend branches [pin_latency_named u_ch$index/core_clk SS]
-}
-set latest [tcl::mathfunc::max {*}$branches]
-foreach index {0 1 2 3} {
-  balance_clock_root u_gate_ch$index.u_icg $latest SS [list pin_latency_named u_ch$index/core_clk]
-}
-
-# The partitions hold most of the core flip-flops, so their mean latency
-# (branch arrival plus the partition's own tree) is the first target. The
-# DIST tree spans the die and may come in later, and then it sets the
-# target. Every other tree, the branches included, is delayed to it by
-# buffers at its root.
+# Every cluster is matched to the latest of the clusters and the partitions'
+# unpadded latency (branch arrival plus the partition's own tree). The
+# partition branches, cfg_clk and tb_clk are then delayed to the same
+# target by buffers at their roots.
 set chan_latency [string trim [read_file $chan_dir/mlse_chan_latency_SS.txt]]
-set target [partition_clock_latency $chan_latency SS]
-foreach root {u_gate_dist.u_icg u_gate_stat.u_icg} {
-  set target [expr {max($target, [group_mean $root SS])}]
+set partition_latency {}
+foreach index {0 1 2 3} {
+  lappend partition_latency [expr {[pin_latency_named u_ch$index/core_clk SS] + $chan_latency}]
 }
-puts [format "Target mean latency at SS: %.1f ps" $target]
+set target [tcl::mathfunc::max {*}$partition_latency]
+set pads [match_clusters $clusters $target SS]
+set target [tcl::mathfunc::max $target {*}[dict values [cluster_means $clusters SS]]]
+puts [format "Target mean latency at SS: %.1f ps, %d cluster delay buffers" $target $pads]
 
 foreach index {0 1 2 3} {
   balance_clock_root u_gate_ch$index.u_icg [expr {$target - $chan_latency}] SS \
     [list pin_latency_named u_ch$index/core_clk]
 }
-foreach root {u_gate_dist.u_icg u_gate_stat.u_icg cfg_clk tb_clk} {
+foreach root {cfg_clk tb_clk} {
   balance_clock_root $root $target SS [list group_mean $root]
 }
 report_clock_groups $chan_latency SS $out_dir/5_cts.balance.rpt

@@ -128,11 +128,15 @@ foreach name $banks index {0 1} {
 # ----------------------------------------------------------------------------
 
 # The SRAM pins escape on M4 from their vertical edges, so the rows stop
-# 4.32 um short of those edges, as in the partition.
+# 4.32 um short of those edges, as in the partition. Above and below a
+# macro the power grid's straps end at its 1.08 um halo, and a rail that
+# lies on the halo's edge gets no strap. The rows keep one row more away,
+# so that both rails of every row are strapped.
 set macro_halo   1.08
 set macro_halo_x 4.32
+set macro_halo_y 1.35
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo_x -halo_width_y $macro_halo
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # ----------------------------------------------------------------------------
 # Gate bank

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir clock.tcl]
 
 set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)
@@ -35,6 +36,8 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $out_dir/5_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_groute_before_repair
+set chan_latency [string trim [read_file $chan_dir/mlse_chan_latency_SS.txt]]
+report_clock_groups $chan_latency SS $out_dir/5_groute.balance.rpt
 
 # ----------------------------------------------------------------------------
 # Repair with routed wires
@@ -47,13 +50,13 @@ global_route -end_incremental -congestion_report_file $out_dir/5_groute_congesti
 
 # repair_timing reroutes incrementally by itself. On the top that once
 # stopped with GRT-0229, so a failure is reported and the stage goes on with
-# the design repair alone. Hold was repaired after the tree. Here it found
-# 1,296 endpoints (scan paths between the DIST and STAT trees, -255 ps), and
-# its repair ran for over 20 minutes without an end, so hold is left to a
-# repair on the routed database.
+# the design repair alone. Hold is repaired here on the routed wires, with
+# the scan chains ordered by leaf, and its last misses on the routed
+# database (eco.tcl).
 estimate_parasitics -global_routing
 if {[catch {
   repair_timing -setup -skip_last_gasp -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 } message]} {
   puts "Warning: timing repair after global route stopped: $message"
 }

@@ -38,6 +38,101 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1 \
   -timing_driven -routability_driven
 
 # ----------------------------------------------------------------------------
+# Port and SRAM read registers
+# ----------------------------------------------------------------------------
+
+# The placer pulls a port register towards its fan-out, and the port's
+# budget then goes on the wire to it (R09: smp_valid to the ingress valid
+# register). Every flop that a port meets directly or through one or two
+# gates of its own is moved beside its pin with those gates, and the
+# histogram read register beside the banks, whose read path is short of a
+# full cycle.
+proc move_beside {inst x y} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# The cells from a port to its register, through at most two gates that
+# drive nothing else, or nothing when the port meets no register so.
+proc port_register_path {port} {
+  set net  [$port getNet]
+  set path {}
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      return {}
+    }
+    set inst   [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return {}
+    }
+    lappend path $inst
+    if {[$master isSequential]} {
+      return $path
+    }
+    if {[$port getIoType] ne "INPUT"} {
+      return {}
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    if {[llength $outputs] != 1} {
+      return {}
+    }
+    set net [lindex $outputs 0]
+  }
+  return {}
+}
+
+proc hold_port_registers {} {
+  set moved 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match scan_* [$port getName]]} continue
+    lassign [pin_center $port] x y
+    foreach inst [port_register_path $port] {
+      move_beside $inst $x $y
+      incr moved
+    }
+  }
+  puts "Moved $moved port register cells beside their pins"
+}
+
+proc hold_beside_macros {pattern macro_pattern} {
+  set block  [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![string match $macro_pattern [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend xs [$box xMin]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {[tcl::mathfunc::min {*}$xs] - [ord::microns_to_dbu 6.0]}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    move_beside $inst $x $y
+    incr moved
+  }
+  puts "Moved $moved registers beside $macro_pattern"
+}
+
+hold_port_registers
+hold_beside_macros {hist_rd_data*_reg} fakeram_256x64
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

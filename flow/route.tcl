@@ -30,6 +30,11 @@ while {[check_antennas] && $antenna_rounds < 3 && [repair_antennas]} {
 check_antennas -report_file $out_dir/5_route_antennas.rpt
 write_db $out_dir/5_route.odb
 
+# The top is filled after its repair on the routed database (eco.tcl).
+if {[info exists ::env(ROUTE_ONLY)]} {
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Fill and checks
 # ----------------------------------------------------------------------------

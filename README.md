@@ -25,7 +25,7 @@ parasitics.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | bench `+test=workload`, R08, c4bb326 | met |
-| Latency, sample to flags | constant, at most 400 cycles | N = 264 (minimum 251 at E = 8) | specification 4.4 | met |
+| Latency, sample to flags | constant, at most 400 cycles | N = 328 (minimum 315 at E = 8) | specification 4.4 | met |
 | Setup and hold, mlse_chan | closed in both modes | setup +102 ps, hold +7.0 ps (FF) | R08, c4bb326 | met |
 | Setup, amakihi_top | closed in both modes | -32.6 ps func (12 endpoints, SRAM read to host data) | R09, ca0e313 | open |
 | Hold, amakihi_top | closed in both modes | -161 ps at FF, 914 endpoints, scan paths | R09, ca0e313 | open |
@@ -46,7 +46,15 @@ parasitics.
 
 The RTL is frozen at commit 2f315b5, the last commit that changed `rtl/`.
 Since then every RTL change needs a reason from a report, a review or a
-failing test, and is listed here. None has been made.
+failing test, and is listed here.
+
+| Change | Files | Reason |
+|---|---|---|
+| Engine wait bound 16 to 64 cycles, N = 256 + 64 + E (328 at E = 8). The input contract counts every payload row that a link loss leaves missing as a beat at its latest due cycle (specification 2.6, 3.6, 4.4). | `rtl/amakihi_pkg.sv` | `link_losses` (in the `contract` run): link losses close together after dense runs made blocks wait up to 21 cycles and raised 4 overruns within the contract |
+| A STOP written during the start preamble is held and taken at its end, a START written during a stop sequence is held until it ends, and START with STOP in IDLE starts and stops. | `rtl/clock_control.sv` | `preamble_stop`: "STATUS never reached IDLE with BANKS_FINAL after a STOP 10 cycles after START" |
+| Strobes seen in STARTING and STOPPING open intervals with their own swaps, a strobe at the closing edge delays the close, and the START labels its bank at h+4. | `rtl/clock_control.sv`, `rtl/timebase.sv`, `rtl/amakihi_top.sv` | `edge_strobes`: "start strobe raised -5.6 ns after the START handshake opened no interval" |
+| The strobe toggle is cleared after a tb reset inside a four-phase handshake with the cfg_clk edge detector, and the tb reset minimum is 2 pin cycles. | `rtl/timebase.sv` | `tb_reset_phase`: "tb reset of 7.0 ns at phase 0.5 ns made INTERVAL 4 from 3" |
+| A core reset drops the start-time sample of the START it abandons. | `rtl/timebase.sv` | `start_sample_reset`: "INTERVAL_TIME 00a6000011ca after a core reset abandoned its START, was 00a600000d1f" |
 
 ## Repository
 
@@ -96,31 +104,54 @@ kept between sessions or removed at will.
 These were found by simulation, by the sign-off runs or by reading the design,
 and are not yet fixed or tested.
 
-- Six mutants survive the bench (the bars of 85% and 70% are met): a beat
-  counter's carry past 196,608 beats in one interval, the statistics drain
-  done flag, the STAT clock gate's test enable stuck at 1, the abandoned
-  histogram read path of the host registers, an engine's first-symbol clear,
-  and two reorder tag-write conditions (partition 2 valid, tag entry epoch).
-  Each needs a longer or more targeted case.
+- Three control mutants survive at the top, and no input can show them
+  (specification, section 10.3): the HIST_STALE term of the histogram read
+  issue, the clear of an engine's first-symbol flags, and the valid of
+  partition 2's tag write. The mutant check counts them as survivors because
+  its proof does not finish on the top level.
 - The reorder tag holds a count of completed words per block, so a withheld
-  word followed by a later word of the same block would read as present.
-  Engines return words in order, which the design relies on.
-- Two link losses close together can make a block wait 17 to 20 cycles for
-  its engine, which raises OVERRUN although the input contract holds. No word
-  misses its read time in the cases that show it.
+  word followed by a later word of the same block would read as present. The
+  design relies on each engine returning its words in order. The
+  testbench's reorder SRAM model asserts this on every write in every run
+  (specification, section 10.2), but no formal proof is made.
+- The input contract counts every payload row that a link loss leaves
+  missing as a beat at its latest due cycle, which bounds the engine wait at
+  64 cycles. Under the two rules of the plan alone the wait has no bound,
+  since a part-filled block holds an engine as long as a full one. A lane on
+  the 425/512 pattern that comes back at once after a link loss can break the
+  third rule in a window. The model self-test shows no engine wait in that
+  case, but no proof covers it.
 - The statistics take at most five events from a beat (specification 6.2).
   In bursty traffic the middle errors of bursts longer than two are counted as
   dropped; at a symbol error rate of 1e-2 with isolated errors 38% of events
   are dropped. Totals stay exact.
-- A STOP written during the 24-cycle start preamble is ignored, and strobes
-  during the start and stop sequences are ignored.
-- The timebase reset is kept from creating an interval edge by the relative
-  delay of two synchronizers, which the crossing check does not judge.
-- A core reset does not cancel a start-time sample in flight, which can load
-  INTERVAL_TIME for the abandoned measurement.
-- Counter upper halves above 2^32 were never reached in simulation.
-- The model does not cover resets, the host interface, clock control or the
-  timebase; those runs take their expected values from the specification.
+- A cfg reset drops the start-time request in mid-handshake, so a START
+  right after a cfg reset can take the old request's late acknowledge and a
+  start time a few tb_clk cycles early. After a very short tb reset the
+  tb_clk side can re-sample while the cfg_clk side loads, with about one
+  tb_clk cycle of margin.
+- No strobe is captured during a timebase reset's clear handshake, which
+  ends by the later of 11 tb_clk cycles after the internal reset rises and 5
+  after it falls (specification 8.5).
+- Only a histogram word is taken across 2^32 in simulation, by a preload of
+  the bank's SRAM model. The flip-flop counters of STAT are not, and the
+  interval's beat count stops at 200,000 beats, below the carry out of its
+  first 6-bit block at 2^18.
+- The model leaves out resets, the host interface, clock control and the
+  timebase, so the runs reset_access, swaps, stopstart, stat_stopped, resets
+  and host, and the counter and event checks of counters and contract, take
+  their expected values from the specification, which lists the source of
+  every run in section 10.1.
+- The testbench carries its own models of the two SRAM macros
+  (`tb/macro_models.sv`), with the behaviour of `rtl/macros`, to check the
+  return order and to preload a histogram word, so a change to `rtl/macros`
+  must be made in both.
+- A TARGET write that arrives in the last cycle with STAT_CLOCKED set is
+  answered OKAY, but STAT takes it only when it next runs, and TARGET reads
+  the old value until then (ports and registers, section 7).
+- The bench takes at most 12 runs, so the later cases run after the test of
+  an existing run (a run may name several tests), and several of them are
+  timed from N.
 - The DIST clock tree spans the die and spreads over 144 ps after the tree
   and 305 ps in the routed layout, with one leaf driven at a 381 ps slew.
   It sets the insertion (701 ps), block skew and port-register skew misses.
