@@ -378,6 +378,20 @@ define gds_picture
 endef
 
 .PHONY: routed-pictures
+# Clock network of the routed top, and the IR maps of both rails from the
+# last complete sign-off run of the top (build/signoff/amakihi_top/ir).
+.PHONY: clock-picture ir-pictures
+clock-picture: $(TOP)/6_final.odb
+	env DB=$(TOP)/6_final.odb OUT=$(TOP)/6_final.clock $(OPENROAD) scripts/dump_clock_tree.tcl > $(TOP)/clock_picture.log 2>&1
+	klayout -zz -r scripts/clock_picture.py -rd tree=$(TOP)/6_final.clock -rd out=runs/top_clock_tree.png -rd width=1600
+
+IR_DIR ?= $(BUILD)/signoff/amakihi_top/ir
+ir-pictures: clock-picture
+	for rail in VDD VSS; do \
+	  klayout -zz -r scripts/ir_picture.py -rd voltages=$(IR_DIR)/$$rail.voltage.csv -rd boxes=$(TOP)/6_final.clock \
+	    -rd out=runs/top_ir_$$rail.png -rd width=1600 -rd maximum=1.5 || exit 1; \
+	done
+
 routed-pictures: $(CHAN)/6_final.gds $(TOP)/6_final.gds
 	$(call gds_picture,chan,M3$(comma)M4$(comma)M5,400,900)
 	$(call gds_picture,top,M4$(comma)M5$(comma)M6$(comma)M7,1200,620)

@@ -1040,6 +1040,21 @@ and Registers*, section 5.2.
 9 Floorplan and Clocking Plan
 =============================
 
+The requirements estimate 24,000 cells per partition and 14,000 for the
+top's own logic. The planned size is the measured one at E = 8, the least
+engine count for the lane (section 2.6), as given in the table below. One
+engine synthesizes to 4,573 cells, so the eight engines alone take about
+36,600 cells, about 80% of the partition (R01). The design is neither
+padded nor cut to meet the estimates.
+
+==========================  ==========  ==================================
+Level                       Estimate    Planned (first synthesis, R01)
+==========================  ==========  ==================================
+``mlse_chan``               24,000      47,828
+``amakihi_top``, own logic  14,000      22,928
+Placed cells, whole block   --          224,935 (R09)
+==========================  ==========  ==================================
+
 9.1 Partition
 -------------
 
@@ -1142,12 +1157,13 @@ partitions, from the sample pins in the west to the reorder SRAMs in the
 east, so a tree grown from the gate alone spreads over 150 ps or more. Their
 distribution is therefore laid out from the floorplan, as follows.
 
-* Spine. The gate drives one BUFx12 in the bank.
+* Spine. The gate drives one BUFx24 in the bank.
 * Arms. The spine buffer drives up to six arms: two along the north band
   (west and east of the bank), one down the west strip, one down the
   channel nearest the east clusters, and two (west and east) down the
   channel nearest their clusters and along the south band. An arm is a
-  chain of BUFx12 repeaters at most 90 um apart and ends in a hub buffer.
+  chain of BUFx16f repeaters at most 90 um apart and ends in a BUFx24 hub
+  buffer, which drives up to ten branches.
 * Clusters. The sinks of each zone (north band, south band, west strip,
   east strip, each channel between partitions) are grouped into clusters
   of about 120 sinks and at most about 60 um across. Each cluster has a
@@ -1189,11 +1205,21 @@ M6.
 --------------
 
 The partition has M2 rails and M5 and M6 straps, with its supply pins on M6.
-The top adds M5 and M6 straps over its own areas, M7 straps at a 10.8 um pitch
-over everything, and M8 and M9 straps at a 21.6 um pitch that carry power
+The top adds M5 and M6 straps over its own areas, M7 straps at a 5.4 um pitch
+over everything, and M8 and M9 straps at a 10.8 um pitch that carry power
 only, with the top's supply pins on M9. The static drop limit of 3% is shared
-as 2% inside the partition and 1% in the top. For the analysis each 128x64
-SRAM draws 1.2 mW and each 256x64 SRAM 1.5 mW.
+as 2% inside the partition and 1% in the top. The sign-off power analysis of
+R09 gave each SRAM about 4.2 mW (6.6 mA) on the nominal workload.
+
+Each partition draws about 46 mA at SS through its M6 pins. With M7 at
+10.8 um and M8 and M9 at 21.6 um the drop at the partition pins reached
+1.33% of the supply (R09), so the upper three layers are twice as dense.
+The SRAM rails are M4 bars under the core M5 straps, which cross an 8.36 um
+wide SRAM only once or twice, so every SRAM has M5 straps of its own at a
+1.08 um pitch, joined to its M4 rails and to the core M6 straps. The core
+straps end at the 1.08 um halo around each macro, and the rail that lies on
+the halo's edge is then fed only along its own length (9.3% VSS drop in
+R09), so the rows above and below a macro stop one row short of that rail.
 
 9.5 Scan chains
 ---------------

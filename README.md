@@ -42,6 +42,17 @@ parasitics.
 | Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.3% lines, 98.7% branches; 27 of 30, 16 of 20 | CI, 9f475cb | met |
 | Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, R09 | met |
 
+## Size
+
+The requirements estimate 24,000 cells per partition and 14,000 for the
+top's own logic. At E = 8, the least engine count for the lane, the eight
+engines alone take about 36,600 cells (R01), so the planned size is the
+measured one: 47,828 cells per partition and 22,928 in the top's own logic
+at first synthesis, 224,935 placed cells in the whole block (R09). The
+locked ceilings (48,000 and 28,000 planned, 72,000 and 42,000 at most) hold
+them; the partition synthesizes to 48,356 cells after the changes below
+(44,750 without buffers and ties, sign-off of commit 4ba6a91).
+
 ## RTL freeze
 
 The RTL is frozen at commit 2f315b5, the last commit that changed `rtl/`.
