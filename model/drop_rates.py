@@ -236,6 +236,8 @@ def main():
         print("burst lengths at noise %d: %d bursts, symbol error rate %.3g, mean %.3f"
               % (BURST_NOISE, bursts, seen_rate, mean))
         print("  " + "  ".join("%d:%.4g" % (k, lengths[k] / bursts) for k in sorted(lengths)))
+        same = dict(lengths) == channel.BURST_LENGTHS
+        print("  %s channel.BURST_LENGTHS, which the test cases use" % ("equal to" if same else "differs from"))
 
         chunk = options.beats // options.chunks
         jobs = []

@@ -49,6 +49,7 @@ class Case:
     error_rate: tuple = (0, 1)
     bursts: tuple = ()
     positions: tuple = ()
+    runs: tuple = ()
     adapt: bool = False
     mu: int = 2
     start_targets: list = None
@@ -124,6 +125,34 @@ def spaced(every, first=20, symbol=7):
     return tuple((beat, (symbol + 5 * beat) % 31) for beat in range(first, 100000, every))
 
 
+def error_runs(beats, every, seed, quiet_tail=4):
+    """Bursts with the channel's lengths, one symbol in every in error on average.
+
+    Clean runs are geometric and at least one symbol long, so bursts never touch.
+    """
+    draw = channel.Xorshift32(seed)
+    lengths = sorted(channel.BURST_LENGTHS.items())
+    total = sum(count for _, count in lengths)
+    mean = sum(length * count for length, count in lengths) / total
+    start = round(mean * (every - 1))
+    limit = (beats - quiet_tail) * channel.SYMBOLS
+    runs = []
+    symbol = 0
+    while True:
+        symbol += 1
+        while not draw.chance(1, start):
+            symbol += 1
+        pick = draw.below(total)
+        for length, count in lengths:
+            if pick < count:
+                break
+            pick -= count
+        if symbol + length > limit:
+            return tuple(runs)
+        runs.append((symbol, length))
+        symbol += length
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -176,6 +205,10 @@ def cases():
              bursts=((300, 3, 32), (600, 2, 32), (900, 1, 32)), seed=24),
         Case("looped", LOOP_BEATS, five_in_six_looped, noise=0, looped=True, seed=25),
         Case("stopstart", 300, channel.gaps_five_in_six, noise=0, stop_in_gap=True, seed=22),
+        Case("ser1e3_isolated", 8000, channel.gaps_nominal, error_rate=(1, 1000), seed=26),
+        Case("ser1e3_bursts", 4000, channel.gaps_nominal, runs=error_runs(4000, 1000, 0x1E3), seed=27),
+        Case("ser1e2_isolated", 2000, channel.gaps_nominal, error_rate=(1, 100), seed=28),
+        Case("ser1e2_bursts", 2000, channel.gaps_nominal, runs=error_runs(2000, 100, 0x1E2), seed=29),
     ]
 
 
@@ -186,7 +219,7 @@ def cases():
 def run(case):
     link = case.channel or channel.Channel(noise=case.noise, seed=case.seed)
     stimulus = channel.Stimulus(case.pattern, link, seed=0x1000 + case.seed)
-    levels, words = stimulus.beats(case.beats, case.error_rate, case.bursts, case.positions)
+    levels, words = stimulus.beats(case.beats, case.error_rate, case.bursts, case.positions, case.runs)
     if case.looped:
         words = looped_words(case, link, levels)
     gaps = case.gaps(case.beats)

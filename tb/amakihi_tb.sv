@@ -1621,6 +1621,35 @@ module amakihi_tb;
       fail("full_bursts: lock was lost in a run of three bad beats");
     if (case_ok && bank_hist[127] < 2)
       fail($sformatf("full_bursts: burst bin 127 is %0d, two bursts reach 64 symbols", bank_hist[127]));
+
+    // The bench allows twelve runs, so the error-rate cases run here too
+    test_drop_rates();
+  endtask
+
+  // ==========================================================================
+  // Tests: dropped events against the symbol error rate
+  // ==========================================================================
+
+  // Each case injects errors at a set rate, isolated or in 1+aD bursts. The
+  // model's DROPPED is checked with the other registers; at 1e-3 the bench
+  // also requires that nothing was dropped.
+  task automatic check_drop_rate(input string name, input bit none_dropped);
+    longint offered;
+    run_case(name);
+    if (!case_ok)
+      return;
+    offered = hist_sum(0, 255) + longint'(bank_dropped);
+    $display("%s: %0d symbol errors, %0d events, %0d dropped, fraction %0.4f", name,
+             bank_symbol_errors, offered, bank_dropped, real'(bank_dropped) / real'(offered));
+    if (none_dropped && bank_dropped != 0)
+      fail($sformatf("%s: %0d events dropped at a symbol error rate of 1e-3", name, bank_dropped));
+  endtask
+
+  task automatic test_drop_rates();
+    check_drop_rate("ser1e3_isolated", 1'b1);
+    check_drop_rate("ser1e3_bursts", 1'b1);
+    check_drop_rate("ser1e2_isolated", 1'b0);
+    check_drop_rate("ser1e2_bursts", 1'b0);
   endtask
 
   // ==========================================================================
@@ -2729,9 +2758,17 @@ module amakihi_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "drop_rates") begin
+      test_drop_rates();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     case (test_name)
       "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart",
-      "contract", "stat_stopped", "resets", "prbs", "counters", "host": ;
+      "contract", "stat_stopped", "resets", "prbs", "counters", "host", "drop_rates": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1'b1;

@@ -16,6 +16,11 @@ LEVELS = (-21, -7, 7, 21)
 HISTORY_LEVELS = (-10, -4, 4, 10)
 
 
+# Lengths of the decision-error bursts of the default channel at noise 2, as
+# counted by model/drop_rates.py over 6.72 million decided symbols
+BURST_LENGTHS = {1: 33827, 2: 8771, 3: 2522, 4: 598, 5: 166, 6: 44, 7: 11, 8: 2}
+
+
 def default_targets():
     return [CENTRE + LEVELS[c] + HISTORY_LEVELS[p] for p in range(4) for c in range(4)]
 
@@ -108,15 +113,17 @@ class Stimulus:
         self.seed = seed
         self.random = Xorshift32(seed ^ 0xA5A5A5A5)
 
-    def beats(self, count, error_rate=(0, 1), bursts=(), positions=(), quiet_tail=4):
+    def beats(self, count, error_rate=(0, 1), bursts=(), positions=(), runs=(), quiet_tail=4):
         """Return (sent levels per beat, sample words).
 
         error_rate is the fraction of symbols replaced by another level.
         bursts is a list of (first beat, beat count, errors per beat) that
         corrupt whole beats, to lose lock or overload the statistics.
         positions lists (beat, symbol) pairs moved to the next level up,
-        which is always exactly one bit error. Random errors stay out of the
-        last quiet_tail beats, so no burst is still open when the stream ends.
+        which is always exactly one bit error. runs lists (symbol, length)
+        error events of a 1+aD target, one level off with alternating sign.
+        Random errors stay out of the last quiet_tail beats, so no burst is
+        still open when the stream ends.
         """
         reference = prbs.symbol_stream(self.pattern, count * SYMBOLS, self.seed)
         sent = list(reference)
@@ -136,6 +143,13 @@ class Stimulus:
         for beat, s in positions:
             n = beat * SYMBOLS + s
             sent[n] = (reference[n] + 1) % 4
+        for first, length in runs:
+            sign = 1 if self.random.below(2) else -1
+            for n in range(first, first + length):
+                offset = sign if (n - first) % 2 == 0 else -sign
+                if not 0 <= reference[n] + offset <= 3:
+                    offset = -offset
+                sent[n] = reference[n] + offset
         samples = self.channel.samples(sent)
         levels = [sent[b * SYMBOLS:(b + 1) * SYMBOLS] for b in range(count)]
         words = [pack_beat(samples[b * SYMBOLS:(b + 1) * SYMBOLS]) for b in range(count)]
