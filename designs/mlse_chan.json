@@ -52,6 +52,7 @@
       "rtl/stat_counters.sv",
       "rtl/stat_events.sv",
       "rtl/stat_flush.sv",
+      "rtl/stat_queue.sv",
       "rtl/statistics.sv",
       "rtl/sync_cell.sv",
       "rtl/timebase.sv",

@@ -15,6 +15,7 @@ from multiprocessing import Pool
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from amakihi import channel, engine, prbs  # noqa: E402
+from amakihi import stats  # noqa: E402
 from amakihi.stats import Statistics  # noqa: E402
 
 RATES = (1e-5, 1e-4, 1e-3, 1e-2)
@@ -106,18 +107,6 @@ def run(job):
     draw = random.Random(seed)
     errors = isolated_errors(draw, rate) if kind == "isolated" else burst_errors(draw, rate, lengths)
     statistics = Statistics()
-    refused = [0]
-
-    # Drops at the beat are told apart from those of a full queue
-    cycle_stream = statistics.stream.cycle
-
-    def counted(*args):
-        bundle, drops, symbol_errors, bit_errors = cycle_stream(*args)
-        refused[0] += drops
-        return bundle, drops, symbol_errors, bit_errors
-
-    statistics.stream.cycle = counted
-
     gaps = channel.gaps_nominal(beats)
     first, length = next(errors)
     sign = 1 if draw.random() < 0.5 else -1
@@ -181,8 +170,6 @@ def run(job):
         "errors": bank.symbol_errors,
         "offered": stored + bank.dropped,
         "dropped": bank.dropped,
-        "beat_drops": refused[0],
-        "queue_drops": bank.dropped - refused[0],
         "worst_beat": worst_beat,
         "carrying": carrying,
         "occasions": occasions,
@@ -227,7 +214,14 @@ def main():
     parser.add_argument("--blocks", type=int, default=3000, help="engine blocks in each of the streams that give burst lengths")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rates", type=float, nargs="*", default=list(RATES))
+    parser.add_argument("--slots", type=int, default=stats.QUEUE_DEPTH, help="beat slots of the queue")
+    parser.add_argument("--events", type=int, default=stats.EVENT_DEPTH, help="places of the event queue")
     options = parser.parse_args()
+
+    # The workers are forked after this, so they see the sizes asked for
+    stats.QUEUE_DEPTH = options.slots
+    stats.EVENT_DEPTH = options.events
+    print("queue of %d beats and %d events" % (stats.QUEUE_DEPTH, stats.EVENT_DEPTH))
 
     with Pool(options.jobs) as pool:
         lengths, seen_rate = burst_lengths(pool, options.blocks)
@@ -249,9 +243,9 @@ def main():
         results = pool.map(run, jobs)
 
     print()
-    print("%-7s %-8s %9s %8s %9s %8s %7s %7s %7s %10s %21s %5s" % (
-        "rate", "errors", "beats", "sym err", "offered", "dropped", "at beat", "queue",
-        "beats", "fraction", "95% interval", "worst"))
+    print("%-7s %-8s %9s %8s %9s %8s %7s %10s %21s %5s" % (
+        "rate", "errors", "beats", "sym err", "offered", "dropped", "beats", "fraction",
+        "95% interval", "worst"))
     for index in range(0, len(jobs), options.chunks):
         rate, kind = jobs[index][0], jobs[index][1]
         parts = results[index:index + options.chunks]
@@ -259,10 +253,9 @@ def main():
         worst = max(p["worst_beat"] for p in parts)
         fraction = total["dropped"] / total["offered"]
         lower, upper = interval(parts)
-        print("%-7.0e %-8s %9d %8d %9d %8d %7d %7d %7d %10.2e %21s %5d" % (
+        print("%-7.2g %-8s %9d %8d %9d %8d %7d %10.2e %21s %5d" % (
             rate, kind, total["beats"], total["errors"], total["offered"], total["dropped"],
-            total["beat_drops"], total["queue_drops"], total["occasions"], fraction,
-            "%.2e .. %.2e" % (lower, upper), worst))
+            total["occasions"], fraction, "%.2e .. %.2e" % (lower, upper), worst))
 
 
 if __name__ == "__main__":

@@ -190,21 +190,46 @@ class StatisticsTest(unittest.TestCase):
     def test_burst_across_beats(self):
         stream = EventStream()
         sent, decided, bits = self.beat([30, 31])
-        first, drops, count, _ = stream.cycle(True, False, sent, decided, bits)
-        self.assertEqual((len(first), drops, count), (1, 0, 2))
+        events, codeword, count, _ = stream.cycle(True, False, sent, decided, bits)
+        # No gap before the first error after a restart
+        self.assertEqual((events, codeword, count), ([1, 1], None, 2))
         sent, decided, bits = self.beat([0, 1, 2, 20])
-        bundle, drops, _, _ = stream.cycle(True, False, sent, decided, bits)
-        # First and last error share a bin, burst of five, gap of 17 clean symbols
-        self.assertEqual(bundle, [(1, 2), (64 + 4, 1), (128 + 4, 1)])
-        self.assertEqual(drops, 3)
+        events, _, _, _ = stream.cycle(True, False, sent, decided, bits)
+        # Burst of five ending at symbol 3, gap of 17 clean symbols, burst of one
+        self.assertEqual(events, [1, 1, 1, 64 + 4, 128 + 4, 1, 64 + 0])
+
+    def test_resync_burst_first(self):
+        stream = EventStream()
+        sent, decided, bits = self.beat([29, 30, 31])
+        stream.cycle(True, False, sent, decided, bits)
+        sent, decided, bits = self.beat([5])
+        events, _, _, _ = stream.cycle(True, True, sent, decided, bits)
+        # The resync closes the burst of three, and the stream starts afresh
+        self.assertEqual(events, [64 + 2, 1, 64 + 0])
 
     def test_codeword(self):
         stream = EventStream()
-        bundles = []
+        codewords = []
         for b in range(85):
             sent, decided, bits = self.beat([0] if b == 0 else [])
-            bundles.append(stream.cycle(True, False, sent, decided, bits)[0])
-        self.assertEqual(bundles[-1][-1], (192 + 1, 1))
+            codewords.append(stream.cycle(True, False, sent, decided, bits)[1])
+        self.assertEqual(codewords[:84], [None] * 84)
+        self.assertEqual(codewords[84], 192 + 1)
+
+    def test_walk_timing(self):
+        # Five events of one beat: the walk starts a cycle after the push,
+        # each step waits a cycle in the step register, and reads pair two
+        # at a time in every four cycles
+        statistics = Statistics()
+        sent, decided, bits = self.beat([0, 10])
+        taken = []
+        for cycle in range(16):
+            before = sum(statistics.bank.histogram)
+            statistics.step(cycle, cycle == 0, False, sent, decided, bits)
+            if sum(statistics.bank.histogram) != before:
+                taken.append(cycle)
+        self.assertEqual(taken, [3, 4, 7, 8, 11])
+        self.assertTrue(statistics.idle())
 
     def test_queue_drops(self):
         # Each beat has two errors, two burst ends and two gaps, except that

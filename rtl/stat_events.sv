@@ -1,6 +1,6 @@
 // ============================================================================
 // stat_events.sv
-// Per-beat error events, stream state and popcounts
+// Beat stream state, queue entries and popcounts
 // ============================================================================
 
 module stat_events (
@@ -14,21 +14,23 @@ module stat_events (
   input  logic        st_resync,
   input  logic        beat_bank,
   input  logic        queue_full,
+  input  logic        codeword_full,
   output logic        beat_present,
+  output logic        entry_push,
+  output logic        entry_beat,
+  output logic [63:0] entry_tx,
+  output logic [63:0] entry_dec,
+  output logic [1:0]  entry_previous,
+  output logic        entry_carry,
+  output logic        entry_resync,
+  output logic [6:0]  entry_burst_length,
+  output logic        entry_gap_valid,
+  output logic [5:0]  entry_gap_length,
+  output logic [31:0] entry_places,
+  output logic        codeword_push,
+  output logic [5:0]  codeword_bin,
   output logic        event_valid,
   output logic        event_bank,
-  output logic        bundle_valid,
-  output logic        first_valid,
-  output logic        first_double,
-  output logic [5:0]  first_bin,
-  output logic        last_valid,
-  output logic [5:0]  last_bin,
-  output logic        burst_valid,
-  output logic [5:0]  burst_bin,
-  output logic        gap_valid,
-  output logic [5:0]  gap_bin,
-  output logic        codeword_valid,
-  output logic [5:0]  codeword_bin,
   output logic        count_valid,
   output logic        count_bank,
   output logic        count_beat,
@@ -229,7 +231,6 @@ module stat_events (
 
   logic [31:0] rise_one_hot;
   logic [31:0] fall_one_hot;
-  logic [31:0] first_one_hot;
   logic [31:0] last_one_hot;
   logic [31:0] top_clean_one_hot;
   logic [4:0]  rise_first;
@@ -240,11 +241,9 @@ module stat_events (
   logic        fall_any;
   logic        error_any;
   logic        error_all;
-  logic        error_two;
 
   assign rise_one_hot      = lowest_one(rise);
   assign fall_one_hot      = lowest_one(fall);
-  assign first_one_hot     = error[0] ? 32'd1 : rise_one_hot;
   assign last_one_hot      = reverse(lowest_one(reverse(error)));
   assign top_clean_one_hot = reverse(lowest_one(reverse(~error)));
   assign rise_first        = encode(rise_one_hot);
@@ -255,35 +254,12 @@ module stat_events (
   assign fall_any          = |fall;
   assign error_any         = |error;
   assign error_all         = &error;
-  assign error_two         = first_one_hot != last_one_hot;
-
-  // --------------------------------------------------------------------------
-  // Error bins of the first and last error
-  // --------------------------------------------------------------------------
-
-  logic [31:0][5:0] symbol_bin;
-  logic [5:0]       first_bin_beat;
-  logic [5:0]       last_bin_beat;
-
-  always_comb begin
-    symbol_bin[0] = {tx_in, beat_tx[1:0], beat_dec[1:0]};
-    for (int s = 1; s < 32; s++) begin
-      symbol_bin[s] = {beat_tx[2*s-1 -: 2], beat_tx[2*s +: 2], beat_dec[2*s +: 2]};
-    end
-    first_bin_beat = '0;
-    last_bin_beat  = '0;
-    for (int s = 0; s < 32; s++) begin
-      first_bin_beat = first_bin_beat | ({6{first_one_hot[s]}} & symbol_bin[s]);
-      last_bin_beat  = last_bin_beat | ({6{last_one_hot[s]}} & symbol_bin[s]);
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Burst and gap lengths
   // --------------------------------------------------------------------------
 
   logic [6:0]  burst_length_beat;
-  logic        burst_beat;
   logic        gap_beat;
   logic [5:0]  gap_low_sum;
   logic        gap_carry;
@@ -294,7 +270,7 @@ module stat_events (
   logic [4:0]  gap_inside;
   logic [5:0]  gap_length_beat;
 
-  // A resync closes the running burst ahead of the beat, so it takes the burst slot
+  // A resync closes the running burst ahead of the beat, as its first burst event
   always_comb begin
     if (resync_burst) begin
       burst_length_beat = run_length;
@@ -305,8 +281,7 @@ module stat_events (
     end
   end
 
-  assign burst_beat = resync_burst | fall_any;
-  assign gap_beat   = rise_any & gap_seen_in;
+  assign gap_beat = rise_any & gap_seen_in;
 
   // Gap of the first rise: G + r1 after a clean end, else r1 - f1 inside the beat
   assign gap_low_sum     = 6'(gap_count[4:0]) + 6'(rise_first);
@@ -487,22 +462,41 @@ module stat_events (
   end
 
   // --------------------------------------------------------------------------
+  // Queue entry and codeword event
+  // --------------------------------------------------------------------------
+
+  // The walk rebuilds every event of the beat from its levels, so only the
+  // lengths carried from earlier beats travel with it
+  logic beat_events;
+  logic refused;
+  logic codeword_refused;
+
+  assign beat_events        = error_any | fall_any | resync_burst;
+  assign entry_push         = beat_events & ~queue_full;
+  assign refused            = beat_events & queue_full;
+  assign entry_beat         = beat_valid;
+  assign entry_tx           = beat_tx;
+  assign entry_dec          = beat_dec;
+  assign entry_previous     = tx_in;
+  assign entry_carry        = error_before[0];
+  assign entry_resync       = resync_burst;
+  assign entry_burst_length = burst_length_beat;
+  assign entry_gap_valid    = gap_beat;
+  assign entry_gap_length   = gap_length_beat;
+  assign entry_places       = error | fall;
+
+  assign codeword_push    = codeword_end & ~codeword_full;
+  assign codeword_refused = codeword_end & codeword_full;
+  assign codeword_bin     = codeword_total;
+
+  // --------------------------------------------------------------------------
   // Event register
   // --------------------------------------------------------------------------
 
-  logic            error_any_q;
-  logic            error_two_q;
-  logic [5:0]      first_bin_q;
-  logic [5:0]      last_bin_q;
-  logic            burst_q;
-  logic [6:0]      burst_length_q;
-  logic            gap_q;
-  logic [5:0]      gap_length_q;
-  logic            codeword_q;
-  logic [5:0]      codeword_total_q;
-  logic            rise_any_q;
-  logic            fall_any_q;
+  logic            refused_q;
+  logic            uncounted_q;
   logic            resync_burst_q;
+  logic            codeword_refused_q;
   logic            beat_q;
   logic [1:0][4:0] both_part_q;
   logic [1:0][4:0] error_part_q;
@@ -517,21 +511,12 @@ module stat_events (
   end
 
   always_ff @(posedge clk) begin
-    event_bank       <= beat_bank;
-    beat_q           <= beat_valid;
-    error_any_q      <= error_any;
-    error_two_q      <= error_two;
-    first_bin_q      <= first_bin_beat;
-    last_bin_q       <= last_bin_beat;
-    burst_q          <= burst_beat;
-    burst_length_q   <= burst_length_beat;
-    gap_q            <= gap_beat;
-    gap_length_q     <= gap_length_beat;
-    codeword_q       <= codeword_end;
-    codeword_total_q <= codeword_total;
-    rise_any_q       <= rise_any;
-    fall_any_q       <= fall_any;
-    resync_burst_q   <= resync_burst;
+    event_bank         <= beat_bank;
+    beat_q             <= beat_valid;
+    refused_q          <= refused;
+    uncounted_q        <= rise_any & ~gap_seen_in;
+    resync_burst_q     <= resync_burst;
+    codeword_refused_q <= codeword_refused;
     for (int i = 0; i < 2; i++) begin
       both_part_q[i]  <= count16(both_bits[16*i +: 16]);
       error_part_q[i] <= count16(error[16*i +: 16]);
@@ -540,49 +525,23 @@ module stat_events (
   end
 
   // --------------------------------------------------------------------------
-  // Bundle of taken events
-  // --------------------------------------------------------------------------
-
-  logic       same_bin;
-  logic [2:0] event_count;
-
-  assign same_bin       = error_two_q & (first_bin_q == last_bin_q);
-  assign first_valid    = event_valid & error_any_q;
-  assign first_double   = same_bin;
-  assign first_bin      = first_bin_q;
-  assign last_valid     = event_valid & error_two_q & ~same_bin;
-  assign last_bin       = last_bin_q;
-  assign burst_valid    = event_valid & burst_q;
-  assign burst_bin      = (burst_length_q >= 7'd64) ? 6'd63 : 6'(burst_length_q - 7'd1);
-  assign gap_valid      = event_valid & gap_q;
-  assign gap_bin        = gap_length_q - 6'd1;
-  assign codeword_valid = event_valid & codeword_q;
-  assign codeword_bin   = codeword_total_q;
-  assign bundle_valid   = first_valid | burst_valid | gap_valid | codeword_valid;
-
-  assign event_count = 3'(error_any_q) + 3'(error_two_q) + 3'(burst_q) + 3'(gap_q) + 3'(codeword_q);
-
-  // --------------------------------------------------------------------------
   // Counts and drops
   // --------------------------------------------------------------------------
 
   logic [5:0] symbol_errors;
   logic [6:0] bit_errors;
-  logic       fall_taken;
-  logic [2:0] taken;
-  logic [2:0] dropped_full;
+  logic [6:0] beat_total;
   logic [6:0] dropped;
 
-  // Every rise and fall is an event except the taken ones and a first error after a
-  // restart. A symbol with both bits wrong adds a second bit error. Each sum is one
-  // expression so that it maps to a carry-save tree.
-  assign fall_taken    = fall_any_q & ~resync_burst_q;
-  assign taken         = 3'(error_any_q) + 3'(error_two_q) + 3'(rise_any_q) + 3'(fall_taken);
-  assign dropped_full  = (bundle_valid & queue_full) ? event_count : 3'd0;
+  // A refused beat loses every event: each error, rise and fall, less a first
+  // rise that has no gap, plus a resync burst. A symbol with both bits wrong
+  // adds a second bit error. Each sum is one expression so that it maps to a
+  // carry-save tree.
   assign symbol_errors = 6'(error_part_q[0]) + 6'(error_part_q[1]);
   assign bit_errors    = 7'(error_part_q[0]) + 7'(error_part_q[1]) + 7'(both_part_q[0]) + 7'(both_part_q[1]);
-  assign dropped       = 7'(error_part_q[0]) + 7'(error_part_q[1]) + 7'(edge_part_q[0]) + 7'(edge_part_q[1])
-                       + 7'(dropped_full) - 7'(taken);
+  assign beat_total    = 7'(error_part_q[0]) + 7'(error_part_q[1]) + 7'(edge_part_q[0]) + 7'(edge_part_q[1])
+                       + 7'(resync_burst_q) - 7'(uncounted_q);
+  assign dropped       = (refused_q ? beat_total : 7'd0) + 7'(codeword_refused_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin

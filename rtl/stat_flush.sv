@@ -1,34 +1,22 @@
 // ============================================================================
 // stat_flush.sv
-// Event queue, histogram read-modify-write and host reads
+// Histogram read-modify-write, bank refresh and host reads
 // ============================================================================
 
 module stat_flush (
   input  logic             clk,
   input  logic             rst,
-  input  logic             push,
-  input  logic             push_bank,
-  input  logic             first_valid,
-  input  logic             first_double,
-  input  logic [5:0]       first_bin,
-  input  logic             last_valid,
-  input  logic [5:0]       last_bin,
-  input  logic             burst_valid,
-  input  logic [5:0]       burst_bin,
-  input  logic             gap_valid,
-  input  logic [5:0]       gap_bin,
-  input  logic             codeword_valid,
-  input  logic [5:0]       codeword_bin,
+  input  logic             flush_valid,
+  input  logic             flush_bank,
+  input  logic [7:0]       flush_addr,
   input  logic             swap_take,
   input  logic             swap_bank,
   input  logic             hist_rd_toggle,
   input  logic             hist_rd_bank,
   input  logic [7:0]       hist_rd_index,
+  output logic             flush_take,
   output logic             hist_rd_done_toggle,
   output logic [47:0]      hist_rd_data,
-  output logic             queue_full,
-  output logic             queue_empty,
-  output logic [1:0]       queue_holds,
   output logic [1:0]       read_busy,
   output logic             init_busy,
   output logic [1:0]       ram_en,
@@ -44,55 +32,6 @@ module stat_flush (
   localparam int WRITTEN = 56;
 
   // --------------------------------------------------------------------------
-  // Bundle queue
-  // --------------------------------------------------------------------------
-
-  logic [3:0]      slot_valid;
-  logic [3:0]      slot_bank;
-  logic [3:0][4:0] slot_events;
-  logic [3:0]      slot_double;
-  logic [29:0]     slot_bin [4];
-  logic [29:0]     head_bins;
-  logic [1:0]      head;
-  logic [1:0]      tail;
-  logic [2:0]      fill;
-  logic [4:0]      issued;
-  logic [4:0]      remaining;
-  logic [4:0]      pick;
-  logic [5:0]      head_bin;
-  logic [7:0]      head_addr;
-  logic            head_double;
-  logic            head_final;
-  logic            head_bank;
-  logic            pop;
-
-  assign queue_full  = fill == 3'd4;
-  assign queue_empty = fill == 3'd0;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      queue_holds[b] = |(slot_valid & (b == 1 ? slot_bank : ~slot_bank));
-    end
-  end
-
-  // Head event in the order first, last, burst, gap, codeword
-  assign remaining   = slot_events[head] & ~issued;
-  assign pick        = remaining & (~remaining + 5'd1);
-  assign head_final  = (remaining & ~pick) == '0;
-  assign head_bank   = slot_bank[head];
-  assign head_double = pick[0] & slot_double[head];
-  assign head_bins   = slot_bin[head];
-
-  always_comb begin
-    head_bin = '0;
-    for (int k = 0; k < 5; k++) begin
-      head_bin = head_bin | ({6{pick[k]}} & head_bins[6*k +: 6]);
-    end
-  end
-
-  assign head_addr = {pick[4] | pick[3], pick[4] | pick[2], head_bin};
-
-  // --------------------------------------------------------------------------
   // Port schedule
   // --------------------------------------------------------------------------
 
@@ -105,15 +44,12 @@ module stat_flush (
   logic            read1_valid;
   logic            read1_bank;
   logic [7:0]      read1_addr;
-  logic            read1_double;
   logic            read2_valid;
   logic            read2_bank;
   logic [7:0]      read2_addr;
-  logic            read2_double;
   logic            write_valid;
   logic            write_bank;
   logic [7:0]      write_addr;
-  logic            write_double;
   logic [63:0]     read_word;
   logic            read_fresh;
   logic [47:0]     read_value;
@@ -131,7 +67,6 @@ module stat_flush (
   logic            host2_valid;
   logic [7:0]      host2_tag;
 
-  logic            flush_go;
   logic            host_go;
 
   assign init_next = init_busy & (init_addr != 8'hFF);
@@ -148,12 +83,12 @@ module stat_flush (
   assign host_index_now = host_seen ? hist_rd_index : host_index;
 
   // A read may pair with the one before it (READ, READ, WRITE, WRITE) unless both hit one word
-  assign flush_go = ~queue_empty
-                  & ~init_next
-                  & ~refresh_next[head_bank]
-                  & ~(read2_valid & (read2_bank == head_bank))
-                  & ~(read1_valid & (read1_bank == head_bank) & (read1_addr == head_addr))
-                  & ~(host_now & (host_bank_now == head_bank));
+  assign flush_take = flush_valid
+                    & ~init_next
+                    & ~refresh_next[flush_bank]
+                    & ~(read2_valid & (read2_bank == flush_bank))
+                    & ~(read1_valid & (read1_bank == flush_bank) & (read1_addr == flush_addr))
+                    & ~(host_now & (host_bank_now == flush_bank));
 
   // A host read waits for every read-modify-write of its bank to finish
   assign host_go = host_now
@@ -162,8 +97,6 @@ module stat_flush (
                  & ~(read1_valid & (read1_bank == host_bank_now))
                  & ~(read2_valid & (read2_bank == host_bank_now));
 
-  assign pop = flush_go & head_final;
-
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       read_busy[b] = (read1_valid & (read1_bank == 1'(b))) | (read2_valid & (read2_bank == 1'(b)));
@@ -171,40 +104,8 @@ module stat_flush (
   end
 
   // --------------------------------------------------------------------------
-  // Queue and pipeline registers
+  // Pipeline registers
   // --------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_valid <= '0;
-      head       <= '0;
-      tail       <= '0;
-      fill       <= '0;
-      issued     <= '0;
-    end else begin
-      if (push) begin
-        slot_valid[tail] <= 1'b1;
-        tail             <= tail + 2'd1;
-      end
-      if (pop) begin
-        slot_valid[head] <= 1'b0;
-        head             <= head + 2'd1;
-        issued           <= '0;
-      end else if (flush_go) begin
-        issued <= issued | pick;
-      end
-      fill <= fill + 3'(push) - 3'(pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot_bank[tail]   <= push_bank;
-      slot_events[tail] <= {codeword_valid, gap_valid, burst_valid, last_valid, first_valid};
-      slot_double[tail] <= first_double;
-      slot_bin[tail]    <= {codeword_bin, gap_bin, burst_bin, last_bin, first_bin};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,7 +131,7 @@ module stat_flush (
         end
       end
       refresh_now  <= refresh_next;
-      read1_valid  <= flush_go;
+      read1_valid  <= flush_take;
       read2_valid  <= read1_valid;
       write_valid  <= read2_valid;
       host_copy    <= hist_rd_toggle;
@@ -241,15 +142,12 @@ module stat_flush (
   end
 
   always_ff @(posedge clk) begin
-    read1_bank   <= head_bank;
-    read1_addr   <= head_addr;
-    read1_double <= head_double;
-    read2_bank   <= read1_bank;
-    read2_addr   <= read1_addr;
-    read2_double <= read1_double;
-    write_bank   <= read2_bank;
-    write_addr   <= read2_addr;
-    write_double <= read2_double;
+    read1_bank <= flush_bank;
+    read1_addr <= flush_addr;
+    read2_bank <= read1_bank;
+    read2_addr <= read1_addr;
+    write_bank <= read2_bank;
+    write_addr <= read2_addr;
     read_value   <= read_fresh ? read_word[47:0] : 48'd0;
     for (int j = 0; j < 6; j++) begin
       read_full[j] <= read_fresh & (&read_word[12+6*j +: 6]);
@@ -272,7 +170,7 @@ module stat_flush (
   // A word from an earlier interval counts as zero, which replaces a clearing pass
   assign read_word  = read2_bank ? ram_rd_data[1] : ram_rd_data[0];
   assign read_fresh = read_word[WRITTEN] & (read_word[TAG_LSB +: 8] == interval_tag[read2_bank]);
-  assign low_sum    = {1'b0, read_value[11:0]} + (write_double ? 13'd2 : 13'd1);
+  assign low_sum    = {1'b0, read_value[11:0]} + 13'd1;
 
   // Block carries from full flags taken at the read, as in the counters
   always_comb begin

@@ -59,32 +59,38 @@ module statistics (
   // Event pipeline
   // --------------------------------------------------------------------------
 
-  logic       beat_present;
-  logic       event_valid;
-  logic       event_bank;
-  logic       bundle_valid;
-  logic       first_valid;
-  logic       first_double;
-  logic [5:0] first_bin;
-  logic       last_valid;
-  logic [5:0] last_bin;
-  logic       burst_valid;
-  logic [5:0] burst_bin;
-  logic       gap_valid;
-  logic [5:0] gap_bin;
-  logic       codeword_valid;
-  logic [5:0] codeword_bin;
-  logic       count_valid;
-  logic       count_bank;
-  logic       count_beat;
-  logic [5:0] count_symbol_errors;
-  logic [6:0] count_bit_errors;
-  logic [6:0] count_dropped;
-  logic       queue_full;
-  logic       queue_empty;
-  logic [1:0] queue_holds;
-  logic [1:0] read_busy;
-  logic       init_busy;
+  logic        beat_present;
+  logic        entry_push;
+  logic        entry_beat;
+  logic [63:0] entry_tx;
+  logic [63:0] entry_dec;
+  logic [1:0]  entry_previous;
+  logic        entry_carry;
+  logic        entry_resync;
+  logic [6:0]  entry_burst_length;
+  logic        entry_gap_valid;
+  logic [5:0]  entry_gap_length;
+  logic [31:0] entry_places;
+  logic        codeword_push;
+  logic [5:0]  codeword_bin;
+  logic        event_valid;
+  logic        event_bank;
+  logic        count_valid;
+  logic        count_bank;
+  logic        count_beat;
+  logic [5:0]  count_symbol_errors;
+  logic [6:0]  count_bit_errors;
+  logic [6:0]  count_dropped;
+  logic        queue_full;
+  logic        codeword_full;
+  logic        queue_empty;
+  logic [1:0]  queue_holds;
+  logic        flush_valid;
+  logic        flush_bank;
+  logic [7:0]  flush_addr;
+  logic        flush_take;
+  logic [1:0]  read_busy;
+  logic        init_busy;
 
   stat_events u_events (
     .clk                 (clk),
@@ -97,21 +103,23 @@ module statistics (
     .st_resync           (st_resync),
     .beat_bank           (beat_bank),
     .queue_full          (queue_full),
+    .codeword_full       (codeword_full),
     .beat_present        (beat_present),
+    .entry_push          (entry_push),
+    .entry_beat          (entry_beat),
+    .entry_tx            (entry_tx),
+    .entry_dec           (entry_dec),
+    .entry_previous      (entry_previous),
+    .entry_carry         (entry_carry),
+    .entry_resync        (entry_resync),
+    .entry_burst_length  (entry_burst_length),
+    .entry_gap_valid     (entry_gap_valid),
+    .entry_gap_length    (entry_gap_length),
+    .entry_places        (entry_places),
+    .codeword_push       (codeword_push),
+    .codeword_bin        (codeword_bin),
     .event_valid         (event_valid),
     .event_bank          (event_bank),
-    .bundle_valid        (bundle_valid),
-    .first_valid         (first_valid),
-    .first_double        (first_double),
-    .first_bin           (first_bin),
-    .last_valid          (last_valid),
-    .last_bin            (last_bin),
-    .burst_valid         (burst_valid),
-    .burst_bin           (burst_bin),
-    .gap_valid           (gap_valid),
-    .gap_bin             (gap_bin),
-    .codeword_valid      (codeword_valid),
-    .codeword_bin        (codeword_bin),
     .count_valid         (count_valid),
     .count_bank          (count_bank),
     .count_beat          (count_beat),
@@ -140,6 +148,34 @@ module statistics (
     .held_dropped        (held_dropped)
   );
 
+  stat_queue u_queue (
+    .clk                (clk),
+    .rst                (rst),
+    .entry_push         (entry_push),
+    .entry_bank         (beat_bank),
+    .entry_beat         (entry_beat),
+    .entry_tx           (entry_tx),
+    .entry_dec          (entry_dec),
+    .entry_previous     (entry_previous),
+    .entry_carry        (entry_carry),
+    .entry_resync       (entry_resync),
+    .entry_burst_length (entry_burst_length),
+    .entry_gap_valid    (entry_gap_valid),
+    .entry_gap_length   (entry_gap_length),
+    .entry_places       (entry_places),
+    .codeword_push      (codeword_push),
+    .codeword_bank      (beat_bank),
+    .codeword_bin       (codeword_bin),
+    .flush_take         (flush_take),
+    .flush_valid        (flush_valid),
+    .flush_bank         (flush_bank),
+    .flush_addr         (flush_addr),
+    .queue_full         (queue_full),
+    .codeword_full      (codeword_full),
+    .queue_empty        (queue_empty),
+    .queue_holds        (queue_holds)
+  );
+
   // --------------------------------------------------------------------------
   // Histogram banks
   // --------------------------------------------------------------------------
@@ -153,29 +189,17 @@ module statistics (
   stat_flush u_flush (
     .clk                 (clk),
     .rst                 (rst),
-    .push                (bundle_valid & ~queue_full),
-    .push_bank           (event_bank),
-    .first_valid         (first_valid),
-    .first_double        (first_double),
-    .first_bin           (first_bin),
-    .last_valid          (last_valid),
-    .last_bin            (last_bin),
-    .burst_valid         (burst_valid),
-    .burst_bin           (burst_bin),
-    .gap_valid           (gap_valid),
-    .gap_bin             (gap_bin),
-    .codeword_valid      (codeword_valid),
-    .codeword_bin        (codeword_bin),
+    .flush_valid         (flush_valid),
+    .flush_bank          (flush_bank),
+    .flush_addr          (flush_addr),
     .swap_take           (swap_take),
     .swap_bank           (~active_bank),
     .hist_rd_toggle      (hist_rd_toggle),
     .hist_rd_bank        (hist_rd_bank),
     .hist_rd_index       (hist_rd_index),
+    .flush_take          (flush_take),
     .hist_rd_done_toggle (hist_rd_done_toggle),
     .hist_rd_data        (hist_rd_data),
-    .queue_full          (queue_full),
-    .queue_empty         (queue_empty),
-    .queue_holds         (queue_holds),
     .read_busy           (read_busy),
     .init_busy           (init_busy),
     .ram_en              (ram_en),

@@ -1,6 +1,6 @@
 # ============================================================================
 # stats.py
-# Statistics: sampled events, pre-count queue and bank counters
+# Statistics: beat events, beat queue and bank counters
 # ============================================================================
 
 from collections import deque
@@ -10,6 +10,7 @@ GAP_BINS = 128
 CODEWORD_BINS = 192
 CODEWORD_BEATS = 85
 QUEUE_DEPTH = 4
+EVENT_DEPTH = 4
 COUNTER_MASK = (1 << 48) - 1
 GAP_MAX = (1 << 48) - 1
 
@@ -36,11 +37,12 @@ class Bank:
 
 
 class EventStream:
-    """Turns the checker's beats into at most five taken events per cycle.
+    """Turns the checker's beats into their histogram events.
 
-    An errored beat keeps its first and last error bins, the first burst end
-    and the first gap, plus the codeword event. Every other event of the beat
-    is counted as dropped.
+    Each beat gives every event it holds, in the order of the queue's walk:
+    a burst closed by a resync first, then symbol by symbol the burst end at
+    a fall, the gap and then the error at a rise, and the error at any other
+    errored symbol. The codeword event is returned apart.
     """
 
     def __init__(self):
@@ -58,59 +60,46 @@ class EventStream:
         self.codeword_carry = False
 
     def cycle(self, valid, resync, sent=None, decided=None, bit_errors=None):
-        """Returns (bundle of (bin, count), structural drops, symbol errors, bit errors)."""
-        resync_burst = None
+        """Returns (events, codeword event or None, symbol errors, bit errors)."""
+        events = []
         if resync:
             if self.last_error:
-                resync_burst = burst_bin(self.run)
+                events.append(burst_bin(self.run))
             self.restart()
         if not valid:
-            return ([(resync_burst, 1)] if resync_burst is not None else []), 0, 0, 0
+            return events, None, 0, 0
 
         # bit_errors in stream order: first bit of symbol s at 2s
         e = [bit_errors[2 * s] | bit_errors[2 * s + 1] for s in range(32)]
         before = [self.last_error] + e[:31]
-        rises = [s for s in range(32) if e[s] and not before[s]]
-        falls = [s for s in range(32) if before[s] and not e[s]]
         errors = [s for s in range(32) if e[s]]
-        bundle = []
 
-        # Error bins: first and last
         def error_bin(s):
             previous = self.previous if s == 0 else sent[s - 1]
             return 16 * previous + 4 * sent[s] + decided[s]
 
-        taken_errors = 0
-        if errors:
-            first, last = errors[0], errors[-1]
-            if last != first and error_bin(first) == error_bin(last):
-                bundle.append((error_bin(first), 2))
-                taken_errors = 2
-            else:
-                bundle.append((error_bin(first), 1))
-                taken_errors = 1
-                if last != first:
-                    bundle.append((error_bin(last), 1))
-                    taken_errors = 2
-
-        # Burst: the resync burst, else the first one to end
-        burst = resync_burst
-        if burst is None and falls:
-            f = falls[0]
-            length = self.run + f if self.last_error else f - rises[0]
-            burst = burst_bin(length)
-        if burst is not None:
-            bundle.append((burst, 1))
-
-        # Gap before the first rise
-        gap = None
-        if rises and self.gap_valid:
-            r = rises[0]
-            g = self.gap + r if not self.last_error else r - falls[0]
-            gap = GAP_BINS + min(g.bit_length(), 64) - 1
-            bundle.append((gap, 1))
+        # A burst carried in from earlier beats started at -run
+        start = -self.run
+        last_fall = None
+        rise_seen = False
+        for s in range(32):
+            if before[s] and not e[s]:
+                events.append(burst_bin(s - start))
+                last_fall = s
+            if e[s] and not before[s]:
+                if rise_seen or self.gap_valid:
+                    if rise_seen or self.last_error:
+                        g = s - last_fall
+                    else:
+                        g = self.gap + s
+                    events.append(GAP_BINS + min(g.bit_length(), 64) - 1)
+                rise_seen = True
+                start = s
+            if e[s]:
+                events.append(error_bin(s))
 
         # Codeword of 85 beats in ten-bit groups of five symbols
+        codeword = None
         completed = 0
         s = 0
         if self.codeword_phase:
@@ -122,7 +111,7 @@ class EventStream:
             s += 5
         carry = any(e[s:32])
         if self.codeword_beat == CODEWORD_BEATS - 1:
-            bundle.append((CODEWORD_BINS + min(self.codeword_count + completed, 63), 1))
+            codeword = CODEWORD_BINS + min(self.codeword_count + completed, 63)
             self.codeword_beat = 0
             self.codeword_phase = 0
             self.codeword_count = 0
@@ -132,10 +121,6 @@ class EventStream:
             self.codeword_beat += 1
             self.codeword_phase = (self.codeword_phase + 2) % 5
             self.codeword_carry = carry
-
-        drops = (len(errors) - taken_errors)
-        drops += len(falls) + (1 if resync_burst is not None else 0) - (1 if burst is not None else 0)
-        drops += len(rises) - (1 if rises and not self.gap_valid else 0) - (1 if gap is not None else 0)
 
         # Stream state after the beat
         self.previous = sent[31]
@@ -152,54 +137,81 @@ class EventStream:
         else:
             self.gap = min(self.gap + 32, GAP_MAX)
         self.gap_valid = self.gap_valid or bool(errors)
-        return bundle, drops, len(errors), sum(bit_errors)
+        return events, codeword, len(errors), sum(bit_errors)
 
 
 class Statistics:
-    """STAT region for one interval in one bank, cycle by cycle."""
+    """STAT region for one interval in one bank, cycle by cycle.
+
+    A beat with events takes a queue slot in its own cycle, or loses them all
+    when the four slots are full. The oldest slot is walked one event a cycle
+    through a step register into the event queue, while the two have room,
+    and leaves in the cycle after its last step. A held codeword event goes
+    ahead of the walk.
+    """
 
     def __init__(self, bank=None):
         self.bank = bank or Bank()
         self.stream = EventStream()
         self.queue = deque()
+        self.codeword = None
+        self.staged = None
+        self.events = deque()
         self.reads = {}
-        self.incoming = None
-        self.pushed = 0
 
     def step(self, cycle, valid=False, resync=False, sent=None, decided=None, bit_errors=None):
         """Advance one STAT cycle; call for every cycle in order."""
-        occupancy = len(self.queue)
+        # A beat that finished its walk leaves at the end of this cycle
+        finishing = bool(self.queue) and self.queue[0]["finished"]
+        full = len(self.queue) - finishing >= QUEUE_DEPTH
+        codeword_full = self.codeword is not None
+        room = len(self.events) + (self.staged is not None) < EVENT_DEPTH
 
-        # Flush read decision for the read presented next cycle
-        if self.queue:
-            bundle = self.queue[0]
-            address, count = bundle["events"][bundle["next"]]
+        # Read of the oldest queued event, paired with the one before it
+        # unless both hit one word
+        take = False
+        if self.events:
+            address = self.events[0]
             if (cycle - 1) not in self.reads and self.reads.get(cycle) != address:
+                take = True
                 self.reads[cycle + 1] = address
-                self.bank.histogram[address] += count
-                bundle["next"] += 1
-                if bundle["next"] == len(bundle["events"]):
-                    self.queue.popleft()
+                self.bank.histogram[address] += 1
         self.reads.pop(cycle - 2, None)
+        if take:
+            self.events.popleft()
+        if self.staged is not None:
+            self.events.append(self.staged)
+            self.staged = None
 
-        # Push the previous cycle's bundle
-        if self.incoming:
-            if occupancy < QUEUE_DEPTH:
-                self.queue.append({"events": self.incoming, "next": 0})
-                self.pushed += 1
-            else:
-                self.bank.dropped += sum(count for _, count in self.incoming)
-        self.incoming = None
+        # Walk of the oldest beat
+        if room:
+            if self.codeword is not None:
+                self.staged = self.codeword
+                self.codeword = None
+            elif self.queue and not finishing:
+                head = self.queue[0]
+                self.staged = head["events"].popleft()
+                head["finished"] = not head["events"]
+        if finishing:
+            self.queue.popleft()
 
         # This cycle's beat
-        bundle, drops, symbol_errors, bit_errors_total = self.stream.cycle(
+        events, codeword, symbol_errors, bit_errors_total = self.stream.cycle(
             valid, resync, sent, decided, bit_errors)
         if valid:
             self.bank.symbols += 32
             self.bank.symbol_errors += symbol_errors
             self.bank.bit_errors += bit_errors_total
-        self.bank.dropped += drops
-        self.incoming = bundle or None
+        if events:
+            if full:
+                self.bank.dropped += len(events)
+            else:
+                self.queue.append({"events": deque(events), "finished": False})
+        if codeword is not None:
+            if codeword_full:
+                self.bank.dropped += 1
+            else:
+                self.codeword = codeword
 
     def idle(self):
-        return not self.queue and not self.incoming
+        return not self.queue and self.codeword is None and self.staged is None and not self.events
