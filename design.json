@@ -33,6 +33,7 @@
     "rtl/stat_counters.sv",
     "rtl/stat_events.sv",
     "rtl/stat_flush.sv",
+    "rtl/stat_queue.sv",
     "rtl/statistics.sv",
     "rtl/sync_cell.sv",
     "rtl/timebase.sv",
@@ -96,7 +97,7 @@
       "+test=contract,overruns",
       "+test=stat_stopped,target_close,edge_strobes",
       "+test=resets,start_sample_reset",
-      "+test=prbs",
+      "+test=prbs,drop_rates",
       "+test=host",
       "+test=counters,wide_counter"
     ]
