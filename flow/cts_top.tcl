@@ -41,20 +41,32 @@ set_wire_rc -clock -layer M5
 
 # One trunk buffer above the bank drives all six gates on one short net, so
 # that their arrivals differ only by the bank's width. Each partition branch
-# gets a buffer beside its gate, and the partition's clock pin is its only
-# sink.
+# runs from its gate along the north band and down to the partition's clock
+# pin, its only sink, with repeaters like an arm of the distribution below
+# and a BUFx12 above the pin. A single buffer at the gate left up to 200 um
+# of wire, whose routed delay moved 20 to 37 ps from its estimate.
 set gates [gate_bank]
 lassign [gate_bank_centre $gates] bank_x bank_y
 insert_buffer -buffer_cell $clock_root_cell -net core_clk -location [list $bank_x [expr {$bank_y + 1.08}]] \
   -buffer_name clk_trunk -net_name clk_trunk
 
+set zones [distribution_zones]
 foreach index {0 1 2 3} {
-  set inst [[ord::get_db_block] findInst u_gate_ch$index.u_icg]
-  set net [[$inst findITerm GCLK] getNet]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $clock_root_cell -net [$net getName] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 540}]]] \
-    -buffer_name clk_branch_ch$index -net_name clk_branch_ch$index
+  set block [ord::get_db_block]
+  set gate  [$block findInst u_gate_ch$index.u_icg]
+  set root  [[$gate findITerm GCLK] getNet]
+  set pin   [[$block findInst u_ch$index] findITerm core_clk]
+  set box   [$pin getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [$box yMax]]
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_x [ord::dbu_to_microns $gate_x]
+  set north_y [dict get $zones north_y]
+  $pin disconnect
+  lassign [buffered_path clk_branch_ch$index $root \
+    [list [list $gate_x $north_y] [list $pin_x $north_y] [list $pin_x [expr {$pin_y + 1.62}]]] \
+    $clock_root_cell] net
+  $pin connect $net
 }
 
 # DIST and STAT get the planned distribution of the specification, section
