@@ -287,20 +287,7 @@ clean-top:
 
 # GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of both
 # levels, gathered in one folder for integration.
-HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff
-handoff: $(CHAN)/6_final.gds $(CHAN)/mlse_chan.lef $(TOP)/6_final.gds $(TOP)/amakihi_top.lef
-	@mkdir -p $(HANDOFF)
-	for level in chan:mlse_chan top:amakihi_top; do \
-	  dir=$(BUILD)/$${level%%:*}; name=$${level#*:}; \
-	  cp $$dir/6_final.gds $(HANDOFF)/$$name.gds; \
-	  cp $$dir/6_final.v $(HANDOFF)/$$name.v; \
-	  cp $$dir/6_final.spef $(HANDOFF)/$$name.spef; \
-	  cp $$dir/$$name.lef $$dir/$${name}_SS.lib $$dir/$${name}_TT.lib $$dir/$${name}_FF.lib $(HANDOFF)/; \
-	  cp constraints/$${name}_func.sdc constraints/$${name}_shift.sdc $(HANDOFF)/; \
-	done
-	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Sign-off
