@@ -281,13 +281,7 @@ clean-chan:
 clean-top:
 	rm -rf $(TOP)
 
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of both
-# levels, gathered in one folder for integration.
-
+# The hand-off views are gathered by mk/handoff.mk.
 
 # ----------------------------------------------------------------------------
 # Sign-off
