@@ -1186,11 +1186,13 @@ tree is given in the table below (R10).
 Segment                                     ps at SS
 ==========================================  ===========
 Pin to gate clock pin (trunk)               34
-Gate to spine buffer output                 60
-Arm repeater, each                          55 to 60
-Branch and cluster buffer                   25 to 50
-Delay stage, each                           24
-Local tree below the cluster buffer         90
+Clock gate                                  23 to 28
+Spine buffer (BUFx24, six arms)             29 to 33
+Arm repeater (BUFx16f, 90 um), each         42 to 63
+Hub buffer (BUFx24, up to ten branches)     48 to 100
+Delay stage (BUFx4), each                   24 to 26
+Cluster buffer (BUFx12)                     22 to 34
+Local tree below the cluster buffer         77 to 96
 ==========================================  ===========
 
 Inside the partition the tree starts at ``core_clk`` with a BUFx12 and has
