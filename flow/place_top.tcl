@@ -31,13 +31,6 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-
-global_placement -density 0.62 -pad_left 1 -pad_right 1 \
-  -timing_driven -routability_driven
-
-# ----------------------------------------------------------------------------
 # Port and SRAM read registers
 # ----------------------------------------------------------------------------
 
@@ -45,8 +38,12 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1 \
 # budget then goes on the wire to it (R09: smp_valid to the ingress valid
 # register). Every flop that a port meets directly or through one or two
 # gates of its own is moved beside its pin with those gates, and the
-# histogram read register beside the banks, whose read path is short of a
-# full cycle.
+# histogram read register beside the banks with the gates in front of it,
+# since the read path is short of a full cycle (R12).
+# The moved cells stay fixed through global placement, so that the placer
+# puts the rest of their logic around them, and are legalized after it.
+set held_cells {}
+
 proc move_beside {inst x y} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -54,7 +51,8 @@ proc move_beside {inst x y} {
   set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
+  lappend ::held_cells $inst
 }
 
 # The cells from a port to its register, through at most two gates that
@@ -123,14 +121,46 @@ proc hold_beside_macros {pattern macro_pattern} {
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
-    move_beside $inst $x $y
-    incr moved
+    foreach cell [concat [list $inst] [private_fanin $inst 3]] {
+      move_beside $cell $x $y
+      incr moved
+    }
   }
-  puts "Moved $moved registers beside $macro_pattern"
+  puts "Moved $moved registers and gates beside $macro_pattern"
+}
+
+# The gates in front of a cell's inputs that drive nothing else, to the
+# given depth. A read register moved alone leaves its own input logic
+# behind, and the path then runs out and back.
+proc private_fanin {inst depth} {
+  set cells {}
+  if {$depth == 0} {
+    return $cells
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set gate [$driver getInst]
+    if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} continue
+    lappend cells $gate {*}[private_fanin $gate [expr {$depth - 1}]]
+  }
+  return $cells
 }
 
 hold_port_registers
 hold_beside_macros {hist_rd_data*_reg} fakeram_256x64
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -density 0.62 -pad_left 1 -pad_right 1 \
+  -timing_driven -routability_driven
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Repair
