@@ -183,6 +183,11 @@ def run(job):
 T_975 = {9: 2.262, 19: 2.093, 29: 2.045, 39: 2.023}
 
 
+def rate_text(rate):
+    mantissa, exponent = ("%.2e" % rate).split("e")
+    return "%se%d" % (mantissa.rstrip("0").rstrip("."), int(exponent))
+
+
 def interval(parts):
     """95% interval on the dropped fraction from the spread of independent streams.
 
@@ -253,8 +258,8 @@ def main():
         worst = max(p["worst_beat"] for p in parts)
         fraction = total["dropped"] / total["offered"]
         lower, upper = interval(parts)
-        print("%-7.2g %-8s %9d %8d %9d %8d %7d %10.2e %21s %5d" % (
-            rate, kind, total["beats"], total["errors"], total["offered"], total["dropped"],
+        print("%-7s %-8s %9d %8d %9d %8d %7d %10.2e %21s %5d" % (
+            rate_text(rate), kind, total["beats"], total["errors"], total["offered"], total["dropped"],
             total["occasions"], fraction, "%.2e .. %.2e" % (lower, upper), worst))
 
 

@@ -209,6 +209,9 @@ def cases():
         Case("ser1e3_bursts", 4000, channel.gaps_nominal, runs=error_runs(4000, 1000, 0x1E3), seed=27),
         Case("ser1e2_isolated", 2000, channel.gaps_nominal, error_rate=(1, 100), seed=28),
         Case("ser1e2_bursts", 2000, channel.gaps_nominal, runs=error_runs(2000, 100, 0x1E2), seed=29),
+        Case("resync_burst", 1500,
+             with_gaps(channel.gaps_five_in_six, {601: 15, 602: 15, 603: 15, 604: 15}),
+             runs=tuple((32 * beat + 15, 17) for beat in range(600, 604)), seed=30),
     ]
 
 

@@ -5,7 +5,7 @@
 
 module stat_queue #(
   parameter int DEPTH  = 4,
-  parameter int EVENTS = 4
+  parameter int EVENTS = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -440,6 +440,7 @@ module stat_queue #(
 
   // The walk runs at up to one event a cycle, twice the flush rate, so a
   // beat leaves its slot early and its events wait here in 9 bits each
+  logic [EVENTS-1:0]      event_held;
   logic [EVENTS-1:0]      event_bank;
   logic [EVENTS-1:0][7:0] event_addr;
   logic [POINTER-1:0]     event_read;
@@ -451,15 +452,18 @@ module stat_queue #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      event_held  <= '0;
       event_read  <= '0;
       event_write <= '0;
       event_count <= '0;
     end else begin
       if (flush_take) begin
-        event_read <= event_read + 1'b1;
+        event_held[event_read] <= 1'b0;
+        event_read             <= event_read + 1'b1;
       end
       if (staged) begin
-        event_write <= event_write + 1'b1;
+        event_held[event_write] <= 1'b1;
+        event_write             <= event_write + 1'b1;
       end
       event_count <= event_count + (POINTER+1)'(staged) - (POINTER+1)'(flush_take);
     end
@@ -475,14 +479,6 @@ module stat_queue #(
   // --------------------------------------------------------------------------
   // Status
   // --------------------------------------------------------------------------
-
-  logic [EVENTS-1:0] event_held;
-
-  always_comb begin
-    for (int k = 0; k < EVENTS; k++) begin
-      event_held[k] = (POINTER+1)'(POINTER'(k - int'(event_read))) < event_count;
-    end
-  end
 
   assign queue_empty = ~head_valid & ~staged & ~flush_valid & ~codeword_valid;
 

@@ -1650,6 +1650,13 @@ module amakihi_tb;
     check_drop_rate("ser1e3_bursts", 1'b1);
     check_drop_rate("ser1e2_isolated", 1'b0);
     check_drop_rate("ser1e2_bursts", 1'b0);
+
+    // Lock is lost with a burst open, and the resync's burst event is walked
+    check_drop_rate("resync_burst", 1'b1);
+    if (case_ok && shadow_lock_losses != 1)
+      fail($sformatf("resync_burst: %0d losses of lock, one expected", shadow_lock_losses));
+    if (case_ok && bank_hist[64 + 16] != 4)
+      fail($sformatf("resync_burst: burst bin 80 is %0d, four bursts of 17", bank_hist[64 + 16]));
   endtask
 
   // ==========================================================================
