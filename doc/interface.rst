@@ -399,7 +399,7 @@ Register                 Content
 ``BANKn_SYMBOLS``        symbols checked in the bank, a multiple of 32
 ``BANKn_SYMBOL_ERRORS``  symbols with at least one bit error
 ``BANKn_BIT_ERRORS``     bit errors
-``BANKn_DROPPED``        histogram events not stored (specification, section 6.2)
+``BANKn_DROPPED``        histogram events not stored (specification, section 6.3)
 ``BEATS``                beats accepted since the start
 ``MISSING_BEATS``        payload rows filled after a link loss since the start
 ``LINK_LOSSES``          blocks closed by link loss since the start

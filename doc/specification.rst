@@ -474,38 +474,61 @@ partial codeword.
 6.2 Per-beat events
 -------------------
 
-A beat can hold up to 32 errors, so it can produce far more events than a
-single-port SRAM can absorb. The unit therefore takes at most five events from
-each beat, in a fixed order, and counts the rest as dropped:
+Every event of a beat is taken. A beat can hold up to 32 errors and 32 burst
+ends and gaps, far more than a single-port SRAM can absorb in one cycle, so
+a beat with events is queued whole and its events are taken from it one at
+a time. The queue entry holds the transmitted and decided levels of the
+beat, the transmitted level of the symbol before it, whether a burst runs
+into it, whether a resync closed a burst ahead of it, and the lengths of its
+first burst end and first gap. Those two lengths are formed when the beat is
+queued, from the burst length and clean count carried from the earlier
+beats, so every taken event has its exact bin.
 
-* E1, the error of the lowest symbol index, and E2, the error of the highest
-  (merged into one entry of count 2 when both have the same bin);
-* B, the first burst end of the beat (or the burst ended by a resync);
-* G, the gap event at the first error of the beat;
-* C, the codeword event when the beat completes a codeword.
+The walk of a queued beat takes one event per step, in the order below:
 
-The exact lengths of B and G are formed from the running state (burst length
-and clean count carried from the previous beats), so a taken event always has
-its exact bin. Error, burst and gap events that are not taken are counted as
-dropped in the same cycle.
+#. the burst closed by a resync, if any;
+#. for each symbol from 0 to 31, the burst end at the first clean symbol
+   after an error, the gap and then the error at the first error after a
+   clean symbol, or the error at any other symbol in error.
 
-6.3 Pre-count queue and flush
------------------------------
+The first burst end and the first gap of the beat take the lengths held in
+the entry. Every later one is measured from the last rise or fall of the
+same beat. A rise has no gap event when no error was seen since the last
+restart. The codeword event of a beat goes to a register of its own and not
+into the queue.
 
-The taken events of a beat form one bundle, which is pushed into a four-entry
-queue one cycle later. When the queue is full, the whole bundle is dropped and
-its events are counted. The flush drains the oldest bundle's events in order
-by read-modify-write on the active bank's SRAM: a read, then a write two cycles
-later of ``(touched ? old : 0) + count``. Back to back this gives two events in
-four cycles. A word's first update in an interval writes instead of adding.
-Each SRAM word carries, in bits 56 to 48, a written flag and the 8-bit number
-of the bank activation that last wrote it, so a word is touched only when its
-number equals the bank's current one. A read of an untouched word returns 0,
-and a bank needs no clearing pass. Each activation also rewrites one word as
-untouched (the refresh write, which steps through the 256 words), so a word
-left alone for 256 activations can never match a wrapped activation number.
-After a core reset both banks are written as untouched in 256 cycles before
-any other port operation.
+6.3 Beat queue and flush
+------------------------
+
+The queue holds four beats. In cycle ``t``, the beat's statistics cycle, a
+beat with events enters the queue unless all four places hold beats, in which
+case all of its events are counted in ``DROPPED`` in that cycle and none is
+stored. The place of a beat whose last step was taken in cycle ``t-1`` counts
+as free in cycle ``t``. A codeword event is taken into its register unless
+the register still holds the previous one, and is then counted as dropped.
+
+The oldest beat is walked from cycle ``t+1``, one step per cycle. A step
+moves into a step register, where its burst or gap bin is formed, and in the
+next cycle into an eight-place event queue. A step is taken only while the
+step register and the event queue together hold fewer than eight events, and
+a held codeword event takes the step before the walk. After its last step a
+beat stays one more cycle in its place and then leaves.
+
+The flush drains the event queue in order by read-modify-write on the bank
+that the event belongs to. The oldest event is taken in any cycle unless the
+event taken two cycles before belongs to the same bank or the one taken in
+the cycle before hits the same word. Its read follows one cycle later and the
+write of ``(touched ? old : 0) + 1`` two cycles after the read. Back to back
+this gives two events in four cycles, and the first event of a lone beat is
+taken in cycle ``t+3``. A word's first update in an interval writes instead of
+adding. Each SRAM word carries, in bits 56 to 48, a written flag and the
+8-bit number of the bank activation that last wrote it, so a word is touched
+only when its number equals the bank's current one. A read of an untouched
+word returns 0, and a bank needs no clearing pass. Each activation also
+rewrites one word as untouched (the refresh write, which steps through the
+256 words), so a word left alone for 256 activations can never match a
+wrapped activation number. After a core reset both banks are written as
+untouched in 256 cycles before any other port operation.
 
 6.4 Swap, drain and bank ready
 ------------------------------
@@ -514,7 +537,7 @@ The cfg side sends a swap request for every timebase interval (section 8.4).
 The statistics region takes it in the first cycle it sees it, whether or not a
 beat is present, and a beat in that cycle counts wholly in the new interval.
 The new active bank starts with zero flip-flop counters, an empty touched map
-and its ready status low. The old bank keeps its pre-counted events, which
+and its ready status low. The old bank keeps its queued events, which
 drain into it. Its ready status rises when nothing of the old interval remains
 in the pipeline, the queue or the flush. A request that arrives while the
 previous drain still runs is held until the drain ends.
@@ -534,6 +557,116 @@ the value after every write presented before it. The latency from the request
 to the data is at least three core cycles and at most seven. Reading the low
 half of any 48-bit counter latches its high half in the host interface, so a
 swap between the two reads cannot tear the value.
+
+6.6 Dropped events against the error rate
+-----------------------------------------
+
+Events are dropped only when a beat finds the four places of the queue held
+(section 6.3). Two limits set how often that happens.
+
+The flush takes at most two events in four cycles, because each event needs a
+read and a write of the single-port bank. An isolated error gives three events
+(its error, the gap before it and the end of its burst), a 1+aD burst of the
+mean length 1.36 gives 1 + 2/1.36 = 2.47 events per error, and every 85 beats
+add a codeword event. At the lane's 425 beats in 512 cycles and a symbol
+error rate ``p``, the offered load is ``0.830 (96p + 0.0118)`` events per
+cycle for isolated errors and ``0.830 (79p + 0.0118)`` for bursts. It reaches
+the flush rate at ``p = 6.2e-3`` and ``p = 7.5e-3``. Above these rates a fraction of at
+least ``1 - 0.5 / load`` must be dropped whatever the queue holds. At
+``p = 1e-2`` the model offers 0.965 events per beat for isolated errors and
+0.804 for bursts (adjacent errors share events), so at least 37.6% and 25.0%
+are dropped.
+
+Below the flush limit a beat is refused only while four earlier beats with
+events are still held. A beat holds its place until its last event has entered
+the event queue, which takes one cycle per event while the flush keeps up and
+two cycles per event once the event queue is full. A refusal therefore needs
+four other beats with events close before it, each present with a chance of
+about ``32p``, so the dropped fraction falls at least as the fourth power of
+``p``. Over the measured range it falls as about the sixth power, because a
+cluster of beats also fills the event queue and slows the walk.
+
+An error rate counts as free of drops when the expected fraction of dropped
+events is below ``1e-6``, which is below the counting error of any bin that
+holds fewer than ``1e12`` counts. The fractions measured on the reference model
+are listed in the table below, for the error patterns of the table after it.
+Each row is the sum of independent streams at 425 beats in 512 cycles, and the
+interval is the 95% interval from the spread of the streams.
+
+======  =========  ==========  ==========  =========  ==========================
+Rate    Errors     Beats       Events      Dropped    Fraction (95% interval)
+======  =========  ==========  ==========  =========  ==========================
+1e-3    isolated   50,000,000  5,388,991   3          5.6e-7 (0 to 1.7e-6)
+1e-3    bursts     50,000,000  4,541,246   0          0 (0 to 1.7e-6)
+1.5e-3  isolated   4,000,000   621,686     2          3.2e-6 (0 to 1.0e-5)
+1.5e-3  bursts     4,000,000   521,736     1          1.9e-6 (0 to 5.9e-6)
+2e-3    isolated   4,000,000   812,535     30         3.7e-5 (1.3e-5 to 6.1e-5)
+2e-3    bursts     4,000,000   677,956     26         3.8e-5 (0 to 8.8e-5)
+3e-3    isolated   4,000,000   1,198,330   428        3.6e-4 (2.8e-4 to 4.4e-4)
+3e-3    bursts     4,000,000   998,068     189        1.9e-4 (1.4e-4 to 2.4e-4)
+======  =========  ==========  ==========  =========  ==========================
+
+A fit of the isolated rows, ``5.6e-7 (p / 1e-3)^6``, reaches ``1e-6`` at
+``p = 1.1e-3``, and the burst rows lie at or below it. No event is therefore
+dropped up to a symbol error rate of ``1.1e-3``, for isolated errors and for
+1+aD bursts alike.
+
+The error patterns are listed in the table below. The burst lengths are those
+of the decision errors of the default channel at noise 2 (symbol error rate
+9.3e-3, 45,941 bursts in 6.72 million decided symbols), the model's setting
+nearest to ``1e-2``.
+
+==============  ===============================================================
+Pattern         Errors
+==============  ===============================================================
+isolated        every symbol in error independently with chance ``p``, decided
+                as one of the three other levels
+bursts          runs of 1 to 8 symbols with the chances 0.736, 0.191, 0.055,
+                0.013, 3.6e-3, 9.6e-4, 2.4e-4 and 4.4e-5, one level off with
+                alternating sign, parted by geometric clean runs of at least
+                one symbol and set so that errors make up ``p`` of the symbols
+==============  ===============================================================
+
+The table below compares the statistics that took at most five events from a
+beat (the first and last error, the first burst end, the first gap and the
+codeword) with the beat queue of section 6.3. Each entry is 2,000,000 beats in
+20 streams, with its 95% interval.
+
+======  =========  ==============================  ==============================
+Rate    Errors     Five events per beat            Beat queue
+======  =========  ==============================  ==============================
+1e-5    isolated   0 (below 1.2e-4)                0 (below 1.2e-4)
+1e-5    bursts     1.7e-3 (9.7e-4 to 2.5e-3)       0 (below 1.3e-4)
+1e-4    isolated   3.5e-4 (7.7e-5 to 6.3e-4)       0 (below 1.0e-4)
+1e-4    bursts     1.1e-2 (9.4e-3 to 1.3e-2)       0 (below 1.1e-4)
+1e-3    isolated   8.7e-3 (7.9e-3 to 9.4e-3)       0 (below 3.5e-5)
+1e-3    bursts     3.1e-2 (3.0e-2 to 3.2e-2)       0 (below 4.3e-5)
+1e-2    isolated   0.382 (0.381 to 0.383)          0.376 (0.374 to 0.378)
+1e-2    bursts     0.283 (0.283 to 0.284)          0.258 (0.256 to 0.259)
+======  =========  ==============================  ==============================
+
+With five events per beat the drops at and below ``1e-3`` all came from the
+limit per beat. At ``1e-2`` both designs are held by the flush rate. The
+figures are made by ``model/drop_rates.py``: the comparison with
+``--beats 2000000`` on the model of each design, the fractions above with
+``--rates 1e-3 --beats 50000000 --chunks 100`` and with
+``--rates 1.5e-3 2e-3 3e-3 --beats 4000000``.
+
+The testbench confirms them on the RTL in the ``prbs`` run, whose cases
+``ser1e3_isolated``, ``ser1e3_bursts``, ``ser1e2_isolated`` and
+``ser1e2_bursts`` inject errors through the sample stream. ``DROPPED`` and
+every histogram counter, read through the host, equal the model's for each
+case, and the two cases at ``1e-3`` must drop nothing. The results are listed
+in the table below.
+
+=================  ========  =======  ==========================  ==========================
+Case               Beats     Events   Dropped, five per beat      Dropped, beat queue
+=================  ========  =======  ==========================  ==========================
+ser1e3_isolated    8,000     868      4                           0
+ser1e3_bursts      4,000     328      10                          0
+ser1e2_isolated    2,000     1,874    682 (36.4%)                 661 (35.3%)
+ser1e2_bursts      2,000     1,604    456 (28.4%)                 410 (25.6%)
+=================  ========  =======  ==========================  ==========================
 
 7 Adaptation
 ============
