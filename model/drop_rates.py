@@ -212,11 +212,14 @@ def interval(parts):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Dropped statistics events of the model at set symbol error rates, "
+                    "isolated and in 1+aD bursts")
     parser.add_argument("--beats", type=int, default=1000000, help="beats per rate and kind")
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
     parser.add_argument("--chunks", type=int, default=20, help="independent streams per rate and kind")
-    parser.add_argument("--blocks", type=int, default=3000, help="engine blocks in each of the streams that give burst lengths")
+    parser.add_argument("--blocks", type=int, default=3000,
+                        help="engine blocks in each stream that gives burst lengths")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rates", type=float, nargs="*", default=list(RATES))
     parser.add_argument("--slots", type=int, default=stats.QUEUE_DEPTH, help="beat slots of the queue")
