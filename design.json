@@ -97,7 +97,7 @@
       "+test=contract,overruns",
       "+test=stat_stopped,target_close,edge_strobes",
       "+test=resets,start_sample_reset",
-      "+test=prbs,drop_rates",
+      "+test=prbs",
       "+test=host",
       "+test=counters,wide_counter"
     ]

@@ -183,6 +183,11 @@ def run(job):
 T_975 = {9: 2.262, 19: 2.093, 29: 2.045, 39: 2.023}
 
 
+def rate_text(rate):
+    mantissa, exponent = ("%.2e" % rate).split("e")
+    return "%se%d" % (mantissa.rstrip("0").rstrip("."), int(exponent))
+
+
 def interval(parts):
     """95% interval on the dropped fraction from the spread of independent streams.
 
@@ -207,11 +212,14 @@ def interval(parts):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Dropped statistics events of the model at set symbol error rates, "
+                    "isolated and in 1+aD bursts")
     parser.add_argument("--beats", type=int, default=1000000, help="beats per rate and kind")
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
     parser.add_argument("--chunks", type=int, default=20, help="independent streams per rate and kind")
-    parser.add_argument("--blocks", type=int, default=3000, help="engine blocks in each of the streams that give burst lengths")
+    parser.add_argument("--blocks", type=int, default=3000,
+                        help="engine blocks in each stream that gives burst lengths")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rates", type=float, nargs="*", default=list(RATES))
     parser.add_argument("--slots", type=int, default=stats.QUEUE_DEPTH, help="beat slots of the queue")
@@ -253,8 +261,8 @@ def main():
         worst = max(p["worst_beat"] for p in parts)
         fraction = total["dropped"] / total["offered"]
         lower, upper = interval(parts)
-        print("%-7.2g %-8s %9d %8d %9d %8d %7d %10.2e %21s %5d" % (
-            rate, kind, total["beats"], total["errors"], total["offered"], total["dropped"],
+        print("%-7s %-8s %9d %8d %9d %8d %7d %10.2e %21s %5d" % (
+            rate_text(rate), kind, total["beats"], total["errors"], total["offered"], total["dropped"],
             total["occasions"], fraction, "%.2e .. %.2e" % (lower, upper), worst))
 
 
