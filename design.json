@@ -91,14 +91,14 @@
       "+test=workload",
       "+test=nominal,scrambled",
       "+test=adapt",
-      "+test=reset_access,tb_reset_phase",
-      "+test=swaps,ready_drain",
-      "+test=stopstart,preamble_stop",
+      "+test=reset_access,tb_reset_phase,region_resets",
+      "+test=swaps,ready_drain,scan_exit",
+      "+test=stopstart,preamble_stop,region_sequence",
       "+test=contract,overruns",
       "+test=stat_stopped,target_close,edge_strobes",
       "+test=resets,start_sample_reset",
       "+test=prbs,drop_rates",
-      "+test=host",
+      "+test=host,stat_alone",
       "+test=counters,wide_counter"
     ]
   },

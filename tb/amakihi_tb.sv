@@ -82,6 +82,19 @@ module amakihi_tb;
   realtime core_sample = 0.3;
   realtime cfg_drive   = 0.2;
   longint  cycle = 0;
+  realtime core_rise_time = 0;
+
+  // The clocks can be held low, or replaced by the 100 MHz scan clock on all
+  // three pins, to enter and leave scan shift.
+  typedef enum int {
+    CLOCKS_FUNCTIONAL,
+    CLOCKS_HELD,
+    CLOCKS_SCAN
+  } clock_mode_t;
+
+  localparam realtime SCAN_PERIOD_NS = 10.0;
+
+  clock_mode_t clock_mode = CLOCKS_FUNCTIONAL;
 
   // cfg_clk toggles on every core_clk rising edge, so the two rise together.
   initial begin
@@ -92,11 +105,31 @@ module amakihi_tb;
     host.set_period(2.0 * period_ns);
     #(period_ns);
     forever begin
-      core_clk = 1'b1;
-      cfg_clk  = ~cfg_clk;
-      #(period_ns / 2.0);
-      core_clk = 1'b0;
-      #(period_ns / 2.0);
+      case (clock_mode)
+        CLOCKS_FUNCTIONAL: begin
+          core_clk       = 1'b1;
+          cfg_clk        = ~cfg_clk;
+          core_rise_time = $realtime;
+          #(period_ns / 2.0);
+          core_clk = 1'b0;
+          #(period_ns / 2.0);
+        end
+        CLOCKS_SCAN: begin
+          core_clk       = 1'b1;
+          cfg_clk        = 1'b1;
+          tb_clk         = 1'b1;
+          core_rise_time = $realtime;
+          #(SCAN_PERIOD_NS / 2.0);
+          core_clk = 1'b0;
+          cfg_clk  = 1'b0;
+          tb_clk   = 1'b0;
+          #(SCAN_PERIOD_NS / 2.0);
+        end
+        default: begin
+          cfg_clk = 1'b0;
+          #(period_ns);
+        end
+      endcase
     end
   end
 
@@ -106,6 +139,10 @@ module amakihi_tb;
   initial begin
     #0.37;
     forever begin
+      if (clock_mode != CLOCKS_FUNCTIONAL) begin
+        wait (clock_mode == CLOCKS_FUNCTIONAL);
+        #0.37;
+      end
       tb_clk = 1'b1;
       #3.2;
       tb_clk = 1'b0;
@@ -508,6 +545,150 @@ module amakihi_tb;
       end
     end
   endtask
+
+  // ==========================================================================
+  // Region clocks
+  // ==========================================================================
+
+  // Each SRAM model counts the edges at its clock pin, which shows the gated
+  // clock of every region at the ports of the macros: the sample stores of
+  // each partition, the reorder SRAMs of DIST and the histogram banks of
+  // STAT. From the first reset on, every region edge must fall on a core_clk
+  // edge, one at most in a cycle. With the rules on, CH0 to CH3 and DIST are
+  // clocked together or not at all, DIST never without STAT, and dec_valid
+  // is 0 in every cycle in which DIST gets no edge. A scan shift leaves the
+  // design unknown until its resets, so it turns the rules off.
+  localparam int         REGIONS      = macro_hooks::REGIONS;
+  localparam int         REGION_DIST  = 4;
+  localparam int         REGION_STAT  = 5;
+  localparam logic [5:0] ALL_REGIONS  = 6'h3F;
+  localparam logic [5:0] MAIN_REGIONS = 6'h1F;
+  localparam logic [5:0] STAT_REGION  = 6'h20;
+
+  string  region_name     [REGIONS] = '{"CH0", "CH1", "CH2", "CH3", "DIST", "STAT"};
+  int     region_count    [REGIONS] = '{default: 0};
+  int     region_mark     [REGIONS] = '{default: 0};
+  longint region_first    [REGIONS] = '{default: -1};
+  longint region_last     [REGIONS] = '{default: -1};
+  int     region_gaps     [REGIONS] = '{default: 0};
+  longint region_gap_from [REGIONS] = '{default: -1};
+  longint region_gap_to   [REGIONS] = '{default: -1};
+  bit     region_pulsed   [REGIONS] = '{default: 1'b0};
+  bit     region_split    [REGIONS] = '{default: 1'b0};
+  longint region_cycle = 0;
+  longint mark_cycle   = 0;
+  bit     region_watch = 1'b0;
+  bit     region_rules = 1'b0;
+
+  always @(posedge core_clk) begin
+    #(core_sample);
+    region_step();
+  end
+
+  function automatic void region_step();
+    int count;
+    bit apart;
+    region_cycle = cycle;
+    for (int r = 0; r < REGIONS; r++) begin
+      count = macro_hooks::region_edges[r][0];
+      for (int m = 1; m < macro_hooks::region_members[r]; m++) begin
+        if (macro_hooks::region_edges[r][m] != count && !region_split[r]) begin
+          region_split[r] = 1'b1;
+          fail($sformatf("%s: SRAM %0d counts %0d clock edges, SRAM 0 counts %0d", region_name[r], m,
+                         macro_hooks::region_edges[r][m], count));
+        end
+      end
+      region_pulsed[r] = count != region_count[r];
+      if (region_watch && count - region_count[r] > 1)
+        fail($sformatf("%s got %0d clock edges in one core_clk cycle", region_name[r], count - region_count[r]));
+      if (region_watch && region_pulsed[r] && macro_hooks::region_time[r] != core_rise_time)
+        fail($sformatf("%s clock edge at %0t, away from the core_clk edge at %0t", region_name[r],
+                       macro_hooks::region_time[r], core_rise_time));
+      if (region_pulsed[r]) begin
+        if (region_last[r] >= 0 && region_last[r] < cycle - 1) begin
+          region_gaps[r]++;
+          region_gap_from[r] = region_last[r];
+          region_gap_to[r]   = cycle;
+        end
+        if (region_first[r] < 0)
+          region_first[r] = cycle;
+        region_last[r] = cycle;
+      end
+      region_count[r] = count;
+    end
+    if (!region_rules)
+      return;
+
+    apart = 1'b0;
+    for (int r = 1; r <= REGION_DIST; r++)
+      if (region_pulsed[r] != region_pulsed[0])
+        apart = 1'b1;
+    if (apart)
+      fail($sformatf("CH0 to CH3 and DIST clocked apart (edges of STAT to CH0: %b%b%b%b%b%b)",
+                     region_pulsed[5], region_pulsed[4], region_pulsed[3], region_pulsed[2],
+                     region_pulsed[1], region_pulsed[0]));
+    if (region_pulsed[REGION_DIST] && !region_pulsed[REGION_STAT])
+      fail("DIST clocked while STAT is stopped");
+    if (!region_pulsed[REGION_DIST] && dec_valid !== 1'b0)
+      fail($sformatf("dec_valid is %b while DIST is stopped", dec_valid));
+  endfunction
+
+  // Counts from here on are taken against this mark
+  function automatic void mark_regions();
+    mark_cycle = region_cycle;
+    for (int r = 0; r < REGIONS; r++) begin
+      region_mark[r]  = region_count[r];
+      region_first[r] = -1;
+      region_last[r]  = -1;
+      region_gaps[r]  = 0;
+    end
+  endfunction
+
+  function automatic int edges_since_mark(input int r);
+    return region_count[r] - region_mark[r];
+  endfunction
+
+  function automatic void check_stopped(input logic [5:0] regions, input string what);
+    for (int r = 0; r < REGIONS; r++)
+      if (regions[r] && edges_since_mark(r) != 0)
+        fail($sformatf("%s: %s got %0d clock edges while stopped, the first in cycle %0d",
+                       what, region_name[r], edges_since_mark(r), region_first[r]));
+  endfunction
+
+  // Since the mark, every region of the set was clocked in each cycle of one
+  // span, the same for all, which opened and closed within the given cycles.
+  // Cycles are printed from 'origin'.
+  function automatic void check_span(input logic [5:0] regions, input longint open_min, input longint open_max,
+                                     input longint close_min, input longint close_max, input longint origin,
+                                     input string what);
+    int lead;
+    lead = -1;
+    for (int r = 0; r < REGIONS; r++) begin
+      if (!regions[r])
+        continue;
+      if (lead < 0)
+        lead = r;
+      if (region_first[r] < 0) begin
+        fail($sformatf("%s: %s got no clock edge", what, region_name[r]));
+        continue;
+      end
+      if (region_first[r] != region_first[lead] || region_last[r] != region_last[lead])
+        fail($sformatf("%s: %s clocked from %0d to %0d, %s from %0d to %0d", what,
+                       region_name[r], region_first[r] - origin, region_last[r] - origin,
+                       region_name[lead], region_first[lead] - origin, region_last[lead] - origin));
+      if (edges_since_mark(r) != region_last[r] - region_first[r] + 1)
+        fail($sformatf("%s: %s got %0d edges from %0d to %0d, not one in every cycle", what, region_name[r],
+                       edges_since_mark(r), region_first[r] - origin, region_last[r] - origin));
+    end
+    if (lead < 0 || region_first[lead] < 0)
+      return;
+    if (region_first[lead] < open_min || region_first[lead] > open_max)
+      fail($sformatf("%s: %s opened at %0d, expected %0d to %0d", what, region_name[lead],
+                     region_first[lead] - origin, open_min - origin, open_max - origin));
+    if (region_last[lead] < close_min || region_last[lead] > close_max)
+      fail($sformatf("%s: %s closed at %0d, expected %0d to %0d", what, region_name[lead],
+                     region_last[lead] - origin, close_min - origin, close_max - origin));
+  endfunction
 
   // ==========================================================================
   // Statistics shadow
@@ -1145,6 +1326,8 @@ module amakihi_tb;
       cfg_slot();
     host.checks_on = 1'b1;
     monitor_on     = 1'b1;
+    region_watch   = 1'b1;
+    region_rules   = 1'b1;
   endtask
 
   // Holds each chosen reset for its minimum length and returns in the cfg_clk
@@ -3405,6 +3588,364 @@ module amakihi_tb;
       fail($sformatf("codeword bin reads %012h after the second preload, expected %012h", value, SECOND_COUNT));
   endtask
 
+  // ==========================================================================
+  // Tests: region clocks
+  // ==========================================================================
+
+  // Junk beats, a strobe and host accesses against stopped regions. The
+  // strobe comes in IDLE and must be ignored, and a histogram read is
+  // refused exactly when STAT is stopped.
+  task automatic stopped_window(input logic [5:0] stopped, input int cycles, input string what);
+    logic [31:0] interval;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    read_register(ADDR_INTERVAL, interval);
+    mark_regions();
+    fork
+      drive_junk(cycles);
+      begin
+        strobe_requests = strobes_sent + 1;
+        check_register(ADDR_STATUS, 32'h0, 32'h3, {what, ": STATE"});
+        read_response(ADDR_HIST + 16'h0808, data, resp);
+        if (resp !== (stopped[REGION_STAT] ? RESP_SLVERR : RESP_OKAY))
+          fail($sformatf("%s: HIST read answered %b with STAT %s", what, resp,
+                         stopped[REGION_STAT] ? "stopped" : "clocked"));
+        while (strobes_sent < strobe_requests)
+          cfg_slot();
+      end
+    join
+    repeat (40)
+      cfg_slot();
+    check_register(ADDR_INTERVAL, interval, 32'hFFFF_FFFF, {what, ": INTERVAL after a strobe in IDLE"});
+    check_stopped(stopped, what);
+    if (!stopped[REGION_STAT] && edges_since_mark(REGION_STAT) != region_cycle - mark_cycle)
+      fail($sformatf("%s: STAT got %0d edges in %0d cycles while open", what, edges_since_mark(REGION_STAT),
+                     region_cycle - mark_cycle));
+  endtask
+
+  // STOP, then the close: the regions stop together at a cfg_clk edge at
+  // least N + 10 cycles after the STOP handshake, when the regions have run
+  // N cycles and four quiet edges have followed, and at least 8 after the
+  // last output beat, when DIST has been idle for four quiet edges. The span
+  // is checked from 'opened', the first edge after the START.
+  task automatic stop_regions(input longint opened, input bit stat_open, input string what);
+    longint stop_edge;
+    longint close;
+    write_register(ADDR_CTRL, 32'h2);
+    stop_edge = host.write_cycle;
+    wait_status(32'h7, 32'h4, 2000, {what, ": IDLE with BANKS_FINAL"});
+    repeat (4)
+      cfg_slot();
+    check_span(stat_open ? MAIN_REGIONS : ALL_REGIONS, opened, opened, stop_edge + latency + 10, region_cycle,
+               stop_edge, {what, ", from the STOP handshake"});
+    close = region_last[0];
+    if ((close - stop_edge) % 2 != 0)
+      fail($sformatf("%s: the regions closed at %0d from the STOP handshake, not at a cfg_clk edge", what,
+                     close - stop_edge));
+    if (beats_seen > 0 && close < last_out_cycle + 8)
+      fail($sformatf("%s: the regions closed %0d cycles after the last output beat", what, close - last_out_cycle));
+    if (stat_open && region_last[REGION_STAT] != region_cycle)
+      fail($sformatf("%s: STAT stopped with STAT_OPEN set", what));
+    $display("%s: regions closed at %0d from the STOP handshake", what, close - stop_edge);
+  endtask
+
+  // One measurement of a case with the region clocks checked from the START
+  // to the stopped state after it, and its result bank read and compared.
+  // The START's time sample shows that the timebase ran meanwhile.
+  task automatic regions_measurement(input string name, input bit stat_open, input string what);
+    logic [31:0] config_bits;
+    logic [47:0] start_time;
+    logic [47:0] value;
+    longint      opened;
+    int          writes;
+    load_case(name);
+    if (!case_ok)
+      return;
+    config_bits = stat_open ? cfg_mem[0] | STAT_OPEN : cfg_mem[0] & ~STAT_OPEN;
+    write_register(ADDR_CONFIG, config_bits);
+    wait_status(32'h83, stat_open ? 32'h80 : 32'h0, 600, {what, ": IDLE with STAT as STAT_OPEN sets it"});
+    mark_regions();
+    writes = host.write_count;
+    fork
+      start_case(case_beats, config_bits, 1'b0);
+      begin
+        while (host.write_count < writes + 3)
+          @(host.write_accepted);
+        start_time = tb_time;
+      end
+    join
+    opened = stream_open - accept_offset + 3;
+    read_wide(ADDR_INTERVAL_TIME_LO, value);
+    if (value < start_time || value > start_time + 8)
+      fail($sformatf("%s: START time %012h, tb_time at the handshake %012h", what, value, start_time));
+    finish_case_outputs();
+    stop_regions(opened, stat_open, what);
+    stopped_window(stat_open ? MAIN_REGIONS : ALL_REGIONS, 300, {what, ", stopped"});
+    check_case_end(1'b1, 1'b0);
+  endtask
+
+  // Start and stop sequences (section 8.3): a measurement, a START and STOP
+  // in one write, and a START written during a stop, which leaves the gates
+  // closed for exactly one cfg_clk cycle.
+  task automatic test_region_sequence();
+    longint start_edge;
+    longint stop_edge;
+    bit     same;
+    regions_measurement("clean", 1'b0, "start and stop");
+
+    measurement_reset();
+    write_register(ADDR_CONFIG, CONFIG_RESET);
+    wait_status(32'h83, 32'h0, 400, "IDLE with STAT stopped");
+    mark_regions();
+    write_register(ADDR_CTRL, 32'h3);
+    start_edge = host.write_cycle;
+    wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL after START and STOP in one write");
+    repeat (4)
+      cfg_slot();
+    check_span(ALL_REGIONS, start_edge + 3, start_edge + 3, start_edge + 24 + latency + 10, region_cycle,
+               start_edge, "START and STOP in one write");
+    stopped_window(ALL_REGIONS, 200, "after a stop at the end of the preamble");
+
+    mark_regions();
+    write_register(ADDR_CTRL, 32'h1);
+    start_edge = host.write_cycle;
+    wait_status(32'h3, 32'(STATE_RUNNING), 100, "RUNNING");
+    write_register(ADDR_CTRL, 32'h2);
+    stop_edge = host.write_cycle;
+    write_register(ADDR_CTRL, 32'h1);
+    wait_status(32'h3, 32'(STATE_RUNNING), 400, "RUNNING after a START written during a stop");
+    same = 1'b1;
+    for (int r = 0; r < REGIONS; r++)
+      if (region_gaps[r] != 1 || region_gap_from[r] != region_gap_from[0] || region_gap_to[r] != region_gap_from[r] + 3)
+        same = 1'b0;
+    if (!same || region_first[0] != start_edge + 3)
+      fail($sformatf("START during a stop: CH0 opened at %0d, closed at %0d and reopened at %0d from the STOP handshake (%0d gaps); %s",
+                     region_first[0] - stop_edge, region_gap_from[0] - stop_edge, region_gap_to[0] - stop_edge,
+                     region_gaps[0], "expected one close of one cfg_clk cycle for all six"));
+    if (region_gap_from[0] < stop_edge + latency + 10 || (region_gap_from[0] - stop_edge) % 2 != 0)
+      fail($sformatf("START during a stop: the regions closed at %0d from the STOP handshake", region_gap_from[0] - stop_edge));
+    $display("START during a stop: closed at %0d and reopened at %0d from the STOP handshake",
+             region_gap_from[0] - stop_edge, region_gap_to[0] - stop_edge);
+    stop_and_wait();
+    repeat (4)
+      cfg_slot();
+    stopped_window(ALL_REGIONS, 200, "after a START during a stop");
+    measurement_reset();
+  endtask
+
+  // STAT opened alone by CONFIG.STAT_OPEN in IDLE (section 8.3): it runs from
+  // h+5 of the CONFIG write to h+4 of the write that clears the bit, for the
+  // whole result bank, a target write and a strobe, and the other five
+  // regions stay stopped.
+  task automatic test_stat_alone();
+    logic [31:0] interval;
+    logic [31:0] kept;
+    logic [47:0] label;
+    logic [1:0]  resp;
+    longint      open_edge;
+    longint      close_edge;
+    load_case("clean");
+    if (!case_ok)
+      return;
+    write_register(ADDR_CONFIG, cfg_mem[0]);
+    wait_status(32'h83, 32'h0, 400, "IDLE with STAT stopped");
+    start_case(case_beats, cfg_mem[0], 1'b0);
+    finish_case_outputs();
+    stop_and_wait();
+    stopped_window(ALL_REGIONS, 200, "stopped before STAT_OPEN");
+
+    // Open alone
+    read_register(ADDR_INTERVAL, interval);
+    mark_regions();
+    write_register(ADDR_CONFIG, cfg_mem[0] | STAT_OPEN);
+    open_edge = host.write_cycle;
+    wait_status(32'h83, 32'h80, 200, "IDLE with STAT alone clocked");
+    check_case_end(1'b1, 1'b0);
+    read_register(ADDR_TARGET + 16'h14, kept);
+    write_response(ADDR_TARGET + 16'h14, 32'h2A, resp);
+    if (resp !== RESP_OKAY)
+      fail($sformatf("TARGET write with STAT open alone answered %b", resp));
+    check_register(ADDR_TARGET + 16'h14, 32'h2A0, 32'h3FF, "TARGET written with STAT open alone");
+    write_register(ADDR_TARGET + 16'h14, 32'(kept[9:4]));
+    fork
+      drive_junk(100);
+      send_strobe(label);
+    join
+    repeat (40)
+      cfg_slot();
+    check_register(ADDR_INTERVAL, interval, 32'hFFFF_FFFF, "INTERVAL after a strobe with STAT open alone");
+    check_stopped(MAIN_REGIONS, "STAT open alone");
+    check_span(STAT_REGION, open_edge + 5, open_edge + 5, region_cycle, region_cycle, open_edge,
+               "STAT open alone, from the CONFIG handshake");
+
+    // Closed again
+    write_register(ADDR_CONFIG, cfg_mem[0]);
+    close_edge = host.write_cycle;
+    wait_status(32'h83, 32'h0, 200, "IDLE with STAT stopped again");
+    repeat (4)
+      cfg_slot();
+    check_stopped(MAIN_REGIONS, "STAT open alone");
+    check_span(STAT_REGION, open_edge + 5, open_edge + 5, close_edge + 4, close_edge + 4, open_edge,
+               "STAT open alone, from the first CONFIG handshake");
+    $display("STAT open alone: first edge at %0d from the CONFIG handshake, last at %0d from the next",
+             region_first[REGION_STAT] - open_edge, region_last[REGION_STAT] - close_edge);
+    stopped_window(ALL_REGIONS, 200, "STAT_OPEN cleared");
+
+    regions_measurement("clean", 1'b0, "after STAT open alone");
+  endtask
+
+  // Shift and back (section 8.1). The clocks are held low while scan_en
+  // changes, and in shift the scan clock drives all three clock pins, which
+  // must reach every region at every edge. The chains leave the design
+  // unknown, so the checks that follow the state wait for the three resets,
+  // which are applied as at power-up. A measurement then checks the design.
+  localparam int SHIFT_CYCLES = 64;
+
+  task automatic test_scan_exit();
+    longint first_shift;
+    write_register(ADDR_CONFIG, CONFIG_RESET);
+    wait_status(32'h83, 32'h0, 400, "IDLE with every region stopped before shift");
+    stopped_window(ALL_REGIONS, 200, "before shift");
+
+    // Entry
+    host.checks_on            = 1'b0;
+    monitor_on                = 1'b0;
+    region_rules              = 1'b0;
+    macro_hooks::order_checks = 1'b0;
+    mark_regions();
+    clock_mode = CLOCKS_HELD;
+    #(20.0);
+    scan_en = 1'b1;
+    #(20.0);
+    check_stopped(ALL_REGIONS, "scan_en raised with the clocks held");
+    first_shift = cycle + 1;
+    clock_mode  = CLOCKS_SCAN;
+    repeat (SHIFT_CYCLES) begin
+      @(posedge core_clk);
+      #(1.0);
+      scan_in = {8'($urandom), $urandom};
+    end
+    clock_mode = CLOCKS_HELD;
+    #(SCAN_PERIOD_NS + 20.0);
+    check_span(ALL_REGIONS, first_shift, first_shift, first_shift + SHIFT_CYCLES - 1, first_shift + SHIFT_CYCLES - 1,
+               first_shift, "shift");
+    $display("shift: CH0 got %0d, DIST %0d and STAT %0d edges from %0d scan clock edges", edges_since_mark(0),
+             edges_since_mark(REGION_DIST), edges_since_mark(REGION_STAT), SHIFT_CYCLES);
+
+    // Exit, with the outputs of the last measurement no longer held
+    measurement_reset();
+    scan_en = 1'b0;
+    scan_in = '0;
+    #(20.0);
+    if (edges_since_mark(0) != SHIFT_CYCLES || edges_since_mark(REGION_DIST) != SHIFT_CYCLES ||
+        edges_since_mark(REGION_STAT) != SHIFT_CYCLES)
+      fail("scan_en lowered with the clocks held: a region got an edge");
+    clock_mode = CLOCKS_FUNCTIONAL;
+    power_on(1'b0);
+    macro_hooks::order_checks = 1'b1;
+    check_reset_values(1'b1, 1'b1);
+    wait_status(32'h83, 32'h0, 600, "IDLE with every region stopped after shift and the resets");
+    stopped_window(ALL_REGIONS, 200, "after shift and the resets");
+    regions_measurement("clean", 1'b0, "after shift");
+  endtask
+
+  // One reset pin at its minimum length, in or out of a measurement of the
+  // clean case (sections 8.2 and 8.5). The pins change just after the cfg_clk
+  // edges 'fall' and 'rise'. A core or cfg reset raises the internal core
+  // reset 3 or 4 cfg_clk cycles after the pin falls and forces every region
+  // open from that edge, so the first edge comes at fall + 7 to fall + 9. It
+  // ends 3 or 4 cycles after the pin rises, CH0 to CH3 and DIST close four
+  // cycles later (rise + 14 to rise + 16), and STAT closes after writing both
+  // banks, 256 core cycles from the end of the reset. A tb reset touches no
+  // region.
+  string reset_pin_name [3] = '{"core", "cfg", "tb"};
+
+  task automatic reset_regions(input int pin, input bit measuring);
+    string  what;
+    longint fall;
+    longint rise;
+    longint opened;
+    bit     core_side;
+    core_side = pin != 2;
+    what      = {reset_pin_name[pin], " reset out of a measurement"};
+    if (measuring)
+      what = {reset_pin_name[pin], " reset in a measurement"};
+    measurement_reset();
+    write_register(ADDR_CONFIG, CONFIG_RESET);
+    wait_status(32'h83, 32'h0, 600, {what, ": IDLE with every region stopped"});
+    mark_regions();
+    if (measuring) begin
+      load_case("clean");
+      if (!case_ok)
+        return;
+      fork
+        start_case(case_beats, cfg_mem[0], 1'b0);
+        begin
+          wait (streaming);
+          wait_core(150);
+          if (core_side) begin
+            stream_abort = 1'b1;
+            optional_now = 1'b1;
+            make_optional(cycle - latency - 8, 1'b1);
+          end
+          cfg_slot();
+          fall = cycle;
+          pulse_resets(pin == 0, pin == 1, pin == 2);
+          rise = cycle;
+        end
+      join
+      opened = stream_open - accept_offset + 3;
+    end else begin
+      fork
+        drive_junk(80);
+        begin
+          cfg_slot();
+          fall = cycle;
+          pulse_resets(pin == 0, pin == 1, pin == 2);
+          rise = cycle;
+        end
+      join
+    end
+
+    // STAT_CLOCKED is 0 while the core reset lasts, then 1 while the banks
+    // are written
+    if (core_side) begin
+      wait_status(32'h80, 32'h80, 600, {what, ": STAT clocked after the reset"});
+      wait_status(32'h80, 32'h0, 600, {what, ": STAT stopped after writing its banks"});
+      repeat (4)
+        cfg_slot();
+      check_register(ADDR_STATUS, 32'h0, 32'h7, {what, ": IDLE"});
+      if (measuring) begin
+        check_span(MAIN_REGIONS, opened, opened, rise + 14, rise + 16, rise, {what, ", from the release"});
+        check_span(STAT_REGION, opened, opened, rise + 262, region_cycle, rise, {what, ", from the release"});
+      end else begin
+        check_span(MAIN_REGIONS, fall + 7, fall + 9, rise + 14, rise + 16, fall, {what, ", from the pin"});
+        check_span(STAT_REGION, fall + 7, fall + 9, rise + 262, region_cycle, rise, {what, ", from the release"});
+      end
+      if (!measuring)
+        $display("%s: regions forced open at %0d from the pin", what, region_first[0] - fall);
+      $display("%s: CH0 to DIST closed at %0d and STAT at %0d from the release", what, region_last[0] - rise,
+               region_last[REGION_STAT] - rise);
+    end else if (measuring) begin
+      finish_case_outputs();
+      stop_regions(opened, 1'b0, what);
+    end else begin
+      repeat (40)
+        cfg_slot();
+      check_stopped(ALL_REGIONS, what);
+      $display("%s: no region clock edge", what);
+    end
+    stopped_window(ALL_REGIONS, 200, {what, ", stopped"});
+  endtask
+
+  task automatic test_region_resets();
+    for (int pin = 0; pin < 3; pin++) begin
+      reset_regions(pin, 1'b0);
+      reset_regions(pin, 1'b1);
+    end
+    regions_measurement("clean", 1'b0, "after the resets");
+  endtask
+
   // Return order in the reorder models, from power-on to the end of the run
   initial begin
     wait (monitor_on);
@@ -3439,7 +3980,8 @@ module amakihi_tb;
       "workload", "nominal", "adapt", "reset_access", "swaps", "stopstart", "contract",
       "link_losses", "stat_stopped", "resets", "prbs", "counters", "host", "preamble_stop", "edge_strobes",
       "tb_reset_phase", "start_sample_reset", "overruns", "scrambled", "ready_drain",
-      "target_close", "wide_counter", "drop_rates":
+      "target_close", "wide_counter", "drop_rates", "region_sequence", "stat_alone", "scan_exit",
+      "region_resets":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -3678,6 +4220,46 @@ module amakihi_tb;
   end
 
   initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "region_sequence") begin
+        test_region_sequence();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "stat_alone") begin
+        test_stat_alone();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "scan_exit") begin
+        test_scan_exit();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "region_resets") begin
+        test_region_resets();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
     split_tests(test_name);
@@ -3706,6 +4288,12 @@ module amakihi_tb;
              macro_hooks::reorder_models);
     if (macro_hooks::reorder_models != 8 || macro_hooks::reorder_halves == 0)
       fail("the return order was not checked in all eight reorder SRAMs");
+    $display("region clocks: %0d %0d %0d %0d %0d %0d SRAMs in CH0 to CH3, DIST and STAT",
+             macro_hooks::region_members[0], macro_hooks::region_members[1], macro_hooks::region_members[2],
+             macro_hooks::region_members[3], macro_hooks::region_members[4], macro_hooks::region_members[5]);
+    for (int r = 0; r < REGIONS; r++)
+      if (macro_hooks::region_members[r] != (r == REGION_DIST ? 8 : (r == REGION_STAT ? 2 : 4)))
+        fail($sformatf("%0d SRAM models found in %s", macro_hooks::region_members[r], region_name[r]));
 
     repeat (8)
       cfg_slot();

@@ -1,6 +1,6 @@
 // ============================================================================
 // macro_models.sv
-// SRAM models with return-order check and counter preload
+// SRAM models with order, preload and clock hooks
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -26,11 +26,46 @@ package macro_hooks;
   logic [47:0] preload_before  = '0;
   int          preloads_done   = 0;
 
+  // Region clocks, counted at the SRAM clock pins. Regions 0 to 3 are the
+  // partitions' sample stores, 4 the reorder (DIST) and 5 the histogram
+  // banks (STAT). All SRAMs of one region share its gated clock.
+  localparam int REGIONS = 6;
+  localparam int MEMBERS = 8;
+
+  int          region_members [REGIONS]          = '{default: 0};
+  int          region_edges   [REGIONS][MEMBERS] = '{default: '{default: 0}};
+  realtime     region_time    [REGIONS]          = '{default: 0.0};
+
   function automatic bit path_holds(input string path, input string part);
     for (int i = 0; i + part.len() <= path.len(); i++)
       if (path.substr(i, i + part.len() - 1) == part)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // Takes a place in its region for the model at 'path'
+  function automatic int join_region(input string path, input bit histogram);
+    int region;
+    region = -1;
+    if (histogram && path_holds(path, "u_statistics"))
+      region = 5;
+    else if (!histogram && path_holds(path, "u_reorder"))
+      region = 4;
+    else if (!histogram && path_holds(path, "u_store"))
+      for (int p = 0; p < 4; p++)
+        if (path_holds(path, $sformatf("u_ch%0d", p)))
+          region = p;
+    if (region < 0 || region_members[region] >= MEMBERS)
+      return -1;
+    region_members[region]++;
+    return MEMBERS * region + region_members[region] - 1;
+  endfunction
+
+  function automatic void count_edge(input int place);
+    if (place < 0)
+      return;
+    region_edges[place / MEMBERS][place % MEMBERS]++;
+    region_time[place / MEMBERS] = $realtime;
   endfunction
 
 endpackage
@@ -84,6 +119,15 @@ module fakeram_256x64 (
     end
     touched <= {touched[0], touch_now};
   end
+
+  // Region clock
+  int place = -1;
+
+  initial
+    place = macro_hooks::join_region($sformatf("%m"), 1'b1);
+
+  always @(posedge clk)
+    macro_hooks::count_edge(place);
 
 endmodule
 
@@ -154,5 +198,17 @@ module fakeregfile_128x64 (
       macro_hooks::reorder_halves++;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Region clock
+  // --------------------------------------------------------------------------
+
+  int place = -1;
+
+  initial
+    place = macro_hooks::join_region($sformatf("%m"), 1'b0);
+
+  always @(posedge wclk)
+    macro_hooks::count_edge(place);
 
 endmodule
