@@ -655,12 +655,21 @@ module amakihi_tb;
                        what, region_name[r], edges_since_mark(r), region_first[r]));
   endfunction
 
+  // With the clocks held, no region may get an edge after the last one
+  // that the monitor took at a core_clk edge
+  function automatic void check_held(input string what);
+    for (int r = 0; r < REGIONS; r++)
+      if (macro_hooks::region_edges[r][0] != region_count[r])
+        fail($sformatf("%s: %s got %0d clock edges", what, region_name[r],
+                       macro_hooks::region_edges[r][0] - region_count[r]));
+  endfunction
+
   // Since the mark, every region of the set was clocked in each cycle of one
   // span, the same for all, which opened and closed within the given cycles.
-  // Cycles are printed from 'origin'.
+  // The first edge is printed from 'open_at' and the last from 'close_at'.
   function automatic void check_span(input logic [5:0] regions, input longint open_min, input longint open_max,
-                                     input longint close_min, input longint close_max, input longint origin,
-                                     input string what);
+                                     input longint close_min, input longint close_max, input longint open_at,
+                                     input longint close_at, input string what);
     int lead;
     lead = -1;
     for (int r = 0; r < REGIONS; r++) begin
@@ -674,20 +683,20 @@ module amakihi_tb;
       end
       if (region_first[r] != region_first[lead] || region_last[r] != region_last[lead])
         fail($sformatf("%s: %s clocked from %0d to %0d, %s from %0d to %0d", what,
-                       region_name[r], region_first[r] - origin, region_last[r] - origin,
-                       region_name[lead], region_first[lead] - origin, region_last[lead] - origin));
+                       region_name[r], region_first[r] - open_at, region_last[r] - close_at,
+                       region_name[lead], region_first[lead] - open_at, region_last[lead] - close_at));
       if (edges_since_mark(r) != region_last[r] - region_first[r] + 1)
         fail($sformatf("%s: %s got %0d edges from %0d to %0d, not one in every cycle", what, region_name[r],
-                       edges_since_mark(r), region_first[r] - origin, region_last[r] - origin));
+                       edges_since_mark(r), region_first[r] - open_at, region_last[r] - close_at));
     end
     if (lead < 0 || region_first[lead] < 0)
       return;
     if (region_first[lead] < open_min || region_first[lead] > open_max)
       fail($sformatf("%s: %s opened at %0d, expected %0d to %0d", what, region_name[lead],
-                     region_first[lead] - origin, open_min - origin, open_max - origin));
+                     region_first[lead] - open_at, open_min - open_at, open_max - open_at));
     if (region_last[lead] < close_min || region_last[lead] > close_max)
       fail($sformatf("%s: %s closed at %0d, expected %0d to %0d", what, region_name[lead],
-                     region_last[lead] - origin, close_min - origin, close_max - origin));
+                     region_last[lead] - close_at, close_min - close_at, close_max - close_at));
   endfunction
 
   // ==========================================================================
@@ -3623,11 +3632,15 @@ module amakihi_tb;
                      region_cycle - mark_cycle));
   endtask
 
-  // STOP, then the close: the regions stop together at a cfg_clk edge at
-  // least N + 10 cycles after the STOP handshake, when the regions have run
-  // N cycles and four quiet edges have followed, and at least 8 after the
-  // last output beat, when DIST has been idle for four quiet edges. The span
-  // is checked from 'opened', the first edge after the START.
+  // With nothing in flight, a stop closes the gates at the fourth quiet
+  // cfg_clk edge after the regions have run (N + 1) div 2 cfg_clk cycles
+  // from h+2 (section 8.3)
+  function automatic longint idle_close();
+    return 2 * longint'((latency + 1) / 2) + 10;
+  endfunction
+
+  // STOP with nothing in flight, then the close. The span is checked from
+  // 'opened', the first edge after the START.
   task automatic stop_regions(input longint opened, input bit stat_open, input string what);
     longint stop_edge;
     longint close;
@@ -3636,12 +3649,9 @@ module amakihi_tb;
     wait_status(32'h7, 32'h4, 2000, {what, ": IDLE with BANKS_FINAL"});
     repeat (4)
       cfg_slot();
-    check_span(stat_open ? MAIN_REGIONS : ALL_REGIONS, opened, opened, stop_edge + latency + 10, region_cycle,
-               stop_edge, {what, ", from the STOP handshake"});
+    check_span(stat_open ? MAIN_REGIONS : ALL_REGIONS, opened, opened, stop_edge + idle_close(),
+               stop_edge + idle_close(), opened - 3, stop_edge, {what, ", from the START and STOP handshakes"});
     close = region_last[0];
-    if ((close - stop_edge) % 2 != 0)
-      fail($sformatf("%s: the regions closed at %0d from the STOP handshake, not at a cfg_clk edge", what,
-                     close - stop_edge));
     if (beats_seen > 0 && close < last_out_cycle + 8)
       fail($sformatf("%s: the regions closed %0d cycles after the last output beat", what, close - last_out_cycle));
     if (stat_open && region_last[REGION_STAT] != region_cycle)
@@ -3702,8 +3712,8 @@ module amakihi_tb;
     wait_status(32'h7, 32'h4, 2000, "IDLE with BANKS_FINAL after START and STOP in one write");
     repeat (4)
       cfg_slot();
-    check_span(ALL_REGIONS, start_edge + 3, start_edge + 3, start_edge + 24 + latency + 10, region_cycle,
-               start_edge, "START and STOP in one write");
+    check_span(ALL_REGIONS, start_edge + 3, start_edge + 3, start_edge + 24 + idle_close(),
+               start_edge + 24 + idle_close(), start_edge, start_edge, "START and STOP in one write, from the handshake");
     stopped_window(ALL_REGIONS, 200, "after a stop at the end of the preamble");
 
     mark_regions();
@@ -3719,10 +3729,10 @@ module amakihi_tb;
       if (region_gaps[r] != 1 || region_gap_from[r] != region_gap_from[0] || region_gap_to[r] != region_gap_from[r] + 3)
         same = 1'b0;
     if (!same || region_first[0] != start_edge + 3)
-      fail($sformatf("START during a stop: CH0 opened at %0d, closed at %0d and reopened at %0d from the STOP handshake (%0d gaps); %s",
-                     region_first[0] - stop_edge, region_gap_from[0] - stop_edge, region_gap_to[0] - stop_edge,
-                     region_gaps[0], "expected one close of one cfg_clk cycle for all six"));
-    if (region_gap_from[0] < stop_edge + latency + 10 || (region_gap_from[0] - stop_edge) % 2 != 0)
+      fail($sformatf("START during a stop: CH0 opened at %0d from the START, closed at %0d and reopened at %0d from the STOP (%0d gaps), expected 3 and one closed cfg_clk cycle in all six",
+                     region_first[0] - start_edge, region_gap_from[0] - stop_edge, region_gap_to[0] - stop_edge,
+                     region_gaps[0]));
+    if (region_gap_from[0] != stop_edge + idle_close())
       fail($sformatf("START during a stop: the regions closed at %0d from the STOP handshake", region_gap_from[0] - stop_edge));
     $display("START during a stop: closed at %0d and reopened at %0d from the STOP handshake",
              region_gap_from[0] - stop_edge, region_gap_to[0] - stop_edge);
@@ -3775,8 +3785,8 @@ module amakihi_tb;
       cfg_slot();
     check_register(ADDR_INTERVAL, interval, 32'hFFFF_FFFF, "INTERVAL after a strobe with STAT open alone");
     check_stopped(MAIN_REGIONS, "STAT open alone");
-    check_span(STAT_REGION, open_edge + 5, open_edge + 5, region_cycle, region_cycle, open_edge,
-               "STAT open alone, from the CONFIG handshake");
+    check_span(STAT_REGION, open_edge + 5, open_edge + 5, region_cycle, region_cycle, open_edge, region_cycle,
+               "STAT open alone, from the CONFIG handshake and the last cycle");
 
     // Closed again
     write_register(ADDR_CONFIG, cfg_mem[0]);
@@ -3785,8 +3795,8 @@ module amakihi_tb;
     repeat (4)
       cfg_slot();
     check_stopped(MAIN_REGIONS, "STAT open alone");
-    check_span(STAT_REGION, open_edge + 5, open_edge + 5, close_edge + 4, close_edge + 4, open_edge,
-               "STAT open alone, from the first CONFIG handshake");
+    check_span(STAT_REGION, open_edge + 5, open_edge + 5, close_edge + 4, close_edge + 4, open_edge, close_edge,
+               "STAT open alone, from the two CONFIG handshakes");
     $display("STAT open alone: first edge at %0d from the CONFIG handshake, last at %0d from the next",
              region_first[REGION_STAT] - open_edge, region_last[REGION_STAT] - close_edge);
     stopped_window(ALL_REGIONS, 200, "STAT_OPEN cleared");
@@ -3817,7 +3827,7 @@ module amakihi_tb;
     #(20.0);
     scan_en = 1'b1;
     #(20.0);
-    check_stopped(ALL_REGIONS, "scan_en raised with the clocks held");
+    check_held("scan_en raised with the clocks held");
     first_shift = cycle + 1;
     clock_mode  = CLOCKS_SCAN;
     repeat (SHIFT_CYCLES) begin
@@ -3828,7 +3838,7 @@ module amakihi_tb;
     clock_mode = CLOCKS_HELD;
     #(SCAN_PERIOD_NS + 20.0);
     check_span(ALL_REGIONS, first_shift, first_shift, first_shift + SHIFT_CYCLES - 1, first_shift + SHIFT_CYCLES - 1,
-               first_shift, "shift");
+               first_shift, first_shift, "shift, from the first scan edge");
     $display("shift: CH0 got %0d, DIST %0d and STAT %0d edges from %0d scan clock edges", edges_since_mark(0),
              edges_since_mark(REGION_DIST), edges_since_mark(REGION_STAT), SHIFT_CYCLES);
 
@@ -3837,9 +3847,7 @@ module amakihi_tb;
     scan_en = 1'b0;
     scan_in = '0;
     #(20.0);
-    if (edges_since_mark(0) != SHIFT_CYCLES || edges_since_mark(REGION_DIST) != SHIFT_CYCLES ||
-        edges_since_mark(REGION_STAT) != SHIFT_CYCLES)
-      fail("scan_en lowered with the clocks held: a region got an edge");
+    check_held("scan_en lowered with the clocks held");
     clock_mode = CLOCKS_FUNCTIONAL;
     power_on(1'b0);
     macro_hooks::order_checks = 1'b1;
@@ -3916,11 +3924,15 @@ module amakihi_tb;
         cfg_slot();
       check_register(ADDR_STATUS, 32'h0, 32'h7, {what, ": IDLE"});
       if (measuring) begin
-        check_span(MAIN_REGIONS, opened, opened, rise + 14, rise + 16, rise, {what, ", from the release"});
-        check_span(STAT_REGION, opened, opened, rise + 262, region_cycle, rise, {what, ", from the release"});
+        check_span(MAIN_REGIONS, opened, opened, rise + 14, rise + 16, opened - 3, rise,
+                   {what, ", from the START handshake and the release"});
+        check_span(STAT_REGION, opened, opened, rise + 262, region_cycle, opened - 3, rise,
+                   {what, ", from the START handshake and the release"});
       end else begin
-        check_span(MAIN_REGIONS, fall + 7, fall + 9, rise + 14, rise + 16, fall, {what, ", from the pin"});
-        check_span(STAT_REGION, fall + 7, fall + 9, rise + 262, region_cycle, rise, {what, ", from the release"});
+        check_span(MAIN_REGIONS, fall + 7, fall + 9, rise + 14, rise + 16, fall, rise,
+                   {what, ", from the fall and the release"});
+        check_span(STAT_REGION, fall + 7, fall + 9, rise + 262, region_cycle, fall, rise,
+                   {what, ", from the fall and the release"});
       end
       if (!measuring)
         $display("%s: regions forced open at %0d from the pin", what, region_first[0] - fall);
