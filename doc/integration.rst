@@ -65,7 +65,9 @@ all                 ...          ...          BUFx4 driver, 5 fF load
 
 ``cfg_clk`` must rise with every second ``core_clk`` edge, from the same
 PLL. ``tb_clk`` is asynchronous. In shift mode one 100 MHz scan clock drives
-all three clock pins and ``scan_en`` is 1.
+all three clock pins and ``scan_en`` is 1. The clock pins are held low while
+``scan_en`` changes, and all three resets are applied after shift, because
+the chains leave every flip-flop in an arbitrary state.
 
 4 Measured Clock Figures
 ========================

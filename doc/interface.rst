@@ -191,8 +191,10 @@ Port            Dir  Width  Description
 ``scan_out``    out  40     chain outputs
 ==============  ===  =====  ==============================================================
 
-``scan_en`` must be 0 in functional mode. The RTL drives ``scan_out`` to 0, and
-the chains are stitched during implementation.
+``scan_en`` must be 0 in functional mode. It changes only while the three
+clock pins are held low, and after shift all three resets are applied before
+functional use, as described in section 8.1 of the specification. The RTL
+drives ``scan_out`` to 0, and the chains are stitched during implementation.
 
 4 Partition Ports
 =================

@@ -656,6 +656,12 @@ In shift, ``scan_en`` drives the test enable of all six regional gates. The
 scan chains never mix clock domains, and the three trees are balanced to one
 insertion delay, so shift needs no lockup latches.
 
+The mode is changed with all three clock pins held low, so that no region
+sees a shortened pulse. In shift every region receives every edge of the scan
+clock. Shift leaves each flip-flop with the value that its chain shifted in,
+so functional mode resumes with all three resets applied, each for at least
+its minimum length (section 8.5), as at power-up.
+
 8.2 Regions and clock gates
 ---------------------------
 
@@ -763,20 +769,22 @@ Edge             STOP in RUNNING
 ``h+3``          the ingress refuses beats and closes an open block with its start command
 ``a+N``          last output beat
 ``a+N+2``        DIST reports idle
-``h+268``        first ``cfg_clk`` edge at which quiet is checked
+``h+2F+4``       first ``cfg_clk`` edge at which quiet is checked
 4th quiet edge   the gates close, STATE is IDLE and ``BANKS_FINAL`` rises in the same edge
 ===============  ========================================================================
 
-Clock control first lets the regions run for ``N`` core cycles (132
-``cfg_clk`` cycles), so every accepted beat has reached the checker. A quiet
-edge is then a ``cfg_clk`` edge at which DIST is idle, STAT has drained, no
-swap is pending or outstanding and no strobe is seen, and the fourth consecutive quiet edge from
-``h+268`` on closes the gates. A non-quiet edge restarts the count of four.
+Clock control first lets the regions run for ``F = (N + 1) div 2``
+``cfg_clk`` cycles (164 at ``N = 328``), so every accepted beat has reached
+the checker. A quiet edge is then a ``cfg_clk`` edge at which DIST is idle,
+STAT has drained, no swap is pending or outstanding and no strobe is seen, and
+the fourth consecutive quiet edge from ``h+2F+4`` on closes the gates. A
+non-quiet edge restarts the count of four.
 DIST is idle when no accepted beat is still in the valid delay, no block is
 open and ``dec_valid`` is 0. STAT has drained when its pipeline, event queue
 and flush hold nothing and no swap is being taken or held. The gates close at
-``h+274`` when nothing is in flight, at ``h+276`` after a beat accepted in
-``h+2``, and later while the statistics still flush events. A block closed by
+``h+2F+10`` (``h+338`` at ``N = 328``) when nothing is in flight, at
+``h+2F+12`` after a beat accepted in ``h+2``, and later while the statistics
+still flush events. A block closed by
 the stop counts neither as a link loss nor as missing beats. STAT stays open
 after the close when ``STAT_OPEN`` is 1.
 
@@ -1271,14 +1279,17 @@ workload      6000 beats at 5 in 6, throughput and activity   model, throughput 
 nominal       15000 beats at 425 in 512, a scrambled target   model
               table on a noisy channel
 adapt         adaptation from wrong targets, 327 link losses  model
-reset_access  an access in the first cycle after each reset,  specification, sections 8.5 and 8.6, and
-              timebase reset in traffic, link lost mid-block  ports and registers, sections 5 and 6.1;
-                                                              the cases from the model
-swaps         swaps between the halves of 48-bit reads, in    specification, sections 6.4 and 8.4; the
-              a burst, with the link down, and a bank read    sums of the intervals against the model's
-              at the moment BANK_READY rises                  totals
-stopstart     STOP in traffic and in the gap after the last   specification, section 8.3; the cases from
-              beat                                            the model
+reset_access  an access in the first cycle after each reset,  specification, sections 8.2, 8.5 and 8.6,
+              timebase reset in traffic, link lost            and ports and registers, sections 5 and
+              mid-block, region clocks across each reset in   6.1; the cases from the model
+              and out of a measurement
+swaps         swaps between the halves of 48-bit reads, in    specification, sections 6.4, 8.1 and 8.4;
+              a burst, with the link down, a bank read at     the sums of the intervals against the
+              the moment BANK_READY rises, and scan shift     model's totals
+              entered and left
+stopstart     STOP in traffic and in the gap after the last   specification, sections 8.2 and 8.3; the
+              beat, region clocks through the start and stop  cases from the model
+              sequences
 contract      the input contract at its limit and broken,     model; OVERRUN and ``irq`` from ports and
               whole blocks late, start commands just after    registers, section 6.4
               a start (counts that follow from timing only)
@@ -1294,8 +1305,8 @@ prbs          lock loss with both patterns, dropped events,   model
 counters      200,000 looped beats across the carries of      ports and registers, sections 6.5 and 6.8;
               ``BEATS`` and the interval beat count, and a    the bank against the testbench's statistics
               histogram counter taken across 2^32             rebuilt from the ports
-host          write strobes, a slow master, reads after STAT  ports and registers, sections 5, 6 and 7
-              is reopened
+host          write strobes, a slow master, reads after STAT  ports and registers, sections 5, 6 and 7;
+              is reopened, STAT opened alone for a bank read  specification, sections 8.2 and 8.3
 ============  ==============================================  ============================================
 
 10.2 Checks in every run
@@ -1310,6 +1321,13 @@ Every run checks the following at the ports, whatever its case.
   bank that is read whole.
 * The AXI4-Lite master checks that a response follows its own request and
   holds until it is taken.
+* Each region's clock is counted at the clock pins of its SRAMs (the sample
+  stores of each partition, the reorder SRAMs for DIST and the histogram
+  banks for STAT). Every region edge falls on a ``core_clk`` edge, one at
+  most in a cycle, and all SRAMs of a region see the same edges. Outside scan
+  shift and the resets that follow it, CH0 to CH3 and DIST receive their
+  edges in the same cycles, DIST never without STAT, and ``dec_valid`` is 0
+  in every cycle in which DIST receives no edge.
 
 The reorder relies on each engine returning the halves of a block in order,
 because its tag counts completed words and would take a later word for a
