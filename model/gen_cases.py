@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from amakihi import channel, prbs, timing, top  # noqa: E402
+from amakihi import channel, partition, prbs, timing, top  # noqa: E402
 from amakihi.adaptation import Adaptation  # noqa: E402
 from amakihi.ingress import contract_break  # noqa: E402
 
@@ -59,6 +59,7 @@ class Case:
     looped: bool = False
     holds_contract: bool = False
     timing_only: bool = False
+    drops: tuple = ()
     seed: int = 1
     notes: list = field(default_factory=list)
 
@@ -180,6 +181,20 @@ def rewrites(count):
     return out[:count]
 
 
+def dropped_blocks(count):
+    """148 beats at five in six, 995 back to back, a link loss, five in six.
+
+    The engines fall behind until the start commands of blocks 220 to 227
+    find blocks 188 to 195 still pending, so those eight are never decoded.
+    Their tag entries still hold blocks 60 to 67, complete and one epoch
+    older, and only the epoch tells the reorder that the words are missing.
+    Nothing here depends on N.
+    """
+    out = channel.gaps_five_in_six(148) + [0] * 995 + [250]
+    out += channel.gaps_five_in_six(count)[1:count - len(out) + 1]
+    return out[:count]
+
+
 def spaced(every, first=20, symbol=7):
     return tuple((beat, (symbol + 5 * beat) % 31) for beat in range(first, 100000, every))
 
@@ -290,6 +305,8 @@ def cases():
              positions=dense_positions(200, 1500), seed=28),
         Case("overrun_late", 1600, late_blocks, error_rate=(1, 4000), seed=29),
         Case("overrun_rewrite", 1400, rewrites, noise=0, timing_only=True, seed=30),
+        Case("overrun_drop", 1400, dropped_blocks, noise=0, timing_only=True,
+             drops=tuple(range(188, 196)), seed=31),
         Case("ser1e3_isolated", 8000, channel.gaps_nominal, error_rate=(1, 1000), seed=26),
         Case("ser1e3_bursts", 4000, channel.gaps_nominal, runs=error_runs(4000, 1000, 0x1E3), seed=27),
         Case("ser1e2_isolated", 2000, channel.gaps_nominal, error_rate=(1, 100), seed=28),
@@ -332,11 +349,27 @@ def run(case):
             raise ValueError("%s breaks the input contract at cycle %d" % (case.name, broken))
         if result.registers["OVERRUNS"] or result.registers["MISSING_WORDS"]:
             raise ValueError("%s holds the contract but loses words" % case.name)
+    if case.drops:
+        check_drops(case, result, measurement.engines)
     if result.statistics.stream.last_error:
         raise ValueError("%s ends inside an error burst" % case.name)
     if case.looped:
         check_looped(case, levels, result)
     return link, gaps, words, cycles, targets, result
+
+
+def check_drops(case, result, engines):
+    """The listed blocks are dropped and exactly they, each after the block
+    128 earlier in its tag entry was decoded."""
+    starts, _ = partition.schedule_starts(result.ingress.blocks, engines)
+    started = {block.number for _, block in starts}
+    dropped = [block.number for block in result.ingress.blocks if block.number not in started]
+    if dropped != list(case.drops):
+        raise ValueError("%s drops blocks %s, not %s" % (case.name, dropped, list(case.drops)))
+    for number in case.drops:
+        if number - 128 not in started:
+            raise ValueError("%s: block %d has no decoded block ahead of it in its tag entry"
+                             % (case.name, number))
 
 
 class TimingOnly(top.Top):

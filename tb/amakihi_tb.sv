@@ -477,6 +477,8 @@ module amakihi_tb;
       compare_beat(beat);
     else if (ring_compare[index] && case_ok && case_flags[4])
       compare_repeat(beat);
+    else if (case_ok && case_flags[1] && beat < case_outs)
+      compare_missing(beat);
     shadow_beat(dec_data, dec_err, dec_lock);
   endtask
 
@@ -489,6 +491,20 @@ module amakihi_tb;
         mismatch_prints++;
         $display("    want lock %b err %08h data %016h%s", want[96], want[95:64], want[63:0],
                  want[97] ? " (missing word)" : "");
+        $display("    got  lock %b err %08h data %016h", dec_lock, dec_err, dec_data);
+      end
+    end
+  endtask
+
+  // A timing-only case predicts which words are missing but not the
+  // decisions, so only the missing beats are compared, and they are all 0.
+  task automatic compare_missing(input int beat);
+    logic [99:0] want;
+    want = out_mem[beat];
+    if (want[97] && (dec_data !== '0 || dec_err !== '0 || dec_lock !== 1'b0)) begin
+      fail($sformatf("%s beat %0d: a missing word came out with decisions", case_name, beat));
+      if (mismatch_prints < 6) begin
+        mismatch_prints++;
         $display("    got  lock %b err %08h data %016h", dec_lock, dec_err, dec_data);
       end
     end
@@ -3150,13 +3166,17 @@ module amakihi_tb;
   // ==========================================================================
 
   // Engines fall so far behind that whole blocks are late, then so far that
-  // start commands meet blocks just begun. The second case is checked on
-  // timing counts alone (FLAG_UNCHECKED).
+  // start commands meet blocks just begun, and in the third case so far that
+  // eight pending blocks are replaced. The last two are checked on timing
+  // counts and missing beats alone (FLAG_UNCHECKED).
   task automatic test_overruns();
     run_case("overrun_late");
     if (case_ok && case_register(ADDR_MISSING_WORDS) < 5)
       fail("overrun_late: the model gives no whole block missing");
     run_case("overrun_rewrite");
+    run_case("overrun_drop");
+    if (case_ok && case_register(ADDR_MISSING_WORDS) < 40)
+      fail("overrun_drop: the model gives fewer than eight whole blocks missing");
   endtask
 
   // A target table with no order among its levels on a noisy channel, so
