@@ -1283,7 +1283,8 @@ stopstart     STOP in traffic and in the gap after the last   specification, sec
               beat                                            the model
 contract      the input contract at its limit and broken,     model; OVERRUN and ``irq`` from ports and
               whole blocks late, start commands just after    registers, section 6.4
-              a start (counts that follow from timing only)
+              a start, pending blocks replaced (counts and
+              missing beats that follow from timing only)
 stat_stopped  histogram and target access with STAT           specification, sections 6.5 and 8.3, and
               stopped, strobes during a stop, core reset in   ports and registers, sections 5.2 and 7
               a read, reads and a TARGET write across the
@@ -1327,7 +1328,7 @@ progress, which is how the counters run takes a counter across 2^32.
 10.3 Changes that no input can show
 -----------------------------------
 
-Three single-bit changes of the RTL leave every output unchanged under any
+Four single-bit changes of the RTL leave every output unchanged under any
 input, for the reasons below. They are counted as survivors by the mutant
 check because its proof does not finish on the top level.
 
@@ -1369,4 +1370,20 @@ its first payload beat is accepted in cycle ``a`` (83 cycles when its own
 beats are spread by idle runs, or 8 cycles plus 32 for each of at most three
 earlier rounds of back-to-back beats, each 32 cycles short of an engine's
 192). Its word 0 upper half then reaches the reorder by ``a + 204``, before
-word 0 is read at ``a + N - 5 = a + 259``, so no read finds the stale entry.
+word 0 is read at ``a + N - 5 = a + 323``, so no read finds the stale entry.
+
+A beat waiting in the ring of the statistics queue need not count towards
+``queue_holds``, which ends the drain of the old bank. Beats leave the queue
+in the order in which they entered it. The head register holds the oldest
+beat, a beat is put in the ring only while the head register is occupied, and
+the head register is refilled from the ring whenever the ring holds a beat.
+Each beat carries the bank that was active when it was pushed. A swap request
+is taken only when no drain is in progress, and a drain ends only when
+nothing of the old bank is left, so the beats of the old bank are always the
+oldest in the queue. A ring entry of the old bank therefore always comes with
+a head register of the old bank, which already holds the drain. Only the swap
+of a START is taken without waiting for a drain, and it always finds the
+queue empty. A START is taken only in IDLE, which is entered after a core reset,
+which empties the queue, or at the quiet edges of a stop, at which STAT has
+drained. No beat reaches STAT in IDLE, because DIST is stopped. The flag of
+the active bank is not used.
