@@ -66,6 +66,7 @@ failing test, and is listed here.
 | Strobes seen in STARTING and STOPPING open intervals with their own swaps, a strobe at the closing edge delays the close, and the START labels its bank at h+4. | `rtl/clock_control.sv`, `rtl/timebase.sv`, `rtl/amakihi_top.sv` | `edge_strobes`: "start strobe raised -5.6 ns after the START handshake opened no interval" |
 | The strobe toggle is cleared after a tb reset inside a four-phase handshake with the cfg_clk edge detector, and the tb reset minimum is 2 pin cycles. | `rtl/timebase.sv` | `tb_reset_phase`: "tb reset of 7.0 ns at phase 0.5 ns made INTERVAL 4 from 3" |
 | A core reset drops the start-time sample of the START it abandons. | `rtl/timebase.sv` | `start_sample_reset`: "INTERVAL_TIME 00a6000011ca after a core reset abandoned its START, was 00a600000d1f" |
+| The statistics take every event of a beat through a queue of four beats, walked one event a cycle into an eight-event queue ahead of the read-modify-write, instead of at most five events a beat. The top's own logic grows from 22,928 to 25,626 cells at synthesis. | `rtl/stat_queue.sv` (new), `rtl/stat_events.sv`, `rtl/stat_flush.sv`, `rtl/statistics.sv` | `ser1e3_isolated` and `ser1e3_bursts` (in the `prbs` run) dropped 4 of 868 and 10 of 328 events at a symbol error rate of 1e-3, where specification 6.6 allows none |
 
 ## Repository
 
@@ -115,11 +116,12 @@ kept between sessions or removed at will.
 These were found by simulation, by the sign-off runs or by reading the design,
 and are not yet fixed or tested.
 
-- Three control mutants survive at the top, and no input can show them
+- Four mutants survive at the top, and no input can show them
   (specification, section 10.3): the HIST_STALE term of the histogram read
-  issue, the clear of an engine's first-symbol flags, and the valid of
-  partition 2's tag write. The mutant check counts them as survivors because
-  its proof does not finish on the top level.
+  issue, the clear of an engine's first-symbol flags, the valid of partition
+  2's tag write, and a ring term of the statistics queue's drain flag
+  (`queue_holds`). The mutant check counts them as survivors because its
+  proof does not finish on the top level.
 - The reorder tag holds a count of completed words per block, so a withheld
   word followed by a later word of the same block would read as present. The
   design relies on each engine returning its words in order. The
@@ -132,10 +134,19 @@ and are not yet fixed or tested.
   the 425/512 pattern that comes back at once after a link loss can break the
   third rule in a window. The model self-test shows no engine wait in that
   case, but no proof covers it.
-- The statistics take at most five events from a beat (specification 6.2).
-  In bursty traffic the middle errors of bursts longer than two are counted as
-  dropped; at a symbol error rate of 1e-2 with isolated errors 38% of events
-  are dropped. Totals stay exact.
+- The statistics drop a beat's events only when four queued beats are still
+  being walked (specification 6.6). The expected dropped fraction is about
+  6e-7 at a symbol error rate of 1e-3, about 50 events a second at line
+  rate, reaches 1e-6 at 1.1e-3 and rises with about the sixth power of the
+  rate. Above 6.2e-3 (isolated errors) or 7.5e-3 (1+aD bursts) the
+  single-port flush cannot keep up, and at 1e-2 37.6% and 25.8% of events
+  are dropped. Totals stay exact. The queue has had no review of its own.
+- The statistics queue continues a walk after a resync burst only for a
+  resync that arrives with a checked beat, which the checker never sends, so
+  that branch is not covered.
+- The testbench sees each region's clock only at the clock pins of its SRAMs.
+  That every flip-flop of a region is behind the same gate as its SRAMs is
+  checked on the layout, not in simulation.
 - A cfg reset drops the start-time request in mid-handshake, so a START
   right after a cfg reset can take the old request's late acknowledge and a
   start time a few tb_clk cycles early. After a very short tb reset the
