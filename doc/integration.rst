@@ -10,100 +10,396 @@ Amakihi-BERT Integration Notes
 1 Deliverables
 ==============
 
-``amakihi_top`` is delivered as a hardened block with the views listed in
-the table below. ``make handoff`` gathers them in ``build/handoff`` from the
-routed databases, and ``make signoff`` rebuilds them from the sources.
-Ports, registers and their timing are given in *Amakihi-BERT Ports and
-Registers*, and the design in *Amakihi-BERT PAM4 MLSE Bit-Error Analyzer*.
+``amakihi_top`` is delivered as a hardened block that holds four copies of
+the hardened channel partition ``mlse_chan``. ``make handoff`` gathers the
+views of both levels from the routed databases into ``build/handoff``, one
+folder per level, and fails if any of them is missing. ``make signoff``
+rebuilds them from the sources. Ports, registers and their timing are given
+in *Amakihi-BERT Ports and Registers*, and the design in *Amakihi-BERT PAM4
+MLSE Bit-Error Analyzer*. The files of each level ``NAME`` are listed in the
+table below.
 
-=====================  ==========================================================
-View                   Files
-=====================  ==========================================================
-Layout                 ``amakihi_top.gds``, with ``mlse_chan.gds`` inside
-Abstract               ``amakihi_top.lef``
-Timing models          ``amakihi_top_{SS,TT,FF}.lib``, one corner a file
-Netlist                ``amakihi_top.v`` and ``mlse_chan.v``
-Parasitics             ``amakihi_top.spef`` and ``mlse_chan.spef``
-Constraints            ``amakihi_top_func.sdc``, ``amakihi_top_shift.sdc``
-Partition views        ``mlse_chan.lef``, ``mlse_chan_{SS,TT,FF}.lib``, its SDC
-=====================  ==========================================================
+=========================  ==================================================================
+File                       Content
+=========================  ==================================================================
+``NAME.gds``               layout, the top with ``mlse_chan`` inside
+``NAME.lef``               abstract with pins, supply straps and obstructions
+``NAME_{SS,TT,FF}.lib``    timing model, one corner a file (section 6)
+``NAME.v``                 gate netlist of the routed level
+``NAME.spef``              parasitics of the routed level
+``NAME_{func,shift}.sdc``  constraints of each mode (section 5)
+``NAME_latency_*.txt``     mean ``core_clk`` arrival at the level's registers, in ps
+``NAME_scan.txt``          scan chains: ports, clock, length, polarity and flop order
+``NAME_supply.txt``        supply pins, their layer, width and pitch, read from the LEF
+=========================  ==================================================================
+
+``build/handoff/MANIFEST.txt`` gives the path, size and SHA-256 of every
+file. The kit has one RC corner, so each level has one SPEF, which serves
+the SS, TT and FF timing corners. The top's netlist and SPEF hold the
+partition as an instance, and a flat analysis reads ``mlse_chan.v`` and
+``mlse_chan.spef`` under each of ``u_ch0`` to ``u_ch3``.
 
 The SRAMs are the kit's ``fakeregfile_128x64`` and ``fakeram_256x64``, which
 have a LEF and a typical-only Liberty view but no layout. Their cells are
 empty in the GDS and must be replaced by real memories of the same
-footprint and pins.
+footprint and pins. Timing figures that pass through them are estimates.
 
-2 Outline, Pins and Supply
-==========================
+2 Outline and Pins
+==================
 
-The die is 479.52 um by 239.76 um. The pins are on M4 (east and west
-edges) and M5 (north and south edges), grouped by interface as listed in
-section 1 of the ports document. ``core_clk`` is at the middle of the north
-edge. The block routes signals on M2 to M7 and offers VDD and VSS as M9
-straps at a 21.6 um pitch. Nothing of the parent may route over the block
-below M8.
+The top is 479.52 um by 239.76 um. Its pins sit on the four edges as listed
+in the table below, from the LEF of the R09 layout, whose pin placement the
+current flow keeps (x and y from the lower left corner).
 
-3 Clocks and Constraints
-========================
+======  =====  ====  =================  =====================================================
+Edge    Layer  Pins  Position um        Ports
+======  =====  ====  =================  =====================================================
+west    M4     193   y 120.5 to 139.0   ``smp_valid``, ``smp_data``
+east    M4     98    y 120.9 to 130.2   ``dec_valid``, ``dec_data``, ``dec_err``, ``dec_lock``
+north   M5     121   x 204.3 to 215.8   ``s_axi_*``, ``irq``
+north   M5     6     x 239.3 to 239.8   ``cfg_clk``, ``tb_clk``, the three resets, ``core_clk``
+north   M5     49    x 264.1 to 268.7   ``tb_strobe``, ``tb_time``
+south   M5     81    x 182.3 to 189.9   ``scan_en``, ``scan_in``, ``scan_out``
+======  =====  ====  =================  =====================================================
 
-The constraints are in ps and fF. Port budgets count from the mean clock
-arrival at the block's registers (``at_mean_arrival`` of the sign-off
-command's ``sdc.tcl``), so the SDC needs that file, or its numbers, in the
-parent's flow. The budgets and the drive and load assumed at every port are
+``core_clk`` is at x = 239.772 um, the middle of the north edge. The block
+routes signals on M2 to M7 and carries power on M8 and M9. Its LEF obstructs
+M1 to M9 over the whole outline, so the parent routes around the block.
+
+The partition is 83.376 um by 190.08 um and has all its signal pins on M5,
+as listed in the table below for the master in orientation N. The top places
+``u_ch0`` and ``u_ch2`` in N and ``u_ch1`` and ``u_ch3`` in FN, whose pins are
+mirrored in x. The partition routes signals on M2 to M6, and its LEF obstructs
+M1 to M6.
+
+======  =====  ====  ================  =================================================================
+Edge    Layer  Pins  Position um       Ports
+======  =====  ====  ================  =================================================================
+north   M5     11    x 35.5 to 36.4    ``tgt_valid``, ``tgt_index``, ``tgt_value``
+north   M5     52    x 36.5 to 41.4    ``dr_*``
+north   M5     1     x 81.372          ``core_clk``
+south   M5     221   x 22.6 to 59.4    ``sw_*``, the beat bits and write enables below their SRAMs
+south   M5     17    x 43.8 to 45.4    ``scan_en``, ``scan_in``, ``scan_out``
+======  =====  ====  ================  =================================================================
+
+3 Supply
+========
+
+Both levels have one supply pair, VDD and VSS, with no switched domain. The
+models are characterized at 0.63 V (SS), 0.7 V (TT) and 0.77 V (FF). The
+grids are described in section 9.4 of the specification and summarized in
+the table below.
+
+===============  ==============================  ==============================================
+Level            Grid                            Supply pins
+===============  ==============================  ==============================================
+``mlse_chan``    M1, M2 rails, M5, M6 straps     M6, horizontal, 0.288 um wide, 5.4 um pitch
+``amakihi_top``  M1, M2 rails, M5 to M9 straps   M9, vertical, 1.6 um wide, 10.8 um pitch
+===============  ==============================  ==============================================
+
+``NAME_supply.txt`` lists the straps of each pin as the LEF has them. The
+top reaches each partition's M6 pins from M7 at a 5.4 um pitch. The top's M9
+pitch was 21.6 um in R09 and is 10.8 um in the current power grid
+(``flow/pdn_top.tcl``), so the supply file of the routed run is the
+reference.
+
+The static drop limit of 3% of the supply is shared as 2% inside the
+partition and 1% in the top, from the top's M9 pins to every cell. The drop
+of the chip's own grid up to those pins comes on top and belongs to the
+chip's budget. Each partition draws about 46 mA at SS through its M6 pins.
+The IR analysis takes 1.2 mW per 128x64 SRAM and 1.5 mW per 256x64 SRAM,
+and the sign-off power analysis of R09 gave each SRAM about 4.2 mW on the
+nominal workload. The measured drops are listed in section 10.
+
+4 Clocks
+========
+
+The block has three clock pins, all on the north edge, as listed in the
+table below. In scan shift the tester drives one 100 MHz clock into all
+three.
+
+============  ========  ==========  ==============================================
+Pin           Period    Source      Notes
+============  ========  ==========  ==============================================
+``core_clk``  1.0 ns    chip PLL    six regional gates inside the block
+``cfg_clk``   2.0 ns    same PLL    rises with every second ``core_clk`` edge
+``tb_clk``    6.4 ns    timebase    asynchronous to both
+============  ========  ==========  ==============================================
+
+``cfg_clk`` must come from the same PLL as ``core_clk``, with every rising
+edge on a rising edge of ``core_clk``. The paths between the two are timed
+as synchronous, so the chip must deliver both edges balanced at the pins.
+``tb_clk`` may have any phase.
+
+The partition's clock insertion, from its ``core_clk`` pin to its flip-flops
+and SRAMs, is given in the table below. The mean is the figure that the top
+balances its regions to (``mlse_chan_latency_*.txt``). The earliest and
+latest are the rising-edge clock-tree arcs of the partition's timing models.
+The pin loads 13.6 fF at SS.
+
+======  =========  ===========  ===========
+Corner  Mean ps    Earliest ps  Latest ps
+======  =========  ===========  ===========
+SS      199.8      183.5        218.5
+TT      156.1      142.9        170.0
+FF      130.2      118.8        141.6
+======  =========  ===========  ===========
+
+The top is being rebuilt with the planned DIST and STAT distribution of
+section 9.3 of the specification. Its insertion figures are to be filled
+from the routed run: the mean ``core_clk`` arrival from
+``amakihi_top_latency_*.txt``, and the insertion, skew, gate arrivals and
+gate-enable slack from ``make check-clocks``. The figures below were
+measured on the routed databases of R08 and R09, with the earlier
+distribution, at SS with extracted parasitics (``make check-clocks``, flat
+across the hierarchy).
+
+=============================================  ===============  ============  ===========
+Figure                                         R09              Routed run    Target
+=============================================  ===============  ============  ===========
+Trunk latency, ``core_clk`` pin to the gates   36.8 to 37.1 ps  to be filled  100 ps
+Spread of the six gate arrivals                0.3 ps           to be filled  25 ps
+Core insertion delay, mean                     470.5 ps         to be filled
+Core insertion delay, maximum                  701.4 ps         to be filled  590 ps
+Skew across the block                          304.8 ps         to be filled  100 ps
+Skew within a partition                        27.9 ps          to be filled  80 ps
+``cfg_clk`` mean insertion                     469.2 ps         to be filled  core mean
+``tb_clk`` mean insertion                      472.5 ps         to be filled  core mean
+Gate-enable setup slack, worst of six          +269.5 ps        to be filled  0
+Gate-enable hold slack, worst of six           +504.6 ps        to be filled  0
+=============================================  ===============  ============  ===========
+
+5 Constraints and Port Budgets
+==============================
+
+The constraints are in ps and fF. Every port is registered beside its pin.
+Port budgets count from the mean clock arrival at the level's registers
+(``at_mean_arrival`` of the sign-off command's ``sdc.tcl``), so the SDC needs
+that file, or its numbers, in the parent's flow. The external delays of the
+functional mode are listed in the table below. Minimum delays are 0
+throughout.
+
+==============================  =========  ===========  ============  ====================
+Ports                           Clock      Input ps     Output ps     Notes
+==============================  =========  ===========  ============  ====================
+``smp_*``                       core_clk   400                        west edge
+``dec_*``                       core_clk                450           east edge
+``s_axi_*``, ``irq``            cfg_clk    1100         1100          north edge
+``tb_strobe``, ``tb_time``      tb_clk     3200                       north edge
+``scan_in/out[37:0]``           core_clk   300          300           30% of the period
+``scan_in/out[38]``             cfg_clk    600          600           30% of the period
+``scan_in/out[39]``             tb_clk     1920         1920          30% of the period
+``core_rst_n``, ``cfg_rst_n``   cfg_clk    0                          2000 bound, no hold
+``tb_rst_n``                    tb_clk     0                          2000 bound, no hold
+``mlse_chan``, every port       core_clk   600          600           partition budget
+==============================  =========  ===========  ============  ====================
+
+The resets are asynchronous at their pins, so each is bounded by
+``set_max_delay 2000`` to its synchronizer and has no hold check. The
+``tb_clk`` to ``cfg_clk`` crossings are bounded by one ``cfg_clk`` period in
+both directions. In scan shift every data port of both levels has 3000 ps of
+input and output delay against the 10 ns scan clock, and ``scan_en`` is 1.
+
+Every input is driven by a BUFx4 and every output loads 5 fF. The setup
+uncertainty is 3% of the period (30 ps on ``core_clk``, 60 ps on
+``cfg_clk``, 192 ps on ``tb_clk``, 300 ps on the scan clock), the hold
+uncertainty is 10 ps, and the derate is 5% early and late on cells and
+nets, 10% on the SRAMs.
+
+6 Timing Models
+===============
+
+The Liberty models are written from the routed level with its functional
+constraints, one corner a session (``flow/abstract.tcl``). ``make
+check-liberty`` compares each model with the flat timing of its level at SS
+and FF. One OpenSTA session times a wrapper that instantiates the level as a
+model cell, and one times the routed netlist with its SPEF (for the top,
+flat with the partitions' netlists and SPEF). Both read the functional
+constraints without their port delays, driving cells and uncertainty, give
+every port a zero delay from one clock at a time, and keep the paths that
+start and end on that clock. The model session derates the model's arcs as
+a parent does. Per port and
+transition the check compares the setup and hold at each input and the late
+and early clock to output at each output, and fails where the model differs
+from the flat figure by more than 5 ps. The reports are in
+``build/checks/liberty``.
+
+The tolerance is half the 10 ps hold uncertainty, the smallest margin that
+any port keeps, so that a model error can never use up a hold margin. It is
+0.5% of the core period for setup. A model that reproduces the flat timing
+comes far inside it, because the same comparison without derates, run once on
+the partition, gave every setup and hold figure within 0.1 ps.
+
+The partition's models fail the check. Every input is off at both corners,
+every output is off on the early clock to output, and the late clock to
+output is off at SS only. The differences (model less flat) and the count of
+ports beyond the tolerance are listed in the table below.
+
+========================  ===============  =====  ===============  =====  ===========
+Figure                    SS ps            Over   FF ps            Over   Direction
+========================  ===============  =====  ===============  =====  ===========
+Setup, 240 inputs         -20.8 to -13.6   240    -12.1 to -8.3    240    optimistic
+Hold, 240 inputs          -18.0 to -14.0   240    -10.8 to -8.5    240    optimistic
+Clock to output, late     +8.5 to +9.1     60     +4.0 to +4.2     0      pessimistic
+Clock to output, early    +18.9 to +24.3   60     +9.5 to +12.2    60     optimistic
+========================  ===============  =====  ===============  =====  ===========
+
+``write_timing_model`` writes the setup and hold arcs without the derates of
+the constraints, and a parent derates a model's delay arcs but not its check
+arcs. The setup and hold at the partition's inputs therefore lack the 5%
+derate of the partition's own data and clock paths. The clock to output has
+one value for both edges, so early and late differ only by the parent's
+derate. The flat timing is therefore the reference at the partition
+boundary, and ``make check-flat`` times the top flat across it. The top's
+models are checked the same way once its views are rebuilt.
+
+7 Resets
+========
+
+Each clock domain has its own active-low reset pin, which is asynchronous,
+taken in by two flip-flops and then used synchronously (specification,
+section 8.5). The resets may be asserted and released in any order and may
+overlap. At power-up all three are asserted together for at least 2
+``tb_clk`` cycles (12.8 ns), which covers the minimum of each, with the
+clocks running. The ``tb_rst_n`` pulse at power-up is required, because it
+sets the timebase's clear acknowledge, which no other reset touches. The
+pins are listed in the table below.
+
+==============  ===============================  =================  ===========================
+Pin             Minimum low time                 Running clocks     Internal delay
+==============  ===============================  =================  ===========================
+``core_rst_n``  4 ``cfg_clk`` cycles (8 ns)      cfg_clk, core_clk  3 or 4 ``cfg_clk`` cycles
+``cfg_rst_n``   4 ``cfg_clk`` cycles (8 ns)      cfg_clk, core_clk  2 or 3 ``cfg_clk`` cycles
+``tb_rst_n``    2 ``tb_clk`` cycles (12.8 ns)    tb_clk             2 or 3 ``tb_clk`` cycles
+==============  ===============================  =================  ===========================
+
+A cfg reset also resets the core. After the release, the first AXI address
+handshake completes at the second ``cfg_clk`` edge after the internal cfg
+reset falls, and a START is accepted in the first ``cfg_clk`` cycle after the
+internal core reset falls. The statistics region then writes both banks in
+256 core cycles, and histogram reads wait for it. Strobes are captured again
+by the later of 11 ``tb_clk`` cycles after the internal tb reset rises and 5
+after it falls. A START also needs ``tb_rst_n`` released, so that its start
+time can be sampled (Ports and Registers, section 8.2).
+
+8 Measurement Sequence and Capture
+==================================
+
+A measurement is started and stopped by writes to ``CTRL``
+(specification, section 8.3). With ``h`` the ``cfg_clk`` edge of the
+``CTRL`` address handshake and offsets in ``core_clk`` edges, the events that
+the sample and capture sides see are listed in the table below.
+
+==========================  ==================================================================
+Edge                        Event
+==========================  ==================================================================
+START ``h+2``               six regional gates open, measurement clear
+START ``h+27``              first cycle in which a beat in the sample pin register is accepted
+STOP ``h+3``                beats are refused from here on
+STOP ``a+N``                last output beat, for the last beat accepted in cycle ``a``
+STOP ``h+274`` or later     gates close, ``STATE`` IDLE, ``BANKS_FINAL`` 1
+==========================  ==================================================================
+
+Beats are never stalled, so the lane receiver must keep to the input
+contract (specification, section 2.6). A beat presented at ``smp_*`` in
+cycle ``t`` is held in the pin register in cycle ``a_b = t + 1`` and, if it is
+accepted, leaves on ``dec_*`` in cycle ``a_b + N``, with ``N = 328`` core
+cycles for every beat (``PARAMS`` reads it). The capture block aligns the
+flags to its stored samples by this one offset. What it sees on ``dec_*`` is
 listed in the table below.
 
-==================  ===========  ===========  ================================
-Ports               Clock        Budget ns    Notes
-==================  ===========  ===========  ================================
-``smp_*``           core_clk     0.4 in       west edge
-``dec_*``           core_clk     0.45 out     east edge
-``s_axi_*, irq``    cfg_clk      1.1          north edge
-``tb_strobe, tb_time``  tb_clk   3.2 in       north edge
-``scan_*``          scan_clk     30% of 10    shift mode
-all                 ...          ...          BUFx4 driver, 5 fF load
-==================  ===========  ===========  ================================
+====================================  ===========  =============================================
+Condition                             dec_valid    ``dec_data``, ``dec_err``, ``dec_lock``
+====================================  ===========  =============================================
+core reset                            0            0 within 10 core cycles of ``core_rst_n``
+after a START, until the first beat   0            0
+output beat of accepted beat ``b``    1            decisions, error flags and lock of beat ``b``
+output beat whose word was missing    1            all 0, counted in ``MISSING_WORDS``
+between beats, and after a STOP       0            the last values held
+====================================  ===========  =============================================
 
-``cfg_clk`` must rise with every second ``core_clk`` edge, from the same
-PLL. ``tb_clk`` is asynchronous. In shift mode one 100 MHz scan clock drives
-all three clock pins and ``scan_en`` is 1. The clock pins are held low while
-``scan_en`` changes, and all three resets are applied after shift, because
-the chains leave every flip-flop in an arbitrary state.
+``dec_valid`` repeats the pattern of accepted beats exactly. ``dec_err`` is
+checked in lock only, and ``dec_lock`` tells whether the beat was checked in
+lock. After the stop the gates close with ``dec_valid`` at 0, and the
+outputs keep their values until the next START.
 
-4 Measured Clock Figures
-========================
+9 Scan
+======
 
-The figures below were measured on the routed databases of runs R08 and R09
-at SS with extracted parasitics (``make check-clocks``, flat across the
-hierarchy). They are the hand-off values of the current layout, which does
-not yet meet every target (section 5).
+Every flip-flop is an SDFH scan flip-flop, except the first stage of each
+synchronizer. The chains are stitched in the layout, each holds flip-flops
+of one clock domain, and each inverts once per flip-flop, since the SDFH has
+only an inverting output (specification, section 9.5). ``scan_en`` at 1
+selects the scan inputs and holds all six regional gates open, and it must be
+0 in functional mode. Shift runs at 100 MHz on all three clock pins, with the
+budgets of section 5. The clock pins are held low while ``scan_en`` changes,
+and all three resets are applied after shift, because the chains leave every
+flip-flop in an arbitrary state. The chains are listed in the table below.
+``NAME_scan.txt`` gives each chain's flops in order from ``scan_in``, and a
+chain of odd length returns its bits inverted.
 
-=============================================  ==============  ===========
-Figure                                         Measured        Target
-=============================================  ==============  ===========
-Trunk latency, ``core_clk`` pin to the gates   36.8 to 37.1 ps 100 ps
-Spread of the six gate arrivals                0.3 ps          25 ps
-Core insertion delay, mean                     470.5 ps
-Core insertion delay, maximum                  701.4 ps        590 ps
-Skew across the block                          304.8 ps        100 ps
-Skew within a partition                        27.9 ps         80 ps
-``cfg_clk`` mean insertion                     469.2 ps        core mean
-``tb_clk`` mean insertion                      472.5 ps        core mean
-Gate-enable setup slack, worst of six          +269.5 ps       0
-Gate-enable hold slack, worst of six           +504.6 ps       0
-=============================================  ==============  ===========
+=========  ===================  ======  ========  ==================================
+Level      Ports                Chains  Clock     Length
+=========  ===================  ======  ========  ==================================
+mlse_chan  ``scan_in[7:0]``     8       core_clk  876
+top        ``[31:0]``           32      core_clk  876, partition ``p`` on ``[8p+7:8p]``
+top        ``[37:32]``          6       core_clk  754 or 755 (placed), routed to be filled
+top        ``[38]``             1       cfg_clk   544 (placed), routed to be filled
+top        ``[39]``             1       tb_clk    152 (placed), routed to be filled
+=========  ===================  ======  ========  ==================================
 
-The maximum insertion and the block skew come from the DIST tree, one of
-whose leaves is driven with a 381 ps input slew at SS. The gate enables
-launch from ``cfg_clk`` registers whose clock arrives about 450 ps after the
-gates' (section 9.3 of the specification), which leaves the enable path the
-slack given above (``build/top/6_final_func_SS.timing.rpt``).
+The longest chain takes 876 shift cycles, 8.76 us at 100 MHz. ``make
+check-scan`` shifts a pseudo-random sequence through every chain of the
+final netlists of both levels.
 
-5 Known Limitations
-===================
+10 Open Items
+=============
 
-The block is not signed off. The partition passes its sign-off on its own
-(run record R08). The open items of the top, with their figures, are listed
-in ``signoff/pending`` and in the README. Hold at the top was repaired only
-before routing, setup misses by 32.6 ps at SS, the static drop of the top's
-grid is over its 1% share, and the DIST tree breaks the insertion and skew
-targets.
+The block is not signed off. The partition passes its own sign-off (R08),
+and the top is being rebuilt after the R09 sign-off run. The open items are
+listed in the table below, with the figures of the last run that measured
+them. ``signoff/pending`` holds the current list.
+
+===========================  =====================================================================
+Item                         State
+===========================  =====================================================================
+Top setup                    -32.6 ps at SS, func, 12 endpoints, histogram SRAM read to host data (R09)
+Top hold                     -161 ps at FF, 914 endpoints, scan paths across the DIST tree, repaired
+                             before routing only (R09)
+Flat timing                  paths across the partition boundary down to -133.8 ps hold (R09)
+Clock insertion and skew     701.4 ps maximum against 590 ps, 304.8 ps across the block against
+                             100 ps, from the earlier DIST tree (R09)
+Port-register skew           164 ps at SS against 50 ps (R09)
+Slew                         41 pins over 320 ps at SS, 16 scan inputs without an input buffer (R09)
+Top IR drop                  VSS 9.30% and VDD 1.64% against the top's 1% share, and 86 PDN-0195
+                             warnings beside a reorder SRAM (R09), grid changed since
+Routing                      one M4 spacing violation beside histogram bank 0 (R09)
+Timing models                the partition's models miss the flat timing by up to 24 ps (section 6)
+SRAM views                   typical-only Liberty and no layout, so SRAM timing is an estimate
+Reorder order                relies on each engine returning its words in order, asserted in
+                             every testbench run, not proved
+Input contract               the 64-cycle engine wait bound rests on the contract's third rule,
+                             which a lane that returns at once after a link loss can break
+Statistics                   events are dropped, and counted, only when the event queue is
+                             full, and none were dropped at a symbol error rate of 1e-3 in the
+                             error-rate cases
+Resets                       a START right after a cfg reset can take a start time a few
+                             ``tb_clk`` cycles early, a very short tb reset leaves about one
+                             ``tb_clk`` cycle of margin, and no strobe is captured during a
+                             timebase reset's clear handshake
+TARGET write                 a write in the last cycle with ``STAT_CLOCKED`` set is answered
+                             OKAY but taken only when STAT next runs (Ports and Registers,
+                             section 7)
+Counters                     the STAT flip-flop counters are not simulated across 2^32
+Mutants                      three control mutants survive that no input can show
+                             (specification, section 10.3)
+Idle power                   leaves out the SRAMs and glitch power, so the ratio errs high
+Testbench                    at most 12 runs, its own models of the two SRAM macros, and
+                             expected values from the specification where the model leaves out
+                             resets, the host interface, clock control and the timebase
+Own checks                   scan, clock, flat timing, SLVT, utilization and power checks were
+                             seen failing on trial databases, not yet on routed ones
+Scan database                the R08 partition database predates the chain bits by clock domain,
+                             which leaves its single-domain chains unchanged
+Sign-off record              no recorded top run in ``runs/signoff.csv`` yet
+===========================  =====================================================================

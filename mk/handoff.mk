@@ -1,0 +1,201 @@
+# ============================================================================
+# handoff.mk
+# Hand-off views and the Liberty model check
+# ============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    ?= /tmp
+
+PYTHON_EXE ?= python3
+
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+CHAN_FINAL_NETLIST ?= $(BUILD)/chan/6_final.v
+CHAN_FINAL_SPEF    ?= $(BUILD)/chan/6_final.spef
+TOP_FINAL_NETLIST  ?= $(BUILD)/top/6_final.v
+TOP_FINAL_SPEF     ?= $(BUILD)/top/6_final.spef
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each level's files are copied from the routed build as they are. The flow's
+# own rules are never run from here, so a missing view stops the target
+# instead of starting a rebuild of the level. Whether the views are current
+# is left to make signoff, which rebuilds both levels first.
+
+# handoff_sources LEVEL, DESIGN
+handoff_sources = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(2).lef \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_$(corner).lib) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_latency_$(corner).txt) \
+                  $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
+                  constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(BUILD)/$(1)/scan_chains.rpt
+
+HANDOFF_SOURCES := $(call handoff_sources,chan,mlse_chan) $(call handoff_sources,top,amakihi_top)
+
+# Supply pins of a LEF macro: per pin and layer the straps, their direction,
+# width and pitch, and the span of their centres, in um.
+define SUPPLY_AWK
+/^MACRO /                      { macro = $$2 }
+/^  PIN /                      { pin = $$2; supply = 0 }
+/^  END /                      { pin = "" }
+pin != "" && /USE (POWER|GROUND)/ { supply = 1; use[pin] = $$2; sub(/;/, "", use[pin]) }
+pin != "" && supply && /^ *LAYER / { layer = $$2 }
+pin != "" && supply && /^ *RECT / {
+  key = pin SUBSEP layer
+  if (!(key in count)) { keys[++order] = key }
+  width = $$4 - $$2; height = $$5 - $$3
+  vertical = height > width
+  centre = vertical ? ($$2 + $$4) / 2 : ($$3 + $$5) / 2
+  along = vertical ? height : width
+  across = vertical ? width : height
+  count[key]++
+  direction[key] = vertical ? "vertical" : "horizontal"
+  thickness[key] = across
+  if (count[key] == 1 || centre < low[key])  { low[key] = centre }
+  if (count[key] == 1 || centre > high[key]) { high[key] = centre }
+  if (along > extent[key]) { extent[key] = along }
+}
+END {
+  printf "Supply pins of %s, from its LEF (um)\n\n", macro
+  printf "%-4s %-7s %-6s %6s  %-11s %7s %7s %9s %9s %9s\n", "Pin", "Use", "Layer", "Straps", "Direction", "Width", "Pitch", "First", "Last", "Length"
+  for (item = 1; item <= order; item++) {
+    key = keys[item]; split(key, part, SUBSEP)
+    pitch = count[key] > 1 ? (high[key] - low[key]) / (count[key] - 1) : 0
+    printf "%-4s %-7s %-6s %6d  %-11s %7.3f %7.3f %9.3f %9.3f %9.3f\n", part[1], use[part[1]], part[2], count[key], direction[key], thickness[key], pitch, low[key], high[key], extent[key]
+  }
+  if (!order) { exit 1 }
+}
+endef
+export SUPPLY_AWK
+
+# handoff_level LEVEL, DESIGN, EXTRA_SCAN_ARGUMENTS
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(2)
+	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
+	cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(2)/$(2).v
+	cp $(BUILD)/$(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
+	cp $(BUILD)/$(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_$(corner).lib) \
+	   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_latency_$(corner).txt) \
+	   constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF)/$(2)/
+	$(PYTHON_EXE) scripts/scan_listing.py --design $(2) --report $(BUILD)/$(1)/scan_chains.rpt $(3) \
+	  --out $(HANDOFF)/$(2)/$(2)_scan.txt
+	awk "$$SUPPLY_AWK" $(BUILD)/$(1)/$(2).lef > $(HANDOFF)/$(2)/$(2)_supply.txt \
+	  || { echo "FAIL handoff: no supply pin in $(BUILD)/$(1)/$(2).lef"; exit 1; }
+endef
+
+.PHONY: handoff
+
+handoff:
+	@missing=0; \
+	for file in $(HANDOFF_SOURCES); do \
+	  if [ ! -s $$file ]; then echo "FAIL handoff: missing $$file"; missing=1; fi; \
+	done; \
+	exit $$missing
+	rm -rf $(HANDOFF)
+	$(call handoff_level,chan,mlse_chan,)
+	$(call handoff_level,top,amakihi_top,--partition-report $(BUILD)/chan/scan_chains.rpt)
+	@{ echo "# Hand-off views of amakihi_top and mlse_chan: path, size in bytes, sha256"; \
+	   echo "# The kit has one RC corner, so each level's SPEF serves the SS, TT and FF timing corners."; \
+	   echo "# The SDC files source the sign-off command's sdc.tcl for at_mean_arrival."; \
+	   cd $(HANDOFF) && find . -type f ! -name 'MANIFEST.txt*' -printf '%P\n' | LC_ALL=C sort | \
+	   while read -r file; do \
+	     printf '%-36s %11d  %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d' ' -f1)"; \
+	   done; } > $(HANDOFF)/MANIFEST.txt.new
+	@mv $(HANDOFF)/MANIFEST.txt.new $(HANDOFF)/MANIFEST.txt
+	@echo "$(HANDOFF)/MANIFEST.txt: $$(grep -vc '^#' $(HANDOFF)/MANIFEST.txt) files"
+
+# ============================================================================
+# Liberty model against flat timing
+# ============================================================================
+
+# Half the 10 ps hold uncertainty, the smallest margin that any port keeps.
+# A faithful model comes far inside it (Amakihi-BERT Integration Notes,
+# section 6).
+LIBERTY_TOLERANCE_PS := 5
+LIBERTY_CORNERS      := SS FF
+
+LIBERTY_REPORTS ?= $(BUILD)/checks/liberty
+LIBERTY_STA     := sta -no_init -no_splash -threads $(THREADS) -exit
+
+LIBERTY_FLAT_chan = CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF)
+LIBERTY_FLAT_top  = CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF) \
+                    TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF)
+
+# liberty_session LEVEL, VIEW, CORNER, TABLE, ENVIRONMENT: one sta session
+# that writes the port figures of one view to TABLE.
+liberty_session = env VIEW=$(2) LEVEL=$(1) CORNER=$(3) TABLE=$(4) $(5) \
+  $(LIBERTY_STA) scripts/liberty_check.tcl > $(basename $(4)).log 2>&1 \
+  || { tail -n 20 $(basename $(4)).log; echo "FAIL liberty_check: the $(2) session of $(1) at $(3) stopped"; }
+
+# liberty_compare LEVEL, DESIGN, CORNER, FLAT_TABLE, MODEL_TABLE, REPORT
+liberty_compare = $(PYTHON_EXE) scripts/liberty_check.py compare --design $(2) --corner $(3) \
+  --flat $(4) --model $(5) --tolerance-ps $(LIBERTY_TOLERANCE_PS) --report $(6)
+
+# liberty_level LEVEL, DESIGN: both views at every corner, in parallel, and
+# one comparison a corner. Every corner is compared, and the target fails
+# if any comparison fails.
+define liberty_level
+	@mkdir -p $(LIBERTY_REPORTS)/$(1)
+	@rm -f $(LIBERTY_REPORTS)/$(1)/*.csv
+	$(PYTHON_EXE) scripts/liberty_check.py wrapper --liberty $(BUILD)/$(1)/$(2)_SS.lib --cell $(2) \
+	  --out $(LIBERTY_REPORTS)/$(1)/wrapper.v
+	@for corner in $(LIBERTY_CORNERS); do \
+	  echo "sta scripts/liberty_check.tcl, $(1) flat and model at $$corner"; \
+	  { $(call liberty_session,$(1),flat,$$corner,$(LIBERTY_REPORTS)/$(1)/flat_$$corner.csv,$(LIBERTY_FLAT_$(1))); } & \
+	  { $(call liberty_session,$(1),model,$$corner,$(LIBERTY_REPORTS)/$(1)/model_$$corner.csv, \
+	      MODEL=$(BUILD)/$(1)/$(2)_$$corner.lib WRAPPER=$(LIBERTY_REPORTS)/$(1)/wrapper.v); } & \
+	done; \
+	wait
+	@status=0; \
+	for corner in $(LIBERTY_CORNERS); do \
+	  $(call liberty_compare,$(1),$(2),$$corner,$(LIBERTY_REPORTS)/$(1)/flat_$$corner.csv, \
+	    $(LIBERTY_REPORTS)/$(1)/model_$$corner.csv,$(LIBERTY_REPORTS)/$(1)/liberty_$$corner.rpt) || status=1; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: check-liberty check-liberty-chan check-liberty-top check-liberty-bad
+
+check-liberty:
+	@failed=0; \
+	for level in chan top; do \
+	  $(MAKE) --no-print-directory check-liberty-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+check-liberty-chan:
+	$(call liberty_level,chan,mlse_chan)
+
+check-liberty-top:
+	$(call liberty_level,top,amakihi_top)
+
+# The partition's SS model with the clock to output of dr_valid scaled by
+# 1.5, about 180 ps late. The check must name that arc with a difference of
+# 100 ps or more, which no figure of the real model comes near.
+LIBERTY_BAD := $(LIBERTY_REPORTS)/bad
+
+check-liberty-bad:
+	@mkdir -p $(LIBERTY_BAD)
+	@rm -f $(LIBERTY_BAD)/*.csv
+	$(PYTHON_EXE) scripts/liberty_check.py damage --liberty $(BUILD)/chan/mlse_chan_SS.lib --pin dr_valid \
+	  --timing-type rising_edge --scale 1.5 --out $(LIBERTY_BAD)/mlse_chan_SS.lib
+	$(PYTHON_EXE) scripts/liberty_check.py wrapper --liberty $(LIBERTY_BAD)/mlse_chan_SS.lib --cell mlse_chan \
+	  --out $(LIBERTY_BAD)/wrapper.v
+	@{ $(call liberty_session,chan,flat,SS,$(LIBERTY_BAD)/flat_SS.csv,$(LIBERTY_FLAT_chan)); } & \
+	{ $(call liberty_session,chan,model,SS,$(LIBERTY_BAD)/model_SS.csv, \
+	    MODEL=$(LIBERTY_BAD)/mlse_chan_SS.lib WRAPPER=$(LIBERTY_BAD)/wrapper.v); } & \
+	wait
+	@if $(call liberty_compare,chan,mlse_chan,SS,$(LIBERTY_BAD)/flat_SS.csv,$(LIBERTY_BAD)/model_SS.csv, \
+	      $(LIBERTY_BAD)/liberty_SS.rpt) > $(LIBERTY_BAD)/compare.log 2>&1; then \
+	  echo "FAIL liberty_check: the damaged model passed, see $(LIBERTY_BAD)/compare.log"; exit 1; \
+	fi; \
+	if ! grep -E '^FAIL  dr_valid clock to output, late (rise|fall) on core_clk: .*difference \+[0-9]{3,}\.' \
+	     $(LIBERTY_BAD)/liberty_SS.rpt; then \
+	  echo "FAIL liberty_check: the damaged model failed, but not on the dr_valid arc, see $(LIBERTY_BAD)/compare.log"; exit 1; \
+	fi; \
+	echo "PASS liberty_check_bad: the damaged dr_valid arc was rejected"
