@@ -29,7 +29,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
 
+# The extracted values reach the timer only through a SPEF, which is read
+# for both corners.
 extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/6_eco_before.spef
+read_spef $out_dir/6_eco_before.spef
 report_stage 6_eco_before
 
 # ----------------------------------------------------------------------------
@@ -75,6 +79,8 @@ check_placement -verbose
 require_supply_connections
 
 extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/6_eco.spef
+read_spef $out_dir/6_eco.spef
 report_stage 6_eco
 set chan_latency [string trim [read_file $chan_dir/mlse_chan_latency_SS.txt]]
 report_clock_groups $chan_latency SS $out_dir/6_final.balance.rpt
