@@ -118,8 +118,11 @@ foreach name $reorder index {0 1 2 3 4 5 6 7} {
   place_macro -macro_name $name -location [list $left $bottom] -orientation $orient -exact
 }
 
+# The banks stand 2.16 um apart. Abutted, the wire to the lowest pin of the
+# upper bank came within M4 spacing of the lower bank's blockage (R12).
+set bank_gap 2.16
 foreach name $banks index {0 1} {
-  set bottom [snap [expr {$chan_bottom + $index * $bank_height}] 0.048]
+  set bottom [snap [expr {$chan_bottom + $index * ($bank_height + $bank_gap)}] 0.048]
   place_macro -macro_name $name -location [list $bank_left $bottom] -orientation R0 -exact
 }
 
@@ -185,7 +188,7 @@ set controls {cfg_clk tb_clk core_rst_n cfg_rst_n tb_rst_n}
 set scan [concat scan_en [bits scan_in 39 0] [bits scan_out 39 0]]
 
 # The decision pins sit on the east edge above the histogram banks.
-set bank_top [expr {$chan_bottom + 2 * $bank_height + $macro_halo}]
+set bank_top [expr {$chan_bottom + 2 * $bank_height + $bank_gap + $macro_halo}]
 set decisions_from [expr {$bank_top / $die_height + 0.02}]
 
 set_io_pin_constraint -group -order -pin_names $samples   -region [span left 0.10 0.90]
