@@ -63,9 +63,22 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # The router takes the repaired netlist whole, from new guides, so the
-# stage is routed again only when repair changed a cell.
+# stage is routed again only when repair changed a cell. Repair and
+# legalization leave the old wires of changed and moved nets behind, which
+# the router then reads as broken nets (R12), so every signal and clock
+# wire is removed first.
 if {[netlist_signature] ne $before} {
   puts "Repair changed the netlist, routing again"
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "Removed the wires of $removed nets"
   global_route -congestion_iterations 50
   detailed_route -output_drc $out_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 } else {
