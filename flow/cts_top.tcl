@@ -48,7 +48,7 @@ set_wire_rc -clock -layer M5
 set gates [gate_bank]
 lassign [gate_bank_centre $gates] bank_x bank_y
 insert_buffer -buffer_cell $clock_root_cell -net core_clk -location [list $bank_x [expr {$bank_y + 1.08}]] \
-  -buffer_name clk_trunk -net_name clk_trunk
+  -buffer_name clk_trunk -net_name clk_trunk_net
 
 set zones [distribution_zones]
 foreach index {0 1 2 3} {

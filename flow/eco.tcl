@@ -91,6 +91,15 @@ connect_supplies
 check_placement -verbose
 require_supply_connections
 
+# A net that shares its name with a cell cannot be written as Verilog that
+# reads back (R12: the trunk buffer and its net), so such a net is renamed.
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    puts "Net [$net getName] renamed [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
+
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/6_eco.spef
 read_spef $out_dir/6_eco.spef

@@ -12,10 +12,14 @@ patience = 4
 # their common edges and need no synchronizer.
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The build folder of the top, which a trial run can name with -D top=...
+[vars]
+top = "build/top"
+
 [files]
-synth = "build/top/1_synth.v"
-odb   = "build/top/6_final.odb"
-gds   = "build/top/6_final.gds"
+synth = "$top/1_synth.v"
+odb   = "$top/6_final.odb"
+gds   = "$top/6_final.gds"
 
 # Modes
 [[mode]]
