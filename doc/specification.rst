@@ -1371,10 +1371,13 @@ Every flip-flop is an SDFH scan flip-flop except the first stage of each
 synchronizer, which stays a plain flip-flop so that no chain starts, ends or
 passes through it. The SDFH has only an inverting output, so each chain
 inverts once per flip-flop. The chains are stitched in the layout after
-placement. Each chain holds flip-flops of one clock domain only, ordered in
-a serpentine over vertical stripes of the die, and the chains of one domain
-have equal lengths. Every output port has a buffer of its own, since the
-last flip-flop of a chain also drives logic. The chains are listed in the
+placement at the partition and after the clock trees at the top. Each chain
+holds flip-flops of one clock domain only, in a serpentine over vertical
+stripes of the die, and the chains of one domain have equal lengths. At the
+top a stripe visits its clock leaves in that order and the flip-flops of one
+leaf follow each other, so that most shift paths launch and capture on one
+leaf buffer. Every port has a buffer of its own, since the last flip-flop of
+a chain also drives logic and a scan input may reach a flip-flop directly. The chains are listed in the
 table below.
 
 =========  ================  ======  ========  ================
@@ -1382,9 +1385,9 @@ Level      Ports             Chains  Domain    Length
 =========  ================  ======  ========  ================
 mlse_chan  ``scan_in[7:0]``  8       core_clk  876
 top        ``[31:0]``        32      core_clk  876 (partition ``p`` on ``[8p+7:8p]``)
-top        ``[39:32]``       6       core_clk  657 or 658
-top        ``[39:32]``       1       cfg_clk   536
-top        ``[39:32]``       1       tb_clk    150
+top        ``[37:32]``       6       core_clk  762 or 763 (R12)
+top        ``[38]``          1       cfg_clk   544
+top        ``[39]``          1       tb_clk    152
 =========  ================  ======  ========  ================
 
 A shift simulation of the final netlists (``make check-scan``) shifts a

@@ -29,11 +29,13 @@ R06     top        groute      -451.1  -16454  n/a      0             n/a   70,8
 R07     mlse_chan  routed      met     0       +6.6     0             0     8,236          251eab9
 R08     mlse_chan  sign-off    +102.0  0       +7.0     0             0     8,239          c4bb326
 R09     top        groute      -56.7   -67.4   -254.8   0             1     see R09        ddd4e98
+R10     top        groute      -39.8   -39.8   n/a      0             n/a   see R10        4ba6a91
+R11     top        grid        n/a     n/a     n/a      n/a           n/a   n/a            4ba6a91
+R12     top        sign-off    met     0       -82.2    0             0     71,809         8fff877
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
-the top). Hold is the worst hold slack with ideal clocks, before any hold
-repair.
+the top).
 
 2 Records
 =========
@@ -47,8 +49,16 @@ repair.
 * ``r07_partition_routing.rst``: the partition routed, the SRAM pin grid.
 * ``r08_partition_signoff.rst``: the partition's sign-off, SIGNOFF PASS.
 * ``r09_top_routing.rst``: the top's clock trees, routing and sign-off run.
+* ``r10_clock_distribution.rst``: the planned DIST and STAT distribution,
+  trials at the tree and at global route.
+* ``r11_power_grid.rst``: the halo rails, SRAM straps and upper layers of
+  the top's grid.
+* ``r12_top_closure.rst``: the top rebuilt with the fixed RTL, the repair on
+  the routed database, and its sign-off run.
 
 The placement pictures are ``chan_4_place.png`` and ``top_4_place.png``,
 made by ``make pictures``. The routed pictures are ``chan_6_final.png`` and
-``top_6_final.png``, made by ``make routed-pictures``. Hold is the worst hold
-slack before repair up to R06, and after repair from R07 on.
+``top_6_final.png``, made by ``make routed-pictures``, and the top's clock
+network is ``top_clock_tree.png`` (``make clock-picture``). Hold is the worst
+hold slack before repair up to R06, and after repair from R07 on (R10 has
+none).

@@ -8,39 +8,47 @@ them against PRBS13Q or PRBS31Q, and keeps error statistics in ping-pong
 histogram banks. The top level `amakihi_top` holds the four partitions, 26
 SRAMs, six regional clock gates and an AXI4-Lite host interface.
 
-![Routed top level (R09), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
+![Routed top level (R12), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
 
 The design is **not signed off**. The partition `mlse_chan` gives SIGNOFF
-PASS on its own (R08). The top is routed to GDS with a complete sign-off
-run, which fails on hold, setup by 32.6 ps, slew, port-register skew, the
-top's IR drop and one router violation; the open items are listed in
-`signoff/pending` with their figures. RTL freeze is declared below.
+PASS (recorded at 4ba6a91, repeated at 81ee727). The top was rebuilt with
+the fixed RTL, a planned clock distribution for DIST and STAT and a new
+power grid (R10 to R12). Its complete sign-off run passes routing, IR,
+LVS, DRC, setup, the port-register skew and every function check, and
+misses on hold (func by at most 8.3 ps, shift by 82 ps at the reset
+synchronizers), 34 slew pins and clock-pin slew at four `cfg_clk` pins. The
+open items stand in `signoff/pending` with their figures. RTL freeze and
+every change since are listed below.
 
 ## Targets and results
 
 Each figure names the run record in `runs/` and the commit of the
 databases. Timing is at SS (0.63 V, 100 C) unless stated, with extracted
-parasitics.
+parasitics. The top of R12 was built at commit 8fff877.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | bench `+test=workload`, R08, c4bb326 | met |
+| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | bench `+test=workload`, R12 | met |
 | Latency, sample to flags | constant, at most 400 cycles | N = 328 (minimum 315 at E = 8) | specification 4.4 | met |
-| Setup and hold, mlse_chan | closed in both modes | setup +102 ps, hold +7.0 ps (FF) | R08, c4bb326 | met |
-| Setup, amakihi_top | closed in both modes | -32.6 ps func (12 endpoints, SRAM read to host data) | R09, ca0e313 | open |
-| Hold, amakihi_top | closed in both modes | -161 ps at FF, 914 endpoints, scan paths | R09, ca0e313 | open |
-| Core insertion delay | at most 590 ps | 701.4 ps maximum, 470.5 ps mean (flat) | R09, ca0e313 | open |
-| Skew | 100 ps block, 80 ps partition | 304.8 ps block, 27.9 ps partition | R08, R09 | open (block) |
-| Regional gate arrivals | within 25 ps | 0.3 ps | R09, ca0e313 | met |
-| Every core flop behind one gate | all | 32,025 of 32,025 | R09, ca0e313 | met |
-| Idle power, six regions stopped | at most 15% of full load | 4.49% (5.06 of 112.6 mW, standard cells, flat) | R09, ca0e313 | met |
-| SLVT share | at most 32% of cells | 0.05% of 224,935 | R09, ca0e313 | met |
-| Partition utilization | 54% | 54.01% | R08, c4bb326 | met |
-| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R09, ca0e313 | met |
-| Static IR drop | 3% (2% partition, 1% top) | partition 0.62%; top 9.30% VSS, 1.64% VDD | R08, R09 | open (top) |
-| Scan chains | shift through every chain | 40 top-level chains and 8 in the partition pass | R08, R09 | met |
-| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.3% lines, 98.7% branches; 27 of 30, 16 of 20 | CI, 9f475cb | met |
-| Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, R09 | met |
+| Statistics, no event dropped | at a symbol error rate of 1e-3 | 0 dropped in the bench cases; expected 6e-7 (model, 2,000,000 beats) | specification 6.6 | met |
+| Setup and hold, mlse_chan | closed in both modes | setup +70.7 ps, hold +6.1 ps (FF) | sign-off, 4ba6a91 | met |
+| Setup, amakihi_top | closed in both modes | met at every corner and mode | R12, 8fff877 | met |
+| Hold, amakihi_top | closed in both modes | func: 6 endpoints by at most 8.3 ps; shift: 14 endpoints by at most 82 ps (reset pins to synchronizers) | R12, 8fff877 | open |
+| Core insertion delay | at most 590 ps | 495.7 ps maximum, 448.7 ps mean (flat) | R12, 8fff877 | met |
+| Skew | 100 ps block, 80 ps partition | 112.2 ps block, 28.9 ps partition | R12, 8fff877 | open (block) |
+| Port-register skew (sign-off) | 50 ps | 36.1 ps | R12, 8fff877 | met |
+| Regional gate arrivals | within 25 ps | 0.9 ps | R12, 8fff877 | met |
+| Every core flop behind one gate | all | 32,658 of 32,658 | R12, 8fff877 | met |
+| Idle power, six regions stopped | at most 15% of full load | 4.49% (5.06 of 112.6 mW, standard cells, flat) | R09, ca0e313 | met, not yet repeated on R12 |
+| SLVT share | at most 32% of cells | 0.06% of 228,782 | R12, 8fff877 | met |
+| Partition utilization | 54% | 54.41% | R12, 8fff877 | met |
+| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R12, 8fff877 | met |
+| Static IR drop | 3% (2% partition, 1% top) | partition 0.62%; top 0.58% VDD, 0.57% VSS | sign-off 4ba6a91, R12 | met |
+| Routing | no violation | 0 (R09: 1) | R12, 8fff877 | met |
+| Scan chains | shift through every chain | 40 top-level chains (33,304 flops) and 8 in the partition pass | R12, 8fff877 | met |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 29 of 30, 17 of 20 (2 and 2 proved equivalent) | top function run at 5f9b994, mutants at 4de576e | met |
+| Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, R12 | met |
+| Die area | 115,000 um^2 top, 15,900 um^2 partition | 114,969 and 15,848 | sign-off | met |
 
 ## Size
 
@@ -102,7 +110,9 @@ placement with the floorplan check (and its check on a damaged copy),
 |---|---|
 | `make chan-final chan-abstract` | partition from RTL to routed database, GDS, netlist, SPEF and views in `build/chan` |
 | `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode, scan chain listing and supply pins, with a checksum manifest |
+| `make check-liberty` | each level's Liberty model against the flat timing at its ports (`-bad` twin on a damaged model) |
+| `make clock-picture`, `make ir-pictures` | the top's clock network and the IR maps of both rails in `runs/` |
 | `make signoff` | every level from the sources, `signoff run` on both, the hand-off views and all own checks (hours, outside CI) |
 | `make check-scan` and the other `check-*` targets | one own check; each has a `-bad` twin that must fail |
 | `make routed-pictures` | pictures of the routed levels in `runs/` |
@@ -174,23 +184,30 @@ and are not yet fixed or tested.
 - The bench takes at most 12 runs, so the later cases run after the test of
   an existing run (a run may name several tests), and several of them are
   timed from N.
-- The DIST clock tree spans the die and spreads over 144 ps after the tree
-  and 305 ps in the routed layout, with one leaf driven at a 381 ps slew.
-  It sets the insertion (701 ps), block skew and port-register skew misses.
-- Hold at the top was repaired after the tree only. Global-route parasitics
-  moved the DIST tree enough to open 1,296 scan-path hold misses, whose
-  repair there did not finish in 20 minutes.
-- The top's VSS drop reads 9.3% at one cell in the south band (83.2, 20.5 um)
-  and VDD 1.64% at a reorder SRAM, against a 1% share; the grid there was
-  not yet examined. The top's power grid also gives 86 PDN-0195 warnings
-  beside a reorder SRAM.
-- The top's scan inputs reach logic with no input buffer, and 41 pins are
-  over the 320 ps slew limit after routing.
-- The partition database of R08 was built with the scan script before its
-  chains were given fixed bits by clock domain. The partition has one domain,
-  so its chains are unchanged, and `make signoff` rebuilds it from the
-  committed script.
-- The own checks for scan, clocks, flat timing, SLVT, utilization and power
-  were seen failing on trial databases, not yet on the routed ones.
+- The DIST and STAT clusters are matched to one target on placement wires
+  after the tree. Routing moved one DIST cluster 40 ps early, which sets the
+  112.2 ps block skew (R12). A second match on global-route wires is not yet
+  in the flow.
+- Hold at the top is repaired after the tree and on global-route wires in
+  func mode only. The shift misses (reset pins and synchronizer stages, which
+  shift times on one scan clock) are never seen by the repair (R12).
+- The repair on the routed database (`flow/eco.tcl`) routes the repaired
+  netlist again from new guides. In its trial the router counted one
+  violation, but the sign-off found over 2,200 corner-spacing violations on
+  M2 to M6 in the north band and two wires missing from the GDS, for a cause
+  not yet found. R12's final database is its route stage with fill, made by
+  the same steps that `flow/eco.tcl` takes when repair changes nothing, run
+  by hand, so `make` does not yet rebuild exactly that database.
+- 34 signal pins are over the 320 ps slew limit after routing, and four
+  `cfg_clk` clock pins read 65 ps of slew at TT against 60 ps (R12).
+- The partition's Liberty models read 8 to 21 ps optimistic for setup and
+  hold at its ports against the flat timing (`make check-liberty-chan`),
+  because the timing-model writer leaves the 5% derate out of its check
+  arcs. The flat timing (`make check-flat`) is the reference at the boundary.
+- `make signoff` has not been run from a clean checkout with an empty
+  `build/` since these changes. The partition and the top were each rebuilt
+  and judged stage by stage (R12).
+- The idle-power, flat-timing and Liberty checks and the own checks' bad
+  twins were not repeated on the R12 databases.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
