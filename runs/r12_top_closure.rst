@@ -76,9 +76,20 @@ net was renamed with that code before its fill.
 3 Sign-off
 ==========
 
-``signoff run signoff/amakihi_top.toml --record`` on the final build. The
-verdict and the figures are in ``excerpts/amakihi_top_signoff.txt`` and
-``signoff.csv``.
+``signoff run signoff/amakihi_top.toml --record`` on the final build gave:
+
+::
+
+    SIGNOFF OPEN amakihi_top (not signed off): 26 passed; open: slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
+DRC, LVS, IR, routing, the grid, equivalence, crossings, the bench on the
+netlists, gate-level simulation, mutants, levels and the die-area goal pass.
+The power on the nominal workload is 170.6 mW and the worst setup slack
++21.1 ps. The check lines are in ``excerpts/amakihi_top_signoff.txt`` and
+the figures in ``signoff.csv``. The flat timing (``make check-flat``) reads
+hold -1.7 ps at SS and -8.3 ps at FF in func mode.
 
 ================================  ============================================
 Figure                            Final build

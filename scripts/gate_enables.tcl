@@ -28,6 +28,9 @@ read_spef $build/top/6_final.spef
 read_sdc $project_dir/constraints/amakihi_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Pin arrival queries before the first timing update crash OpenSTA 3.1.
+report_worst_slack -max -digits 1
+
 # ----------------------------------------------------------------------------
 # One line a gate
 # ----------------------------------------------------------------------------
@@ -36,7 +39,7 @@ set_propagated_clock [all_clocks]
 # open through SE.
 set pin [expr {$mode eq "shift" ? "SE" : "ENA"}]
 set edge [expr {$delay eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]
-set gates [lsort [get_full_name [get_cells -hierarchical u_gate_*.u_icg]]]
+set gates [lsort [lmap cell [get_cells -hierarchical u_gate_*.u_icg] {get_full_name $cell}]]
 if {[llength $gates] != 6} {
   error "expected six regional gates, found [llength $gates]"
 }
