@@ -142,7 +142,7 @@ $(CHAN)/6_final.gds: $(CHAN)/6_final.def
 $(CHAN)/mlse_chan.lef.inputs: $(CHAN)/6_final.v $(CHAN)/6_final.spef flow/abstract.tcl constraints/mlse_chan_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
-$(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib $(CHAN)/mlse_chan_latency_SS.txt &: $(CHAN)/mlse_chan.lef.inputs
+$(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt &: $(CHAN)/mlse_chan.lef.inputs
 	$(call run_stage,$(CHAN)/abstract_SS.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=SS $(OPENROAD) flow/abstract.tcl)
 	$(call run_stage,$(CHAN)/abstract_TT.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=TT $(OPENROAD) flow/abstract.tcl)
 	$(call run_stage,$(CHAN)/abstract_FF.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=FF $(OPENROAD) flow/abstract.tcl)
@@ -154,13 +154,14 @@ chan-check: $(CHAN)/4_place.odb
 # Top
 # ----------------------------------------------------------------------------
 
-.PHONY: top-eco top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-abstract top-check
+.PHONY: top-eco top-synth top-floorplan top-pdn top-place top-cts top-shift top-groute top-route top-final top-abstract top-check
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn:       $(TOP)/3_pdn.odb
 top-place:     $(TOP)/4_place.odb
 top-cts:       $(TOP)/5_cts.odb
+top-shift:     $(TOP)/5_shift.odb
 top-groute:    $(TOP)/5_groute.odb
 top-route:     $(TOP)/5_route.odb
 top-eco:       $(TOP)/6_final.odb
@@ -193,13 +194,19 @@ $(TOP)/4_place.odb.inputs: $(TOP)/3_pdn.odb $(TOP_VIEWS) flow/place_top.tcl $(SC
 $(TOP)/4_place.odb: $(TOP)/4_place.odb.inputs
 	$(call run_stage,$(TOP)/place.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/place_top.tcl)
 
-$(TOP)/5_cts.odb.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/cts_top.tcl flow/clock.tcl flow/distribution.tcl flow/scan_order.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/5_cts.odb.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt flow/cts_top.tcl flow/clock.tcl flow/distribution.tcl flow/scan_order.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.odb.inputs
 	$(call run_stage,$(TOP)/cts.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/cts_top.tcl)
 
-$(TOP)/5_groute.odb.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/groute_top.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/5_shift.odb.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) flow/hold_shift_top.tcl constraints/amakihi_top_shift.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/5_shift.odb: $(TOP)/5_shift.odb.inputs
+	$(call run_stage,$(TOP)/shift.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/hold_shift_top.tcl)
+
+$(TOP)/5_groute.odb.inputs: $(TOP)/5_shift.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/groute_top.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_groute.odb: $(TOP)/5_groute.odb.inputs
@@ -216,7 +223,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.odb.inputs
 ECO_THREADS := 8
 ECO_SECONDS := 3600
 
-$(TOP)/6_final.odb.inputs: $(TOP)/5_route.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/eco.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/6_final.odb.inputs: $(TOP)/5_route.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt flow/eco.tcl flow/clock.tcl flow/distribution.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs

@@ -1289,9 +1289,14 @@ drives the six gate clock pins on one net. A BUFx12 beside each CH gate
 drives the branch to its partition, whose clock pin is the only sink. DIST
 and STAT then get the planned distribution described below, and the tree
 builder builds only the local trees below its cluster buffers and the
-``cfg_clk`` and ``tb_clk`` trees. Every tree is then matched to one target
-latency, the latest of the DIST and STAT clusters and the partitions' own
-latency without padding.
+``cfg_clk`` and ``tb_clk`` trees. The DIST and STAT clusters are then
+matched to one target mean latency, the latest of the clusters and the
+partitions' own latency without padding. The partition branches are
+delayed so that the range of each partition's clock pins (187.5 to
+215.2 ps after its pin at SS, from the partition's own views) is centred
+on the range of the clusters' clock pins, since the skew across the block
+is the spread of the union of those ranges. ``cfg_clk`` and ``tb_clk`` are
+delayed to the clusters' mean.
 
 The DIST and STAT sinks lie in every part of the die outside the
 partitions, from the sample pins in the west to the reorder SRAMs in the
@@ -1314,10 +1319,21 @@ distribution is therefore laid out from the floorplan, as follows.
   BUFx8 and BUFx12 with leaf clusters of at most 24 sinks within 40 um.
   Each SRAM clock pin gets a BUFx12 of its own, hung two levels above the
   nearest leaf, level with the flip-flops of that cluster.
-* Matching. Each cluster's mean latency is raised to the target by BUFx4
-  delay stages in front of its cluster buffer, about 24 ps each at SS,
-  to within half a stage. Padding stands only in front of clusters, where
+* Matching. Each cluster's mean latency is raised towards the target by
+  BUFx4 delay stages in front of its cluster buffer, about 24 ps each at
+  SS, as many as stay below the target (at least one for a cluster more
+  than 8 ps short). The last stage of each cluster then takes, of BUFx2
+  to BUFx8 and HB1xp67 to HB4xp67, the cell that brings the cluster's mean
+  closest to the target, which spans about 16 to 62 ps a stage. The last
+  delay stage of each partition branch is trimmed in the same way.
+  Padding stands only in front of clusters and partition branches, where
   a branch cannot be made longer without leaving its zone.
+* Repair after routing. Routed clock latencies differ from the estimates
+  by up to 40 ps (R12), so the routed top is extracted, and the clusters
+  are matched and trimmed again, and the partition branches trimmed, on
+  the extracted wires before the last hold and slew repair (section 9.6).
+  A tree buffer whose clock pins see more than 66 ps at SS takes the next
+  larger buffer, which holds the clock-pin slew at typical under 60 ps.
 
 Clock nets are estimated on M5 while the trees are built and are routed on
 M4 to M7 at the default width. The latency of each segment at SS after the
@@ -1393,6 +1409,37 @@ top        ``[39]``          1       tb_clk    152
 A shift simulation of the final netlists (``make check-scan``) shifts a
 pseudo-random sequence through every chain of both levels and checks that
 each chain returns it after exactly its length, with its parity.
+
+9.6 Closure after the trees
+---------------------------
+
+The flow repairs the top in the functional constraints with the scan enable
+free, which times the scan paths at the functional period. Two kinds of
+shift path have no functional twin, the reset pins to their synchronizers
+and the stages of a synchronizer between two clocks, which share the one
+scan clock in shift. A stage of its own after the trees therefore repairs
+hold in the shift constraints at the synchronizer inputs only, with a
+margin of 40 ps, since routing added up to 24 ps to these paths (R12).
+
+The repair margins of the top grow towards the end of the flow as the
+wires become known. They are given in the table below.
+
+===========================  ===========  ============  ==============
+Stage                        Slew margin  Hold margin   Parasitics
+===========================  ===========  ============  ==============
+After the trees              15%          10 ps         placement
+Shift, synchronizer inputs   none         40 ps         placement
+Global route                 30%          15 ps         global route
+Routed top (eco.tcl)         15%          10 ps         extracted
+===========================  ===========  ============  ==============
+
+The routed top is extracted and repaired once more (``make top-eco``, at
+eight threads and with a time bound of one hour). The clusters and
+partition branches are matched and trimmed again on the extracted wires
+(section 9.3), slew, hold and setup are repaired, and only new and resized
+cells move in legalization. The router cannot take the changes into the
+routed top incrementally, so when any cell changed every wire is removed
+and the top is routed again with the settings of its first route.
 
 10 Verification
 ===============

@@ -31,6 +31,21 @@ set_propagated_clock [all_clocks]
 # A parent level balances its own regions to this mean clock latency.
 write_file $out_dir/${design}_latency_$corner.txt "[format %.1f [mean_clock_arrival core_clk]]\n"
 
+# The earliest and latest clock pin of core_clk, flip-flops and SRAMs, so
+# that a parent level can centre the level's range on its own (R13).
+set latencies {}
+foreach pin [all_registers -clock_pins] {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {[dict exists $times core_clk]} {
+    lappend latencies [expr {[lindex [dict values [dict get $times core_clk]] 0] * 1e12}]
+  }
+}
+if {![llength $latencies]} {
+  error "no clock pin of core_clk has an arrival"
+}
+write_file $out_dir/${design}_latency_range_$corner.txt \
+  [format "%.1f %.1f\n" [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }

@@ -110,26 +110,34 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Every cluster is matched to the latest of the clusters and the partitions'
-# unpadded latency (branch arrival plus the partition's own tree). The
-# partition branches, cfg_clk and tb_clk are then delayed to the same
-# target by buffers at their roots.
+# unpadded latency (branch arrival plus the partition's own tree), in whole
+# delay stages and then by trimming the last stage. The partition branches
+# are then delayed so that each partition's range of clock pins (its own
+# earliest and latest, from its timing views) is centred on the range of
+# the clusters' clock pins, which is what the skew across the block sees
+# (R13). cfg_clk and tb_clk are delayed to the clusters' mean.
 set chan_latency [string trim [read_file $chan_dir/mlse_chan_latency_SS.txt]]
+lassign [read_file $chan_dir/mlse_chan_latency_range_SS.txt] chan_min chan_max
 set partition_latency {}
 foreach index {0 1 2 3} {
   lappend partition_latency [expr {[pin_latency_named u_ch$index/core_clk SS] + $chan_latency}]
 }
-set target [tcl::mathfunc::max {*}$partition_latency]
-set pads [match_clusters $clusters $target SS]
-set target [tcl::mathfunc::max $target {*}[dict values [cluster_means $clusters SS]]]
+lassign [match_clusters $clusters [tcl::mathfunc::max {*}$partition_latency] SS] pads target
+trim_cluster_pads $clusters $target SS
 puts [format "Target mean latency at SS: %.1f ps, %d cluster delay buffers" $target $pads]
 
-foreach index {0 1 2 3} {
-  balance_clock_root u_gate_ch$index.u_icg [expr {$target - $chan_latency}] SS \
-    [list pin_latency_named u_ch$index/core_clk]
-}
+set groups [clock_group_latencies SS]
+set cluster_pins [concat [dict values [dict get $groups u_gate_dist.u_icg]] \
+                         [dict values [dict get $groups u_gate_stat.u_icg]]]
+set cluster_mid [expr {([tcl::mathfunc::min {*}$cluster_pins] + [tcl::mathfunc::max {*}$cluster_pins]) / 2.0}]
+set partition_target [expr {$cluster_mid - ($chan_min + $chan_max) / 2.0}]
+puts [format "Cluster clock pins %.1f to %.1f ps, partition range %.1f to %.1f ps, partition pin target %.1f ps" \
+  [tcl::mathfunc::min {*}$cluster_pins] [tcl::mathfunc::max {*}$cluster_pins] $chan_min $chan_max $partition_target]
+balance_partition_roots $partition_target SS
 foreach root {cfg_clk tb_clk} {
   balance_clock_root $root $target SS [list group_mean $root]
 }
+strengthen_clock_leaves
 report_clock_groups $chan_latency SS $out_dir/5_cts.balance.rpt
 
 # ----------------------------------------------------------------------------

@@ -428,8 +428,8 @@ proc remove_cluster_pad {net_name} {
 # Clusters are padded to the latest mean of all the named clusters and the
 # given target. Each round adds or takes away whole delay stages by the
 # measured stage delay, until every cluster is within the tolerance.
-# Returns the number of delay buffers.
-proc match_clusters {cluster_nets target corner} {
+# Returns the number of delay buffers and the target.
+proc match_clusters {cluster_nets target corner {prefix clkpad}} {
   global pad_tolerance pad_rounds
   set means  [cluster_means $cluster_nets $corner]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -442,10 +442,20 @@ proc match_clusters {cluster_nets target corner} {
   for {set round 0} {$round < $pad_rounds} {incr round} {
     set changed {}
     dict for {name mean} $means {
-      set steps [expr {int(round(($target - $mean) / $stage))}]
+      # Whole stages only up to the target: the last stage is trimmed
+      # afterwards (trim_cluster_pads), between about 16 ps (BUFx6f) and
+      # 62 ps (HB4xp67) at SS. A cluster short of a whole stage still gets
+      # one, and one that a stage put less than a stage late keeps it.
+      set steps [expr {int(floor(($target - $mean) / $stage))}]
+      if {$steps == 0 && $target - $mean > $pad_tolerance && [dict get $pads $name] == 0} {
+        set steps 1
+      }
+      if {$steps < 0 && $mean - $target < $stage} {
+        set steps 0
+      }
       if {abs($target - $mean) <= $pad_tolerance || $steps == 0} continue
       for {set i 0} {$i < $steps} {incr i} {
-        add_cluster_pad $name clkpad_$serial
+        add_cluster_pad $name ${prefix}_$serial
         incr serial
         dict incr pads $name
       }
@@ -456,7 +466,7 @@ proc match_clusters {cluster_nets target corner} {
       dict set changed $name [list $mean $steps]
     }
     if {![dict size $changed]} break
-    estimate_parasitics -placement
+    refresh_parasitics
     set means [cluster_means $cluster_nets $corner]
 
     # Stage delay measured over the clusters that changed
@@ -476,5 +486,169 @@ proc match_clusters {cluster_nets target corner} {
   set values [dict values $means]
   puts [format "Clusters matched to %.1f ps: %d delay buffers, means %.1f to %.1f ps" \
     $target $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  return $added
+  return [list $added $target]
+}
+
+# ----------------------------------------------------------------------------
+# Trimming delay stages
+# ----------------------------------------------------------------------------
+
+# Masters that a delay stage may take when it is trimmed. The hold buffers
+# (HB*) are slower than any BUF and extend the range upwards.
+set trim_cells [lmap name {
+  BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67
+} { string cat ${name}_ASAP7_75t_L }]
+
+# After the tree, timing follows placement estimates; on the routed top
+# (eco.tcl, which sets ::routed_parasitics) the extracted values stand and
+# only the timing is updated.
+proc refresh_parasitics {} {
+  if {![info exists ::routed_parasitics]} {
+    estimate_parasitics -placement
+  }
+}
+
+# The partition branches are delayed at their regional gates: whole stages
+# while they stay below the target, then the last stage of each is trimmed
+# (R13: whole stages alone left the four partition pins 21 ps apart in R12).
+proc balance_partition_roots {target corner} {
+  foreach index {0 1 2 3} {
+    set root u_gate_ch$index.u_icg
+    set before [pin_latency_named u_ch$index/core_clk $corner]
+    if {$target - $before < 5} continue
+    insert_delay_buffer $root 0
+    estimate_parasitics -placement
+    set stage [expr {max([pin_latency_named u_ch$index/core_clk $corner] - $before, 1.0)}]
+    set count [expr {max(1, int(floor(($target - $before) / $stage)))}]
+    for {set i 1} {$i < $count} {incr i} {
+      insert_delay_buffer $root $i
+    }
+  }
+  estimate_parasitics -placement
+  trim_partition_stages $target $corner
+}
+
+# The delay stage that a partition's regional gate drives takes the trim
+# master that brings the partition's clock pin closest to the target. All
+# four are tried together, master by master, since each changes only its
+# own pin.
+proc trim_partition_stages {target corner} {
+  global trim_cells
+  set block [ord::get_db_block]
+  set stages {}
+  foreach index {0 1 2 3} {
+    set net [[[$block findInst u_gate_ch$index.u_icg] findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkdelay_* [[$iterm getInst] getName]]} {
+        dict set stages $index [[$iterm getInst] getName]
+      }
+    }
+  }
+  set best {}
+  dict for {index inst_name} $stages {
+    set inst [$block findInst $inst_name]
+    dict set best $index [list [[$inst getMaster] getName] \
+      [expr {abs([pin_latency_named u_ch$index/core_clk $corner] - $target)}]]
+  }
+  foreach cell $trim_cells {
+    dict for {index inst_name} $stages {
+      replace_cell $inst_name $cell
+    }
+    refresh_parasitics
+    dict for {index inst_name} $stages {
+      set error [expr {abs([pin_latency_named u_ch$index/core_clk $corner] - $target)}]
+      if {$error < [lindex [dict get $best $index] 1]} {
+        dict set best $index [list $cell $error]
+      }
+    }
+  }
+  dict for {index inst_name} $stages {
+    replace_cell $inst_name [lindex [dict get $best $index] 0]
+  }
+  refresh_parasitics
+  foreach index {0 1 2 3} {
+    puts [format "u_ch%d/core_clk: %.1f ps, target %.1f ps" \
+      $index [pin_latency_named u_ch$index/core_clk $corner] $target]
+  }
+}
+
+# The last delay stage of each padded cluster takes the trim master that
+# brings the cluster's mean closest to the target (R13: whole stages of
+# about 24 ps left the cluster means 23 ps apart in R12). All clusters are
+# tried together, master by master. Returns the largest remaining error.
+proc trim_cluster_pads {cluster_nets target corner} {
+  global trim_cells
+  set pads {}
+  foreach name $cluster_nets {
+    set driver [[[[cluster_buffer $name] findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkpad_* [[$driver getInst] getName]]} {
+      dict set pads $name [[$driver getInst] getName]
+    }
+  }
+  set means [cluster_means $cluster_nets $corner]
+  set best {}
+  dict for {name pad} $pads {
+    set inst [[ord::get_db_block] findInst $pad]
+    dict set best $name [list [[$inst getMaster] getName] [expr {abs([dict get $means $name] - $target)}]]
+  }
+  foreach cell $trim_cells {
+    dict for {name pad} $pads {
+      replace_cell $pad $cell
+    }
+    refresh_parasitics
+    set means [cluster_means $cluster_nets $corner]
+    dict for {name pad} $pads {
+      set error [expr {abs([dict get $means $name] - $target)}]
+      if {$error < [lindex [dict get $best $name] 1]} {
+        dict set best $name [list $cell $error]
+      }
+    }
+  }
+  dict for {name pad} $pads {
+    replace_cell $pad [lindex [dict get $best $name] 0]
+  }
+  refresh_parasitics
+  set means [cluster_means $cluster_nets $corner]
+  set values [dict values $means]
+  puts [format "Cluster pads trimmed: %d clusters, means %.1f to %.1f ps, target %.1f ps" \
+    [dict size $pads] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+  return $means
+}
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+
+# Clock-pin slew is judged at typical against 60 ps. A tree buffer whose
+# clock pins see more than leaf_slew_limit at SS takes the next larger
+# buffer (R12: 76 ps at SS and 65 ps at TT, at a cfg_clk leaf whose sinks
+# spread over 52 um).
+set leaf_slew_limit 66.0
+set leaf_cells [lmap name {BUFx8 BUFx12 BUFx16f BUFx24} { string cat ${name}_ASAP7_75t_L }]
+
+proc strengthen_clock_leaves {} {
+  global leaf_slew_limit leaf_cells
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $leaf_slew_limit} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set next [lsearch $leaf_cells [[$inst getMaster] getName]]
+      if {$next < 0 || $next == [llength $leaf_cells] - 1} continue
+      dict set slow [$inst getName] [lindex $leaf_cells [expr {$next + 1}]]
+    }
+    if {![dict size $slow]} break
+    dict for {name cell} $slow {
+      replace_cell $name $cell
+      incr resized
+    }
+    refresh_parasitics
+  }
+  puts "Clock leaves resized for slew: $resized"
+  return $resized
 }

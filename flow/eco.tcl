@@ -1,10 +1,19 @@
 # ============================================================================
 # eco.tcl
-# Hold and slew repair on the routed top
+# Clock trim, slew, hold and setup repair on the routed top
 # ============================================================================
+
+# The extracted parasitics stand for every net that repair leaves alone,
+# and only changed cells move. The router cannot take a routed top
+# incrementally here: with the old wires kept, the first pass of the
+# detailed route of the changes reached 380,000 violations at 30% (R13
+# trial on the database of R12). So once repair changed a cell, every wire
+# is removed and the top is routed again from the global route on, with
+# the settings of the first route.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir clock.tcl]
+source [file join $flow_dir distribution.tcl]
 
 set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)
@@ -25,29 +34,89 @@ set_dont_use $dont_resize_into
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The top is routed again in this session with the layer adjustments of
+# its first global route. The repeat route of R12 went without them and
+# failed the sign-off's corner spacing rules on M2 to M6 in the north band.
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.3
+
 # ----------------------------------------------------------------------------
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
 
-# The extracted values reach the timer only through a SPEF, which is read
-# for both corners.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/6_eco_before.spef
 read_spef $out_dir/6_eco_before.spef
+set ::routed_parasitics 1
 report_stage 6_eco_before
+set chan_latency [string trim [read_file $chan_dir/mlse_chan_latency_SS.txt]]
+lassign [read_file $chan_dir/mlse_chan_latency_range_SS.txt] chan_min chan_max
+report_clock_groups $chan_latency SS $out_dir/6_eco_before.balance.rpt
+
+# ----------------------------------------------------------------------------
+# State before the changes
+# ----------------------------------------------------------------------------
+
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set cells_before [cell_state]
+
+# ----------------------------------------------------------------------------
+# Clock trim on the routed wires
+# ----------------------------------------------------------------------------
+
+# Routing moves the clusters and partition branches apart by up to 40 ps
+# from their estimates (R12), so the clusters are matched again in whole
+# delay stages and trimmed, and the partitions' ranges of clock pins are
+# centred again on the clusters' range by the master of their last stage.
+# A cluster net is the last net of a branch (distribution.tcl): named
+# clkbranch_*, with no further branch buffer or delay stage among its loads.
+set clusters {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![regexp {^clkbranch_(dist|stat)_[0-9]+_[0-9]+_net$} [$net getName]]} continue
+  set last 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^clk(branch|pad)_} [[$iterm getInst] getName]]} {
+      set last 0
+    }
+  }
+  if {$last} {
+    lappend clusters [$net getName]
+  }
+}
+puts "[llength $clusters] cluster nets"
+if {![llength $clusters]} {
+  error "no cluster nets found"
+}
+strengthen_clock_leaves
+# A delay stage can be trimmed about 8 ps faster at most (BUFx6f for
+# BUFx4), so the clusters' target is raised to what the latest partition
+# can reach, and no partition is asked to be faster than that.
+set means [cluster_means $clusters SS]
+set partition_pins [lmap index {0 1 2 3} { pin_latency_named u_ch$index/core_clk SS }]
+set earliest_reach [expr {[tcl::mathfunc::max {*}$partition_pins] - 8.0}]
+set cluster_target [tcl::mathfunc::max [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}] \
+  [expr {$earliest_reach + $chan_latency}]]
+lassign [match_clusters $clusters $cluster_target SS clkpad_eco] pads cluster_target
+trim_cluster_pads $clusters $cluster_target SS
+set groups [clock_group_latencies SS]
+set cluster_pins [concat [dict values [dict get $groups u_gate_dist.u_icg]] \
+                         [dict values [dict get $groups u_gate_stat.u_icg]]]
+set cluster_mid [expr {([tcl::mathfunc::min {*}$cluster_pins] + [tcl::mathfunc::max {*}$cluster_pins]) / 2.0}]
+set partition_target [tcl::mathfunc::max [expr {$cluster_mid - ($chan_min + $chan_max) / 2.0}] $earliest_reach]
+puts [format "Cluster clock pins %.1f to %.1f ps, partition pin target %.1f ps" \
+  [tcl::mathfunc::min {*}$cluster_pins] [tcl::mathfunc::max {*}$cluster_pins] $partition_target]
+trim_partition_stages $partition_target SS
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-proc netlist_signature {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    lappend cells [$inst getName] [[$inst getMaster] getName]
-  }
-  return [lsort $cells]
-}
-set before [netlist_signature]
 
 # Nets that repair changes are estimated from placement, the rest keep
 # their extracted values.
@@ -55,20 +124,37 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
+# Only new and resized cells move in legalization: every cell that is as it
+# was is locked around it.
+set cells_after [cell_state]
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Route the changes
+# Route again
 # ----------------------------------------------------------------------------
 
-# The router takes the repaired netlist whole, from new guides, so the
-# stage is routed again only when repair changed a cell. Repair and
-# legalization leave the old wires of changed and moved nets behind, which
-# the router then reads as broken nets (R12), so every signal and clock
-# wire is removed first.
-if {[netlist_signature] ne $before} {
-  puts "Repair changed the netlist, routing again"
+set cells_after [cell_state]
+set changed_cells 0
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    incr changed_cells
+  }
+}
+puts "$changed_cells cells new, changed or moved"
+if {$changed_cells} {
   set removed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -79,8 +165,15 @@ if {[netlist_signature] ne $before} {
     }
   }
   puts "Removed the wires of $removed nets"
-  global_route -congestion_iterations 50
+  pin_access
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $out_dir/6_eco_congestion.rpt
   detailed_route -output_drc $out_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3 && [repair_antennas]} {
+    detailed_route -output_drc $out_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    incr antenna_rounds
+  }
 } else {
   puts "Repair changed nothing, the routing stands"
 }
@@ -104,6 +197,5 @@ extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/6_eco.spef
 read_spef $out_dir/6_eco.spef
 report_stage 6_eco
-set chan_latency [string trim [read_file $chan_dir/mlse_chan_latency_SS.txt]]
 report_clock_groups $chan_latency SS $out_dir/6_final.balance.rpt
 write_db $out_dir/6_final.odb

@@ -10,7 +10,7 @@ set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $out_dir/5_cts.odb
+read_db $out_dir/5_shift.odb
 read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/amakihi_top_func.sdc
@@ -43,7 +43,11 @@ report_clock_groups $chan_latency SS $out_dir/5_groute.balance.rpt
 # Repair with routed wires
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# Routed nets of the top read up to 1.4 times the slew of their global
+# routes (R12: 34 pins up to 380 ps against 320 after routing), so the top
+# repairs here with a wider margin than the flow's.
+set top_slew_margin 30
+repair_design -slew_margin $top_slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_groute_congestion_design.rpt
@@ -56,7 +60,9 @@ global_route -end_incremental -congestion_report_file $out_dir/5_groute_congesti
 estimate_parasitics -global_routing
 if {[catch {
   repair_timing -setup -skip_last_gasp -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  # R12 lost up to 18 ps of hold from global route to routing, on scan
+  # paths inside the clusters.
+  repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -setup_margin 0
 } message]} {
   puts "Warning: timing repair after global route stopped: $message"
 }
