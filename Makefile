@@ -290,8 +290,9 @@ clean-top:
 # Every level from the sources to GDS, the sign-off command on each, and the
 # project's own checks. A failing check does not stop the others, and the
 # target fails at the end if any did.
-OWN_CHECKS := check-scan check-clocks-chan check-clocks check-flat check-power check-vt check-utilization check-liberty \
-              check-scan-bad check-clocks-bad check-flat-bad check-power-bad check-vt-bad check-utilization-bad check-liberty-bad
+OWN_CHECKS := check-scan check-clocks-chan check-clocks check-flat gate-enables check-power check-vt check-utilization check-liberty \
+              check-scan-bad check-clocks-bad check-flat-bad gate-enables-bad check-power-bad check-vt-bad check-utilization-bad \
+              check-liberty-bad
 
 .PHONY: signoff signoff-chan signoff-top own-checks
 

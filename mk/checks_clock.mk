@@ -175,3 +175,73 @@ check-flat-bad: $(CLOCK_BAD)/chan_clock_load.spef
 	$(call clock_expect_failure,scripts/flat_timing.tcl,$(CLOCK_BAD)/flat_load/flat.rpt,FAIL .*hold slack, \
 	  CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CLOCK_BAD)/chan_clock_load.spef \
 	  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) MODE=func CORNER=SS)
+
+# ----------------------------------------------------------------------------
+# Regional gate enables
+# ----------------------------------------------------------------------------
+
+# One session a mode, corner and path delay, each with a row for every gate:
+# the enable register to ENA in func, scan_en to SE in shift.
+GATE_ENABLES         ?= $(CLOCK_REPORTS)/gate_enables
+GATE_ENABLE_SESSIONS := func:SS:max func:FF:min shift:SS:max shift:FF:min
+GATE_ENABLE_ROWS     := 24
+
+.PHONY: gate-enables gate-enables-bad
+
+# All sessions run. The target fails if any of them fails or if the table
+# misses a row.
+gate-enables:
+	@mkdir -p $(GATE_ENABLES)
+	@status=0; table=$(GATE_ENABLES)/gate_enables.txt; rows=$(GATE_ENABLES)/rows.txt; : > $$rows; \
+	for session in $(GATE_ENABLE_SESSIONS); do \
+	  IFS=: read -r mode corner delay <<< "$$session"; \
+	  report=$(GATE_ENABLES)/gate_enables_$${mode}_$${corner}_$${delay}.rpt; \
+	  echo "$(CLOCK_STA) scripts/gate_enables.tcl > $$report"; \
+	  env TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) BUILD=$(BUILD) \
+	    MODE=$$mode CORNER=$$corner DELAY=$$delay \
+	    $(CLOCK_STA) scripts/gate_enables.tcl > $$report 2>&1 || status=1; \
+	  grep -E '^(FAIL|INFO|RESULT|Error)' $$report; \
+	  grep -q '^RESULT PASS' $$report || status=1; \
+	  grep -E '^(func|shift) ' $$report >> $$rows; \
+	done; \
+	{ grep -h -m1 '^mode ' $(GATE_ENABLES)/gate_enables_*.rpt | head -n1; cat $$rows; } > $$table; \
+	count=$$(wc -l < $$rows); rm -f $$rows; \
+	if [ $$count -ne $(GATE_ENABLE_ROWS) ]; then \
+	  echo "FAIL  $$count of $(GATE_ENABLE_ROWS) gate enable paths in $$table"; status=1; \
+	fi; \
+	echo "Table of all paths: $$table"; \
+	exit $$status
+
+# core_clk cut from 1000 to 600 ps, which puts some core_clk edges only
+# 200 ps after a cfg_clk edge, less than the enable register's own clock
+# latency
+$(CLOCK_BAD)/gate_enables_fast.sdc: constraints/amakihi_top_func.sdc
+	@mkdir -p $(@D)
+	sed 's/^create_clock -name core_clk -period 1000 /create_clock -name core_clk -period 600 /' $< > $@
+	@grep -q '^create_clock -name core_clk -period 600 ' $@
+
+# The CH2 gate's enable is tied high in a copy of the netlist, which leaves
+# its ENA without a path. The copy is made here rather than by a rule of its
+# own, because a rule on the final netlist would start the flow that
+# builds it.
+GATE_TIED := $(CLOCK_BAD)/gate_tied
+
+gate-enables-bad: $(CLOCK_BAD)/gate_enables_fast.sdc
+	@mkdir -p $(GATE_TIED)
+	awk -v tied="1'b1" '/u_gate_ch2\.u_icg +\(/ { inside = 1 } \
+	     inside && sub(/\.ENA\([^)]*\)/, ".ENA(" tied ")") { done = 1 } \
+	     inside && /\);/ { inside = 0 } \
+	     { print } \
+	     END { exit !done }' $(TOP_FINAL_NETLIST) > $(GATE_TIED)/top_tied.v
+	@if $(MAKE) --no-print-directory gate-enables TOP_FINAL_NETLIST=$(GATE_TIED)/top_tied.v \
+	      GATE_ENABLES=$(GATE_TIED) > $(GATE_TIED)/make.log 2>&1; then \
+	  echo "gate-enables passed a bad input, see $(GATE_TIED)/make.log"; exit 1; \
+	elif ! grep -Eq 'FAIL .*u_gate_ch2.u_icg/ENA: no timed' $(GATE_TIED)/make.log; then \
+	  echo "gate-enables failed, but not on the tied enable, see $(GATE_TIED)/make.log"; exit 1; \
+	else \
+	  grep -E '^(FAIL|Error)' $(GATE_TIED)/make.log; \
+	  echo "gate-enables rejected $(GATE_TIED)/top_tied.v as expected"; \
+	fi
+	$(call clock_expect_failure,scripts/gate_enables.tcl,$(CLOCK_BAD)/gate_fast/gate_enables.rpt,FAIL .*setup slack -, \
+	  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) BUILD=$(BUILD) \
+	  SDC=$(CLOCK_BAD)/gate_enables_fast.sdc MODE=func CORNER=SS DELAY=max)
