@@ -148,11 +148,11 @@ FF      130.2      118.8        141.6
 The top is being rebuilt with the planned DIST and STAT distribution of
 section 9.3 of the specification. Its insertion figures are to be filled
 from the routed run: the mean ``core_clk`` arrival from
-``amakihi_top_latency_*.txt``, and the insertion, skew, gate arrivals and
-gate-enable slack from ``make check-clocks``. The figures below were
-measured on the routed databases of R08 and R09, with the earlier
-distribution, at SS with extracted parasitics (``make check-clocks``, flat
-across the hierarchy).
+``amakihi_top_latency_*.txt``, the insertion, skew and gate arrivals from
+``make check-clocks``, and the gate-enable slack from ``make gate-enables``.
+The figures below were measured on the routed databases of R08 and R09,
+with the earlier distribution, at SS with extracted parasitics (``make
+check-clocks``, flat across the hierarchy).
 
 =============================================  ===============  ============  ===========
 Figure                                         R09              Routed run    Target
@@ -165,9 +165,28 @@ Skew across the block                          304.8 ps         to be filled  10
 Skew within a partition                        27.9 ps          to be filled  80 ps
 ``cfg_clk`` mean insertion                     469.2 ps         to be filled  core mean
 ``tb_clk`` mean insertion                      472.5 ps         to be filled  core mean
-Gate-enable setup slack, worst of six          +269.5 ps        to be filled  0
-Gate-enable hold slack, worst of six           +504.6 ps        to be filled  0
+Gate-enable setup slack, worst of six          +269.5 ps        +272.1 ps     0
+Gate-enable hold slack, worst of six           +504.6 ps        +289.2 ps FF  0
 =============================================  ===============  ============  ===========
+
+Each regional gate's enable comes from a ``cfg_clk`` register and is
+captured at the next ``core_clk`` edge at the gate, and in shift ``scan_en``
+reaches every gate's SE pin. The paths on R12, the routed top of that run,
+are given in the table below (``make gate-enables``, latencies at SS, every
+figure in ps). One register launches the enables of CH0 to CH3 and DIST,
+because they always switch together.
+
+======  ==========================  =======  =======  =========  ========  =========  ========
+Gate    Enable register             Launch   Gate     Setup SS,  Hold FF,  Setup SS,  Hold FF,
+        (func)                      latency  arrival  func       func      shift      shift
+======  ==========================  =======  =======  =========  ========  =========  ========
+CH0     ``u_gate_ch0.enable_reg``   465.7    30.7     272.6      308.4     5145.8     841.2
+CH1     ``u_gate_ch0.enable_reg``   465.7    30.7     272.6      308.4     5144.4     841.8
+CH2     ``u_gate_ch0.enable_reg``   465.7    30.5     272.6      308.4     5143.9     842.1
+CH3     ``u_gate_ch0.enable_reg``   465.7    30.3     272.4      308.8     5143.5     842.5
+DIST    ``u_gate_ch0.enable_reg``   465.7    30.2     272.1      309.1     5143.1     842.9
+STAT    ``u_gate_stat.enable_reg``  464.6    30.2     315.0      289.2     5143.1     842.8
+======  ==========================  =======  =======  =========  ========  =========  ========
 
 5 Constraints and Port Budgets
 ==============================
@@ -175,7 +194,10 @@ Gate-enable hold slack, worst of six           +504.6 ps        to be filled  0
 The constraints are in ps and fF. Every port is registered beside its pin.
 Port budgets count from the mean clock arrival at the level's registers
 (``at_mean_arrival`` of the sign-off command's ``sdc.tcl``), so the SDC needs
-that file, or its numbers, in the parent's flow. The external delays of the
+that file, or its numbers, in the parent's flow. A timing session that
+reads the SDC after the clock tree must set ``::clock_tree_built`` to 1
+first. Otherwise the budgets count from the ideal clock edge, and on R12 the
+``dec_*`` outputs then read 178.9 ps short at SS instead of met. The external delays of the
 functional mode are listed in the table below. Minimum delays are 0
 throughout.
 

@@ -1344,6 +1344,37 @@ gets a BUFx12 of its own, hung on the net one level above the nearest leaf.
 Wires of the tree are estimated on M5 during the build and routed on M4 to
 M6.
 
+Each enable path runs from a ``cfg_clk`` edge at its register to the next
+``core_clk`` edge at the gate's CLK pin. Synthesis merges the five enables
+that always switch together (CH0 to CH3 and DIST) into one register, so
+``u_gate_ch0.enable_reg`` launches five of the six paths. In shift the
+paths that matter run from ``scan_en`` to the gates' SE pins, and they are
+timed from its 3000 ps input delay. The paths of R12, the routed top of
+that run, are given in the table below (``make gate-enables``, with the
+top's SPEF and the partition's Liberty models as at sign-off). Latencies
+are at SS, and every figure is in ps.
+
+======  ==========================  =======  =======  =========  ========  =========  ========
+Gate    Enable register             Launch   Gate     Setup SS,  Hold FF,  Setup SS,  Hold FF,
+        (func)                      latency  arrival  func       func      shift      shift
+======  ==========================  =======  =======  =========  ========  =========  ========
+CH0     ``u_gate_ch0.enable_reg``   465.7    30.7     272.6      308.4     5145.8     841.2
+CH1     ``u_gate_ch0.enable_reg``   465.7    30.7     272.6      308.4     5144.4     841.8
+CH2     ``u_gate_ch0.enable_reg``   465.7    30.5     272.6      308.4     5143.9     842.1
+CH3     ``u_gate_ch0.enable_reg``   465.7    30.3     272.4      308.8     5143.5     842.5
+DIST    ``u_gate_ch0.enable_reg``   465.7    30.2     272.1      309.1     5143.1     842.9
+STAT    ``u_gate_stat.enable_reg``  464.6    30.2     315.0      289.2     5143.1     842.8
+======  ==========================  =======  =======  =========  ========  =========  ========
+
+The window of the DIST enable is 1000 - 465.7 + 30.2 = 564.5 ps, close to
+the planned 550 ps. The uncertainty (30 ps) and the gate's setup time
+(59.5 ps) take 89.5 ps of it, and the register's clock to output and the
+wire to the gate take 202.8 ps, which leaves 272.1 ps. The func slacks
+equal those of the sign-off timing of R12. Hold at SS and setup at FF are
+not in the table, and the sign-off timing gives at least 527.5 ps and
+583.8 ps for them. The sign-off holds ``scan_en`` at 1 in shift, so it does
+not time the shift paths, and the check lifts that constant for them.
+
 9.4 Power grid
 --------------
 
