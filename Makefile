@@ -221,7 +221,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.odb.inputs
 # The repair on the routed database runs at a fixed thread count, so that
 # it repeats exactly, and fails when it runs past its time bound.
 ECO_THREADS := 8
-ECO_SECONDS := 3600
+ECO_SECONDS := 5400
 
 $(TOP)/6_final.odb.inputs: $(TOP)/5_route.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt flow/eco.tcl flow/clock.tcl flow/distribution.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)

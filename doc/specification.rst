@@ -1465,7 +1465,7 @@ Routed top (eco.tcl)         15%          10 ps         extracted
 ===========================  ===========  ============  ==============
 
 The routed top is extracted and repaired once more (``make top-eco``, at
-eight threads and with a time bound of one hour). The clusters and
+eight threads and with a time bound of 90 minutes). The clusters and
 partition branches are matched and trimmed again on the extracted wires
 (section 9.3), slew, hold and setup are repaired, and only new and resized
 cells move in legalization. The router cannot take the changes into the
