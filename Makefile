@@ -218,16 +218,30 @@ $(TOP)/5_route.odb.inputs: $(TOP)/5_groute.odb flow/route.tcl $(COMMON) FORCE
 $(TOP)/5_route.odb: $(TOP)/5_route.odb.inputs
 	$(call run_stage,$(TOP)/route.log,env BUILD_DIR=$(TOP) TOP_LAYER=M7 ROUTE_ONLY=1 THREADS=$(THREADS) $(OPENROAD) flow/route.tcl)
 
-# The repair on the routed database runs at a fixed thread count, so that
-# it repeats exactly, and fails when it runs past its time bound.
+# The repair on the routed database and its second route run at a fixed
+# thread count, so that they repeat exactly, and each fails when it runs
+# past its time bound.
 ECO_THREADS := 8
 ECO_SECONDS := 5400
+ECO_RUN = env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(ECO_THREADS) timeout $(ECO_SECONDS) openroad -no_init -threads $(ECO_THREADS) -exit
 
-$(TOP)/6_final.odb.inputs: $(TOP)/5_route.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt flow/eco.tcl flow/clock.tcl flow/distribution.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/6_eco.odb.inputs: $(TOP)/5_route.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt flow/eco.tcl flow/clock.tcl flow/distribution.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_eco.odb: $(TOP)/6_eco.odb.inputs
+	$(call run_stage,$(TOP)/eco.log,$(ECO_RUN) flow/eco.tcl)
+
+$(TOP)/6_eco_groute.odb.inputs: $(TOP)/6_eco.odb flow/eco_groute.tcl $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_eco_groute.odb: $(TOP)/6_eco_groute.odb.inputs
+	$(call run_stage,$(TOP)/eco_groute.log,$(ECO_RUN) flow/eco_groute.tcl)
+
+$(TOP)/6_final.odb.inputs: $(TOP)/6_eco_groute.odb $(TOP_VIEWS) flow/eco_route.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs
-	$(call run_stage,$(TOP)/eco.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(ECO_THREADS) timeout $(ECO_SECONDS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl)
+	$(call run_stage,$(TOP)/eco_route.log,$(ECO_RUN) flow/eco_route.tcl)
 
 $(TOP)/6_final.v.inputs: $(TOP)/6_final.odb $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)

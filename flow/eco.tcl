@@ -7,9 +7,12 @@
 # and only changed cells move. The router cannot take a routed top
 # incrementally here: with the old wires kept, the first pass of the
 # detailed route of the changes reached 380,000 violations at 30% (R13
-# trial on the database of R12). So once repair changed a cell, every wire
-# is removed and the top is routed again from the global route on, with
-# the settings of the first route.
+# trial on the database of R12). A second route in this session, from a
+# new global route, passed the router's own check but failed the sign-off's
+# corner spacing, minimum area and V1 enclosure rules by thousands (R12,
+# R13). So this stage only repairs and removes every wire, and the top is
+# routed again by eco_groute.tcl and eco_route.tcl, each a session of its
+# own as in the first route.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir clock.tcl]
@@ -33,12 +36,6 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_resize_into
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# The top is routed again in this session with the layer adjustments of
-# its first global route. The repeat route of R12 went without them and
-# failed the sign-off's corner spacing rules on M2 to M6 in the north band.
-set_global_routing_layer_adjustment M2-M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.3
 
 # ----------------------------------------------------------------------------
 # Timing on the routed wires
@@ -124,6 +121,26 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
+# Port budgets count from the register nearest the mean clock arrival. In
+# the flat timing of the sign-off that mean takes in the partitions'
+# flip-flops, which lie lower at FF than the top's own, and the partition
+# views give an early clock-to-output about 24 ps later than the flat
+# netlist (make check-liberty-chan). Paths from input ports and from the
+# partitions' pins therefore read up to 42 ps less hold slack flat than in
+# this session (R13: scan_in[35] to far_addr[9]_reg -32.2 ps at FF, u_ch1
+# to the return pipe -0.7 ps). They are repaired once more on their own,
+# with a margin of their own, behind an exception that is lifted again.
+set boundary_hold_margin 50
+set top_registers {}
+foreach cell [all_registers] {
+  if {[get_property $cell ref_name] ne "mlse_chan"} {
+    lappend top_registers $cell
+  }
+}
+set_false_path -hold -from $top_registers
+repair_timing -hold -hold_margin $boundary_hold_margin -setup_margin 0
+unset_path_exceptions -hold -from $top_registers
+
 # Only new and resized cells move in legalization: every cell that is as it
 # was is locked around it.
 set cells_after [cell_state]
@@ -143,7 +160,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Route again
+# Wires removed for the second route
 # ----------------------------------------------------------------------------
 
 set cells_after [cell_state]
@@ -154,48 +171,14 @@ dict for {name state} $cells_after {
   }
 }
 puts "$changed_cells cells new, changed or moved"
-if {$changed_cells} {
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  puts "Removed the wires of $removed nets"
-  pin_access
-  global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $out_dir/6_eco_congestion.rpt
-  detailed_route -output_drc $out_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < 3 && [repair_antennas]} {
-    detailed_route -output_drc $out_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    incr antenna_rounds
-  }
-} else {
-  puts "Repair changed nothing, the routing stands"
-}
-check_antennas -report_file $out_dir/6_eco_antennas.rpt
-
-filler_placement [concat $fill_cells [string map {_L _SL} $fill_cells]]
-connect_supplies
-check_placement -verbose
-require_supply_connections
-
-# A net that shares its name with a cell cannot be written as Verilog that
-# reads back (R12: the trunk buffer and its net), so such a net is renamed.
+set removed 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-    puts "Net [$net getName] renamed [$net getName]_net"
-    $net rename [$net getName]_net
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
   }
 }
-
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/6_eco.spef
-read_spef $out_dir/6_eco.spef
-report_stage 6_eco
-report_clock_groups $chan_latency SS $out_dir/6_final.balance.rpt
-write_db $out_dir/6_final.odb
+puts "Removed the wires of $removed nets"
+write_db $out_dir/6_eco.odb
