@@ -141,6 +141,10 @@ set_false_path -hold -from $top_registers
 repair_timing -hold -hold_margin $boundary_hold_margin -setup_margin 0
 unset_path_exceptions -hold -from $top_registers
 
+# Hold buffers on long nets broke the slew limit after R13's repair
+# (u_reorder write data, 457 ps at SS), so slew is repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
 # Only new and resized cells move in legalization: every cell that is as it
 # was is locked around it.
 set cells_after [cell_state]
