@@ -122,8 +122,8 @@ Hold                              -10.1 ps (SS) to -21.2 ps (FF), one or two
                                   endpoints, ``scan_in[35]`` to
                                   ``far_addr[9]_reg``
 Slew at SS                        3 pins, worst 457 ps at ``_27584_/A``
-                                  (reorder SRAM 4 write data, behind hold
-                                  buffers)
+                                  (reorder SRAM 4 write data, behind a
+                                  BUFx2 repeater)
 Clocks                            every item met; the pending row for the
                                   clock-pin slew is no longer needed
 Routing, DRC                      corner spacing M2 to M6 (2,113), minimum
