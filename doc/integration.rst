@@ -108,8 +108,9 @@ partition and 1% in the top, from the top's M9 pins to every cell. The drop
 of the chip's own grid up to those pins comes on top and belongs to the
 chip's budget. Each partition draws about 46 mA at SS through its M6 pins.
 The IR analysis takes 1.2 mW per 128x64 SRAM and 1.5 mW per 256x64 SRAM,
-and the sign-off power analysis of R09 gave each SRAM about 4.2 mW on the
-nominal workload. The measured drops are listed in section 10.
+and the sign-off power analysis gave each SRAM of the top about 4.2 mW on
+the nominal workload (R09, R14). The static drop of R14 is 0.58% on VDD and
+0.57% on VSS in the top, and 0.62% in the partition (4ba6a91).
 
 4 Clocks
 ========
@@ -145,28 +146,25 @@ TT      156.1      142.9        170.0
 FF      130.2      118.8        141.6
 ======  =========  ===========  ===========
 
-The top is being rebuilt with the planned DIST and STAT distribution of
-section 9.3 of the specification. Its insertion figures are to be filled
-from the routed run: the mean ``core_clk`` arrival from
-``amakihi_top_latency_*.txt``, the insertion, skew and gate arrivals from
-``make check-clocks``, and the gate-enable slack from ``make gate-enables``.
-The figures below were measured on the routed databases of R08 and R09,
-with the earlier distribution, at SS with extracted parasitics (``make
-check-clocks``, flat across the hierarchy).
+The top's clock figures of the routed top of R14 are given in the table
+below, at SS with extracted parasitics, flat across the hierarchy (``make
+check-clocks``), beside those of R09 with the earlier distribution. The gate
+enables are those of R12 (``make gate-enables``), whose trunk and bank are
+unchanged in R14.
 
 =============================================  ===============  ============  ===========
-Figure                                         R09              Routed run    Target
+Figure                                         R09              R14           Target
 =============================================  ===============  ============  ===========
-Trunk latency, ``core_clk`` pin to the gates   36.8 to 37.1 ps  to be filled  100 ps
-Spread of the six gate arrivals                0.3 ps           to be filled  25 ps
-Core insertion delay, mean                     470.5 ps         to be filled
-Core insertion delay, maximum                  701.4 ps         to be filled  590 ps
-Skew across the block                          304.8 ps         to be filled  100 ps
-Skew within a partition                        27.9 ps          to be filled  80 ps
-``cfg_clk`` mean insertion                     469.2 ps         to be filled  core mean
-``tb_clk`` mean insertion                      472.5 ps         to be filled  core mean
-Gate-enable setup slack, worst of six          +269.5 ps        +272.1 ps     0
-Gate-enable hold slack, worst of six           +504.6 ps        +289.2 ps FF  0
+Trunk latency, ``core_clk`` pin to the gates   36.8 to 37.1 ps  37.1 to 37.4  100 ps
+Spread of the six gate arrivals                0.3 ps           0.3 ps        25 ps
+Core insertion delay, mean                     470.5 ps         455.3 ps
+Core insertion delay, maximum                  701.4 ps         502.7 ps      590 ps
+Skew across the block                          304.8 ps         83.6 ps       100 ps
+Skew within a partition                        27.9 ps          28.9 ps       80 ps
+``cfg_clk`` mean insertion                     469.2 ps         439.7 ps      core mean
+``tb_clk`` mean insertion                      472.5 ps         449.7 ps      core mean
+Gate-enable setup slack, worst of six          +269.5 ps        +272.1 (R12)  0
+Gate-enable hold slack, worst of six           +504.6 ps        +289.2 (R12)  0
 =============================================  ===============  ============  ===========
 
 Each regional gate's enable comes from a ``cfg_clk`` register and is
@@ -365,9 +363,9 @@ Level      Ports                Chains  Clock     Length
 =========  ===================  ======  ========  ==================================
 mlse_chan  ``scan_in[7:0]``     8       core_clk  876
 top        ``[31:0]``           32      core_clk  876, partition ``p`` on ``[8p+7:8p]``
-top        ``[37:32]``          6       core_clk  754 or 755 (placed), routed to be filled
-top        ``[38]``             1       cfg_clk   544 (placed), routed to be filled
-top        ``[39]``             1       tb_clk    152 (placed), routed to be filled
+top        ``[37:32]``          6       core_clk  762 or 763 (R14)
+top        ``[38]``             1       cfg_clk   544 (R14)
+top        ``[39]``             1       tb_clk    152 (R14)
 =========  ===================  ======  ========  ==================================
 
 The longest chain takes 876 shift cycles, 8.76 us at 100 MHz. ``make
@@ -377,25 +375,22 @@ final netlists of both levels.
 10 Open Items
 =============
 
-The block is not signed off. The partition passes its own sign-off (R08),
-and the top is being rebuilt after the R09 sign-off run. The open items are
-listed in the table below, with the figures of the last run that measured
-them. ``signoff/pending`` holds the current list.
+The block is not signed off. The partition passes its own sign-off (R08,
+repeated at 4ba6a91), and the top of R14 misses hold at SS and the slew
+limit by the figures below. The open items are listed in the table below,
+with the figures of the last run that measured them. ``signoff/pending``
+holds the current list.
 
 ===========================  =====================================================================
 Item                         State
 ===========================  =====================================================================
-Top setup                    -32.6 ps at SS, func, 12 endpoints, histogram SRAM read to host data (R09)
-Top hold                     -161 ps at FF, 914 endpoints, scan paths across the DIST tree, repaired
-                             before routing only (R09)
-Flat timing                  paths across the partition boundary down to -133.8 ps hold (R09)
-Clock insertion and skew     701.4 ps maximum against 590 ps, 304.8 ps across the block against
-                             100 ps, from the earlier DIST tree (R09)
-Port-register skew           164 ps at SS against 50 ps (R09)
-Slew                         41 pins over 320 ps at SS, 16 scan inputs without an input buffer (R09)
-Top IR drop                  VSS 9.30% and VDD 1.64% against the top's 1% share, and 86 PDN-0195
-                             warnings beside a reorder SRAM (R09), grid changed since
-Routing                      one M4 spacing violation beside histogram bank 0 (R09)
+Top hold                     -5.1 ps at SS on 5 endpoints, the return pipe of ``u_ch0`` into
+                             ``u_adaptation.lms_sample``, in func and shift; met at TT and FF
+                             (R14)
+Flat timing                  setup met in both modes, hold met at FF, -5.1 ps at SS on the
+                             same paths (R14)
+Slew                         5 pins over 320 ps at SS and 1 at TT, worst 369 ps, long nets whose
+                             repeaters were sized on placement estimates (R14)
 Timing models                the partition's models miss the flat timing by up to 24 ps (section 6)
 SRAM views                   typical-only Liberty and no layout, so SRAM timing is an estimate
 Reorder order                relies on each engine returning its words in order, asserted in
@@ -419,9 +414,6 @@ Idle power                   leaves out the SRAMs and glitch power, so the ratio
 Testbench                    at most 12 runs, its own models of the two SRAM macros, and
                              expected values from the specification where the model leaves out
                              resets, the host interface, clock control and the timebase
-Own checks                   scan, clock, flat timing, SLVT, utilization and power checks were
-                             seen failing on trial databases, not yet on routed ones
-Scan database                the R08 partition database predates the chain bits by clock domain,
-                             which leaves its single-domain chains unchanged
-Sign-off record              no recorded top run in ``runs/signoff.csv`` yet
+Own checks                   each seen failing on a damaged copy of a routed database; their
+                             figures on R14 are in the README
 ===========================  =====================================================================

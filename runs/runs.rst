@@ -32,6 +32,8 @@ R09     top        groute      -56.7   -67.4   -254.8   0             1     see 
 R10     top        groute      -39.8   -39.8   n/a      0             n/a   see R10        4ba6a91
 R11     top        grid        n/a     n/a     n/a      n/a           n/a   n/a            4ba6a91
 R12     top        sign-off    met     0       -82.2    0             0     71,809         8fff877
+R13     top        sign-off    +43.2   0       -21.2    0             fail  see R13        860b6be
+R14     top        sign-off    +18.8   0       -5.1     0             0     see R14        0ec21f7
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
@@ -55,10 +57,16 @@ the top).
   the top's grid.
 * ``r12_top_closure.rst``: the top rebuilt with the fixed RTL, the repair on
   the routed database, and its sign-off run.
+* ``r13_top_closure.rst``: trimmed clock stages centred on the clusters'
+  range, hold in shift, and the repair on the routed top in one session.
+* ``r14_top_closure.rst``: the repair's second route in sessions of their
+  own, with a hold margin for ports and partition pins.
 
 The placement pictures are ``chan_4_place.png`` and ``top_4_place.png``,
 made by ``make pictures``. The routed pictures are ``chan_6_final.png`` and
 ``top_6_final.png``, made by ``make routed-pictures``, and the top's clock
-network is ``top_clock_tree.png`` (``make clock-picture``). Hold is the worst
+network is ``top_clock_tree.png`` (``make clock-picture``). The IR maps of
+the top's rails are ``top_ir_VDD.png`` and ``top_ir_VSS.png`` (``make
+ir-pictures``, from the sign-off's analysis of R14). Hold is the worst
 hold slack before repair up to R06, and after repair from R07 on (R10 has
 none).

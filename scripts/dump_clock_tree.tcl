@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # Clock network from the ports
 # ----------------------------------------------------------------------------
 
-# Buffers and inverters pass the clock from their one input, clock gates only
+# Buffers, delay cells and inverters pass the clock from their one input, clock gates only
 # from CLK to GCLK. Every other load ends the walk.
 proc next_net {iterm} {
   set inst   [$iterm getInst]
@@ -40,7 +40,7 @@ proc next_net {iterm} {
   if {[string match ICG* $master]} {
     return [expr {$pin eq "CLK" ? [[$inst findITerm GCLK] getNet] : "NULL"}]
   }
-  if {![regexp {^(BUF|INV|CKINV)} $master]} {
+  if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
     return NULL
   }
   foreach output [$inst getITerms] {

@@ -8,47 +8,52 @@ them against PRBS13Q or PRBS31Q, and keeps error statistics in ping-pong
 histogram banks. The top level `amakihi_top` holds the four partitions, 26
 SRAMs, six regional clock gates and an AXI4-Lite host interface.
 
-![Routed top level (R12), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
+![Routed top level (R14), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
 
 The design is **not signed off**. The partition `mlse_chan` gives SIGNOFF
-PASS (recorded at 4ba6a91, repeated at 81ee727). The top was rebuilt with
-the fixed RTL, a planned clock distribution for DIST and STAT and a new
-power grid (R10 to R12). Its complete sign-off run passes routing, IR,
-LVS, DRC, setup, the port-register skew and every function check, and
-misses on hold (func by at most 8.3 ps, shift by 82 ps at the reset
-synchronizers), 34 slew pins and clock-pin slew at four `cfg_clk` pins. The
-open items stand in `signoff/pending` with their figures. RTL freeze and
-every change since are listed below.
+PASS (recorded at 4ba6a91, repeated from a clean checkout at a8b29c2). The
+top of R14 passes routing, DRC, LVS, IR, setup at every corner, the clock
+checks (block skew 83.6 ps, insertion 502.7 ps, clock-pin slew 46.9 ps) and
+every function check, and misses hold at SS by at most 5.1 ps on five
+endpoints and the slew limit on five pins at SS (worst 369 ps). These two
+stand in `signoff/pending` with the partition Liberty models' optimism. RTL
+freeze and every change since are listed below, and Release 1.0 is withheld
+(last section).
 
 ## Targets and results
 
 Each figure names the run record in `runs/` and the commit of the
 databases. Timing is at SS (0.63 V, 100 C) unless stated, with extracted
-parasitics. The top of R12 was built at commit 8fff877.
+parasitics. The top of R14 was built from the flow of commit 0ec21f7 on
+placement inputs unchanged since 8fff877.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | bench `+test=workload`, R12 | met |
+| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | sign-off bench `+test=workload`, R14 | met |
 | Latency, sample to flags | constant, at most 400 cycles | N = 328 (minimum 315 at E = 8) | specification 4.4 | met |
 | Statistics, no event dropped | at a symbol error rate of 1e-3 | 0 dropped in the bench cases; expected 6e-7 (model, 2,000,000 beats) | specification 6.6 | met |
 | Setup and hold, mlse_chan | closed in both modes | setup +70.7 ps, hold +6.1 ps (FF) | sign-off, 4ba6a91 | met |
-| Setup, amakihi_top | closed in both modes | met at every corner and mode | R12, 8fff877 | met |
-| Hold, amakihi_top | closed in both modes | func: 6 endpoints by at most 8.3 ps; shift: 14 endpoints by at most 82 ps (reset pins to synchronizers) | R12, 8fff877 | open |
-| Core insertion delay | at most 590 ps | 495.7 ps maximum, 448.7 ps mean (flat) | R12, 8fff877 | met |
-| Skew | 100 ps block, 80 ps partition | 112.2 ps block, 28.9 ps partition | R12, 8fff877 | open (block) |
-| Port-register skew (sign-off) | 50 ps | 36.1 ps | R12, 8fff877 | met |
-| Regional gate arrivals | within 25 ps | 0.9 ps | R12, 8fff877 | met |
-| Every core flop behind one gate | all | 32,658 of 32,658 | R12, 8fff877 | met |
-| Idle power, six regions stopped | at most 15% of full load | 4.49% (5.06 of 112.6 mW, standard cells, flat) | R09, ca0e313 | met, not yet repeated on R12 |
-| SLVT share | at most 32% of cells | 0.06% of 228,782 | R12, 8fff877 | met |
-| Partition utilization | 54% | 54.41% | R12, 8fff877 | met |
-| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R12, 8fff877 | met |
-| Static IR drop | 3% (2% partition, 1% top) | partition 0.62%; top 0.58% VDD, 0.57% VSS | sign-off 4ba6a91, R12 | met |
-| Routing | no violation | 0 (R09: 1) | R12, 8fff877 | met |
-| Scan chains | shift through every chain | 40 top-level chains (33,304 flops) and 8 in the partition pass | R12, 8fff877 | met |
-| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 29 of 30, 17 of 20 (2 and 2 proved equivalent) | top function run at 5f9b994, mutants at 4de576e | met |
-| Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, R12 | met |
-| Die area | 115,000 um^2 top, 15,900 um^2 partition | 114,969 and 15,848 | sign-off | met |
+| Setup, amakihi_top | closed in both modes | +18.8 ps (SS), met at every corner and mode | R14, 0ec21f7 | met |
+| Hold, amakihi_top | closed in both modes | -5.1 ps at SS on 5 endpoints (u_ch0 return pipe into u_adaptation), +4.1 ps TT, +0.6 ps FF | R14, 0ec21f7 | open |
+| Flat timing | setup at SS, hold at FF and SS, both modes | setup and FF hold met; SS hold -5.1 ps on 3 endpoints | R14, `make check-flat` | open |
+| Core insertion delay | at most 590 ps | 502.7 ps maximum, 455.3 ps mean (flat) | R14, `make check-clocks` | met |
+| Skew | 100 ps block, 80 ps partition | 83.6 ps block, 28.9 ps partition | R14, `make check-clocks` | met |
+| Port-register skew (sign-off) | 50 ps | 36.6 ps | R14 | met |
+| Clock-pin slew at TT (sign-off) | 60 ps | 46.9 ps | R14 | met |
+| Regional gate arrivals | within 25 ps | 0.3 ps | R14 | met |
+| Every core flop behind one gate | all | 32,658 of 32,658 | R14 | met |
+| Slew | 320 ps | 5 pins over at SS, worst 369 ps | R14 | open |
+| Idle power, six regions stopped | at most 15% of full load | see own checks below | R14 | see below |
+| SLVT share | at most 32% of cells | see own checks below | R14 | see below |
+| Partition utilization | 54% | 54.41% | R12 placement, unchanged in R14 | met |
+| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R12 placement, unchanged in R14 | met |
+| Static IR drop | 3% (2% partition, 1% top) | partition 0.62%; top 0.58% VDD, 0.57% VSS | sign-off 4ba6a91, R14 | met |
+| Routing, DRC, LVS | no violation | 0 | R14 | met |
+| Power, nominal workload | reported | 170.8 mW, of it 117.6 mW the four partitions (29.39 mW each, own run) and 42.1 mW the top's ten SRAMs | R14 | reported |
+| Scan chains | shift through every chain | see own checks below | R14 | see below |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 29 of 30, 17 of 20 (2 and 2 proved equivalent) | R14 sign-off run | met |
+| Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, R14 | met |
+| Die area | 115,000 um^2 top, 15,900 um^2 partition | 114,970 and 15,848 | sign-off | met |
 
 ## Size
 
@@ -184,22 +189,28 @@ and are not yet fixed or tested.
 - The bench takes at most 12 runs, so the later cases run after the test of
   an existing run (a run may name several tests), and several of them are
   timed from N.
-- The DIST and STAT clusters are matched to one target on placement wires
-  after the tree. Routing moved one DIST cluster 40 ps early, which sets the
-  112.2 ps block skew (R12). A second match on global-route wires is not yet
-  in the flow.
-- Hold at the top is repaired after the tree and on global-route wires in
-  func mode only. The shift misses (reset pins and synchronizer stages, which
-  shift times on one scan clock) are never seen by the repair (R12).
-- The repair on the routed database (`flow/eco.tcl`) routes the repaired
-  netlist again from new guides. In its trial the router counted one
-  violation, but the sign-off found over 2,200 corner-spacing violations on
-  M2 to M6 in the north band and two wires missing from the GDS, for a cause
-  not yet found. R12's final database is its route stage with fill, made by
-  the same steps that `flow/eco.tcl` takes when repair changes nothing, run
-  by hand, so `make` does not yet rebuild exactly that database.
-- 34 signal pins are over the 320 ps slew limit after routing, and four
-  `cfg_clk` clock pins read 65 ps of slew at TT against 60 ps (R12).
+- The routed top is repaired once (`flow/eco.tcl`) on the extracted wires
+  of its first route, and routed again from a new global route. The second
+  route moved one DIST cluster about 25 ps later than the repair had matched
+  it (R14; 39 ps in R13), which leaves hold at SS short by at most 5.1 ps on
+  five endpoints, and five long nets keep repeaters that the repair sized on
+  placement estimates (worst 369 ps at SS). A second repair on the second
+  route's wires is not in the flow.
+- A second route in the repair's own session passed the router's count but
+  broke the sign-off's corner-spacing, minimum-area and V1-enclosure rules
+  by thousands and lost four M2 wires in the GDS (R12, R13). Routed from
+  sessions of their own, as in the first route, it is clean (R14). The cause
+  is not found. Keeping the old wires and routing only the changes began
+  with 380,000 violations and was stopped.
+- The flow's sessions time the partitions by their Liberty views, so port
+  budgets count from the mean clock arrival of the top's own registers,
+  while the flat timing takes in the partitions' flip-flops. Paths from
+  ports and partition pins read up to 42 ps less hold slack flat (R13). The
+  repair meets them with a 50 ps margin of their own, at the cost of 1,267
+  hold buffers in R14.
+- The slew pass after hold in `flow/eco.tcl` carries a comment that reads
+  R13's two slew misses as nets behind hold buffers. They are driven by a
+  BUFx2 repeater (R14 record).
 - The partition's Liberty models read 8 to 21 ps optimistic for setup and
   hold at its ports against the flat timing (`make check-liberty-chan`),
   because the timing-model writer leaves the 5% derate out of its check
