@@ -116,13 +116,9 @@ trim_partition_stages $partition_target SS
 # ----------------------------------------------------------------------------
 
 # Nets that repair changes are estimated from placement, the rest keep
-# their extracted values. The second route moves a cluster by up to 25 ps
-# and leaves long nets up to 15% over their estimate (R14: hold -5.1 ps and
-# slew 369 ps at SS), so both margins are wider than the flow's.
-set eco_slew_margin 30
-set eco_hold_margin 25
-repair_design -slew_margin $eco_slew_margin -cap_margin $slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 5
+# their extracted values.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
 # Port budgets count from the register nearest the mean clock arrival. In
@@ -145,8 +141,9 @@ set_false_path -hold -from $top_registers
 repair_timing -hold -hold_margin $boundary_hold_margin -setup_margin 0
 unset_path_exceptions -hold -from $top_registers
 
-# Slew once more, for the nets of the hold buffers
-repair_design -slew_margin $eco_slew_margin -cap_margin $slew_margin
+# Hold buffers on long nets broke the slew limit after R13's repair
+# (u_reorder write data, 457 ps at SS), so slew is repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 # Only new and resized cells move in legalization: every cell that is as it
 # was is locked around it.
