@@ -149,8 +149,7 @@ FF      130.2      118.8        141.6
 The top's clock figures of the routed top of R14 are given in the table
 below, at SS with extracted parasitics, flat across the hierarchy (``make
 check-clocks``), beside those of R09 with the earlier distribution. The gate
-enables are those of R12 (``make gate-enables``), whose trunk and bank are
-unchanged in R14.
+enables come from ``make gate-enables``.
 
 =============================================  ===============  ============  ===========
 Figure                                         R09              R14           Target
@@ -163,13 +162,13 @@ Skew across the block                          304.8 ps         83.6 ps       10
 Skew within a partition                        27.9 ps          28.9 ps       80 ps
 ``cfg_clk`` mean insertion                     469.2 ps         439.7 ps      core mean
 ``tb_clk`` mean insertion                      472.5 ps         449.7 ps      core mean
-Gate-enable setup slack, worst of six          +269.5 ps        +272.1 (R12)  0
-Gate-enable hold slack, worst of six           +504.6 ps        +289.2 (R12)  0
+Gate-enable setup slack, worst of six          +269.5 ps        +255.5 ps     0
+Gate-enable hold slack, worst of six           +504.6 ps        +276.6 ps FF  0
 =============================================  ===============  ============  ===========
 
 Each regional gate's enable comes from a ``cfg_clk`` register and is
 captured at the next ``core_clk`` edge at the gate, and in shift ``scan_en``
-reaches every gate's SE pin. The paths on R12, the routed top of that run,
+reaches every gate's SE pin. The paths on R14, the routed top of that run,
 are given in the table below (``make gate-enables``, latencies at SS, every
 figure in ps). One register launches the enables of CH0 to CH3 and DIST,
 because they always switch together.
@@ -178,12 +177,12 @@ because they always switch together.
 Gate    Enable register             Launch   Gate     Setup SS,  Hold FF,  Setup SS,  Hold FF,
         (func)                      latency  arrival  func       func      shift      shift
 ======  ==========================  =======  =======  =========  ========  =========  ========
-CH0     ``u_gate_ch0.enable_reg``   465.7    30.7     272.6      308.4     5145.8     841.2
-CH1     ``u_gate_ch0.enable_reg``   465.7    30.7     272.6      308.4     5144.4     841.8
-CH2     ``u_gate_ch0.enable_reg``   465.7    30.5     272.6      308.4     5143.9     842.1
-CH3     ``u_gate_ch0.enable_reg``   465.7    30.3     272.4      308.8     5143.5     842.5
-DIST    ``u_gate_ch0.enable_reg``   465.7    30.2     272.1      309.1     5143.1     842.9
-STAT    ``u_gate_stat.enable_reg``  464.6    30.2     315.0      289.2     5143.1     842.8
+CH0     ``u_gate_ch0.enable_reg``   440.8    30.7     255.6      313.9     5048.7     880.6
+CH1     ``u_gate_ch0.enable_reg``   440.8    30.7     255.6      313.9     5047.7     881.0
+CH2     ``u_gate_ch0.enable_reg``   440.8    30.6     255.7      313.9     5046.8     881.5
+CH3     ``u_gate_ch0.enable_reg``   440.8    30.5     255.6      314.0     5046.3     881.7
+DIST    ``u_gate_ch0.enable_reg``   440.8    30.5     255.5      314.1     5046.2     881.8
+STAT    ``u_gate_stat.enable_reg``  437.6    30.5     337.9      276.6     5046.2     881.8
 ======  ==========================  =======  =======  =========  ========  =========  ========
 
 5 Constraints and Port Budgets

@@ -1365,7 +1365,7 @@ Each enable path runs from a ``cfg_clk`` edge at its register to the next
 that always switch together (CH0 to CH3 and DIST) into one register, so
 ``u_gate_ch0.enable_reg`` launches five of the six paths. In shift the
 paths that matter run from ``scan_en`` to the gates' SE pins, and they are
-timed from its 3000 ps input delay. The paths of R12, the routed top of
+timed from its 3000 ps input delay. The paths of R14, the routed top of
 that run, are given in the table below (``make gate-enables``, with the
 top's SPEF and the partition's Liberty models as at sign-off). Latencies
 are at SS, and every figure is in ps.
@@ -1374,21 +1374,18 @@ are at SS, and every figure is in ps.
 Gate    Enable register             Launch   Gate     Setup SS,  Hold FF,  Setup SS,  Hold FF,
         (func)                      latency  arrival  func       func      shift      shift
 ======  ==========================  =======  =======  =========  ========  =========  ========
-CH0     ``u_gate_ch0.enable_reg``   465.7    30.7     272.6      308.4     5145.8     841.2
-CH1     ``u_gate_ch0.enable_reg``   465.7    30.7     272.6      308.4     5144.4     841.8
-CH2     ``u_gate_ch0.enable_reg``   465.7    30.5     272.6      308.4     5143.9     842.1
-CH3     ``u_gate_ch0.enable_reg``   465.7    30.3     272.4      308.8     5143.5     842.5
-DIST    ``u_gate_ch0.enable_reg``   465.7    30.2     272.1      309.1     5143.1     842.9
-STAT    ``u_gate_stat.enable_reg``  464.6    30.2     315.0      289.2     5143.1     842.8
+CH0     ``u_gate_ch0.enable_reg``   440.8    30.7     255.6      313.9     5048.7     880.6
+CH1     ``u_gate_ch0.enable_reg``   440.8    30.7     255.6      313.9     5047.7     881.0
+CH2     ``u_gate_ch0.enable_reg``   440.8    30.6     255.7      313.9     5046.8     881.5
+CH3     ``u_gate_ch0.enable_reg``   440.8    30.5     255.6      314.0     5046.3     881.7
+DIST    ``u_gate_ch0.enable_reg``   440.8    30.5     255.5      314.1     5046.2     881.8
+STAT    ``u_gate_stat.enable_reg``  437.6    30.5     337.9      276.6     5046.2     881.8
 ======  ==========================  =======  =======  =========  ========  =========  ========
 
-The window of the DIST enable is 1000 - 465.7 + 30.2 = 564.5 ps, close to
-the planned 550 ps. The uncertainty (30 ps) and the gate's setup time
-(59.5 ps) take 89.5 ps of it, and the register's clock to output and the
-wire to the gate take 202.8 ps, which leaves 272.1 ps. The func slacks
-equal those of the sign-off timing of R12. Hold at SS and setup at FF are
-not in the table, and the sign-off timing gives at least 527.5 ps and
-583.8 ps for them. The sign-off holds ``scan_en`` at 1 in shift, so it does
+The window of the DIST enable is 1000 - 440.8 + 30.5 = 589.7 ps, close to
+the planned 550 ps, and its setup slack is 255.5 ps at SS (R14). The func
+slacks equal those of the sign-off timing of R12, where the check was first
+run. Hold at SS and setup at FF are not in the table. The sign-off holds ``scan_en`` at 1 in shift, so it does
 not time the shift paths, and the check lifts that constant for them.
 
 9.4 Power grid
@@ -1432,7 +1429,7 @@ Level      Ports             Chains  Domain    Length
 =========  ================  ======  ========  ================
 mlse_chan  ``scan_in[7:0]``  8       core_clk  876
 top        ``[31:0]``        32      core_clk  876 (partition ``p`` on ``[8p+7:8p]``)
-top        ``[37:32]``       6       core_clk  762 or 763 (R12)
+top        ``[37:32]``       6       core_clk  762 or 763 (R12, R14)
 top        ``[38]``          1       cfg_clk   544
 top        ``[39]``          1       tb_clk    152
 =========  ================  ======  ========  ================

@@ -83,3 +83,43 @@ The slew pass after hold in ``eco.tcl`` was added for the same pins in R13,
 whose comment there reads them as nets behind hold buffers; they are not.
 Both need a second repair on the second route's wires, which this run did
 not make.
+
+3 A wider repair margin
+=======================
+
+A repeat of the repair on the same first route with a 25 ps hold margin and
+a 30% slew margin (commit e18683b), meant to absorb the second route's
+movement, found 5,978 hold endpoints within the margin, inserted 2,092
+buffers and stopped at the buffer limit of 5% (``RSZ-0060``). The margins of
+0ec21f7 were restored (5adcc3b), and R14 stands as the final top of this
+flow. Closing the last five hold endpoints and five slew pins needs a
+repair on the second route's own wires, or a second route that keeps the
+first route's clock wires.
+
+4 Own checks and the clean build
+================================
+
+``make own-checks`` on the R14 databases gave:
+
+::
+
+    SCAN SHIFT PASS: amakihi_top, 40 chains, 33304 flops, 0 failed
+    RESULT PASS  clock check top func SS   (and the five other sessions)
+    RESULT FAIL  flat timing func SS, 1 failed      (hold -5.1 ps)
+    RESULT PASS  gate enables func SS setup         (255.5 ps)
+    RESULT PASS  gate enables func FF hold          (276.6 ps)
+    PASS idle_power: stopped 4.30% of full load (4.999 of 116.137 mW), limit 15%
+    PASS vt_share: SLVT 0.05% of 230883 cells (limit 32%)
+    PASS partition_utilization: 54.41%, target 54%, band 52.68% to 55.32%
+    RESULT FAIL  Liberty model of mlse_chan at FF, 1080 figures off
+
+The bad twins of the scan, SLVT and utilization checks rejected their
+damaged copies of these databases (a chain with a skipped flop, SLVT
+86.35%, a partition moved 3.24 um). The other bad twins had not finished
+when this record was written.
+
+``make signoff`` in a clean clone with an empty ``build/`` rebuilt both
+levels. The top's netlist came out identical to this run's (same checksum of
+``6_final.v``), and its sign-off gave the same figures. Its record check
+failed only because that checkout's ``runs/signoff.csv`` still held R12's
+figures.

@@ -40,17 +40,18 @@ placement inputs unchanged since 8fff877.
 | Skew | 100 ps block, 80 ps partition | 83.6 ps block, 28.9 ps partition | R14, `make check-clocks` | met |
 | Port-register skew (sign-off) | 50 ps | 36.6 ps | R14 | met |
 | Clock-pin slew at TT (sign-off) | 60 ps | 46.9 ps | R14 | met |
-| Regional gate arrivals | within 25 ps | 0.3 ps | R14 | met |
+| Regional gate arrivals | within 25 ps | 0.3 ps | R14, `make check-clocks` | met |
+| Gate-enable paths | met in both modes | func setup +255.5 ps (SS), hold +276.6 ps (FF); shift `scan_en` to SE +5046.2 ps, +880.6 ps | R14, `make gate-enables` | met |
 | Every core flop behind one gate | all | 32,658 of 32,658 | R14 | met |
 | Slew | 320 ps | 5 pins over at SS, worst 369 ps | R14 | open |
-| Idle power, six regions stopped | at most 15% of full load | see own checks below | R14 | see below |
-| SLVT share | at most 32% of cells | see own checks below | R14 | see below |
-| Partition utilization | 54% | 54.41% | R12 placement, unchanged in R14 | met |
-| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R12 placement, unchanged in R14 | met |
+| Idle power, six regions stopped | at most 15% of full load | 4.30% (5.00 of 116.1 mW, standard cells, flat) | R14, `make check-power` | met |
+| SLVT share | at most 32% of cells | 0.05% of 230,883 | R14, `make check-vt` | met |
+| Partition utilization | 54% | 54.41% | R14, `make check-utilization` | met |
+| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R14, `make check-utilization` | met |
 | Static IR drop | 3% (2% partition, 1% top) | partition 0.62%; top 0.58% VDD, 0.57% VSS | sign-off 4ba6a91, R14 | met |
 | Routing, DRC, LVS | no violation | 0 | R14 | met |
 | Power, nominal workload | reported | 170.8 mW, of it 117.6 mW the four partitions (29.39 mW each, own run) and 42.1 mW the top's ten SRAMs | R14 | reported |
-| Scan chains | shift through every chain | see own checks below | R14 | see below |
+| Scan chains | shift through every chain | 40 top-level chains (33,304 flops) and 8 in the partition pass | R14, `make check-scan` | met |
 | Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 29 of 30, 17 of 20 (2 and 2 proved equivalent) | R14 sign-off run | met |
 | Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, R14 | met |
 | Die area | 115,000 um^2 top, 15,900 um^2 partition | 114,970 and 15,848 | sign-off | met |
@@ -114,9 +115,10 @@ placement with the floorplan check (and its check on a damaged copy),
 | Command | Result |
 |---|---|
 | `make chan-final chan-abstract` | partition from RTL to routed database, GDS, netlist, SPEF and views in `build/chan` |
-| `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views |
+| `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views; the routed top is repaired and routed again (`flow/eco.tcl`, `eco_groute.tcl`, `eco_route.tcl`, eight threads, 90 minutes each at most) |
 | `make handoff` | one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode, scan chain listing and supply pins, with a checksum manifest |
 | `make check-liberty` | each level's Liberty model against the flat timing at its ports (`-bad` twin on a damaged model) |
+| `make gate-enables` | setup and hold of the six regional gate enables in both modes on the routed top (`-bad` twin) |
 | `make clock-picture`, `make ir-pictures` | the top's clock network and the IR maps of both rails in `runs/` |
 | `make signoff` | every level from the sources, `signoff run` on both, the hand-off views and all own checks (hours, outside CI) |
 | `make check-scan` and the other `check-*` targets | one own check; each has a `-bad` twin that must fail |
@@ -215,10 +217,37 @@ and are not yet fixed or tested.
   hold at its ports against the flat timing (`make check-liberty-chan`),
   because the timing-model writer leaves the 5% derate out of its check
   arcs. The flat timing (`make check-flat`) is the reference at the boundary.
-- `make signoff` has not been run from a clean checkout with an empty
-  `build/` since these changes. The partition and the top were each rebuilt
-  and judged stage by stage (R12).
-- The idle-power, flat-timing and Liberty checks and the own checks' bad
-  twins were not repeated on the R12 databases.
+- `make signoff` was run from a clean clone with an empty `build/` (see
+  Release 1.0 below for what it reached). Its own-check part runs about an
+  hour after the two sign-off runs.
+- The own checks on R14 are listed under Release 1.0 as far as they ran.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
+
+## Release 1.0
+
+Release 1.0 is withheld. `signoff run --release` passes only when nothing
+is open, and the top has two open items, hold at SS (-5.1 ps on five
+endpoints) and slew (five pins at SS, worst 369 ps), beside the partition
+models' optimism (`liberty_model`). The release candidate is the top of R14
+(flow 0ec21f7) on the partition of 4ba6a91, with the figures of the targets
+table above. No tag is made.
+
+The release runs and checks that were made are listed in the table below.
+
+| Run | Result | Where |
+|---|---|---|
+| `signoff run signoff/mlse_chan.toml --release` | SIGNOFF PASS, 29 passed | `runs/excerpts/mlse_chan_release.txt` |
+| `signoff run signoff/amakihi_top.toml --release` | not run, since its release bars fail on the two open items | |
+| `signoff run signoff/amakihi_top.toml --record` on R14 | 26 passed; open: slack, electrical; one stale pending row (clock-pin slew) failed as "remove the row" and was removed after the run | `runs/excerpts/amakihi_top_signoff.txt`, `runs/signoff.csv` |
+| `make signoff` in a clean clone with an empty `build/` (started at 1c74a4a, continued at a8b29c2 and 907df2e after the first route, whose inputs these commits leave unchanged) | partition SIGNOFF PASS; top rebuilt to a netlist identical to R14's (same checksum), top sign-off 26 passed, open slack and electrical, and its record check failed only because that checkout's `runs/signoff.csv` still held R12's figures: its figures equal R14's recorded ones (hold -5.145 ps, setup +18.8 ps, cell area 4,605.5 um^2, 170.82 mW). Its hand-off and own-check part had not finished at this landing | this section |
+| Own checks on R14 (`make own-checks`) | scan, clocks of both levels, gate enables, idle power, SLVT and utilization pass; flat timing fails on the SS hold above; the Liberty check fails on the partition models (`liberty_model`); the bad twins of scan, SLVT and utilization rejected their damaged copies of the R14 databases, and the other bad twins had not finished at this landing (R05, R12 and the gate-enable check saw them fail on earlier databases) | `runs/r14_top_closure.rst` |
+
+Closed at the top: routing, DRC, LVS, IR, setup in both modes at every
+corner, clock insertion and skew, clock-pin slew, port-register skew, gate
+enables, idle power, SLVT share, utilization, channels, scan shift, the
+bench on the netlists, gate-level simulation, equivalence, crossings and
+mutants. Open: hold at SS by 5.1 ps on five endpoints, slew on five pins,
+and the partition Liberty models' optimism, with their causes under Known
+weaknesses.
+
