@@ -41,8 +41,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
 
+# Every net first gets an estimate from the first route's global route,
+# which the database keeps, and the extracted values then stand for every
+# net that exists. A net that the trim or the repair makes or changes is
+# estimated from its own incremental global route. Without that estimate
+# such a net took the wire load model, which has no wire (EST-0027): in R14
+# the clusters that got delay stages here came out of the second route up
+# to 25 ps later than matched, and repeaters on long nets came out up to
+# 15% over the slew limit.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/6_eco_before.spef
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.3
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_spef $out_dir/6_eco_before.spef
 set ::routed_parasitics 1
 report_stage 6_eco_before
@@ -141,8 +153,8 @@ set_false_path -hold -from $top_registers
 repair_timing -hold -hold_margin $boundary_hold_margin -setup_margin 0
 unset_path_exceptions -hold -from $top_registers
 
-# Hold buffers on long nets broke the slew limit after R13's repair
-# (u_reorder write data, 457 ps at SS), so slew is repaired once more.
+# The hold passes add buffers to nets that the first slew pass left, so
+# slew is repaired once more.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 # Only new and resized cells move in legalization: every cell that is as it
@@ -175,6 +187,7 @@ dict for {name state} $cells_after {
   }
 }
 puts "$changed_cells cells new, changed or moved"
+global_route -end_incremental
 set removed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
