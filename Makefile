@@ -231,7 +231,7 @@ $(TOP)/6_eco.odb.inputs: $(TOP)/5_route.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_laten
 $(TOP)/6_eco.odb: $(TOP)/6_eco.odb.inputs
 	$(call run_stage,$(TOP)/eco.log,$(ECO_RUN) flow/eco.tcl)
 
-$(TOP)/6_eco_groute.odb.inputs: $(TOP)/6_eco.odb flow/eco_groute.tcl $(COMMON) FORCE
+$(TOP)/6_eco_groute.odb.inputs: $(TOP)/6_eco.odb $(TOP_VIEWS) flow/eco_groute.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_eco_groute.odb: $(TOP)/6_eco_groute.odb.inputs

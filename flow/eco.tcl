@@ -41,20 +41,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
 
-# Every net first gets an estimate from the first route's global route,
-# which the database keeps, and the extracted values then stand for every
-# net that exists. A net that the trim or the repair makes or changes is
-# estimated from its own incremental global route. Without that estimate
-# such a net took the wire load model, which has no wire (EST-0027): in R14
-# the clusters that got delay stages here came out of the second route up
-# to 25 ps later than matched, and repeaters on long nets came out up to
-# 15% over the slew limit.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/6_eco_before.spef
-set_global_routing_layer_adjustment M2-M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.3
-global_route -start_incremental
-estimate_parasitics -global_routing
 read_spef $out_dir/6_eco_before.spef
 set ::routed_parasitics 1
 report_stage 6_eco_before
@@ -65,6 +53,25 @@ report_clock_groups $chan_latency SS $out_dir/6_eco_before.balance.rpt
 # ----------------------------------------------------------------------------
 # State before the changes
 # ----------------------------------------------------------------------------
+
+# The clock nets as they are: the second global route keeps the first
+# route's global route of every clock net that this stage leaves as it is
+# (eco_groute.tcl).
+proc clock_net_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+set clock_nets_before [clock_net_state]
 
 proc cell_state {} {
   set state {}
@@ -127,8 +134,16 @@ trim_partition_stages $partition_target SS
 # Repair
 # ----------------------------------------------------------------------------
 
-# Nets that repair changes are estimated from placement, the rest keep
-# their extracted values.
+# Every net first gets a placement estimate, and the extracted values then
+# stand again for every net that exists, so that a net that repair makes or
+# changes is estimated from placement. Without that estimate such a net
+# took the wire load model, which has no wire (EST-0027), and repeaters on
+# long nets came out of the second route up to 15% over the slew limit
+# (R14). The estimate comes after the clock trim, whose edits the estimator
+# cannot follow (EST-0104); the new delay stages' nets, about 1.5 um long,
+# are timed there without wire.
+estimate_parasitics -placement
+read_spef $out_dir/6_eco_before.spef
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 repair_timing -setup -skip_last_gasp -repair_tns 100
@@ -153,8 +168,8 @@ set_false_path -hold -from $top_registers
 repair_timing -hold -hold_margin $boundary_hold_margin -setup_margin 0
 unset_path_exceptions -hold -from $top_registers
 
-# The hold passes add buffers to nets that the first slew pass left, so
-# slew is repaired once more.
+# Hold buffers on long nets broke the slew limit after R13's repair
+# (u_reorder write data, 457 ps at SS), so slew is repaired once more.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 # Only new and resized cells move in legalization: every cell that is as it
@@ -187,7 +202,17 @@ dict for {name state} $cells_after {
   }
 }
 puts "$changed_cells cells new, changed or moved"
-global_route -end_incremental
+
+# A clock net that this stage made or changed loses the first route's
+# global route, and gets a new one in eco_groute.tcl.
+set changed_clock_nets 0
+dict for {name pins} [clock_net_state] {
+  if {![dict exists $clock_nets_before $name] || [dict get $clock_nets_before $name] ne $pins} {
+    [[ord::get_db_block] findNet $name] clearGuides
+    incr changed_clock_nets
+  }
+}
+puts "$changed_clock_nets clock nets new or changed"
 set removed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue

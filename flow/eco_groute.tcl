@@ -5,16 +5,27 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set out_dir $::env(BUILD_DIR)
+set out_dir  $::env(BUILD_DIR)
+set chan_dir $::env(CHAN_DIR)
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/6_eco.odb
 
-# The clock nets keep the global route that the first route followed, and
-# the nets that eco.tcl changed the incremental one it gave them. A new
-# global route of the clock nets moved the DIST spine from 34.6 to 47.5 fF
-# and a south-east arm 12 ps later (R14), so that clusters matched on the
-# first route's wires came out of the second route up to 25 ps apart.
+# The global router takes the clock nets from the constraints and routes
+# them on the clock layers first. Without them it found no clock net and
+# routed the clocks as signals on M2 to M7 (R14), as the first route
+# (groute_top.tcl, 822 clock nets) did not.
+read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
+set ::clock_tree_built 1
+read_constraints $project_dir/constraints/amakihi_top_func.sdc
+set_propagated_clock [all_clocks]
+
+# The clock nets that eco.tcl left as they were keep the global route that
+# the first route followed; eco.tcl cleared it on the others. A new
+# global route of the clock nets, as signals, moved the DIST spine from
+# 34.6 to 47.5 fF and a south-east arm 12 ps later (R14), so that clusters
+# matched on the first route's wires came out of the second route up to
+# 25 ps apart.
 proc clock_guides {} {
   set guides {}
   foreach net [[ord::get_db_block] getNets] {
@@ -26,9 +37,7 @@ proc clock_guides {} {
         [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
         [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
     }
-    if {![llength $boxes]} {
-      error "clock net [$net getName] has no global route in 6_eco.odb"
-    }
+    if {![llength $boxes]} continue
     dict set guides [$net getName] [list [llength [$net getITerms]] $boxes]
   }
   return $guides
