@@ -237,11 +237,18 @@ $(TOP)/6_eco_groute.odb.inputs: $(TOP)/6_eco.odb $(TOP_VIEWS) flow/eco_groute.tc
 $(TOP)/6_eco_groute.odb: $(TOP)/6_eco_groute.odb.inputs
 	$(call run_stage,$(TOP)/eco_groute.log,$(ECO_RUN) flow/eco_groute.tcl)
 
-$(TOP)/6_final.odb.inputs: $(TOP)/6_eco_groute.odb $(TOP_VIEWS) flow/eco_route.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/6_eco_route.odb.inputs: $(TOP)/6_eco_groute.odb $(TOP_VIEWS) flow/eco_route.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_eco_route.odb: $(TOP)/6_eco_route.odb.inputs
+	$(call run_stage,$(TOP)/eco_route.log,$(ECO_RUN) flow/eco_route.tcl)
+
+# Last slew repair on the second route's wires, by threshold voltage alone
+$(TOP)/6_final.odb.inputs: $(TOP)/6_eco_route.odb $(TOP_VIEWS) flow/eco_drive.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs
-	$(call run_stage,$(TOP)/eco_route.log,$(ECO_RUN) flow/eco_route.tcl)
+	$(call run_stage,$(TOP)/eco_drive.log,$(ECO_RUN) flow/eco_drive.tcl)
 
 $(TOP)/6_final.v.inputs: $(TOP)/6_final.odb $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)

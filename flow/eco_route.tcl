@@ -44,7 +44,7 @@ foreach net [[ord::get_db_block] getNets] {
     $net rename [$net getName]_net
   }
 }
-write_db $out_dir/6_final.odb
+write_db $out_dir/6_eco_route.odb
 
 # ----------------------------------------------------------------------------
 # Timing on the routed wires
@@ -60,4 +60,4 @@ write_spef $out_dir/6_eco.spef
 read_spef $out_dir/6_eco.spef
 report_stage 6_eco
 set chan_latency [string trim [read_file $chan_dir/mlse_chan_latency_SS.txt]]
-report_clock_groups $chan_latency SS $out_dir/6_final.balance.rpt
+report_clock_groups $chan_latency SS $out_dir/6_eco_route.balance.rpt
