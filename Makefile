@@ -244,7 +244,9 @@ $(TOP)/6_eco_route.odb: $(TOP)/6_eco_route.odb.inputs
 	$(call run_stage,$(TOP)/eco_route.log,$(ECO_RUN) flow/eco_route.tcl)
 
 # Last slew repair on the second route's wires, by threshold voltage alone
-$(TOP)/6_final.odb.inputs: $(TOP)/6_eco_route.odb $(TOP_VIEWS) flow/eco_drive.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/6_eco.spef: $(TOP)/6_eco_route.odb
+
+$(TOP)/6_final.odb.inputs: $(TOP)/6_eco_route.odb $(TOP)/6_eco.spef $(TOP_VIEWS) flow/eco_drive.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs

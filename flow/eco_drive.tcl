@@ -26,10 +26,12 @@ read_constraints $project_dir/constraints/amakihi_top_func.sdc
 set_input_delay -clock core_clk 0 [get_ports scan_en]
 free_scan_enable
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/6_drive_before.spef
-read_spef $out_dir/6_drive_before.spef
+# The parasitics are those that eco_route.tcl extracted from the same
+# database after writing it. Extraction in this session would drop the
+# router's patches from the database that this stage writes, which the
+# sign-off then reads as thousands of corner-spacing violations and wires
+# missing from the GDS (a first version of this stage, R15).
+read_spef $out_dir/6_eco.spef
 
 # Pins over their slew limit, from the violator report. The sign-off's
 # extraction read the same slews as this one (R15: 334.1 ps at _28772_/Y in
