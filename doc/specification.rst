@@ -1458,16 +1458,36 @@ Stage                        Slew margin  Hold margin   Parasitics
 After the trees              15%          10 ps         placement
 Shift, synchronizer inputs   none         40 ps         placement
 Global route                 30%          15 ps         global route
-Routed top (eco.tcl)         15%          10 ps         extracted
+Routed top (eco.tcl)         15%          10 ps         extracted, new
+                                                      nets from placement
+Second route (eco_drive)     none         10 ps         extracted
 ===========================  ===========  ============  ==============
 
 The routed top is extracted and repaired once more (``make top-eco``, at
 eight threads and with a time bound of 90 minutes). The clusters and
 partition branches are matched and trimmed again on the extracted wires
 (section 9.3), slew, hold and setup are repaired, and only new and resized
-cells move in legalization. The router cannot take the changes into the
-routed top incrementally, so when any cell changed every wire is removed
-and the top is routed again with the settings of its first route.
+cells move in legalization. A net that the repair makes or changes is timed
+from a placement estimate; the extracted values stand for all others. The
+router cannot take the changes into the routed top incrementally (R15), so
+when any cell changed every wire is removed and the top is routed again
+with the settings of its first route, in sessions of their own.
+
+The second global route reads the constraints, so that it routes the clock
+nets on the clock layers (M4 to M7) ahead of the signals, as the first one
+does. Every clock net that the repair leaves as it was keeps the first
+route's global route, so that the detailed router follows the topology on
+which the clusters were matched; only the clock nets that the repair made
+or changed (the new delay stages and the nets they cut into, 120 of 891 in
+R15) get a new one.
+
+The second route rebuilds every signal net, and a long net can come out
+with more wire than the repair saw. The last stage (``eco_drive.tcl``)
+therefore reads the second route's extracted parasitics and gives the
+driver of each pin over its slew limit its SLVT twin. The two cells have
+the same outline, pins and obstructions in the kit's LEF, so no cell moves
+and no wire changes. A swap that would leave a hold path through the driver
+under 10 ps of slack is undone. In R15 one driver was swapped.
 
 10 Verification
 ===============
