@@ -109,7 +109,7 @@ of the chip's own grid up to those pins comes on top and belongs to the
 chip's budget. Each partition draws about 46 mA at SS through its M6 pins.
 The IR analysis takes 1.2 mW per 128x64 SRAM and 1.5 mW per 256x64 SRAM,
 and the sign-off power analysis gave each SRAM of the top about 4.2 mW on
-the nominal workload (R09, R14). The static drop of R14 is 0.58% on VDD and
+the nominal workload (R09, R14). The static drop of R15 is 0.58% on VDD and
 0.57% on VSS in the top, and 0.62% in the partition (4ba6a91).
 
 4 Clocks
@@ -146,29 +146,29 @@ TT      156.1      142.9        170.0
 FF      130.2      118.8        141.6
 ======  =========  ===========  ===========
 
-The top's clock figures of the routed top of R14 are given in the table
+The top's clock figures of the routed top of R15 are given in the table
 below, at SS with extracted parasitics, flat across the hierarchy (``make
 check-clocks``), beside those of R09 with the earlier distribution. The gate
 enables come from ``make gate-enables``.
 
 =============================================  ===============  ============  ===========
-Figure                                         R09              R14           Target
+Figure                                         R09              R15           Target
 =============================================  ===============  ============  ===========
-Trunk latency, ``core_clk`` pin to the gates   36.8 to 37.1 ps  37.1 to 37.4  100 ps
-Spread of the six gate arrivals                0.3 ps           0.3 ps        25 ps
-Core insertion delay, mean                     470.5 ps         455.3 ps
-Core insertion delay, maximum                  701.4 ps         502.7 ps      590 ps
-Skew across the block                          304.8 ps         83.6 ps       100 ps
+Trunk latency, ``core_clk`` pin to the gates   36.8 to 37.1 ps  36.4 to 37.3  100 ps
+Spread of the six gate arrivals                0.3 ps           1.0 ps        25 ps
+Core insertion delay, mean                     470.5 ps         455.0 ps
+Core insertion delay, maximum                  701.4 ps         510.1 ps      590 ps
+Skew across the block                          304.8 ps         87.4 ps       100 ps
 Skew within a partition                        27.9 ps          28.9 ps       80 ps
-``cfg_clk`` mean insertion                     469.2 ps         439.7 ps      core mean
-``tb_clk`` mean insertion                      472.5 ps         449.7 ps      core mean
-Gate-enable setup slack, worst of six          +269.5 ps        +255.5 ps     0
-Gate-enable hold slack, worst of six           +504.6 ps        +276.6 ps FF  0
+``cfg_clk`` mean insertion                     469.2 ps         440.3 ps      core mean
+``tb_clk`` mean insertion                      472.5 ps         449.4 ps      core mean
+Gate-enable setup slack, worst of six          +269.5 ps        +261.6 ps     0
+Gate-enable hold slack, worst of six           +504.6 ps        +279.4 ps FF  0
 =============================================  ===============  ============  ===========
 
 Each regional gate's enable comes from a ``cfg_clk`` register and is
 captured at the next ``core_clk`` edge at the gate, and in shift ``scan_en``
-reaches every gate's SE pin. The paths on R14, the routed top of that run,
+reaches every gate's SE pin. The paths on R15, the routed top of that run,
 are given in the table below (``make gate-enables``, latencies at SS, every
 figure in ps). One register launches the enables of CH0 to CH3 and DIST,
 because they always switch together.
@@ -177,12 +177,12 @@ because they always switch together.
 Gate    Enable register             Launch   Gate     Setup SS,  Hold FF,  Setup SS,  Hold FF,
         (func)                      latency  arrival  func       func      shift      shift
 ======  ==========================  =======  =======  =========  ========  =========  ========
-CH0     ``u_gate_ch0.enable_reg``   440.8    30.7     255.6      313.9     5048.7     880.6
-CH1     ``u_gate_ch0.enable_reg``   440.8    30.7     255.6      313.9     5047.7     881.0
-CH2     ``u_gate_ch0.enable_reg``   440.8    30.6     255.7      313.9     5046.8     881.5
-CH3     ``u_gate_ch0.enable_reg``   440.8    30.5     255.6      314.0     5046.3     881.7
-DIST    ``u_gate_ch0.enable_reg``   440.8    30.5     255.5      314.1     5046.2     881.8
-STAT    ``u_gate_stat.enable_reg``  437.6    30.5     337.9      276.6     5046.2     881.8
+CH0     ``u_gate_ch0.enable_reg``   440.6    30.5     262.1      310.7     5071.6     865.7
+CH1     ``u_gate_ch0.enable_reg``   440.6    30.5     262.2      310.7     5071.7     865.7
+CH2     ``u_gate_ch0.enable_reg``   440.6    30.4     262.2      310.8     5071.5     866.0
+CH3     ``u_gate_ch0.enable_reg``   440.6    30.1     261.8      311.2     5070.9     866.5
+DIST    ``u_gate_ch0.enable_reg``   440.6    29.9     261.6      311.5     5070.6     866.8
+STAT    ``u_gate_stat.enable_reg``  438.8    30.0     332.6      279.4     5070.5     866.8
 ======  ==========================  =======  =======  =========  ========  =========  ========
 
 5 Constraints and Port Budgets
@@ -362,9 +362,9 @@ Level      Ports                Chains  Clock     Length
 =========  ===================  ======  ========  ==================================
 mlse_chan  ``scan_in[7:0]``     8       core_clk  876
 top        ``[31:0]``           32      core_clk  876, partition ``p`` on ``[8p+7:8p]``
-top        ``[37:32]``          6       core_clk  762 or 763 (R14)
-top        ``[38]``             1       cfg_clk   544 (R14)
-top        ``[39]``             1       tb_clk    152 (R14)
+top        ``[37:32]``          6       core_clk  762 or 763 (R15)
+top        ``[38]``             1       cfg_clk   544 (R15)
+top        ``[39]``             1       tb_clk    152 (R15)
 =========  ===================  ======  ========  ==================================
 
 The longest chain takes 876 shift cycles, 8.76 us at 100 MHz. ``make
@@ -374,22 +374,17 @@ final netlists of both levels.
 10 Open Items
 =============
 
-The block is not signed off. The partition passes its own sign-off (R08,
-repeated at 4ba6a91), and the top of R14 misses hold at SS and the slew
-limit by the figures below. The open items are listed in the table below,
-with the figures of the last run that measured them. ``signoff/pending``
-holds the current list.
+Both levels give SIGNOFF PASS: the partition (R08, repeated at 4ba6a91 and
+from a clean checkout at 8596bc9) and the top of R15 (flow 8596bc9). The
+open items are listed in the table below, with the figures of the last run
+that measured them. ``signoff/pending`` holds the current list.
 
 ===========================  =====================================================================
 Item                         State
 ===========================  =====================================================================
-Top hold                     -5.1 ps at SS on 5 endpoints, the return pipe of ``u_ch0`` into
-                             ``u_adaptation.lms_sample``, in func and shift; met at TT and FF
-                             (R14)
-Flat timing                  setup met in both modes, hold met at FF, -5.1 ps at SS on the
-                             same paths (R14)
-Slew                         5 pins over 320 ps at SS and 1 at TT, worst 369 ps, long nets whose
-                             repeaters were sized on placement estimates (R14)
+Top hold margin              met at every corner, by 0.024 ps at FF on the path from
+                             ``u_reorder.return_valid[2]_reg`` into reorder SRAM 4 (R15): any
+                             change of the routed top must be judged again
 Timing models                the partition's models miss the flat timing by up to 24 ps (section 6)
 SRAM views                   typical-only Liberty and no layout, so SRAM timing is an estimate
 Reorder order                relies on each engine returning its words in order, asserted in
@@ -414,5 +409,5 @@ Testbench                    at most 12 runs, its own models of the two SRAM mac
                              expected values from the specification where the model leaves out
                              resets, the host interface, clock control and the timebase
 Own checks                   each seen failing on a damaged copy of a routed database; their
-                             figures on R14 are in the README
+                             figures on R15 are in the README
 ===========================  =====================================================================

@@ -1365,7 +1365,7 @@ Each enable path runs from a ``cfg_clk`` edge at its register to the next
 that always switch together (CH0 to CH3 and DIST) into one register, so
 ``u_gate_ch0.enable_reg`` launches five of the six paths. In shift the
 paths that matter run from ``scan_en`` to the gates' SE pins, and they are
-timed from its 3000 ps input delay. The paths of R14, the routed top of
+timed from its 3000 ps input delay. The paths of R15, the routed top of
 that run, are given in the table below (``make gate-enables``, with the
 top's SPEF and the partition's Liberty models as at sign-off). Latencies
 are at SS, and every figure is in ps.
@@ -1374,16 +1374,16 @@ are at SS, and every figure is in ps.
 Gate    Enable register             Launch   Gate     Setup SS,  Hold FF,  Setup SS,  Hold FF,
         (func)                      latency  arrival  func       func      shift      shift
 ======  ==========================  =======  =======  =========  ========  =========  ========
-CH0     ``u_gate_ch0.enable_reg``   440.8    30.7     255.6      313.9     5048.7     880.6
-CH1     ``u_gate_ch0.enable_reg``   440.8    30.7     255.6      313.9     5047.7     881.0
-CH2     ``u_gate_ch0.enable_reg``   440.8    30.6     255.7      313.9     5046.8     881.5
-CH3     ``u_gate_ch0.enable_reg``   440.8    30.5     255.6      314.0     5046.3     881.7
-DIST    ``u_gate_ch0.enable_reg``   440.8    30.5     255.5      314.1     5046.2     881.8
-STAT    ``u_gate_stat.enable_reg``  437.6    30.5     337.9      276.6     5046.2     881.8
+CH0     ``u_gate_ch0.enable_reg``   440.6    30.5     262.1      310.7     5071.6     865.7
+CH1     ``u_gate_ch0.enable_reg``   440.6    30.5     262.2      310.7     5071.7     865.7
+CH2     ``u_gate_ch0.enable_reg``   440.6    30.4     262.2      310.8     5071.5     866.0
+CH3     ``u_gate_ch0.enable_reg``   440.6    30.1     261.8      311.2     5070.9     866.5
+DIST    ``u_gate_ch0.enable_reg``   440.6    29.9     261.6      311.5     5070.6     866.8
+STAT    ``u_gate_stat.enable_reg``  438.8    30.0     332.6      279.4     5070.5     866.8
 ======  ==========================  =======  =======  =========  ========  =========  ========
 
-The window of the DIST enable is 1000 - 440.8 + 30.5 = 589.7 ps, close to
-the planned 550 ps, and its setup slack is 255.5 ps at SS (R14). The func
+The window of the DIST enable is 1000 - 440.6 + 29.9 = 589.3 ps, close to
+the planned 550 ps, and its setup slack is 261.6 ps at SS (R15). The func
 slacks equal those of the sign-off timing of R12, where the check was first
 run. Hold at SS and setup at FF are not in the table. The sign-off holds ``scan_en`` at 1 in shift, so it does
 not time the shift paths, and the check lifts that constant for them.
@@ -1429,7 +1429,7 @@ Level      Ports             Chains  Domain    Length
 =========  ================  ======  ========  ================
 mlse_chan  ``scan_in[7:0]``  8       core_clk  876
 top        ``[31:0]``        32      core_clk  876 (partition ``p`` on ``[8p+7:8p]``)
-top        ``[37:32]``       6       core_clk  762 or 763 (R12, R14)
+top        ``[37:32]``       6       core_clk  762 or 763 (R12, R14, R15)
 top        ``[38]``          1       cfg_clk   544
 top        ``[39]``          1       tb_clk    152
 =========  ================  ======  ========  ================

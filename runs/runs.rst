@@ -34,6 +34,7 @@ R11     top        grid        n/a     n/a     n/a      n/a           n/a   n/a 
 R12     top        sign-off    met     0       -82.2    0             0     71,809         8fff877
 R13     top        sign-off    +43.2   0       -21.2    0             fail  see R13        860b6be
 R14     top        sign-off    +18.8   0       -5.1     0             0     see R14        0ec21f7
+R15     top        sign-off    +21.2   0       +0.024   0             0     see R15        8596bc9
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
@@ -61,12 +62,14 @@ the top).
   range, hold in shift, and the repair on the routed top in one session.
 * ``r14_top_closure.rst``: the repair's second route in sessions of their
   own, with a hold margin for ports and partition pins.
+* ``r15_top_closure.rst``: the second global route with the clock nets known
+  and kept, and slew repair by threshold-voltage swaps; SIGNOFF PASS.
 
 The placement pictures are ``chan_4_place.png`` and ``top_4_place.png``,
 made by ``make pictures``. The routed pictures are ``chan_6_final.png`` and
 ``top_6_final.png``, made by ``make routed-pictures``, and the top's clock
 network is ``top_clock_tree.png`` (``make clock-picture``). The IR maps of
 the top's rails are ``top_ir_VDD.png`` and ``top_ir_VSS.png`` (``make
-ir-pictures``, from the sign-off's analysis of R14). Hold is the worst
+ir-pictures``, from the sign-off's analysis of R15). Hold is the worst
 hold slack before repair up to R06, and after repair from R07 on (R10 has
 none).

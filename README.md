@@ -8,52 +8,51 @@ them against PRBS13Q or PRBS31Q, and keeps error statistics in ping-pong
 histogram banks. The top level `amakihi_top` holds the four partitions, 26
 SRAMs, six regional clock gates and an AXI4-Lite host interface.
 
-![Routed top level (R14), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
+![Routed top level (R15), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
 
-The design is **not signed off**. The partition `mlse_chan` gives SIGNOFF
-PASS (recorded at 4ba6a91, repeated from a clean checkout at a8b29c2). The
-top of R14 passes routing, DRC, LVS, IR, setup at every corner, the clock
-checks (block skew 83.6 ps, insertion 502.7 ps, clock-pin slew 46.9 ps) and
-every function check, and misses hold at SS by at most 5.1 ps on five
-endpoints and the slew limit on five pins at SS (worst 369 ps). These two
-stand in `signoff/pending` with the partition Liberty models' optimism. RTL
-freeze and every change since are listed below, and Release 1.0 is withheld
-(last section).
+Both levels give SIGNOFF PASS. The partition `mlse_chan` was recorded at
+4ba6a91 and passed again from a clean checkout at 8596bc9. The top
+`amakihi_top` of R15 (flow 8596bc9) was recorded at 0aa3d0e: routing, DRC,
+LVS, IR, setup and hold at every corner in both modes, slew, the clock
+checks and every function check pass. Hold at FF is met by 0.024 ps. The
+partition's Liberty models remain optimistic against the flat timing
+(`liberty_model` in `signoff/pending`). RTL freeze and every change since
+are listed below, and Release 1.0 is in the last section.
 
 ## Targets and results
 
 Each figure names the run record in `runs/` and the commit of the
 databases. Timing is at SS (0.63 V, 100 C) unless stated, with extracted
-parasitics. The top of R14 was built from the flow of commit 0ec21f7 on
+parasitics. The top of R15 was built from the flow of commit 8596bc9 on
 placement inputs unchanged since 8fff877.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | sign-off bench `+test=workload`, R14 | met |
+| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | sign-off bench `+test=workload`, R15 | met |
 | Latency, sample to flags | constant, at most 400 cycles | N = 328 (minimum 315 at E = 8) | specification 4.4 | met |
 | Statistics, no event dropped | at a symbol error rate of 1e-3 | 0 dropped in the bench cases; expected 6e-7 (model, 2,000,000 beats) | specification 6.6 | met |
 | Setup and hold, mlse_chan | closed in both modes | setup +70.7 ps, hold +6.1 ps (FF) | sign-off, 4ba6a91 | met |
-| Setup, amakihi_top | closed in both modes | +18.8 ps (SS), met at every corner and mode | R14, 0ec21f7 | met |
-| Hold, amakihi_top | closed in both modes | -5.1 ps at SS on 5 endpoints (u_ch0 return pipe into u_adaptation), +4.1 ps TT, +0.6 ps FF | R14, 0ec21f7 | open |
-| Flat timing | setup at SS, hold at FF and SS, both modes | setup and FF hold met; SS hold -5.1 ps on 3 endpoints | R14, `make check-flat` | open |
-| Core insertion delay | at most 590 ps | 502.7 ps maximum, 455.3 ps mean (flat) | R14, `make check-clocks` | met |
-| Skew | 100 ps block, 80 ps partition | 83.6 ps block, 28.9 ps partition | R14, `make check-clocks` | met |
-| Port-register skew (sign-off) | 50 ps | 36.6 ps | R14 | met |
-| Clock-pin slew at TT (sign-off) | 60 ps | 46.9 ps | R14 | met |
-| Regional gate arrivals | within 25 ps | 0.3 ps | R14, `make check-clocks` | met |
-| Gate-enable paths | met in both modes | func setup +255.5 ps (SS), hold +276.6 ps (FF); shift `scan_en` to SE +5046.2 ps, +880.6 ps | R14, `make gate-enables` | met |
-| Every core flop behind one gate | all | 32,658 of 32,658 | R14 | met |
-| Slew | 320 ps | 5 pins over at SS, worst 369 ps | R14 | open |
-| Idle power, six regions stopped | at most 15% of full load | 4.30% (5.00 of 116.1 mW, standard cells, flat) | R14, `make check-power` | met |
-| SLVT share | at most 32% of cells | 0.05% of 230,883 | R14, `make check-vt` | met |
-| Partition utilization | 54% | 54.41% | R14, `make check-utilization` | met |
-| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R14, `make check-utilization` | met |
-| Static IR drop | 3% (2% partition, 1% top) | partition 0.62%; top 0.58% VDD, 0.57% VSS | sign-off 4ba6a91, R14 | met |
-| Routing, DRC, LVS | no violation | 0 | R14 | met |
-| Power, nominal workload | reported | 170.8 mW, of it 117.6 mW the four partitions (29.39 mW each, own run) and 42.1 mW the top's ten SRAMs | R14 | reported |
-| Scan chains | shift through every chain | 40 top-level chains (33,304 flops) and 8 in the partition pass | R14, `make check-scan` | met |
-| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 29 of 30, 17 of 20 (2 and 2 proved equivalent) | R14 sign-off run | met |
-| Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, R14 | met |
+| Setup, amakihi_top | closed in both modes | +21.2 ps (SS), met at every corner and mode | R15, 8596bc9 | met |
+| Hold, amakihi_top | closed in both modes | +0.024 ps (FF), +14.8 ps (TT), +23.3 ps (SS), both modes | R15, 8596bc9 | met |
+| Flat timing | setup at SS, hold at FF and SS, both modes | setup +21.2 ps (SS); hold +23.3 ps (SS) and met at FF (0.0 ps at one decimal), both modes | R15, `make check-flat` | met |
+| Core insertion delay | at most 590 ps | 510.1 ps maximum, 455.0 ps mean (flat) | R15, `make check-clocks` | met |
+| Skew | 100 ps block, 80 ps partition | 87.4 ps block, 28.9 ps partition | R15, `make check-clocks` | met |
+| Port-register skew (sign-off) | 50 ps | 39.0 ps | R15 | met |
+| Clock-pin slew at TT (sign-off) | 60 ps | 43.3 ps | R15 | met |
+| Regional gate arrivals | within 25 ps | 1.0 ps | R15, `make check-clocks` | met |
+| Gate-enable paths | met in both modes | func setup +261.6 ps (SS), hold +279.4 ps (FF); shift `scan_en` to SE +5070.5 ps, +865.7 ps | R15, `make gate-enables` | met |
+| Every core flop behind one gate | all | 32,658 of 32,658 | R15, `make check-clocks` | met |
+| Slew | 320 ps | no pin over (one driver swapped to SLVT by `eco_drive.tcl`) | R15 | met |
+| Idle power, six regions stopped | at most 15% of full load | 4.31% (5.01 of 116.2 mW, standard cells, flat) | R15, `make check-power` | met |
+| SLVT share | at most 32% of cells | 0.05% of 230,893 | R15, `make check-vt` | met |
+| Partition utilization | 54% | 54.41% | R15, `make check-utilization` | met |
+| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R15, `make check-utilization` | met |
+| Static IR drop | 3% (2% partition, 1% top) | partition 0.62%; top 0.58% VDD, 0.57% VSS | sign-off 4ba6a91, R15 | met |
+| Routing, DRC, LVS | no violation | 0 | R15 | met |
+| Power, nominal workload | reported | 170.8 mW, of it 117.6 mW the four partitions (29.39 mW each, own run) and 42.1 mW the top's ten SRAMs | R15 | reported |
+| Scan chains | shift through every chain | 40 top-level chains (33,304 flops) and 8 in the partition pass | R15, `make check-scan` | met |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 29 of 30, 17 of 20 (2 and 2 proved equivalent) | R15 sign-off run | met |
+| Band capacity (DR8) | no global-route overflow | 0 on every layer | R06, R15 | met |
 | Die area | 115,000 um^2 top, 15,900 um^2 partition | 114,970 and 15,848 | sign-off | met |
 
 ## Size
@@ -115,7 +114,7 @@ placement with the floorplan check (and its check on a damaged copy),
 | Command | Result |
 |---|---|
 | `make chan-final chan-abstract` | partition from RTL to routed database, GDS, netlist, SPEF and views in `build/chan` |
-| `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views; the routed top is repaired and routed again (`flow/eco.tcl`, `eco_groute.tcl`, `eco_route.tcl`, eight threads, 90 minutes each at most) |
+| `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views; the routed top is repaired and routed again (`flow/eco.tcl`, `eco_groute.tcl`, `eco_route.tcl`) and its last slew misses taken by threshold-voltage swaps (`eco_drive.tcl`), each at eight threads and 90 minutes at most |
 | `make handoff` | one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode, scan chain listing and supply pins, with a checksum manifest |
 | `make check-liberty` | each level's Liberty model against the flat timing at its ports (`-bad` twin on a damaged model) |
 | `make gate-enables` | setup and hold of the six regional gate enables in both modes on the routed top (`-bad` twin) |
@@ -192,27 +191,33 @@ and are not yet fixed or tested.
   an existing run (a run may name several tests), and several of them are
   timed from N.
 - The routed top is repaired once (`flow/eco.tcl`) on the extracted wires
-  of its first route, and routed again from a new global route. The second
-  route moved one DIST cluster about 25 ps later than the repair had matched
-  it (R14; 39 ps in R13), which leaves hold at SS short by at most 5.1 ps on
-  five endpoints, and five long nets keep repeaters that the repair sized on
-  placement estimates (worst 369 ps at SS). A second repair on the second
-  route's wires is not in the flow.
-- A second route in the repair's own session passed the router's count but
-  broke the sign-off's corner-spacing, minimum-area and V1-enclosure rules
-  by thousands and lost four M2 wires in the GDS (R12, R13). Routed from
-  sessions of their own, as in the first route, it is clean (R14). The cause
-  is not found. Keeping the old wires and routing only the changes began
-  with 380,000 violations and was stopped.
+  of its first route, routed again from a new global route that keeps the
+  first route's global route on 771 of its 891 clock nets, and its last slew
+  misses are taken by threshold-voltage swaps that change no wire
+  (`flow/eco_drive.tcl`). The 120 clock nets that the repair changes get a
+  new global route, and the south-east arm's clusters still came out of the
+  second route up to 37 ps later than the 436.6 ps they were matched to
+  (R15). Hold at FF is met by 0.024 ps (R15 sign-off), on the path from
+  `u_reorder.return_valid[2]_reg` into reorder SRAM 4: any further change
+  of the routed top must be judged again.
+- The router cannot take a change into the routed top incrementally: with
+  the old wires kept, its first pass reached 1,059,375 violations and then
+  stopped with a segmentation fault (R15 trial), so every repair that adds
+  or resizes cells is routed again from the start.
+- Parasitic extraction drops the router's patches from the database of the
+  session it runs in. A database written after it fails the sign-off's
+  corner-spacing, minimum-area and enclosure rules by thousands and loses
+  wires in the GDS, as a first version of `eco_drive.tcl` did (R15). The
+  same failures met the second routes of R12 and R13, made in a session that
+  had extracted before; that they had this cause is likely but was not
+  checked. Every stage now writes its database before it extracts, or reads
+  the parasitics of an earlier stage.
 - The flow's sessions time the partitions by their Liberty views, so port
   budgets count from the mean clock arrival of the top's own registers,
   while the flat timing takes in the partitions' flip-flops. Paths from
   ports and partition pins read up to 42 ps less hold slack flat (R13). The
-  repair meets them with a 50 ps margin of their own, at the cost of 1,267
-  hold buffers in R14.
-- The slew pass after hold in `flow/eco.tcl` carries a comment that reads
-  R13's two slew misses as nets behind hold buffers. They are driven by a
-  BUFx2 repeater (R14 record).
+  repair meets them with a 50 ps margin of their own, at the cost of 1,228
+  hold buffers in R15.
 - The partition's Liberty models read 8 to 21 ps optimistic for setup and
   hold at its ports against the flat timing (`make check-liberty-chan`),
   because the timing-model writer leaves the 5% derate out of its check
