@@ -135,15 +135,23 @@ $(CLOCK_BAD)/top_ungated_flop.v: $(TOP_FINAL_NETLIST)
 	     END { exit !done }' $< > $@
 
 # Its parasitics follow it: the pin leaves the leaf net, whose wire to it
-# stays as a dangling node, and joins the port net by a short resistor.
+# stays as a dangling node, and joins the port net by a short resistor. The
+# SPEF names the register and the port net by their indexes in its name map.
 $(CLOCK_BAD)/top_ungated_flop.spef: $(TOP_FINAL_SPEF)
 	@mkdir -p $(@D)
-	awk '/^\*D_NET / { net = $$2 } \
-	     net != "core_clk" && /^\*I dec_valid_reg:CLK / { moved = 1; next } \
-	     net != "core_clk" { gsub(/dec_valid_reg:CLK/, net ":99999") } \
+	awk 'function swap(text, from, to,   at) { \
+	       while ((at = index(text, from)) > 0) text = substr(text, 1, at - 1) to substr(text, at + length(from)); \
+	       return text } \
+	     /^\*NAME_MAP/ { in_map = 1 } \
+	     /^\*(PORTS|D_NET)/ { in_map = 0 } \
+	     in_map && $$2 == "dec_valid_reg" { flop = $$1 } \
+	     in_map && $$2 == "core_clk" { port = $$1 } \
+	     /^\*D_NET / { net = $$2; if (!flop || !port) exit 2; pin = flop ":CLK" } \
+	     net && net != port && index($$0, "*I " pin " ") == 1 { moved = 1; next } \
+	     net && net != port { $$0 = swap($$0, pin, net ":99999") } \
 	     { print } \
-	     net == "core_clk" && /^\*CONN/ { print "*I dec_valid_reg:CLK I" } \
-	     net == "core_clk" && /^\*RES/ { print "99999 core_clk dec_valid_reg:CLK 0.001"; joined = 1 } \
+	     net == port && /^\*CONN/ { print "*I " pin " I" } \
+	     net == port && /^\*RES/ { print "99999 " port " " pin " 0.001"; joined = 1 } \
 	     END { exit !(moved && joined) }' $< > $@
 
 $(CLOCK_BAD)/clock_slew_limit.sdc:
