@@ -148,3 +148,47 @@ The hold margin at FF is 0.024 ps, on the path from
 figure is what the sign-off read; it leaves no room for any later change of
 the routed top. The check lines are in ``runs/excerpts/amakihi_top_signoff.txt``
 and the figures in ``runs/signoff.csv``.
+
+6 Flat timing, own checks and release run
+=========================================
+
+``make own-checks`` on the R15 databases gave:
+
+::
+
+    SCAN SHIFT PASS: mlse_chan, 8 chains, 7008 flops, 0 failed
+    SCAN SHIFT PASS: amakihi_top, 40 chains, 33304 flops, 0 failed
+    RESULT PASS  clock check chan (func and shift, SS, TT, FF)
+    PASS  core insertion delay, port to every sink         510.1 ps  limit   590.0 ps
+    PASS  core skew across the block                        87.4 ps  limit   100.0 ps
+    PASS  core skew within u_ch0 (7016 sinks)               28.9 ps  limit    80.0 ps
+    PASS  regional gate arrivals, spread of six              1.0 ps  limit    25.0 ps
+    PASS  core sinks behind exactly one regional gate      32658 of 32658
+    RESULT PASS  clock check top (func and shift, SS, TT, FF)
+    RESULT PASS  flat timing func SS, func FF, shift SS, shift FF
+    RESULT PASS  gate enables (func SS setup 261.6 ps, func FF hold 279.4 ps,
+                 shift SS setup 5070.5 ps, shift FF hold 865.7 ps)
+    PASS idle_power: stopped 4.31% of full load (5.008 of 116.164 mW), limit 15%
+    PASS vt_share: SLVT 0.05% of 230893 cells (limit 32%)
+    PASS partition_utilization: 54.41%, target 54%, band 52.68% to 55.32%
+    PASS channel: 10.776 to 10.824 um (limit 12 um)
+    RESULT FAIL  Liberty model of mlse_chan at SS, 1200 figures off
+    RESULT FAIL  Liberty model of mlse_chan at FF, 1080 figures off
+
+The flat timing reads setup +21.2 ps and hold +23.3 ps at SS, and hold
+0.0 ps (at one decimal, met) at FF on ``u_valid_delay.quiet[2]_reg`` to
+``u_valid_delay.in_flight[7]_reg``, in both modes. The Liberty check fails
+on the partition's models as before (``liberty_model`` in
+``signoff/pending``; up to 12 ps at FF).
+
+Every bad twin rejected its damaged copy of the R15 databases: scan (a
+skipped flop), clocks (a missing SPEF, 1 pF on a partition leaf net, a
+20 ps clock slew limit, a DIST flop moved ahead of the gates), flat timing
+(a loaded clock net), gate enables (the CH2 enable tied high, a 600 ps
+clock), idle power, SLVT, utilization and Liberty (a damaged ``dr_valid``
+arc). The clock twin's damage of the top's SPEF first stopped, since it
+looked for the literal names that the SPEF's name map replaces; it was
+fixed to read the map and then rejected all four inputs.
+
+``signoff run signoff/amakihi_top.toml --release`` on the same databases
+gave ``SIGNOFF PASS amakihi_top: 30 passed``.

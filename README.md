@@ -218,41 +218,38 @@ and are not yet fixed or tested.
   ports and partition pins read up to 42 ps less hold slack flat (R13). The
   repair meets them with a 50 ps margin of their own, at the cost of 1,228
   hold buffers in R15.
-- The partition's Liberty models read 8 to 21 ps optimistic for setup and
-  hold at its ports against the flat timing (`make check-liberty-chan`),
-  because the timing-model writer leaves the 5% derate out of its check
-  arcs. The flat timing (`make check-flat`) is the reference at the boundary.
-- `make signoff` was run from a clean clone with an empty `build/` (see
-  Release 1.0 below for what it reached). Its own-check part runs about an
-  hour after the two sign-off runs.
-- The own checks on R14 are listed under Release 1.0 as far as they ran.
+- The partition's Liberty models differ from the flat timing at its ports
+  by up to 24.3 ps at SS and 12.2 ps at FF (`make check-liberty-chan` on
+  R15, tolerance 5 ps), in the direction that reads setup and hold
+  optimistic, because the timing-model writer leaves the 5% derate out of
+  its arcs. The flat timing (`make check-flat`) is the reference at the
+  boundary, and it passes. A model written with the derate would change
+  every stage of the top after synthesis, and was not made.
+- `make signoff` takes about five hours from an empty `build/`, outside CI.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
 
 ## Release 1.0
 
-Release 1.0 is withheld. `signoff run --release` passes only when nothing
-is open, and the top has two open items, hold at SS (-5.1 ps on five
-endpoints) and slew (five pins at SS, worst 369 ps), beside the partition
-models' optimism (`liberty_model`). The release candidate is the top of R14
-(flow 0ec21f7) on the partition of 4ba6a91, with the figures of the targets
-table above. No tag is made.
-
-The release runs and checks that were made are listed in the table below.
+Release 1.0 is the top of R15 (flow 8596bc9) on the partition of 4ba6a91,
+with the figures of the targets table above, tagged `v1.0`. Both levels
+give SIGNOFF PASS with `--release`. One item stays open: the partition's
+Liberty models miss the flat timing at its ports by up to 12.2 ps at FF
+and 24.3 ps at SS against the 5 ps tolerance (`liberty_model`, Known weaknesses),
+so a parent level should time the boundary flat or with margin.
 
 | Run | Result | Where |
 |---|---|---|
-| `signoff run signoff/mlse_chan.toml --release` | SIGNOFF PASS, 29 passed | `runs/excerpts/mlse_chan_release.txt` |
-| `signoff run signoff/amakihi_top.toml --release` | not run, since its release bars fail on the two open items | |
-| `signoff run signoff/amakihi_top.toml --record` on R14 | 26 passed; open: slack, electrical; one stale pending row (clock-pin slew) failed as "remove the row" and was removed after the run | `runs/excerpts/amakihi_top_signoff.txt`, `runs/signoff.csv` |
-| `make signoff` in a clean clone with an empty `build/` (started at 1c74a4a, continued at a8b29c2 and 907df2e after the first route, whose inputs these commits leave unchanged) | partition SIGNOFF PASS; top rebuilt to a netlist identical to R14's (same checksum), top sign-off 26 passed, open slack and electrical, and its record check failed only because that checkout's `runs/signoff.csv` still held R12's figures: its figures equal R14's recorded ones (hold -5.145 ps, setup +18.8 ps, cell area 4,605.5 um^2, 170.82 mW). Its hand-off and own-check part had not finished at this landing | this section |
-| Own checks on R14 (`make own-checks`) | scan, clocks of both levels, gate enables, idle power, SLVT and utilization pass; flat timing fails on the SS hold above; the Liberty check fails on the partition models (`liberty_model`); the bad twins of scan, SLVT and utilization rejected their damaged copies of the R14 databases, and the other bad twins had not finished at this landing (R05, R12 and the gate-enable check saw them fail on earlier databases) | `runs/r14_top_closure.rst` |
+| `signoff run signoff/mlse_chan.toml --release` | SIGNOFF PASS, 29 passed (databases of 4ba6a91, judged at 881370f) | `runs/excerpts/mlse_chan_release.txt` |
+| `signoff run signoff/amakihi_top.toml --release` on R15 | SIGNOFF PASS, 30 passed (databases of 8596bc9, judged at 881370f) | `runs/excerpts/amakihi_top_release.txt` |
+| `signoff run signoff/amakihi_top.toml --record` on R15 | SIGNOFF PASS, 29 passed; figures in `runs/signoff.csv` | `runs/excerpts/amakihi_top_signoff.txt` |
+| Own checks on R15 (`make own-checks`) | scan, clocks of both levels, flat timing, gate enables, idle power, SLVT and utilization pass; the Liberty check fails on the partition models (`liberty_model`); every bad twin rejected its damaged copy of the R15 databases (the clock twin after a fix of its SPEF damage step) | `runs/r15_top_closure.rst` |
+| `make signoff` in a clean clone with an empty `build/` (started at 3b0b8ab, moved to 8596bc9 before its top left global placement, so every top stage from global route on ran at 8596bc9) | partition SIGNOFF PASS (28 passed); both levels rebuilt to netlists identical to this run's (same checksums of `6_final.v`; the top's SPEF differs only in its date line); top sign-off: CLONE_TOP | this section |
 
-Closed at the top: routing, DRC, LVS, IR, setup in both modes at every
-corner, clock insertion and skew, clock-pin slew, port-register skew, gate
-enables, idle power, SLVT share, utilization, channels, scan shift, the
-bench on the netlists, gate-level simulation, equivalence, crossings and
-mutants. Open: hold at SS by 5.1 ps on five endpoints, slew on five pins,
-and the partition Liberty models' optimism, with their causes under Known
-weaknesses.
-
+Closed at the top: routing, DRC, LVS, IR, setup and hold in both modes at
+every corner, flat timing, slew, clock insertion and skew, clock-pin slew,
+port-register skew, gate enables, idle power, SLVT share, utilization,
+channels, scan shift, the bench on the netlists, gate-level simulation,
+equivalence, crossings and mutants. Open: the partition Liberty models'
+optimism, and the FF hold margin of 0.024 ps, which is met but leaves no
+room for any change of the routed top.
