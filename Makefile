@@ -328,7 +328,7 @@ OWN_CHECKS := check-scan check-clocks-chan check-clocks check-flat gate-enables 
 
 signoff:
 	@failed=0; \
-	for target in signoff-chan signoff-top handoff own-checks; do \
+	for target in signoff-chan signoff-top top-abstract handoff own-checks; do \
 	  $(MAKE) $$target || failed=1; \
 	done; \
 	exit $$failed

@@ -26,7 +26,9 @@ TOP_FINAL_SPEF     ?= $(BUILD)/top/6_final.spef
 # Each level's files are copied from the routed build as they are. The flow's
 # own rules are never run from here, so a missing view stops the target
 # instead of starting a rebuild of the level. Whether the views are current
-# is left to make signoff, which rebuilds both levels first.
+# is left to make signoff, which rebuilds both levels and the top's views
+# first (a clean checkout's make signoff stopped here while it built no top
+# views).
 
 # handoff_sources LEVEL, DESIGN
 handoff_sources = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(2).lef \
