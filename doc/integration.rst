@@ -269,8 +269,28 @@ arcs. The setup and hold at the partition's inputs therefore lack the 5%
 derate of the partition's own data and clock paths. The clock to output has
 one value for both edges, so early and late differ only by the parent's
 derate. The flat timing is therefore the reference at the partition
-boundary, and ``make check-flat`` times the top flat across it. The top's
-models are checked the same way once its views are rebuilt.
+boundary, and ``make check-flat`` times the top flat across it.
+
+The top's models of R15 fail the same check, by more, since the top's own
+clock paths are about 450 ps long and its models carry the partitions'
+models' errors as well. The differences (model less flat) and the number of
+figures beyond the tolerance (a figure is one port and transition) are
+listed in the table below.
+
+========================  ===============  =========  ===============  =========  ===========
+Figure                    SS ps            Over       FF ps            Over       Direction
+========================  ===============  =========  ===============  =========  ===========
+Setup, 328 inputs         -60.0 to -26.9   all        -40.0 to -16.6   all        optimistic
+Hold, 325 inputs          -36.6 to -8.3    all        -24.9 to -7.6    all        optimistic
+Clock to output, late     +8.4 to +16.3    all        +4.0 to +8.4     32 of 178  pessimistic
+Clock to output, early    +22.3 to +40.1   all        +10.3 to +24.3   all        optimistic
+========================  ===============  =========  ===============  =========  ===========
+
+A chip that uses the top's Liberty views must therefore keep at least
+60 ps of setup and 37 ps of hold margin at SS (40 ps and 25 ps at FF) on
+every path into the block, and 40 ps of hold margin at SS on every path
+out of it, or time the block flat from its netlist and SPEF, which the
+hand-off also carries.
 
 7 Resets
 ========
@@ -385,7 +405,9 @@ Item                         State
 Top hold margin              met at every corner, by 0.024 ps at FF on the path from
                              ``u_reorder.return_valid[2]_reg`` into reorder SRAM 4 (R15): any
                              change of the routed top must be judged again
-Timing models                the partition's models miss the flat timing by up to 24 ps (section 6)
+Timing models                the partition's models miss the flat timing by up to 24.3 ps and
+                             the top's by up to 60.0 ps, optimistic for setup and hold
+                             (section 6)
 SRAM views                   typical-only Liberty and no layout, so SRAM timing is an estimate
 Reorder order                relies on each engine returning its words in order, asserted in
                              every testbench run, not proved

@@ -174,12 +174,18 @@ and the figures in ``runs/signoff.csv``.
     PASS channel: 10.776 to 10.824 um (limit 12 um)
     RESULT FAIL  Liberty model of mlse_chan at SS, 1200 figures off
     RESULT FAIL  Liberty model of mlse_chan at FF, 1080 figures off
+    RESULT FAIL  Liberty model of amakihi_top at SS, 2017 figures off
+    RESULT FAIL  Liberty model of amakihi_top at FF, 1710 figures off
 
 The flat timing reads setup +21.2 ps and hold +23.3 ps at SS, and hold
 0.0 ps (at one decimal, met) at FF on ``u_valid_delay.quiet[2]_reg`` to
 ``u_valid_delay.in_flight[7]_reg``, in both modes. The Liberty check fails
-on the partition's models as before (``liberty_model`` in
-``signoff/pending``; up to 12 ps at FF).
+on the models of both levels (``liberty_model`` in ``signoff/pending``):
+the partition's by up to 24.3 ps at SS and 12.2 ps at FF, the top's by up
+to 60.0 ps at SS (setup at the inputs) and 40.1 ps (early clock to output),
+all in the optimistic direction. The top's models had not been checked on
+R14. The integration notes (section 6) give the figures and the margins
+that a chip using them must keep.
 
 Every bad twin rejected its damaged copy of the R15 databases: scan (a
 skipped flop), clocks (a missing SPEF, 1 pF on a partition leaf net, a

@@ -15,8 +15,9 @@ Both levels give SIGNOFF PASS. The partition `mlse_chan` was recorded at
 `amakihi_top` of R15 (flow 8596bc9) was recorded at 0aa3d0e: routing, DRC,
 LVS, IR, setup and hold at every corner in both modes, slew, the clock
 checks and every function check pass. Hold at FF is met by 0.024 ps. The
-partition's Liberty models remain optimistic against the flat timing
-(`liberty_model` in `signoff/pending`). RTL freeze and every change since
+Liberty models of both levels remain optimistic against the flat timing,
+the top's hand-off models by up to 60 ps (`liberty_model` in
+`signoff/pending`). RTL freeze and every change since
 are listed below, and Release 1.0 is in the last section.
 
 ## Targets and results
@@ -218,13 +219,16 @@ and are not yet fixed or tested.
   ports and partition pins read up to 42 ps less hold slack flat (R13). The
   repair meets them with a 50 ps margin of their own, at the cost of 1,228
   hold buffers in R15.
-- The partition's Liberty models differ from the flat timing at its ports
-  by up to 24.3 ps at SS and 12.2 ps at FF (`make check-liberty-chan` on
-  R15, tolerance 5 ps), in the direction that reads setup and hold
-  optimistic, because the timing-model writer leaves the 5% derate out of
-  its arcs. The flat timing (`make check-flat`) is the reference at the
-  boundary, and it passes. A model written with the derate would change
-  every stage of the top after synthesis, and was not made.
+- The Liberty models differ from the flat timing at the ports, in the
+  direction that reads setup and hold optimistic (`make check-liberty` on
+  R15, tolerance 5 ps): the partition's by up to 24.3 ps at SS and 12.2 ps
+  at FF, the top's hand-off models by up to 60.0 ps (setup) and 40.1 ps
+  (early clock to output) at SS. The timing-model writer leaves the 5%
+  derate out of its arcs. The flat timing (`make check-flat`) is the
+  reference, and it passes; the integration notes (section 6) give the
+  margins that a chip using the top's models must keep. A partition model
+  written with the derate would change every stage of the top after
+  synthesis, and was not made.
 - `make signoff` takes about five hours from an empty `build/`, outside CI.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
@@ -233,23 +237,25 @@ and are not yet fixed or tested.
 
 Release 1.0 is the top of R15 (flow 8596bc9) on the partition of 4ba6a91,
 with the figures of the targets table above, tagged `v1.0`. Both levels
-give SIGNOFF PASS with `--release`. One item stays open: the partition's
-Liberty models miss the flat timing at its ports by up to 12.2 ps at FF
-and 24.3 ps at SS against the 5 ps tolerance (`liberty_model`, Known weaknesses),
-so a parent level should time the boundary flat or with margin.
+give SIGNOFF PASS with `--release`. One item stays open: the Liberty models
+miss the flat timing at their ports against the 5 ps tolerance, the
+partition's by up to 24.3 ps and the top's hand-off models by up to 60.0 ps
+at SS, optimistic for setup and hold (`liberty_model`, Known weaknesses). A
+chip should time the block flat from its netlist and SPEF, or keep the
+margins of the integration notes, section 6.
 
 | Run | Result | Where |
 |---|---|---|
 | `signoff run signoff/mlse_chan.toml --release` | SIGNOFF PASS, 29 passed (databases of 4ba6a91, judged at 881370f) | `runs/excerpts/mlse_chan_release.txt` |
 | `signoff run signoff/amakihi_top.toml --release` on R15 | SIGNOFF PASS, 30 passed (databases of 8596bc9, judged at 881370f) | `runs/excerpts/amakihi_top_release.txt` |
 | `signoff run signoff/amakihi_top.toml --record` on R15 | SIGNOFF PASS, 29 passed; figures in `runs/signoff.csv` | `runs/excerpts/amakihi_top_signoff.txt` |
-| Own checks on R15 (`make own-checks`) | scan, clocks of both levels, flat timing, gate enables, idle power, SLVT and utilization pass; the Liberty check fails on the partition models (`liberty_model`); every bad twin rejected its damaged copy of the R15 databases (the clock twin after a fix of its SPEF damage step) | `runs/r15_top_closure.rst` |
+| Own checks on R15 (`make own-checks`) | scan, clocks of both levels, flat timing, gate enables, idle power, SLVT and utilization pass; the Liberty check fails on the models of both levels (`liberty_model`); every bad twin rejected its damaged copy of the R15 databases (the clock twin after a fix of its SPEF damage step) | `runs/r15_top_closure.rst` |
 | `make signoff` in a clean clone with an empty `build/` (started at 3b0b8ab and moved to 8596bc9 while its top reached global route; those commits leave the earlier stages' inputs unchanged, and every top stage from global route on ran at 8596bc9) | partition SIGNOFF PASS (28 passed); both levels rebuilt to netlists identical to this run's (same checksums of `6_final.v`; the top's SPEF differs only in its date line); top sign-off SIGNOFF PASS, 29 passed. Its hand-off stopped on the top's missing views, since `make signoff` built none (fixed in 6cc94d4, after which `make top-abstract handoff` in the clone gave a manifest equal to this run's but for the GDS and SPEF files, whose headers carry the date). Its own checks were still running at this landing | this section |
 
 Closed at the top: routing, DRC, LVS, IR, setup and hold in both modes at
 every corner, flat timing, slew, clock insertion and skew, clock-pin slew,
 port-register skew, gate enables, idle power, SLVT share, utilization,
 channels, scan shift, the bench on the netlists, gate-level simulation,
-equivalence, crossings and mutants. Open: the partition Liberty models'
-optimism, and the FF hold margin of 0.024 ps, which is met but leaves no
+equivalence, crossings and mutants. Open: the Liberty models' optimism at
+both levels, and the FF hold margin of 0.024 ps, which is met but leaves no
 room for any change of the routed top.
