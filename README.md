@@ -250,7 +250,7 @@ margins of the integration notes, section 6.
 | `signoff run signoff/amakihi_top.toml --release` on R15 | SIGNOFF PASS, 30 passed (databases of 8596bc9, judged at 881370f) | `runs/excerpts/amakihi_top_release.txt` |
 | `signoff run signoff/amakihi_top.toml --record` on R15 | SIGNOFF PASS, 29 passed; figures in `runs/signoff.csv` | `runs/excerpts/amakihi_top_signoff.txt` |
 | Own checks on R15 (`make own-checks`) | scan, clocks of both levels, flat timing, gate enables, idle power, SLVT and utilization pass; the Liberty check fails on the models of both levels (`liberty_model`); every bad twin rejected its damaged copy of the R15 databases (the clock twin after a fix of its SPEF damage step) | `runs/r15_top_closure.rst` |
-| `make signoff` in a clean clone with an empty `build/` (started at 3b0b8ab and moved to 8596bc9 while its top reached global route; those commits leave the earlier stages' inputs unchanged, and every top stage from global route on ran at 8596bc9) | partition SIGNOFF PASS (28 passed); both levels rebuilt to netlists identical to this run's (same checksums of `6_final.v`; the top's SPEF differs only in its date line); top sign-off SIGNOFF PASS, 29 passed. Its hand-off stopped on the top's missing views, since `make signoff` built none (fixed in 6cc94d4, after which `make top-abstract handoff` in the clone gave a manifest equal to this run's but for the GDS and SPEF files, whose headers carry the date). Its own checks were still running at this landing | this section |
+| `make signoff` in a clean clone with an empty `build/` (started at 3b0b8ab and moved to 8596bc9 while its top reached global route; those commits leave the earlier stages' inputs unchanged, and every top stage from global route on ran at 8596bc9) | partition SIGNOFF PASS (28 passed); both levels rebuilt to netlists identical to this run's (same checksums of `6_final.v`; the top's SPEF differs only in its date line); top sign-off SIGNOFF PASS, 29 passed. Its hand-off stopped on the top's missing views, since `make signoff` built none (fixed in 6cc94d4, after which `make top-abstract handoff` in the clone gave a manifest equal to this run's but for the GDS and SPEF files, whose headers carry the date). Its own checks had passed scan shift, the clock checks of both levels and flat timing in both modes at SS and FF when this landed, and the rest were still running | this section |
 
 Closed at the top: routing, DRC, LVS, IR, setup and hold in both modes at
 every corner, flat timing, slew, clock insertion and skew, clock-pin slew,
