@@ -86,7 +86,7 @@ chan-cts:       $(CHAN)/5_cts.odb
 chan-groute:    $(CHAN)/5_groute.odb
 chan-route:     $(CHAN)/6_final.odb
 chan-final:     $(CHAN)/6_final.v $(CHAN)/6_final.gds
-chan-abstract:  $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib
+chan-abstract:  $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib $(CHAN)/views/mlse_chan_SS.lib
 
 $(CHAN)/1_synth.v.inputs: $(RTL) flow/synth_chan.tcl $(COMMON) FORCE
 	$(call hash_inputs, $(RTL_PACKAGE) rtl/mlse_chan.sv)
@@ -166,7 +166,7 @@ top-groute:    $(TOP)/5_groute.odb
 top-route:     $(TOP)/5_route.odb
 top-eco:       $(TOP)/6_final.odb
 top-final:     $(TOP)/6_final.v $(TOP)/6_final.gds
-top-abstract:  $(TOP)/amakihi_top.lef
+top-abstract:  $(TOP)/amakihi_top.lef $(TOP)/views/amakihi_top_SS.lib
 
 TOP_VIEWS := $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib
 
@@ -261,13 +261,15 @@ $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.def &: $(TOP)/6_final.v.inpu
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(CHAN)/6_final.gds $(CHAN)/mlse_chan.lef
 	$(call stream_gds,$(TOP),amakihi_top,$(CHAN)/mlse_chan.lef $(CHAN)/6_final.gds)
 
-$(TOP)/amakihi_top.lef.inputs: $(TOP)/6_final.v $(TOP)/6_final.spef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib flow/abstract.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+# The top's views are written with the partitions' calibrated views, which
+# a parent of the top reads too.
+$(TOP)/amakihi_top.lef.inputs: $(TOP)/6_final.v $(TOP)/6_final.spef $(CHAN)/views/mlse_chan_SS.lib $(CHAN)/views/mlse_chan_TT.lib $(CHAN)/views/mlse_chan_FF.lib flow/abstract.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/amakihi_top.lef $(TOP)/amakihi_top_SS.lib $(TOP)/amakihi_top_TT.lib $(TOP)/amakihi_top_FF.lib &: $(TOP)/amakihi_top.lef.inputs
-	$(call run_stage,$(TOP)/abstract_SS.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top CORNER=SS $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,$(TOP)/abstract_TT.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top CORNER=TT $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,$(TOP)/abstract_FF.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top CORNER=FF $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,$(TOP)/abstract_SS.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN)/views DESIGN=amakihi_top CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,$(TOP)/abstract_TT.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN)/views DESIGN=amakihi_top CORNER=TT $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,$(TOP)/abstract_FF.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN)/views DESIGN=amakihi_top CORNER=FF $(OPENROAD) flow/abstract.tcl)
 
 top-check: $(TOP)/4_place.odb
 	env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) LEVEL=top $(OPENROAD) flow/check_floorplan.tcl
@@ -336,7 +338,7 @@ signoff:
 signoff-chan: $(CHAN)/6_final.gds $(CHAN)/6_final.v $(CHAN)/mlse_chan.lef
 	signoff run signoff/mlse_chan.toml
 
-signoff-top: $(TOP)/6_final.gds $(TOP)/6_final.v
+signoff-top: $(TOP)/6_final.gds $(TOP)/6_final.v $(CHAN)/views/mlse_chan_SS.lib
 	signoff run signoff/amakihi_top.toml
 
 own-checks:

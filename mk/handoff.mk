@@ -32,7 +32,7 @@ TOP_FINAL_SPEF     ?= $(BUILD)/top/6_final.spef
 
 # handoff_sources LEVEL, DESIGN
 handoff_sources = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(2).lef \
-                  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_$(corner).lib) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(2)_$(corner).lib) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_latency_$(corner).txt) \
                   $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
                   constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(BUILD)/$(1)/scan_chains.rpt
@@ -81,7 +81,7 @@ define handoff_level
 	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
 	cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(2)/$(2).v
 	cp $(BUILD)/$(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
-	cp $(BUILD)/$(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_$(corner).lib) \
+	cp $(BUILD)/$(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(2)_$(corner).lib) \
 	   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_latency_$(corner).txt) \
 	   constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF)/$(2)/
 	$(PYTHON_EXE) scripts/scan_listing.py --design $(2) --report $(BUILD)/$(1)/scan_chains.rpt $(3) \
@@ -138,25 +138,94 @@ liberty_session = env VIEW=$(2) LEVEL=$(1) CORNER=$(3) TABLE=$(4) $(5) \
 liberty_compare = $(PYTHON_EXE) scripts/liberty_check.py compare --design $(2) --corner $(3) \
   --flat $(4) --model $(5) --tolerance-ps $(LIBERTY_TOLERANCE_PS) --report $(6)
 
-# liberty_level LEVEL, DESIGN: both views at every corner, in parallel, and
-# one comparison a corner. Every corner is compared, and the target fails
-# if any comparison fails.
+# ============================================================================
+# Calibrated timing views
+# ============================================================================
+
+# The views that sign-off, the hand-off and a parent's abstract read are the
+# models of flow/abstract.tcl calibrated to the flat timing of the routed
+# level at its ports (scripts/calibrate_liberty.py, Amakihi-BERT Integration
+# Notes, section 6). The top's flow stages read the models as written.
+VIEW_CORNERS := SS TT FF
+
+# calibrated_views LEVEL, DESIGN: the raw model and the flat level timed at
+# every corner and at both calibration points in parallel, then one
+# calibration a corner.
+CALIBRATION_POINTS := ideal sdc
+
+define calibrated_views
+	@mkdir -p $(BUILD)/$(1)/views/calibration
+	@rm -f $(BUILD)/$(1)/views/calibration/*.csv
+	$(PYTHON_EXE) scripts/liberty_check.py wrapper --liberty $(BUILD)/$(1)/$(2)_SS.lib --cell $(2) \
+	  --out $(BUILD)/$(1)/views/calibration/wrapper.v
+	@for corner in $(VIEW_CORNERS); do \
+	  for point in $(CALIBRATION_POINTS); do \
+	    echo "sta scripts/liberty_check.tcl, $(1) flat and raw model at $$corner, $$point point"; \
+	    { $(call liberty_session,$(1),flat,$$corner,$(BUILD)/$(1)/views/calibration/flat_$${point}_$$corner.csv, \
+	        POINT=$$point $(LIBERTY_FLAT_$(1))); } & \
+	    { $(call liberty_session,$(1),model,$$corner,$(BUILD)/$(1)/views/calibration/model_$${point}_$$corner.csv, \
+	        POINT=$$point MODEL=$(BUILD)/$(1)/$(2)_$$corner.lib WRAPPER=$(BUILD)/$(1)/views/calibration/wrapper.v); } & \
+	  done; \
+	done; \
+	wait
+	@for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON_EXE) scripts/calibrate_liberty.py --liberty $(BUILD)/$(1)/$(2)_$$corner.lib --cell $(2) \
+	    --flat-ideal $(BUILD)/$(1)/views/calibration/flat_ideal_$$corner.csv \
+	    --model-ideal $(BUILD)/$(1)/views/calibration/model_ideal_$$corner.csv \
+	    --flat-sdc $(BUILD)/$(1)/views/calibration/flat_sdc_$$corner.csv \
+	    --model-sdc $(BUILD)/$(1)/views/calibration/model_sdc_$$corner.csv \
+	    --model-sdc-slews $(BUILD)/$(1)/views/calibration/model_sdc_$$corner.slews.csv \
+	    --sdc constraints/$(2)_func.sdc --out $(BUILD)/$(1)/views/$(2)_$$corner.lib || exit 1; \
+	done
+endef
+
+CALIBRATION_SCRIPTS := scripts/liberty_check.tcl scripts/liberty_check.py scripts/calibrate_liberty.py flow/common.tcl
+
+$(BUILD)/chan/views/mlse_chan.inputs: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/chan/mlse_chan_$(corner).lib) \
+    $(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF) constraints/mlse_chan_func.sdc $(CALIBRATION_SCRIPTS) FORCE
+	$(call hash_inputs)
+
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/chan/views/mlse_chan_$(corner).lib) &: $(BUILD)/chan/views/mlse_chan.inputs
+	$(call calibrated_views,chan,mlse_chan)
+
+$(BUILD)/top/views/amakihi_top.inputs: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/top/amakihi_top_$(corner).lib) \
+    $(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF) $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) \
+    constraints/amakihi_top_func.sdc $(CALIBRATION_SCRIPTS) FORCE
+	$(call hash_inputs)
+
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/top/views/amakihi_top_$(corner).lib) &: $(BUILD)/top/views/amakihi_top.inputs
+	$(call calibrated_views,top,amakihi_top)
+
+# liberty_level LEVEL, DESIGN: both views at every corner and point, in
+# parallel, and one comparison each. The views are calibrated at the ideal
+# point, which the check repeats; the weak point (a weaker driving cell and
+# four times the output load, scripts/liberty_check.tcl) is not a
+# calibration point, so it judges the tables' shape. Every comparison is
+# made, and the target fails if any fails.
+LIBERTY_POINTS := ideal weak
+
 define liberty_level
 	@mkdir -p $(LIBERTY_REPORTS)/$(1)
-	@rm -f $(LIBERTY_REPORTS)/$(1)/*.csv
-	$(PYTHON_EXE) scripts/liberty_check.py wrapper --liberty $(BUILD)/$(1)/$(2)_SS.lib --cell $(2) \
+	@rm -f $(LIBERTY_REPORTS)/$(1)/*.csv $(LIBERTY_REPORTS)/$(1)/*.rpt
+	$(PYTHON_EXE) scripts/liberty_check.py wrapper --liberty $(BUILD)/$(1)/views/$(2)_SS.lib --cell $(2) \
 	  --out $(LIBERTY_REPORTS)/$(1)/wrapper.v
 	@for corner in $(LIBERTY_CORNERS); do \
-	  echo "sta scripts/liberty_check.tcl, $(1) flat and model at $$corner"; \
-	  { $(call liberty_session,$(1),flat,$$corner,$(LIBERTY_REPORTS)/$(1)/flat_$$corner.csv,$(LIBERTY_FLAT_$(1))); } & \
-	  { $(call liberty_session,$(1),model,$$corner,$(LIBERTY_REPORTS)/$(1)/model_$$corner.csv, \
-	      MODEL=$(BUILD)/$(1)/$(2)_$$corner.lib WRAPPER=$(LIBERTY_REPORTS)/$(1)/wrapper.v); } & \
+	  for point in $(LIBERTY_POINTS); do \
+	    echo "sta scripts/liberty_check.tcl, $(1) flat and model at $$corner, $$point inputs"; \
+	    { $(call liberty_session,$(1),flat,$$corner,$(LIBERTY_REPORTS)/$(1)/flat_$${point}_$$corner.csv, \
+	        POINT=$$point $(LIBERTY_FLAT_$(1))); } & \
+	    { $(call liberty_session,$(1),model,$$corner,$(LIBERTY_REPORTS)/$(1)/model_$${point}_$$corner.csv, \
+	        POINT=$$point MODEL=$(BUILD)/$(1)/views/$(2)_$$corner.lib WRAPPER=$(LIBERTY_REPORTS)/$(1)/wrapper.v); } & \
+	  done; \
 	done; \
 	wait
 	@status=0; \
 	for corner in $(LIBERTY_CORNERS); do \
-	  $(call liberty_compare,$(1),$(2),$$corner,$(LIBERTY_REPORTS)/$(1)/flat_$$corner.csv, \
-	    $(LIBERTY_REPORTS)/$(1)/model_$$corner.csv,$(LIBERTY_REPORTS)/$(1)/liberty_$$corner.rpt) || status=1; \
+	  for point in $(LIBERTY_POINTS); do \
+	    $(call liberty_compare,$(1),$(2),$$corner/$$point,$(LIBERTY_REPORTS)/$(1)/flat_$${point}_$$corner.csv, \
+	      $(LIBERTY_REPORTS)/$(1)/model_$${point}_$$corner.csv,$(LIBERTY_REPORTS)/$(1)/liberty_$${point}_$$corner.rpt) \
+	      || status=1; \
+	  done; \
 	done; \
 	exit $$status
 endef
@@ -184,7 +253,7 @@ LIBERTY_BAD := $(LIBERTY_REPORTS)/bad
 check-liberty-bad:
 	@mkdir -p $(LIBERTY_BAD)
 	@rm -f $(LIBERTY_BAD)/*.csv
-	$(PYTHON_EXE) scripts/liberty_check.py damage --liberty $(BUILD)/chan/mlse_chan_SS.lib --pin dr_valid \
+	$(PYTHON_EXE) scripts/liberty_check.py damage --liberty $(BUILD)/chan/views/mlse_chan_SS.lib --pin dr_valid \
 	  --timing-type rising_edge --scale 1.5 --out $(LIBERTY_BAD)/mlse_chan_SS.lib
 	$(PYTHON_EXE) scripts/liberty_check.py wrapper --liberty $(LIBERTY_BAD)/mlse_chan_SS.lib --cell mlse_chan \
 	  --out $(LIBERTY_BAD)/wrapper.v

@@ -94,7 +94,9 @@ def escaped(name):
 
 
 def write_wrapper(arguments):
-    ports = cell_ports(read_text(arguments.liberty), arguments.cell)
+    # Internal pins, such as the early clock-to-output arcs that
+    # scripts/calibrate_liberty.py adds, are no ports of the cell.
+    ports = [port for port in cell_ports(read_text(arguments.liberty), arguments.cell) if port[1] != "internal"]
     lines = [f"module {arguments.cell}_wrapper ("]
     lines.append(",\n".join(f"  {escaped(name)}" for name, _, _ in ports))
     lines.append(");")

@@ -9,6 +9,16 @@ set view   $::env(VIEW)
 set level  $::env(LEVEL)
 set corner $::env(CORNER)
 set table  $::env(TABLE)
+# The operating point at the ports, which the clock port never takes:
+#   ideal  zero delay and slew at every data input, the constraints' loads
+#   sdc    the constraints' driving cell on every data input and their loads
+#   weak   BUFx2_ASAP7_75t_L on every data input and four times the loads
+# scripts/calibrate_liberty.py calibrates the views at ideal and sdc; weak
+# is a point that no calibration sees.
+set point  [expr {[info exists ::env(POINT)] ? $::env(POINT) : "ideal"}]
+if {$point ni {ideal sdc weak}} {
+  error "POINT must be ideal, sdc or weak, not $point"
+}
 
 proc require_file {path} {
   if {![file readable $path]} {
@@ -39,6 +49,12 @@ if {$view eq "model"} {
   set wrapper $::env(WRAPPER)
   require_file $model
   require_file $wrapper
+  if {$point ne "ideal"} {
+    # The driving cell's own view
+    foreach lib [liberty_files $corner $place_vts] {
+      read_liberty $lib
+    }
+  }
   read_liberty $model
   read_verilog $wrapper
   link_design ${design}_wrapper
@@ -121,6 +137,24 @@ set_propagated_clock $clocks
 
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
+
+if {$point ne "ideal"} {
+  set driver ""
+  set load ""
+  foreach line [split [read_file $sdc] "\n"] {
+    regexp {^set_driving_cell\s+-lib_cell\s+(\S+)} $line -> driver
+    regexp {^set_load\s+([0-9.]+)\s+\[all_outputs\]} $line -> load
+  }
+  if {$driver eq "" || $load eq ""} {
+    error "$sdc has no set_driving_cell or no set_load on all outputs"
+  }
+  if {$point eq "weak"} {
+    set driver BUFx2_ASAP7_75t_L
+    set load [expr {4 * $load}]
+  }
+  set_driving_cell -lib_cell $driver $inputs
+  set_load $load $outputs
+}
 
 # ----------------------------------------------------------------------------
 # Measurement
@@ -230,7 +264,19 @@ foreach key [lsort [dict keys $rows]] {
 }
 close $channel
 
-puts "$view view of $design at $corner: $count figures on [llength $inputs] inputs and [llength $outputs] outputs in $table"
+# The transition at each data input, which indexes the calibrated
+# constraint tables.
+set slew_table [file rootname $table].slews.csv
+set channel [open $slew_table w]
+puts $channel "port,transition,ps"
+foreach port $inputs {
+  foreach transition {rise fall} {
+    puts $channel [format "%s,%s,%.3f" [get_full_name $port] $transition [get_property $port slew_max_$transition]]
+  }
+}
+close $channel
+
+puts "$view view of $design at $corner ($point point): $count figures on [llength $inputs] inputs and [llength $outputs] outputs in $table"
 if {!$count} {
   error "no port figure measured"
 }

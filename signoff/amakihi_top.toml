@@ -43,7 +43,8 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "mlse_chan"
 lef  = "build/chan/mlse_chan.lef"
 gds  = "build/chan/6_final.gds"
-lib  = { slow = "build/chan/mlse_chan_SS.lib", typical = "build/chan/mlse_chan_TT.lib", fast = "build/chan/mlse_chan_FF.lib" }
+# The calibrated views (Amakihi-BERT Integration Notes, section 6)
+lib  = { slow = "build/chan/views/mlse_chan_SS.lib", typical = "build/chan/views/mlse_chan_TT.lib", fast = "build/chan/views/mlse_chan_FF.lib" }
 
 # Scan
 [[inserted]]
