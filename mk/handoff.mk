@@ -149,9 +149,9 @@ liberty_compare = $(PYTHON_EXE) scripts/liberty_check.py compare --design $(2) -
 VIEW_CORNERS := SS TT FF
 
 # calibrated_views LEVEL, DESIGN: the raw model and the flat level timed at
-# every corner and at both calibration points in parallel, then one
-# calibration a corner.
-CALIBRATION_POINTS := ideal sdc
+# every corner and calibration point in parallel, then one calibration a
+# corner.
+CALIBRATION_POINTS := ideal sdc slow
 
 define calibrated_views
 	@mkdir -p $(BUILD)/$(1)/views/calibration
@@ -172,9 +172,10 @@ define calibrated_views
 	  $(PYTHON_EXE) scripts/calibrate_liberty.py --liberty $(BUILD)/$(1)/$(2)_$$corner.lib --cell $(2) \
 	    --flat-ideal $(BUILD)/$(1)/views/calibration/flat_ideal_$$corner.csv \
 	    --model-ideal $(BUILD)/$(1)/views/calibration/model_ideal_$$corner.csv \
-	    --flat-sdc $(BUILD)/$(1)/views/calibration/flat_sdc_$$corner.csv \
-	    --model-sdc $(BUILD)/$(1)/views/calibration/model_sdc_$$corner.csv \
-	    --model-sdc-slews $(BUILD)/$(1)/views/calibration/model_sdc_$$corner.slews.csv \
+	    $(foreach point,$(filter-out ideal,$(CALIBRATION_POINTS)),--driven $(point) \
+	      $(BUILD)/$(1)/views/calibration/flat_$(point)_$$corner.csv \
+	      $(BUILD)/$(1)/views/calibration/model_$(point)_$$corner.csv \
+	      $(BUILD)/$(1)/views/calibration/model_$(point)_$$corner.slews.csv) \
 	    --sdc constraints/$(2)_func.sdc --out $(BUILD)/$(1)/views/$(2)_$$corner.lib || exit 1; \
 	done
 endef

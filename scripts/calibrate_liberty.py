@@ -14,10 +14,10 @@
 # model whose figures equal the flat ones under the parent's derates:
 #
 # - each setup and hold constraint, a single value as written, becomes a
-#   table in the constrained pin's transition with two points: zero, and
-#   the transition that the constraints' driving cell gives the pin. Each
-#   point takes the model's value moved by the flat figure less the model's
-#   at that transition, since a parent does not derate a constraint;
+#   table in the constrained pin's transition with a point at zero and one
+#   at the transition that each driven point gives the pin. Each point takes
+#   the model's value moved by the flat figure less the model's at that
+#   point, since a parent does not derate a constraint;
 # - each clock-to-output table is moved by that difference divided by the
 #   late derate, since a parent multiplies the arc by it;
 # - the early clock to output gets an arc of its own: an internal pin that
@@ -29,9 +29,10 @@
 #
 # Delay tables keep their indices and their shape in load; only their offset
 # is set by the flat timing, at the constraints' output loads. The figures
-# come from two runs of liberty_check.tcl: POINT=ideal (zero delay and slew
-# at the inputs) and POINT=sdc (the constraints' driving cell on the data
-# inputs), each on the flat level and on the model as written.
+# come from runs of liberty_check.tcl on the flat level and on the model as
+# written: POINT=ideal (zero delay and slew at the inputs) and the driven
+# points, POINT=sdc (the constraints' driving cell on the data inputs) and
+# POINT=slow (a weaker one).
 
 import argparse
 import re
@@ -137,17 +138,24 @@ class Calibration:
         return difference
 
 
-def constraint_table(body, name, ideal_shift, driven_shift, slew):
+def constraint_table(body, name, ideal_shift, driven):
     """body with the single value of constraint name turned into a table in
-    the constrained pin's transition: zero and slew."""
+    the constrained pin's transition: zero, then each (slew, shift) of
+    driven in rising order of slew."""
     pattern = re.compile(r'\b%s\s*\(\s*scalar\s*\)\s*{\s*values\s*\(\s*"(%s)"\s*\)\s*;\s*}' % (name, NUMBER))
     match = pattern.search(body)
     if not match or len(pattern.findall(body)) != 1:
         stop(f"expected one single-value {name} in a timing group")
     value = float(match.group(1))
+    points = [(0.0, ideal_shift)] + sorted(driven)
+    for (low, _), (high, _) in zip(points, points[1:]):
+        if high - low < 0.5:
+            stop(f"the {name} points' transitions {low:.1f} and {high:.1f} ps are not 0.5 ps apart")
+    index = ", ".join(f"{slew:.5f}" for slew, _ in points)
+    values = ", ".join(f"{value + shift:.5f}" for _, shift in points)
     table = (f'{name}(calibrated_constraint) {{\n'
-             f'          index_1("0.00000, {slew:.5f}");\n'
-             f'          values("{value + ideal_shift:.5f}, {value + driven_shift:.5f}");\n'
+             f'          index_1("{index}");\n'
+             f'          values("{values}");\n'
              f'        }}')
     return body[:match.start()] + table + body[match.end():]
 
@@ -161,9 +169,11 @@ def calibrate(arguments):
     early, late = sdc_derates(arguments.sdc)
     calibration = Calibration(read_table(arguments.flat_ideal), read_table(arguments.model_ideal),
                               early, late, "ideal")
-    driven = Calibration(read_table(arguments.flat_sdc), read_table(arguments.model_sdc),
-                         early, late, "sdc")
-    slews = read_slews(arguments.model_sdc_slews)
+    driven = []
+    for name, flat, model, slews in arguments.driven:
+        driven.append((Calibration(read_table(flat), read_table(model), early, late, name), read_slews(slews)))
+    if not driven:
+        stop("no driven point")
 
     cell = cell_text(text, arguments.cell)
     cell_start = text.index(cell)
@@ -199,15 +209,19 @@ def calibrate(arguments):
                 new = body
                 for table, transition in (("rise_constraint", "rise"), ("fall_constraint", "fall")):
                     ideal_shift = calibration.difference(port, check, clock, transition)
-                    driven_shift = driven.difference(port, check, clock, transition)
-                    if (ideal_shift is None) != (driven_shift is None):
-                        stop(f"{port} {check} {transition} on {clock} is measured at one point only")
+                    points = []
+                    for point, slews in driven:
+                        shift = point.difference(port, check, clock, transition)
+                        if (ideal_shift is None) != (shift is None):
+                            stop(f"{port} {check} {transition} on {clock} is measured at the ideal "
+                                 f"or the {point.name} point only")
+                        if shift is not None:
+                            if (port, transition) not in slews:
+                                stop(f"{port} has no {transition} transition at the {point.name} point")
+                            points.append((slews[(port, transition)], shift))
                     if ideal_shift is None:
                         continue
-                    slew = slews.get((port, transition))
-                    if slew is None or slew < 0.5:
-                        stop(f"{port} has no {transition} transition of at least 0.5 ps at the sdc point")
-                    new = constraint_table(new, table, ideal_shift, driven_shift, slew)
+                    new = constraint_table(new, table, ideal_shift, points)
                 edits.append((cell_start + timing.start(), cell_start + end, new))
             elif kind in EDGES:
                 late_body = body
@@ -242,11 +256,11 @@ def calibrate(arguments):
             else:
                 stop(f"{port} has a {kind} arc, which the calibration does not handle")
 
-    for point in (calibration, driven):
+    for point in [calibration] + [point for point, _ in driven]:
         unused = sorted(set(point.flat) - point.used)
-        if point is driven:
-            # Outputs are not driven, so the sdc point's output figures are
-            # the ideal point's and are not used.
+        if point is not calibration:
+            # The driven points change only the inputs, so their output
+            # figures are the ideal point's and are not used.
             unused = [key for key in unused if key[1] in CHECKS.values()]
         if unused:
             port, check, clock, transition = unused[0]
@@ -289,9 +303,10 @@ def calibrate(arguments):
           f"{len(internal_pins)} early arcs")
     for name, count in calibration.counts.items():
         print(f"  {name:<20} {count:>5} figures, largest move {calibration.largest[name]:+.1f} ps")
-    for name in ("setup", "hold"):
-        print(f"  {name + ', driven':<20} {driven.counts[name]:>5} figures, "
-              f"largest move {driven.largest[name]:+.1f} ps")
+    for point, _ in driven:
+        for name in ("setup", "hold"):
+            print(f"  {name + ', ' + point.name:<20} {point.counts[name]:>5} figures, "
+                  f"largest move {point.largest[name]:+.1f} ps")
 
 
 def main():
@@ -300,9 +315,10 @@ def main():
     parser.add_argument("--cell", required=True)
     parser.add_argument("--flat-ideal", required=True, help="port figures of the routed level, POINT=ideal")
     parser.add_argument("--model-ideal", required=True, help="port figures of --liberty, POINT=ideal")
-    parser.add_argument("--flat-sdc", required=True, help="port figures of the routed level, POINT=sdc")
-    parser.add_argument("--model-sdc", required=True, help="port figures of --liberty, POINT=sdc")
-    parser.add_argument("--model-sdc-slews", required=True, help="input transitions of --liberty, POINT=sdc")
+    parser.add_argument("--driven", nargs=4, action="append", default=[],
+                        metavar=("POINT", "FLAT", "MODEL", "MODEL_SLEWS"),
+                        help="a driven point: its name, the port figures of the routed level and of "
+                             "--liberty, and the input transitions of --liberty")
     parser.add_argument("--sdc", required=True, help="the level's functional constraints, for the derates")
     parser.add_argument("--out", required=True)
     calibrate(parser.parse_args())

@@ -12,12 +12,14 @@ set table  $::env(TABLE)
 # The operating point at the ports, which the clock port never takes:
 #   ideal  zero delay and slew at every data input, the constraints' loads
 #   sdc    the constraints' driving cell on every data input and their loads
+#   slow   HB1xp67_ASAP7_75t_L on every data input and the constraints' loads
 #   weak   BUFx2_ASAP7_75t_L on every data input and four times the loads
-# scripts/calibrate_liberty.py calibrates the views at ideal and sdc; weak
-# is a point that no calibration sees.
+# scripts/calibrate_liberty.py calibrates the views at ideal, sdc and slow;
+# weak is a point that no calibration sees, whose input transitions lie
+# between those of sdc and slow.
 set point  [expr {[info exists ::env(POINT)] ? $::env(POINT) : "ideal"}]
-if {$point ni {ideal sdc weak}} {
-  error "POINT must be ideal, sdc or weak, not $point"
+if {$point ni {ideal sdc slow weak}} {
+  error "POINT must be ideal, sdc, slow or weak, not $point"
 }
 
 proc require_file {path} {
@@ -148,7 +150,9 @@ if {$point ne "ideal"} {
   if {$driver eq "" || $load eq ""} {
     error "$sdc has no set_driving_cell or no set_load on all outputs"
   }
-  if {$point eq "weak"} {
+  if {$point eq "slow"} {
+    set driver HB1xp67_ASAP7_75t_L
+  } elseif {$point eq "weak"} {
     set driver BUFx2_ASAP7_75t_L
     set load [expr {4 * $load}]
   }
