@@ -24,7 +24,7 @@ File                       Content
 =========================  ==================================================================
 ``NAME.gds``               layout, the top with ``mlse_chan`` inside
 ``NAME.lef``               abstract with pins, supply straps and obstructions
-``NAME_{SS,TT,FF}.lib``    timing model, one corner a file (section 6)
+``NAME_{SS,TT,FF}.lib``    timing model calibrated to the flat timing, one corner a file (section 6)
 ``NAME.v``                 gate netlist of the routed level
 ``NAME.spef``              parasitics of the routed level
 ``NAME_{func,shift}.sdc``  constraints of each mode (section 5)
@@ -228,69 +228,125 @@ nets, 10% on the SRAMs.
 6 Timing Models
 ===============
 
-The Liberty models are written from the routed level with its functional
-constraints, one corner a session (``flow/abstract.tcl``). ``make
-check-liberty`` compares each model with the flat timing of its level at SS
-and FF. One OpenSTA session times a wrapper that instantiates the level as a
-model cell, and one times the routed netlist with its SPEF (for the top,
-flat with the partitions' netlists and SPEF). Both read the functional
-constraints without their port delays, driving cells and uncertainty, give
-every port a zero delay from one clock at a time, and keep the paths that
-start and end on that clock. The model session derates the model's arcs as
-a parent does. Per port and
-transition the check compares the setup and hold at each input and the late
-and early clock to output at each output, and fails where the model differs
-from the flat figure by more than 5 ps. The reports are in
-``build/checks/liberty``.
+The Liberty views ``NAME_{SS,TT,FF}.lib`` are made in two steps. First
+``flow/abstract.tcl`` writes a model of the routed level with
+``write_timing_model``, from its functional constraints without driving
+cells, one corner a session. Then ``scripts/calibrate_liberty.py`` moves
+that model's arcs to the flat timing of the routed level at its ports
+(``build/LEVEL/views``). Sign-off of the top, the top's own views and the
+hand-off read the calibrated views of the partition. The top's flow stages
+read the models as written, as they did when R15 was built.
+
+The models as written miss the flat timing in three ways, all measured on
+R15 (figures in the table below, model less flat):
+
+- ``write_timing_model`` leaves the derates of the constraints out of every
+  arc, and a parent derates a model's delay arcs but not its setup and hold
+  arcs. The setup and hold at the inputs therefore lack the 5% derate of the
+  level's own data and clock paths.
+- It writes one clock-to-output arc per edge. A parent takes the late and
+  the early arrival from that one arc, while flat they differ by more than
+  the derate, since the kit's cells have different rise and fall pin
+  capacitances, which the early and late analyses take apart. At SS the
+  partition's ``dr_block[0]`` leaves its pin at 350.2 ps late and 332.9 ps
+  early without any derate.
+- Its setup and hold arcs are single values. The flat figure moves with the
+  transition at the input, by up to 6.5 ps between an ideal input and the
+  constraints' driving cell at SS.
+
+The calibration takes six sessions of ``scripts/liberty_check.tcl`` at each
+corner: the flat level and the model as written, each at three points. At
+the ideal point every data input has zero delay and transition; at the sdc
+point it is driven by the constraints' driving cell ``BUFx4_ASAP7_75t_L``,
+and at the slow point by the weaker ``HB1xp67_ASAP7_75t_L``. All three use
+the constraints' output loads and an ideal clock port. It then writes:
+
+- each setup and hold constraint as a table in the constrained pin's
+  transition, with one point at zero and one at the transition that each
+  driving cell gives the model's pin. Each point is the model's value moved
+  by the flat figure less the model's at that point. No derate is applied
+  to it by a parent, so it holds the level's own derates;
+- each clock-to-output table moved by the flat late figure less the model's,
+  divided by the late derate (1.05), which a parent multiplies it by;
+- for each clock-to-output arc, a second, parallel arc for early paths: an
+  internal pin ``PORT_early_CLOCK`` that the clock reaches with no delay,
+  and a combinational arc from it to the output whose tables are the written
+  ones moved by the early difference divided by the early derate (0.95),
+  and never above the late tables. A parent takes the larger of two parallel
+  arcs for late paths and the smaller for early ones.
+
+Tables keep their indices and their shape in load. The clock-tree arcs
+(``min_clock_tree_path``, ``max_clock_tree_path``) are kept as written: an
+OpenSTA session with propagated clocks does not use them, and one with ideal
+clocks subtracts them as the "macro clock tree delay", so a chip's timing
+before its clock tree exists sees them.
+
+``make check-liberty`` compares each level's calibrated views with the flat
+timing of the level at SS and FF. One OpenSTA session times a wrapper that
+instantiates the level as a model cell, and one times the routed netlist
+with its SPEF (for the top, flat with the partitions' netlists and SPEF).
+Both read the functional constraints without their port delays, driving
+cells and uncertainty, give every port a zero delay from one clock at a
+time, and keep the paths that start and end on that clock. The model
+session derates the model's arcs as a parent does. Per port and transition
+the check compares the setup and hold at each input and the late and early
+clock to output at each output, and fails where the model differs from the
+flat figure by more than 5 ps. It does so at two points:
+
+- ideal, a calibration point, where the check confirms that the calibration
+  was applied and that the reader takes the early arcs as meant;
+- weak, which no calibration sees: ``BUFx2_ASAP7_75t_L`` on every data input
+  and four times the constraints' output load (20 fF), which lies between
+  two written load indices. Its input transitions differ from every
+  calibration point's: at SS they are below the sdc point's on 253 of the
+  partition's 486 input transitions and 304 of the top's 734, between the
+  sdc and the slow point's on most of the rest, and above the slow point's,
+  where the tables extrapolate, on 2 and 38.
 
 The tolerance is half the 10 ps hold uncertainty, the smallest margin that
 any port keeps, so that a model error can never use up a hold margin. It is
-0.5% of the core period for setup. A model that reproduces the flat timing
-comes far inside it, because the same comparison without derates, run once on
-the partition, gave every setup and hold figure within 0.1 ps.
+0.5% of the core period for setup. The reports are in
+``build/checks/liberty``.
 
-The partition's models fail the check. Every input is off at both corners,
-every output is off on the early clock to output, and the late clock to
-output is off at SS only. The differences (model less flat) and the count of
-ports beyond the tolerance are listed in the table below.
+The results on R15 are given in the table below: the largest difference of
+each figure, model less flat, over all ports and both transitions, before
+the calibration (the models as written, ideal point) and after it (the
+calibrated views at the weak point; at the ideal point every difference is
+0.0 ps).
 
-========================  ===============  =====  ===============  =====  ===========
-Figure                    SS ps            Over   FF ps            Over   Direction
-========================  ===============  =====  ===============  =====  ===========
-Setup, 240 inputs         -20.8 to -13.6   240    -12.1 to -8.3    240    optimistic
-Hold, 240 inputs          -18.0 to -14.0   240    -10.8 to -8.5    240    optimistic
-Clock to output, late     +8.5 to +9.1     60     +4.0 to +4.2     0      pessimistic
-Clock to output, early    +18.9 to +24.3   60     +9.5 to +12.2    60     optimistic
-========================  ===============  =====  ===============  =====  ===========
+==========================  ===============  ===============  ===============  ===============
+Largest difference          Partition SS ps  Partition FF ps  Top SS ps        Top FF ps
+==========================  ===============  ===============  ===============  ===============
+Setup, written              -20.8 to -13.6   -12.1 to -8.3    -36.1 to +8.5    -24.7 to +9.7
+Setup, calibrated           -1.1 to +0.2     -0.3 to +0.1     -1.2 to +2.3     -0.3 to +2.5
+Hold, written               -18.0 to -14.0   -10.8 to -8.5    -36.6 to -12.8   -24.9 to -6.5
+Hold, calibrated            -0.4 to +0.9     -0.2 to +0.2     -2.1 to +1.1     -2.2 to +0.3
+Late output, written        +8.5 to +9.1     +4.0 to +4.2     +5.8 to +9.3     +2.7 to +4.3
+Late output, calibrated     -1.4 to -0.6     -1.4 to -0.6     -1.5 to -0.7     -1.4 to -0.7
+Early output, written       +18.9 to +24.3   +9.5 to +12.2    +22.3 to +40.1   +10.3 to +24.3
+Early output, calibrated    -1.3 to -0.5     -1.3 to -0.5     -1.3 to -0.7     -1.3 to -0.6
+==========================  ===============  ===============  ===============  ===============
 
-``write_timing_model`` writes the setup and hold arcs without the derates of
-the constraints, and a parent derates a model's delay arcs but not its check
-arcs. The setup and hold at the partition's inputs therefore lack the 5%
-derate of the partition's own data and clock paths. The clock to output has
-one value for both edges, so early and late differ only by the parent's
-derate. The flat timing is therefore the reference at the partition
-boundary, and ``make check-flat`` times the top flat across it.
+"Written" is the model as ``write_timing_model`` wrote it, at the ideal
+point; "calibrated" is the calibrated view at the weak point. "Output" is
+the clock to output. The partition has 240 inputs and 60 outputs with
+figures, the top 328 inputs with setup figures, 325 with hold figures and
+178 outputs. A negative setup or hold difference and a positive
+clock-to-output one read the timing optimistic. The top's models as written here are those written
+with the partition's calibrated views; those of R15, written with the
+partition's models as written, missed by up to 60.0 ps (setup) and 40.1 ps
+(early clock to output) at SS. With two points in the constraint tables
+(ideal and sdc) the top's ``scan_in[25]`` missed its setup at the weak point
+by 5.4 ps: its pin loads 19.4 fF, and the weak driver gives it 116 ps of
+transition against 64 ps at the sdc point. The slow point was added for it,
+and every figure then passed.
 
-The top's models of R15 fail the same check, by more, since the top's own
-clock paths are about 450 ps long and its models carry the partitions'
-models' errors as well. The differences (model less flat) and the number of
-figures beyond the tolerance (a figure is one port and transition) are
-listed in the table below.
-
-========================  ===============  =========  ===============  =========  ===========
-Figure                    SS ps            Over       FF ps            Over       Direction
-========================  ===============  =========  ===============  =========  ===========
-Setup, 328 inputs         -60.0 to -26.9   all        -40.0 to -16.6   all        optimistic
-Hold, 325 inputs          -36.6 to -8.3    all        -24.9 to -7.6    all        optimistic
-Clock to output, late     +8.4 to +16.3    all        +4.0 to +8.4     32 of 178  pessimistic
-Clock to output, early    +22.3 to +40.1   all        +10.3 to +24.3   all        optimistic
-========================  ===============  =========  ===============  =========  ===========
-
-A chip that uses the top's Liberty views must therefore keep at least
-60 ps of setup and 37 ps of hold margin at SS (40 ps and 25 ps at FF) on
-every path into the block, and 40 ps of hold margin at SS on every path
-out of it, or time the block flat from its netlist and SPEF, which the
-hand-off also carries.
+What the check does not see: a clock port with a real transition (the
+arcs are indexed by load only, and the level's first clock buffer takes
+its transition), input transitions far beyond the slow point's, and the
+models' clock-tree arcs. The shift mode has no views of its own; a chip
+times scan shift flat from the netlists and SPEF, which the hand-off also
+carries.
 
 7 Resets
 ========
@@ -397,7 +453,8 @@ final netlists of both levels.
 Both levels give SIGNOFF PASS: the partition (R08, repeated at 4ba6a91 and
 from a clean checkout at 8596bc9) and the top of R15 (flow 8596bc9). The
 open items are listed in the table below, with the figures of the last run
-that measured them. ``signoff/pending`` holds the current list.
+that measured them. No check of the sign-off or of the project fails on
+them, so ``signoff/pending`` is empty.
 
 ===========================  =====================================================================
 Item                         State
@@ -405,9 +462,10 @@ Item                         State
 Top hold margin              met at every corner, by 0.024 ps at FF on the path from
                              ``u_reorder.return_valid[2]_reg`` into reorder SRAM 4 (R15): any
                              change of the routed top must be judged again
-Timing models                the partition's models miss the flat timing by up to 24.3 ps and
-                             the top's by up to 60.0 ps, optimistic for setup and hold
-                             (section 6)
+Timing models                calibrated to the flat timing at the ports; within 2.5 ps of it at
+                             a point that no calibration sees, but not judged for a clock port
+                             with a real transition, input transitions beyond the slow point,
+                             or scan shift (section 6)
 SRAM views                   typical-only Liberty and no layout, so SRAM timing is an estimate
 Reorder order                relies on each engine returning its words in order, asserted in
                              every testbench run, not proved

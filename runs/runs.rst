@@ -64,6 +64,8 @@ the top).
   own, with a hold margin for ports and partition pins.
 * ``r15_top_closure.rst``: the second global route with the clock nets known
   and kept, and slew repair by threshold-voltage swaps; SIGNOFF PASS.
+* ``r15_timing_views.rst``: the Liberty views of both R15 levels calibrated
+  to the flat timing at their ports.
 
 The placement pictures are ``chan_4_place.png`` and ``top_4_place.png``,
 made by ``make pictures``. The routed pictures are ``chan_6_final.png`` and

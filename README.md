@@ -15,10 +15,11 @@ Both levels give SIGNOFF PASS. The partition `mlse_chan` was recorded at
 `amakihi_top` of R15 (flow 8596bc9) was recorded at 0aa3d0e: routing, DRC,
 LVS, IR, setup and hold at every corner in both modes, slew, the clock
 checks and every function check pass. Hold at FF is met by 0.024 ps. The
-Liberty models of both levels remain optimistic against the flat timing,
-the top's hand-off models by up to 60 ps (`liberty_model` in
-`signoff/pending`). RTL freeze and every change since
-are listed below, and Release 1.0 is in the last section.
+Liberty views of both levels are calibrated to the flat timing at their
+ports and pass the project's Liberty check, within 2.5 ps at a point that
+no calibration sees (R15, integration notes section 6). RTL freeze and
+every change since are listed below, and Release 1.0 is in the last
+section.
 
 ## Targets and results
 
@@ -92,7 +93,7 @@ failing test, and is listed here.
 | `tb/` | top-level testbench, four-state reset simulation, scan shift and power activity benches |
 | `constraints/` | SDC of each level and mode (ps, fF) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/`, `mk/` | the project's own checks (scan shift, clock tree, flat timing, idle power, SLVT, utilization) |
+| `scripts/`, `mk/` | the project's own checks (scan shift, clock tree, flat timing, idle power, SLVT, utilization, Liberty views), the calibration of the timing views and the hand-off |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs, run records, layout pictures, `signoff.csv` |
 
@@ -117,7 +118,7 @@ placement with the floorplan check (and its check on a damaged copy),
 | `make chan-final chan-abstract` | partition from RTL to routed database, GDS, netlist, SPEF and views in `build/chan` |
 | `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views; the routed top is repaired and routed again (`flow/eco.tcl`, `eco_groute.tcl`, `eco_route.tcl`) and its last slew misses taken by threshold-voltage swaps (`eco_drive.tcl`), each at eight threads and 90 minutes at most |
 | `make handoff` | one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode, scan chain listing and supply pins, with a checksum manifest |
-| `make check-liberty` | each level's Liberty model against the flat timing at its ports (`-bad` twin on a damaged model) |
+| `make check-liberty` | each level's calibrated Liberty views against the flat timing at its ports, at the calibration's ideal point and at a weak-driver point that no calibration sees (`-bad` twin on a damaged view) |
 | `make gate-enables` | setup and hold of the six regional gate enables in both modes on the routed top (`-bad` twin) |
 | `make clock-picture`, `make ir-pictures` | the top's clock network and the IR maps of both rails in `runs/` |
 | `make signoff` | every level from the sources, `signoff run` on both, the hand-off views and all own checks (hours, outside CI) |
@@ -219,16 +220,23 @@ and are not yet fixed or tested.
   ports and partition pins read up to 42 ps less hold slack flat (R13). The
   repair meets them with a 50 ps margin of their own, at the cost of 1,228
   hold buffers in R15.
-- The Liberty models differ from the flat timing at the ports, in the
-  direction that reads setup and hold optimistic (`make check-liberty` on
-  R15, tolerance 5 ps): the partition's by up to 24.3 ps at SS and 12.2 ps
-  at FF, the top's hand-off models by up to 60.0 ps (setup) and 40.1 ps
-  (early clock to output) at SS. The timing-model writer leaves the 5%
-  derate out of its arcs. The flat timing (`make check-flat`) is the
-  reference, and it passes; the integration notes (section 6) give the
-  margins that a chip using the top's models must keep. A partition model
-  written with the derate would change every stage of the top after
-  synthesis, and was not made.
+- `write_timing_model` leaves the derates out of its arcs, writes one
+  clock-to-output arc for late and early paths and single-value setup and
+  hold arcs, so its models missed the flat timing at the ports by up to
+  24.3 ps (partition) and 60.0 ps (top, R15), optimistic. The views that
+  sign-off, the top's views and the hand-off read are now calibrated to the
+  flat timing (`scripts/calibrate_liberty.py`, integration notes section 6)
+  and pass the Liberty check within 2.5 ps, but the calibration is fitted at
+  three input points and one load. A clock port with a real transition and
+  input transitions far beyond the slow point are not judged.
+- The top's flow stages read the partition's models as written, which are
+  optimistic by up to 24.3 ps at the partition's pins, as they were when
+  R15 was built; moving them onto the calibrated views rebuilds every top
+  stage after synthesis and was not done. Sign-off of the top reads the
+  calibrated views and gives the same figures as with the written ones
+  (setup +21.2 ps, hold +0.024 ps), since the worst paths lie in the top's
+  own logic, and the flat timing across the partition pins keeps at least
+  182.0 ps of setup (SS) and 20.2 ps of hold (FF).
 - `make signoff` takes about five hours from an empty `build/`, outside CI.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
