@@ -97,7 +97,14 @@ The views built in a clean clone of the repository from the partition that
 it rebuilt (see the README, Release 1.0) are identical, byte for byte, to
 the partition's views above.
 
-SIGNOFF_PLACEHOLDER
+Sign-off of the top reads the calibrated views of the partition since
+f912c3c. On the R15 databases with the views of b933ff6, ``signoff run
+signoff/amakihi_top.toml --record`` gave SIGNOFF PASS, 29 passed, with
+every figure of ``runs/signoff.csv`` unchanged (setup +21.2 ps, hold
++0.024 ps at FF, 170.84 mW), and ``--release`` gave SIGNOFF PASS, 30
+passed. A first run with the views of the ideal-point calibration gave the
+same figures. The worst paths lie in the top's own logic, away from the
+partition pins.
 
 Open
 ====

@@ -244,26 +244,30 @@ and are not yet fixed or tested.
 ## Release 1.0
 
 Release 1.0 is the top of R15 (flow 8596bc9) on the partition of 4ba6a91,
-with the figures of the targets table above, tagged `v1.0`. Both levels
-give SIGNOFF PASS with `--release`. One item stays open: the Liberty models
-miss the flat timing at their ports against the 5 ps tolerance, the
-partition's by up to 24.3 ps and the top's hand-off models by up to 60.0 ps
-at SS, optimistic for setup and hold (`liberty_model`, Known weaknesses). A
-chip should time the block flat from its netlist and SPEF, or keep the
-margins of the integration notes, section 6.
+with the figures of the targets table above. It was tagged `v1.0` at
+1230483 with one item open: the Liberty models missed the flat timing at
+their ports, the partition's by up to 24.3 ps and the top's by up to
+60.0 ps at SS, optimistic for setup and hold. Commits f912c3c and b933ff6
+calibrate the views to the flat timing (`runs/r15_timing_views.rst`,
+integration notes section 6); layouts, netlists and parasitics are
+unchanged, and the hand-off's Liberty files are the calibrated views. That
+state is tagged `v1.0.1`. Both levels give SIGNOFF PASS with `--release`,
+and no sign-off item or project check is open (`signoff/pending` is
+empty).
 
 | Run | Result | Where |
 |---|---|---|
-| `signoff run signoff/mlse_chan.toml --release` | SIGNOFF PASS, 29 passed (databases of 4ba6a91, judged at 881370f) | `runs/excerpts/mlse_chan_release.txt` |
-| `signoff run signoff/amakihi_top.toml --release` on R15 | SIGNOFF PASS, 30 passed (databases of 8596bc9, judged at 881370f) | `runs/excerpts/amakihi_top_release.txt` |
-| `signoff run signoff/amakihi_top.toml --record` on R15 | SIGNOFF PASS, 29 passed; figures in `runs/signoff.csv` | `runs/excerpts/amakihi_top_signoff.txt` |
-| Own checks on R15 (`make own-checks`) | scan, clocks of both levels, flat timing, gate enables, idle power, SLVT and utilization pass; the Liberty check fails on the models of both levels (`liberty_model`); every bad twin rejected its damaged copy of the R15 databases (the clock twin after a fix of its SPEF damage step) | `runs/r15_top_closure.rst` |
-| `make signoff` in a clean clone with an empty `build/` (started at 3b0b8ab and moved to 8596bc9 while its top reached global route; those commits leave the earlier stages' inputs unchanged, and every top stage from global route on ran at 8596bc9) | partition SIGNOFF PASS (28 passed); both levels rebuilt to netlists identical to this run's (same checksums of `6_final.v`; the top's SPEF differs only in its date line); top sign-off SIGNOFF PASS, 29 passed. Its hand-off stopped on the top's missing views, since `make signoff` built none (fixed in 6cc94d4, after which `make top-abstract handoff` in the clone gave a manifest equal to this run's but for the GDS and SPEF files, whose headers carry the date). Its own checks had passed scan shift, the clock checks of both levels and flat timing in both modes at SS and FF when this landed, and the rest were still running | this section |
+| `signoff run signoff/mlse_chan.toml --release` | SIGNOFF PASS, 29 passed (databases of 4ba6a91, judged at 881370f; the partition's sign-off reads no timing view) | `runs/excerpts/mlse_chan_release.txt` |
+| `signoff run signoff/amakihi_top.toml --release` on R15 | SIGNOFF PASS, 30 passed (databases of 8596bc9, calibrated partition views, judged at b933ff6) | `runs/excerpts/amakihi_top_release.txt` |
+| `signoff run signoff/amakihi_top.toml --record` on R15 | SIGNOFF PASS, 29 passed; every figure in `runs/signoff.csv` unchanged from the run with the written views | `runs/excerpts/amakihi_top_signoff.txt` |
+| Own checks on R15 (`make own-checks`) | scan, clocks of both levels, flat timing, gate enables, idle power, SLVT and utilization pass (R15 record); the Liberty check passes on the calibrated views of both levels at SS and FF, at the ideal and the weak point (b933ff6); every bad twin rejected its damaged copy | `runs/r15_top_closure.rst`, `runs/r15_timing_views.rst` |
+CLEAN_ROW
 
 Closed at the top: routing, DRC, LVS, IR, setup and hold in both modes at
 every corner, flat timing, slew, clock insertion and skew, clock-pin slew,
 port-register skew, gate enables, idle power, SLVT share, utilization,
 channels, scan shift, the bench on the netlists, gate-level simulation,
-equivalence, crossings and mutants. Open: the Liberty models' optimism at
-both levels, and the FF hold margin of 0.024 ps, which is met but leaves no
-room for any change of the routed top.
+equivalence, crossings, mutants and the Liberty views. Still weak, though
+met: the FF hold margin of 0.024 ps, which leaves no room for any change of
+the routed top, and the top's flow stages reading the partition's models as
+written (Known weaknesses).
