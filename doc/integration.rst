@@ -451,7 +451,8 @@ final netlists of both levels.
 =============
 
 Both levels give SIGNOFF PASS: the partition (R08, repeated at 4ba6a91 and
-from a clean checkout at 8596bc9) and the top of R15 (flow 8596bc9). The
+from clean checkouts at 8596bc9 and b933ff6) and the top of R15 (flow
+8596bc9, rebuilt to the same netlist from a clean checkout at b933ff6). The
 open items are listed in the table below, with the figures of the last run
 that measured them. No check of the sign-off or of the project fails on
 them, so ``signoff/pending`` is empty.

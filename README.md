@@ -11,10 +11,12 @@ SRAMs, six regional clock gates and an AXI4-Lite host interface.
 ![Routed top level (R15), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
 
 Both levels give SIGNOFF PASS. The partition `mlse_chan` was recorded at
-4ba6a91 and passed again from a clean checkout at 8596bc9. The top
-`amakihi_top` of R15 (flow 8596bc9) was recorded at 0aa3d0e: routing, DRC,
-LVS, IR, setup and hold at every corner in both modes, slew, the clock
-checks and every function check pass. Hold at FF is met by 0.024 ps. The
+4ba6a91 and passed again from clean checkouts at 8596bc9 and b933ff6. The
+top `amakihi_top` of R15 (flow 8596bc9) was recorded at 0aa3d0e: routing,
+DRC, LVS, IR, setup and hold at every corner in both modes, slew, the clock
+checks and every function check pass. Hold at FF is met by 0.024 ps. A
+`make signoff` from an empty `build/` at b933ff6 rebuilt both levels to
+netlists identical to R15's and passed sign-off and every own check. The
 Liberty views of both levels are calibrated to the flat timing at their
 ports and pass the project's Liberty check, within 2.5 ps at a point that
 no calibration sees (R15, integration notes section 6). RTL freeze and
@@ -237,7 +239,8 @@ and are not yet fixed or tested.
   (setup +21.2 ps, hold +0.024 ps), since the worst paths lie in the top's
   own logic, and the flat timing across the partition pins keeps at least
   182.0 ps of setup (SS) and 20.2 ps of hold (FF).
-- `make signoff` takes about five hours from an empty `build/`, outside CI.
+- `make signoff` takes about five hours from an empty `build/` (5.0 hours
+  in a clean clone at b933ff6, beside other runs), outside CI.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
 
@@ -261,7 +264,7 @@ empty).
 | `signoff run signoff/amakihi_top.toml --release` on R15 | SIGNOFF PASS, 30 passed (databases of 8596bc9, calibrated partition views, judged at b933ff6) | `runs/excerpts/amakihi_top_release.txt` |
 | `signoff run signoff/amakihi_top.toml --record` on R15 | SIGNOFF PASS, 29 passed; every figure in `runs/signoff.csv` unchanged from the run with the written views | `runs/excerpts/amakihi_top_signoff.txt` |
 | Own checks on R15 (`make own-checks`) | scan, clocks of both levels, flat timing, gate enables, idle power, SLVT and utilization pass (R15 record); the Liberty check passes on the calibrated views of both levels at SS and FF, at the ideal and the weak point (b933ff6); every bad twin rejected its damaged copy | `runs/r15_top_closure.rst`, `runs/r15_timing_views.rst` |
-CLEAN_ROW
+| `make signoff` in a clean clone with an empty `build/` (started at 1230483; moved to f912c3c while the partition's sign-off ran and to b933ff6 while the top's first route ran, commits that leave every flow stage's inputs unchanged, and every later stage ran at them; the `make signoff-top` already running had read the partition-view recipe of f912c3c, so those views were built once by `make build/chan/views/mlse_chan_SS.lib` in the clone after the second move, and the running make found them current) | exit status 0 after 5.0 hours beside other runs. Partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed) with the figures of `runs/signoff.csv`; netlists of both levels and every Liberty view, written and calibrated, identical to this build's; hand-off manifest equal but for the GDS and SPEF files, whose headers carry the date; every own check passed (scan, clocks of both levels, flat timing, gate enables, idle power 4.31%, SLVT 0.05%, utilization 54.41%, channels, Liberty views of both levels) and every bad twin rejected its damaged input | this section |
 
 Closed at the top: routing, DRC, LVS, IR, setup and hold in both modes at
 every corner, flat timing, slew, clock insertion and skew, clock-pin slew,
