@@ -14,7 +14,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below was shown with a failing case, and the plan was
 changed before the design was written. The table gives each finding with its
 fix and the testbench run or flow run that covers it. Testbench runs are named
-by their ``+test`` argument.
+by their ``+test`` argument. DR16 is a fault of release 1.0, found after its
+sign-off and fixed in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,15 @@ by their ``+test`` argument.
      - Only accepted beats enter the valid delay, and the stop sequence waits
        for dec_valid low before closing the gates.
      - ``stopstart``: source keeps sending after the stop
+   * - DR16
+     - A cfg reset withdraws the start-time request while the request may
+       still be in the ``tb_clk`` synchronizer. A START written in the first
+       cycle after the reset raises a new request before the old
+       acknowledge arrives, completes against it and takes a time count
+       from before the START (found in release 1.0).
+     - medium
+     - No request is raised for 20 ``cfg_clk`` cycles after the internal cfg
+       reset, by which time the handshake is at rest (specification 8.5).
+       Fixed by the release 1.1 ECO.
+     - ``cfg_reset_start``: a minimum cfg reset 0 to 23 cycles into a START,
+       at every 0.4 ns ``tb_clk`` phase and at random, then a START at once

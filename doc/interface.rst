@@ -609,6 +609,11 @@ Before a START the following must hold.
 * ``EVENTS`` is cleared and ``IRQ_ENABLE`` set as wanted.
 * ``tb_rst_n`` is released, so that the start time can be sampled.
 
+A START may be written as soon as the resets are released. After a cfg reset
+its start time is sampled at the end of a quiet time, up to 24 ``cfg_clk``
+cycles after ``cfg_rst_n`` rises (specification, section 8.5), and in every
+case it is a time count taken after the START.
+
 Beats may arrive at any time. Those before the ingress opens, 27 core cycles
 after the START handshake, are refused. A STOP may follow the START at once.
 Written during the preamble, it is held to the preamble's end and no beat is

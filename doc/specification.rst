@@ -994,9 +994,11 @@ clear at ``h+5``, not through a swap request. At ``h+4`` it labels the bank
 that the clear makes active with the new ``INTERVAL`` and the previous
 ``INTERVAL_TIME``, before a strobe counted at ``h+4`` can change them, and the
 label event of the start swap itself is skipped. Its start time is sampled by
-a four-phase request to the ``tb_clk`` side, raised at ``h+4``. The value taken
+a four-phase request to the ``tb_clk`` side, raised at ``h+4``, or after a cfg
+reset not before the end of its quiet time (section 8.5). The value taken
 is ``tb_time`` as registered at a ``tb_clk`` edge 6.4 ns to 19.2 ns after the
-request, and ``INTERVAL_TIME`` shows it within 40 ns of ``h``. The START's bank
+request, and ``INTERVAL_TIME`` shows it within 40 ns of the request's edge,
+which is ``h+4`` unless the quiet time holds it. The START's bank
 takes the sample as its label time when it arrives, and until then
 ``INTERVAL_TIME`` holds the previous start time. A strobe counted before the
 sample arrives supplies ``INTERVAL_TIME`` instead, but the sample still labels
@@ -1065,7 +1067,18 @@ A cfg reset alone returns every ``cfg_clk`` register to its reset value
 progress without a response. The core is reset as by a core reset, because
 it cannot run without its enables and sequence state. The start-time request
 is withdrawn, and the ``tb_clk`` side lowers its acknowledge when it sees
-that.
+that. A request withdrawn just after it rose can still reach the ``tb_clk``
+side and be acknowledged after the reset, so no request is raised during a
+quiet time of 20 ``cfg_clk`` cycles after the internal cfg reset falls. The
+withdrawal is seen by the ``tb_clk`` side within four of its edges (25.6 ns,
+a metastable first sample included), and its acknowledge then crosses back in
+up to three ``cfg_clk`` cycles, so the handshake is at rest 31.6 ns after the
+withdrawal at the latest. The earliest new request rises 46 ns after it
+(three cycles of internal reset and 20 of quiet time), and a START in that
+time takes its sample when the quiet time ends, up to 24 ``cfg_clk`` cycles
+after ``cfg_rst_n`` rises. Release 1.0 had no quiet time, and a START
+in the first cycles after a cfg reset could complete against the withdrawn
+request's late acknowledge and take a time count from before the START.
 
 A tb reset alone clears the start-time acknowledge and starts a clear
 handshake of the strobe toggle (below), during which no strobe is captured. A
