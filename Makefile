@@ -7,16 +7,61 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 4
-BUILD   ?= build
+BUILD ?= build
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
 PYTHON_EXE       ?= python3
 
+# ----------------------------------------------------------------------------
+# Thread counts
+# ----------------------------------------------------------------------------
+
+# A routed database repeats only at the thread count that built it, so every
+# stage has a fixed count that the command line cannot change. The counts
+# are not part of the content stamps, and a stage built at another count is
+# not redone.
+override CHAN_FLOORPLAN_THREADS := 4
+override CHAN_PDN_THREADS       := 4
+override CHAN_PLACE_THREADS     := 4
+override CHAN_CTS_THREADS       := 4
+override CHAN_GROUTE_THREADS    := 4
+override CHAN_ROUTE_THREADS     := 8
+override CHAN_FINAL_THREADS     := 4
+override CHAN_ABSTRACT_THREADS  := 4
+
+override TOP_FLOORPLAN_THREADS  := 4
+override TOP_PDN_THREADS        := 4
+override TOP_PLACE_THREADS      := 4
+override TOP_CTS_THREADS        := 4
+override TOP_SHIFT_THREADS      := 4
+override TOP_GROUTE_THREADS     := 4
+override TOP_ROUTE_THREADS      := 8
+override TOP_ECO_THREADS        := 8
+override TOP_ECO_GROUTE_THREADS := 8
+override TOP_ECO_ROUTE_THREADS  := 8
+override TOP_ECO_DRIVE_THREADS  := 8
+override TOP_FINAL_THREADS      := 4
+override TOP_ABSTRACT_THREADS   := 4
+
+# The sessions of the checks and views in mk/ read THREADS, and so do the
+# floorplan check and the layout pictures.
+override THREADS := 4
+
+# ----------------------------------------------------------------------------
+# Tools and sources
+# ----------------------------------------------------------------------------
+
 YOSYS    := yosys
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TIMER    := /usr/bin/time -f '%e s elapsed, %M kB peak'
+
+# A command that runs several threads holds as many slots of the make job
+# server, so that a parallel make keeps to its core budget.
+CORES    := bash scripts/cores.sh
+OPENROAD := $(CORES) $(THREADS) openroad -no_init -threads $(THREADS) -exit
+
+# openroad THREADS: the session of a flow stage, whose slots run_stage holds
+openroad = THREADS=$(1) openroad -no_init -threads $(1) -exit
 
 RTL         := $(sort $(wildcard rtl/*.sv))
 RTL_PACKAGE := rtl/amakihi_pkg.sv
@@ -50,10 +95,11 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@:.inputs=) changed"; fi
 endef
 
-# run_stage LOG, COMMAND
+# run_stage LOG, COMMAND, THREADS: with THREADS the command holds that many
+# slots of the job server, which it waits for before the timer starts
 define run_stage
 	@echo "$(2) > $(1)"
-	@$(TIMER) -o $(1:.log=.time) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+	@$(if $(3),$(CORES) $(3) )$(TIMER) -o $(1:.log=.time) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 	@cat $(1:.log=.time)
 endef
 
@@ -98,43 +144,43 @@ $(CHAN)/2_floorplan.odb.inputs: $(CHAN)/1_synth.v flow/floorplan_chan.tcl constr
 	$(call hash_inputs)
 
 $(CHAN)/2_floorplan.odb: $(CHAN)/2_floorplan.odb.inputs
-	$(call run_stage,$(CHAN)/floorplan.log,env BUILD_DIR=$(CHAN) $(OPENROAD) flow/floorplan_chan.tcl)
+	$(call run_stage,$(CHAN)/floorplan.log,env BUILD_DIR=$(CHAN) $(call openroad,$(CHAN_FLOORPLAN_THREADS)) flow/floorplan_chan.tcl,$(CHAN_FLOORPLAN_THREADS))
 
 $(CHAN)/3_pdn.odb.inputs: $(CHAN)/2_floorplan.odb flow/pdn_chan.tcl $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/3_pdn.odb: $(CHAN)/3_pdn.odb.inputs
-	$(call run_stage,$(CHAN)/pdn.log,env BUILD_DIR=$(CHAN) $(OPENROAD) flow/pdn_chan.tcl)
+	$(call run_stage,$(CHAN)/pdn.log,env BUILD_DIR=$(CHAN) $(call openroad,$(CHAN_PDN_THREADS)) flow/pdn_chan.tcl,$(CHAN_PDN_THREADS))
 
 $(CHAN)/4_place.odb.inputs: $(CHAN)/3_pdn.odb flow/place_chan.tcl $(SCAN) constraints/mlse_chan_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/4_place.odb: $(CHAN)/4_place.odb.inputs
-	$(call run_stage,$(CHAN)/place.log,env BUILD_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/place_chan.tcl)
+	$(call run_stage,$(CHAN)/place.log,env BUILD_DIR=$(CHAN) $(call openroad,$(CHAN_PLACE_THREADS)) flow/place_chan.tcl,$(CHAN_PLACE_THREADS))
 
 $(CHAN)/5_cts.odb.inputs: $(CHAN)/4_place.odb flow/cts_chan.tcl flow/clock.tcl $(SCAN) constraints/mlse_chan_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/5_cts.odb: $(CHAN)/5_cts.odb.inputs
-	$(call run_stage,$(CHAN)/cts.log,env BUILD_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/cts_chan.tcl)
+	$(call run_stage,$(CHAN)/cts.log,env BUILD_DIR=$(CHAN) $(call openroad,$(CHAN_CTS_THREADS)) flow/cts_chan.tcl,$(CHAN_CTS_THREADS))
 
 $(CHAN)/5_groute.odb.inputs: $(CHAN)/5_cts.odb flow/groute_chan.tcl constraints/mlse_chan_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/5_groute.odb: $(CHAN)/5_groute.odb.inputs
-	$(call run_stage,$(CHAN)/groute.log,env BUILD_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/groute_chan.tcl)
+	$(call run_stage,$(CHAN)/groute.log,env BUILD_DIR=$(CHAN) $(call openroad,$(CHAN_GROUTE_THREADS)) flow/groute_chan.tcl,$(CHAN_GROUTE_THREADS))
 
 $(CHAN)/6_final.odb.inputs: $(CHAN)/5_groute.odb flow/route.tcl $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/6_final.odb: $(CHAN)/6_final.odb.inputs
-	$(call run_stage,$(CHAN)/route.log,env BUILD_DIR=$(CHAN) TOP_LAYER=M6 THREADS=$(THREADS) $(OPENROAD) flow/route.tcl)
+	$(call run_stage,$(CHAN)/route.log,env BUILD_DIR=$(CHAN) TOP_LAYER=M6 $(call openroad,$(CHAN_ROUTE_THREADS)) flow/route.tcl,$(CHAN_ROUTE_THREADS))
 
 $(CHAN)/6_final.v.inputs: $(CHAN)/6_final.odb flow/final.tcl $(CHAN_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/6_final.v $(CHAN)/6_final.spef $(CHAN)/6_final.def &: $(CHAN)/6_final.v.inputs
-	$(call run_stage,$(CHAN)/final.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan THREADS=$(THREADS) $(OPENROAD) flow/final.tcl)
+	$(call run_stage,$(CHAN)/final.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan $(call openroad,$(CHAN_FINAL_THREADS)) flow/final.tcl,$(CHAN_FINAL_THREADS))
 
 $(CHAN)/6_final.gds: $(CHAN)/6_final.def
 	$(call stream_gds,$(CHAN),mlse_chan,)
@@ -143,9 +189,9 @@ $(CHAN)/mlse_chan.lef.inputs: $(CHAN)/6_final.v $(CHAN)/6_final.spef flow/abstra
 	$(call hash_inputs)
 
 $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt &: $(CHAN)/mlse_chan.lef.inputs
-	$(call run_stage,$(CHAN)/abstract_SS.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=SS $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,$(CHAN)/abstract_TT.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=TT $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,$(CHAN)/abstract_FF.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=FF $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,$(CHAN)/abstract_SS.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=SS $(call openroad,$(CHAN_ABSTRACT_THREADS)) flow/abstract.tcl,$(CHAN_ABSTRACT_THREADS))
+	$(call run_stage,$(CHAN)/abstract_TT.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=TT $(call openroad,$(CHAN_ABSTRACT_THREADS)) flow/abstract.tcl,$(CHAN_ABSTRACT_THREADS))
+	$(call run_stage,$(CHAN)/abstract_FF.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan CORNER=FF $(call openroad,$(CHAN_ABSTRACT_THREADS)) flow/abstract.tcl,$(CHAN_ABSTRACT_THREADS))
 
 chan-check: $(CHAN)/4_place.odb
 	env BUILD_DIR=$(CHAN) LEVEL=chan $(OPENROAD) flow/check_floorplan.tcl
@@ -180,68 +226,68 @@ $(TOP)/2_floorplan.odb.inputs: $(TOP)/1_synth.v $(TOP_VIEWS) flow/floorplan_top.
 	$(call hash_inputs)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.odb.inputs
-	$(call run_stage,$(TOP)/floorplan.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(OPENROAD) flow/floorplan_top.tcl)
+	$(call run_stage,$(TOP)/floorplan.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_FLOORPLAN_THREADS)) flow/floorplan_top.tcl,$(TOP_FLOORPLAN_THREADS))
 
 $(TOP)/3_pdn.odb.inputs: $(TOP)/2_floorplan.odb flow/pdn_top.tcl $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.odb.inputs
-	$(call run_stage,$(TOP)/pdn.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(OPENROAD) flow/pdn_top.tcl)
+	$(call run_stage,$(TOP)/pdn.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_PDN_THREADS)) flow/pdn_top.tcl,$(TOP_PDN_THREADS))
 
 $(TOP)/4_place.odb.inputs: $(TOP)/3_pdn.odb $(TOP_VIEWS) flow/place_top.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.odb.inputs
-	$(call run_stage,$(TOP)/place.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/place_top.tcl)
+	$(call run_stage,$(TOP)/place.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_PLACE_THREADS)) flow/place_top.tcl,$(TOP_PLACE_THREADS))
 
 $(TOP)/5_cts.odb.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt flow/cts_top.tcl flow/clock.tcl flow/distribution.tcl flow/scan_order.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.odb.inputs
-	$(call run_stage,$(TOP)/cts.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/cts_top.tcl)
+	$(call run_stage,$(TOP)/cts.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_CTS_THREADS)) flow/cts_top.tcl,$(TOP_CTS_THREADS))
 
 $(TOP)/5_shift.odb.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) flow/hold_shift_top.tcl constraints/amakihi_top_shift.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_shift.odb: $(TOP)/5_shift.odb.inputs
-	$(call run_stage,$(TOP)/shift.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/hold_shift_top.tcl)
+	$(call run_stage,$(TOP)/shift.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_SHIFT_THREADS)) flow/hold_shift_top.tcl,$(TOP_SHIFT_THREADS))
 
 $(TOP)/5_groute.odb.inputs: $(TOP)/5_shift.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/groute_top.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_groute.odb: $(TOP)/5_groute.odb.inputs
-	$(call run_stage,$(TOP)/groute.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(THREADS) $(OPENROAD) flow/groute_top.tcl)
+	$(call run_stage,$(TOP)/groute.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_GROUTE_THREADS)) flow/groute_top.tcl,$(TOP_GROUTE_THREADS))
 
 $(TOP)/5_route.odb.inputs: $(TOP)/5_groute.odb flow/route.tcl $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.odb.inputs
-	$(call run_stage,$(TOP)/route.log,env BUILD_DIR=$(TOP) TOP_LAYER=M7 ROUTE_ONLY=1 THREADS=$(THREADS) $(OPENROAD) flow/route.tcl)
+	$(call run_stage,$(TOP)/route.log,env BUILD_DIR=$(TOP) TOP_LAYER=M7 ROUTE_ONLY=1 $(call openroad,$(TOP_ROUTE_THREADS)) flow/route.tcl,$(TOP_ROUTE_THREADS))
 
-# The repair on the routed database and its second route run at a fixed
-# thread count, so that they repeat exactly, and each fails when it runs
-# past its time bound.
-ECO_THREADS := 8
+# The repair on the routed database and its second route each fail when
+# they run past their time bound.
 ECO_SECONDS := 5400
-ECO_RUN = env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(ECO_THREADS) timeout $(ECO_SECONDS) openroad -no_init -threads $(ECO_THREADS) -exit
+
+# eco_run THREADS
+eco_run = env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(1) timeout $(ECO_SECONDS) openroad -no_init -threads $(1) -exit
 
 $(TOP)/6_eco.odb.inputs: $(TOP)/5_route.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt flow/eco.tcl flow/clock.tcl flow/distribution.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_eco.odb: $(TOP)/6_eco.odb.inputs
-	$(call run_stage,$(TOP)/eco.log,$(ECO_RUN) flow/eco.tcl)
+	$(call run_stage,$(TOP)/eco.log,$(call eco_run,$(TOP_ECO_THREADS)) flow/eco.tcl,$(TOP_ECO_THREADS))
 
 $(TOP)/6_eco_groute.odb.inputs: $(TOP)/6_eco.odb $(TOP_VIEWS) flow/eco_groute.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_eco_groute.odb: $(TOP)/6_eco_groute.odb.inputs
-	$(call run_stage,$(TOP)/eco_groute.log,$(ECO_RUN) flow/eco_groute.tcl)
+	$(call run_stage,$(TOP)/eco_groute.log,$(call eco_run,$(TOP_ECO_GROUTE_THREADS)) flow/eco_groute.tcl,$(TOP_ECO_GROUTE_THREADS))
 
 $(TOP)/6_eco_route.odb.inputs: $(TOP)/6_eco_groute.odb $(TOP_VIEWS) flow/eco_route.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_eco_route.odb: $(TOP)/6_eco_route.odb.inputs
-	$(call run_stage,$(TOP)/eco_route.log,$(ECO_RUN) flow/eco_route.tcl)
+	$(call run_stage,$(TOP)/eco_route.log,$(call eco_run,$(TOP_ECO_ROUTE_THREADS)) flow/eco_route.tcl,$(TOP_ECO_ROUTE_THREADS))
 
 # Last slew repair on the second route's wires, by threshold voltage alone
 $(TOP)/6_eco.spef: $(TOP)/6_eco_route.odb
@@ -250,13 +296,13 @@ $(TOP)/6_final.odb.inputs: $(TOP)/6_eco_route.odb $(TOP)/6_eco.spef $(TOP_VIEWS)
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs
-	$(call run_stage,$(TOP)/eco_drive.log,$(ECO_RUN) flow/eco_drive.tcl)
+	$(call run_stage,$(TOP)/eco_drive.log,$(call eco_run,$(TOP_ECO_DRIVE_THREADS)) flow/eco_drive.tcl,$(TOP_ECO_DRIVE_THREADS))
 
 $(TOP)/6_final.v.inputs: $(TOP)/6_final.odb $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.def &: $(TOP)/6_final.v.inputs
-	$(call run_stage,$(TOP)/final.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top THREADS=$(THREADS) $(OPENROAD) flow/final.tcl)
+	$(call run_stage,$(TOP)/final.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top $(call openroad,$(TOP_FINAL_THREADS)) flow/final.tcl,$(TOP_FINAL_THREADS))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(CHAN)/6_final.gds $(CHAN)/mlse_chan.lef
 	$(call stream_gds,$(TOP),amakihi_top,$(CHAN)/mlse_chan.lef $(CHAN)/6_final.gds)
@@ -267,9 +313,9 @@ $(TOP)/amakihi_top.lef.inputs: $(TOP)/6_final.v $(TOP)/6_final.spef $(CHAN)/view
 	$(call hash_inputs)
 
 $(TOP)/amakihi_top.lef $(TOP)/amakihi_top_SS.lib $(TOP)/amakihi_top_TT.lib $(TOP)/amakihi_top_FF.lib &: $(TOP)/amakihi_top.lef.inputs
-	$(call run_stage,$(TOP)/abstract_SS.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN)/views DESIGN=amakihi_top CORNER=SS $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,$(TOP)/abstract_TT.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN)/views DESIGN=amakihi_top CORNER=TT $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,$(TOP)/abstract_FF.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN)/views DESIGN=amakihi_top CORNER=FF $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,$(TOP)/abstract_SS.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN)/views DESIGN=amakihi_top CORNER=SS $(call openroad,$(TOP_ABSTRACT_THREADS)) flow/abstract.tcl,$(TOP_ABSTRACT_THREADS))
+	$(call run_stage,$(TOP)/abstract_TT.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN)/views DESIGN=amakihi_top CORNER=TT $(call openroad,$(TOP_ABSTRACT_THREADS)) flow/abstract.tcl,$(TOP_ABSTRACT_THREADS))
+	$(call run_stage,$(TOP)/abstract_FF.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN)/views DESIGN=amakihi_top CORNER=FF $(call openroad,$(TOP_ABSTRACT_THREADS)) flow/abstract.tcl,$(TOP_ABSTRACT_THREADS))
 
 top-check: $(TOP)/4_place.odb
 	env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) LEVEL=top $(OPENROAD) flow/check_floorplan.tcl
@@ -319,53 +365,126 @@ clean-top:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from the sources to GDS, the sign-off command on each, and the
-# project's own checks. A failing check does not stop the others, and the
-# target fails at the end if any did.
-OWN_CHECKS := check-scan check-clocks-chan check-clocks check-flat gate-enables check-power check-vt check-utilization check-liberty \
-              check-scan-bad check-clocks-bad check-flat-bad gate-enables-bad check-power-bad check-vt-bad check-utilization-bad \
-              check-liberty-bad
+# Every level from the sources to GDS, the sign-off command on each, the
+# top's views, the hand-off and the project's own checks run as one graph,
+# with a job slot for each core of the machine. The graph runs with
+# --keep-going, so a failing target stops only the targets that need it,
+# and make signoff fails at the end if any target failed.
+CORE_BUDGET := 15
 
-.PHONY: signoff signoff-chan signoff-top own-checks
+# The partition's sign-off runs beside the top's flow, whose stages take up
+# to eight cores.
+CHAN_SIGNOFF_CORES := 6
+TOP_SIGNOFF_CORES  := 8
+
+OWN_CHECKS := check-scan-chan check-scan-top check-clocks-chan check-clocks check-flat gate-enables check-power check-vt \
+              check-utilization check-liberty-chan check-liberty-top \
+              check-scan-bad check-clocks-bad check-flat-bad gate-enables-bad check-power-bad check-vt-bad \
+              check-utilization-bad check-liberty-bad
+
+GRAPH_FLAGS := --keep-going --jobs=$(CORE_BUDGET) --jobserver-style=fifo --output-sync=target --no-print-directory
+
+.PHONY: signoff signoff-graph signoff-chan signoff-top own-checks own-checks-graph
 
 signoff:
-	@failed=0; \
-	for target in signoff-chan signoff-top top-abstract handoff own-checks; do \
-	  $(MAKE) $$target || failed=1; \
-	done; \
-	exit $$failed
+	$(MAKE) $(GRAPH_FLAGS) signoff-graph
+
+# Release 1.0 is signed off and checked as built, and release 1.1 is its
+# ECO (mk/eco.mk), signed off and checked on its own and handed off.
+signoff-graph: signoff-chan signoff-top top-abstract $(OWN_CHECKS) signoff-eco eco-checks eco-bad handoff
 
 signoff-chan: $(CHAN)/6_final.gds $(CHAN)/6_final.v $(CHAN)/mlse_chan.lef
-	signoff run signoff/mlse_chan.toml
+	$(CORES) $(CHAN_SIGNOFF_CORES) signoff run signoff/mlse_chan.toml -j $(CHAN_SIGNOFF_CORES)
 
 signoff-top: $(TOP)/6_final.gds $(TOP)/6_final.v $(CHAN)/views/mlse_chan_SS.lib
-	signoff run signoff/amakihi_top.toml
+	$(CORES) $(TOP_SIGNOFF_CORES) signoff run signoff/amakihi_top.toml -j $(TOP_SIGNOFF_CORES)
 
 own-checks:
-	@failed=0; \
-	for target in $(OWN_CHECKS); do \
-	  echo "==== $$target"; \
-	  $(MAKE) $$target || { failed=1; echo "==== $$target FAILED"; }; \
-	done; \
-	exit $$failed
+	$(MAKE) $(GRAPH_FLAGS) own-checks-graph
+
+own-checks-graph: $(OWN_CHECKS)
 
 # Shift through every chain of both levels, and once through a partition
 # netlist with one flop skipped, which must fail.
-.PHONY: check-scan check-scan-bad
+.PHONY: check-scan check-scan-chan check-scan-top check-scan-bad
 
-check-scan:
-	bash scripts/scan_shift.sh chan --build $(BUILD)
-	bash scripts/scan_shift.sh top --build $(BUILD)
+# scan_shift.sh compiles each bench with verilator -j 4.
+SCAN_SHIFT_CORES := 4
+
+check-scan: check-scan-chan check-scan-top
+
+check-scan-chan:
+	$(CORES) $(SCAN_SHIFT_CORES) bash scripts/scan_shift.sh chan --build $(BUILD)
+
+check-scan-top:
+	$(CORES) $(SCAN_SHIFT_CORES) bash scripts/scan_shift.sh top --build $(BUILD)
 
 check-scan-bad:
 	@mkdir -p $(BUILD)/checks
-	@if bash scripts/scan_shift.sh chan --build $(BUILD) --damage skip > $(BUILD)/checks/scan_skip.log 2>&1; then \
+	@if $(CORES) $(SCAN_SHIFT_CORES) bash scripts/scan_shift.sh chan --build $(BUILD) --damage skip > $(BUILD)/checks/scan_skip.log 2>&1; then \
 	  echo "the scan shift simulation passed a chain with a skipped flop"; exit 1; \
 	else \
 	  grep -E 'FAIL' $(BUILD)/checks/scan_skip.log | head -3; echo "the scan shift simulation rejected the damaged chain"; \
 	fi
 
 -include $(sort $(wildcard mk/*.mk))
+
+# ----------------------------------------------------------------------------
+# Checks and views of mk/ in a parallel make
+# ----------------------------------------------------------------------------
+
+# Each session holds a slot for every thread. The Liberty sessions run
+# several at once in one recipe, so none of them gives back the recipe's own
+# slot.
+override CLOCK_STA      := $(CORES) $(THREADS) $(CLOCK_STA)
+override CHECK_OPENROAD := $(CORES) $(THREADS) $(CHECK_OPENROAD)
+override CHECK_STA      := $(CORES) $(THREADS) $(CHECK_STA)
+override LIBERTY_STA    := $(CORES) --parallel $(THREADS) $(LIBERTY_STA)
+
+# The idle power simulation is compiled by verilator -j $(THREADS) in a
+# recipe of checks_power.mk, which the wrapper takes whole.
+$(POWER_SIM)/obj_dir/power_sim: private .SHELLFLAGS := scripts/cores.sh $(THREADS) /bin/bash -o pipefail -c
+
+# Before routing, the trial views of both levels are written through one
+# script file ($(POWER)/trial_views.tcl), so they are made one at a time.
+ifneq ($(CHECK_STAGE),6_final)
+$(POWER)/top.v: | $(POWER)/chan.v
+endif
+
+# ----------------------------------------------------------------------------
+# Flow inputs of the checks and the hand-off
+# ----------------------------------------------------------------------------
+
+# In make signoff and make own-checks, the checks and the hand-off name the
+# flow outputs that they read, so that make orders them after the flow and
+# remakes a stale output before any check reads it. A check run alone reads
+# the build as it is.
+ifneq ($(filter signoff-graph own-checks-graph,$(MAKECMDGOALS)),)
+
+CHAN_ROUTED := $(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF)
+TOP_ROUTED  := $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF)
+
+check-scan-chan check-scan-bad:                                $(CHAN)/6_final.v
+check-scan-top:                                                $(CHAN)/6_final.v $(TOP)/6_final.v
+check-clocks-chan:                                             $(CHAN_ROUTED)
+check-clocks check-flat check-clocks-bad check-flat-bad:       $(CHAN_ROUTED) $(TOP_ROUTED)
+gate-enables gate-enables-bad:                                 $(TOP_ROUTED) $(CHAN)/mlse_chan_SS.lib
+check-vt check-vt-bad check-utilization check-utilization-bad: $(CHECK_CHAN_DB) $(CHECK_TOP_DB)
+check-liberty-chan check-liberty-bad:                          $(CHAN_ROUTED) $(CHAN)/views/mlse_chan_SS.lib
+check-liberty-top:                                             $(CHAN_ROUTED) $(TOP_ROUTED) $(TOP)/views/amakihi_top_SS.lib
+
+ifeq ($(CHECK_STAGE),6_final)
+$(POWER)/chan.v:    $(CHAN)/6_final.v
+$(POWER)/top.v:     $(TOP)/6_final.v
+$(POWER)/chan.spef: $(CHAN)/6_final.spef
+$(POWER)/top.spef:  $(TOP)/6_final.spef
+endif
+
+# The latency files and scan chain reports have no rule of their own and
+# come with the views and the placement.
+handoff: $(CHAN)/6_final.gds $(CHAN)/6_final.v $(CHAN)/mlse_chan.lef $(CHAN)/views/mlse_chan_SS.lib
+
+endif
 
 # ----------------------------------------------------------------------------
 # Continuous integration

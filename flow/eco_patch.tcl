@@ -39,6 +39,7 @@ proc net_pins {net} {
 }
 
 set cells_before [cell_state]
+
 set nets_before {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -57,7 +58,7 @@ proc sweep_dead {nets} {
   set removed {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
     if {[llength [$net getBTerms]]} continue
     set driver ""
     set loads 0
@@ -74,7 +75,7 @@ proc sweep_dead {nets} {
       continue
     }
     set master [$driver getMaster]
-    if {[$master isBlock] || [$master isSequential] || [regexp {^(DFF|SDF|ICG|TIE)} [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|TIE|fake)} [$master getName]]} continue
     set inputs {}
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -221,10 +222,9 @@ puts "Scan chain: [llength $new_flops] flops between $anchor_name and [$successo
 # ----------------------------------------------------------------------------
 
 # Each new cell starts at the mean of the cells that it connects to, with
-# new neighbours taken at their own current estimate, and legalization then
-# moves only the new cells into free sites. Fill is taken out first and put
-# back after.
-remove_fillers
+# new neighbours taken at their own current estimate. Fill is taken out
+# only around those places, and legalization then moves only the new cells
+# into the sites that it freed.
 set core [$block getCoreArea]
 foreach inst $new_cells {
   $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -264,6 +264,27 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
+set fill_window_x [ord::microns_to_dbu 4.0]
+set fill_window_y [ord::microns_to_dbu 1.1]
+set windows [lmap inst $new_cells {
+  lassign [$inst getLocation] x y
+  list [expr {$x - $fill_window_x}] [expr {$y - $fill_window_y}] [expr {$x + $fill_window_x}] [expr {$y + $fill_window_y}]
+}]
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr removed_fill
+      break
+    }
+  }
+}
+puts "Removed $removed_fill fill cells around the new cells"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -278,7 +299,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-filler_placement [concat $fill_cells [string map {_L _SL} $fill_cells]]
+filler_placement -prefix ECO_FILL_ [concat $fill_cells [string map {_L _SL} $fill_cells]]
 connect_supplies
 check_placement -verbose
 require_supply_connections
@@ -299,8 +320,8 @@ if {[llength $moved]} {
   error "[llength $moved] start cells moved, such as [lindex $moved 0]"
 }
 
-# Nets whose pins changed lose their wires: new nets, nets that gained or
-# lost a pin, and the nets of removed gates, which are gone.
+# Nets whose pins changed lose their wires and guides: new nets, and nets
+# that gained or lost a pin. The nets of removed gates are gone.
 set changed_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -313,6 +334,10 @@ set lines {}
 foreach name $changed_nets {
   set net [$block findNet $name]
   lappend lines "$name [$net getSigType] [llength [$net getITerms]]"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
 }
 write_file $out_dir/eco_nets.txt "[join $lines \n]\n"
 set lines {}

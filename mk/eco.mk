@@ -10,12 +10,12 @@
 ECO_DIR   := $(BUILD)/eco
 ECO_SRC   := $(ECO_DIR)/src
 ECO_TOP   := $(ECO_DIR)/top
-ECO_CHAN  := $(ECO_DIR)/chan
+ECO_VIEWS := $(ECO_DIR)/chan_views
 ECO_PATCH := eco/release_1.1.patch
 
 override ECO_PATCH_THREADS := 8
 ECO_PATCH_SECONDS := 3600
-ECO_PATCH_RUN = env BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) THREADS=$(ECO_PATCH_THREADS) \
+ECO_PATCH_RUN = env BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_VIEWS) THREADS=$(ECO_PATCH_THREADS) \
                 timeout $(ECO_PATCH_SECONDS) openroad -no_init -threads $(ECO_PATCH_THREADS) -exit
 
 ECO_LEF := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -67,37 +67,96 @@ $(ECO_DIR)/patch.tcl $(ECO_DIR)/cone.rpt &: $(ECO_DIR)/patch.tcl.inputs
 	$(PYTHON_EXE) scripts/eco_cone.py --old $(TOP)/1_synth.v --new $(ECO_DIR)/1_synth.v \
 	  --registers eco/registers.txt --lef $(ECO_LEF) --out $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/cone.rpt
 
-# Every session of the ECO reads the partition's calibrated views.
-ECO_CHAN_FILES := mlse_chan.lef 6_final.v 6_final.spef 6_final.gds scan_chains.rpt mlse_chan_latency_SS.txt
-
-$(ECO_CHAN)/linked: $(addprefix $(CHAN)/,$(ECO_CHAN_FILES)) $(foreach corner,SS TT FF,$(CHAN)/views/mlse_chan_$(corner).lib)
-	@mkdir -p $(ECO_CHAN)
-	for file in $(ECO_CHAN_FILES); do ln -sfn $(abspath $(CHAN))/$$file $(ECO_CHAN)/$$file; done
-	for corner in SS TT FF; do ln -sfn $(abspath $(CHAN))/views/mlse_chan_$$corner.lib $(ECO_CHAN)/mlse_chan_$$corner.lib; done
+# Every session of the ECO reads the partition's calibrated views, and the
+# checks, views and hand-off of the ECO see the partition through a link.
+$(ECO_VIEWS)/linked: $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_latency_SS.txt \
+    $(foreach corner,SS TT FF,$(CHAN)/views/mlse_chan_$(corner).lib)
+	@mkdir -p $(ECO_VIEWS)
+	ln -sfn $(abspath $(CHAN))/mlse_chan.lef $(ECO_VIEWS)/mlse_chan.lef
+	ln -sfn $(abspath $(CHAN))/mlse_chan_latency_SS.txt $(ECO_VIEWS)/mlse_chan_latency_SS.txt
+	for corner in SS TT FF; do ln -sfn $(abspath $(CHAN))/views/mlse_chan_$$corner.lib $(ECO_VIEWS)/mlse_chan_$$corner.lib; done
+	ln -sfn ../chan $(ECO_DIR)/chan
 	touch $@
 
-$(ECO_TOP)/7_patch.odb.inputs: $(TOP)/6_final.odb $(ECO_DIR)/patch.tcl $(ECO_CHAN)/linked flow/eco_patch.tcl $(SCAN) $(COMMON) FORCE
+$(ECO_TOP)/7_patch.odb.inputs: $(TOP)/6_final.odb $(ECO_DIR)/patch.tcl $(ECO_VIEWS)/linked flow/eco_patch.tcl $(SCAN) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(ECO_TOP)/7_patch.odb: $(ECO_TOP)/7_patch.odb.inputs
 	$(call run_stage,$(ECO_TOP)/patch.log,env START_DB=$(TOP)/6_final.odb PATCH=$(ECO_DIR)/patch.tcl \
-	  $(ECO_PATCH_RUN) flow/eco_patch.tcl)
+	  $(ECO_PATCH_RUN) flow/eco_patch.tcl,$(ECO_PATCH_THREADS))
 
 $(ECO_TOP)/6_final.odb.inputs: $(ECO_TOP)/7_patch.odb flow/eco_patch_route.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.odb.inputs
-	$(call run_stage,$(ECO_TOP)/patch_route.log,$(ECO_PATCH_RUN) flow/eco_patch_route.tcl)
+	$(call run_stage,$(ECO_TOP)/patch_route.log,$(ECO_PATCH_RUN) flow/eco_patch_route.tcl,$(ECO_PATCH_THREADS))
 
 $(ECO_TOP)/6_final.v.inputs: $(ECO_TOP)/6_final.odb flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_TOP)/6_final.def &: $(ECO_TOP)/6_final.v.inputs
-	$(call run_stage,$(ECO_TOP)/final.log,env BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_CHAN) DESIGN=amakihi_top \
-	  THREADS=$(ECO_PATCH_THREADS) $(OPENROAD) flow/final.tcl)
+	$(call run_stage,$(ECO_TOP)/final.log,env BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_VIEWS) DESIGN=amakihi_top \
+	  $(call openroad,$(ECO_PATCH_THREADS)) flow/final.tcl,$(ECO_PATCH_THREADS))
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(CHAN)/6_final.gds $(CHAN)/mlse_chan.lef
 	$(call stream_gds,$(ECO_TOP),amakihi_top,$(CHAN)/mlse_chan.lef $(CHAN)/6_final.gds)
+
+# ----------------------------------------------------------------------------
+# Views, hand-off, checks and sign-off of the ECO
+# ----------------------------------------------------------------------------
+
+ECO_ABSTRACT := env BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_VIEWS) DESIGN=amakihi_top
+
+# As for the released top: one session a corner, on the partition's
+# calibrated views, then the calibration of flow/abstract.tcl's models.
+$(ECO_TOP)/amakihi_top.lef.inputs: $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_VIEWS)/linked flow/abstract.tcl \
+    constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(ECO_TOP)/amakihi_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/amakihi_top_$(corner).lib) &: $(ECO_TOP)/amakihi_top.lef.inputs
+	$(call run_stage,$(ECO_TOP)/abstract_SS.log,$(ECO_ABSTRACT) CORNER=SS $(call openroad,4) flow/abstract.tcl,4)
+	$(call run_stage,$(ECO_TOP)/abstract_TT.log,$(ECO_ABSTRACT) CORNER=TT $(call openroad,4) flow/abstract.tcl,4)
+	$(call run_stage,$(ECO_TOP)/abstract_FF.log,$(ECO_ABSTRACT) CORNER=FF $(call openroad,4) flow/abstract.tcl,4)
+
+$(ECO_TOP)/views/amakihi_top.inputs: $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/amakihi_top_$(corner).lib) \
+    $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef constraints/amakihi_top_func.sdc $(CALIBRATION_SCRIPTS) FORCE
+	$(call hash_inputs)
+
+$(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/views/amakihi_top_$(corner).lib): private BUILD := $(ECO_DIR)
+$(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/views/amakihi_top_$(corner).lib) &: $(ECO_TOP)/views/amakihi_top.inputs
+	$(call calibrated_views,top,amakihi_top)
+
+.PHONY: eco-abstract eco-checks signoff-eco eco
+
+eco-abstract: $(ECO_TOP)/amakihi_top.lef $(ECO_TOP)/views/amakihi_top_SS.lib
+
+# The hand-off, the checks and the sign-off read the ECO's folder as the
+# build, with the partition linked into it. None of them runs a flow stage.
+ECO_AS_BUILD := BUILD=$(ECO_DIR) CHECK_REPORTS=$(ECO_DIR)/checks CLOCK_REPORTS=$(ECO_DIR)/checks \
+                LIBERTY_REPORTS=$(ECO_DIR)/checks/liberty
+
+# The hand-off is that of release 1.1: the partition as released and the
+# top with the ECO.
+.PHONY: handoff
+
+handoff: eco-abstract $(ECO_TOP)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO_AS_BUILD) HANDOFF=$(abspath $(BUILD))/handoff handoff-views
+
+ECO_CHECKS := check-scan-top check-clocks-chan check-clocks check-flat gate-enables check-power check-vt check-utilization \
+              check-liberty-top
+
+eco-checks: eco-abstract $(ECO_TOP)/6_final.gds
+	@failed=0; \
+	for target in $(ECO_CHECKS); do \
+	  echo "==== $$target on the ECO"; \
+	  $(MAKE) --no-print-directory $(ECO_AS_BUILD) $$target || { failed=1; echo "==== $$target FAILED"; }; \
+	done; \
+	exit $$failed
+
+signoff-eco: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.v $(ECO_DIR)/design.json
+	$(CORES) $(TOP_SIGNOFF_CORES) signoff run signoff/amakihi_top_eco.toml -j $(TOP_SIGNOFF_CORES) --out $(ECO_DIR)/signoff
+
+eco: signoff-eco handoff eco-checks eco-bad
 
 # ----------------------------------------------------------------------------
 # Cone extraction on a bad register list

@@ -90,9 +90,11 @@ define handoff_level
 	  || { echo "FAIL handoff: no supply pin in $(BUILD)/$(1)/$(2).lef"; exit 1; }
 endef
 
-.PHONY: handoff
+# handoff-views copies the levels of $(BUILD) as they are. make handoff
+# (mk/eco.mk) runs it on the release 1.1 top.
+.PHONY: handoff-views
 
-handoff:
+handoff-views:
 	@missing=0; \
 	for file in $(HANDOFF_SOURCES); do \
 	  if [ ! -s $$file ]; then echo "FAIL handoff: missing $$file"; missing=1; fi; \
