@@ -105,7 +105,9 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(CHAN)/6_final.gds $(CHAN)/mlse_
 # Views, hand-off, checks and sign-off of the ECO
 # ----------------------------------------------------------------------------
 
-ECO_ABSTRACT := env BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_VIEWS) DESIGN=amakihi_top
+ECO_ABSTRACT    := env BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_VIEWS) DESIGN=amakihi_top
+ECO_CORNERS     := SS TT FF
+ECO_CALIBRATION := scripts/liberty_check.tcl scripts/liberty_check.py scripts/calibrate_liberty.py flow/common.tcl
 
 # As for the released top: one session a corner, on the partition's
 # calibrated views, then the calibration of flow/abstract.tcl's models.
@@ -113,17 +115,17 @@ $(ECO_TOP)/amakihi_top.lef.inputs: $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef 
     constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
-$(ECO_TOP)/amakihi_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/amakihi_top_$(corner).lib) &: $(ECO_TOP)/amakihi_top.lef.inputs
+$(ECO_TOP)/amakihi_top.lef $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/amakihi_top_$(corner).lib) &: $(ECO_TOP)/amakihi_top.lef.inputs
 	$(call run_stage,$(ECO_TOP)/abstract_SS.log,$(ECO_ABSTRACT) CORNER=SS $(call openroad,4) flow/abstract.tcl,4)
 	$(call run_stage,$(ECO_TOP)/abstract_TT.log,$(ECO_ABSTRACT) CORNER=TT $(call openroad,4) flow/abstract.tcl,4)
 	$(call run_stage,$(ECO_TOP)/abstract_FF.log,$(ECO_ABSTRACT) CORNER=FF $(call openroad,4) flow/abstract.tcl,4)
 
-$(ECO_TOP)/views/amakihi_top.inputs: $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/amakihi_top_$(corner).lib) \
-    $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef constraints/amakihi_top_func.sdc $(CALIBRATION_SCRIPTS) FORCE
+$(ECO_TOP)/views/amakihi_top.inputs: $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/amakihi_top_$(corner).lib) \
+    $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef constraints/amakihi_top_func.sdc $(ECO_CALIBRATION) FORCE
 	$(call hash_inputs)
 
-$(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/views/amakihi_top_$(corner).lib): private BUILD := $(ECO_DIR)
-$(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/views/amakihi_top_$(corner).lib) &: $(ECO_TOP)/views/amakihi_top.inputs
+$(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/views/amakihi_top_$(corner).lib): private BUILD := $(ECO_DIR)
+$(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/views/amakihi_top_$(corner).lib) &: $(ECO_TOP)/views/amakihi_top.inputs
 	$(call calibrated_views,top,amakihi_top)
 
 .PHONY: eco-abstract eco-checks signoff-eco eco
@@ -143,7 +145,7 @@ handoff: eco-abstract $(ECO_TOP)/6_final.gds
 	$(MAKE) --no-print-directory $(ECO_AS_BUILD) HANDOFF=$(abspath $(BUILD))/handoff handoff-views
 
 ECO_CHECKS := check-scan-top check-clocks-chan check-clocks check-flat gate-enables check-power check-vt check-utilization \
-              check-liberty-top
+              check-liberty-top check-handoff-sdc
 
 eco-checks: eco-abstract $(ECO_TOP)/6_final.gds
 	@failed=0; \
@@ -172,3 +174,16 @@ eco-bad: $(ECO_DIR)/1_synth.v $(TOP)/1_synth.v
 	  echo "FAIL eco-bad: the cone extraction took a list without the new registers"; exit 1; \
 	fi
 	@grep FAIL $(ECO_DIR)/bad/cone.log; echo "PASS eco-bad: the incomplete register list was refused"
+
+# ----------------------------------------------------------------------------
+# Picture of the changed area
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_TOP)/6_final.gds
+	env DB=$(ECO_TOP)/6_final.odb OUT=$(ECO_TOP)/6_final.boxes $(call openroad,1) scripts/dump_placement.tcl \
+	  > $(ECO_TOP)/picture.log 2>&1
+	klayout -zz -r scripts/eco_picture.py -rd gds=$(ECO_TOP)/6_final.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+	  -rd boxes=$(ECO_TOP)/6_final.boxes -rd cells=$(ECO_TOP)/eco_cells.txt -rd out=runs/eco_release_1.1.png \
+	  -rd width=1000 -rd height=800

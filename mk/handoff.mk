@@ -13,6 +13,7 @@ PYTHON_EXE ?= python3
 
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC_DIR ?= $(BUILD)/handoff_sdc
 
 CHAN_FINAL_NETLIST ?= $(BUILD)/chan/6_final.v
 CHAN_FINAL_SPEF    ?= $(BUILD)/chan/6_final.spef
@@ -35,7 +36,7 @@ handoff_sources = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(2).lef \
                   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(2)_$(corner).lib) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_latency_$(corner).txt) \
                   $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
-                  constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(BUILD)/$(1)/scan_chains.rpt
+                  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_DIR)/$(2)_$(mode)_$(corner).sdc)) $(BUILD)/$(1)/scan_chains.rpt
 
 HANDOFF_SOURCES := $(call handoff_sources,chan,mlse_chan) $(call handoff_sources,top,amakihi_top)
 
@@ -83,7 +84,7 @@ define handoff_level
 	cp $(BUILD)/$(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
 	cp $(BUILD)/$(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(2)_$(corner).lib) \
 	   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(2)_latency_$(corner).txt) \
-	   constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF)/$(2)/
+	   $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_DIR)/$(2)_$(mode)_$(corner).sdc)) $(HANDOFF)/$(2)/
 	$(PYTHON_EXE) scripts/scan_listing.py --design $(2) --report $(BUILD)/$(1)/scan_chains.rpt $(3) \
 	  --out $(HANDOFF)/$(2)/$(2)_scan.txt
 	awk "$$SUPPLY_AWK" $(BUILD)/$(1)/$(2).lef > $(HANDOFF)/$(2)/$(2)_supply.txt \
@@ -94,7 +95,7 @@ endef
 # (mk/eco.mk) runs it on the release 1.1 top.
 .PHONY: handoff-views
 
-handoff-views:
+handoff-views: resolve-sdc-all
 	@missing=0; \
 	for file in $(HANDOFF_SOURCES); do \
 	  if [ ! -s $$file ]; then echo "FAIL handoff: missing $$file"; missing=1; fi; \
@@ -105,7 +106,7 @@ handoff-views:
 	$(call handoff_level,top,amakihi_top,--partition-report $(BUILD)/chan/scan_chains.rpt)
 	@{ echo "# Hand-off views of amakihi_top and mlse_chan: path, size in bytes, sha256"; \
 	   echo "# The kit has one RC corner, so each level's SPEF serves the SS, TT and FF timing corners."; \
-	   echo "# The SDC files source the sign-off command's sdc.tcl for at_mean_arrival."; \
+	   echo "# Each SDC file holds the port delay references resolved on this build, one file per mode and corner."; \
 	   cd $(HANDOFF) && find . -type f ! -name 'MANIFEST.txt*' -printf '%P\n' | LC_ALL=C sort | \
 	   while read -r file; do \
 	     printf '%-36s %11d  %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d' ' -f1)"; \

@@ -26,12 +26,14 @@ gds   = "$top/6_final.gds"
 
 # Everything but the patched cones stays as released. The new quiet-time
 # flops join the cfg_clk leaf of the start-time request and its scan chain,
-# and the new cone gates take free sites, where only fill stood.
+# and the new cone gates take free sites, where only fill stood. The first
+# run of this configuration named the four removed gates, and the two
+# patterns that it found matching no change were taken out.
 [frozen]
 start  = "build/top/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_timebase.sample_quiet*", "eco_g*", "FILLER*"]
-reason = "the quiet-time flops of the start-time request and their cone are added by the release 1.1 ECO (specification 8.5), and fill gives way to them"
+except = ["u_timebase.sample_quiet*", "_43972_", "_43973_", "_43974_", "_43975_"]
+reason = "the quiet-time flops of the start-time request join the cfg_clk tree (release 1.1 ECO, specification 8.5), and the four gates of the old cones of sample_request and sample_wanted that the patch leaves without a load are removed"
 
 # Goals written before the ECO's first run: no start cell moves, and the
 # patch stays near the 5 flops and 33 gates of the patched cones.
