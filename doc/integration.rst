@@ -11,27 +11,30 @@ Amakihi-BERT Integration Notes
 ==============
 
 ``amakihi_top`` is delivered as a hardened block that holds four copies of
-the hardened channel partition ``mlse_chan``. ``make handoff`` gathers the
-views of both levels from the routed databases into ``build/handoff``, one
-folder per level, and fails if any of them is missing. ``make signoff``
+the hardened channel partition ``mlse_chan``. The delivered state is release
+1.1: the partition of release 1.0 and the release 1.0 top with the
+functional ECO of ``eco/release_1.1.patch`` (``runs/r17_release_1.1_eco.rst``).
+``make handoff`` gathers the views of both levels from the routed databases
+into ``build/handoff``, one folder per level, and fails if any of them is
+missing. ``make signoff``
 rebuilds them from the sources. Ports, registers and their timing are given
 in *Amakihi-BERT Ports and Registers*, and the design in *Amakihi-BERT PAM4
 MLSE Bit-Error Analyzer*. The files of each level ``NAME`` are listed in the
 table below.
 
-=========================  ==================================================================
+=========================  ===================================================================================
 File                       Content
-=========================  ==================================================================
+=========================  ===================================================================================
 ``NAME.gds``               layout, the top with ``mlse_chan`` inside
 ``NAME.lef``               abstract with pins, supply straps and obstructions
 ``NAME_{SS,TT,FF}.lib``    timing model calibrated to the flat timing, one corner a file (section 6)
 ``NAME.v``                 gate netlist of the routed level
 ``NAME.spef``              parasitics of the routed level
-``NAME_{func,shift}.sdc``  constraints of each mode (section 5)
+``NAME_MODE_CORNER.sdc``   constraints of each mode (func, shift) at each corner (SS, TT, FF), section 5
 ``NAME_latency_*.txt``     mean ``core_clk`` arrival at the level's registers, in ps
 ``NAME_scan.txt``          scan chains: ports, clock, length, polarity and flop order
 ``NAME_supply.txt``        supply pins, their layer, width and pitch, read from the LEF
-=========================  ==================================================================
+=========================  ===================================================================================
 
 ``build/handoff/MANIFEST.txt`` gives the path, size and SHA-256 of every
 file. The kit has one RC corner, so each level has one SPEF, which serves
@@ -189,11 +192,23 @@ STAT    ``u_gate_stat.enable_reg``  438.8    30.0     332.6      279.4     5070.
 ==============================
 
 The constraints are in ps and fF. Every port is registered beside its pin.
-Port budgets count from the mean clock arrival at the level's registers
-(``at_mean_arrival`` of the sign-off command's ``sdc.tcl``), so the SDC needs
-that file, or its numbers, in the parent's flow. A timing session that
-reads the SDC after the clock tree must set ``::clock_tree_built`` to 1
-first. Otherwise the budgets count from the ideal clock edge, and on R12 the
+Port budgets count from the mean clock arrival at the level's registers.
+The project's SDC finds that register with ``at_mean_arrival`` of the
+sign-off command's ``sdc.tcl``, which a parent's flow does not have. The
+hand-off's SDC files have it resolved (``scripts/resolve_sdc.tcl``): each
+budget names the clock pin of the register whose arrival lies nearest the
+mean, as ``-reference_pin``. That register differs between corners, and
+reading the SS file at FF moves port slack by up to 1.8 ps (partition) and
+2.4 ps (top), so there is one file for each mode and corner, to be read
+with that corner's views. ``make check-handoff-sdc`` times every port of
+both levels with the project's SDC and with the resolved files, in a
+session that cannot read the sign-off command's files, and finds equal
+slack at every corner. In shift the top's reference pin lies behind the
+DIST clock gate, so every clock gate's ``SE`` pin must be held at 0 before
+the file is read, as its header says, or OpenSTA passes no clock to the pin
+and the port delays are dropped without a warning. A timing session that
+reads the project's SDC after the clock tree must set ``::clock_tree_built``
+to 1 first. Otherwise the budgets count from the ideal clock edge, and on R12 the
 ``dec_*`` outputs then read 178.9 ps short at SS instead of met. The external delays of the
 functional mode are listed in the table below. Minimum delays are 0
 throughout.

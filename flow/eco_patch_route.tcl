@@ -9,6 +9,13 @@ set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)
 set_thread_count $::env(THREADS)
 
+# The patch and the hold repair after it are routed alike: the database in,
+# the list of changed nets, the database out and the name of the reports.
+set route_in   $out_dir/$::env(ROUTE_IN).odb
+set route_nets $out_dir/$::env(ROUTE_NETS)
+set route_out  $out_dir/$::env(ROUTE_OUT).odb
+set route_name $::env(ROUTE_NAME)
+
 # ----------------------------------------------------------------------------
 # Held wires
 # ----------------------------------------------------------------------------
@@ -127,83 +134,6 @@ proc violation_nets {report} {
   return [lsort -unique $nets]
 }
 
-# Routed nets with shapes on M1 or M2, or vias down to them, over a new
-# cell. The router takes held wires and the pin access of cells as fixed
-# and checks neither against the other, so such a shape would short to the
-# cell's own M1 or to its access (seen in the sign-off of the first trial:
-# six M2 shorts and a via inside a new flop).
-proc nets_over_cells {cells skip} {
-  set block [ord::get_db_block]
-  set margin 20
-  set boxes [lmap inst $cells {
-    set box [$inst getBBox]
-    list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-  }]
-  set skipped [dict create]
-  foreach name $skip {
-    dict set skipped $name 1
-  }
-  set decoder [odb::new_dbWireDecoder]
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $skipped [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set shapes {}
-    $decoder begin $wire
-    set previous 0
-    set layer NULL
-    set x 0
-    set y 0
-    while 1 {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-        set previous 0
-        set layer [$decoder getLayer]
-      } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-        set previous 1
-        set layer [$decoder getLayer]
-      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-        if {$previous && [$layer getName] in {M1 M2}} {
-          set shape [$wire getShape [$decoder getJunctionId]]
-          lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-        lassign [$decoder getPoint] x y
-        set previous 1
-      } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-        lassign [$decoder getPoint] x y
-        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-        if {[[$via getBottomLayer] getName] in {M1 M2}} {
-          lappend shapes [list [expr {$x - 50}] [expr {$y - 50}] [expr {$x + 50}] [expr {$y + 50}]]
-        }
-        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
-        set previous 1
-      } elseif {$op == $odb::dbWireDecoder_RECT && [$layer getName] in {M1 M2}} {
-        set id [$decoder getJunctionId]
-        lassign [lmap offset {0 1 2 3} { $wire getData [expr {$id + $offset}] }] dx1 dy1 dx2 dy2
-        lappend shapes [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-      }
-    }
-    set over 0
-    foreach shape $shapes {
-      lassign $shape x0 y0 x1 y1
-      foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
-          set over 1
-          break
-        }
-      }
-      if {$over} break
-    }
-    if {$over} {
-      lappend found [$net getName]
-    }
-  }
-  return $found
-}
-
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -212,32 +142,40 @@ proc nets_over_cells {cells skip} {
 # clean access. Such a neighbour, named by a violation that stays, is
 # released in the next round and routed again with the changed nets. Each
 # round is a session of its own, since a second global route in one session
-# left the released nets' pins outside their guides (DRT-0218).
+# left the released nets' pins outside their guides (DRT-0218). The router
+# checks no rule between held wires and the cells' pin access, and no corner
+# spacing against held wires, so the last stage (eco_clean_route.tcl) routes
+# the whole top once more with every wire in place.
+if {![info exists ::env(ROUTE_ROUND)] && [string trim [read_file $route_nets]] eq ""} {
+  puts "No changed nets: $route_in is written as it is"
+  file copy -force $route_in $route_out
+  exit
+}
 if {![info exists ::env(ROUTE_ROUND)]} {
-  set database $out_dir/7_patch.odb
-  foreach file [glob -nocomplain $out_dir/7_route_*] {
+  set database $route_in
+  foreach file [glob -nocomplain $out_dir/${route_name}_*] {
     file delete $file
   }
-  file copy -force $out_dir/eco_nets.txt $out_dir/7_route_nets_1.txt
+  file copy -force $route_nets $out_dir/${route_name}_nets_1.txt
   for {set round 1} {$round <= 3} {incr round} {
     puts "Round $round"
     exec env ROUTE_ROUND=$round ROUTE_DB=$database openroad -no_init -threads $::env(THREADS) -exit [info script] \
       >@ stdout 2>@ stderr
-    set database $out_dir/7_route_$round.odb
-    if {[file exists $out_dir/7_route_clean_$round]} break
+    set database $out_dir/${route_name}_$round.odb
+    if {[file exists $out_dir/${route_name}_clean_$round]} break
   }
-  if {![file exists $out_dir/7_route_clean_$round]} {
-    error "routing violations remain after round [expr {$round - 1}], see $out_dir/7_route_drc_[expr {$round - 1}].rpt"
+  if {![file exists $out_dir/${route_name}_clean_$round]} {
+    error "routing violations remain after round [expr {$round - 1}], see $out_dir/${route_name}_drc_[expr {$round - 1}].rpt"
   }
-  file copy -force $out_dir/7_route_nets_$round.txt $out_dir/eco_rerouted.txt
-  file copy -force $out_dir/7_route_drc_$round.rpt $out_dir/7_route_drc.rpt
+  file copy -force $out_dir/${route_name}_nets_$round.txt $out_dir/${route_name}_rerouted.txt
+  file copy -force $out_dir/${route_name}_drc_$round.rpt $out_dir/${route_name}_drc.rpt
 
   read_db $database
-  check_antennas -report_file $out_dir/7_route_antennas.rpt
+  check_antennas -report_file $out_dir/${route_name}_antennas.rpt
   connect_supplies
   check_placement -verbose
   require_supply_connections
-  write_db $out_dir/6_final.odb
+  write_db $route_out
 
   # Timing on the routed wires
   read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
@@ -246,9 +184,9 @@ if {![info exists ::env(ROUTE_ROUND)]} {
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
   extract_parasitics -ext_model_file $rc_rules
-  write_spef $out_dir/7_route.spef
-  read_spef $out_dir/7_route.spef
-  report_stage 7_route
+  write_spef $out_dir/$route_name.spef
+  read_spef $out_dir/$route_name.spef
+  report_stage $route_name
   exit
 }
 
@@ -265,7 +203,7 @@ proc first_words {path} {
   return [lmap line [split [string trim [read_file $path]] \n] { lindex [regexp -inline {^\S+} $line] 0 }]
 }
 
-set rerouted [first_words $out_dir/7_route_nets_$round.txt]
+set rerouted [first_words $out_dir/${route_name}_nets_$round.txt]
 
 # The clock nets come from the constraints, so that a changed clock leaf
 # takes the clock layers, as in the release's routes.
@@ -278,51 +216,30 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.3
 
-# In the first round, held nets over the new cells are released first.
-if {$round == 1} {
-  set cells {}
-  foreach name [first_words $out_dir/eco_cells.txt] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "new cell $name is not in the database"
-    }
-    lappend cells $inst
-  }
-  set over [nets_over_cells $cells $rerouted]
-  puts "Round 1: [llength $over] routed nets have M1 or M2 shapes over the [llength $cells] new cells"
-  foreach name $over {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    $net clearGuides
-  }
-  set rerouted [concat $rerouted $over]
-  write_file $out_dir/7_route_nets_1.txt "[join $rerouted \n]\n"
-}
-
 set held [hold_wires $rerouted]
 
 # The router writes its pin access back for every pin, and crashed on the
 # access points stored by the release's route (DRT, setAccessPoint). They
 # are cleared, and the router finds them again.
 clear_access_points
-global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/7_route_congestion_$round.rpt
-set report $out_dir/7_route_drc_$round.rpt
-detailed_route -output_drc $report -output_maze $out_dir/7_route_maze_$round.log -droute_end_iter 24 -verbose 1
+global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/${route_name}_congestion_$round.rpt
+set report $out_dir/${route_name}_drc_$round.rpt
+detailed_route -output_drc $report -output_maze $out_dir/${route_name}_maze_$round.log -droute_end_iter 24 -verbose 1
 release_wires $held
 
 set violating [violation_nets $report]
 set neighbours [lmap name $violating { expr {[lsearch -exact $rerouted $name] < 0 ? $name : [continue]} }]
 puts "Round $round: [llength $rerouted] nets routed, [llength $violating] in violations, [llength $neighbours] of them held"
 if {![llength $violating]} {
-  write_file $out_dir/7_route_clean_$round ""
+  write_file $out_dir/${route_name}_clean_$round ""
 } elseif {[llength $neighbours]} {
   foreach name $neighbours {
     set net [$block findNet $name]
     odb::dbWire_destroy [$net getWire]
     $net clearGuides
   }
-  write_file $out_dir/7_route_nets_[expr {$round + 1}].txt "[join [concat $rerouted $neighbours] \n]\n"
+  write_file $out_dir/${route_name}_nets_[expr {$round + 1}].txt "[join [concat $rerouted $neighbours] \n]\n"
 } else {
   error "[llength $violating] changed nets are still in routing violations"
 }
-write_db $out_dir/7_route_$round.odb
+write_db $out_dir/${route_name}_$round.odb

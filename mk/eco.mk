@@ -85,11 +85,35 @@ $(ECO_TOP)/7_patch.odb: $(ECO_TOP)/7_patch.odb.inputs
 	$(call run_stage,$(ECO_TOP)/patch.log,env START_DB=$(TOP)/6_final.odb PATCH=$(ECO_DIR)/patch.tcl \
 	  $(ECO_PATCH_RUN) flow/eco_patch.tcl,$(ECO_PATCH_THREADS))
 
-$(ECO_TOP)/6_final.odb.inputs: $(ECO_TOP)/7_patch.odb flow/eco_patch_route.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+# The patch is routed, its last hold misses get buffers, those are routed
+# in the same way, and the whole top is routed once more.
+$(ECO_TOP)/7_route.odb.inputs: $(ECO_TOP)/7_patch.odb flow/eco_patch_route.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(ECO_TOP)/7_route.odb: $(ECO_TOP)/7_route.odb.inputs
+	$(call run_stage,$(ECO_TOP)/patch_route.log,env ROUTE_IN=7_patch ROUTE_NETS=eco_nets.txt \
+	  ROUTE_OUT=7_route ROUTE_NAME=7_route $(ECO_PATCH_RUN) flow/eco_patch_route.tcl,$(ECO_PATCH_THREADS))
+
+$(ECO_TOP)/8_hold.odb.inputs: $(ECO_TOP)/7_route.odb flow/eco_hold.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(ECO_TOP)/8_hold.odb: $(ECO_TOP)/8_hold.odb.inputs
+	$(call run_stage,$(ECO_TOP)/hold.log,$(ECO_PATCH_RUN) flow/eco_hold.tcl,$(ECO_PATCH_THREADS))
+
+$(ECO_TOP)/8_route.odb.inputs: $(ECO_TOP)/8_hold.odb flow/eco_patch_route.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(ECO_TOP)/8_route.odb: $(ECO_TOP)/8_route.odb.inputs
+	$(call run_stage,$(ECO_TOP)/hold_route.log,env ROUTE_IN=8_hold ROUTE_NETS=hold_nets.txt \
+	  ROUTE_OUT=8_route ROUTE_NAME=8_route $(ECO_PATCH_RUN) flow/eco_patch_route.tcl,$(ECO_PATCH_THREADS))
+
+# The router checks no rule between held wires and the new cells' access,
+# so the top is routed once more with every wire in place.
+$(ECO_TOP)/6_final.odb.inputs: $(ECO_TOP)/8_route.odb flow/eco_clean_route.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.odb.inputs
-	$(call run_stage,$(ECO_TOP)/patch_route.log,$(ECO_PATCH_RUN) flow/eco_patch_route.tcl,$(ECO_PATCH_THREADS))
+	$(call run_stage,$(ECO_TOP)/clean_route.log,$(ECO_PATCH_RUN) flow/eco_clean_route.tcl,$(ECO_PATCH_THREADS))
 
 $(ECO_TOP)/6_final.v.inputs: $(ECO_TOP)/6_final.odb flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)

@@ -114,33 +114,48 @@ detached, copied as special boxes, and attached    wire as before
 again after the route
 =================================================  ===============================================
 
-The third is ``flow/eco_patch_route.tcl``. Two further problems showed on
-the top and are handled there:
+The third is ``flow/eco_patch_route.tcl``. Three further problems showed on
+the top:
 
 * The router crashed writing its pin access back over the access points
   stored by the release's route (``odb::dbITerm::setAccessPoint``). They
   are cleared first, and the router finds them again.
-* The router takes held wires and the pin access of cells as fixed, and
-  checks neither against the other. In the first trial on the top the
-  sign-off found six M2 shorts and corner-spacing misses between held wires
-  and the new cells' access, and a via inside a new flop (``frozen`` and
-  ``routing`` failed). Held nets with shapes on M1 or M2, or vias down to
-  them, over a new cell are therefore routed again with the changed nets
-  (67 nets). A held wire that the router still names in a violation is
-  released in a further round, each round a session of its own, since a
-  second global route in one session left released nets outside their
-  guides (``DRT-0218``).
+* A second global route in one session left the released nets' pins
+  outside their guides (``DRT-0218``), so each round of the held route, in
+  which a held net that the router names in a violation is released, is a
+  session of its own.
+* The router takes held wires and the pin access of cells as fixed and
+  checks neither against the other, and checks no corner spacing against
+  held wires. The first trial on the top (71 changed nets and 3 released
+  neighbours) passed the router's own check, and sign-off found five
+  shorts, among them a held via inside a new flop and held M2 wires across
+  the new cells' access, and 8 corner-spacing misses on M2 and M3
+  (``routing`` and ``lvs`` failed). A second trial also routed the 67 held
+  nets with M1 or M2 shapes over the new cells: LVS passed, but 42
+  corner-spacing misses remained, each between a routed and a held net,
+  and hold at FF missed by 0.206 ps on ``u_valid_delay.quiet[2]_reg`` to
+  ``u_valid_delay.in_flight[7]_reg/SI``, a scan path of release 1.0 that no
+  changed net touches, whose launch clock came 0.2 ps earlier than in
+  release 1.0: the rerouted neighbours moved the coupling of its nets.
+* A last detailed route of the whole top with the fill in place kept 430
+  violations through every pass (the release routes the top before its
+  fill), so the fill is taken out for it.
 
-=============================  ===========================================
-Item                           Figure
-=============================  ===========================================
-Nets whose pins changed        71 (among them one ``cfg_clk`` leaf)
-Held nets over the new cells   67
-Released after round 1         1
-Nets routed                    139
-Violations after round 2       0
-Stage time                     577 s at eight threads
-=============================  ===========================================
+The stages of the ECO are therefore:
+
+==========================  ===============================================================
+Stage                       Work
+==========================  ===============================================================
+``7_patch.odb``             cones, flops, scan chain and placement (``flow/eco_patch.tcl``)
+``7_route.odb``             the changed nets routed with every other wire held, in rounds
+``8_hold.odb``              a buffer before each flip-flop input with less than 2 ps of hold
+                            slack at FF (``flow/eco_hold.tcl``)
+``8_route.odb``             the hold buffers' nets routed with every other wire held
+``6_final.odb``             the whole top routed once more with every wire in place and the
+                            fill taken out (``flow/eco_clean_route.tcl``): the router keeps
+                            the wires that break no rule and repairs the rest; the fill is
+                            put back after
+==========================  ===============================================================
 
 6 Sign-off
 ==========

@@ -119,17 +119,33 @@ placement with the floorplan check (and its check on a damaged copy),
 |---|---|
 | `make chan-final chan-abstract` | partition from RTL to routed database, GDS, netlist, SPEF and views in `build/chan` |
 | `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views; the routed top is repaired and routed again (`flow/eco.tcl`, `eco_groute.tcl`, `eco_route.tcl`) and its last slew misses taken by threshold-voltage swaps (`eco_drive.tcl`), each at eight threads and 90 minutes at most |
-| `make handoff` | one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode, scan chain listing and supply pins, with a checksum manifest |
+| `make eco-route eco-final` | the release 1.1 ECO in `build/eco`: `eco/release_1.1.patch` applied to a copy of `rtl/` and `tb/`, synthesized, its changed cones carried into the routed release 1.0 top, placed in free sites, routed with every other wire held, and its last hold misses buffered (`flow/eco_patch.tcl`, `eco_patch_route.tcl`, `eco_hold.tcl`), eight threads and 60 minutes at most a stage |
+| `make signoff-eco`, `make eco-checks` | `signoff run signoff/amakihi_top_eco.toml` on the ECO, and every own check on it |
+| `make handoff` | release 1.1, one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode and corner with the port delay references resolved, scan chain listing and supply pins, with a checksum manifest |
+| `make check-handoff-sdc` | every port's setup and hold slack with the resolved SDC files, in a session without the sign-off command's files, against the project's SDC (`-bad` twin) |
 | `make check-liberty` | each level's calibrated Liberty views against the flat timing at its ports, at the calibration's ideal point and at a weak-driver point that no calibration sees (`-bad` twin on a damaged view) |
 | `make gate-enables` | setup and hold of the six regional gate enables in both modes on the routed top (`-bad` twin) |
 | `make clock-picture`, `make ir-pictures` | the top's clock network and the IR maps of both rails in `runs/` |
-| `make signoff` | every level from the sources, `signoff run` on both, the hand-off views and all own checks (hours, outside CI) |
+| `make signoff` | every level from the sources, the ECO, `signoff run` on the partition, the release 1.0 top and the ECO, the hand-off views and all own checks, as one parallel graph with 15 job slots (hours, outside CI) |
+| `make check-release-sums` | the rebuilt databases, netlists and DEF of release 1.0 against `runs/release_1.0.sha256` (`-bad` twin) |
 | `make check-scan` and the other `check-*` targets | one own check; each has a `-bad` twin that must fail |
 | `make routed-pictures` | pictures of the routed levels in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 A stage is redone when the content of its inputs changes, so `build/` may be
-kept between sessions or removed at will.
+kept between sessions or removed at will. Every stage runs at a fixed thread
+count that the command line cannot change (four, and eight for the detailed
+routes and the repair and ECO stages), so that its result repeats exactly.
+The detailed router gives byte-identical databases at four and at eight
+threads on both levels (`runs/r16_route_threads.rst`).
+
+A `make signoff` that the end of a machine slot cuts off continues in the
+next slot: keep the checkout and its `build/`, and run `make signoff` again.
+Every finished stage is kept by its content stamp. A stage that was running
+leaves a marker `LOG.running` naming its output, and `make signoff` first
+removes that output, which may be written only in part, so the stage runs
+again from its start. A run continued so counts as a clean-checkout run only
+if every stage ran from that one checkout, with `build/` empty at its start.
 
 ## Known weaknesses
 
@@ -167,11 +183,12 @@ and are not yet fixed or tested.
 - The testbench sees each region's clock only at the clock pins of its SRAMs.
   That every flip-flop of a region is behind the same gate as its SRAMs is
   checked on the layout, not in simulation.
-- A cfg reset drops the start-time request in mid-handshake, so a START
-  right after a cfg reset can take the old request's late acknowledge and a
-  start time a few tb_clk cycles early. After a very short tb reset the
-  tb_clk side can re-sample while the cfg_clk side loads, with about one
-  tb_clk cycle of margin.
+- After a very short tb reset the tb_clk side can re-sample while the
+  cfg_clk side loads, with about one tb_clk cycle of margin.
+- The quiet time of release 1.1 after a cfg reset (20 cfg_clk cycles) is
+  sized for the tb_clk period of 6.4 ns: the handshake is at rest 31.6 ns
+  after the withdrawal and the first new request rises 46 ns after it. A
+  tb_clk period above 10 ns would need a longer quiet time.
 - No strobe is captured during a timebase reset's clear handshake, which
   ends by the later of 11 tb_clk cycles after the internal reset rises and 5
   after it falls (specification 8.5).
@@ -204,10 +221,14 @@ and are not yet fixed or tested.
   (R15). Hold at FF is met by 0.024 ps (R15 sign-off), on the path from
   `u_reorder.return_valid[2]_reg` into reorder SRAM 4: any further change
   of the routed top must be judged again.
-- The router cannot take a change into the routed top incrementally: with
-  the old wires kept, its first pass reached 1,059,375 violations and then
-  stopped with a segmentation fault (R15 trial), so every repair that adds
-  or resizes cells is routed again from the start.
+- The router cannot take a repair of many cells into the routed top
+  incrementally: with the old wires kept, its first pass reached 1,059,375
+  violations and then stopped with a segmentation fault (R15 trial), so the
+  release's repair is routed again from the start. The release 1.1 ECO is
+  routed with every other wire held as special wiring, but the router
+  checks neither held wires against the new cells' pin access nor corner
+  spacing against held wires, so the ECO ends with one more detailed route
+  of the whole top with every wire in place (R17).
 - Parasitic extraction drops the router's patches from the database of the
   session it runs in. A database written after it fails the sign-off's
   corner-spacing, minimum-area and enclosure rules by thousands and loses
@@ -239,8 +260,13 @@ and are not yet fixed or tested.
   (setup +21.2 ps, hold +0.024 ps), since the worst paths lie in the top's
   own logic, and the flat timing across the partition pins keeps at least
   182.0 ps of setup (SS) and 20.2 ps of hold (FF).
-- `make signoff` takes about five hours from an empty `build/` (5.0 hours
-  in a clean clone at b933ff6, beside other runs), outside CI.
+- The wall-clock of a clean-checkout `make signoff` with the parallel graph
+  has not been measured yet. The flow's stages of release 1.0, rebuilt at
+  d31cf4e with both detailed routes at eight threads, took 2,228 s for the
+  partition and 6,253 s for the top one after another (2.36 hours, beside
+  other runs), against 5.0 hours for the whole release 1.0 `make signoff`
+  in a clean clone at b933ff6 and about eight at d31cf4e with four-thread
+  routes.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
 
@@ -274,3 +300,20 @@ equivalence, crossings, mutants and the Liberty views. Still weak, though
 met: the FF hold margin of 0.024 ps, which leaves no room for any change of
 the routed top, and the top's flow stages reading the partition's models as
 written (Known weaknesses).
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional ECO on its routed top, which
+fixes the fault that release 1.0 listed among its weaknesses: a START
+written right after a cfg reset could complete against the withdrawn
+start-time request's late acknowledge, so `INTERVAL_TIME` and its bank
+label took a time count from before the START. No start-time request is
+now raised for 20 `cfg_clk` cycles after the internal cfg reset
+(specification 8.5, review row DR16). The partition is that of release 1.0.
+The ECO is made by `make` on the release 1.0 top that it rebuilds (commit
+d31cf4e's flow), so `make signoff` still rebuilds release 1.0 from `rtl/`
+and then applies `eco/release_1.1.patch`. Run record:
+`runs/r17_release_1.1_eco.rst`; picture of the changed area:
+`runs/eco_release_1.1.png`.
+
+RELEASE_1_1_TABLE
