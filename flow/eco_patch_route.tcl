@@ -24,7 +24,8 @@ set route_name $::env(ROUTE_NAME)
 # routed net that the patch left alone is held for this route: its wire is
 # detached from it, and the net becomes special, with the wire's segments,
 # vias and patches copied as special boxes that the router must keep clear
-# of. Afterwards the boxes go and every held net gets its own wire back.
+# of. Afterwards the boxes go and every held net gets its own wire and
+# global route back, which the last detailed route needs to repair it.
 proc hold_wires {changed} {
   set block [ord::get_db_block]
   set skip [dict create]
@@ -79,10 +80,16 @@ proc hold_wires {changed} {
         incr boxes
       }
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
     $net clearGuides
     $wire detach
     $net setSpecial
-    lappend held [list $net $wire]
+    lappend held [list $net $wire $guides]
   }
   puts "Held [llength $held] nets with $boxes special boxes"
   return $held
@@ -90,12 +97,18 @@ proc hold_wires {changed} {
 
 proc release_wires {held} {
   foreach entry $held {
-    lassign $entry net wire
+    lassign $entry net wire guides
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
     $wire attach $net
+    foreach box $guides {
+      lassign $box layer via x0 y0 x1 y1 congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
   }
   puts "Released [llength $held] nets"
 }

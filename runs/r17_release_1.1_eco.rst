@@ -160,14 +160,45 @@ Stage                       Work
 6 Sign-off
 ==========
 
-See section 8 for the figures, which are filled from the ECO's sign-off run.
+The sign-off runs of the ECO configuration (``signoff/amakihi_top_eco.toml``,
+the top's locked limits, ``[frozen]`` on the routed release 1.0 top, goals
+written before the first run: no start cell moved, at most 80 cells added
+and 150 nets rerouted) are compared in the table below.
 
-7 Timing
-========
+==========================  ===========================================  ===========================================
+Check                       First trial                                  Second trial
+==========================  ===========================================  ===========================================
+Nets routed                 74 (71 changed, 3 released)                  139 (71 changed, 67 over the new cells, 1)
+``frozen``                  FAIL: 4 removed gates not excepted, two      PASS (placement: the 4 removed gates;
+                            except patterns matching no change           clock tree: the 5 new flops)
+``routing``                 FAIL: 5 shorts, 8 corner-spacing misses      FAIL: 42 corner-spacing misses
+``lvs``                     FAIL: 2 shorts                               PASS
+``slack``                   PASS                                         FAIL: hold at FF -0.206 ps (section 5)
+``bench``, ``gatesim``      PASS (``cfg_reset_start`` on the netlists)   PASS
+``equiv``, ``crossings``    PASS                                         PASS
+``drc``                     not reached                                  stopped before its end
+==========================  ===========================================  ===========================================
 
-See section 8.
+The flow that followed (held route, hold buffers, held route, last detailed
+route with every wire in place) was run once with the held nets' global
+route lost: the last route kept six M2 shorts around the new flops
+(``9_route_drc.rpt``), and 424 spacing markers between clock nets and the
+supply rails on M1 and M2 that the sign-off's rules do not flag. The held
+nets now get their global route back when they are released; that run had
+not finished a sign-off when this record was written.
 
-8 What failed or was not checked
+7 What failed or was not checked
 ================================
 
-See the end of this record.
+* The ECO has not passed sign-off. Its own checks (scan shift, clocks,
+  flat timing, gate enables, idle power, SLVT, utilization), its views and
+  its hand-off have not been run on a routed ECO that passes.
+* The registers that change are listed by hand (``eco/registers.txt``);
+  the sign-off's equivalence is the proof that the list is complete, and
+  it passed in both trials.
+* The timing before and after at SS and FF in both modes is in the
+  sign-off reports of the trials only; no table is given until the routing
+  passes.
+* ``make eco-bad`` gives the cone extraction a register list without the
+  new flops, which it refuses ("new register
+  u_timebase.sample_quiet[0]_reg is not listed as changed").

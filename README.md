@@ -20,8 +20,10 @@ netlists identical to R15's and passed sign-off and every own check. The
 Liberty views of both levels are calibrated to the flat timing at their
 ports and pass the project's Liberty check, within 2.5 ps at a point that
 no calibration sees (R15, integration notes section 6). RTL freeze and
-every change since are listed below, and Release 1.0 is in the last
-section.
+every change since are listed below, and Release 1.0 is in its own
+section. Release 1.1, a functional ECO on the routed release 1.0 top, is in
+progress: its fault case, patch, cones and placement are done, and its
+routing does not yet pass sign-off (last section).
 
 ## Targets and results
 
@@ -83,6 +85,7 @@ failing test, and is listed here.
 | Strobes seen in STARTING and STOPPING open intervals with their own swaps, a strobe at the closing edge delays the close, and the START labels its bank at h+4. | `rtl/clock_control.sv`, `rtl/timebase.sv`, `rtl/amakihi_top.sv` | `edge_strobes`: "start strobe raised -5.6 ns after the START handshake opened no interval" |
 | The strobe toggle is cleared after a tb reset inside a four-phase handshake with the cfg_clk edge detector, and the tb reset minimum is 2 pin cycles. | `rtl/timebase.sv` | `tb_reset_phase`: "tb reset of 7.0 ns at phase 0.5 ns made INTERVAL 4 from 3" |
 | A core reset drops the start-time sample of the START it abandons. | `rtl/timebase.sv` | `start_sample_reset`: "INTERVAL_TIME 00a6000011ca after a core reset abandoned its START, was 00a600000d1f" |
+| Release 1.1 ECO: no start-time request is raised for 20 cfg_clk cycles after the internal cfg reset (specification 8.5). The change is `eco/release_1.1.patch`, applied by make to a copy of `rtl/` and `tb/`; `rtl/` stays release 1.0. | `rtl/timebase.sv` (through the patch) | `cfg_reset_start`: "INTERVAL_TIME 00a5fffffec9 for a START after a cfg reset 0 cycles into a START, sample due after 00a5fffffeca and by 00a5fffffed3" |
 | The statistics take every event of a beat through a queue of four beats, walked one event a cycle into an eight-event queue ahead of the read-modify-write, instead of at most five events a beat. The top's own logic grows from 22,928 to 25,626 cells at synthesis. | `rtl/stat_queue.sv` (new), `rtl/stat_events.sv`, `rtl/stat_flush.sv`, `rtl/statistics.sv` | `ser1e3_isolated` and `ser1e3_bursts` (in the `prbs` run) dropped 4 of 868 and 10 of 328 events at a symbol error rate of 1e-3, where specification 6.6 allows none |
 
 ## Repository
@@ -183,6 +186,12 @@ and are not yet fixed or tested.
 - The testbench sees each region's clock only at the clock pins of its SRAMs.
   That every flip-flop of a region is behind the same gate as its SRAMs is
   checked on the layout, not in simulation.
+- Release 1.0: a cfg reset drops the start-time request in mid-handshake,
+  so a START right after a cfg reset can take the old request's late
+  acknowledge and a start time a few tb_clk cycles early (`cfg_reset_start`
+  fails 8 of 88 trials). The release 1.1 ECO fixes it, and the case passes
+  on the patched RTL and in the gate-level simulation of the ECO's
+  netlist, but release 1.1 is not signed off yet (Release 1.1 below).
 - After a very short tb reset the tb_clk side can re-sample while the
   cfg_clk side loads, with about one tb_clk cycle of margin.
 - The quiet time of release 1.1 after a cfg reset (20 cfg_clk cycles) is
@@ -316,4 +325,25 @@ and then applies `eco/release_1.1.patch`. Run record:
 `runs/r17_release_1.1_eco.rst`; picture of the changed area:
 `runs/eco_release_1.1.png`.
 
-RELEASE_1_1_TABLE
+Release 1.1 is not signed off yet, and `v1.1` is not tagged. What ran is
+listed in the table below.
+
+| Item | Result | Where |
+|---|---|---|
+| Fault case `cfg_reset_start` on the release 1.0 RTL (patched bench, Verilator) | fails: 8 of 88 trials take a count one below the START's own ("INTERVAL_TIME 00a5fffffec9 ... sample due after 00a5fffffeca") | R17 section 1 |
+| The same case and the other 11 bench runs on the patched RTL | pass | R17 section 1 |
+| Release 1.0 rebuilt from an empty `build/` at d31cf4e, both detailed routes at eight threads | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed) with every figure of `runs/signoff.csv` (setup +21.2 ps, hold +0.024 ps); checksums in `runs/release_1.0.sha256` | `runs/excerpts/mlse_chan_rebuild.txt`, `runs/excerpts/amakihi_top_rebuild.txt` |
+| Cones carried into the routed top | 7 registers (5 new scan flops), 33 gates, 4 old gates removed, no start cell moved | R17 sections 3 and 4 |
+| ECO sign-off, first trial (71 changed nets and 3 neighbours routed with every other wire held) | FAIL: `routing` and `lvs` (5 shorts between held wires and the new cells' access, 8 corner-spacing misses), `frozen` (the except list); bench, gate-level simulation with `cfg_reset_start`, equivalence, crossings, clocks, setup and hold passed | R17 section 5 |
+| ECO sign-off, second trial (67 held nets over the new cells routed too, 139 nets) | FAIL: `routing` (42 corner-spacing misses between routed and held wires) and `slack` (hold at FF -0.206 ps on a release 1.0 scan path whose coupling the reroutes moved); `frozen` (placement, clock tree), `lvs`, `gatesim`, `bench`, `equiv`, `ir` and the rest that ran passed; the run was stopped before DRC | R17 section 5 |
+| Hand-off SDC files with resolved port delay references, `make check-handoff-sdc` on the release 1.0 levels | PASS: every port's setup and hold slack equal to the project's SDC at SS, TT and FF in both modes, on both levels; the bad twin rejected three damaged files | integration notes section 5 |
+| Detailed route at four and at eight threads | byte-identical databases and DEF on both levels | `runs/r16_route_threads.rst` |
+
+Open: the ECO's routing. The router checks neither held wires against the
+new cells' pin access nor corner spacing against held wires, and a last
+detailed route of the whole top with every wire in place kept six M2 shorts
+around the new flops, since the held nets had lost their global route. The
+flow now gives the held nets their global route back before that last
+route; that version has not finished a sign-off run. Then open: the ECO's
+own checks and hand-off, the clean-checkout `make signoff` of release 1.1
+with its wall-clock, and the tag.
