@@ -182,17 +182,24 @@ Nets routed                 74 (71 changed, 3 released)                  139 (71
 The flow that followed (held route, hold buffers, held route, last detailed
 route with every wire in place) was run once with the held nets' global
 route lost: the last route kept six M2 shorts around the new flops
-(``9_route_drc.rpt``), and 424 spacing markers between clock nets and the
-supply rails on M1 and M2 that the sign-off's rules do not flag. The held
-nets now get their global route back when they are released; that run had
-not finished a sign-off when this record was written.
+(``9_route_drc.rpt``). With the global route given back, the third run
+routed 71 changed nets and 3 released neighbours with the others held, put
+one hold buffer before ``u_valid_delay.in_flight[7]_reg/SI`` (+0.001 ps at
+FF in the stage's own timing), routed its 2 nets, and the last detailed
+route went from 430 violations (spacing between clock nets and the rails on
+M1 and M2, which it reads with the clock nets' non-default rule) to 0 in
+eight passes (1,626 s at eight threads). Its sign-off passed every check
+that had finished when this record was written: slack at every corner in
+both modes, frozen, routing, LVS, gate-level simulation with
+``cfg_reset_start``, equivalence, IR and the rest; DRC, goals and record
+had not finished.
 
 7 What failed or was not checked
 ================================
 
-* The ECO has not passed sign-off. Its own checks (scan shift, clocks,
-  flat timing, gate enables, idle power, SLVT, utilization), its views and
-  its hand-off have not been run on a routed ECO that passes.
+* The third run's sign-off had not finished DRC, goals and record. Its
+  own checks (scan shift, clocks, flat timing, gate enables, idle power,
+  SLVT, utilization) were not run, and its views and hand-off were running.
 * The registers that change are listed by hand (``eco/registers.txt``);
   the sign-off's equivalence is the proof that the list is complete, and
   it passed in both trials.

@@ -22,8 +22,8 @@ ports and pass the project's Liberty check, within 2.5 ps at a point that
 no calibration sees (R15, integration notes section 6). RTL freeze and
 every change since are listed below, and Release 1.0 is in its own
 section. Release 1.1, a functional ECO on the routed release 1.0 top, is in
-progress: its fault case, patch, cones and placement are done, and its
-routing does not yet pass sign-off (last section).
+progress: its fault case, patch, cones, placement and routing are done, and
+its sign-off passed every check that finished, DRC not yet (last section).
 
 ## Targets and results
 
@@ -122,7 +122,7 @@ placement with the floorplan check (and its check on a damaged copy),
 |---|---|
 | `make chan-final chan-abstract` | partition from RTL to routed database, GDS, netlist, SPEF and views in `build/chan` |
 | `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views; the routed top is repaired and routed again (`flow/eco.tcl`, `eco_groute.tcl`, `eco_route.tcl`) and its last slew misses taken by threshold-voltage swaps (`eco_drive.tcl`), each at eight threads and 90 minutes at most |
-| `make eco-route eco-final` | the release 1.1 ECO in `build/eco`: `eco/release_1.1.patch` applied to a copy of `rtl/` and `tb/`, synthesized, its changed cones carried into the routed release 1.0 top, placed in free sites, routed with every other wire held, and its last hold misses buffered (`flow/eco_patch.tcl`, `eco_patch_route.tcl`, `eco_hold.tcl`), eight threads and 60 minutes at most a stage |
+| `make eco-route eco-final` | the release 1.1 ECO in `build/eco`: `eco/release_1.1.patch` applied to a copy of `rtl/` and `tb/`, synthesized, its changed cones carried into the routed release 1.0 top, placed in free sites, routed with every other wire held, its last hold misses buffered, and the whole top routed once more with every wire in place (`flow/eco_patch.tcl`, `eco_patch_route.tcl`, `eco_hold.tcl`, `eco_clean_route.tcl`), eight threads and 60 minutes at most a stage |
 | `make signoff-eco`, `make eco-checks` | `signoff run signoff/amakihi_top_eco.toml` on the ECO, and every own check on it |
 | `make handoff` | release 1.1, one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode and corner with the port delay references resolved, scan chain listing and supply pins, with a checksum manifest |
 | `make check-handoff-sdc` | every port's setup and hold slack with the resolved SDC files, in a session without the sign-off command's files, against the project's SDC (`-bad` twin) |
@@ -339,11 +339,12 @@ listed in the table below.
 | Hand-off SDC files with resolved port delay references, `make check-handoff-sdc` on the release 1.0 levels | PASS: every port's setup and hold slack equal to the project's SDC at SS, TT and FF in both modes, on both levels; the bad twin rejected three damaged files | integration notes section 5 |
 | Detailed route at four and at eight threads | byte-identical databases and DEF on both levels | `runs/r16_route_threads.rst` |
 
-Open: the ECO's routing. The router checks neither held wires against the
-new cells' pin access nor corner spacing against held wires, and a last
-detailed route of the whole top with every wire in place kept six M2 shorts
-around the new flops, since the held nets had lost their global route. The
-flow now gives the held nets their global route back before that last
-route; that version has not finished a sign-off run. Then open: the ECO's
-own checks and hand-off, the clean-checkout `make signoff` of release 1.1
-with its wall-clock, and the tag.
+| ECO sign-off, third run (commit 7e3ce87's flow: held route of the 71 changed nets and 3 released neighbours, one hold buffer, held route of its 2 nets, then a last detailed route of the whole top with every wire and its global route in place, which ended with 0 violations) | PASS for every check that finished: lock, size, structure, equiv, parasitics, electrical, slack (setup and hold at every corner in both modes), placement, corners, frozen, crossings, grid, design, exceptions, bench, clocks, constrained, sdc, coverage, macros, gatesim (with `cfg_reset_start` on the ECO netlist), routing, power, lvs, ir and rtl; DRC, goals and record had not finished when this was committed | `build/eco/signoff`, R17 section 6 |
+
+Open: the end of the third sign-off run (DRC, goals with the nets rerouted,
+record), so release 1.1 has no SIGNOFF PASS on record yet; the ECO's own
+checks, views and hand-off (`make eco-checks`, `make handoff`, started but
+not finished); the timing table before and after; the clean-checkout `make
+signoff` of release 1.1 with its wall-clock (a clean clone at 7e3ce87 ran
+the partition's flow and sign-off and the top up to placement before it was
+stopped, and continues from its own `build/`); and the tag `v1.1`.
