@@ -188,18 +188,20 @@ one hold buffer before ``u_valid_delay.in_flight[7]_reg/SI`` (+0.001 ps at
 FF in the stage's own timing), routed its 2 nets, and the last detailed
 route went from 430 violations (spacing between clock nets and the rails on
 M1 and M2, which it reads with the clock nets' non-default rule) to 0 in
-eight passes (1,626 s at eight threads). Its sign-off passed every check
-that had finished when this record was written: slack at every corner in
-both modes, frozen, routing, LVS, gate-level simulation with
-``cfg_reset_start``, equivalence, IR and the rest; DRC, goals and record
-had not finished.
+eight passes (1,626 s at eight threads). Its sign-off gave SIGNOFF FAIL on one goal: 248 nets rerouted, against the
+ceiling of 150 written before the first run. The other 30 checks passed,
+DRC, routing, LVS and frozen among them (39 cells added, 4 removed, none
+moved), with setup +23.7 ps and hold +3.2 ps (release 1.0: +21.2 ps and
++0.024 ps), and ``cfg_reset_start`` passed in the gate-level simulation of
+the ECO netlist (``runs/excerpts/amakihi_top_eco.txt``).
 
 7 What failed or was not checked
 ================================
 
-* The third run's sign-off had not finished DRC, goals and record. Its
-  own checks (scan shift, clocks, flat timing, gate enables, idle power,
-  SLVT, utilization) were not run, and its views and hand-off were running.
+* The goal on nets rerouted is missed (248 against 150): the last detailed
+  route reroutes about 170 nets beyond the held route's 74. The ECO's own
+  checks (scan shift, clocks, flat timing, gate enables, idle power, SLVT,
+  utilization) were not run, and its views and hand-off did not finish.
 * The registers that change are listed by hand (``eco/registers.txt``);
   the sign-off's equivalence is the proof that the list is complete, and
   it passed in both trials.

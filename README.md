@@ -22,8 +22,8 @@ ports and pass the project's Liberty check, within 2.5 ps at a point that
 no calibration sees (R15, integration notes section 6). RTL freeze and
 every change since are listed below, and Release 1.0 is in its own
 section. Release 1.1, a functional ECO on the routed release 1.0 top, is in
-progress: its fault case, patch, cones, placement and routing are done, and
-its sign-off passed every check that finished, DRC not yet (last section).
+progress: its sign-off passes every check but one goal, 248 nets rerouted
+against a ceiling of 150 (last section).
 
 ## Targets and results
 
@@ -339,12 +339,14 @@ listed in the table below.
 | Hand-off SDC files with resolved port delay references, `make check-handoff-sdc` on the release 1.0 levels | PASS: every port's setup and hold slack equal to the project's SDC at SS, TT and FF in both modes, on both levels; the bad twin rejected three damaged files | integration notes section 5 |
 | Detailed route at four and at eight threads | byte-identical databases and DEF on both levels | `runs/r16_route_threads.rst` |
 
-| ECO sign-off, third run (commit 7e3ce87's flow: held route of the 71 changed nets and 3 released neighbours, one hold buffer, held route of its 2 nets, then a last detailed route of the whole top with every wire and its global route in place, which ended with 0 violations) | PASS for every check that finished: lock, size, structure, equiv, parasitics, electrical, slack (setup and hold at every corner in both modes), placement, corners, frozen, crossings, grid, design, exceptions, bench, clocks, constrained, sdc, coverage, macros, gatesim (with `cfg_reset_start` on the ECO netlist), routing, power, lvs, ir and rtl; DRC, goals and record had not finished when this was committed | `build/eco/signoff`, R17 section 6 |
+| ECO sign-off, third run (commit 7e3ce87's flow: held route of the 71 changed nets and 3 released neighbours, one hold buffer, held route of its 2 nets, then a last detailed route of the whole top with every wire and its global route in place, which ended with 0 violations) | SIGNOFF FAIL on one goal only: 248 nets rerouted against the ceiling of 150 written before the first run. The other 30 checks pass, among them DRC, routing, LVS, frozen (39 cells added, 4 removed, 0 moved), slack (setup +23.7 ps, hold +3.2 ps, against +21.2 and +0.024 ps in release 1.0), gate-level simulation with `cfg_reset_start` on the ECO netlist, equivalence, IR and record | `runs/excerpts/amakihi_top_eco.txt`, R17 section 6 |
 
-Open: the end of the third sign-off run (DRC, goals with the nets rerouted,
-record), so release 1.1 has no SIGNOFF PASS on record yet; the ECO's own
-checks, views and hand-off (`make eco-checks`, `make handoff`, started but
-not finished); the timing table before and after; the clean-checkout `make
-signoff` of release 1.1 with its wall-clock (a clean clone at 7e3ce87 ran
-the partition's flow and sign-off and the top up to placement before it was
-stopped, and continues from its own `build/`); and the tag `v1.1`.
+Open: the nets rerouted. The last detailed route of the whole top repairs
+what the held route cannot check, and in doing so it reroutes about 170
+nets beyond the 74 of the held route; the goal stays at 150, and a route
+that keeps those nets is the next work. Also open: the ECO's own checks,
+views and hand-off (`make eco-checks`, `make handoff`); the timing table
+before and after; the clean-checkout `make signoff` of release 1.1 with its
+wall-clock (a clean clone at 7e3ce87 ran the partition's flow and sign-off
+and the top up to placement before it was stopped, and continues from its
+own `build/`); and the tag `v1.1`.
