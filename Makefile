@@ -482,6 +482,7 @@ gate-enables gate-enables-bad:                                 $(TOP_ROUTED) $(C
 check-vt check-vt-bad check-utilization check-utilization-bad: $(CHECK_CHAN_DB) $(CHECK_TOP_DB)
 check-liberty-chan check-liberty-bad:                          $(CHAN_ROUTED) $(CHAN)/views/mlse_chan_SS.lib
 check-liberty-top:                                             $(CHAN_ROUTED) $(TOP_ROUTED) $(TOP)/views/amakihi_top_SS.lib
+check-handoff-sdc-bad:                                         $(CHAN_ROUTED) $(CHAN)/mlse_chan.lef
 
 ifeq ($(CHECK_STAGE),6_final)
 $(POWER)/chan.v:    $(CHAN)/6_final.v
