@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_markers.tcl]
 
 set out_dir  $::env(BUILD_DIR)
 set chan_dir $::env(CHAN_DIR)
@@ -132,19 +133,35 @@ proc clear_access_points {} {
   }
 }
 
-# Signal and clock nets named by the router's violations
-proc violation_nets {report} {
-  set nets {}
-  if {![file exists $report]} {
-    return $nets
-  }
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read_file $report]] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      lappend nets $name
+# Box in database units around the wires of the named nets
+proc wires_box {names margin} {
+  set block [ord::get_db_block]
+  set decoder [odb::new_dbWireDecoder]
+  set box {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    while 1 {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT \
+                  $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        lassign [$decoder getPoint] x y
+        if {![llength $box]} {
+          set box [list $x $y $x $y]
+        } else {
+          lassign $box x0 y0 x1 y1
+          set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+      }
     }
   }
-  return [lsort -unique $nets]
+  if {![llength $box]} {
+    error "none of the [llength $names] routed nets has a wire"
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -152,36 +169,41 @@ proc violation_nets {report} {
 # ----------------------------------------------------------------------------
 
 # A held wire that crosses the pins of a new cell can leave the router no
-# clean access. Such a neighbour, named by a violation that stays, is
-# released in the next round and routed again with the changed nets. Each
-# round is a session of its own, since a second global route in one session
-# left the released nets' pins outside their guides (DRT-0218). The router
-# checks no rule between held wires and the cells' pin access, and no corner
-# spacing against held wires, so the last stage (eco_clean_route.tcl) routes
-# the whole top once more with every wire in place.
-if {![info exists ::env(ROUTE_ROUND)] && [string trim [read_file $route_nets]] eq ""} {
+# clean access, and the router checks no corner spacing against held wires.
+# So after each round a session of its own runs the router's rule check
+# with every wire in place, and the held nets that its new markers name are
+# routed again in the next round with the changed nets, until no new marker
+# is left. Each round is a session of its own, since a second global route
+# in one session left the released nets' pins outside their guides
+# (DRT-0218). No other wire of the top is routed again.
+set max_rounds 6
+if {![info exists ::env(ROUTE_ROUND)] && ![info exists ::env(ROUTE_CHECK)] && [string trim [read_file $route_nets]] eq ""} {
   puts "No changed nets: $route_in is written as it is"
   file copy -force $route_in $route_out
   exit
 }
-if {![info exists ::env(ROUTE_ROUND)]} {
+if {![info exists ::env(ROUTE_ROUND)] && ![info exists ::env(ROUTE_CHECK)]} {
   set database $route_in
   foreach file [glob -nocomplain $out_dir/${route_name}_*] {
     file delete $file
   }
   file copy -force $route_nets $out_dir/${route_name}_nets_1.txt
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= $max_rounds} {incr round} {
     puts "Round $round"
     exec env ROUTE_ROUND=$round ROUTE_DB=$database openroad -no_init -threads $::env(THREADS) -exit [info script] \
       >@ stdout 2>@ stderr
     set database $out_dir/${route_name}_$round.odb
+    puts "Check $round"
+    exec env ROUTE_CHECK=$round ROUTE_DB=$database openroad -no_init -threads $::env(THREADS) -exit [info script] \
+      >@ stdout 2>@ stderr
     if {[file exists $out_dir/${route_name}_clean_$round]} break
   }
   if {![file exists $out_dir/${route_name}_clean_$round]} {
-    error "routing violations remain after round [expr {$round - 1}], see $out_dir/${route_name}_drc_[expr {$round - 1}].rpt"
+    error "new rule check markers remain after round $max_rounds, see $out_dir/${route_name}_drc_$max_rounds.rpt"
   }
   file copy -force $out_dir/${route_name}_nets_$round.txt $out_dir/${route_name}_rerouted.txt
   file copy -force $out_dir/${route_name}_drc_$round.rpt $out_dir/${route_name}_drc.rpt
+  file copy -force $out_dir/${route_name}_same_net_$round.rpt $out_dir/${route_name}_same_net.rpt
 
   read_db $database
   check_antennas -report_file $out_dir/${route_name}_antennas.rpt
@@ -204,10 +226,10 @@ if {![info exists ::env(ROUTE_ROUND)]} {
 }
 
 # ----------------------------------------------------------------------------
-# One round
+# One round, or the rule check after it
 # ----------------------------------------------------------------------------
 
-set round $::env(ROUTE_ROUND)
+set round [expr {[info exists ::env(ROUTE_CHECK)] ? $::env(ROUTE_CHECK) : $::env(ROUTE_ROUND)}]
 read_db $::env(ROUTE_DB)
 set block [ord::get_db_block]
 # Names are the first word of each line, read as text, since instance names
@@ -217,6 +239,79 @@ proc first_words {path} {
 }
 
 set rerouted [first_words $out_dir/${route_name}_nets_$round.txt]
+
+# ----------------------------------------------------------------------------
+# Rule check of a round
+# ----------------------------------------------------------------------------
+
+# The router checks no rule between held wires and the new cells' pin
+# access, and no corner spacing against held wires. With every wire back in
+# place, the router's rule check runs over the routed nets' window, and each
+# marker that the released top does not have (START_DRC, eco_drc.tcl) is
+# new. A held net named by a new marker is routed again in the next round
+# with the others.
+if {[info exists ::env(ROUTE_CHECK)]} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set check_report $out_dir/${route_name}_check_$round.rpt
+  file delete -force $check_report
+  set box [wires_box $rerouted [ord::microns_to_dbu 5.0]]
+  puts "Rule check of [llength $rerouted] routed nets in the window $box"
+  drt::check_drc -box $box -output_file $check_report
+
+  set markers [read_markers $check_report]
+  set new {}
+  set same_net {}
+  foreach marker [new_markers $markers [read_markers $::env(START_DRC)]] {
+    if {[same_net_marker $marker]} {
+      lappend same_net $marker
+    } else {
+      lappend new $marker
+    }
+  }
+  write_markers $out_dir/${route_name}_same_net_$round.rpt $same_net
+  set named {}
+  foreach marker $new {
+    foreach src [lindex $marker 1] {
+      if {[regexp {^net:(\S+)$} $src match name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          lappend named $name
+        }
+      }
+    }
+  }
+  write_markers $out_dir/${route_name}_drc_$round.rpt $new
+  set named [lsort -unique $named]
+  set neighbours [lmap name $named { expr {[lsearch -exact $rerouted $name] < 0 ? $name : [continue]} }]
+  puts "Check $round: [llength $markers] markers in the window, [llength $new] new between two objects, naming\
+        [llength $named] nets, [llength $neighbours] of them held; [llength $same_net] new within one net"
+  if {![llength $new]} {
+    write_file $out_dir/${route_name}_clean_$round ""
+  } elseif {[llength $neighbours]} {
+    write_file $out_dir/${route_name}_nets_[expr {$round + 1}].txt "[join [concat $rerouted $neighbours] \n]\n"
+  } else {
+    error "[llength $new] new markers name only nets that this round routed, see $out_dir/${route_name}_drc_$round.rpt"
+  }
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Route of a round
+# ----------------------------------------------------------------------------
+
+# A neighbour that the last check named loses its wire and global route,
+# and is routed from its pins.
+if {$round > 1} {
+  set previous [first_words $out_dir/${route_name}_nets_[expr {$round - 1}].txt]
+  foreach name $rerouted {
+    if {[lsearch -exact $previous $name] >= 0} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+}
 
 # The clock nets come from the constraints, so that a changed clock leaf
 # takes the clock layers, as in the release's routes.
@@ -236,23 +331,8 @@ set held [hold_wires $rerouted]
 # are cleared, and the router finds them again.
 clear_access_points
 global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/${route_name}_congestion_$round.rpt
-set report $out_dir/${route_name}_drc_$round.rpt
-detailed_route -output_drc $report -output_maze $out_dir/${route_name}_maze_$round.log -droute_end_iter 24 -verbose 1
+detailed_route -output_drc $out_dir/${route_name}_route_drc_$round.rpt -output_maze $out_dir/${route_name}_maze_$round.log \
+  -droute_end_iter 24 -verbose 1
 release_wires $held
-
-set violating [violation_nets $report]
-set neighbours [lmap name $violating { expr {[lsearch -exact $rerouted $name] < 0 ? $name : [continue]} }]
-puts "Round $round: [llength $rerouted] nets routed, [llength $violating] in violations, [llength $neighbours] of them held"
-if {![llength $violating]} {
-  write_file $out_dir/${route_name}_clean_$round ""
-} elseif {[llength $neighbours]} {
-  foreach name $neighbours {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    $net clearGuides
-  }
-  write_file $out_dir/${route_name}_nets_[expr {$round + 1}].txt "[join [concat $rerouted $neighbours] \n]\n"
-} else {
-  error "[llength $violating] changed nets are still in routing violations"
-}
+puts "Round $round: [llength $rerouted] nets routed"
 write_db $out_dir/${route_name}_$round.odb

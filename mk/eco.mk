@@ -17,6 +17,10 @@ override ECO_PATCH_THREADS := 8
 ECO_PATCH_SECONDS := 3600
 ECO_PATCH_RUN = env BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_VIEWS) THREADS=$(ECO_PATCH_THREADS) \
                 timeout $(ECO_PATCH_SECONDS) openroad -no_init -threads $(ECO_PATCH_THREADS) -exit
+# The held routes run in rounds of about ten minutes each, with up to six
+ECO_ROUTE_SECONDS := 5400
+ECO_ROUTE_RUN = env BUILD_DIR=$(ECO_TOP) CHAN_DIR=$(ECO_VIEWS) THREADS=$(ECO_PATCH_THREADS) \
+                timeout $(ECO_ROUTE_SECONDS) openroad -no_init -threads $(ECO_PATCH_THREADS) -exit
 
 ECO_LEF := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
            $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef $(CHAN)/mlse_chan.lef
@@ -85,14 +89,28 @@ $(ECO_TOP)/7_patch.odb: $(ECO_TOP)/7_patch.odb.inputs
 	$(call run_stage,$(ECO_TOP)/patch.log,env START_DB=$(TOP)/6_final.odb PATCH=$(ECO_DIR)/patch.tcl \
 	  $(ECO_PATCH_RUN) flow/eco_patch.tcl,$(ECO_PATCH_THREADS))
 
+# The router's rule check of the released top: its markers are old, and
+# the ECO's routes are judged by the markers that are not among them.
+$(ECO_TOP)/start_drc.rpt.inputs: $(TOP)/6_final.odb flow/eco_drc.tcl $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(ECO_TOP)/start_drc.rpt: $(ECO_TOP)/start_drc.rpt.inputs
+	$(call run_stage,$(ECO_TOP)/start_drc.log,env START_DB=$(TOP)/6_final.odb OUT=$@.new \
+	  $(ECO_PATCH_RUN) flow/eco_drc.tcl,$(ECO_PATCH_THREADS))
+	mv $@.new $@
+
+ECO_ROUTE_TCL := flow/eco_patch_route.tcl flow/eco_markers.tcl
+
 # The patch is routed, its last hold misses get buffers, those are routed
-# in the same way, and the whole top is routed once more.
-$(ECO_TOP)/7_route.odb.inputs: $(ECO_TOP)/7_patch.odb flow/eco_patch_route.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+# in the same way, and the whole top is checked.
+$(ECO_TOP)/7_route.odb.inputs: $(ECO_TOP)/7_patch.odb $(ECO_TOP)/start_drc.rpt $(ECO_ROUTE_TCL) constraints/amakihi_top_func.sdc \
+    $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(ECO_TOP)/7_route.odb: $(ECO_TOP)/7_route.odb.inputs
 	$(call run_stage,$(ECO_TOP)/patch_route.log,env ROUTE_IN=7_patch ROUTE_NETS=eco_nets.txt \
-	  ROUTE_OUT=7_route ROUTE_NAME=7_route $(ECO_PATCH_RUN) flow/eco_patch_route.tcl,$(ECO_PATCH_THREADS))
+	  ROUTE_OUT=7_route ROUTE_NAME=7_route START_DRC=$(ECO_TOP)/start_drc.rpt \
+	  $(ECO_ROUTE_RUN) flow/eco_patch_route.tcl,$(ECO_PATCH_THREADS))
 
 $(ECO_TOP)/8_hold.odb.inputs: $(ECO_TOP)/7_route.odb flow/eco_hold.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
@@ -100,20 +118,23 @@ $(ECO_TOP)/8_hold.odb.inputs: $(ECO_TOP)/7_route.odb flow/eco_hold.tcl constrain
 $(ECO_TOP)/8_hold.odb: $(ECO_TOP)/8_hold.odb.inputs
 	$(call run_stage,$(ECO_TOP)/hold.log,$(ECO_PATCH_RUN) flow/eco_hold.tcl,$(ECO_PATCH_THREADS))
 
-$(ECO_TOP)/8_route.odb.inputs: $(ECO_TOP)/8_hold.odb flow/eco_patch_route.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(ECO_TOP)/8_route.odb.inputs: $(ECO_TOP)/8_hold.odb $(ECO_TOP)/start_drc.rpt $(ECO_ROUTE_TCL) constraints/amakihi_top_func.sdc \
+    $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(ECO_TOP)/8_route.odb: $(ECO_TOP)/8_route.odb.inputs
 	$(call run_stage,$(ECO_TOP)/hold_route.log,env ROUTE_IN=8_hold ROUTE_NETS=hold_nets.txt \
-	  ROUTE_OUT=8_route ROUTE_NAME=8_route $(ECO_PATCH_RUN) flow/eco_patch_route.tcl,$(ECO_PATCH_THREADS))
+	  ROUTE_OUT=8_route ROUTE_NAME=8_route START_DRC=$(ECO_TOP)/start_drc.rpt \
+	  $(ECO_ROUTE_RUN) flow/eco_patch_route.tcl,$(ECO_PATCH_THREADS))
 
-# The router checks no rule between held wires and the new cells' access,
-# so the top is routed once more with every wire in place.
-$(ECO_TOP)/6_final.odb.inputs: $(ECO_TOP)/8_route.odb flow/eco_clean_route.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+# The router's rule check over the whole top, against the released top's
+$(ECO_TOP)/6_final.odb.inputs: $(ECO_TOP)/8_route.odb $(ECO_TOP)/start_drc.rpt flow/eco_finish.tcl flow/eco_markers.tcl \
+    $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.odb.inputs
-	$(call run_stage,$(ECO_TOP)/clean_route.log,$(ECO_PATCH_RUN) flow/eco_clean_route.tcl,$(ECO_PATCH_THREADS))
+	$(call run_stage,$(ECO_TOP)/finish.log,env START_DRC=$(ECO_TOP)/start_drc.rpt \
+	  $(ECO_PATCH_RUN) flow/eco_finish.tcl,$(ECO_PATCH_THREADS))
 
 $(ECO_TOP)/6_final.v.inputs: $(ECO_TOP)/6_final.odb flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
@@ -198,6 +219,20 @@ eco-bad: $(ECO_DIR)/1_synth.v $(TOP)/1_synth.v
 	  echo "FAIL eco-bad: the cone extraction took a list without the new registers"; exit 1; \
 	fi
 	@grep FAIL $(ECO_DIR)/bad/cone.log; echo "PASS eco-bad: the incomplete register list was refused"
+
+# ----------------------------------------------------------------------------
+# Slack before and after
+# ----------------------------------------------------------------------------
+
+# The worst setup and hold slack in each mode and corner, from the sign-off
+# reports of the release 1.0 top and of the ECO, written to runs/.
+.PHONY: eco-timing
+
+eco-timing:
+	$(PYTHON_EXE) scripts/eco_timing_table.py --before $(BUILD)/signoff/amakihi_top/report.json \
+	  --after $(ECO_DIR)/signoff/report.json --before-label "release 1.0" --after-label "release 1.1" \
+	  > runs/eco_timing_release_1.1.rst.new
+	mv runs/eco_timing_release_1.1.rst.new runs/eco_timing_release_1.1.rst
 
 # ----------------------------------------------------------------------------
 # Picture of the changed area

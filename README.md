@@ -122,7 +122,8 @@ placement with the floorplan check (and its check on a damaged copy),
 |---|---|
 | `make chan-final chan-abstract` | partition from RTL to routed database, GDS, netlist, SPEF and views in `build/chan` |
 | `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views; the routed top is repaired and routed again (`flow/eco.tcl`, `eco_groute.tcl`, `eco_route.tcl`) and its last slew misses taken by threshold-voltage swaps (`eco_drive.tcl`), each at eight threads and 90 minutes at most |
-| `make eco-route eco-final` | the release 1.1 ECO in `build/eco`: `eco/release_1.1.patch` applied to a copy of `rtl/` and `tb/`, synthesized, its changed cones carried into the routed release 1.0 top, placed in free sites, routed with every other wire held, its last hold misses buffered, and the whole top routed once more with every wire in place (`flow/eco_patch.tcl`, `eco_patch_route.tcl`, `eco_hold.tcl`, `eco_clean_route.tcl`), eight threads and 60 minutes at most a stage |
+| `make eco-route eco-final` | the release 1.1 ECO in `build/eco`: `eco/release_1.1.patch` applied to a copy of `rtl/` and `tb/`, synthesized, its changed cones carried into the routed release 1.0 top, placed in free sites, routed with every other wire held, in rounds that release the held nets named by the router's rule check against the released top's markers, its last hold misses buffered and routed alike, and the whole top checked once more (`flow/eco_patch.tcl`, `eco_drc.tcl`, `eco_patch_route.tcl`, `eco_hold.tcl`, `eco_finish.tcl`), eight threads, 60 minutes at most a stage and 90 for each held route |
+| `make eco-timing` | the worst setup and hold slack of release 1.0 and release 1.1 in each mode and corner, from their sign-off reports, in `runs/eco_timing_release_1.1.rst` |
 | `make signoff-eco`, `make eco-checks` | `signoff run signoff/amakihi_top_eco.toml` on the ECO, and every own check on it |
 | `make handoff` | release 1.1, one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode and corner with the port delay references resolved, scan chain listing and supply pins, with a checksum manifest |
 | `make check-handoff-sdc` | every port's setup and hold slack with the resolved SDC files, in a session without the sign-off command's files, against the project's SDC (`-bad` twin) |
