@@ -139,22 +139,59 @@ the top:
   release 1.0: the rerouted neighbours moved the coupling of its nets.
 * A last detailed route of the whole top with the fill in place kept 430
   violations through every pass (the release routes the top before its
-  fill), so the fill is taken out for it.
+  fill). With the fill taken out, it ended with 0 violations (third run,
+  section 6), but it rerouted about 170 nets beyond the held route's 74,
+  and the goal on nets rerouted failed.
+
+The last detailed route of the whole top is therefore replaced by the
+router's own rule check (``drt::check_drc``), which judges held and routed
+wires and the cells' pin access alike. ``flow/eco_drc.tcl`` runs it once
+over the released top (``build/eco/top/start_drc.rpt``: 390 markers, 263 of
+them end-of-line keep-outs, 354 naming one net only, which sign-off's own
+rule deck passes in release 1.0). Each round of ``flow/eco_patch_route.tcl``
+is then two sessions: a held route of its nets (a held net newly named in
+this round gets its wire removed and its guides cleared), and a rule check
+with every wire back in place, over the routed nets' wires and 5 um
+around. A marker of the check that the released top has (same type,
+sources and layer, overlapping box; ``flow/eco_markers.tcl``) is old. A new
+marker between two objects names the held nets that the next round routes
+as well; a new marker within one net is listed in ``*_same_net_N.rpt`` and
+left to sign-off's rule deck, since the released top has 354 of that kind
+and passes. A round fails if its new markers name only nets that it routed
+itself, and the stage fails after six rounds. In the clean-checkout run at
+7951052 (``build/eco/top/patch_route.log``; the same figures as a run at
+the same commit before it):
+
+=====  ===========  =================================  ==========================================
+Round  Nets routed  New markers between two objects    Held nets named, routed in the next round
+=====  ===========  =================================  ==========================================
+1      71           19 (11 shorts, 8 corner spacings)  14
+2      85           6 corner spacings                  6
+3      91           2 corner spacings                  2
+4      93           0                                  0 (3 end-of-line keep-outs within one net)
+=====  ===========  =================================  ==========================================
+
+The four rounds took 2,032 s at eight threads, beside the top's sign-off.
+``flow/eco_finish.tcl`` then runs the rule check over the whole top and
+fails on any new marker between two objects, an antenna miss, a supply
+connection or a placement fault. On the first round's database, whose 19
+new markers the next rounds removed, it failed as it should
+(``runs/excerpts/eco_finish_bad.txt``).
 
 The stages of the ECO are therefore:
 
 ==========================  ===============================================================
 Stage                       Work
 ==========================  ===============================================================
+``start_drc.rpt``           the rule check of the released top (``flow/eco_drc.tcl``)
 ``7_patch.odb``             cones, flops, scan chain and placement (``flow/eco_patch.tcl``)
 ``7_route.odb``             the changed nets routed with every other wire held, in rounds
+                            with a rule check after each (``flow/eco_patch_route.tcl``)
 ``8_hold.odb``              a buffer before each flip-flop input with less than 2 ps of hold
                             slack at FF (``flow/eco_hold.tcl``)
-``8_route.odb``             the hold buffers' nets routed with every other wire held
-``6_final.odb``             the whole top routed once more with every wire in place and the
-                            fill taken out (``flow/eco_clean_route.tcl``): the router keeps
-                            the wires that break no rule and repairs the rest; the fill is
-                            put back after
+``8_route.odb``             the hold buffers' nets routed alike
+``6_final.odb``             the rule check of the whole top against the released top's
+                            markers, antennas, supplies and placement (``flow/eco_finish.tcl``)
 ==========================  ===============================================================
 
 6 Sign-off
