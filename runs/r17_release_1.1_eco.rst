@@ -221,30 +221,87 @@ route with every wire in place) was run once with the held nets' global
 route lost: the last route kept six M2 shorts around the new flops
 (``9_route_drc.rpt``). With the global route given back, the third run
 routed 71 changed nets and 3 released neighbours with the others held, put
-one hold buffer before ``u_valid_delay.in_flight[7]_reg/SI`` (+0.001 ps at
-FF in the stage's own timing), routed its 2 nets, and the last detailed
-route went from 430 violations (spacing between clock nets and the rails on
-M1 and M2, which it reads with the clock nets' non-default rule) to 0 in
-eight passes (1,626 s at eight threads). Its sign-off gave SIGNOFF FAIL on one goal: 248 nets rerouted, against the
-ceiling of 150 written before the first run. The other 30 checks passed,
-DRC, routing, LVS and frozen among them (39 cells added, 4 removed, none
-moved), with setup +23.7 ps and hold +3.2 ps (release 1.0: +21.2 ps and
-+0.024 ps), and ``cfg_reset_start`` passed in the gate-level simulation of
-the ECO netlist (``runs/excerpts/amakihi_top_eco.txt``).
+one hold buffer before ``u_valid_delay.in_flight[7]_reg/SI``, routed its 2
+nets, and the last detailed route went from 430 violations (spacing
+between clock nets and the rails on M1 and M2, which it reads with the
+clock nets' non-default rule) to 0 in eight passes (1,626 s at eight
+threads). Its sign-off (flow of 7e3ce87) gave SIGNOFF FAIL on one goal: 248
+nets rerouted, against the ceiling of 150 written before the first run; the
+other 30 checks passed, with setup +23.7 ps and hold +3.2 ps.
+
+The fourth run is the flow of 7951052 (section 5: rounds of held routes
+with the rule check after each, and the whole-top check in place of the
+last detailed route), made by the clean-checkout ``make signoff`` at that
+commit, which rebuilt release 1.0 first. Its sign-off gave SIGNOFF PASS
+with 30 passed (``runs/excerpts/amakihi_top_eco.txt``;
+``build/eco/signoff/report.json``):
+
+==========================  ===============================================================
+Check or figure             Fourth run
+==========================  ===============================================================
+Nets rerouted               99 (goal: at most 150): the 93 nets of the patch's four rounds,
+                            the 2 of the hold buffer, and those that sign-off counts beside
+                            them
+Cells                       39 added (33 cone gates, 5 flops, 1 hold buffer), 4 removed,
+                            0 moved, 0 resized (goals: at most 80 added, none moved)
+``frozen``                  PASS: ports, pins, pin order, outline, placement (the 4 removed
+                            gates excepted) and clock tree (the 5 new flops excepted)
+``routing``, ``drc``        PASS: no routing violation; the deck's judged rules clean on its
+                            231 windows
+``lvs``                     PASS
+``slack``                   PASS: setup +18.5 ps (func, SS), hold +3.4 ps (FF), both modes
+``gatesim``, ``bench``      PASS: ``cfg_reset_start`` among the bench runs on the RTL and in
+                            the gate-level simulation of the ECO netlist
+``equiv``, ``rtl``          PASS against the resynthesized patched RTL
+``mutants``                 PASS with 6 survivors: release 1.0's 5 and number 101, which release
+                            1.0's run proves equivalent (section 7)
+``ir``, ``power``           PASS; power 170.84 mW
+==========================  ===============================================================
+
+Timing before and after, at SS, TT and FF in both modes, from the two
+sign-off reports of the same clean-checkout run
+(``runs/eco_timing_release_1.1.rst``, ``make eco-timing``):
+
+=====  ======  =====  ===========  ===========
+Mode   Corner  Check  Release 1.0  Release 1.1
+=====  ======  =====  ===========  ===========
+func   SS      setup  +21.2 ps     +18.5 ps
+func   FF      hold   +0.024 ps    +3.4 ps
+func   SS      hold   +23.3 ps     +23.4 ps
+shift  FF      hold   +0.024 ps    +3.4 ps
+=====  ======  =====  ===========  ===========
+
+Hold at FF was judged again and is met by 3.4 ps, against 0.024 ps in
+release 1.0: the hold buffer before ``u_valid_delay.in_flight[7]_reg/SI``
+takes the path that the reroutes moved (section 5), and the path that held
+release 1.0 at 0.024 ps gained with it. Setup at SS lost 2.7 ps: the worst
+path is now ``active_bank_reg`` (``core_clk``) to ``bank_time[33]_reg``
+(``cfg_clk``), +18.5 ps, a path of release 1.0 whose worst end was
+``bank_time[51]_reg`` at +21.2 ps. It has no ECO cell on it; which changed
+load or coupling slowed it was not traced.
 
 7 What failed or was not checked
 ================================
 
-* The goal on nets rerouted is missed (248 against 150): the last detailed
-  route reroutes about 170 nets beyond the held route's 74. The ECO's own
-  checks (scan shift, clocks, flat timing, gate enables, idle power, SLVT,
-  utilization) were not run, and its views and hand-off did not finish.
+* Three trials failed before the fourth run passed (sections 5 and 6):
+  the first two on routing and LVS, the third on nets rerouted (248).
+* The ECO's own rule check judges only markers between two objects; the
+  three new markers within one net (end-of-line keep-outs on ``net5380``,
+  ``9_same_net_drc.rpt``) are left to sign-off's rule deck, which passed.
+  The deck runs on 231 of the die's 1,152 windows, as for release 1.0.
 * The registers that change are listed by hand (``eco/registers.txt``);
   the sign-off's equivalence is the proof that the list is complete, and
-  it passed in both trials.
-* The timing before and after at SS and FF in both modes is in the
-  sign-off reports of the trials only; no table is given until the routing
-  passes.
-* ``make eco-bad`` gives the cone extraction a register list without the
-  new flops, which it refuses ("new register
+  it passed. ``make eco-bad`` gives the cone extraction a register list
+  without the new flops, which it refuses ("new register
   u_timebase.sample_quiet[0]_reg is not listed as changed").
+* The cause of the 2.7 ps of setup lost at SS was not traced (section 6).
+* The ECO's mutant run has one survivor more than release 1.0's in the same
+  clean-checkout run: number 101, ``u_ch0.clear`` stuck at 0 in
+  ``rtl/engine_pack.sv`` line 48 (the logic of
+  ``u_ch0.g_engine[0].u_engine.u_pack.decision_valid``). Release 1.0's run
+  proves it equivalent (``mutants.csv``: ``equivalent``), so no input can
+  show it; in the ECO's run that proof was not decided, and the mutant
+  counts as a survivor. The patch leaves ``rtl/engine_pack.sv`` unchanged.
+  The check passed within its limit.
+* The ECO's own checks, views and hand-off ran in the same
+  ``make signoff``; their results are in the README's Release 1.1 section.

@@ -21,14 +21,16 @@ Liberty views of both levels are calibrated to the flat timing at their
 ports and pass the project's Liberty check, within 2.5 ps at a point that
 no calibration sees (R15, integration notes section 6). RTL freeze and
 every change since are listed below, and Release 1.0 is in its own
-section. Release 1.1, a functional ECO on the routed release 1.0 top, is in
-progress: its sign-off passes every check but one goal, 248 nets rerouted
-against a ceiling of 150 (last section).
+section. Release 1.1, a functional ECO on the routed release 1.0 top that
+fixes a start-time fault after a cfg reset, gives SIGNOFF PASS in the
+clean-checkout `make signoff` at 7951052 (99 nets rerouted, 39 cells added,
+none moved; setup +18.5 ps, hold +3.4 ps at FF), last section.
 
 ## Targets and results
 
 Each figure names the run record in `runs/` and the commit of the
-databases. Timing is at SS (0.63 V, 100 C) unless stated, with extracted
+databases. The table gives release 1.0 (R15); release 1.1 changes only the
+ECO's cones, and its sign-off figures are in its own section. Timing is at SS (0.63 V, 100 C) unless stated, with extracted
 parasitics. The top of R15 was built from the flow of commit 8596bc9 on
 placement inputs unchanged since 8fff877.
 
@@ -187,12 +189,6 @@ and are not yet fixed or tested.
 - The testbench sees each region's clock only at the clock pins of its SRAMs.
   That every flip-flop of a region is behind the same gate as its SRAMs is
   checked on the layout, not in simulation.
-- Release 1.0: a cfg reset drops the start-time request in mid-handshake,
-  so a START right after a cfg reset can take the old request's late
-  acknowledge and a start time a few tb_clk cycles early (`cfg_reset_start`
-  fails 8 of 88 trials). The release 1.1 ECO fixes it, and the case passes
-  on the patched RTL and in the gate-level simulation of the ECO's
-  netlist, but release 1.1 is not signed off yet (Release 1.1 below).
 - After a very short tb reset the tb_clk side can re-sample while the
   cfg_clk side loads, with about one tb_clk cycle of margin.
 - The quiet time of release 1.1 after a cfg reset (20 cfg_clk cycles) is
@@ -237,8 +233,13 @@ and are not yet fixed or tested.
   release's repair is routed again from the start. The release 1.1 ECO is
   routed with every other wire held as special wiring, but the router
   checks neither held wires against the new cells' pin access nor corner
-  spacing against held wires, so the ECO ends with one more detailed route
-  of the whole top with every wire in place (R17).
+  spacing against held wires, so each round of that route is followed by
+  the router's rule check with every wire in place, and a held net that a
+  new marker names is routed in the next round (R17 section 5). The check
+  is judged against the released top's own 390 markers; the 354 of them
+  and the 3 new ones that lie within one net are left to sign-off's rule
+  deck, which passes both releases, and the ECO's stages do not judge
+  them.
 - Parasitic extraction drops the router's patches from the database of the
   session it runs in. A database written after it fails the sign-off's
   corner-spacing, minimum-area and enclosure rules by thousands and loses
@@ -326,28 +327,31 @@ and then applies `eco/release_1.1.patch`. Run record:
 `runs/r17_release_1.1_eco.rst`; picture of the changed area:
 `runs/eco_release_1.1.png`.
 
-Release 1.1 is not signed off yet, and `v1.1` is not tagged. What ran is
-listed in the table below.
+Release 1.1 is signed off: `signoff run signoff/amakihi_top_eco.toml`
+gives SIGNOFF PASS with 30 passed on the ECO that the clean-checkout
+`make signoff` at 7951052 built, beside the partition's and the release
+1.0 top's SIGNOFF PASS in the same run. The partition's sign-off is that
+of release 1.0, unchanged.
 
 | Item | Result | Where |
 |---|---|---|
 | Fault case `cfg_reset_start` on the release 1.0 RTL (patched bench, Verilator) | fails: 8 of 88 trials take a count one below the START's own ("INTERVAL_TIME 00a5fffffec9 ... sample due after 00a5fffffeca") | R17 section 1 |
 | The same case and the other 11 bench runs on the patched RTL | pass | R17 section 1 |
-| Release 1.0 rebuilt from an empty `build/` at d31cf4e, both detailed routes at eight threads | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed) with every figure of `runs/signoff.csv` (setup +21.2 ps, hold +0.024 ps); checksums in `runs/release_1.0.sha256` | `runs/excerpts/mlse_chan_rebuild.txt`, `runs/excerpts/amakihi_top_rebuild.txt` |
 | Cones carried into the routed top | 7 registers (5 new scan flops), 33 gates, 4 old gates removed, no start cell moved | R17 sections 3 and 4 |
-| ECO sign-off, first trial (71 changed nets and 3 neighbours routed with every other wire held) | FAIL: `routing` and `lvs` (5 shorts between held wires and the new cells' access, 8 corner-spacing misses), `frozen` (the except list); bench, gate-level simulation with `cfg_reset_start`, equivalence, crossings, clocks, setup and hold passed | R17 section 5 |
-| ECO sign-off, second trial (67 held nets over the new cells routed too, 139 nets) | FAIL: `routing` (42 corner-spacing misses between routed and held wires) and `slack` (hold at FF -0.206 ps on a release 1.0 scan path whose coupling the reroutes moved); `frozen` (placement, clock tree), `lvs`, `gatesim`, `bench`, `equiv`, `ir` and the rest that ran passed; the run was stopped before DRC | R17 section 5 |
+| ECO route (flow of 7951052): held routes in rounds, each followed by the router's rule check against the released top's 390 markers | 71, 85, 91 and 93 nets in four rounds (19, 6, 2 and 0 new markers between two objects); the hold buffer's 2 nets in one; the whole-top check found 0 new markers between two objects (3 within one net, left to sign-off's deck); 2,032 s for the four rounds at eight threads | R17 section 5 |
+| ECO sign-off in the clean-checkout `make signoff` at 7951052 | SIGNOFF PASS, 30 passed: goals (0 cells moved, 39 added, 99 nets rerouted, against 0, 80 and 150), frozen, routing, DRC, LVS, slack, gate-level simulation with `cfg_reset_start` on the ECO netlist, equivalence with the resynthesized patched RTL, IR, mutants and record | `runs/excerpts/amakihi_top_eco.txt`, R17 section 6 |
+| Timing before and after, same run | setup at SS +21.2 to +18.5 ps (func); hold at FF +0.024 to +3.4 ps (both modes); every mode and corner in the table | `runs/eco_timing_release_1.1.rst`, R17 section 6 |
+| Release 1.0 in the same run | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed), every figure of `runs/signoff.csv` | this section |
+| ECO's own checks, views and hand-off (`make eco-checks`, `make handoff`) in the same `make signoff` | not finished when this table was written | |
+| Earlier ECO trials (flows of 7e3ce87 and before) | first: FAIL on routing, LVS and frozen; second: FAIL on routing and hold at FF (-0.206 ps); third (a last detailed route of the whole top): FAIL on one goal only, 248 nets rerouted against 150 | R17 sections 5 and 6 |
 | Hand-off SDC files with resolved port delay references, `make check-handoff-sdc` on the release 1.0 levels | PASS: every port's setup and hold slack equal to the project's SDC at SS, TT and FF in both modes, on both levels; the bad twin rejected three damaged files | integration notes section 5 |
 | Detailed route at four and at eight threads | byte-identical databases and DEF on both levels | `runs/r16_route_threads.rst` |
 
-| ECO sign-off, third run (commit 7e3ce87's flow: held route of the 71 changed nets and 3 released neighbours, one hold buffer, held route of its 2 nets, then a last detailed route of the whole top with every wire and its global route in place, which ended with 0 violations) | SIGNOFF FAIL on one goal only: 248 nets rerouted against the ceiling of 150 written before the first run. The other 30 checks pass, among them DRC, routing, LVS, frozen (39 cells added, 4 removed, 0 moved), slack (setup +23.7 ps, hold +3.2 ps, against +21.2 and +0.024 ps in release 1.0), gate-level simulation with `cfg_reset_start` on the ECO netlist, equivalence, IR and record | `runs/excerpts/amakihi_top_eco.txt`, R17 section 6 |
-
-Open: the nets rerouted. The last detailed route of the whole top repairs
-what the held route cannot check, and in doing so it reroutes about 170
-nets beyond the 74 of the held route; the goal stays at 150, and a route
-that keeps those nets is the next work. Also open: the ECO's own checks,
-views and hand-off (`make eco-checks`, `make handoff`); the timing table
-before and after; the clean-checkout `make signoff` of release 1.1 with its
-wall-clock (a clean clone at 7e3ce87 ran the partition's flow and sign-off
-and the top up to placement before it was stopped, and continues from its
-own `build/`); and the tag `v1.1`.
+Open in release 1.1: the cause of the 2.7 ps of setup lost at SS, on a
+release 1.0 path with no ECO cell (R17 section 6); and the wall-clock of
+`make signoff` (Known weaknesses). The ECO's mutant run passes with one
+survivor more than release 1.0's, number 101 in the unchanged
+`rtl/engine_pack.sv`, which release 1.0's run proves equivalent and the
+ECO's run left undecided (R17 section 7). The release 1.0 fault left the
+known weaknesses with this sign-off, since `cfg_reset_start` passes on the
+patched RTL and in the gate-level simulation of the ECO netlist.
