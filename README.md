@@ -271,13 +271,30 @@ and are not yet fixed or tested.
   (setup +21.2 ps, hold +0.024 ps), since the worst paths lie in the top's
   own logic, and the flat timing across the partition pins keeps at least
   182.0 ps of setup (SS) and 20.2 ps of hold (FF).
-- The wall-clock of a clean-checkout `make signoff` with the parallel graph
-  has not been measured yet. The flow's stages of release 1.0, rebuilt at
-  d31cf4e with both detailed routes at eight threads, took 2,228 s for the
-  partition and 6,253 s for the top one after another (2.36 hours, beside
-  other runs), against 5.0 hours for the whole release 1.0 `make signoff`
-  in a clean clone at b933ff6 and about eight at d31cf4e with four-thread
-  routes.
+- A clean-checkout `make signoff` does not fit the five hours aimed at. At
+  7951052, in a clean clone with an empty `build/` on an otherwise idle
+  machine (15 cores, 15 job slots), started at 2026-12-26T20:00:39Z, the
+  partition's flow ended at 0 h 43 min, its sign-off (SIGNOFF PASS) at
+  1 h 02 min, release 1.0's top flow at 2 h 57 min, the ECO's route at
+  3 h 41 min, the release 1.0 top's sign-off (SIGNOFF PASS) at 4 h 23 min
+  and the ECO's sign-off (SIGNOFF PASS) at 6 h 23 min; the ECO's views,
+  own checks and hand-off were still running at 6 h 40 min, when this was
+  written. Stage times in seconds (`.time` files): partition synthesis 64,
+  place 435, cts 111, groute 485, route 1,272 (eight threads), final 163;
+  top synthesis 29, place 553, cts 413, groute 987, route 2,302, eco 156,
+  eco_groute 175, eco_route 2,397, eco_drive 47, final 135; ECO start_drc
+  212, patch 28, patch_route 2,032, hold 58, hold_route 177, finish 252,
+  final 141. The ECO's stages lost 94 minutes waiting for job slots: the
+  hold stage waited 42 minutes for the release 1.0 top's sign-off, which
+  held 8 of the 15 slots, the whole-top check 37 minutes for the 18
+  sessions of the release 1.0 top's Liberty check, which started before it
+  and take 4 slots each, and the ECO's final stage 14 minutes. After the ECO's sign-off come its view
+  calibration and its own Liberty check, 18 such sessions each. Ordering
+  the release 1.0 top's sign-off and own checks after the ECO's route, so
+  that the ECO's eight-thread stages find their slots, was not made or
+  measured; the work itself (three sign-offs of 16 to 56 minutes at eight
+  slots, two top Liberty checks and two calibrations) keeps the run above
+  five hours on this machine even so.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
 
@@ -341,7 +358,7 @@ of release 1.0, unchanged.
 | ECO route (flow of 7951052): held routes in rounds, each followed by the router's rule check against the released top's 390 markers | 71, 85, 91 and 93 nets in four rounds (19, 6, 2 and 0 new markers between two objects); the hold buffer's 2 nets in one; the whole-top check found 0 new markers between two objects (3 within one net, left to sign-off's deck); 2,032 s for the four rounds at eight threads | R17 section 5 |
 | ECO sign-off in the clean-checkout `make signoff` at 7951052 | SIGNOFF PASS, 30 passed: goals (0 cells moved, 39 added, 99 nets rerouted, against 0, 80 and 150), frozen, routing, DRC, LVS, slack, gate-level simulation with `cfg_reset_start` on the ECO netlist, equivalence with the resynthesized patched RTL, IR, mutants and record | `runs/excerpts/amakihi_top_eco.txt`, R17 section 6 |
 | Timing before and after, same run | setup at SS +21.2 to +18.5 ps (func); hold at FF +0.024 to +3.4 ps (both modes); every mode and corner in the table | `runs/eco_timing_release_1.1.rst`, R17 section 6 |
-| Release 1.0 in the same run | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed), every figure of `runs/signoff.csv` | this section |
+| Release 1.0 in the same run | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed), every figure of `runs/signoff.csv`; `make check-release-sums` in the clone: all 7 databases, netlists and DEF of both levels equal to `runs/release_1.0.sha256` (written at d31cf4e), and its bad twin refused a changed sum | this section |
 | ECO's own checks, views and hand-off (`make eco-checks`, `make handoff`) in the same `make signoff` | not finished when this table was written | |
 | Earlier ECO trials (flows of 7e3ce87 and before) | first: FAIL on routing, LVS and frozen; second: FAIL on routing and hold at FF (-0.206 ps); third (a last detailed route of the whole top): FAIL on one goal only, 248 nets rerouted against 150 | R17 sections 5 and 6 |
 | Hand-off SDC files with resolved port delay references, `make check-handoff-sdc` on the release 1.0 levels | PASS: every port's setup and hold slack equal to the project's SDC at SS, TT and FF in both modes, on both levels; the bad twin rejected three damaged files | integration notes section 5 |
