@@ -360,7 +360,7 @@ of release 1.0, unchanged.
 | Timing before and after, same run | setup at SS +21.2 to +18.5 ps (func); hold at FF +0.024 to +3.4 ps (both modes); every mode and corner in the table | `runs/eco_timing_release_1.1.rst`, R17 section 6 |
 | Release 1.0 in the same run | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed), every figure of `runs/signoff.csv`; `make check-release-sums` in the clone: all 7 databases, netlists and DEF of both levels equal to `runs/release_1.0.sha256` (written at d31cf4e), and its bad twin refused a changed sum | this section |
 | ECO's own checks, by hand: the recipes of `make eco-checks`' targets (`make -n` with `BUILD=build/eco`) run in the clean clone on its ECO database, with reports in a scratch folder, beside the running `make signoff` | PASS: SLVT 0.05% of 230,928 cells; utilization 54.41%, channels 10.776 to 10.824 um; scan shift through 40 chains and 33,309 flops (release 1.0: 33,304; the cfg_clk chain 549 flops); clocks at SS, TT and FF in both modes (insertion 510.1 ps, block skew 87.1 ps, partition skew 28.9 ps, gate arrivals 1.0 ps, 32,658 of 32,658 sinks behind one gate); gate enables in both modes (setup +261.6 ps, hold +279.7 ps), idle power 4.31% (5.011 of 116.167 mW); flat timing: see the next row | this section |
-| ECO's flat timing (`check-flat` recipe, by hand as above) | func: PASS at SS (setup +18.5 ps, hold +23.4 ps in the top's own logic; across the partition pins at least +181.5 ps setup) and at FF (hold +3.4 ps on `u_reorder.return_valid[2]_reg` into reorder SRAM 4, the path that held release 1.0 at 0.024 ps; across the partition pins at least +19.9 ps); shift: PASS at SS, the FF session was still running when this row was written | this section |
+| ECO's flat timing (`check-flat` recipe, by hand as above) | func: PASS at SS (setup +18.5 ps, hold +23.4 ps in the top's own logic; across the partition pins at least +181.5 ps setup) and at FF (hold +3.4 ps on `u_reorder.return_valid[2]_reg` into reorder SRAM 4, the path that held release 1.0 at 0.024 ps; across the partition pins at least +19.9 ps); shift: PASS at SS and FF | this section |
 | ECO's view calibration, `check-liberty-top`, `check-handoff-sdc` and `make handoff` on the ECO, inside `make signoff` | not finished when the session's machine slot ended: the calibration's 18 flat and model sessions ran from 6 h 10 min into the run; not judged | |
 | Earlier ECO trials (flows of 7e3ce87 and before) | first: FAIL on routing, LVS and frozen; second: FAIL on routing and hold at FF (-0.206 ps); third (a last detailed route of the whole top): FAIL on one goal only, 248 nets rerouted against 150 | R17 sections 5 and 6 |
 | Hand-off SDC files with resolved port delay references, `make check-handoff-sdc` on the release 1.0 levels | PASS: every port's setup and hold slack equal to the project's SDC at SS, TT and FF in both modes, on both levels; the bad twin rejected three damaged files | integration notes section 5 |
