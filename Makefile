@@ -95,15 +95,27 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@:.inputs=) changed"; fi
 endef
 
+# hash_files FILES, SETTINGS: a stamp over the content of FILES named here,
+# which need not be prerequisites, and not over their names, so that a file
+# reached through a linked folder gives the same stamp. A missing file fails
+# the stamp.
+define hash_files
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -c1-64; echo '$(strip $(2))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@:.inputs=) changed"; fi
+endef
+
 # run_stage LOG, COMMAND, THREADS: with THREADS the command holds that many
-# slots of the job server, which it waits for before the timer starts
+# slots of the job server, which it waits for before the timer starts, and
+# goes before every command that is not a flow stage (scripts/cores.sh
+# --first).
 # A stage that is cut off, such as by the end of a machine slot, leaves its
 # marker LOG.running naming its output, which make signoff removes before it
 # starts, since an output written only in part would look current.
 define run_stage
 	@echo "$(2) > $(1)"
 	@echo $@ > $(1:.log=.running)
-	@$(if $(3),$(CORES) $(3) )$(TIMER) -o $(1:.log=.time) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+	@$(if $(3),$(CORES) --first $(3) )$(TIMER) -o $(1:.log=.time) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 	@rm -f $(1:.log=.running)
 	@cat $(1:.log=.time)
 endef
@@ -400,8 +412,15 @@ signoff:
 	$(MAKE) $(GRAPH_FLAGS) signoff-graph
 
 # Release 1.0 is signed off and checked as built, and release 1.1 is its
-# ECO (mk/eco.mk), signed off and checked on its own and handed off.
-signoff-graph: signoff-chan signoff-top top-abstract $(OWN_CHECKS) signoff-eco eco-checks eco-bad handoff
+# ECO (mk/eco.mk), signed off and checked on its own and handed off. The
+# hand-off carries the ECO's top, whose calibrated views make signoff
+# builds and checks (eco-checks); the released top's own views and their
+# Liberty check (make top-abstract check-liberty-top), which no hand-off
+# carries any more, are left out, and with them eleven flat timing sessions
+# of the whole top.
+SIGNOFF_OWN_CHECKS := $(filter-out check-liberty-top,$(OWN_CHECKS))
+
+signoff-graph: signoff-chan signoff-top $(SIGNOFF_OWN_CHECKS) signoff-eco eco-checks eco-bad handoff
 
 signoff-chan: $(CHAN)/6_final.gds $(CHAN)/6_final.v $(CHAN)/mlse_chan.lef
 	$(CORES) $(CHAN_SIGNOFF_CORES) signoff run signoff/mlse_chan.toml -j $(CHAN_SIGNOFF_CORES)
@@ -437,7 +456,9 @@ check-scan-bad:
 	  grep -E 'FAIL' $(BUILD)/checks/scan_skip.log | head -3; echo "the scan shift simulation rejected the damaged chain"; \
 	fi
 
--include $(sort $(wildcard mk/*.mk))
+# mk/handoff.mk first, since mk/eco.mk makes the ECO's flat port tables
+# with its rules.
+-include mk/handoff.mk $(filter-out mk/handoff.mk,$(sort $(wildcard mk/*.mk)))
 
 # ----------------------------------------------------------------------------
 # Checks and views of mk/ in a parallel make
@@ -449,7 +470,8 @@ check-scan-bad:
 override CLOCK_STA      := $(CORES) $(THREADS) $(CLOCK_STA)
 override CHECK_OPENROAD := $(CORES) $(THREADS) $(CHECK_OPENROAD)
 override CHECK_STA      := $(CORES) $(THREADS) $(CHECK_STA)
-override LIBERTY_STA    := $(CORES) --parallel $(THREADS) $(LIBERTY_STA)
+override LIBERTY_STA    := $(CORES) --parallel $(LIBERTY_MODEL_THREADS) $(LIBERTY_STA)
+override LIBERTY_FLAT_STA := $(CORES) $(LIBERTY_FLAT_THREADS) $(LIBERTY_FLAT_STA)
 
 # The idle power simulation is compiled by verilator -j $(THREADS) in a
 # recipe of checks_power.mk, which the wrapper takes whole.
@@ -480,8 +502,9 @@ check-clocks-chan:                                             $(CHAN_ROUTED)
 check-clocks check-flat check-clocks-bad check-flat-bad:       $(CHAN_ROUTED) $(TOP_ROUTED)
 gate-enables gate-enables-bad:                                 $(TOP_ROUTED) $(CHAN)/mlse_chan_SS.lib
 check-vt check-vt-bad check-utilization check-utilization-bad: $(CHECK_CHAN_DB) $(CHECK_TOP_DB)
-check-liberty-chan check-liberty-bad:                          $(CHAN_ROUTED) $(CHAN)/views/mlse_chan_SS.lib
-check-liberty-top:                                             $(CHAN_ROUTED) $(TOP_ROUTED) $(TOP)/views/amakihi_top_SS.lib
+check-liberty-chan:                                            $(CHAN)/views/mlse_chan_SS.lib $(call flat_port_tables,$(CHAN),$(LIBERTY_TABLES))
+check-liberty-bad:                                             $(CHAN_ROUTED) $(CHAN)/views/mlse_chan_SS.lib
+check-liberty-top:                                             $(TOP)/views/amakihi_top_SS.lib $(call flat_port_tables,$(TOP),$(LIBERTY_TABLES))
 check-handoff-sdc-bad:                                         $(CHAN_ROUTED) $(CHAN)/mlse_chan.lef
 
 ifeq ($(CHECK_STAGE),6_final)

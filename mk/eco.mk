@@ -165,8 +165,14 @@ $(ECO_TOP)/amakihi_top.lef $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/amakihi_to
 	$(call run_stage,$(ECO_TOP)/abstract_TT.log,$(ECO_ABSTRACT) CORNER=TT $(call openroad,4) flow/abstract.tcl,4)
 	$(call run_stage,$(ECO_TOP)/abstract_FF.log,$(ECO_ABSTRACT) CORNER=FF $(call openroad,4) flow/abstract.tcl,4)
 
+# The ECO's flat port tables (mk/handoff.mk), on the released partition and
+# the ECO's top.
+$(eval $(call flat_port_rules,$(ECO_TOP),top,amakihi_top,$(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF) \
+  $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef,CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF) \
+  TOP_NETLIST=$(ECO_TOP)/6_final.v TOP_SPEF=$(ECO_TOP)/6_final.spef))
+
 $(ECO_TOP)/views/amakihi_top.inputs: $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/amakihi_top_$(corner).lib) \
-    $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef constraints/amakihi_top_func.sdc $(ECO_CALIBRATION) FORCE
+    $(call flat_port_tables,$(ECO_TOP),$(CALIBRATION_TABLES)) constraints/amakihi_top_func.sdc $(ECO_CALIBRATION) FORCE
 	$(call hash_inputs)
 
 $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/views/amakihi_top_$(corner).lib): private BUILD := $(ECO_DIR)
@@ -186,19 +192,31 @@ ECO_AS_BUILD := BUILD=$(ECO_DIR) CHECK_REPORTS=$(ECO_DIR)/checks CLOCK_REPORTS=$
 # top with the ECO.
 .PHONY: handoff
 
-handoff: eco-abstract $(ECO_TOP)/6_final.gds
+handoff: eco-abstract $(ECO_TOP)/6_final.gds | eco-check-handoff-sdc
 	$(MAKE) --no-print-directory $(ECO_AS_BUILD) HANDOFF=$(abspath $(BUILD))/handoff handoff-views
 
-ECO_CHECKS := check-scan-top check-clocks-chan check-clocks check-flat gate-enables check-power check-vt check-utilization \
-              check-liberty-top check-handoff-sdc
+# The checks that read the routed ECO alone start as soon as it is written,
+# side by side in one make on the ECO's folder, and each runs even when
+# another fails. The Liberty check waits for the calibrated views.
+ECO_CHECKS := check-scan-top check-clocks-chan check-clocks check-flat gate-enables check-power check-vt check-utilization
 
-eco-checks: eco-abstract $(ECO_TOP)/6_final.gds
-	@failed=0; \
-	for target in $(ECO_CHECKS); do \
-	  echo "==== $$target on the ECO"; \
-	  $(MAKE) --no-print-directory $(ECO_AS_BUILD) $$target || { failed=1; echo "==== $$target FAILED"; }; \
-	done; \
-	exit $$failed
+.PHONY: eco-own-checks eco-check-liberty eco-check-handoff-sdc
+
+eco-checks: eco-own-checks eco-check-liberty eco-check-handoff-sdc
+
+eco-own-checks: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_VIEWS)/linked
+	@echo "==== on the ECO: $(ECO_CHECKS)"
+	$(MAKE) --no-print-directory --keep-going $(ECO_AS_BUILD) $(ECO_CHECKS)
+
+eco-check-liberty: eco-abstract $(call flat_port_tables,$(ECO_TOP),$(LIBERTY_TABLES))
+	@echo "==== on the ECO: check-liberty-top"
+	$(MAKE) --no-print-directory $(ECO_AS_BUILD) check-liberty-top
+
+# The check writes the resolved constraints into the folder that the
+# hand-off copies them from, so the hand-off follows it.
+eco-check-handoff-sdc: $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_VIEWS)/linked
+	@echo "==== on the ECO: check-handoff-sdc"
+	$(MAKE) --no-print-directory $(ECO_AS_BUILD) check-handoff-sdc
 
 signoff-eco: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.v $(ECO_DIR)/design.json
 	$(CORES) $(TOP_SIGNOFF_CORES) signoff run signoff/amakihi_top_eco.toml -j $(TOP_SIGNOFF_CORES) --out $(ECO_DIR)/signoff

@@ -125,7 +125,16 @@ LIBERTY_TOLERANCE_PS := 5
 LIBERTY_CORNERS      := SS FF
 
 LIBERTY_REPORTS ?= $(BUILD)/checks/liberty
-LIBERTY_STA     := sta -no_init -no_splash -threads $(THREADS) -exit
+
+# A model session times a wrapper around one Liberty cell: about 10 s at
+# one thread for the top. A flat session times the whole routed level: the
+# top's took 23 min at four threads, with about three cores busy, and over
+# 47 min at one. The tables do not depend on the thread count (the same
+# table, byte for byte, at one and at four threads).
+LIBERTY_MODEL_THREADS := 1
+LIBERTY_FLAT_THREADS  := 4
+LIBERTY_STA      := sta -no_init -no_splash -threads $(LIBERTY_MODEL_THREADS) -exit
+LIBERTY_FLAT_STA := sta -no_init -no_splash -threads $(LIBERTY_FLAT_THREADS) -exit
 
 LIBERTY_FLAT_chan = CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF)
 LIBERTY_FLAT_top  = CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF) \
@@ -142,6 +151,54 @@ liberty_compare = $(PYTHON_EXE) scripts/liberty_check.py compare --design $(2) -
   --flat $(4) --model $(5) --tolerance-ps $(LIBERTY_TOLERANCE_PS) --report $(6)
 
 # ============================================================================
+# Flat port tables
+# ============================================================================
+
+# The flat level's figures at every port, one table a corner and operating
+# point (LEVEL_DIR/ports/flat_POINT_CORNER.csv), each from a session of its
+# own. A table needs the routed levels and nothing else, so a parallel make
+# starts it as soon as they are written, beside the abstracts; the
+# calibration reads the ideal, sdc and slow tables, and the Liberty check
+# the ideal and weak ones at SS and FF. The table is written under another
+# name and renamed when the session has passed, so a cut-off session leaves
+# no table behind.
+#
+# The stamp hashes the content of the routed files that the rule names, so
+# that it is the same whether or not they are prerequisites. They are,
+# except in the make that a Liberty check starts for its tables
+# (FLAT_TABLES_AS_BUILT=1): a check reads the build as it is and never
+# starts a flow stage, also when it is run on the ECO's folder as the build,
+# where it finds the tables that make signoff made for the ECO.
+FLAT_PORT_TABLES := ideal_SS ideal_TT ideal_FF sdc_SS sdc_TT sdc_FF slow_SS slow_TT slow_FF weak_SS weak_FF
+FLAT_PORT_INPUTS := scripts/liberty_check.tcl flow/common.tcl
+
+# flat_port_tables LEVEL_DIR, TABLES
+flat_port_tables = $(foreach table,$(2),$(1)/ports/flat_$(table).csv)
+
+# flat_port_rules LEVEL_DIR, LEVEL, DESIGN, ROUTED_FILES, ENVIRONMENT
+define flat_port_rules
+$(addsuffix .inputs,$(call flat_port_tables,$(1),$(FLAT_PORT_TABLES))): $(1)/ports/flat_%.csv.inputs: \
+    $(if $(FLAT_TABLES_AS_BUILT),,$(4)) constraints/$(3)_func.sdc $(FLAT_PORT_INPUTS) FORCE
+	$$(call hash_files,$(4) constraints/$(3)_func.sdc $(FLAT_PORT_INPUTS),$(2) $$*)
+
+$(call flat_port_tables,$(1),$(FLAT_PORT_TABLES)): $(1)/ports/flat_%.csv: $(1)/ports/flat_%.csv.inputs
+	@rm -f $$@ $(1)/ports/part_$$*.csv $(1)/ports/part_$$*.slews.csv
+	@echo "sta scripts/liberty_check.tcl, $(2) flat at $$(lastword $$(subst _, ,$$*)), $$(firstword $$(subst _, ,$$*)) point"
+	@env VIEW=flat LEVEL=$(2) CORNER=$$(lastword $$(subst _, ,$$*)) POINT=$$(firstword $$(subst _, ,$$*)) \
+	  TABLE=$(1)/ports/part_$$*.csv $(5) $$(LIBERTY_FLAT_STA) scripts/liberty_check.tcl > $(1)/ports/flat_$$*.log 2>&1 \
+	  || { tail -n 20 $(1)/ports/flat_$$*.log; echo "FAIL liberty_check: the flat session of $(2) at $$* stopped"; exit 1; }
+	@mv $(1)/ports/part_$$*.slews.csv $(1)/ports/flat_$$*.slews.csv
+	@mv $(1)/ports/part_$$*.csv $$@
+endef
+
+$(eval $(call flat_port_rules,$(BUILD)/chan,chan,mlse_chan,$(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF),$(LIBERTY_FLAT_chan)))
+$(eval $(call flat_port_rules,$(BUILD)/top,top,amakihi_top,$(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF) \
+  $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF),$(LIBERTY_FLAT_top)))
+
+# liberty_tables TABLES: the Liberty check's own make for its tables
+liberty_tables = $(MAKE) --no-print-directory FLAT_TABLES_AS_BUILT=1 $(1)
+
+# ============================================================================
 # Calibrated timing views
 # ============================================================================
 
@@ -151,10 +208,11 @@ liberty_compare = $(PYTHON_EXE) scripts/liberty_check.py compare --design $(2) -
 # Notes, section 6). The top's flow stages read the models as written.
 VIEW_CORNERS := SS TT FF
 
-# calibrated_views LEVEL, DESIGN: the raw model and the flat level timed at
-# every corner and calibration point in parallel, then one calibration a
-# corner.
+# calibrated_views LEVEL, DESIGN: the raw model timed at every corner and
+# calibration point in parallel, then one calibration a corner against the
+# flat port tables.
 CALIBRATION_POINTS := ideal sdc slow
+CALIBRATION_TABLES := $(foreach point,$(CALIBRATION_POINTS),$(foreach corner,$(VIEW_CORNERS),$(point)_$(corner)))
 
 define calibrated_views
 	@mkdir -p $(BUILD)/$(1)/views/calibration
@@ -163,9 +221,7 @@ define calibrated_views
 	  --out $(BUILD)/$(1)/views/calibration/wrapper.v
 	@for corner in $(VIEW_CORNERS); do \
 	  for point in $(CALIBRATION_POINTS); do \
-	    echo "sta scripts/liberty_check.tcl, $(1) flat and raw model at $$corner, $$point point"; \
-	    { $(call liberty_session,$(1),flat,$$corner,$(BUILD)/$(1)/views/calibration/flat_$${point}_$$corner.csv, \
-	        POINT=$$point $(LIBERTY_FLAT_$(1))); } & \
+	    echo "sta scripts/liberty_check.tcl, $(1) raw model at $$corner, $$point point"; \
 	    { $(call liberty_session,$(1),model,$$corner,$(BUILD)/$(1)/views/calibration/model_$${point}_$$corner.csv, \
 	        POINT=$$point MODEL=$(BUILD)/$(1)/$(2)_$$corner.lib WRAPPER=$(BUILD)/$(1)/views/calibration/wrapper.v); } & \
 	  done; \
@@ -173,10 +229,10 @@ define calibrated_views
 	wait
 	@for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON_EXE) scripts/calibrate_liberty.py --liberty $(BUILD)/$(1)/$(2)_$$corner.lib --cell $(2) \
-	    --flat-ideal $(BUILD)/$(1)/views/calibration/flat_ideal_$$corner.csv \
+	    --flat-ideal $(BUILD)/$(1)/ports/flat_ideal_$$corner.csv \
 	    --model-ideal $(BUILD)/$(1)/views/calibration/model_ideal_$$corner.csv \
 	    $(foreach point,$(filter-out ideal,$(CALIBRATION_POINTS)),--driven $(point) \
-	      $(BUILD)/$(1)/views/calibration/flat_$(point)_$$corner.csv \
+	      $(BUILD)/$(1)/ports/flat_$(point)_$$corner.csv \
 	      $(BUILD)/$(1)/views/calibration/model_$(point)_$$corner.csv \
 	      $(BUILD)/$(1)/views/calibration/model_$(point)_$$corner.slews.csv) \
 	    --sdc constraints/$(2)_func.sdc --out $(BUILD)/$(1)/views/$(2)_$$corner.lib || exit 1; \
@@ -186,27 +242,28 @@ endef
 CALIBRATION_SCRIPTS := scripts/liberty_check.tcl scripts/liberty_check.py scripts/calibrate_liberty.py flow/common.tcl
 
 $(BUILD)/chan/views/mlse_chan.inputs: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/chan/mlse_chan_$(corner).lib) \
-    $(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF) constraints/mlse_chan_func.sdc $(CALIBRATION_SCRIPTS) FORCE
+    $(call flat_port_tables,$(BUILD)/chan,$(CALIBRATION_TABLES)) constraints/mlse_chan_func.sdc $(CALIBRATION_SCRIPTS) FORCE
 	$(call hash_inputs)
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/chan/views/mlse_chan_$(corner).lib) &: $(BUILD)/chan/views/mlse_chan.inputs
 	$(call calibrated_views,chan,mlse_chan)
 
 $(BUILD)/top/views/amakihi_top.inputs: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/top/amakihi_top_$(corner).lib) \
-    $(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF) $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) \
-    constraints/amakihi_top_func.sdc $(CALIBRATION_SCRIPTS) FORCE
+    $(call flat_port_tables,$(BUILD)/top,$(CALIBRATION_TABLES)) constraints/amakihi_top_func.sdc $(CALIBRATION_SCRIPTS) FORCE
 	$(call hash_inputs)
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/top/views/amakihi_top_$(corner).lib) &: $(BUILD)/top/views/amakihi_top.inputs
 	$(call calibrated_views,top,amakihi_top)
 
-# liberty_level LEVEL, DESIGN: both views at every corner and point, in
-# parallel, and one comparison each. The views are calibrated at the ideal
-# point, which the check repeats; the weak point (a weaker driving cell and
-# four times the output load, scripts/liberty_check.tcl) is not a
-# calibration point, so it judges the tables' shape. Every comparison is
-# made, and the target fails if any fails.
+# liberty_level LEVEL, DESIGN: the calibrated view timed at every corner and
+# point in parallel, and one comparison each against the flat port tables.
+# The views are calibrated at the ideal point, which the check repeats; the
+# weak point (a weaker driving cell and four times the output load,
+# scripts/liberty_check.tcl) is not a calibration point, so it judges the
+# tables' shape. Every comparison is made, and the target fails if any
+# fails.
 LIBERTY_POINTS := ideal weak
+LIBERTY_TABLES := $(foreach point,$(LIBERTY_POINTS),$(foreach corner,$(LIBERTY_CORNERS),$(point)_$(corner)))
 
 define liberty_level
 	@mkdir -p $(LIBERTY_REPORTS)/$(1)
@@ -215,9 +272,7 @@ define liberty_level
 	  --out $(LIBERTY_REPORTS)/$(1)/wrapper.v
 	@for corner in $(LIBERTY_CORNERS); do \
 	  for point in $(LIBERTY_POINTS); do \
-	    echo "sta scripts/liberty_check.tcl, $(1) flat and model at $$corner, $$point inputs"; \
-	    { $(call liberty_session,$(1),flat,$$corner,$(LIBERTY_REPORTS)/$(1)/flat_$${point}_$$corner.csv, \
-	        POINT=$$point $(LIBERTY_FLAT_$(1))); } & \
+	    echo "sta scripts/liberty_check.tcl, $(1) model at $$corner, $$point inputs"; \
 	    { $(call liberty_session,$(1),model,$$corner,$(LIBERTY_REPORTS)/$(1)/model_$${point}_$$corner.csv, \
 	        POINT=$$point MODEL=$(BUILD)/$(1)/views/$(2)_$$corner.lib WRAPPER=$(LIBERTY_REPORTS)/$(1)/wrapper.v); } & \
 	  done; \
@@ -226,7 +281,7 @@ define liberty_level
 	@status=0; \
 	for corner in $(LIBERTY_CORNERS); do \
 	  for point in $(LIBERTY_POINTS); do \
-	    $(call liberty_compare,$(1),$(2),$$corner/$$point,$(LIBERTY_REPORTS)/$(1)/flat_$${point}_$$corner.csv, \
+	    $(call liberty_compare,$(1),$(2),$$corner/$$point,$(BUILD)/$(1)/ports/flat_$${point}_$$corner.csv, \
 	      $(LIBERTY_REPORTS)/$(1)/model_$${point}_$$corner.csv,$(LIBERTY_REPORTS)/$(1)/liberty_$${point}_$$corner.rpt) \
 	      || status=1; \
 	  done; \
@@ -244,9 +299,11 @@ check-liberty:
 	exit $$failed
 
 check-liberty-chan:
+	$(call liberty_tables,$(call flat_port_tables,$(BUILD)/chan,$(LIBERTY_TABLES)))
 	$(call liberty_level,chan,mlse_chan)
 
 check-liberty-top:
+	$(call liberty_tables,$(call flat_port_tables,$(BUILD)/top,$(LIBERTY_TABLES)))
 	$(call liberty_level,top,amakihi_top)
 
 # The partition's SS model with the clock to output of dr_valid scaled by

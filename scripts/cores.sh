@@ -7,7 +7,7 @@ set -uo pipefail
 export LC_ALL=C
 
 usage() {
-  echo "usage: scripts/cores.sh [--parallel] CORES COMMAND..." >&2
+  echo "usage: scripts/cores.sh [--parallel] [--first] CORES COMMAND..." >&2
   exit 2
 }
 
@@ -17,11 +17,16 @@ usage() {
 
 # A recipe that starts several commands at once gives each --parallel, so
 # that each takes all its slots and none gives back the recipe's own slot.
+# A flow stage gives --first: see "Flow stages first" below.
 parallel=0
-if [ "${1:-}" = --parallel ]; then
-  parallel=1
-  shift
-fi
+first=0
+while true; do
+  case ${1:-} in
+    --parallel) parallel=1; shift ;;
+    --first)    first=1; shift ;;
+    *)          break ;;
+  esac
+done
 [ $# -ge 2 ] || usage
 cores=$1
 shift
@@ -57,7 +62,7 @@ if [ ! -p "$fifo" ]; then
   echo "cores.sh: no job server fifo $fifo" >&2
   exit 2
 fi
-for tool in flock timeout dd ps; do
+for tool in flock timeout dd ps stat; do
   command -v $tool > /dev/null || { echo "cores.sh: missing $tool" >&2; exit 2; }
 done
 
@@ -73,6 +78,42 @@ fi
 if [ $parallel -eq 0 ] && [ "$cores" -eq 1 ]; then
   exec "$@"
 fi
+
+# ----------------------------------------------------------------------------
+# Flow stages first
+# ----------------------------------------------------------------------------
+
+# The flow stages form the longest chain of a release build, and a check of
+# four threads or a sign-off of eight that took the slots just freed by one
+# stage would hold up the next for as long as it runs. So a command without
+# --first takes no slot while a --first command waits, nor for a minute
+# after one has ended, which covers the time that make takes to hash the
+# next stage's inputs and start it. The marks are files beside the job
+# server's fifo: wait.PID while a --first command waits, ended.PID with the
+# time it ended.
+marks="$fifo.first"
+mkdir -p "$marks" 2>/dev/null || { echo "cores.sh: cannot make $marks" >&2; exit 2; }
+FIRST_HOLD_SECONDS=60
+
+first_pending() {
+  local mark pid now age
+  now=$(date +%s)
+  for mark in "$marks"/wait.* "$marks"/ended.*; do
+    [ -e "$mark" ] || continue
+    pid=${mark##*.}
+    case $mark in
+      */wait.*)
+        [ "$pid" = $$ ] && continue
+        kill -0 "$pid" 2>/dev/null && return 0
+        rm -f "$mark" ;;
+      */ended.*)
+        age=$(( now - $(stat -c %Y "$mark" 2>/dev/null || echo 0) ))
+        [ $age -lt $FIRST_HOLD_SECONDS ] && return 0
+        rm -f "$mark" ;;
+    esac
+  done
+  return 1
+}
 
 # ----------------------------------------------------------------------------
 # Slots
@@ -117,6 +158,7 @@ stop() {
     wait "$child"
   fi
   give_back
+  rm -f "$marks/wait.$$"
   exit "$1"
 }
 trap 'stop 129' HUP
@@ -133,19 +175,41 @@ fi
 # Slots are taken under a lock, so that two wrappers never each hold part
 # of what they need. The lock is polled, so that a signal is handled within
 # a second. The token reads have no time-out, because a read that times out
-# as a token arrives can drop that token.
+# as a token arrives can drop that token. A command without --first that
+# finds a --first command pending gives back what it has read, lets go of
+# the lock and tries again a second later.
+[ $first -eq 1 ] && : > "$marks/wait.$$"
 while true; do
-  flock -x -w 1 "$server" && break
-  [ $? -eq 1 ] || { echo "cores.sh: cannot lock $fifo" >&2; stop 2; }
-done
-while [ ${#held} -lt "$cores" ]; do
-  if ! IFS= read -r -N 1 -u "$server" token; then
-    echo "cores.sh: cannot read the job server $fifo" >&2
-    stop 2
+  if [ $first -eq 0 ] && first_pending; then
+    sleep 1
+    continue
   fi
-  held+=$token
+  flock -x -w 1 "$server"
+  case $? in
+    0) ;;
+    1) continue ;;
+    *) echo "cores.sh: cannot lock $fifo" >&2; stop 2 ;;
+  esac
+  yielded=0
+  while [ ${#held} -lt "$cores" ]; do
+    if ! IFS= read -r -N 1 -u "$server" token; then
+      echo "cores.sh: cannot read the job server $fifo" >&2
+      flock -u "$server"
+      stop 2
+    fi
+    held+=$token
+    if [ $first -eq 0 ] && first_pending; then
+      printf '%s' "$held" >&"$server"
+      held=""
+      yielded=1
+      break
+    fi
+  done
+  flock -u "$server"
+  [ $yielded -eq 0 ] && break
+  sleep 1
 done
-flock -u "$server"
+rm -f "$marks/wait.$$"
 
 # ----------------------------------------------------------------------------
 # Command
@@ -159,5 +223,6 @@ child=$!
 wait "$child"
 status=$?
 child=""
+[ $first -eq 1 ] && : > "$marks/ended.$$"
 give_back
 exit $status
