@@ -389,10 +389,12 @@ clean-top:
 # and make signoff fails at the end if any target failed.
 CORE_BUDGET := 15
 
-# The partition's sign-off runs beside the top's flow, whose stages take up
-# to eight cores.
+# The partition's sign-off runs beside the top's flow, and the released
+# top's beside the ECO's flow, whose stages take up to eight cores
+# (FLOW_SLOTS, below). The ECO's sign-off comes after every flow stage.
 CHAN_SIGNOFF_CORES := 6
-TOP_SIGNOFF_CORES  := 8
+TOP_SIGNOFF_CORES  := 7
+ECO_SIGNOFF_CORES  := 8
 
 OWN_CHECKS := check-scan-chan check-scan-top check-clocks-chan check-clocks check-flat gate-enables check-power check-vt \
               check-utilization check-liberty-chan check-liberty-top \
@@ -403,13 +405,22 @@ GRAPH_FLAGS := --keep-going --jobs=$(CORE_BUDGET) --jobserver-style=fifo --outpu
 
 .PHONY: signoff signoff-graph signoff-chan signoff-top own-checks own-checks-graph
 
+# Until the ECO's last flow stage has ended, every other command leaves
+# FLOW_SLOTS job slots free, less those that flow stages hold, so that the
+# chain of flow stages, the longest in the graph, never waits for a check
+# or a sign-off (scripts/cores.sh). The file FLOW_PENDING marks that time.
+FLOW_SLOTS   := 8
+FLOW_PENDING := $(abspath $(BUILD))/flow.pending
+
 signoff:
 	@if [ -d $(BUILD) ]; then \
 	  find -L $(BUILD) -name '*.running' | while read -r marker; do \
 	    echo "stage cut off before: $$(cat $$marker), removed"; rm -f $$(cat $$marker) $$marker; \
 	  done; \
 	fi
-	$(MAKE) $(GRAPH_FLAGS) signoff-graph
+	@mkdir -p $(BUILD) && touch $(FLOW_PENDING)
+	@CORES_FLOW_PENDING=$(FLOW_PENDING) CORES_FLOW_SLOTS=$(FLOW_SLOTS) $(MAKE) $(GRAPH_FLAGS) signoff-graph; \
+	status=$$?; rm -f $(FLOW_PENDING); exit $$status
 
 # Release 1.0 is signed off and checked as built, and release 1.1 is its
 # ECO (mk/eco.mk), signed off and checked on its own and handed off. The
@@ -420,7 +431,9 @@ signoff:
 # of the whole top.
 SIGNOFF_OWN_CHECKS := $(filter-out check-liberty-top,$(OWN_CHECKS))
 
-signoff-graph: signoff-chan signoff-top $(SIGNOFF_OWN_CHECKS) signoff-eco eco-checks eco-bad handoff
+signoff-graph: flow-done signoff-chan signoff-top $(SIGNOFF_OWN_CHECKS) signoff-eco eco-checks eco-bad handoff
+
+# flow-done (mk/eco.mk) ends the time of FLOW_PENDING.
 
 signoff-chan: $(CHAN)/6_final.gds $(CHAN)/6_final.v $(CHAN)/mlse_chan.lef
 	$(CORES) $(CHAN_SIGNOFF_CORES) signoff run signoff/mlse_chan.toml -j $(CHAN_SIGNOFF_CORES)

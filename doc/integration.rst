@@ -270,7 +270,9 @@ R15 (figures in the table below, model less flat):
   constraints' driving cell at SS.
 
 The calibration takes six sessions of ``scripts/liberty_check.tcl`` at each
-corner: the flat level and the model as written, each at three points. At
+corner: the flat level and the model as written, each at three points. Each
+flat session writes one table of port figures (``build/LEVEL/ports``),
+which the Liberty check below reads again at the point that both use. At
 the ideal point every data input has zero delay and transition; at the sdc
 point it is driven by the constraints' driving cell ``BUFx4_ASAP7_75t_L``,
 and at the slow point by the weaker ``HB1xp67_ASAP7_75t_L``. All three use

@@ -85,15 +85,27 @@ fi
 
 # The flow stages form the longest chain of a release build, and a check of
 # four threads or a sign-off of eight that took the slots just freed by one
-# stage would hold up the next for as long as it runs. So a command without
-# --first takes no slot while a --first command waits, nor for a minute
-# after one has ended, which covers the time that make takes to hash the
-# next stage's inputs and start it. The marks are files beside the job
-# server's fifo: wait.PID while a --first command waits, ended.PID with the
-# time it ended.
+# stage would hold up the next for as long as it runs. Three rules keep the
+# chain moving:
+#   - a command without --first takes no slot while a --first command
+#     waits, nor for a minute after one has ended, which covers the time
+#     that make takes to hash the next stage's inputs and start it;
+#   - while the file named by CORES_FLOW_PENDING exists (make signoff keeps
+#     it until the last flow stage has ended), a command without --first
+#     starts only if CORES_FLOW_SLOTS slots, less those that --first
+#     commands hold, stay free after it has taken its own, so a flow stage
+#     and make's own start of it always find their slots;
+#   - such a command takes those slots only when they are all free at once,
+#     and never waits on the job server holding part of them.
+# The marks are files beside the job server's fifo: wait.PID while a
+# --first command waits, running.PID with the slots it holds, ended.PID
+# with the time it ended.
 marks="$fifo.first"
 mkdir -p "$marks" 2>/dev/null || { echo "cores.sh: cannot make $marks" >&2; exit 2; }
 FIRST_HOLD_SECONDS=60
+flow_pending=${CORES_FLOW_PENDING:-}
+flow_slots=${CORES_FLOW_SLOTS:-0}
+[[ $flow_slots =~ ^[0-9]+$ ]] || { echo "cores.sh: CORES_FLOW_SLOTS must be a count" >&2; exit 2; }
 
 first_pending() {
   local mark pid now age
@@ -113,6 +125,27 @@ first_pending() {
     esac
   done
   return 1
+}
+
+# Slots to leave free: CORES_FLOW_SLOTS less what --first commands hold,
+# while the flow is pending.
+flow_reserve() {
+  local mark pid count total=0
+  if [ -z "$flow_pending" ] || [ ! -e "$flow_pending" ] || [ "$flow_slots" -eq 0 ]; then
+    echo 0
+    return
+  fi
+  for mark in "$marks"/running.*; do
+    [ -e "$mark" ] || continue
+    pid=${mark##*.}
+    if kill -0 "$pid" 2>/dev/null; then
+      count=$(cat "$mark" 2>/dev/null)
+      [[ $count =~ ^[0-9]+$ ]] && total=$((total + count))
+    else
+      rm -f "$mark"
+    fi
+  done
+  if [ $total -ge "$flow_slots" ]; then echo 0; else echo $((flow_slots - total)); fi
 }
 
 # ----------------------------------------------------------------------------
@@ -158,7 +191,7 @@ stop() {
     wait "$child"
   fi
   give_back
-  rm -f "$marks/wait.$$"
+  rm -f "$marks/wait.$$" "$marks/running.$$"
   exit "$1"
 }
 trap 'stop 129' HUP
@@ -174,10 +207,12 @@ fi
 
 # Slots are taken under a lock, so that two wrappers never each hold part
 # of what they need. The lock is polled, so that a signal is handled within
-# a second. The token reads have no time-out, because a read that times out
-# as a token arrives can drop that token. A command without --first that
-# finds a --first command pending gives back what it has read, lets go of
-# the lock and tries again a second later.
+# a second. A blocking token read has no time-out, because a read that
+# times out as a token arrives can drop that token; a command that must
+# leave slots free reads only tokens that are there (read -t 0 first). A
+# command without --first that finds a --first command pending, or not
+# enough slots free, gives back what it has read, lets go of the lock and
+# tries again a second later.
 [ $first -eq 1 ] && : > "$marks/wait.$$"
 while true; do
   if [ $first -eq 0 ] && first_pending; then
@@ -190,8 +225,14 @@ while true; do
     1) continue ;;
     *) echo "cores.sh: cannot lock $fifo" >&2; stop 2 ;;
   esac
+  reserve=0
+  [ $first -eq 0 ] && reserve=$(flow_reserve)
   yielded=0
-  while [ ${#held} -lt "$cores" ]; do
+  while [ ${#held} -lt $((cores + reserve)) ]; do
+    if [ $reserve -gt 0 ] && ! read -t 0 -u "$server"; then
+      yielded=1
+      break
+    fi
     if ! IFS= read -r -N 1 -u "$server" token; then
       echo "cores.sh: cannot read the job server $fifo" >&2
       flock -u "$server"
@@ -199,17 +240,23 @@ while true; do
     fi
     held+=$token
     if [ $first -eq 0 ] && first_pending; then
-      printf '%s' "$held" >&"$server"
-      held=""
       yielded=1
       break
     fi
   done
+  if [ $yielded -eq 1 ]; then
+    printf '%s' "$held" >&"$server"
+    held=""
+  elif [ $reserve -gt 0 ]; then
+    printf '%s' "${held:0:$reserve}" >&"$server"
+    held=${held:$reserve}
+  fi
   flock -u "$server"
   [ $yielded -eq 0 ] && break
   sleep 1
 done
 rm -f "$marks/wait.$$"
+[ $first -eq 1 ] && echo "$cores" > "$marks/running.$$"
 
 # ----------------------------------------------------------------------------
 # Command
@@ -223,6 +270,6 @@ child=$!
 wait "$child"
 status=$?
 child=""
-[ $first -eq 1 ] && : > "$marks/ended.$$"
+[ $first -eq 1 ] && { : > "$marks/ended.$$"; rm -f "$marks/running.$$"; }
 give_back
 exit $status
