@@ -95,8 +95,8 @@ fi
 #     starts only if CORES_FLOW_SLOTS slots, less those that --first
 #     commands hold, stay free after it has taken its own, so a flow stage
 #     and make's own start of it always find their slots;
-#   - such a command takes those slots only when they are all free at once,
-#     and never waits on the job server holding part of them.
+#   - such a command never waits on the job server: it gathers its slots
+#     from those that are free, for ten seconds at most (see "Slots").
 # The marks are files beside the job server's fifo: wait.PID while a
 # --first command waits, running.PID with the slots it holds, ended.PID
 # with the time it ended.
@@ -207,12 +207,15 @@ fi
 
 # Slots are taken under a lock, so that two wrappers never each hold part
 # of what they need. The lock is polled, so that a signal is handled within
-# a second. A blocking token read has no time-out, because a read that
-# times out as a token arrives can drop that token; a command that must
-# leave slots free reads only tokens that are there (read -t 0 first). A
-# command without --first that finds a --first command pending, or not
-# enough slots free, gives back what it has read, lets go of the lock and
-# tries again a second later.
+# a second. A token is read only when one is there (read -t 0 first), since
+# a read that times out as a token arrives can drop that token, except by a
+# --first command, which waits on the job server under the lock. A command
+# without --first gathers its slots for at most GATHER_SECONDS: one that
+# finds a --first command pending, or does not gather its slots in that
+# time, gives back what it has read, lets go of the lock and tries again
+# one to three seconds later. So a command that waits for slots never
+# holds the lock, and with it every other command, for longer than that.
+GATHER_SECONDS=10
 [ $first -eq 1 ] && : > "$marks/wait.$$"
 while true; do
   if [ $first -eq 0 ] && first_pending; then
@@ -227,11 +230,16 @@ while true; do
   esac
   reserve=0
   [ $first -eq 0 ] && reserve=$(flow_reserve)
+  deadline=$((SECONDS + GATHER_SECONDS))
   yielded=0
   while [ ${#held} -lt $((cores + reserve)) ]; do
-    if [ $reserve -gt 0 ] && ! read -t 0 -u "$server"; then
-      yielded=1
-      break
+    if [ $first -eq 0 ] && ! read -t 0 -u "$server"; then
+      if [ $SECONDS -ge $deadline ] || first_pending; then
+        yielded=1
+        break
+      fi
+      sleep 0.2
+      continue
     fi
     if ! IFS= read -r -N 1 -u "$server" token; then
       echo "cores.sh: cannot read the job server $fifo" >&2
@@ -253,7 +261,7 @@ while true; do
   fi
   flock -u "$server"
   [ $yielded -eq 0 ] && break
-  sleep 1
+  sleep $((1 + RANDOM % 3))
 done
 rm -f "$marks/wait.$$"
 [ $first -eq 1 ] && echo "$cores" > "$marks/running.$$"
