@@ -302,6 +302,19 @@ load or coupling slowed it was not traced.
   proves it equivalent (``mutants.csv``: ``equivalent``), so no input can
   show it; in the ECO's run that proof was not decided, and the mutant
   counts as a survivor. The patch leaves ``rtl/engine_pack.sv`` unchanged.
-  The check passed within its limit.
-* The ECO's own checks, views and hand-off ran in the same
-  ``make signoff``; their results are in the README's Release 1.1 section.
+  The check passed within its limit. A second sign-off run of the ECO on
+  the same databases (below) proved it equivalent, with survivors 10, 90,
+  102 and 105 (96.7%); whether the proof is decided depends on the run,
+  not on the design.
+* The ECO's calibrated views were written inside the clean-checkout
+  ``make signoff`` (7 h 16 min into it). Its own checks, its Liberty check,
+  the hand-off SDC check and ``make handoff`` had not finished when the
+  run's machine slot ended. In the same clone and ``build/``, a second
+  ``make signoff`` kept every finished stage and re-ran the partition's
+  sign-off (SIGNOFF PASS); it was stopped to free the machine, and the
+  targets still open ran by their own recipes in one make of 15 slots:
+  the ECO's sign-off again (SIGNOFF PASS, 30 passed, the same slack,
+  power and goal figures), the checks of ``make eco-checks`` side by side
+  (all PASS), then ``make handoff`` (36 files). Verdict and result lines:
+  ``runs/excerpts/amakihi_top_eco.txt``; figures: the README's Release 1.1
+  section.

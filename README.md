@@ -361,19 +361,20 @@ of release 1.0, unchanged.
 | Release 1.0 in the same run | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed), every figure of `runs/signoff.csv`; `make check-release-sums` in the clone: all 7 databases, netlists and DEF of both levels equal to `runs/release_1.0.sha256` (written at d31cf4e), and its bad twin refused a changed sum | this section |
 | ECO's own checks, by hand: the recipes of `make eco-checks`' targets (`make -n` with `BUILD=build/eco`) run in the clean clone on its ECO database, with reports in a scratch folder, beside the running `make signoff` | PASS: SLVT 0.05% of 230,928 cells; utilization 54.41%, channels 10.776 to 10.824 um; scan shift through 40 chains and 33,309 flops (release 1.0: 33,304; the cfg_clk chain 549 flops); clocks at SS, TT and FF in both modes (insertion 510.1 ps, block skew 87.1 ps, partition skew 28.9 ps, gate arrivals 1.0 ps, 32,658 of 32,658 sinks behind one gate); gate enables in both modes (setup +261.6 ps, hold +279.7 ps), idle power 4.31% (5.011 of 116.167 mW); flat timing: see the next row | this section |
 | ECO's flat timing (`check-flat` recipe, by hand as above) | func: PASS at SS (setup +18.5 ps, hold +23.4 ps in the top's own logic; across the partition pins at least +181.5 ps setup) and at FF (hold +3.4 ps on `u_reorder.return_valid[2]_reg` into reorder SRAM 4, the path that held release 1.0 at 0.024 ps; across the partition pins at least +19.9 ps); shift: PASS at SS and FF | this section |
-| ECO's view calibration, `check-liberty-top`, `check-handoff-sdc` and `make handoff` on the ECO, inside `make signoff` | not finished when the session's machine slot ended: the calibration's 18 flat and model sessions ran from 6 h 10 min into the run; not judged | |
+| ECO's calibrated views, in the clean-checkout `make signoff` at 7951052 | written at 7 h 16 min into the run (18 flat and model sessions from 6 h 10 min); largest moves at SS: setup +36.0 ps, hold +36.6 ps, early clock to output -40.1 ps | this section |
+| The rest of that run in the same clone and `build/`, after its slot ended: `make signoff` again from 2026-12-27T03:52Z (it kept every finished stage and re-ran the partition's sign-off, SIGNOFF PASS with 28 passed), stopped at 04:43Z to free the machine, then the targets still open, by their own recipes in one make of 15 slots: `signoff-eco`, the checks of `make eco-checks` side by side on `BUILD=build/eco`, then `make handoff` (1 h 34 min, 04:44Z to 06:18Z) | ECO sign-off again SIGNOFF PASS, 30 passed, mutants 96.7% with mutant 101 proven equivalent this time (survivors 10, 90, 102 and 105); scan shift 40 chains and 33,309 flops; SLVT 0.05%; utilization 54.41%, channels 10.776 to 10.824 um; clocks of both levels at SS, TT and FF in both modes (insertion 510.1 ps, block skew 87.1 ps, partition 28.9 ps, gate arrivals 1.0 ps, 32,658 of 32,658 sinks behind one gate; partition tree 253.8 ps); gate enables in both modes; idle power 4.31% (5.011 of 116.167 mW); flat timing func and shift at SS and FF: all PASS | `runs/excerpts/amakihi_top_eco.txt` |
+| `check-liberty-top` on the ECO's calibrated views, same make | PASS at SS and FF: at the ideal point every difference 0.0 ps; at the weak point setup -1.2 to +2.5 ps, hold -2.2 to +1.1 ps, clock to output -1.5 to -0.6 ps (tolerance 5 ps) | `runs/excerpts/amakihi_top_eco.txt` |
+| `check-handoff-sdc` on the ECO (both levels, both modes), same make | PASS: every port's setup and hold slack with the resolved files equal to the project's SDC at SS, TT and FF (largest difference 0.0000 ps; the top in shift mode 545 ports, 506 setup and 506 hold timed), in sessions without the sign-off command's files | `runs/excerpts/amakihi_top_eco.txt` |
+| `make handoff` on the ECO, same make | 36 files in two level folders with `MANIFEST.txt`; the top's netlist and Liberty views are the ECO's (`build/eco/top/6_final.v`, `views/`), byte for byte | this section |
 | Earlier ECO trials (flows of 7e3ce87 and before) | first: FAIL on routing, LVS and frozen; second: FAIL on routing and hold at FF (-0.206 ps); third (a last detailed route of the whole top): FAIL on one goal only, 248 nets rerouted against 150 | R17 sections 5 and 6 |
 | Hand-off SDC files with resolved port delay references, `make check-handoff-sdc` on the release 1.0 levels | PASS: every port's setup and hold slack equal to the project's SDC at SS, TT and FF in both modes, on both levels; the bad twin rejected three damaged files | integration notes section 5 |
 | Detailed route at four and at eight threads | byte-identical databases and DEF on both levels | `runs/r16_route_threads.rst` |
 
-Open in release 1.1: the ECO's calibrated views, its Liberty check, the
-hand-off SDC check on it and its hand-off views (`make handoff`), which
-the clean-checkout run had not finished when its slot ended, and so the tag
-`v1.1`, which waits for them; the cause of the 2.7 ps of setup lost at SS, on a
-release 1.0 path with no ECO cell (R17 section 6); and the wall-clock of
-`make signoff` (Known weaknesses). The ECO's mutant run passes with one
-survivor more than release 1.0's, number 101 in the unchanged
-`rtl/engine_pack.sv`, which release 1.0's run proves equivalent and the
-ECO's run left undecided (R17 section 7). The release 1.0 fault left the
+Open in release 1.1: the cause of the 2.7 ps of setup lost at SS, on a
+release 1.0 path with no ECO cell (R17 section 6), and the wall-clock of
+`make signoff` (Known weaknesses). The ECO's first mutant run passed with
+one survivor more than release 1.0's, number 101 in the unchanged
+`rtl/engine_pack.sv`, which release 1.0's run proves equivalent; the ECO's
+second sign-off run proved it equivalent too (R17 section 7). The release 1.0 fault left the
 known weaknesses with this sign-off, since `cfg_reset_start` passes on the
 patched RTL and in the gate-level simulation of the ECO netlist.
