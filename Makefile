@@ -391,9 +391,11 @@ CORE_BUDGET := 15
 
 # The partition's sign-off runs beside the top's flow, and the released
 # top's beside the ECO's flow, whose stages take up to eight cores
-# (FLOW_SLOTS, below). The ECO's sign-off comes after every flow stage.
+# (FLOW_SLOTS, below): of the 15 slots, one is make's and eight the
+# stage's, so six is the most that a sign-off can have beside them. The
+# ECO's sign-off comes after every flow stage.
 CHAN_SIGNOFF_CORES := 6
-TOP_SIGNOFF_CORES  := 7
+TOP_SIGNOFF_CORES  := 6
 ECO_SIGNOFF_CORES  := 8
 
 OWN_CHECKS := check-scan-chan check-scan-top check-clocks-chan check-clocks check-flat gate-enables check-power check-vt \

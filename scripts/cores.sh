@@ -127,14 +127,9 @@ first_pending() {
   return 1
 }
 
-# Slots to leave free: CORES_FLOW_SLOTS less what --first commands hold,
-# while the flow is pending.
-flow_reserve() {
+# Slots that --first commands hold now
+first_held() {
   local mark pid count total=0
-  if [ -z "$flow_pending" ] || [ ! -e "$flow_pending" ] || [ "$flow_slots" -eq 0 ]; then
-    echo 0
-    return
-  fi
   for mark in "$marks"/running.*; do
     [ -e "$mark" ] || continue
     pid=${mark##*.}
@@ -145,7 +140,62 @@ flow_reserve() {
       rm -f "$mark"
     fi
   done
-  if [ $total -ge "$flow_slots" ]; then echo 0; else echo $((flow_slots - total)); fi
+  echo $total
+}
+
+# Slots to leave free: CORES_FLOW_SLOTS less what --first commands hold,
+# while the flow is pending.
+flow_reserve() {
+  local held_first=$1
+  if [ -z "$flow_pending" ] || [ ! -e "$flow_pending" ] || [ "$flow_slots" -eq 0 ]; then
+    echo 0
+  elif [ "$held_first" -ge "$flow_slots" ]; then
+    echo 0
+  else
+    echo $((flow_slots - held_first))
+  fi
+}
+
+# Commands without --first take turns by age, so that a sign-off of six
+# slots is not kept waiting for ever by checks of four that keep taking
+# slots as they come free: one that has waited AGE_SECONDS or more goes
+# before every younger one, which takes no slot meanwhile, as long as its
+# slots can be free beside those of the flow stages (no more than the job
+# server's slots, less one for make, less what --first commands hold and
+# what they need kept free). The marks are low.PID, holding the time the
+# command began to wait and its slots.
+AGE_SECONDS=120
+
+# low_limit: the most slots that a command without --first can have now
+low_limit() {
+  local held_first
+  held_first=$(first_held)
+  if [ "$slots" -le 1 ]; then
+    echo 1000000
+  else
+    echo $((slots - 1 - held_first - $(flow_reserve "$held_first")))
+  fi
+}
+
+older_low_waiting() {
+  local mark pid since need now limit
+  now=$(date +%s)
+  limit=$(low_limit)
+  for mark in "$marks"/low.*; do
+    [ -e "$mark" ] || continue
+    pid=${mark##*.}
+    [ "$pid" = $$ ] && continue
+    if ! kill -0 "$pid" 2>/dev/null; then
+      rm -f "$mark"
+      continue
+    fi
+    read -r since need < "$mark" 2>/dev/null || continue
+    [[ $since =~ ^[0-9]+$ && $need =~ ^[0-9]+$ ]] || continue
+    if [ "$since" -lt "$waiting_since" ] && [ $((now - since)) -ge $AGE_SECONDS ] && [ "$need" -le "$limit" ]; then
+      return 0
+    fi
+  done
+  return 1
 }
 
 # ----------------------------------------------------------------------------
@@ -191,7 +241,7 @@ stop() {
     wait "$child"
   fi
   give_back
-  rm -f "$marks/wait.$$" "$marks/running.$$"
+  rm -f "$marks/wait.$$" "$marks/running.$$" "$marks/low.$$"
   exit "$1"
 }
 trap 'stop 129' HUP
@@ -216,9 +266,14 @@ fi
 # one to three seconds later. So a command that waits for slots never
 # holds the lock, and with it every other command, for longer than that.
 GATHER_SECONDS=10
-[ $first -eq 1 ] && : > "$marks/wait.$$"
+waiting_since=$(date +%s)
+if [ $first -eq 1 ]; then
+  : > "$marks/wait.$$"
+else
+  echo "$waiting_since $cores" > "$marks/low.$$"
+fi
 while true; do
-  if [ $first -eq 0 ] && first_pending; then
+  if [ $first -eq 0 ] && { first_pending || older_low_waiting; }; then
     sleep 1
     continue
   fi
@@ -229,7 +284,7 @@ while true; do
     *) echo "cores.sh: cannot lock $fifo" >&2; stop 2 ;;
   esac
   reserve=0
-  [ $first -eq 0 ] && reserve=$(flow_reserve)
+  [ $first -eq 0 ] && reserve=$(flow_reserve "$(first_held)")
   deadline=$((SECONDS + GATHER_SECONDS))
   yielded=0
   while [ ${#held} -lt $((cores + reserve)) ]; do
@@ -263,7 +318,7 @@ while true; do
   [ $yielded -eq 0 ] && break
   sleep $((1 + RANDOM % 3))
 done
-rm -f "$marks/wait.$$"
+rm -f "$marks/wait.$$" "$marks/low.$$"
 [ $first -eq 1 ] && echo "$cores" > "$marks/running.$$"
 
 # ----------------------------------------------------------------------------

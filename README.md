@@ -132,7 +132,7 @@ placement with the floorplan check (and its check on a damaged copy),
 | `make check-liberty` | each level's calibrated Liberty views against the flat timing at its ports, at the calibration's ideal point and at a weak-driver point that no calibration sees (`-bad` twin on a damaged view) |
 | `make gate-enables` | setup and hold of the six regional gate enables in both modes on the routed top (`-bad` twin) |
 | `make clock-picture`, `make ir-pictures` | the top's clock network and the IR maps of both rails in `runs/` |
-| `make signoff` | every level from the sources, the ECO, `signoff run` on the partition, the release 1.0 top and the ECO, the hand-off views and all own checks, as one parallel graph with 15 job slots (hours, outside CI) |
+| `make signoff` | every level from the sources, the ECO, `signoff run` on the partition, the release 1.0 top and the ECO, the ECO's calibrated views and hand-off, and all own checks, as one parallel graph with 15 job slots in which the flow stages go first (hours, outside CI); the released top's own views and their Liberty check, which no hand-off carries, are left to `make top-abstract check-liberty-top` |
 | `make check-release-sums` | the rebuilt databases, netlists and DEF of release 1.0 against `runs/release_1.0.sha256` (`-bad` twin) |
 | `make check-scan` and the other `check-*` targets | one own check; each has a `-bad` twin that must fail |
 | `make routed-pictures` | pictures of the routed levels in `runs/` |
@@ -144,6 +144,19 @@ count that the command line cannot change (four, and eight for the detailed
 routes and the repair and ECO stages), so that its result repeats exactly.
 The detailed router gives byte-identical databases at four and at eight
 threads on both levels (`runs/r16_route_threads.rst`).
+
+In `make signoff`, a command holds a job slot for each of its threads
+(`scripts/cores.sh`), and the chain of flow stages, the longest in the
+graph, goes first: while a flow stage waits for slots, and for a minute
+after one ends, no other command takes a slot, and until the ECO's last
+flow stage has ended every other command leaves eight slots free, less
+those that flow stages hold. Other commands take turns by age: one that
+has waited two minutes goes before younger ones, so that a sign-off is not
+kept waiting by checks of four threads. The released top's sign-off runs
+at six cores beside the ECO's eight-thread stages. The Liberty flat timing
+sessions, which time the whole top, write one table each
+(`build/LEVEL/ports/`), made as soon as the level is routed and read by
+both the calibration and the Liberty check.
 
 A `make signoff` that the end of a machine slot cuts off continues in the
 next slot: keep the checkout and its `build/`, and run `make signoff` again.
