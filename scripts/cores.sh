@@ -162,9 +162,13 @@ flow_reserve() {
 # before every younger one, which takes no slot meanwhile, as long as its
 # slots can be free beside those of the flow stages (no more than the job
 # server's slots, less one for make, less what --first commands hold and
-# what they need kept free). The marks are low.PID, holding the time the
+# what they need kept free). Slots held by recipes that are not commands
+# of this wrapper are not known here, so a turn lasts URGENT_SECONDS at
+# most: a command that has not got its slots by then waits again from the
+# back, and the others go on. The marks are low.PID, holding the time the
 # command began to wait and its slots.
 AGE_SECONDS=120
+URGENT_SECONDS=60
 
 # low_limit: the most slots that a command without --first can have now
 low_limit() {
@@ -273,6 +277,10 @@ else
   echo "$waiting_since $cores" > "$marks/low.$$"
 fi
 while true; do
+  if [ $first -eq 0 ] && [ $(( $(date +%s) - waiting_since )) -ge $((AGE_SECONDS + URGENT_SECONDS)) ]; then
+    waiting_since=$(date +%s)
+    echo "$waiting_since $cores" > "$marks/low.$$"
+  fi
   if [ $first -eq 0 ] && { first_pending || older_low_waiting; }; then
     sleep 1
     continue
