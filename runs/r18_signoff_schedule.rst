@@ -1,0 +1,123 @@
+.. ============================================================================
+.. r18_signoff_schedule.rst
+.. The graph of make signoff: where the time went, and what changed
+.. ============================================================================
+
+======================================
+R18 Schedule of ``make signoff``
+======================================
+
+Purpose
+=======
+
+``make signoff`` from a clean checkout rebuilds release 1.0, applies the
+release 1.1 ECO and signs off, checks and hands off both. The aim is at
+most five hours on this machine (15 cores). This record reads the last
+clean-checkout run for where its time went, lists the changes made to the
+graph and to ``scripts/cores.sh``, which gives each command its job slots,
+and gives the runs that checked them. A clean-checkout run after the
+changes has not been made.
+
+The clean-checkout run at 7951052
+==================================
+
+Clean clone, empty ``build/``, otherwise idle machine, started
+2026-12-26T20:00:39Z. From each stage's ``.time`` file and the outputs'
+times:
+
+=====================================================  ============
+Event                                                  From start
+=====================================================  ============
+partition flow ends (``final``)                        0 h 43 min
+top floorplan starts, after the partition's abstracts  0 h 46 min
+release 1.0 top flow ends (``final``)                  2 h 57 min
+ECO route (``patch_route``) ends                       3 h 41 min
+release 1.0 top sign-off ends (SIGNOFF PASS)           4 h 23 min
+ECO final stage ends                                   5 h 26 min
+ECO sign-off ends (SIGNOFF PASS)                       6 h 23 min
+ECO calibrated views written                           7 h 16 min
+=====================================================  ============
+
+The flow stages themselves took 2 h 45 min for the partition and the top
+and 48 min for the ECO; the rest was waiting and the work after them:
+
+* The ECO's stages waited 94 minutes for job slots: ``hold`` 42 minutes
+  while the release 1.0 top's sign-off held 8 of the 15 slots, ``finish``
+  37 minutes behind the release 1.0 top's 18 Liberty sessions, ``final``
+  14 minutes. The job server gives a freed slot to whichever waiting
+  command reads it first; a flow stage had no precedence.
+* The ECO's abstracts (37 s each) waited 43 minutes for slots, and its
+  view calibration waited for the abstracts although its flat sessions do
+  not read them.
+* A Liberty flat session times the whole top. At four threads one took
+  1,382 s with about three cores busy, at one thread 2,802 s (the same
+  table, byte for byte; both on the ECO's FF ideal point, on a busy
+  machine); reading the design takes 63 s of it. The run made 26 of them
+  for the two tops: 9 for each calibration and 4 for each Liberty check,
+  whose ideal sessions repeat two of the calibration's.
+* ``make eco-checks`` ran its ten checks one after another.
+
+Changes
+=======
+
+e72d51a, dcd4128, d1e80ab, 5013e57, ef38b52:
+
+1. Each Liberty flat session writes one stamped table,
+   ``build/LEVEL/ports/flat_POINT_CORNER.csv``, made as soon as the level
+   is routed; the calibration and the Liberty check read the tables (11 a
+   level instead of 13). ``scripts/liberty_check.tcl`` finds the latest
+   and earliest paths of a port and transition in one search.
+2. The ECO's own checks run side by side in one make; the ECO's hand-off
+   follows its hand-off SDC check, which writes the same files.
+3. ``make signoff`` no longer builds the release 1.0 top's calibrated
+   views and their Liberty check, which no hand-off carries since release
+   1.1 (``make top-abstract check-liberty-top`` still does).
+4. ``scripts/cores.sh``: a flow stage (``--first``) goes before every other
+   command, and no other command takes a slot for a minute after a stage
+   ends; until the ECO's last flow stage has ended (``build/flow.pending``)
+   every other command leaves eight slots free, less those that flow
+   stages hold; a command that is not a flow stage gathers its slots from
+   free tokens for ten seconds at most and never blocks the lock while it
+   waits; such commands take turns by age (two minutes), for a minute at
+   most each.
+5. The release 1.0 top's sign-off runs at six cores, the most that fits
+   beside an eight-thread stage and make's own slot; the ECO's at eight.
+
+Checks of the changes
+=====================
+
+* Partition tables and views (``make build/chan/views/mlse_chan_SS.lib``
+  in a clone at e72d51a on the clean run's build): all nine calibration
+  tables and the three calibrated views are byte for byte those of the
+  clean run, which made them with one search per check.
+* ``scripts/cores.sh`` in synthetic makes of sleeping commands (15 slots):
+  flow stages of 4 and 8 slots start when asked, never more than 15 slots
+  are in use, a 6-slot command starts beside an 8-slot stage, and a
+  6-slot command that cannot get its slots (three recipes holding one
+  each) holds the 4-slot commands back for at most its turn.
+* Tail runs: a clone at each commit, with the clean run's ``build/`` less
+  the ECO's flow and every sign-off, view, check and hand-off output, and
+  ``make signoff`` from there.
+
+  - At e72d51a the ECO's first two stages did not start for four minutes:
+    4-slot checks took every slot that came free. Stopped; the flow
+    reserve (dcd4128) was the fix.
+  - At dcd4128 the release 1.0 top's sign-off (7 cores) held the slot lock
+    for the ECO's whole route, waiting for its last slot, while a recipe
+    kept one: no other check ran for 33 minutes. Stopped; the gathering
+    limit (d1e80ab) was the fix.
+  - At d1e80ab the ECO's flow ran with no wait (start_drc at once,
+    patch_route 1,992 s, final 43.7 min after the start) and the ECO's
+    routed database, netlist and DEF were byte for byte the clean run's
+    (its SPEF differs in the date line only). The two sign-offs, of 6 and
+    7 cores, had still not started after 52 minutes, behind 4-slot checks
+    that kept taking slots. Stopped; turns by age (5013e57) were the fix.
+  - At 5013e57: TAILRUN4
+
+Open
+====
+
+* The wall-clock of a clean-checkout ``make signoff`` after these changes:
+  not measured. It needs one run of about five hours on an idle machine
+  from an empty ``build/``.
+* The last change (ef38b52) was checked in synthetic makes only.

@@ -24,7 +24,9 @@ every change since are listed below, and Release 1.0 is in its own
 section. Release 1.1, a functional ECO on the routed release 1.0 top that
 fixes a start-time fault after a cfg reset, gives SIGNOFF PASS in the
 clean-checkout `make signoff` at 7951052 (99 nets rerouted, 39 cells added,
-none moved; setup +18.5 ps, hold +3.4 ps at FF), last section.
+none moved; setup +18.5 ps, hold +3.4 ps at FF); its calibrated views,
+Liberty check, hand-off SDC check, own checks and hand-off passed in the
+same clone and build after that run's slot ended, last section.
 
 ## Targets and results
 
@@ -284,30 +286,34 @@ and are not yet fixed or tested.
   (setup +21.2 ps, hold +0.024 ps), since the worst paths lie in the top's
   own logic, and the flat timing across the partition pins keeps at least
   182.0 ps of setup (SS) and 20.2 ps of hold (FF).
-- A clean-checkout `make signoff` does not fit the five hours aimed at. At
-  7951052, in a clean clone with an empty `build/` on an otherwise idle
-  machine (15 cores, 15 job slots), started at 2026-12-26T20:00:39Z, the
-  partition's flow ended at 0 h 43 min, its sign-off (SIGNOFF PASS) at
-  1 h 02 min, release 1.0's top flow at 2 h 57 min, the ECO's route at
-  3 h 41 min, the release 1.0 top's sign-off (SIGNOFF PASS) at 4 h 23 min
-  and the ECO's sign-off (SIGNOFF PASS) at 6 h 23 min; the ECO's views,
-  own checks and hand-off were still running at 6 h 40 min, when this was
-  written. Stage times in seconds (`.time` files): partition synthesis 64,
-  place 435, cts 111, groute 485, route 1,272 (eight threads), final 163;
-  top synthesis 29, place 553, cts 413, groute 987, route 2,302, eco 156,
-  eco_groute 175, eco_route 2,397, eco_drive 47, final 135; ECO start_drc
-  212, patch 28, patch_route 2,032, hold 58, hold_route 177, finish 252,
-  final 141. The ECO's stages lost 94 minutes waiting for job slots: the
-  hold stage waited 42 minutes for the release 1.0 top's sign-off, which
-  held 8 of the 15 slots, the whole-top check 37 minutes for the 18
-  sessions of the release 1.0 top's Liberty check, which started before it
-  and take 4 slots each, and the ECO's final stage 14 minutes. After the ECO's sign-off come its view
-  calibration and its own Liberty check, 18 such sessions each. Ordering
-  the release 1.0 top's sign-off and own checks after the ECO's route, so
-  that the ECO's eight-thread stages find their slots, was not made or
-  measured; the work itself (three sign-offs of 16 to 56 minutes at eight
-  slots, two top Liberty checks and two calibrations) keeps the run above
-  five hours on this machine even so.
+- A clean-checkout `make signoff` has not been shown to fit the five hours
+  aimed at. The last measured one, at 7951052 (clean clone, empty
+  `build/`, otherwise idle machine of 15 cores, started
+  2026-12-26T20:00:39Z), ended its partition flow at 0 h 43 min, release
+  1.0's top flow at 2 h 57 min, the ECO's route at 3 h 41 min and the
+  ECO's sign-off (SIGNOFF PASS) at 6 h 23 min; the ECO's views were written
+  at 7 h 16 min, and its own checks and hand-off were still running when
+  the slot ended. Stage times in seconds (`.time` files): partition
+  synthesis 64, place 435, cts 111, groute 485, route 1,272 (eight
+  threads), final 163; top synthesis 29, place 553, cts 413, groute 987,
+  route 2,302, eco 156, eco_groute 175, eco_route 2,397, eco_drive 47,
+  final 135; ECO start_drc 212, patch 28, patch_route 2,032, hold 58,
+  hold_route 177, finish 252, final 141. Causes, read from that run: the
+  ECO's stages waited 94 minutes for job slots that checks and the release
+  1.0 top's sign-off had taken (the make job server gives a freed slot to
+  whichever waiting command reads it first), the ECO's views waited for its
+  abstracts, which waited 43 minutes for slots, and the Liberty flat timing
+  sessions, 23 minutes each on four cores for the top, were run 26 times
+  for the two tops (13 each: 9 for the calibration, 4 for the check, 2 of
+  them the same). Changed since (e72d51a to ef38b52): flow stages go first
+  and keep eight slots free for themselves until the ECO's last stage; the
+  flat sessions are one stamped table each, made as soon as the level is
+  routed and shared (11 a top), with one search a port for setup and hold
+  (the same tables, about 30% faster on the partition); the ECO's checks
+  run side by side; and `make signoff` no longer builds the released
+  top's own views and Liberty check, which no hand-off carries (11 of the
+  22 top sessions that remain). The wall-clock after these changes has
+  not been measured from a clean checkout. TAILRESULT
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
 
