@@ -438,10 +438,10 @@ signoff-graph: flow-done signoff-chan signoff-top $(SIGNOFF_OWN_CHECKS) signoff-
 # flow-done (mk/eco.mk) ends the time of FLOW_PENDING.
 
 signoff-chan: $(CHAN)/6_final.gds $(CHAN)/6_final.v $(CHAN)/mlse_chan.lef
-	$(CORES) $(CHAN_SIGNOFF_CORES) signoff run signoff/mlse_chan.toml -j $(CHAN_SIGNOFF_CORES)
+	$(CORES) --ahead $(CHAN_SIGNOFF_CORES) signoff run signoff/mlse_chan.toml -j $(CHAN_SIGNOFF_CORES)
 
 signoff-top: $(TOP)/6_final.gds $(TOP)/6_final.v $(CHAN)/views/mlse_chan_SS.lib
-	$(CORES) $(TOP_SIGNOFF_CORES) signoff run signoff/amakihi_top.toml -j $(TOP_SIGNOFF_CORES)
+	$(CORES) --ahead $(TOP_SIGNOFF_CORES) signoff run signoff/amakihi_top.toml -j $(TOP_SIGNOFF_CORES)
 
 own-checks:
 	$(MAKE) $(GRAPH_FLAGS) own-checks-graph

@@ -219,7 +219,7 @@ eco-check-handoff-sdc: $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_VIEWS)
 	$(MAKE) --no-print-directory $(ECO_AS_BUILD) check-handoff-sdc
 
 signoff-eco: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.v $(ECO_DIR)/design.json
-	$(CORES) $(ECO_SIGNOFF_CORES) signoff run signoff/amakihi_top_eco.toml -j $(ECO_SIGNOFF_CORES) --out $(ECO_DIR)/signoff
+	$(CORES) --ahead $(ECO_SIGNOFF_CORES) signoff run signoff/amakihi_top_eco.toml -j $(ECO_SIGNOFF_CORES) --out $(ECO_DIR)/signoff
 
 eco: signoff-eco handoff eco-checks eco-bad
 

@@ -7,7 +7,7 @@ set -uo pipefail
 export LC_ALL=C
 
 usage() {
-  echo "usage: scripts/cores.sh [--parallel] [--first] CORES COMMAND..." >&2
+  echo "usage: scripts/cores.sh [--parallel] [--first | --ahead] CORES COMMAND..." >&2
   exit 2
 }
 
@@ -17,13 +17,16 @@ usage() {
 
 # A recipe that starts several commands at once gives each --parallel, so
 # that each takes all its slots and none gives back the recipe's own slot.
-# A flow stage gives --first: see "Flow stages first" below.
+# A flow stage gives --first and a sign-off --ahead: see "Flow stages
+# first" below.
 parallel=0
 first=0
+ahead=0
 while true; do
   case ${1:-} in
     --parallel) parallel=1; shift ;;
     --first)    first=1; shift ;;
+    --ahead)    ahead=1; shift ;;
     *)          break ;;
   esac
 done
@@ -123,6 +126,23 @@ first_pending() {
         [ $age -lt $FIRST_HOLD_SECONDS ] && return 0
         rm -f "$mark" ;;
     esac
+  done
+  return 1
+}
+
+# A sign-off (--ahead) is not a flow stage, and keeps to the rules above,
+# but no other command that is not a flow stage takes a slot while it
+# waits. A sign-off takes six or eight slots for most of an hour, and
+# among checks of four that run for up to half an hour each it would
+# otherwise seldom find its slots free at once. Its mark is ahead.PID.
+ahead_pending() {
+  local mark pid
+  for mark in "$marks"/ahead.*; do
+    [ -e "$mark" ] || continue
+    pid=${mark##*.}
+    [ "$pid" = $$ ] && continue
+    kill -0 "$pid" 2>/dev/null && return 0
+    rm -f "$mark"
   done
   return 1
 }
@@ -245,7 +265,7 @@ stop() {
     wait "$child"
   fi
   give_back
-  rm -f "$marks/wait.$$" "$marks/running.$$" "$marks/low.$$"
+  rm -f "$marks/wait.$$" "$marks/running.$$" "$marks/low.$$" "$marks/ahead.$$"
   exit "$1"
 }
 trap 'stop 129' HUP
@@ -273,15 +293,21 @@ GATHER_SECONDS=10
 waiting_since=$(date +%s)
 if [ $first -eq 1 ]; then
   : > "$marks/wait.$$"
+elif [ $ahead -eq 1 ]; then
+  : > "$marks/ahead.$$"
 else
   echo "$waiting_since $cores" > "$marks/low.$$"
 fi
 while true; do
-  if [ $first -eq 0 ] && [ $(( $(date +%s) - waiting_since )) -ge $((AGE_SECONDS + URGENT_SECONDS)) ]; then
+  if [ $first -eq 0 ] && [ $ahead -eq 0 ] && [ $(( $(date +%s) - waiting_since )) -ge $((AGE_SECONDS + URGENT_SECONDS)) ]; then
     waiting_since=$(date +%s)
     echo "$waiting_since $cores" > "$marks/low.$$"
   fi
-  if [ $first -eq 0 ] && { first_pending || older_low_waiting; }; then
+  if [ $first -eq 0 ] && first_pending; then
+    sleep 1
+    continue
+  fi
+  if [ $first -eq 0 ] && [ $ahead -eq 0 ] && { ahead_pending || older_low_waiting; }; then
     sleep 1
     continue
   fi
@@ -326,7 +352,7 @@ while true; do
   [ $yielded -eq 0 ] && break
   sleep $((1 + RANDOM % 3))
 done
-rm -f "$marks/wait.$$" "$marks/low.$$"
+rm -f "$marks/wait.$$" "$marks/low.$$" "$marks/ahead.$$"
 [ $first -eq 1 ] && echo "$cores" > "$marks/running.$$"
 
 # ----------------------------------------------------------------------------

@@ -152,10 +152,11 @@ In `make signoff`, a command holds a job slot for each of its threads
 graph, goes first: while a flow stage waits for slots, and for a minute
 after one ends, no other command takes a slot, and until the ECO's last
 flow stage has ended every other command leaves eight slots free, less
-those that flow stages hold. Other commands take turns by age: one that
-has waited two minutes goes before younger ones, so that a sign-off is not
-kept waiting by checks of four threads. The released top's sign-off runs
-at six cores beside the ECO's eight-thread stages. The Liberty flat timing
+those that flow stages hold. A sign-off goes next: while one waits, no
+check takes a slot, since among checks of four threads it would seldom
+find six or eight slots free at once. Checks take turns by age. The
+released top's sign-off runs at six cores beside the ECO's eight-thread
+stages. The Liberty flat timing
 sessions, which time the whole top, write one table each
 (`build/LEVEL/ports/`), made as soon as the level is routed and read by
 both the calibration and the Liberty check.
