@@ -60,7 +60,7 @@ and 48 min for the ECO; the rest was waiting and the work after them:
 Changes
 =======
 
-e72d51a, dcd4128, d1e80ab, 5013e57, ef38b52:
+e72d51a, dcd4128, d1e80ab, 5013e57, ef38b52, 22a84c7:
 
 1. Each Liberty flat session writes one stamped table,
    ``build/LEVEL/ports/flat_POINT_CORNER.csv``, made as soon as the level
@@ -79,7 +79,8 @@ e72d51a, dcd4128, d1e80ab, 5013e57, ef38b52:
    stages hold; a command that is not a flow stage gathers its slots from
    free tokens for ten seconds at most and never blocks the lock while it
    waits; such commands take turns by age (two minutes), for a minute at
-   most each.
+   most each; and a sign-off (``--ahead``) goes before them: while one
+   waits, no check takes a slot.
 5. The release 1.0 top's sign-off runs at six cores, the most that fits
    beside an eight-thread stage and make's own slot; the ECO's at eight.
 
@@ -94,7 +95,10 @@ Checks of the changes
   flow stages of 4 and 8 slots start when asked, never more than 15 slots
   are in use, a 6-slot command starts beside an 8-slot stage, and a
   6-slot command that cannot get its slots (three recipes holding one
-  each) holds the 4-slot commands back for at most its turn.
+  each) holds the 4-slot commands back for at most its turn; a sign-off
+  of 6 slots among 4-slot commands of 12 s starts when the first of them
+  ends, and one of 8 after the last flow stage 3 s after that stage
+  (the hold).
 * Tail runs: a clone at each commit, with the clean run's ``build/`` less
   the ECO's flow and every sign-off, view, check and hand-off output, and
   ``make signoff`` from there.
@@ -120,4 +124,5 @@ Open
 * The wall-clock of a clean-checkout ``make signoff`` after these changes:
   not measured. It needs one run of about five hours on an idle machine
   from an empty ``build/``.
-* The last change (ef38b52) was checked in synthetic makes only.
+* The last two changes (ef38b52, 22a84c7) were checked in synthetic makes
+  only.
