@@ -116,7 +116,19 @@ Checks of the changes
     (its SPEF differs in the date line only). The two sign-offs, of 6 and
     7 cores, had still not started after 52 minutes, behind 4-slot checks
     that kept taking slots. Stopped; turns by age (5013e57) were the fix.
-  - At 5013e57: TAILRUN4
+  - At 5013e57: started 2026-12-27T07:05:07Z. The ECO's flow ran with no
+    wait, final stage 48 min after the start. The partition's sign-off
+    passed (SIGNOFF PASS, 28 passed), and so did the partition's Liberty
+    check on the shared tables, and the scan shift of both tops. The ECO's
+    flat tables began 25 min after its final stage; the nine made by 2 h 11
+    min are byte for byte the clean run's (calibration tables and the
+    Liberty check's weak table). The release 1.0 top's sign-off started 1 h
+    26 min in, 37 min after the flow's end, and the ECO's had not started
+    at 2 h 11 min: sign-offs starved among 4-slot checks, which the
+    sign-off rule (``--ahead``, 22a84c7) addresses. The run was stopped at
+    the end of the session, before its sign-offs, the ECO's Liberty check
+    and the hand-off had finished; its wall-clock is not a figure of the
+    changed graph.
 
 Open
 ====

@@ -306,15 +306,25 @@ and are not yet fixed or tested.
   abstracts, which waited 43 minutes for slots, and the Liberty flat timing
   sessions, 23 minutes each on four cores for the top, were run 26 times
   for the two tops (13 each: 9 for the calibration, 4 for the check, 2 of
-  them the same). Changed since (e72d51a to ef38b52): flow stages go first
-  and keep eight slots free for themselves until the ECO's last stage; the
+  them the same). Changed since (e72d51a to 22a84c7, R18 record
+  `runs/r18_signoff_schedule.rst`): flow stages go first and keep eight
+  slots free for themselves until the ECO's last stage, and sign-offs go
+  before checks; the
   flat sessions are one stamped table each, made as soon as the level is
   routed and shared (11 a top), with one search a port for setup and hold
   (the same tables, about 30% faster on the partition); the ECO's checks
   run side by side; and `make signoff` no longer builds the released
   top's own views and Liberty check, which no hand-off carries (11 of the
   22 top sessions that remain). The wall-clock after these changes has
-  not been measured from a clean checkout. TAILRESULT
+  not been measured from a clean checkout. Tail runs from the routed release 1.0 top (the
+  clean run's `build/` less the ECO's flow and every later output) at each
+  step found the faults that the later steps fix and showed the ECO's flow
+  running with no wait (48 min) to a database, netlist and DEF byte for
+  byte the clean run's, and the flat tables made so far equal to the clean
+  run's; the last tail run (5013e57) was stopped unfinished (R18). The
+  aim stays open: the work after the top's flow (the ECO's 48-minute flow,
+  its 11 flat sessions, three sign-offs of 16 to 50 minutes and the own
+  checks of two tops) is large beside the 2 h 45 min of flow before it.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
 
@@ -363,6 +373,12 @@ d31cf4e's flow), so `make signoff` still rebuilds release 1.0 from `rtl/`
 and then applies `eco/release_1.1.patch`. Run record:
 `runs/r17_release_1.1_eco.rst`; picture of the changed area:
 `runs/eco_release_1.1.png`.
+
+Tag `v1.1` marks the commit that carries these records. Its flow stages
+are those of 7951052; since then the graph of `make signoff`, the slot
+rules of `scripts/cores.sh` and the search of `scripts/liberty_check.tcl`
+changed (R18), and every table and view compared since is byte for byte
+the clean run's.
 
 Release 1.1 is signed off: `signoff run signoff/amakihi_top_eco.toml`
 gives SIGNOFF PASS with 30 passed on the ECO that the clean-checkout
