@@ -123,8 +123,10 @@ Checks of the changes
     flat tables began 25 min after its final stage; the nine made by 2 h 11
     min are byte for byte the clean run's (calibration tables and the
     Liberty check's weak table). The release 1.0 top's sign-off started 1 h
-    26 min in, 37 min after the flow's end, and the ECO's had not started
-    at 2 h 11 min: sign-offs starved among 4-slot checks, which the
+    26 min in, 37 min after the flow's end, and passed at 2 h 22 min
+    (SIGNOFF PASS, 29 passed, 56 min at six cores; all 16 of its figures in
+    ``runs/signoff.csv`` equal). The ECO's had not started at 2 h 11 min:
+    sign-offs starved among 4-slot checks, which the
     sign-off rule (``--ahead``, 22a84c7) addresses. The run was stopped at
     the end of the session, before its sign-offs, the ECO's Liberty check
     and the hand-off had finished; its wall-clock is not a figure of the

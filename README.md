@@ -321,7 +321,9 @@ and are not yet fixed or tested.
   step found the faults that the later steps fix and showed the ECO's flow
   running with no wait (48 min) to a database, netlist and DEF byte for
   byte the clean run's, and the flat tables made so far equal to the clean
-  run's; the last tail run (5013e57) was stopped unfinished (R18). The
+  run's, and the released top's sign-off in the last tail run (5013e57,
+  six cores, 56 min) passed with every figure of `runs/signoff.csv`; that
+  run was stopped unfinished (R18). The
   aim stays open: the work after the top's flow (the ECO's 48-minute flow,
   its 11 flat sessions, three sign-offs of 16 to 50 minutes and the own
   checks of two tops) is large beside the 2 h 45 min of flow before it.
