@@ -15,8 +15,8 @@ release 1.1 ECO and signs off, checks and hands off both. The aim is at
 most five hours on this machine (15 cores). This record reads the last
 clean-checkout run for where its time went, lists the changes made to the
 graph and to ``scripts/cores.sh``, which gives each command its job slots,
-and gives the runs that checked them. A clean-checkout run after the
-changes has not been made.
+and gives the runs that checked them, last the clean-checkout run after the
+changes (5 h 34 min at e9d8d2c).
 
 The clean-checkout run at 7951052
 ==================================
@@ -132,11 +132,77 @@ Checks of the changes
     and the hand-off had finished; its wall-clock is not a figure of the
     changed graph.
 
+The clean-checkout run at e9d8d2c
+==================================
+
+Clean clone of e9d8d2c, empty ``build/``, otherwise idle machine (15
+cores), ``/usr/bin/time -v make signoff``, started 2026-12-27T09:47:21Z,
+ended 15:21:42Z: 5 h 34 min 21 s, exit status 0, 789% of a core on average,
+22.3 GB peak. Every stage ran from that checkout. Times from the outputs'
+dates:
+
+=====================================================  ============
+Event                                                  From start
+=====================================================  ============
+partition flow ends (``final``)                        0 h 51 min
+partition sign-off ends (SIGNOFF PASS, 28 passed)      1 h 11 min
+partition calibrated views written                     1 h 24 min
+release 1.0 top routed (``route``)                     2 h 09 min
+release 1.0 top final stage and GDS                    3 h 03 min
+ECO route (``patch_route``) ends                       3 h 37 min
+ECO final stage and GDS                                3 h 49 min
+release 1.0 top sign-off ends (SIGNOFF PASS, 29)       3 h 59 min
+ECO sign-off ends (SIGNOFF PASS, 30)                   4 h 33 min
+ECO calibrated views written                           5 h 16 min
+hand-off and the last own check end                    5 h 34 min
+=====================================================  ============
+
+Stage times in seconds (``.time`` files): partition synthesis 64, place
+524, cts 134, groute 554, route 1,557 (eight threads), final 201; top
+synthesis 31, pdn 143, place 564, cts 470, groute 953, route 2,344, eco
+179, eco_groute 203, eco_route 2,607, eco_drive 54, final 156; ECO
+start_drc 233, patch 24, patch_route 2,064, hold 53, hold_route 164,
+finish 248, final 156. Each stage's end plus the next stage's time gives
+the next stage's end to within seconds, so no flow stage waited for a
+slot; the partition's stages ran up to 22% slower than at 7951052 beside
+the tests and checks that shared the machine then.
+
+Results: ``make check-release-sums`` in the clone, OK on every database,
+netlist and DEF of release 1.0; the sign-off figures in
+``build/signoff/*/report.json`` against ``runs/signoff.csv``, all 31 equal
+(core area, die area and wire length at the file's six digits); the 36
+hand-off files against those of the run at 7951052: equal byte for byte
+except the two GDS files, equal with the dates of their BGNLIB and BGNSTR
+records zeroed, the two SPEF files, equal without their ``*DATE`` line,
+and the twelve SDC files, equal without the header line that names the
+SPEF's hash.
+
+Where the tail went, from the outputs' dates and a list of the running
+timing sessions taken every 20 s from 4 h 36 min on:
+
+* The ECO's final stage ended at 3 h 49 min and the run 1 h 45 min later.
+  The ECO's sign-off took eight slots for 44 min. Two of the ECO's 11
+  flat tables started at once beside it and took 28 and 45 min; the other
+  nine started when it ended and took about 10 min each, three at a time.
+* The own timing checks of both tops (clock checks, flat timing, gate
+  enables, idle power) ran from 4 h 55 min to 5 h 29 min; those of the
+  release 1.0 top had waited since 3 h 03 min, behind the flow's reserve,
+  the sign-offs and the tables.
+* The machine was half used: 789% of a core on average. A four-thread
+  timing session reads and links the top on one core for about a minute
+  before it times in parallel, and with four-slot commands only, three of
+  the 15 slots stayed free for most of the tail (load 5 to 7 at
+  5 h 22 min with commands waiting).
+
 Open
 ====
 
-* The wall-clock of a clean-checkout ``make signoff`` after these changes:
-  not measured. It needs one run of about five hours on an idle machine
-  from an empty ``build/``.
+* The five hours: missed by 34 min at e9d8d2c. Next steps from the tail
+  above: flat tables at one thread (the same table byte for byte, at
+  about half the slot-minutes, 2,802 s against 1,382 s at four), the own
+  checks' timing sessions at fewer threads after a comparison of their
+  reports, so that the slots left over by four-slot commands are used,
+  and the release 1.0 top's own checks beside the ECO's flow.
 * The last two changes (ef38b52, 22a84c7) were checked in synthetic makes
-  only.
+  and in this run, in which no flow stage waited and both top sign-offs
+  started within minutes of their inputs.

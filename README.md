@@ -287,46 +287,35 @@ and are not yet fixed or tested.
   (setup +21.2 ps, hold +0.024 ps), since the worst paths lie in the top's
   own logic, and the flat timing across the partition pins keeps at least
   182.0 ps of setup (SS) and 20.2 ps of hold (FF).
-- A clean-checkout `make signoff` has not been shown to fit the five hours
-  aimed at. The last measured one, at 7951052 (clean clone, empty
-  `build/`, otherwise idle machine of 15 cores, started
-  2026-12-26T20:00:39Z), ended its partition flow at 0 h 43 min, release
-  1.0's top flow at 2 h 57 min, the ECO's route at 3 h 41 min and the
-  ECO's sign-off (SIGNOFF PASS) at 6 h 23 min; the ECO's views were written
-  at 7 h 16 min, and its own checks and hand-off were still running when
-  the slot ended. Stage times in seconds (`.time` files): partition
-  synthesis 64, place 435, cts 111, groute 485, route 1,272 (eight
-  threads), final 163; top synthesis 29, place 553, cts 413, groute 987,
-  route 2,302, eco 156, eco_groute 175, eco_route 2,397, eco_drive 47,
-  final 135; ECO start_drc 212, patch 28, patch_route 2,032, hold 58,
-  hold_route 177, finish 252, final 141. Causes, read from that run: the
-  ECO's stages waited 94 minutes for job slots that checks and the release
-  1.0 top's sign-off had taken (the make job server gives a freed slot to
-  whichever waiting command reads it first), the ECO's views waited for its
-  abstracts, which waited 43 minutes for slots, and the Liberty flat timing
-  sessions, 23 minutes each on four cores for the top, were run 26 times
-  for the two tops (13 each: 9 for the calibration, 4 for the check, 2 of
-  them the same). Changed since (e72d51a to 22a84c7, R18 record
-  `runs/r18_signoff_schedule.rst`): flow stages go first and keep eight
-  slots free for themselves until the ECO's last stage, and sign-offs go
-  before checks; the
-  flat sessions are one stamped table each, made as soon as the level is
-  routed and shared (11 a top), with one search a port for setup and hold
-  (the same tables, about 30% faster on the partition); the ECO's checks
-  run side by side; and `make signoff` no longer builds the released
-  top's own views and Liberty check, which no hand-off carries (11 of the
-  22 top sessions that remain). The wall-clock after these changes has
-  not been measured from a clean checkout. Tail runs from the routed release 1.0 top (the
-  clean run's `build/` less the ECO's flow and every later output) at each
-  step found the faults that the later steps fix and showed the ECO's flow
-  running with no wait (48 min) to a database, netlist and DEF byte for
-  byte the clean run's, and the flat tables made so far equal to the clean
-  run's, and the released top's sign-off in the last tail run (5013e57,
-  six cores, 56 min) passed with every figure of `runs/signoff.csv`; that
-  run was stopped unfinished (R18). The
-  aim stays open: the work after the top's flow (the ECO's 48-minute flow,
-  its 11 flat sessions, three sign-offs of 16 to 50 minutes and the own
-  checks of two tops) is large beside the 2 h 45 min of flow before it.
+- A clean-checkout `make signoff` does not yet fit the five hours aimed
+  at: at e9d8d2c it took 5 h 34 min 21 s (clean clone, empty `build/`,
+  otherwise idle machine of 15 cores, started 2026-12-27T09:47:21Z, exit
+  status 0, `/usr/bin/time`: 789% of a core on average, 22.3 GB peak),
+  against about eight hours at d31cf4e and more than 7 h 16 min at 7951052.
+  Every stage ran from that checkout. Events from the start: partition flow
+  0 h 51 min, partition sign-off (SIGNOFF PASS, 28) 1 h 11 min, release 1.0
+  top routed 2 h 09 min and final 3 h 03 min, ECO final 3 h 49 min,
+  release 1.0 top sign-off (SIGNOFF PASS, 29) 3 h 59 min, ECO sign-off
+  (SIGNOFF PASS, 30) 4 h 33 min, ECO calibrated views 5 h 16 min, hand-off
+  and last check 5 h 34 min. Stage times in seconds (`.time` files):
+  partition synthesis 64, place 524, cts 134, groute 554, route 1,557
+  (eight threads), final 201; top synthesis 31, pdn 143, place 564, cts
+  470, groute 953, route 2,344, eco 179, eco_groute 203, eco_route 2,607,
+  eco_drive 54, final 156; ECO start_drc 233, patch 24, patch_route 2,064,
+  hold 53, hold_route 164, finish 248, final 156. No flow stage waited for
+  a slot. Results are release 1.0's: `make check-release-sums` OK on every
+  database, netlist and DEF; all 31 figures of `runs/signoff.csv` equal
+  (three at the file's rounding); the 36 hand-off files equal to those of
+  the run at 7951052 apart from the GDS date records, the SPEF `*DATE`
+  line and the SDC header line that names the SPEF's hash. What limits it
+  is the 1 h 45 min after the ECO's final stage (R18 record
+  `runs/r18_signoff_schedule.rst`): the ECO's 11 Liberty flat tables, of
+  which two ran 28 and 45 min beside the ECO's eight-core sign-off and the
+  other nine waited for its end, then the own checks of both tops, and
+  the machine half used meanwhile, since four-thread timing sessions read
+  their design on one core and three slots stay free that no four-slot
+  command can take. Causes of the earlier runs' time and the changes made
+  since 7951052 (e72d51a to 22a84c7) are in R18.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
 
@@ -410,7 +399,8 @@ of release 1.0, unchanged.
 
 Open in release 1.1: the cause of the 2.7 ps of setup lost at SS, on a
 release 1.0 path with no ECO cell (R17 section 6), and the wall-clock of
-`make signoff` (Known weaknesses). The ECO's first mutant run passed with
+`make signoff`, 5 h 34 min at e9d8d2c against the five hours aimed at
+(Known weaknesses). The ECO's first mutant run passed with
 one survivor more than release 1.0's, number 101 in the unchanged
 `rtl/engine_pack.sv`, which release 1.0's run proves equivalent; the ECO's
 second sign-off run proved it equivalent too (R17 section 7). The release 1.0 fault left the
