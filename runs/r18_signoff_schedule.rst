@@ -203,6 +203,13 @@ Open
   checks' timing sessions at fewer threads after a comparison of their
   reports, so that the slots left over by four-slot commands are used,
   and the release 1.0 top's own checks beside the ECO's flow.
+* Thread counts of the checks' timing sessions, measured after the run on
+  its build (func mode, SS, the release 1.0 top, six sessions side by side
+  on the otherwise idle machine): ``scripts/flat_timing.tcl`` took 239 s
+  at one thread, 197 s at two and 172 s at four (99%, 189% and 227% of a
+  core), ``scripts/clock_check.tcl`` 108, 99 and 96 s (99%, 147%, 160%);
+  each report is byte for byte the run's four-thread report. At one
+  thread these sessions take a third of the slot-minutes of four.
 * The last two changes (ef38b52, 22a84c7) were checked in synthetic makes
   and in this run, in which no flow stage waited and both top sign-offs
   started within minutes of their inputs.
