@@ -44,9 +44,16 @@ override TOP_ECO_DRIVE_THREADS  := 8
 override TOP_FINAL_THREADS      := 4
 override TOP_ABSTRACT_THREADS   := 4
 
-# The sessions of the checks and views in mk/ read THREADS, and so do the
-# floorplan check and the layout pictures.
-override THREADS := 4
+# The floorplan check, the layout pictures and the idle power simulation's
+# compile read THREADS. The timing, power and database sessions of
+# the checks in mk/ read CHECK_THREADS: a four-thread session of the whole
+# top reads and links it on one core for about a minute and then keeps
+# about two cores busy, so that at four a check held four slots for little
+# more than two cores' work. At two threads their reports are the same,
+# byte for byte (flat timing and clock checks, compared at one, two and
+# four threads), for about half the slot-minutes.
+override THREADS       := 4
+override CHECK_THREADS := 2
 
 # ----------------------------------------------------------------------------
 # Tools and sources
@@ -482,9 +489,9 @@ check-scan-bad:
 # Each session holds a slot for every thread. The Liberty sessions run
 # several at once in one recipe, so none of them gives back the recipe's own
 # slot.
-override CLOCK_STA      := $(CORES) $(THREADS) $(CLOCK_STA)
-override CHECK_OPENROAD := $(CORES) $(THREADS) $(CHECK_OPENROAD)
-override CHECK_STA      := $(CORES) $(THREADS) $(CHECK_STA)
+override CLOCK_STA      := $(CORES) $(CHECK_THREADS) $(CLOCK_STA)
+override CHECK_OPENROAD := $(CORES) $(CHECK_THREADS) $(CHECK_OPENROAD)
+override CHECK_STA      := $(CORES) $(CHECK_THREADS) $(CHECK_STA)
 override LIBERTY_STA    := $(CORES) --parallel $(LIBERTY_MODEL_THREADS) $(LIBERTY_STA)
 override LIBERTY_FLAT_STA := $(CORES) $(LIBERTY_FLAT_THREADS) $(LIBERTY_FLAT_STA)
 

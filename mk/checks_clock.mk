@@ -6,13 +6,16 @@
 BUILD   ?= build
 THREADS ?= 4
 
+# Thread count of each timing session (Makefile, CHECK_THREADS)
+CHECK_THREADS ?= 2
+
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
 
 .DELETE_ON_ERROR:
 
 CLOCK_REPORTS ?= $(BUILD)/checks
-CLOCK_STA     := sta -no_init -no_splash -threads $(THREADS) -exit
+CLOCK_STA     := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CLOCK_MODES   := func shift
 
 CHAN_FINAL_NETLIST ?= $(BUILD)/chan/6_final.v

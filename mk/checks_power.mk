@@ -7,12 +7,15 @@ BUILD         ?= build
 CHECK_REPORTS ?= $(BUILD)/checks
 CHECK_STAGE   ?= 6_final
 THREADS       ?= 4
+CHECK_THREADS ?= 2
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
 
-CHECK_OPENROAD := openroad -no_init -threads $(THREADS) -exit
-CHECK_STA      := sta -no_init -threads $(THREADS) -exit
+# Timing and power sessions at CHECK_THREADS (Makefile); the simulation's
+# compile below at THREADS.
+CHECK_OPENROAD := openroad -no_init -threads $(CHECK_THREADS) -exit
+CHECK_STA      := sta -no_init -threads $(CHECK_THREADS) -exit
 
 # ----------------------------------------------------------------------------
 # Limits

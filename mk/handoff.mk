@@ -129,10 +129,13 @@ LIBERTY_REPORTS ?= $(BUILD)/checks/liberty
 # A model session times a wrapper around one Liberty cell: about 10 s at
 # one thread for the top. A flat session times the whole routed level: the
 # top's took 23 min at four threads, with about three cores busy, and over
-# 47 min at one. The tables do not depend on the thread count (the same
-# table, byte for byte, at one and at four threads).
+# 47 min at one, both on a busy machine. The tables do not depend on the
+# thread count (the same table, byte for byte, at one and at four
+# threads), so they run at one, for half the core-minutes of four, and
+# several side by side in the slots that a sign-off leaves (a top session
+# peaks near 3.2 GB).
 LIBERTY_MODEL_THREADS := 1
-LIBERTY_FLAT_THREADS  := 4
+LIBERTY_FLAT_THREADS  := 1
 LIBERTY_STA      := sta -no_init -no_splash -threads $(LIBERTY_MODEL_THREADS) -exit
 LIBERTY_FLAT_STA := sta -no_init -no_splash -threads $(LIBERTY_FLAT_THREADS) -exit
 

@@ -19,6 +19,8 @@ HANDOFF_SDC_REPORTS ?= $(HANDOFF_SDC_DIR)/checks
 HANDOFF_SDC_LEVELS  := chan:mlse_chan top:amakihi_top
 HANDOFF_SDC_MODES   := func shift
 HANDOFF_SDC_CORNERS := SS TT FF
+# LEVEL-MODE, for the targets of each (handoff_sdc_rules, below)
+HANDOFF_SDC_PAIRS := $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(firstword $(subst :, ,$(level)))-$(mode)))
 
 # One generator at two threads, or two check sessions side by side at one.
 # In a parallel make each holds its job slots through scripts/cores.sh, and
@@ -75,13 +77,9 @@ resolve-sdc:
 	fi
 	@$(call resolve_sdc,$(LEVEL),$(DESIGN),$(MODE),$(HANDOFF_SDC_DIR))
 
-resolve-sdc-all:
-	@for level in $(HANDOFF_SDC_LEVELS); do \
-	  name=$${level%%:*}; design=$${level#*:}; \
-	  for mode in $(HANDOFF_SDC_MODES); do \
-	    $(call resolve_sdc,$${name},$${design},$${mode},$(HANDOFF_SDC_DIR)) || exit 1; \
-	  done; \
-	done
+# Each level and mode is resolved by a target of its own (handoff_sdc_rules,
+# below), so that a parallel make resolves the four side by side.
+resolve-sdc-all: $(foreach pair,$(HANDOFF_SDC_PAIRS),resolve-sdc-$(pair))
 
 # ----------------------------------------------------------------------------
 # Check against the project constraints
@@ -130,18 +128,42 @@ cat $(5)/compare.txt; \
 grep -Eq '^(PASS|FAIL)  handoff_sdc ' $(5)/compare.txt || { echo "FAIL  handoff_sdc $(1) $(3): no verdict"; status=1; }
 endef
 
+# handoff_sdc_rules LEVEL, DESIGN, MODE: the resolution and the check of
+# one level and mode.
+define handoff_sdc_rules
+.PHONY: resolve-sdc-$(1)-$(3) check-handoff-sdc-$(1)-$(3)
+
+resolve-sdc-$(1)-$(3):
+	@$$(call resolve_sdc,$(1),$(2),$(3),$$(HANDOFF_SDC_DIR))
+
+check-handoff-sdc-$(1)-$(3):
+	@status=0; \
+	mkdir -p $$(HANDOFF_SDC_REPORTS)/$(1)_$(3); \
+	rm -f $$(HANDOFF_SDC_REPORTS)/$(1)_$(3)/verdict.txt; \
+	if ! $$(call resolve_sdc,$(1),$(2),$(3),$$(HANDOFF_SDC_DIR)); then \
+	  echo "FAIL  handoff_sdc $(1) $(3): no resolved constraints"; status=1; \
+	else \
+	  $$(call port_slack_sessions,$(1),$(2),$(3),$$(HANDOFF_SDC_DIR),$$(HANDOFF_SDC_REPORTS)/$(1)_$(3)); \
+	fi; \
+	if [ $$$$status -eq 0 ]; then echo PASS; else echo FAIL; fi > $$(HANDOFF_SDC_REPORTS)/$(1)_$(3)/verdict.txt
+endef
+
+$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(eval \
+  $(call handoff_sdc_rules,$(firstword $(subst :, ,$(level))),$(lastword $(subst :, ,$(level))),$(mode)))))
+
 .PHONY: check-handoff-sdc check-handoff-sdc-bad
 
-check-handoff-sdc:
+# Each level and mode is checked by a target of its own, so that a parallel
+# make runs the four side by side. Each writes its verdict, PASS or FAIL, to
+# REPORT_DIR/verdict.txt and ends without error, so that the others run on;
+# check-handoff-sdc then fails if any verdict is missing or not PASS.
+check-handoff-sdc: $(foreach pair,$(HANDOFF_SDC_PAIRS),check-handoff-sdc-$(pair))
 	@status=0; \
-	for level in $(HANDOFF_SDC_LEVELS); do \
-	  for mode in $(HANDOFF_SDC_MODES); do \
-	    name=$${level%%:*}; design=$${level#*:}; \
-	    if ! $(call resolve_sdc,$${name},$${design},$${mode},$(HANDOFF_SDC_DIR)); then \
-	      echo "FAIL  handoff_sdc $$name $$mode: no resolved constraints"; status=1; continue; \
-	    fi; \
-	    $(call port_slack_sessions,$${name},$${design},$${mode},$(HANDOFF_SDC_DIR),$(HANDOFF_SDC_REPORTS)/$${name}_$${mode}); \
-	  done; \
+	for pair in $(HANDOFF_SDC_PAIRS); do \
+	  verdict=$(HANDOFF_SDC_REPORTS)/$${pair/-/_}/verdict.txt; \
+	  if [ "$$(cat $$verdict 2>/dev/null)" != PASS ]; then \
+	    echo "FAIL  handoff_sdc $${pair/-/ }: verdict $$(cat $$verdict 2>/dev/null || echo missing)"; status=1; \
+	  fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "RESULT PASS  check-handoff-sdc"; else echo "RESULT FAIL  check-handoff-sdc"; fi; \
 	exit $$status
