@@ -194,6 +194,47 @@ timing sessions taken every 20 s from 4 h 36 min on:
   the 15 slots stayed free for most of the tail (load 5 to 7 at
   5 h 22 min with commands waiting).
 
+Changes after the e9d8d2c run
+=============================
+
+A further reading of the e9d8d2c run's outputs by their dates: the last
+command to end was the ECO's hand-off SDC check, whose 12 resolutions and
+24 port-slack sessions (``check-handoff-sdc``, four levels and modes one
+after another in one recipe) ran from 4 h 21 min to 5 h 30 min, each
+session waiting for its slot among the checks; at the end, with the
+machine free, a pair of its sessions took about a minute. The hand-off
+then resolved the same twelve files again, one after another (4.5 min).
+
+dabedcc:
+
+1. The checks' timing and power sessions (``CLOCK_STA``, ``CHECK_STA``,
+   ``CHECK_OPENROAD``) run at ``CHECK_THREADS`` = 2 instead of four,
+   since their reports are the same at one, two and four threads (Open,
+   below) and at two a session keeps its two slots busy. The floorplan
+   check, the layout pictures and the compile of the idle power
+   simulation keep ``THREADS`` = 4.
+2. The Liberty flat tables run at one thread (``LIBERTY_FLAT_THREADS``),
+   the same table byte for byte as at four. A flat session of the whole
+   release 1.0 top (``scripts/flat_timing.tcl``, func, SS, one thread)
+   peaked at 3.17 GB (283 s beside the tests below), so six of them beside
+   a sign-off stay well inside the machine's 47 GB.
+3. ``check-handoff-sdc`` and ``resolve-sdc-all`` are one target for each
+   level and mode (``mk/handoff_sdc.mk``, ``handoff_sdc_rules``), which a
+   parallel make runs side by side. Each check target writes its verdict
+   to ``REPORT_DIR/verdict.txt``, and ``check-handoff-sdc`` fails if any
+   verdict is missing or not PASS.
+
+Checks of these changes, on the e9d8d2c run's build:
+
+* ``make -j 8 check-handoff-sdc`` on the ECO's folder, with a separate
+  output folder, beside the test below and local CI (load 14): 8 min, PASS
+  on all four levels and modes. The twelve resolved files and the 24
+  port-slack tables equal the run's apart from the line naming the
+  folder they were read from.
+* The same with ``HANDOFF_SDC_TOLERANCE_PS=-1``, which no port can meet:
+  four FAIL verdicts, ``RESULT FAIL  check-handoff-sdc``, exit status 2.
+* ``bash .ci/run`` in a clean clone of dabedcc: 8 passed, 0 failed.
+
 Open
 ====
 

@@ -153,13 +153,18 @@ graph, goes first: while a flow stage waits for slots, and for a minute
 after one ends, no other command takes a slot, and until the ECO's last
 flow stage has ended every other command leaves eight slots free, less
 those that flow stages hold. A sign-off goes next: while one waits, no
-check takes a slot, since among checks of four threads it would seldom
-find six or eight slots free at once. Checks take turns by age. The
-released top's sign-off runs at six cores beside the ECO's eight-thread
-stages. The Liberty flat timing
-sessions, which time the whole top, write one table each
-(`build/LEVEL/ports/`), made as soon as the level is routed and read by
-both the calibration and the Liberty check.
+check takes a slot, since among checks that keep taking slots as they
+come free it would seldom find six or eight slots free at once. Checks
+take turns by age. The released top's sign-off runs at six cores beside
+the ECO's eight-thread stages. The checks' timing and power sessions run
+at two threads (`CHECK_THREADS`), since a session of the whole top keeps
+about two cores busy at four threads; their reports are the same at one,
+two and four (R18). The Liberty flat timing sessions, which time the whole
+top, run at one thread, with the same table byte for byte as at four, and
+write one table each (`build/LEVEL/ports/`), made as soon as the level is
+routed and read by both the calibration and the Liberty check. The
+hand-off SDC files are resolved and checked by one target for each level
+and mode, four side by side.
 
 A `make signoff` that the end of a machine slot cuts off continues in the
 next slot: keep the checkout and its `build/`, and run `make signoff` again.
