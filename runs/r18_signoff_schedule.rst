@@ -16,7 +16,8 @@ most five hours on this machine (15 cores). This record reads the last
 clean-checkout run for where its time went, lists the changes made to the
 graph and to ``scripts/cores.sh``, which gives each command its job slots,
 and gives the runs that checked them, last the clean-checkout run after the
-changes (5 h 34 min at e9d8d2c).
+changes: 5 h 34 min at e9d8d2c, and after a last set of changes 3 h 45 min
+at dabedcc.
 
 The clean-checkout run at 7951052
 ==================================
@@ -235,22 +236,97 @@ Checks of these changes, on the e9d8d2c run's build:
   four FAIL verdicts, ``RESULT FAIL  check-handoff-sdc``, exit status 2.
 * ``bash .ci/run`` in a clean clone of dabedcc: 8 passed, 0 failed.
 
+The clean-checkout run at dabedcc
+=================================
+
+Clean clone of dabedcc, empty ``build/``, otherwise idle machine (15
+cores), ``/usr/bin/time -v make signoff``, started 2026-12-27T16:01:55Z,
+ended 19:46:39Z: 3 h 44 min 44 s, exit status 0, 776% of a core on
+average (99,290 s user, 5,466 s system, against 146,456 s and 11,850 s at
+e9d8d2c), 22.5 GB peak (the ECO's ``finish`` stage). Every stage ran from
+that checkout.
+
+=====================================================  ============
+Event                                                  From start
+=====================================================  ============
+partition flow ends (``final``)                        0 h 40 min
+partition sign-off ends (SIGNOFF PASS, 28)             0 h 57 min
+release 1.0 top final stage and GDS                    2 h 10 min
+ECO final stage and GDS                                2 h 40 min
+release 1.0 top sign-off ends (SIGNOFF PASS, 29)       2 h 49 min
+ECO flat tables written (all 11)                       3 h 11 min
+ECO calibrated views written                           3 h 23 min
+ECO sign-off ends (SIGNOFF PASS, 30)                   3 h 30 min
+ECO hand-off SDC check ends (four verdicts PASS)       3 h 36 min
+hand-off written (36 files)                            3 h 40 min
+last own check ends (the ECO's flat timing)            3 h 45 min
+=====================================================  ============
+
+Stage times in seconds (``.time`` files): partition synthesis 43, place
+354, cts 90, groute 402, route 1,320 (eight threads), final 170; top
+synthesis 21, pdn 99, place 416, cts 413, groute 714, route 1,586, eco
+112, eco_groute 119, eco_route 1,611, eco_drive 32, final 92; ECO
+start_drc 126, patch 18, patch_route 1,397, hold 30, hold_route 110,
+finish 138, final 100. Each stage started within 2 s of the end of the
+one before it (the top's floorplan after the partition's three
+abstracts, the ECO's ``start_drc`` after the top's ``eco_drive``), so no
+flow stage waited for a slot. The flow stages took 10% to 39% less time
+than at e9d8d2c, on the same thread counts and the same inputs; the run
+used a third less processor time in all. The cause was not measured: the
+checks beside the flow held half as many slots a session, and the machine
+may have run faster this time.
+
+Results:
+
+* ``make check-release-sums`` in the clone: OK on every database, netlist
+  and DEF of release 1.0.
+* The sign-off figures in ``build/signoff/*/report.json`` against
+  ``runs/signoff.csv``: all 31 equal (three at the file's rounding).
+* The 36 hand-off files against those of the run at 7951052: equal byte
+  for byte except the two GDS files, equal with the dates of their BGNLIB
+  and BGNSTR records zeroed, the two SPEF files, equal without their
+  ``*DATE`` line, and the twelve SDC files, equal without the header line
+  that names the SPEF's hash.
+* Against the run at e9d8d2c: the 22 flat tables (partition and ECO, with
+  their slew tables) and the six calibrated views byte for byte; the 175
+  reports, tables and constraint files of ``build/checks`` and
+  ``build/eco/checks`` equal except five OpenROAD reports whose line
+  ``Using 2 thread(s)`` read ``Using 4`` before, and the clock check's bad
+  twin on the partition (``checks/bad/clocks/chan_slew/clock.rpt``),
+  whose INFO line names three other pins as the first of the same 7,577
+  pins over the slew limit. The set of PASS, FAIL and RESULT lines of the
+  two runs' logs is the same, apart from the sign-off's item times.
+
+Read from the run (the list of running sessions, taken every 20 s):
+
+* The ECO's 11 flat tables started together as its final stage ended,
+  at one thread each (2.5 GB each), and the ECO's sign-off, started at
+  2 h 49 min when the release 1.0 top's sign-off gave back its slots,
+  got its eight slots at about 3 h 02 min, as the first tables ended.
+  A one-thread command runs on its recipe's own job slot and does not
+  pass through ``scripts/cores.sh``'s rules, so neither the sign-off's
+  precedence nor the flow's reserve holds against it. No flow stage
+  waited here; it is listed in the README's known weaknesses.
+
+Measurements after the e9d8d2c run
+==================================
+
+* Thread counts of the checks' timing sessions, measured on that run's
+  build (func mode, SS, the release 1.0 top, six sessions side by side on
+  the otherwise idle machine): ``scripts/flat_timing.tcl`` took 239 s at
+  one thread, 197 s at two and 172 s at four (99%, 189% and 227% of a
+  core), ``scripts/clock_check.tcl`` 108, 99 and 96 s (99%, 147%, 160%);
+  each report is byte for byte the run's four-thread report. The changes
+  of dabedcc above use these figures.
+* The changes ef38b52 and 22a84c7 were checked in synthetic makes and in
+  the e9d8d2c run, in which no flow stage waited and both top sign-offs
+  started within minutes of their inputs.
+
 Open
 ====
 
-* The five hours: missed by 34 min at e9d8d2c. Next steps from the tail
-  above: flat tables at one thread (the same table byte for byte, at
-  about half the slot-minutes, 2,802 s against 1,382 s at four), the own
-  checks' timing sessions at fewer threads after a comparison of their
-  reports, so that the slots left over by four-slot commands are used,
-  and the release 1.0 top's own checks beside the ECO's flow.
-* Thread counts of the checks' timing sessions, measured after the run on
-  its build (func mode, SS, the release 1.0 top, six sessions side by side
-  on the otherwise idle machine): ``scripts/flat_timing.tcl`` took 239 s
-  at one thread, 197 s at two and 172 s at four (99%, 189% and 227% of a
-  core), ``scripts/clock_check.tcl`` 108, 99 and 96 s (99%, 147%, 160%);
-  each report is byte for byte the run's four-thread report. At one
-  thread these sessions take a third of the slot-minutes of four.
-* The last two changes (ef38b52, 22a84c7) were checked in synthetic makes
-  and in this run, in which no flow stage waited and both top sign-offs
-  started within minutes of their inputs.
+* The five hours are met: 3 h 45 min at dabedcc, against 5 h 34 min at
+  e9d8d2c. Of the next steps read from the e9d8d2c run, the release 1.0
+  top's own checks beside the ECO's flow were not taken up.
+* One-thread commands do not keep to the precedence rules of
+  ``scripts/cores.sh`` (the run at dabedcc, above); not changed.

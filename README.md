@@ -166,6 +166,30 @@ routed and read by both the calibration and the Liberty check. The
 hand-off SDC files are resolved and checked by one target for each level
 and mode, four side by side.
 
+A clean-checkout `make signoff` at dabedcc took 3 h 44 min 44 s (clean
+clone, empty `build/`, otherwise idle machine of 15 cores, started
+2026-12-27T16:01:55Z, exit status 0, `/usr/bin/time`: 776% of a core on
+average, 22.5 GB peak), within the five hours aimed at; every stage ran from
+that checkout. Events from the start: partition flow 0 h 40 min, partition
+sign-off (SIGNOFF PASS) 0 h 57 min, release 1.0 top final 2 h 10 min, ECO
+final 2 h 40 min, release 1.0 top sign-off (SIGNOFF PASS) 2 h 49 min, ECO
+calibrated views 3 h 23 min, ECO sign-off (SIGNOFF PASS) 3 h 30 min,
+hand-off 3 h 40 min, last own check 3 h 45 min. Stage times in seconds
+(`.time` files): partition synthesis 43, place 354, cts 90, groute 402,
+route 1,320 (eight threads), final 170; top synthesis 21, pdn 99, place
+416, cts 413, groute 714, route 1,586, eco 112, eco_groute 119, eco_route
+1,611, eco_drive 32, final 92; ECO start_drc 126, patch 18, patch_route
+1,397, hold 30, hold_route 110, finish 138, final 100. No flow stage waited
+for a slot. Results are release 1.0's: `make check-release-sums` OK on every
+database, netlist and DEF; all 31 figures of `runs/signoff.csv` equal (three
+at the file's rounding); the 36 hand-off files equal to those of the run at
+7951052 apart from the GDS date records, the SPEF `*DATE` line and the SDC
+header line that names the SPEF's hash; the 22 flat tables and the
+calibrated views equal to those of the run at e9d8d2c byte for byte. The run
+before the last changes, at e9d8d2c, took 5 h 34 min 21 s, and earlier ones
+about eight hours (d31cf4e) and more than 7 h 16 min (7951052); the causes
+and changes are in R18 (`runs/r18_signoff_schedule.rst`).
+
 A `make signoff` that the end of a machine slot cuts off continues in the
 next slot: keep the checkout and its `build/`, and run `make signoff` again.
 Every finished stage is kept by its content stamp. A stage that was running
@@ -292,35 +316,13 @@ and are not yet fixed or tested.
   (setup +21.2 ps, hold +0.024 ps), since the worst paths lie in the top's
   own logic, and the flat timing across the partition pins keeps at least
   182.0 ps of setup (SS) and 20.2 ps of hold (FF).
-- A clean-checkout `make signoff` does not yet fit the five hours aimed
-  at: at e9d8d2c it took 5 h 34 min 21 s (clean clone, empty `build/`,
-  otherwise idle machine of 15 cores, started 2026-12-27T09:47:21Z, exit
-  status 0, `/usr/bin/time`: 789% of a core on average, 22.3 GB peak),
-  against about eight hours at d31cf4e and more than 7 h 16 min at 7951052.
-  Every stage ran from that checkout. Events from the start: partition flow
-  0 h 51 min, partition sign-off (SIGNOFF PASS, 28) 1 h 11 min, release 1.0
-  top routed 2 h 09 min and final 3 h 03 min, ECO final 3 h 49 min,
-  release 1.0 top sign-off (SIGNOFF PASS, 29) 3 h 59 min, ECO sign-off
-  (SIGNOFF PASS, 30) 4 h 33 min, ECO calibrated views 5 h 16 min, hand-off
-  and last check 5 h 34 min. Stage times in seconds (`.time` files):
-  partition synthesis 64, place 524, cts 134, groute 554, route 1,557
-  (eight threads), final 201; top synthesis 31, pdn 143, place 564, cts
-  470, groute 953, route 2,344, eco 179, eco_groute 203, eco_route 2,607,
-  eco_drive 54, final 156; ECO start_drc 233, patch 24, patch_route 2,064,
-  hold 53, hold_route 164, finish 248, final 156. No flow stage waited for
-  a slot. Results are release 1.0's: `make check-release-sums` OK on every
-  database, netlist and DEF; all 31 figures of `runs/signoff.csv` equal
-  (three at the file's rounding); the 36 hand-off files equal to those of
-  the run at 7951052 apart from the GDS date records, the SPEF `*DATE`
-  line and the SDC header line that names the SPEF's hash. What limits it
-  is the 1 h 45 min after the ECO's final stage (R18 record
-  `runs/r18_signoff_schedule.rst`): the ECO's 11 Liberty flat tables, of
-  which two ran 28 and 45 min beside the ECO's eight-core sign-off and the
-  other nine waited for its end, then the own checks of both tops, and
-  the machine half used meanwhile, since four-thread timing sessions read
-  their design on one core and three slots stay free that no four-slot
-  command can take. Causes of the earlier runs' time and the changes made
-  since 7951052 (e72d51a to 22a84c7) are in R18.
+- A one-thread command in `make signoff` runs on its recipe's own job slot
+  and does not pass through the precedence rules of `scripts/cores.sh`
+  (flow reserve, sign-off first). In the run at dabedcc the ECO's 11 flat
+  tables took eleven slots as the ECO's last flow stage ended, and the
+  ECO's sign-off waited about 13 minutes for eight slots (R18). No flow
+  stage waited in that run; a flow stage could wait behind one-thread
+  commands, which would lengthen the run but not change a result.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
 
@@ -401,11 +403,11 @@ of release 1.0, unchanged.
 | Earlier ECO trials (flows of 7e3ce87 and before) | first: FAIL on routing, LVS and frozen; second: FAIL on routing and hold at FF (-0.206 ps); third (a last detailed route of the whole top): FAIL on one goal only, 248 nets rerouted against 150 | R17 sections 5 and 6 |
 | Hand-off SDC files with resolved port delay references, `make check-handoff-sdc` on the release 1.0 levels | PASS: every port's setup and hold slack equal to the project's SDC at SS, TT and FF in both modes, on both levels; the bad twin rejected three damaged files | integration notes section 5 |
 | Detailed route at four and at eight threads | byte-identical databases and DEF on both levels | `runs/r16_route_threads.rst` |
+| Clean-checkout `make signoff` at dabedcc (empty `build/`, idle machine) | 3 h 44 min 44 s, exit status 0; SIGNOFF PASS on the partition, the release 1.0 top and the ECO; every own check passed and every bad twin rejected its input; release 1.0 sums, the 31 figures of `runs/signoff.csv` and the hand-off as release 1.0's and the earlier runs' | `runs/r18_signoff_schedule.rst`, `runs/excerpts/signoff_clean_dabedcc.txt` |
 
 Open in release 1.1: the cause of the 2.7 ps of setup lost at SS, on a
-release 1.0 path with no ECO cell (R17 section 6), and the wall-clock of
-`make signoff`, 5 h 34 min at e9d8d2c against the five hours aimed at
-(Known weaknesses). The ECO's first mutant run passed with
+release 1.0 path with no ECO cell (R17 section 6). A clean-checkout
+`make signoff` of release 1.1 takes 3 h 45 min (dabedcc, section "Use"). The ECO's first mutant run passed with
 one survivor more than release 1.0's, number 101 in the unchanged
 `rtl/engine_pack.sv`, which release 1.0's run proves equivalent; the ECO's
 second sign-off run proved it equivalent too (R17 section 7). The release 1.0 fault left the
