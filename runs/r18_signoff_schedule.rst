@@ -290,7 +290,7 @@ Results:
 * Against the run at e9d8d2c: the 22 flat tables (partition and ECO, with
   their slew tables) and the six calibrated views byte for byte; the 175
   reports, tables and constraint files of ``build/checks`` and
-  ``build/eco/checks`` equal except five OpenROAD reports whose line
+  ``build/eco/checks`` equal except six OpenROAD reports whose line
   ``Using 2 thread(s)`` read ``Using 4`` before, and the clock check's bad
   twin on the partition (``checks/bad/clocks/chan_slew/clock.rpt``),
   whose INFO line names three other pins as the first of the same 7,577
