@@ -396,13 +396,12 @@ clean-top:
 # and make signoff fails at the end if any target failed.
 CORE_BUDGET := 15
 
-# The partition's sign-off runs beside the top's flow, and the released
-# top's beside the ECO's flow, whose stages take up to eight cores
-# (FLOW_SLOTS, below): of the 15 slots, one is make's and eight the
-# stage's, so six is the most that a sign-off can have beside them. The
-# ECO's sign-off comes after every flow stage.
+# The partition's sign-off runs beside the top's flow, whose stages take up
+# to eight cores (FLOW_SLOTS, below): of the 15 slots, one is make's and
+# eight the stage's, so six is the most that a sign-off can have beside
+# them. The top's sign-off comes after every flow stage.
 CHAN_SIGNOFF_CORES := 6
-TOP_SIGNOFF_CORES  := 6
+TOP_SIGNOFF_CORES  := 8
 ECO_SIGNOFF_CORES  := 8
 
 OWN_CHECKS := check-scan-chan check-scan-top check-clocks-chan check-clocks check-flat gate-enables check-power check-vt \
@@ -414,7 +413,7 @@ GRAPH_FLAGS := --keep-going --jobs=$(CORE_BUDGET) --jobserver-style=fifo --outpu
 
 .PHONY: signoff signoff-graph signoff-chan signoff-top own-checks own-checks-graph
 
-# Until the ECO's last flow stage has ended, every other command leaves
+# Until the top's last flow stage has ended, every other command leaves
 # FLOW_SLOTS job slots free, less those that flow stages hold, so that the
 # chain of flow stages, the longest in the graph, never waits for a check
 # or a sign-off (scripts/cores.sh). The file FLOW_PENDING marks that time.
@@ -431,18 +430,16 @@ signoff:
 	@CORES_FLOW_PENDING=$(FLOW_PENDING) CORES_FLOW_SLOTS=$(FLOW_SLOTS) $(MAKE) $(GRAPH_FLAGS) signoff-graph; \
 	status=$$?; rm -f $(FLOW_PENDING); exit $$status
 
-# Release 1.0 is signed off and checked as built, and release 1.1 is its
-# ECO (mk/eco.mk), signed off and checked on its own and handed off. The
-# hand-off carries the ECO's top, whose calibrated views make signoff
-# builds and checks (eco-checks); the released top's own views and their
-# Liberty check (make top-abstract check-liberty-top), which no hand-off
-# carries any more, are left out, and with them eleven flat timing sessions
-# of the whole top.
-SIGNOFF_OWN_CHECKS := $(filter-out check-liberty-top,$(OWN_CHECKS))
+# Both levels are built from rtl/, signed off, checked and handed off. The
+# ECO stages of mk/eco.mk are not part of it: they start from a routed top
+# and a patch of its own.
+signoff-graph: flow-done signoff-chan signoff-top $(OWN_CHECKS) handoff
 
-signoff-graph: flow-done signoff-chan signoff-top $(SIGNOFF_OWN_CHECKS) signoff-eco eco-checks eco-bad handoff
+# The top's final stage is the last flow stage (FLOW_PENDING).
+.PHONY: flow-done
 
-# flow-done (mk/eco.mk) ends the time of FLOW_PENDING.
+flow-done: $(TOP)/6_final.v $(TOP)/6_final.gds
+	rm -f $(FLOW_PENDING)
 
 signoff-chan: $(CHAN)/6_final.gds $(CHAN)/6_final.v $(CHAN)/mlse_chan.lef
 	$(CORES) --ahead $(CHAN_SIGNOFF_CORES) signoff run signoff/mlse_chan.toml -j $(CHAN_SIGNOFF_CORES)
@@ -541,6 +538,13 @@ endif
 handoff: $(CHAN)/6_final.gds $(CHAN)/6_final.v $(CHAN)/mlse_chan.lef $(CHAN)/views/mlse_chan_SS.lib
 
 endif
+
+# The hand-off follows the check of its resolved constraints, which writes
+# them into the folder that the hand-off copies them from.
+.PHONY: handoff
+
+handoff: top-abstract $(TOP)/6_final.gds | check-handoff-sdc
+	$(MAKE) --no-print-directory HANDOFF=$(abspath $(BUILD))/handoff handoff-views
 
 # ----------------------------------------------------------------------------
 # Continuous integration

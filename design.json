@@ -96,7 +96,7 @@
       "+test=stopstart,preamble_stop,region_sequence",
       "+test=contract,overruns",
       "+test=stat_stopped,target_close,edge_strobes",
-      "+test=resets,start_sample_reset",
+      "+test=resets,start_sample_reset,cfg_reset_start",
       "+test=prbs",
       "+test=host,stat_alone",
       "+test=counters,wide_counter"

@@ -6,12 +6,14 @@
 # The released top stays as it is: its stages are never rerun from here.
 # The patch is applied to a copy of rtl/ and tb/, which is synthesized with
 # the release's own script, and the changed registers' cones are carried
-# into the routed database.
-ECO_DIR   := $(BUILD)/eco
-ECO_SRC   := $(ECO_DIR)/src
-ECO_TOP   := $(ECO_DIR)/top
-ECO_VIEWS := $(ECO_DIR)/chan_views
-ECO_PATCH := eco/release_1.1.patch
+# into the routed database. Release 1.1's patch and register list are in
+# rtl/ and tb/ since release 1.2, so an ECO names its own.
+ECO_DIR       := $(BUILD)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_TOP       := $(ECO_DIR)/top
+ECO_VIEWS     := $(ECO_DIR)/chan_views
+ECO_PATCH     ?=
+ECO_REGISTERS ?=
 
 override ECO_PATCH_THREADS := 8
 ECO_PATCH_SECONDS := 3600
@@ -41,6 +43,9 @@ $(ECO_DIR)/source.inputs: $(RTL) $(wildcard tb/*.sv) $(ECO_PATCH) flow/common.tc
 	$(call hash_inputs)
 
 $(ECO_SRC)/applied: $(ECO_DIR)/source.inputs
+	@if [ ! -s "$(ECO_PATCH)" ] || [ ! -s "$(ECO_REGISTERS)" ]; then \
+	  echo "FAIL eco: ECO_PATCH and ECO_REGISTERS must name the ECO's patch and register list"; exit 1; \
+	fi
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/flow
 	cp -r rtl tb $(ECO_SRC)/
 	cp flow/common.tcl flow/synth_top.tcl $(ECO_SRC)/flow/
@@ -64,12 +69,12 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.v.inputs
 # Cones and the patch of the routed top
 # ----------------------------------------------------------------------------
 
-$(ECO_DIR)/patch.tcl.inputs: $(TOP)/1_synth.v $(ECO_DIR)/1_synth.v eco/registers.txt scripts/eco_cone.py $(ECO_LEF) FORCE
+$(ECO_DIR)/patch.tcl.inputs: $(TOP)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_REGISTERS) scripts/eco_cone.py $(ECO_LEF) FORCE
 	$(call hash_inputs)
 
 $(ECO_DIR)/patch.tcl $(ECO_DIR)/cone.rpt &: $(ECO_DIR)/patch.tcl.inputs
 	$(PYTHON_EXE) scripts/eco_cone.py --old $(TOP)/1_synth.v --new $(ECO_DIR)/1_synth.v \
-	  --registers eco/registers.txt --lef $(ECO_LEF) --out $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/cone.rpt
+	  --registers $(ECO_REGISTERS) --lef $(ECO_LEF) --out $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/cone.rpt
 
 # Every session of the ECO reads the partition's calibrated views, and the
 # checks, views and hand-off of the ECO see the partition through a link.
@@ -188,12 +193,11 @@ eco-abstract: $(ECO_TOP)/amakihi_top.lef $(ECO_TOP)/views/amakihi_top_SS.lib
 ECO_AS_BUILD := BUILD=$(ECO_DIR) CHECK_REPORTS=$(ECO_DIR)/checks CLOCK_REPORTS=$(ECO_DIR)/checks \
                 LIBERTY_REPORTS=$(ECO_DIR)/checks/liberty
 
-# The hand-off is that of release 1.1: the partition as released and the
-# top with the ECO.
-.PHONY: handoff
+# The ECO's hand-off: the partition as released and the top with the ECO.
+.PHONY: eco-handoff
 
-handoff: eco-abstract $(ECO_TOP)/6_final.gds | eco-check-handoff-sdc
-	$(MAKE) --no-print-directory $(ECO_AS_BUILD) HANDOFF=$(abspath $(BUILD))/handoff handoff-views
+eco-handoff: eco-abstract $(ECO_TOP)/6_final.gds | eco-check-handoff-sdc
+	$(MAKE) --no-print-directory $(ECO_AS_BUILD) HANDOFF=$(abspath $(ECO_DIR))/handoff handoff-views
 
 # The checks that read the routed ECO alone start as soon as it is written,
 # side by side in one make on the ECO's folder, and each runs even when
@@ -221,23 +225,16 @@ eco-check-handoff-sdc: $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_VIEWS)
 signoff-eco: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.v $(ECO_DIR)/design.json
 	$(CORES) --ahead $(ECO_SIGNOFF_CORES) signoff run signoff/amakihi_top_eco.toml -j $(ECO_SIGNOFF_CORES) --out $(ECO_DIR)/signoff
 
-eco: signoff-eco handoff eco-checks eco-bad
-
-# In make signoff, the ECO's final stage is the last flow stage (Makefile,
-# FLOW_PENDING).
-.PHONY: flow-done
-
-flow-done: $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.gds
-	rm -f $(FLOW_PENDING)
+eco: signoff-eco eco-handoff eco-checks eco-bad
 
 # ----------------------------------------------------------------------------
 # Cone extraction on a bad register list
 # ----------------------------------------------------------------------------
 
-# A list that leaves out the new quiet-time flops must be refused.
+# A list that leaves out the first changed register must be refused.
 eco-bad: $(ECO_DIR)/1_synth.v $(TOP)/1_synth.v
 	@mkdir -p $(ECO_DIR)/bad
-	grep -v sample_quiet eco/registers.txt > $(ECO_DIR)/bad/registers.txt
+	grep -v '^#' $(ECO_REGISTERS) | sed 1d > $(ECO_DIR)/bad/registers.txt
 	@if $(PYTHON_EXE) scripts/eco_cone.py --old $(TOP)/1_synth.v --new $(ECO_DIR)/1_synth.v \
 	    --registers $(ECO_DIR)/bad/registers.txt --lef $(ECO_LEF) --out $(ECO_DIR)/bad/patch.tcl \
 	    --report $(ECO_DIR)/bad/cone.rpt > $(ECO_DIR)/bad/cone.log 2>&1; then \

@@ -158,9 +158,30 @@ module timebase (
   logic time_due;
   logic sample_done;
   logic sample_take;
+  logic sample_raise;
 
-  assign sample_done = sample_request && sample_ack_cfg;
-  assign sample_take = sample_done && sample_owed && !sample_wanted && !core_reset;
+  // A cfg reset withdraws a raised request, and the tb_clk side lowers its
+  // acknowledge when it sees that. A request raised just before the reset
+  // may still reach the tb_clk side and be acknowledged after it, later than
+  // a new request could rise, so no request is raised for START_QUIET cycles
+  // after the internal cfg reset (specification 8.5): by then the tb_clk
+  // side has seen the request low, and an acknowledge of the withdrawn
+  // request has fallen and crossed back.
+  localparam int START_QUIET = 20;
+
+  logic [4:0] sample_quiet;
+
+  always_ff @(posedge clk) begin
+    if (cfg_reset) begin
+      sample_quiet <= 5'(START_QUIET);
+    end else if (sample_quiet != '0) begin
+      sample_quiet <= sample_quiet - 1'b1;
+    end
+  end
+
+  assign sample_done  = sample_request && sample_ack_cfg;
+  assign sample_take  = sample_done && sample_owed && !sample_wanted && !core_reset;
+  assign sample_raise = sample_wanted && !sample_request && !sample_ack_cfg && sample_quiet == '0;
 
   always_ff @(posedge clk) begin
     if (cfg_reset) begin
@@ -171,7 +192,7 @@ module timebase (
     end else begin
       if (sample_done) begin
         sample_request <= 1'b0;
-      end else if (sample_wanted && !sample_request && !sample_ack_cfg) begin
+      end else if (sample_raise) begin
         sample_request <= 1'b1;
         sample_wanted  <= 1'b0;
       end

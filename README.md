@@ -89,7 +89,7 @@ failing test, and is listed here.
 | Strobes seen in STARTING and STOPPING open intervals with their own swaps, a strobe at the closing edge delays the close, and the START labels its bank at h+4. | `rtl/clock_control.sv`, `rtl/timebase.sv`, `rtl/amakihi_top.sv` | `edge_strobes`: "start strobe raised -5.6 ns after the START handshake opened no interval" |
 | The strobe toggle is cleared after a tb reset inside a four-phase handshake with the cfg_clk edge detector, and the tb reset minimum is 2 pin cycles. | `rtl/timebase.sv` | `tb_reset_phase`: "tb reset of 7.0 ns at phase 0.5 ns made INTERVAL 4 from 3" |
 | A core reset drops the start-time sample of the START it abandons. | `rtl/timebase.sv` | `start_sample_reset`: "INTERVAL_TIME 00a6000011ca after a core reset abandoned its START, was 00a600000d1f" |
-| Release 1.1 ECO: no start-time request is raised for 20 cfg_clk cycles after the internal cfg reset (specification 8.5). The change is `eco/release_1.1.patch`, applied by make to a copy of `rtl/` and `tb/`; `rtl/` stays release 1.0. | `rtl/timebase.sv` (through the patch) | `cfg_reset_start`: "INTERVAL_TIME 00a5fffffec9 for a START after a cfg reset 0 cycles into a START, sample due after 00a5fffffeca and by 00a5fffffed3" |
+| Release 1.1 ECO: no start-time request is raised for 20 cfg_clk cycles after the internal cfg reset (specification 8.5). Made in release 1.1 as `eco/release_1.1.patch` on the routed release 1.0 top, and applied as it stands to `rtl/` and `tb/` for release 1.2, whose bench runs `cfg_reset_start` beside `resets`. | `rtl/timebase.sv`, `tb/amakihi_tb.sv` | `cfg_reset_start`: "INTERVAL_TIME 00a5fffffec9 for a START after a cfg reset 0 cycles into a START, sample due after 00a5fffffeca and by 00a5fffffed3" |
 | The statistics take every event of a beat through a queue of four beats, walked one event a cycle into an eight-event queue ahead of the read-modify-write, instead of at most five events a beat. The top's own logic grows from 22,928 to 25,626 cells at synthesis. | `rtl/stat_queue.sv` (new), `rtl/stat_events.sv`, `rtl/stat_flush.sv`, `rtl/statistics.sv` | `ser1e3_isolated` and `ser1e3_bursts` (in the `prbs` run) dropped 4 of 868 and 10 of 328 events at a symbol error rate of 1e-3, where specification 6.6 allows none |
 
 ## Repository
@@ -126,16 +126,16 @@ placement with the floorplan check (and its check on a damaged copy),
 |---|---|
 | `make chan-final chan-abstract` | partition from RTL to routed database, GDS, netlist, SPEF and views in `build/chan` |
 | `make top-final top-abstract` | top from RTL to routed database and GDS in `build/top`, on the partition's views; the routed top is repaired and routed again (`flow/eco.tcl`, `eco_groute.tcl`, `eco_route.tcl`) and its last slew misses taken by threshold-voltage swaps (`eco_drive.tcl`), each at eight threads and 90 minutes at most |
-| `make eco-route eco-final` | the release 1.1 ECO in `build/eco`: `eco/release_1.1.patch` applied to a copy of `rtl/` and `tb/`, synthesized, its changed cones carried into the routed release 1.0 top, placed in free sites, routed with every other wire held, in rounds that release the held nets named by the router's rule check against the released top's markers, its last hold misses buffered and routed alike, and the whole top checked once more (`flow/eco_patch.tcl`, `eco_drc.tcl`, `eco_patch_route.tcl`, `eco_hold.tcl`, `eco_finish.tcl`), eight threads, 60 minutes at most a stage and 90 for each held route |
+| `make eco-route eco-final ECO_PATCH=... ECO_REGISTERS=...` | an ECO in `build/eco` on the routed top of `build/top` (release 1.1's patch and register list are in `eco/`, and since release 1.2 in `rtl/` and `tb/`): the patch applied to a copy of `rtl/` and `tb/`, synthesized, its changed cones carried into the routed release 1.0 top, placed in free sites, routed with every other wire held, in rounds that release the held nets named by the router's rule check against the released top's markers, its last hold misses buffered and routed alike, and the whole top checked once more (`flow/eco_patch.tcl`, `eco_drc.tcl`, `eco_patch_route.tcl`, `eco_hold.tcl`, `eco_finish.tcl`), eight threads, 60 minutes at most a stage and 90 for each held route |
 | `make eco-timing` | the worst setup and hold slack of release 1.0 and release 1.1 in each mode and corner, from their sign-off reports, in `runs/eco_timing_release_1.1.rst` |
-| `make signoff-eco`, `make eco-checks` | `signoff run signoff/amakihi_top_eco.toml` on the ECO, and every own check on it |
-| `make handoff` | release 1.1, one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode and corner with the port delay references resolved, scan chain listing and supply pins, with a checksum manifest |
+| `make signoff-eco`, `make eco-checks`, `make eco-handoff` | `signoff run signoff/amakihi_top_eco.toml` on the ECO (release 1.1's configuration), every own check on it, and its hand-off in `build/eco/handoff` |
+| `make handoff` | both levels as built from the sources, one folder per level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, latency files, netlist, SPEF, SDC per mode and corner with the port delay references resolved, scan chain listing and supply pins, with a checksum manifest |
 | `make check-handoff-sdc` | every port's setup and hold slack with the resolved SDC files, in a session without the sign-off command's files, against the project's SDC (`-bad` twin) |
 | `make check-liberty` | each level's calibrated Liberty views against the flat timing at its ports, at the calibration's ideal point and at a weak-driver point that no calibration sees (`-bad` twin on a damaged view) |
 | `make gate-enables` | setup and hold of the six regional gate enables in both modes on the routed top (`-bad` twin) |
 | `make clock-picture`, `make ir-pictures` | the top's clock network and the IR maps of both rails in `runs/` |
-| `make signoff` | every level from the sources, the ECO, `signoff run` on the partition, the release 1.0 top and the ECO, the ECO's calibrated views and hand-off, and all own checks, as one parallel graph with 15 job slots in which the flow stages go first (hours, outside CI); the released top's own views and their Liberty check, which no hand-off carries, are left to `make top-abstract check-liberty-top` |
-| `make check-release-sums` | the rebuilt databases, netlists and DEF of release 1.0 against `runs/release_1.0.sha256` (`-bad` twin) |
+| `make signoff` | both levels from the sources, `signoff run` on each, the calibrated views, every own check and the hand-off, as one parallel graph with 15 job slots in which the flow stages go first (hours, outside CI) |
+| `make check-release-sums` | in a checkout of release 1.0.1 or 1.1, the rebuilt databases, netlists and DEF of release 1.0 against `runs/release_1.0.sha256` (`-bad` twin) |
 | `make check-scan` and the other `check-*` targets | one own check; each has a `-bad` twin that must fail |
 | `make routed-pictures` | pictures of the routed levels in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
@@ -325,6 +325,18 @@ and are not yet fixed or tested.
   commands, which would lengthen the run but not change a result.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes no
   activity out of an SRAM, so full load reads low and the ratio errs high.
+
+## Earlier releases
+
+`rtl/` and `tb/` carry release 1.1's function since its patch was folded
+into them, so the flow of this checkout no longer builds release 1.0 or
+1.1. Each is built from its own commit, with `git checkout COMMIT` and
+`make signoff` from an empty `build/`.
+
+| Release | Commit | What `make signoff` builds there |
+|---|---|---|
+| 1.0.1 (tag `v1.0.1`) | d31cf4e | both levels of release 1.0 with the calibrated views, their sign-off, checks and hand-off |
+| 1.1 (tag `v1.1`) | e9d8d2c | release 1.0 as above, then the ECO of `eco/release_1.1.patch`, its sign-off, checks and hand-off |
 
 ## Release 1.0
 
