@@ -101,3 +101,8 @@ names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr
           "s_axi_awprot[*]", "s_axi_arprot[*]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
           "s_axi_wdata[7]", "s_axi_wdata[9]", "s_axi_wdata[1*]", "s_axi_wdata[2*]", "s_axi_wdata[3*]"]
 reason = "registers are word aligned, protection is ignored, and no writable field uses bit 7 or bits 9 to 31 (ports and registers, section 6)"
+
+# Release 1.2 power: 5% below release 1.1's 170.84 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max    = 162.3

@@ -59,3 +59,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added at placement; the RTL only declares the ports and ties scan_out low"
+
+# Release 1.2 power: 5% below release 1.1's 29.393 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max    = 27.92
+
+[[goal]]
+figure = "bench_symbols_per_cycle"
+min    = 26.6
