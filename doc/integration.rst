@@ -15,7 +15,8 @@ the hardened channel partition ``mlse_chan``. Release 1.1 is the partition
 of release 1.0 and the release 1.0 top with the functional ECO of
 ``eco/release_1.1.patch`` (``runs/r17_release_1.1_eco.rst``). That patch is
 now part of the sources, so both levels built from this checkout carry its
-function.
+function. The releases and their sign-off records are given in
+*Amakihi-BERT Release Notes*.
 ``make handoff`` gathers the views of both levels from the routed databases
 into ``build/handoff``, one folder per level, and fails if any of them is
 missing. ``make signoff``

@@ -94,8 +94,8 @@ Result                    PASS          PASS          PASS          PASS
 difference of +171.6 ps and passed the twin.
 
 The views built in a clean clone of the repository from the partition that
-it rebuilt (see the README, Release 1.0) are identical, byte for byte, to
-the partition's views above.
+it rebuilt (*Amakihi-BERT Release Notes*, section 2.3) are identical, byte
+for byte, to the partition's views above.
 
 Sign-off of the top reads the calibrated views of the partition since
 f912c3c. On the R15 databases with the views of b933ff6, ``signoff run

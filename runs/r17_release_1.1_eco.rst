@@ -316,5 +316,5 @@ load or coupling slowed it was not traced.
   the ECO's sign-off again (SIGNOFF PASS, 30 passed, the same slack,
   power and goal figures), the checks of ``make eco-checks`` side by side
   (all PASS), then ``make handoff`` (36 files). Verdict and result lines:
-  ``runs/excerpts/amakihi_top_eco.txt``; figures: the README's Release 1.1
-  section.
+  ``runs/excerpts/amakihi_top_eco.txt``; figures: *Amakihi-BERT Release
+  Notes*, section 3.2.

@@ -306,7 +306,8 @@ Read from the run (the list of running sessions, taken every 20 s):
   A one-thread command runs on its recipe's own job slot and does not
   pass through ``scripts/cores.sh``'s rules, so neither the sign-off's
   precedence nor the flow's reserve holds against it. No flow stage
-  waited here; it is listed in the README's known weaknesses.
+  waited here; it is listed among the known weaknesses (*Amakihi-BERT
+  Release Notes*, section 6).
 
 Measurements after the e9d8d2c run
 ==================================

@@ -66,6 +66,14 @@ the top).
   and kept, and slew repair by threshold-voltage swaps; SIGNOFF PASS.
 * ``r15_timing_views.rst``: the Liberty views of both R15 levels calibrated
   to the flat timing at their ports.
+* ``r16_route_threads.rst``: the detailed routes at four and eight threads.
+* ``r17_release_1.1_eco.rst``: the functional ECO of release 1.1 on the
+  routed release 1.0 top, and its sign-off.
+* ``r18_signoff_schedule.rst``: the job slots of ``make signoff`` and its
+  clean-checkout wall-clock.
+
+The sign-off figures of each release, with the runs and commits that made
+them, are gathered in *Amakihi-BERT Release Notes*.
 
 The placement pictures are ``chan_4_place.png`` and ``top_4_place.png``,
 made by ``make pictures``. The routed pictures are ``chan_6_final.png`` and
