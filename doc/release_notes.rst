@@ -221,16 +221,17 @@ Rest of that run                   see the paragraph below the table. ECO sign-o
                                    partition 28.9 ps, gate arrivals 1.0 ps, 32,658 of 32,658 sinks behind one
                                    gate, partition tree 253.8 ps), gate enables in both modes, idle power 4.31%
                                    (5.011 of 116.167 mW), flat timing func and shift at SS and FF: all PASS
-``check-liberty-top`` on the ECO   PASS at SS and FF. At the ideal point every difference is 0.0 ps. At the      ``runs/excerpts/amakihi_top_eco.txt``
-                                   weak point setup -1.2 to +2.5 ps, hold -2.2 to +1.1 ps, clock to output -1.5
-                                   to -0.6 ps (tolerance 5 ps).
-``check-handoff-sdc`` on the ECO   PASS: every port's setup and hold slack with the resolved files equal to the  ``runs/excerpts/amakihi_top_eco.txt``
-                                   project's SDC at SS, TT and FF (largest difference 0.0000 ps, the top in
-                                   shift mode 545 ports, 506 setup and 506 hold timed), in sessions without the
-                                   sign-off command's files, on both levels and in both modes
-``make handoff`` on the ECO        36 files in two level folders with ``MANIFEST.txt``. The top's netlist and    this section
-                                   Liberty views are the ECO's (``build/eco/top/6_final.v``, ``views/``), byte
-                                   for byte.
+``check-liberty-top`` on the ECO   In the make of the rest of that run, PASS at SS and FF. At the ideal point    ``runs/excerpts/amakihi_top_eco.txt``
+                                   every difference is 0.0 ps. At the weak point setup -1.2 to +2.5 ps, hold
+                                   -2.2 to +1.1 ps, clock to output -1.5 to -0.6 ps (tolerance 5 ps).
+``check-handoff-sdc`` on the ECO   In the same make, PASS: every port's setup and hold slack with the resolved   ``runs/excerpts/amakihi_top_eco.txt``
+                                   files equal to the project's SDC at SS, TT and FF (largest difference 0.0000
+                                   ps, the top in shift mode 545 ports, 506 setup and 506 hold timed), in
+                                   sessions without the sign-off command's files, on both levels and in both
+                                   modes
+``make handoff`` on the ECO        In the same make, 36 files in two level folders with ``MANIFEST.txt``. The    this section
+                                   top's netlist and Liberty views are the ECO's (``build/eco/top/6_final.v``,
+                                   ``views/``), byte for byte.
 Earlier ECO trials                 flows of 7e3ce87 and before. First: FAIL on routing, LVS and frozen. Second:  R17 sections 5 and 6
                                    FAIL on routing and hold at FF (-0.206 ps). Third (a last detailed route of
                                    the whole top): FAIL on one goal only, 248 nets rerouted against 150.
