@@ -8,14 +8,14 @@ them against PRBS13Q or PRBS31Q, and keeps error statistics in ping-pong
 histogram banks. The top level `amakihi_top` holds the four partitions, 26
 SRAMs, six regional clock gates and an AXI4-Lite host interface.
 
-![Routed top level (R15), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
+![Routed top level (R15, flow 8596bc9), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
 
 Releases 1.0.1 and 1.1 are signed off. Both levels give SIGNOFF PASS in
 each, release 1.1's ECO gives SIGNOFF PASS too, and every own check passes.
 Release 1.0 gave SIGNOFF PASS at both levels with one item open, its Liberty
-views, which release 1.0.1 closed. This checkout
-carries release 1.1's fix in `rtl/` and `tb/` and is the start of release
-1.2, for which no clean-checkout `make signoff` is recorded yet.
+views, which release 1.0.1 closed. This checkout carries release 1.1's fix
+in `rtl/` and `tb/` and is the start of release 1.2, for which no
+clean-checkout `make signoff` is recorded yet.
 
 ## Targets and results
 
