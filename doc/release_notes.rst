@@ -11,9 +11,9 @@ Amakihi-BERT is released as the routed top ``amakihi_top`` with four copies
 of the hardened partition ``mlse_chan``. Release 1.0 is the top of R15 on the
 partition of 4ba6a91. Release 1.0.1 is the same layout with Liberty views
 calibrated to the flat timing, and release 1.1 adds one functional ECO on the
-routed release 1.0 top. Each release is a tag of this repository, and
-``make signoff`` in a clean checkout of the tag rebuilds it (*Amakihi-BERT
-Build Guide*, section 7).
+routed release 1.0 top. Each release is a tag of this repository.
+``make signoff`` in a clean checkout of the tag rebuilds releases 1.0.1 and
+1.1 (*Amakihi-BERT Build Guide*, section 7).
 
 1 Release 1.0
 =============
