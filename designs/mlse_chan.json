@@ -7,6 +7,7 @@
     "rtl/chan_start.sv",
     "rtl/chan_store.sv",
     "rtl/chan_targets.sv",
+    "rtl/clock_gate.sv",
     "rtl/engine_acs.sv",
     "rtl/engine_branch.sv",
     "rtl/engine_pack.sv",
@@ -35,7 +36,6 @@
       "rtl/amakihi_top.sv",
       "rtl/band_pipe.sv",
       "rtl/clock_control.sv",
-      "rtl/clock_gate.sv",
       "rtl/dealer.sv",
       "rtl/host_axi.sv",
       "rtl/host_regs.sv",

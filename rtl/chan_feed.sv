@@ -7,6 +7,7 @@ module chan_feed
   import amakihi_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    test_enable,
   input  logic                    clear,
   input  logic [ENGINES-1:0]      engine_start,
   input  logic [ENGINES-1:0]      engine_buffer,
@@ -219,10 +220,23 @@ module chan_feed
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (capture) begin
-        store[write_pointer] <= return_data[GROUP];
+    // One local gate a word
+    for (genvar k = 0; k < 3; k++) begin : g_entry
+      logic        entry_clk;
+      logic [47:0] stored;
+
+      clock_gate u_local_gate_store (
+        .clk         (clk),
+        .enable      (capture && write_pointer == 2'(k)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= return_data[GROUP];
       end
+
+      assign store[k] = stored;
     end
 
     // Delivery

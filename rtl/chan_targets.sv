@@ -5,6 +5,7 @@
 
 module chan_targets (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        tgt_valid,
   input  logic [3:0]  tgt_index,
   input  logic [5:0]  tgt_value,
@@ -15,6 +16,7 @@ module chan_targets (
   logic [3:0]       update_index;
   logic [5:0]       update_value;
   logic [15:0][5:0] level;
+  logic             file_clk;
 
   // Nothing here takes sw_clear. The targets survive a measurement start,
   // and an update that arrives beside the clear must not be dropped.
@@ -33,10 +35,16 @@ module chan_targets (
   // Target file
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (update_valid) begin
-      level[update_index] <= update_value;
-    end
+  // Local gate of the file
+  clock_gate u_local_gate_targets (
+    .clk         (clk),
+    .enable      (update_valid),
+    .test_enable (test_enable),
+    .gated_clk   (file_clk)
+  );
+
+  always_ff @(posedge file_clk) begin
+    level[update_index] <= update_value;
   end
 
   assign targets = level;

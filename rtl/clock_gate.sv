@@ -1,6 +1,6 @@
 // ============================================================================
 // clock_gate.sv
-// Regional clock gate on the kit ICG cell
+// Clock gate on the kit ICG cell
 // ============================================================================
 
 module clock_gate (
@@ -11,7 +11,7 @@ module clock_gate (
 );
 
   // The kit cell is instantiated by name so that synthesis keeps a real
-  // latch-based gate in front of each region tree.
+  // latch-based gate in front of each gated tree.
   ICGx4_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable),

@@ -5,8 +5,8 @@
 
 module engine_branch (
   input  logic             clk,
-  input  logic             load_shadow,
-  input  logic             swap_targets,
+  input  logic             shadow_clk,
+  input  logic             active_clk,
   input  logic [95:0]      targets,
   input  logic [5:0]       sample,
   input  logic             filled,
@@ -23,13 +23,14 @@ module engine_branch (
 
   // The shadow set is taken when the block starts, and symbol 0 of that block
   // moves it into the active set while the previous tail is still decoded.
-  always_ff @(posedge clk) begin
-    if (load_shadow) begin
-      shadow_targets <= targets;
-    end
-    if (swap_targets) begin
-      active_targets <= shadow_targets;
-    end
+  // The two clocks come from the engine's local gates, which open on the
+  // block start and on symbol 0.
+  always_ff @(posedge shadow_clk) begin
+    shadow_targets <= targets;
+  end
+
+  always_ff @(posedge active_clk) begin
+    active_targets <= shadow_targets;
   end
 
   // ==========================================================================

@@ -7,6 +7,7 @@ module engine_pack
   import amakihi_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        survivor_valid,
   input  logic        survivor_first,
@@ -39,6 +40,7 @@ module engine_pack
   logic [3:0]  half_index;
   logic        half_done;
   logic        half_filled;
+  logic        holding_clk;
 
   // ==========================================================================
   // Step count
@@ -93,17 +95,23 @@ module engine_pack
     end
   end
 
+  // Local gate of the holding register
+  clock_gate u_local_gate_holding (
+    .clk         (clk),
+    .enable      (half_done),
+    .test_enable (test_enable),
+    .gated_clk   (holding_clk)
+  );
+
   // A filled word returns sample 0, because its sample position was never
   // written and would carry an unknown value to the return bus.
-  always_ff @(posedge clk) begin
-    if (half_done) begin
-      out_upper  <= half_index[0];
-      out_word   <= half_index[3:1];
-      out_block  <= word_block;
-      out_data   <= {decision, history};
-      out_sample <= half_index[0] && !half_filled ? beat_sample : 6'd0;
-      out_fill   <= half_filled;
-    end
+  always_ff @(posedge holding_clk) begin
+    out_upper  <= half_index[0];
+    out_word   <= half_index[3:1];
+    out_block  <= word_block;
+    out_data   <= {decision, history};
+    out_sample <= half_index[0] && !half_filled ? beat_sample : 6'd0;
+    out_fill   <= half_filled;
   end
 
 endmodule

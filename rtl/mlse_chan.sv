@@ -100,6 +100,7 @@ module mlse_chan
 
   chan_feed u_feed (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .clear         (clear),
     .engine_start  (engine_start),
     .engine_buffer (engine_buffer),
@@ -112,11 +113,12 @@ module mlse_chan
   );
 
   chan_targets u_targets (
-    .clk       (core_clk),
-    .tgt_valid (tgt_valid),
-    .tgt_index (tgt_index),
-    .tgt_value (tgt_value),
-    .targets   (targets)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .tgt_valid   (tgt_valid),
+    .tgt_index   (tgt_index),
+    .tgt_value   (tgt_value),
+    .targets     (targets)
   );
 
   // ==========================================================================
@@ -126,6 +128,7 @@ module mlse_chan
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     mlse_engine u_engine (
       .clk             (core_clk),
+      .test_enable     (scan_en),
       .clear           (clear),
       .start           (engine_start[e]),
       .start_block     (engine_block[e]),

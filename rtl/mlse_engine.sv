@@ -7,6 +7,7 @@ module mlse_engine
   import amakihi_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        start,
   input  logic [6:0]  start_block,
@@ -26,6 +27,8 @@ module mlse_engine
   input  logic        out_grant
 );
 
+  logic             shadow_clk;
+  logic             active_clk;
   logic             input_valid;
   logic [7:0]       input_index;
   logic [5:0]       input_value;
@@ -68,20 +71,34 @@ module mlse_engine
   assign input_first = input_valid && input_index == 8'd0;
 
   // ==========================================================================
-  // Block fields
+  // Shadow and active sets
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      shadow_block     <= start_block;
-      shadow_head_fill <= start_head_fill;
-      shadow_real      <= start_real;
-    end
-    if (input_first) begin
-      active_block     <= shadow_block;
-      active_head_fill <= shadow_head_fill;
-      active_real      <= shadow_real;
-    end
+  // Local gates, one a set
+  clock_gate u_local_gate_shadow (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_clk)
+  );
+
+  clock_gate u_local_gate_active (
+    .clk         (clk),
+    .enable      (input_first),
+    .test_enable (test_enable),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow_block     <= start_block;
+    shadow_head_fill <= start_head_fill;
+    shadow_real      <= start_real;
+  end
+
+  always_ff @(posedge active_clk) begin
+    active_block     <= shadow_block;
+    active_head_fill <= shadow_head_fill;
+    active_real      <= shadow_real;
   end
 
   // ==========================================================================
@@ -124,8 +141,8 @@ module mlse_engine
 
   engine_branch u_branch (
     .clk           (clk),
-    .load_shadow   (start),
-    .swap_targets  (input_first),
+    .shadow_clk    (shadow_clk),
+    .active_clk    (active_clk),
     .targets       (targets),
     .sample        (sample_value),
     .filled        (sample_filled),
@@ -149,6 +166,7 @@ module mlse_engine
 
   engine_pack u_pack (
     .clk            (clk),
+    .test_enable    (test_enable),
     .clear          (clear),
     .survivor_valid (stage_valid[3]),
     .survivor_first (stage_first[3]),
