@@ -404,9 +404,9 @@ CHAN_SIGNOFF_CORES := 6
 TOP_SIGNOFF_CORES  := 8
 ECO_SIGNOFF_CORES  := 8
 
-OWN_CHECKS := check-scan-chan check-scan-top check-clocks-chan check-clocks check-flat gate-enables check-power check-vt \
-              check-utilization check-liberty-chan check-liberty-top \
-              check-scan-bad check-clocks-bad check-flat-bad gate-enables-bad check-power-bad check-vt-bad \
+OWN_CHECKS := check-scan-chan check-scan-top check-clocks-chan check-clocks check-flat gate-enables gate-enables-chan \
+              check-power check-vt check-utilization check-liberty-chan check-liberty-top \
+              check-scan-bad check-clocks-bad check-flat-bad gate-enables-bad gate-enables-chan-bad check-power-bad check-vt-bad \
               check-utilization-bad check-liberty-bad check-handoff-sdc-bad
 
 GRAPH_FLAGS := --keep-going --jobs=$(CORE_BUDGET) --jobserver-style=fifo --output-sync=target --no-print-directory
@@ -452,8 +452,9 @@ own-checks:
 
 own-checks-graph: $(OWN_CHECKS)
 
-# Shift through every chain of both levels, and once through a partition
-# netlist with one flop skipped, which must fail.
+# Shift through every chain of both levels, and through two damaged
+# partition netlists, one with a flop skipped and one with a local gate's
+# test enable tied low, which must both fail.
 .PHONY: check-scan check-scan-chan check-scan-top check-scan-bad
 
 # scan_shift.sh compiles each bench with verilator -j 4.
@@ -473,6 +474,13 @@ check-scan-bad:
 	  echo "the scan shift simulation passed a chain with a skipped flop"; exit 1; \
 	else \
 	  grep -E 'FAIL' $(BUILD)/checks/scan_skip.log | head -3; echo "the scan shift simulation rejected the damaged chain"; \
+	fi
+	@if $(CORES) $(SCAN_SHIFT_CORES) bash scripts/scan_shift.sh chan --build $(BUILD) --damage gate > $(BUILD)/checks/scan_gate.log 2>&1; then \
+	  echo "the scan shift simulation passed a local gate closed in shift"; exit 1; \
+	elif ! grep -q 'bits wrong' $(BUILD)/checks/scan_gate.log; then \
+	  echo "the scan shift simulation failed, but not on a chain, see $(BUILD)/checks/scan_gate.log"; exit 1; \
+	else \
+	  grep -E 'FAIL' $(BUILD)/checks/scan_gate.log | head -3; echo "the scan shift simulation rejected the closed local gate"; \
 	fi
 
 # mk/handoff.mk first, since mk/eco.mk makes the ECO's flat port tables
@@ -520,6 +528,7 @@ check-scan-top:                                                $(CHAN)/6_final.v
 check-clocks-chan:                                             $(CHAN_ROUTED)
 check-clocks check-flat check-clocks-bad check-flat-bad:       $(CHAN_ROUTED) $(TOP_ROUTED)
 gate-enables gate-enables-bad:                                 $(TOP_ROUTED) $(CHAN)/mlse_chan_SS.lib
+gate-enables-chan gate-enables-chan-bad:                       $(CHAN_ROUTED)
 check-vt check-vt-bad check-utilization check-utilization-bad: $(CHECK_CHAN_DB) $(CHECK_TOP_DB)
 check-liberty-chan:                                            $(CHAN)/views/mlse_chan_SS.lib $(call flat_port_tables,$(CHAN),$(LIBERTY_TABLES))
 check-liberty-bad:                                             $(CHAN_ROUTED) $(CHAN)/views/mlse_chan_SS.lib

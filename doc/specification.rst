@@ -785,7 +785,8 @@ func     0          the three functional clocks, each gate follows its enable
 shift    1          100 MHz scan clock on all three pins, every gate held open
 =======  =========  ===================================================================
 
-In shift, ``scan_en`` drives the test enable of all six regional gates. The
+In shift, ``scan_en`` drives the test enable of all six regional gates and of
+every local gate in the partitions (section 8.2). The
 scan chains never mix clock domains, and the three trees are balanced to one
 insertion delay, so shift needs no lockup latches.
 
@@ -820,7 +821,7 @@ and its test enable is ``scan_en``. An enable that changes at a ``cfg_clk``
 edge acts from the next ``core_clk`` edge, so a region opened at edge ``c``
 receives its first edge at ``c+1``, and a region closed at edge ``c`` receives
 its last edge at ``c``. Every core flip-flop and SRAM clock pin is behind
-exactly one gate.
+exactly one regional gate.
 
 The enables follow the measurement state, as listed in the table below.
 
@@ -859,6 +860,39 @@ returns of CH0, CH1 after their stage  DIST    STAT                DIST
 
 The six gates close together only when DIST is idle and STAT has drained, so
 no valid is in flight when its source stops.
+
+Inside each partition, registers that load once in many cycles sit behind
+local gates. A local gate is the same ``clock_gate`` wrapper on the
+partition's ``core_clk``, named ``u_local_gate_<group>``. Its enable is the
+load condition of its group, and its test enable is ``scan_en``. A local gate
+lies below the partition's CH gate and adds no region, so every flip-flop
+behind it is still behind exactly one regional gate, and no flip-flop is
+behind more than one local gate. SRAM clock pins are never behind a local
+gate. The gated register loads at edge ``c`` exactly when its enable is high
+in the cycle before ``c``, as the enable of an ungated register would select
+it, so the function is unchanged. Each partition has 49 local gates in front
+of 3,360 of its 6,992 flip-flops, as listed in the table below. The last
+column is the share of the partition's clock edges at which the enable is
+low on the sign-off workload (``+test=workload``, all four partitions).
+
+=======  =====  =====  ========  ==========================================  ==========
+Group    Gates  Flops  Per gate  Enable                                      Enable low
+=======  =====  =====  ========  ==========================================  ==========
+shadow   8      856    107       block start (``start``)                     99.55%
+active   8      856    107       symbol 0 of a block (``input_first``)       99.55%
+holding  8      400    50        half-word complete (``half_done``)          95.53%
+store    24     1,152  48        word returned for this entry (``capture``)  96.42%
+targets  1      96     96        target update (``update_valid``)            99.62%
+=======  =====  =====  ========  ==========================================  ==========
+
+The shadow group is the shadow target set and shadow block fields of each
+engine, and the active group the active target set and active block fields.
+The holding group is the half-word register that each engine offers to the
+return bus, the store group one 48-bit word of the three-word read store of
+each engine, and the targets group the partition's 16-entry target file.
+Every enable comes from ``core_clk`` registers of the same partition through
+at most a few gates, and is timed to the gate's clock pin in func. In shift
+the path from ``scan_en`` to each gate's SE pin is timed instead.
 
 8.3 Start and stop sequences
 ----------------------------

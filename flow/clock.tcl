@@ -101,10 +101,13 @@ proc attach_macro_clocks {detached {levels 1}} {
 }
 
 # True when the buffer that drives a leaf lies below the named clock net.
+# The walk stops at a clock gate, so that an SRAM never hangs on a leaf behind
+# a local gate, which would stop its clock with the gated registers.
 proc clock_net_descends {driver root_name} {
   set seen 0
   while {$seen < 64} {
     set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 0 }
     set input ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

@@ -174,7 +174,7 @@ check-clocks-bad: $(CLOCK_BAD)/chan_clock_load.spef $(CLOCK_BAD)/top_ungated_flo
 	  $(CLOCK_LIMITS) $(CLOCK_CHAN_SESSION) CHAN_SPEF=$(CLOCK_BAD)/chan_clock_load.spef MODE=func CORNER=SS)
 	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/chan_slew/clock.rpt,FAIL .*clock slew from core_clk, \
 	  $(CLOCK_LIMITS) $(CLOCK_CHAN_SESSION) CHAN_SPEF=$(CHAN_FINAL_SPEF) EXTRA_SDC=$(CLOCK_BAD)/clock_slew_limit.sdc MODE=shift CORNER=TT)
-	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/top_ungated/clock.rpt,behind no gate, \
+	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/top_ungated/clock.rpt,behind no regional gate, \
 	  $(CLOCK_LIMITS) $(CLOCK_TOP_SESSION) TOP_NETLIST=$(CLOCK_BAD)/top_ungated_flop.v \
 	  TOP_SPEF=$(CLOCK_BAD)/top_ungated_flop.spef MODE=func CORNER=SS)
 	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/top_limits/clock.rpt,FAIL .*regional gate arrivals, \
@@ -188,40 +188,52 @@ check-flat-bad: $(CLOCK_BAD)/chan_clock_load.spef
 	  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) MODE=func CORNER=SS)
 
 # ----------------------------------------------------------------------------
-# Regional gate enables
+# Clock gate enables
 # ----------------------------------------------------------------------------
 
 # One session a mode, corner and path delay, each with a row for every gate:
-# the enable register to ENA in func, scan_en to SE in shift.
+# the enable logic to ENA in func, scan_en to SE in shift. The top has the
+# six regional gates, the partition its own local gates, 49 in the RTL
+# (specification, clocking section).
 GATE_ENABLES         ?= $(CLOCK_REPORTS)/gate_enables
+GATE_ENABLES_CHAN    ?= $(CLOCK_REPORTS)/gate_enables_chan
 GATE_ENABLE_SESSIONS := func:SS:max func:FF:min shift:SS:max shift:FF:min
-GATE_ENABLE_ROWS     := 24
+CHAN_LOCAL_GATES     := 49
 
-.PHONY: gate-enables gate-enables-bad
+.PHONY: gate-enables gate-enables-chan gate-enables-bad gate-enables-chan-bad
 
+# gate_enable_sessions REPORT_DIR, ROWS, ENVIRONMENT
 # All sessions run. The target fails if any of them fails or if the table
 # misses a row.
-gate-enables:
-	@mkdir -p $(GATE_ENABLES)
-	@status=0; table=$(GATE_ENABLES)/gate_enables.txt; rows=$(GATE_ENABLES)/rows.txt; : > $$rows; \
+define gate_enable_sessions
+	@mkdir -p $(1)
+	@status=0; table=$(1)/gate_enables.txt; rows=$(1)/rows.txt; : > $$rows; \
 	for session in $(GATE_ENABLE_SESSIONS); do \
 	  IFS=: read -r mode corner delay <<< "$$session"; \
-	  report=$(GATE_ENABLES)/gate_enables_$${mode}_$${corner}_$${delay}.rpt; \
+	  report=$(1)/gate_enables_$${mode}_$${corner}_$${delay}.rpt; \
 	  echo "$(CLOCK_STA) scripts/gate_enables.tcl > $$report"; \
-	  env TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) BUILD=$(BUILD) \
-	    MODE=$$mode CORNER=$$corner DELAY=$$delay \
+	  env $(3) BUILD=$(BUILD) MODE=$$mode CORNER=$$corner DELAY=$$delay \
 	    $(CLOCK_STA) scripts/gate_enables.tcl > $$report 2>&1 || status=1; \
 	  grep -E '^(FAIL|INFO|RESULT|Error)' $$report; \
 	  grep -q '^RESULT PASS' $$report || status=1; \
 	  grep -E '^(func|shift) ' $$report >> $$rows; \
 	done; \
-	{ grep -h -m1 '^mode ' $(GATE_ENABLES)/gate_enables_*.rpt | head -n1; cat $$rows; } > $$table; \
+	{ grep -h -m1 '^mode ' $(1)/gate_enables_*.rpt | head -n1; cat $$rows; } > $$table; \
 	count=$$(wc -l < $$rows); rm -f $$rows; \
-	if [ $$count -ne $(GATE_ENABLE_ROWS) ]; then \
-	  echo "FAIL  $$count of $(GATE_ENABLE_ROWS) gate enable paths in $$table"; status=1; \
+	if [ $$count -ne $(2) ]; then \
+	  echo "FAIL  $$count of $(2) gate enable paths in $$table"; status=1; \
 	fi; \
 	echo "Table of all paths: $$table"; \
 	exit $$status
+endef
+
+gate-enables:
+	$(call gate_enable_sessions,$(GATE_ENABLES),24, \
+	  LEVEL=top TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF))
+
+gate-enables-chan:
+	$(call gate_enable_sessions,$(GATE_ENABLES_CHAN),$(shell echo $$((4 * $(CHAN_LOCAL_GATES)))), \
+	  LEVEL=chan LOCAL_GATES=$(CHAN_LOCAL_GATES) CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF))
 
 # core_clk cut from 1000 to 600 ps, which puts some core_clk edges only
 # 200 ps after a cfg_clk edge, less than the enable register's own clock
@@ -256,3 +268,29 @@ gate-enables-bad: $(CLOCK_BAD)/gate_enables_fast.sdc
 	$(call clock_expect_failure,scripts/gate_enables.tcl,$(CLOCK_BAD)/gate_fast/gate_enables.rpt,FAIL .*setup slack -, \
 	  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) BUILD=$(BUILD) \
 	  SDC=$(CLOCK_BAD)/gate_enables_fast.sdc MODE=func CORNER=SS DELAY=max)
+
+# A local gate's enable is tied high in one copy of the partition netlist
+# and its test enable tied low in another. The first leaves ENA without a
+# path in func, the second SE without one in shift.
+GATE_LOCAL      := u_targets.u_local_gate_targets.u_icg
+GATE_LOCAL_BAD  := $(CLOCK_BAD)/gate_local
+
+# gate_tie NETLIST, GATE, PIN, VALUE, OUTPUT
+define gate_tie
+	awk -v gate='$(2)' -v tied="$(4)" 'index($$0, gate " (") || index($$0, gate "  (") { inside = 1 } \
+	     inside && sub(/\.$(3)\([^)]*\)/, ".$(3)(" tied ")") { done = 1 } \
+	     inside && /\);/ { inside = 0 } \
+	     { print } \
+	     END { exit !done }' $(1) > $(5)
+endef
+
+gate-enables-chan-bad:
+	@mkdir -p $(GATE_LOCAL_BAD)
+	$(call gate_tie,$(CHAN_FINAL_NETLIST),$(GATE_LOCAL),ENA,1'b1,$(GATE_LOCAL_BAD)/chan_enable_tied.v)
+	$(call gate_tie,$(CHAN_FINAL_NETLIST),$(GATE_LOCAL),SE,1'b0,$(GATE_LOCAL_BAD)/chan_test_enable_tied.v)
+	$(call clock_expect_failure,scripts/gate_enables.tcl,$(GATE_LOCAL_BAD)/enable/gate_enables.rpt,FAIL .*u_local_gate_targets.u_icg/ENA: no timed, \
+	  LEVEL=chan LOCAL_GATES=$(CHAN_LOCAL_GATES) CHAN_NETLIST=$(GATE_LOCAL_BAD)/chan_enable_tied.v \
+	  CHAN_SPEF=$(CHAN_FINAL_SPEF) BUILD=$(BUILD) MODE=func CORNER=SS DELAY=max)
+	$(call clock_expect_failure,scripts/gate_enables.tcl,$(GATE_LOCAL_BAD)/test_enable/gate_enables.rpt,FAIL .*u_local_gate_targets.u_icg/SE: no timed, \
+	  LEVEL=chan LOCAL_GATES=$(CHAN_LOCAL_GATES) CHAN_NETLIST=$(GATE_LOCAL_BAD)/chan_test_enable_tied.v \
+	  CHAN_SPEF=$(CHAN_FINAL_SPEF) BUILD=$(BUILD) MODE=shift CORNER=FF DELAY=min)

@@ -178,6 +178,27 @@ foreach clock [all_clocks] {
 report_worst_slack -max -digits 1
 
 # ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Every gate, regional or local, must be held open by scan_en in shift and
+# left to its enable in func, as the constraints' case analysis gives it.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set wanted_test_enable [expr {$mode eq "shift" ? 1 : 0}]
+set wrong_test_enable {}
+foreach gate $clock_gates {
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  if {[sta::pin_sim_logic_value $pin] ne $wanted_test_enable} {
+    lappend wrong_test_enable [get_full_name $pin]
+  }
+}
+if {[llength $wrong_test_enable]} {
+  fail "[llength $wrong_test_enable] of [llength $clock_gates] clock gate test enables are not at $wanted_test_enable in $mode mode, first [lrange $wrong_test_enable 0 2]"
+} else {
+  puts [format "PASS  %-44s %9d gates" "clock gate test enables at $wanted_test_enable in $mode" [llength $clock_gates]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock network trace
 # ----------------------------------------------------------------------------
 
@@ -359,30 +380,62 @@ if {$mode eq "func" && $corner eq "SS"} {
     verdict "core skew within the partition" [spread $latencies] $limit(CLOCK_SKEW_PARTITION_PS)
   }
 
-  # Regional gates
+  # Regional and local gates. A local gate is a partition's own, named
+  # u_local_gate_*, and is looked through to the regional gate above it.
   set regional {u_gate_ch0.u_icg u_gate_ch1.u_icg u_gate_ch2.u_icg u_gate_ch3.u_icg
                 u_gate_dist.u_icg u_gate_stat.u_icg}
+  set local_pattern {*u_local_gate_*}
+  if {$level eq "top"} {
+    set local_pattern {u_ch[0-3]/*u_local_gate_*}
+  }
   set behind {}
+  set behind_local {}
   set outside {}
   set doubled {}
+  set stacked {}
   set foreign {}
   set misplaced {}
+  set gated_macros {}
   dict for {pin info} [dict get $core_trace sinks] {
-    set gates [lindex $info 0]
     set name [get_full_name $pin]
-    if {![llength $gates]} {
-      lappend outside $name
-      continue
+    set own {}
+    set locals {}
+    set others {}
+    foreach gate [lindex $info 0] {
+      if {$level eq "top" && $gate in $regional} {
+        lappend own $gate
+      } elseif {[string match $local_pattern $gate]} {
+        lappend locals $gate
+      } else {
+        lappend others $gate
+      }
     }
-    if {[llength $gates] > 1} {
-      lappend doubled $name
-      continue
-    }
-    set gate [lindex $gates 0]
-    if {$gate ni $regional} {
+    if {[llength $others]} {
       lappend foreign $name
       continue
     }
+    if {[llength $locals] > 1} {
+      lappend stacked $name
+      continue
+    }
+    if {[llength $locals]} {
+      dict incr behind_local [lindex $locals 0]
+      if {[get_property [$pin instance] ref_name] in $macro_names} {
+        lappend gated_macros $name
+      }
+    }
+    if {$level ne "top"} {
+      continue
+    }
+    if {![llength $own]} {
+      lappend outside $name
+      continue
+    }
+    if {[llength $own] > 1} {
+      lappend doubled $name
+      continue
+    }
+    set gate [lindex $own 0]
     dict incr behind $gate
     if {[regexp {^u_ch(\d+)/} $name -> number]} {
       set wanted [list u_gate_ch$number.u_icg]
@@ -392,6 +445,25 @@ if {$mode eq "func" && $corner eq "SS"} {
     if {$gate ni $wanted} {
       lappend misplaced $name
     }
+  }
+
+  # Local gates
+  set local_sinks [tcl::mathop::+ 0 {*}[dict values $behind_local]]
+  puts ""
+  puts [format "INFO  %-44s %9d gates %6d sinks" "local gates" [dict size $behind_local] $local_sinks]
+  if {$level eq "top"} {
+    foreach partition $partitions {
+      set inside [dict filter $behind_local key $partition/*]
+      puts [format "INFO  %-44s %9d gates %6d sinks" "local gates in $partition" [dict size $inside] \
+              [tcl::mathop::+ 0 {*}[dict values $inside]]]
+    }
+  }
+
+  # An SRAM behind a local gate would lose its clock with the gated registers.
+  if {[llength $gated_macros]} {
+    fail "[llength $gated_macros] SRAM clock pins behind a local gate, first [lrange $gated_macros 0 2]"
+  } else {
+    puts [format "PASS  %-44s" "no SRAM clock pin behind a local gate"]
   }
 
   if {$level eq "top"} {
@@ -422,7 +494,8 @@ if {$mode eq "func" && $corner eq "SS"} {
       puts [format "PASS  %-44s %9d of %d" "core sinks behind exactly one regional gate" $good $total]
     } else {
       set causes {}
-      foreach {names text} [list $outside "behind no gate" $doubled "behind two or more gates" \
+      foreach {names text} [list $outside "behind no regional gate" $doubled "behind two or more regional gates" \
+                              $stacked "behind two or more local gates" \
                               $foreign "behind a gate outside the bank" $misplaced "behind another region's gate"] {
         if {[llength $names]} {
           lappend causes "[llength $names] $text, first [lindex $names 0]"
@@ -431,11 +504,18 @@ if {$mode eq "func" && $corner eq "SS"} {
       fail "core sinks behind exactly one regional gate: $good of $total ([join $causes {, }])"
     }
   } else {
-    set gated [expr {[dict size [dict get $core_trace sinks]] - [llength $outside]}]
-    if {$gated} {
-      fail "$gated partition sinks pass a clock gate inside the partition"
+    set total [dict size [dict get $core_trace sinks]]
+    set bad [expr {[llength $foreign] + [llength $stacked]}]
+    if {$bad} {
+      set causes {}
+      foreach {names text} [list $stacked "behind two or more local gates" $foreign "behind a gate that is not a local gate"] {
+        if {[llength $names]} {
+          lappend causes "[llength $names] $text, first [lindex $names 0]"
+        }
+      }
+      fail "partition sinks behind at most one local gate: [expr {$total - $bad}] of $total ([join $causes {, }])"
     } else {
-      puts [format "PASS  %-44s %9d sinks" "no clock gate inside the partition" [llength $outside]]
+      puts [format "PASS  %-44s %9d of %d" "partition sinks behind at most one local gate" $total $total]
     }
   }
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # gate_enables.tcl
-# Regional gate enable paths of the routed top
+# Clock gate enable paths of a routed level
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow common.tcl]
@@ -9,8 +9,9 @@ package require json
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 set delay  $::env(DELAY)
-if {$mode ni {func shift} || $delay ni {max min}} {
-  error "MODE must be func or shift and DELAY max or min"
+set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "top"}]
+if {$mode ni {func shift} || $delay ni {max min} || $level ni {top chan}} {
+  error "MODE must be func or shift, DELAY max or min and LEVEL top or chan"
 }
 set check [expr {$delay eq "max" ? "setup" : "hold"}]
 
@@ -33,35 +34,61 @@ proc setting {name default} {
 # Design
 # ----------------------------------------------------------------------------
 
-set build        [setting BUILD build]
-set top_netlist  [setting TOP_NETLIST $build/top/6_final.v]
-set top_spef     [setting TOP_SPEF $build/top/6_final.spef]
-set chan_liberty [setting CHAN_LIBERTY $build/chan/mlse_chan_$corner.lib]
-set sdc          [setting SDC $project_dir/constraints/amakihi_top_$mode.sdc]
-set extra_sdc    [setting EXTRA_SDC ""]
-foreach path [concat [list $top_netlist $top_spef $chan_liberty $sdc] $extra_sdc] {
+set build [setting BUILD build]
+set extra_sdc [setting EXTRA_SDC ""]
+if {$level eq "top"} {
+  set design   amakihi_top
+  set netlist  [setting TOP_NETLIST $build/top/6_final.v]
+  set spef     [setting TOP_SPEF $build/top/6_final.spef]
+  set views    [list [setting CHAN_LIBERTY $build/chan/mlse_chan_$corner.lib]]
+} else {
+  set design   mlse_chan
+  set netlist  [setting CHAN_NETLIST $build/chan/6_final.v]
+  set spef     [setting CHAN_SPEF $build/chan/6_final.spef]
+  set views    {}
+}
+set sdc [setting SDC $project_dir/constraints/${design}_$mode.sdc]
+foreach path [concat [list $netlist $spef $sdc] $views $extra_sdc] {
   if {![file readable $path]} {
     error "cannot read $path"
   }
 }
 
-# The partitions are read as their Liberty models, as at sign-off. The
-# enable paths lie in the top alone.
+# At the top the partitions are read as their Liberty models, as at
+# sign-off, so the regional enables are timed there and the local ones in
+# a session of the partition alone.
 suppress_msg 1212
-foreach lib [concat [liberty_files $corner $place_vts] [macro_liberty_files] [list $chan_liberty]] {
+foreach lib [concat [liberty_files $corner $place_vts] [macro_liberty_files] $views] {
   read_liberty $lib
 }
-read_verilog $top_netlist
-link_design amakihi_top
-read_spef $top_spef
+read_verilog $netlist
+link_design $design
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-if {[llength $clock_gates] != 6} {
-  error "expected six regional gates, found [llength $clock_gates]"
+# The top has the six regional gates, the partition only local gates named
+# u_local_gate_*, whose number LOCAL_GATES gives.
+set clock_gates {}
+set strangers {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $cell]
+  if {$level eq "top" && [string match u_gate_*.u_icg $name]} {
+    lappend clock_gates $cell
+  } elseif {$level eq "chan" && [string match *u_local_gate_* $name]} {
+    lappend clock_gates $cell
+  } else {
+    lappend strangers $name
+  }
+}
+if {[llength $strangers]} {
+  error "[llength $strangers] clock gates are neither regional nor local, first [lrange $strangers 0 2]"
+}
+set expected [expr {$level eq "top" ? 6 : [setting LOCAL_GATES 0]}]
+if {[llength $clock_gates] != $expected || !$expected} {
+  error "expected $expected [expr {$level eq "top" ? "regional" : "local"}] gates, found [llength $clock_gates]"
 }
 set test_enables [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
 
@@ -112,9 +139,10 @@ proc path_latency {points} {
   return [format %.1f [expr {$latency * 1e12}]]
 }
 
-set columns "%-6s %-6s %-6s %-18s %-26s %-22s %10s %8s %11s %12s %9s"
+set width [tcl::mathfunc::max {*}[lmap gate $gates { string length $gate }]]
+set columns "%-6s %-6s %-6s %-${width}s %-26s %-[expr {$width + 4}]s %10s %8s %11s %12s %9s"
 puts ""
-puts "Regional gate enable paths of amakihi_top, $mode mode, $corner, $check"
+puts "[expr {$level eq "top" ? "Regional" : "Local"}] gate enable paths of $design, $mode mode, $corner, $check"
 puts ""
 puts [format $columns mode corner check gate startpoint endpoint launch_ps gate_ps arrival_ps required_ps slack_ps]
 
@@ -161,10 +189,10 @@ foreach gate $gates {
 
 puts ""
 if {$worst ne ""} {
-  puts [format "INFO  worst %s slack of the six gates %.1f ps" $check $worst]
+  puts [format "INFO  worst %s slack of the %d gates %.1f ps" $check [llength $gates] $worst]
 }
 if {$failures} {
-  puts "RESULT FAIL  gate enables $mode $corner $check, $failures failed"
+  puts "RESULT FAIL  gate enables $level $mode $corner $check, $failures failed"
   exit 1
 }
-puts "RESULT PASS  gate enables $mode $corner $check"
+puts "RESULT PASS  gate enables $level $mode $corner $check"

@@ -150,16 +150,32 @@ proc clock_tree {roots through_gates} {
   return [list $tree $gates]
 }
 
+# The trunk ends at the six regional gates. Below them the walk stops again
+# at the partitions' local gates, whose trees run only while their enables
+# are high, so they are held to the clock rate only when stopped.
+set regional_names {u_gate_ch0.u_icg u_gate_ch1.u_icg u_gate_ch2.u_icg u_gate_ch3.u_icg
+                    u_gate_dist.u_icg u_gate_stat.u_icg}
 lassign [clock_tree [get_ports core_clk] 0] trunk regional_gates
-if {![llength $regional_gates]} {
-  stop "no clock gate on the core clock trunk"
+set found [lsort -unique [lmap gate $regional_gates { get_full_name $gate }]]
+if {$found ne [lsort $regional_names]} {
+  stop "the core clock trunk ends at [llength $found] gates ([lrange $found 0 7]), not at the six regional gates"
 }
 set gated_roots [get_pins -of_objects $regional_gates -filter "direction == output"]
+lassign [clock_tree $gated_roots 0] gated local_gates
+set local_gates [lsort -unique $local_gates]
+set strays [lsearch -all -inline -not [lmap gate $local_gates { get_full_name $gate }] {u_ch[0-3]/*u_local_gate_*}]
+if {[llength $strays]} {
+  stop "[llength $strays] clock gates below the regional gates are not local gates of a partition, first [lindex $strays 0]"
+}
+set local_roots [get_pins -quiet -of_objects $local_gates -filter "direction == output"]
 set trees [dict create \
   trunk [list core_clk $trunk] \
-  gated [list core_clk [lindex [clock_tree $gated_roots 1] 0]] \
+  gated [list core_clk $gated] \
   cfg   [list cfg_clk [lindex [clock_tree [get_ports cfg_clk] 1] 0]] \
   tb    [list tb_clk [lindex [clock_tree [get_ports tb_clk] 1] 0]]]
+if {[llength $local_roots]} {
+  dict set trees local [list core_clk [lindex [clock_tree $local_roots 1] 0]]
+}
 
 # The placed database has no clock tree yet, so a gated clock net drives
 # thousands of pins with a slew of several ns. OpenSTA holds a pin to one
@@ -174,8 +190,9 @@ if {[info exists ::env(CLOCK_SLEW)] && $::env(CLOCK_SLEW) ne ""} {
 }
 
 set tree_names [dict create \
-  trunk "core_clk trunk to the gates" \
-  gated "core_clk below the [llength $regional_gates] gates" \
+  trunk "core_clk trunk to the regional gates" \
+  gated "core_clk from the [llength $regional_gates] regional gates to the local gates" \
+  local "core_clk below the [llength $local_gates] local gates" \
   cfg   "cfg_clk tree" \
   tb    "tb_clk tree"]
 
@@ -236,24 +253,35 @@ proc analyse {state saif} {
   dict for {key entry} $trees {
     lassign $entry clock pins
     set expected [expr {2.0 / [dict get $periods $clock]}]
-    if {$state eq "stopped" && $key eq "gated"} {
+    if {$state eq "stopped" && $key in {gated local}} {
       set expected 0.0
     }
     set low  Inf
     set high 0.0
+    set sum  0.0
     set off  {}
     foreach pin $pins {
       set value [density $pin]
       set low  [expr {min($low, $value)}]
       set high [expr {max($high, $value)}]
-      if {abs($value - $expected) > 0.01 * $expected} {
+      set sum  [expr {$sum + $value}]
+      if {$state eq "full" && $key eq "local"} {
+        set wrong [expr {$value > 1.01 * $expected}]
+      } else {
+        set wrong [expr {abs($value - $expected) > 0.01 * $expected}]
+      }
+      if {$wrong} {
         lappend off [get_full_name $pin]
       }
     }
+    if {$state eq "full" && $key eq "local"} {
+      set text [format "mean %.4g, at most %.4g" [expr {$sum / max(1, [llength $pins]) * 1e-9}] [expr {$expected * 1e-9}]]
+    } else {
+      set text [format "expected %.4g" [expr {$expected * 1e-9}]]
+    }
     result [expr {![llength $off]}] "${state}_clock_$key" \
-      [format "%d pins of the %s at %.4g to %.4g toggles/ns, expected %.4g %s" [llength $pins] \
-         [dict get $tree_names $key] [expr {$low * 1e-9}] [expr {$high * 1e-9}] \
-         [expr {$expected * 1e-9}] [lrange $off 0 2]]
+      [format "%d pins of the %s at %.4g to %.4g toggles/ns, %s %s" [llength $pins] \
+         [dict get $tree_names $key] [expr {$low * 1e-9}] [expr {$high * 1e-9}] $text [lrange $off 0 2]]
   }
 
   set scene  [sta::cmd_scene]

@@ -281,6 +281,14 @@ def damage(args):
         middle = len(first) // 2
         text = set_pin(text, first[middle], "SI", "1'b0")
         print(f"{first[middle]}/SI tied low")
+    elif args.kind == "gate":
+        gates = sorted(plain(name) for master, name in
+                       re.findall(r"^\s*(ICG\w+)\s+(\\\S+ |\w+)\s*\(", text, re.M)
+                       if "u_local_gate_" in name)
+        if not gates:
+            fail("the netlist has no local clock gate")
+        text = set_pin(text, gates[0], "SE", "1'b0")
+        print(f"{gates[0]}/SE tied low, so the gate no longer opens in shift")
     Path(args.out).write_text(text)
 
 
@@ -345,7 +353,7 @@ def main():
     step.add_argument("--out", required=True)
 
     step = steps.add_parser("damage")
-    step.add_argument("--kind", required=True, choices=["skip", "extra", "swap", "break"])
+    step.add_argument("--kind", required=True, choices=["skip", "extra", "swap", "break", "gate"])
     step.add_argument("--netlist", required=True)
     step.add_argument("--report", required=True)
     step.add_argument("--out", required=True)

@@ -11,7 +11,7 @@ export TMPDIR=${TMPDIR:-/tmp}
 
 usage() {
   echo "usage: scripts/scan_shift.sh chan|top [--build DIR] [--simulator verilator|icarus]" \
-       "[--damage skip|extra|swap|break]" >&2
+       "[--damage skip|extra|swap|break|gate]" >&2
   exit 2
 }
 
@@ -50,7 +50,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 case $simulator in verilator|icarus) ;; *) usage ;; esac
-case $damage in ""|skip|extra|swap|break) ;; *) usage ;; esac
+case $damage in ""|skip|extra|swap|break|gate) ;; *) usage ;; esac
 
 case $level in
   chan)
