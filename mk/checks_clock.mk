@@ -161,13 +161,51 @@ $(CLOCK_BAD)/clock_slew_limit.sdc:
 	@mkdir -p $(@D)
 	echo 'set_max_transition -clock_path 20 [all_clocks]' > $@
 
+# The clock pins of one sample SRAM are moved onto the target file's gated
+# clock, which stops the SRAM with the file.
+$(CLOCK_BAD)/chan_gated_sram.v $(CLOCK_BAD)/chan_gated_sram.spef &: $(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF) scripts/clock_pin_move.py
+	@mkdir -p $(@D)
+	python3 scripts/clock_pin_move.py --netlist $(CHAN_FINAL_NETLIST) --spef $(CHAN_FINAL_SPEF) \
+	  --pin 'u_store.g_sram[0].u_sram.u_macro/wclk' --pin 'u_store.g_sram[0].u_sram.u_macro/rclk' \
+	  --to-net-of u_targets.u_local_gate_targets.u_icg/GCLK \
+	  --out-netlist $(CLOCK_BAD)/chan_gated_sram.v --out-spef $(CLOCK_BAD)/chan_gated_sram.spef
+
+# The target file's local gate takes its clock from engine 0's shadow gate,
+# so the file's flops sit behind two local gates.
+$(CLOCK_BAD)/chan_stacked_gate.v $(CLOCK_BAD)/chan_stacked_gate.spef &: $(CHAN_FINAL_NETLIST) $(CHAN_FINAL_SPEF) scripts/clock_pin_move.py
+	@mkdir -p $(@D)
+	python3 scripts/clock_pin_move.py --netlist $(CHAN_FINAL_NETLIST) --spef $(CHAN_FINAL_SPEF) \
+	  --pin u_targets.u_local_gate_targets.u_icg/CLK \
+	  --to-net-of 'g_engine[0].u_engine.u_local_gate_shadow.u_icg/GCLK' \
+	  --out-netlist $(CLOCK_BAD)/chan_stacked_gate.v --out-spef $(CLOCK_BAD)/chan_stacked_gate.spef
+
+# The STAT gate takes its clock from the DIST gate, so every STAT flop and
+# SRAM sits behind a second regional gate.
+$(CLOCK_BAD)/top_second_gate.v $(CLOCK_BAD)/top_second_gate.spef &: $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) scripts/clock_pin_move.py
+	@mkdir -p $(@D)
+	python3 scripts/clock_pin_move.py --netlist $(TOP_FINAL_NETLIST) --spef $(TOP_FINAL_SPEF) \
+	  --pin u_gate_stat.u_icg/CLK --to-net-of u_gate_dist.u_icg/GCLK \
+	  --out-netlist $(CLOCK_BAD)/top_second_gate.v --out-spef $(CLOCK_BAD)/top_second_gate.spef
+
 .PHONY: check-clocks-bad check-flat-bad
 
 CLOCK_CHAN_SESSION = LEVEL=chan CHAN_NETLIST=$(CHAN_FINAL_NETLIST)
 CLOCK_TOP_SESSION  = LEVEL=top CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF)
 
+.PHONY: check-clocks-chan-bad
+
+check-clocks-chan-bad: $(CLOCK_BAD)/chan_gated_sram.v $(CLOCK_BAD)/chan_gated_sram.spef \
+                       $(CLOCK_BAD)/chan_stacked_gate.v $(CLOCK_BAD)/chan_stacked_gate.spef
+	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/chan_gated_sram/clock.rpt,FAIL .*SRAM clock pins behind a local gate, \
+	  $(CLOCK_LIMITS) LEVEL=chan CHAN_NETLIST=$(CLOCK_BAD)/chan_gated_sram.v CHAN_SPEF=$(CLOCK_BAD)/chan_gated_sram.spef \
+	  MODE=func CORNER=SS)
+	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/chan_stacked_gate/clock.rpt,behind two or more local gates, \
+	  $(CLOCK_LIMITS) LEVEL=chan CHAN_NETLIST=$(CLOCK_BAD)/chan_stacked_gate.v CHAN_SPEF=$(CLOCK_BAD)/chan_stacked_gate.spef \
+	  MODE=func CORNER=SS)
+
 check-clocks-bad: $(CLOCK_BAD)/chan_clock_load.spef $(CLOCK_BAD)/top_ungated_flop.v $(CLOCK_BAD)/top_ungated_flop.spef \
-                      $(CLOCK_BAD)/clock_slew_limit.sdc
+                      $(CLOCK_BAD)/clock_slew_limit.sdc $(CLOCK_BAD)/top_second_gate.v $(CLOCK_BAD)/top_second_gate.spef \
+                      check-clocks-chan-bad
 	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/missing/clock.rpt,cannot read, \
 	  $(CLOCK_LIMITS) $(CLOCK_CHAN_SESSION) CHAN_SPEF=$(CLOCK_BAD)/missing.spef MODE=func CORNER=SS)
 	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/chan_load/clock.rpt,FAIL .*skew within the partition, \
@@ -177,6 +215,9 @@ check-clocks-bad: $(CLOCK_BAD)/chan_clock_load.spef $(CLOCK_BAD)/top_ungated_flo
 	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/top_ungated/clock.rpt,behind no regional gate, \
 	  $(CLOCK_LIMITS) $(CLOCK_TOP_SESSION) TOP_NETLIST=$(CLOCK_BAD)/top_ungated_flop.v \
 	  TOP_SPEF=$(CLOCK_BAD)/top_ungated_flop.spef MODE=func CORNER=SS)
+	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/top_second/clock.rpt,behind two or more regional gates, \
+	  $(CLOCK_LIMITS) $(CLOCK_TOP_SESSION) TOP_NETLIST=$(CLOCK_BAD)/top_second_gate.v \
+	  TOP_SPEF=$(CLOCK_BAD)/top_second_gate.spef MODE=func CORNER=SS)
 	$(call clock_expect_failure,scripts/clock_check.tcl,$(CLOCK_BAD)/top_limits/clock.rpt,FAIL .*regional gate arrivals, \
 	  CLOCK_INSERTION_PS=200 CLOCK_SKEW_BLOCK_PS=10 CLOCK_SKEW_PARTITION_PS=10 CLOCK_GATE_SPREAD_PS=0.1 \
 	  CLOCK_PARTITION_TREE_PS=$(CLOCK_PARTITION_TREE_PS) CLOCK_PIN_SLEW_TT_PS=$(CLOCK_PIN_SLEW_TT_PS) \

@@ -46,8 +46,8 @@ def move_in_netlist(text, pins, target):
 # ----------------------------------------------------------------------------
 
 def spef_name(name):
-    """SPEF escapes the hierarchy and bus characters of a flat name."""
-    return re.sub(r"([.\[\]/])", r"\\\1", name)
+    """OpenROAD's SPEF escapes the bus characters of a flat name."""
+    return re.sub(r"([\[\]])", r"\\\1", name)
 
 
 def move_in_spef(text, pins, source_nets, target):
