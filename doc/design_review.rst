@@ -154,3 +154,183 @@ sign-off and fixed in release 1.1.
        Fixed by the release 1.1 ECO.
      - ``cfg_reset_start``: a minimum cfg reset 0 to 23 cycles into a START,
        at every 0.4 ns ``tb_clk`` phase and at random, then a START at once
+
+2 Release 1.2 Local Clock Gates
+===============================
+
+Release 1.2 puts 49 local clock gates into each partition, in front of the
+shadow and active target sets with their block fields, the holding register
+and the three store words of each engine, and the target file
+(specification 8.2). The change was reviewed in the same way as the plan, by
+working cases through the RTL, the partition flow and the project's clock
+checks, against release 1.1 as the base.
+
+2.1 Runs
+--------
+
+Each figure below comes from one of the runs in the table below. The two
+partitions were built from their own commits with the same flow scripts and
+settings, at three threads, as far as the clock tree and its repair
+(``5_cts.odb``). Netlist and SPEF were then written from placement
+parasitics, and the project's clock check (``scripts/clock_check.tcl``, func
+mode, SS) was run on them. These are not routed or sign-off figures. No
+routed gated partition or gated top was available to the review, so hold at
+FF, routed skew, power and IR drop were not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Run
+     - Sources and flow
+     - Result
+   * - base
+     - release 1.1 (f76a46d)
+     - insertion 293.8 ps, skew 27.1 ps, 1,004 hold endpoints and 2,627
+       hold buffers, 8,300 um^2
+   * - gated, flow of 2fba0aa
+     - 2fba0aa
+     - four SRAM clock pins behind local gates, insertion 359.0 ps (FAIL
+       against 350 ps), skew 56.6 ps
+   * - gated, flow of 77217af
+     - 2fba0aa RTL on the same placement, CTS with the flow of 77217af
+     - insertion 341.2 ps, skew 38.8 ps, 3,617 hold endpoints and 6,463 hold
+       buffers, 7,957 um^2
+   * - equivalence
+     - ``scripts/gate_equiv.sh``
+     - the three gated modules equal to release 1.1 (PASS), the damaged
+       twin fails
+   * - enable mutants
+     - ``scripts/gate_mutants.sh``
+     - 9 of 10 enable mutants caught by the top bench, 10 of 10 with the
+       target file bench
+   * - sign-off mutants
+     - ``signoff run signoff/mlse_chan.toml --only mutants,coverage``
+     - coverage and mutants PASS, two survivors in ``engine_acs``, as before
+       the change
+   * - enable paths
+     - ``scripts/gate_enables.tcl``, func, SS, on the gated partition after
+       the tree
+     - 49 of 49 paths met, worst setup slack 439.5 ps
+   * - scan shift
+     - ``scripts/scan_shift.sh chan``, on the same netlist
+     - 8 chains and 6,992 flops PASS, FAIL with one local gate's SE tied low
+
+2.2 Findings
+------------
+
+The findings are listed in the table below, each with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LG1
+     - The partition flow hangs each SRAM clock pin on the nearest leaf that
+       ``clock_net_descends`` places below ``core_clk``. That walk follows the
+       first input pin of each cell, which on the ICG is ENA, and reaches
+       ``core_clk`` through the enable's flip-flops, so gated leaves qualify.
+       In the gated partition SRAMs 0 and 1 were hung below the gated nets of
+       store word 1 of engines 7 and 1. They would then be clocked only in
+       the cycles in which that word loads, about one in 27 on the workload,
+       and the RTL bench cannot see it.
+     - high
+     - The walk stops at an ICG, and the clock check fails an SRAM clock pin
+       behind a local gate (both in 77217af).
+     - Clock check on the gated partition: ``FAIL 4 SRAM clock pins behind a
+       local gate`` with the flow of 2fba0aa, PASS with that of 77217af, on
+       the same placement
+   * - LG2
+     - The tree builder takes the 49 ICG clock pins as macro sinks (``Clock
+       net "core_clk" for macros has 49 sinks``) and gives them a tree of two
+       or three buffers beside the five-level register tree, and each gated
+       net then gets a tree of its own. The partition insertion rises from
+       293.8 to 341.2 ps, 9 ps inside the 350 ps partition budget, and the
+       skew from 27.1 to 38.8 ps. R15 had 87.4 ps of the 100 ps block skew,
+       so 11.7 ps more spread in each partition puts the top at about 99 ps.
+     - medium
+     - The partition flow builds the gated branches to the register leaves'
+       latency, for example by hanging each local gate on the register tree
+       as is done for the SRAMs, and the top balances its regions to the new
+       partition latency.
+     - Clock check on the base and gated partitions (run). ``make
+       check-clocks`` on a routed gated top (not run)
+   * - LG3
+     - Hold repair after the tree grows from 1,004 endpoints and 2,627
+       buffers to 3,617 endpoints and 6,463 buffers. Of these, 2,571 feed
+       gated registers (216 in the base on the same registers), among them
+       the holding register and the store words, whose inputs toggle in most
+       cycles. Half of the 730 um^2 that the enables' multiplexers gave back
+       at synthesis is spent again (8,300 to 7,957 um^2 after the tree), and
+       the buffers' switching and leakage come off the power saving.
+     - medium
+     - The fix of LG2, after which hold repair should return to the base's
+       count. The power saving is then measured on the routed partition with
+       the workload's activity.
+     - CTS logs of the base and gated runs (RSZ-0046, RSZ-0032). Power on a
+       routed gated partition (not run)
+   * - LG4
+     - The top holds ``tgt_index`` and ``tgt_value`` between target updates,
+       so no run of the top bench shows whether the target file loads only
+       with ``tgt_valid``. With the target file's gate held open, the file
+       takes the held value again in every cycle and every run passes, while
+       a partition driven as its interface allows (index and value changing
+       while ``tgt_valid`` is low) takes wrong targets in 19,997 of 20,000
+       cycles. Enables held high or low on the other four groups are caught,
+       by ``adapt`` (shadow and active held high) or ``workload``.
+     - low
+     - A partition run in which index and value change while ``tgt_valid``
+       is low (``tests/gating/chan_targets_tb.sv``, with the target file
+       alone), or a sentence in the interface that the two hold between
+       updates.
+     - ``scripts/gate_mutants.sh``: 9 of 10 enable mutants caught by the top
+       bench, the target file's held open surviving; 10 of 10 with the target
+       file bench
+   * - LG5
+     - The interface gives ``scan_en`` as unused in the RTL, and the partition's
+       sign-off configuration says of it that the RTL only declares the scan
+       ports. Since 2fba0aa it holds all 49 local gates open, so a partition
+       model or test written from the interface would leave the gated
+       registers unclocked in shift.
+     - low
+     - The interface row says that ``scan_en`` at 1 opens every local gate
+       and is 0 in func, and the ``[[inserted]]`` reason is reworded.
+     - Scan shift simulation of the gated partition after the tree: all
+       eight chains pass, and with the SE pin of one local gate tied low
+       three chains fail (``scripts/scan_shift.sh chan --damage gate``)
+
+2.3 Cases without a fault
+-------------------------
+
+Each of the cases below was worked through the change and found correct. The
+run that covers it is named with it.
+
+- Load conditions. Every gated register loads at exactly the edges at which
+  its release 1.1 enable selected it, and a store word whose pointer would
+  reach 3 loads in neither version. The equivalence run proves this for the
+  three changed modules, and its damaged twin (a holding gate shut while
+  ``out_req`` is high) fails.
+- Resets. None of the gated registers had a reset in release 1.1, and each
+  is loaded before it is read after ``sw_clear``. The enables of the shadow,
+  active, holding and store gates come from registers that ``sw_clear``
+  clears, so those gates stay shut during a clear. The target file gate
+  follows ``tgt_valid``, which is taken during a clear as before.
+- Enables. Each ENA is a function of ``core_clk`` registers of the same
+  partition (``starting``, ``input_valid`` with ``input_index``,
+  ``second_valid`` with ``second_engine`` and ``write_pointer``,
+  ``decision_valid`` with ``step``, ``update_valid``), with no path from
+  another clock or from an asynchronous reset. The ICG clock pins arrive 110
+  to 140 ps before the launching registers, and the worst enable path still
+  has 439.5 ps of setup slack at SS.
+- Scan. ``scan_en`` drives SE of all 49 gates, every chain shifts through the
+  gated registers, and no SRAM clock pin is behind a local gate once LG1 is
+  fixed.
+- Power. Each gate holds 48 to 107 flip-flops, and its enable is low in 95.5
+  to 99.6% of the workload's cycles (specification 8.2). With adaptation on,
+  the target file's enable follows the update rate, about 60% of cycles with
+  four partitions returning, and the gate still closes in the rest.
