@@ -324,8 +324,8 @@ run that covers it is named with it.
   partition (``starting``, ``input_valid`` with ``input_index``,
   ``second_valid`` with ``second_engine`` and ``write_pointer``,
   ``decision_valid`` with ``step``, ``update_valid``), with no path from
-  another clock or from an asynchronous reset. The ICG clock pins arrive 110
-  to 140 ps before the launching registers, and the worst enable path still
+  another clock or from an asynchronous reset. The ICG clock pins arrive 94 to
+  153 ps before the launching registers, and the worst enable path still
   has 439.5 ps of setup slack at SS.
 - Scan. ``scan_en`` drives SE of all 49 gates, every chain shifts through the
   gated registers, and no SRAM clock pin is behind a local gate once LG1 is
