@@ -257,7 +257,8 @@ The findings are listed in the table below, each with the run that shows it.
      - The partition flow builds the gated branches to the register leaves'
        latency, for example by hanging each local gate on the register tree
        as is done for the SRAMs, and the top balances its regions to the new
-       partition latency.
+       partition latency. ``clock_tree_synthesis -balance_levels`` was tried
+       and built the same tree.
      - Clock check on the base and gated partitions (run). ``make
        check-clocks`` on a routed gated top (not run)
    * - LG3
@@ -270,8 +271,12 @@ The findings are listed in the table below, each with the run that shows it.
        the buffers' switching and leakage come off the power saving.
      - medium
      - The fix of LG2, after which hold repair should return to the base's
-       count. The power saving is then measured on the routed partition with
-       the workload's activity.
+       count. Before repair, with no margin, the base has 487 hold endpoints
+       and the gated partition 1,492. The new ones lie between gated and free
+       registers (465 gated to free, 339 free to gated, 216 between two
+       local gates, against 17 in all in the base), at up to 31 ps. The
+       power saving is then measured on the routed partition with the
+       workload's activity.
      - CTS logs of the base and gated runs (RSZ-0046, RSZ-0032). Power on a
        routed gated partition (not run)
    * - LG4
