@@ -215,6 +215,13 @@ FF, routed skew, power and IR drop were not checked.
    * - scan shift
      - ``scripts/scan_shift.sh chan``, on the same netlist
      - 8 chains and 6,992 flops PASS, FAIL with one local gate's SE tied low
+   * - gate simulation
+     - ``signoff run signoff/mlse_chan.toml --only gatesim``
+     - the four partition runs pass on the gated synthesis netlist from three
+       random starts and from all ones; the final netlist was not there
+   * - four-state reset
+     - ``tb/run_reset_x.sh`` on the gated RTL
+     - RESET X PASS
 
 2.2 Findings
 ------------
@@ -324,7 +331,10 @@ run that covers it is named with it.
   is loaded before it is read after ``sw_clear``. The enables of the shadow,
   active, holding and store gates come from registers that ``sw_clear``
   clears, so those gates stay shut during a clear. The target file gate
-  follows ``tgt_valid``, which is taken during a clear as before.
+  follows ``tgt_valid``, which is taken during a clear as before. The
+  four-state reset run passes, and the gate simulation passes from random
+  and all-ones starts, so an ICG latch that powers up either way does no
+  harm.
 - Enables. Each ENA is a function of ``core_clk`` registers of the same
   partition (``starting``, ``input_valid`` with ``input_index``,
   ``second_valid`` with ``second_engine`` and ``write_pointer``,
