@@ -274,8 +274,11 @@ The findings are listed in the table below, each with the run that shows it.
        gated registers (216 in the base on the same registers), among them
        the holding register and the store words, whose inputs toggle in most
        cycles. Half of the 730 um^2 that the enables' multiplexers gave back
-       at synthesis is spent again (8,300 to 7,957 um^2 after the tree), and
-       the buffers' switching and leakage come off the power saving.
+       at synthesis is spent again (8,300 to 7,957 um^2 after the tree). In
+       the partition's sign-off power of release 1.1 on the workload, its
+       2,686 hold buffers draw 0.387 mW, 0.144 uW each. At that rate the
+       3,836 added buffers cost about 0.55 mW, an estimate against the
+       1.8 mW that the README's RTL change rows expect the 49 gates to save.
      - medium
      - The fix of LG2, after which hold repair should return to the base's
        count. Before repair, with no margin, the base has 487 hold endpoints
