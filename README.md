@@ -91,6 +91,11 @@ failing test, and is listed here.
 | A core reset drops the start-time sample of the START it abandons. | `rtl/timebase.sv` | `start_sample_reset`: "INTERVAL_TIME 00a6000011ca after a core reset abandoned its START, was 00a600000d1f" |
 | Release 1.1 ECO: no start-time request is raised for 20 cfg_clk cycles after the internal cfg reset (specification 8.5). Made in release 1.1 as `eco/release_1.1.patch` on the routed release 1.0 top, and applied as it stands to `rtl/` and `tb/` for release 1.2, whose bench runs `cfg_reset_start` beside `resets`. | `rtl/timebase.sv`, `tb/amakihi_tb.sv` | `cfg_reset_start`: "INTERVAL_TIME 00a5fffffec9 for a START after a cfg reset 0 cycles into a START, sample due after 00a5fffffeca and by 00a5fffffed3" |
 | The statistics take every event of a beat through a queue of four beats, walked one event a cycle into an eight-event queue ahead of the read-modify-write, instead of at most five events a beat. The top's own logic grows from 22,928 to 25,626 cells at synthesis. | `rtl/stat_queue.sv` (new), `rtl/stat_events.sv`, `rtl/stat_flush.sv`, `rtl/statistics.sv` | `ser1e3_isolated` and `ser1e3_bursts` (in the `prbs` run) dropped 4 of 868 and 10 of 328 events at a symbol error rate of 1e-3, where specification 6.6 allows none |
+| Local clock gate `u_local_gate_shadow` in each engine: the shadow target set and shadow block fields load on its clock, enabled by the block start (8 gates, 856 flops, enable low at 99.55% of the partition's clock edges on the workload, expected saving 0.48 mW). Every local gate is the `clock_gate` wrapper with its test enable on `scan_en` (specification 8.2). | `rtl/mlse_engine.sv`, `rtl/engine_branch.sv`, `rtl/clock_gate.sv`, `designs/mlse_chan.json` | partition sign-off power at f76a46d (`power/instances.tsv`): the 856 flops of `u_branch.shadow_targets` and `shadow_*` drew 0.491 mW, 0.574 uW each, 96% of it internal clock power, while they change once a block |
+| Local clock gate `u_local_gate_active` in each engine: the active target set and active block fields load on its clock, enabled by symbol 0 of a block (8 gates, 856 flops, enable low at 99.55%, expected saving 0.48 mW). | `rtl/mlse_engine.sv`, `rtl/engine_branch.sv` | the same report: the 856 flops of `u_branch.active_targets` and `active_*` drew 0.491 mW, 0.574 uW each |
+| Local clock gate `u_local_gate_holding` in each engine's packer: the half-word holding register loads on its clock, enabled by `half_done` (8 gates, 400 flops, enable low at 95.53%, expected saving 0.21 mW). | `rtl/engine_pack.sv` | the same report: the 400 flops of `out_upper`, `out_word`, `out_block`, `out_data`, `out_sample` and `out_fill` drew 0.224 mW, 0.560 uW each |
+| One local clock gate `u_local_gate_store` for each of the three 48-bit words of each engine's read store, enabled when a read word returns for that word (24 gates, 1,152 flops, enable low at 96.42%, expected saving 0.60 mW). | `rtl/chan_feed.sv` | the same report: the 1,152 flops of `u_feed.g_engine[*].store` drew 0.640 mW, 0.556 uW each |
+| Local clock gate `u_local_gate_targets` on the partition's 16-entry target file, enabled by a target update (1 gate, 96 flops, enable low at 99.62%, expected saving 0.055 mW). | `rtl/chan_targets.sv`, `rtl/mlse_chan.sv` | the same report: the 96 target-file flops drew 0.056 mW, 0.581 uW each |
 
 ## Repository
 
@@ -133,6 +138,7 @@ placement with the floorplan check (and its check on a damaged copy),
 | `make check-handoff-sdc` | every port's setup and hold slack with the resolved SDC files, in a session without the sign-off command's files, against the project's SDC (`-bad` twin) |
 | `make check-liberty` | each level's calibrated Liberty views against the flat timing at its ports, at the calibration's ideal point and at a weak-driver point that no calibration sees (`-bad` twin on a damaged view) |
 | `make gate-enables` | setup and hold of the six regional gate enables in both modes on the routed top (`-bad` twin) |
+| `make gate-enables-chan` | setup and hold of the 49 local gate enables (ENA in func, SE from `scan_en` in shift) on the routed partition alone (`-bad` twin with a tied ENA and a tied SE) |
 | `make clock-picture`, `make ir-pictures` | the top's clock network and the IR maps of both rails in `runs/` |
 | `make signoff` | both levels from the sources, `signoff run` on each, the calibrated views, every own check and the hand-off, as one parallel graph with 15 job slots in which the flow stages go first (hours, outside CI) |
 | `make check-release-sums` | in a checkout of release 1.0.1 or 1.1, the rebuilt databases, netlists and DEF of release 1.0 against `runs/release_1.0.sha256` (`-bad` twin) |
