@@ -196,6 +196,15 @@ FF, routed skew, power and IR drop were not checked.
      - 2fba0aa RTL on the same placement, CTS with the flow of 77217af
      - insertion 341.2 ps, skew 38.8 ps, 3,617 hold endpoints and 6,463 hold
        buffers, 7,957 um^2
+   * - base, flow of 3df682f
+     - release 1.1 with the partition flow of 3df682f (SRAMs three levels
+       above a leaf, RVT hold buffers), not yet on the gating branch
+     - insertion 308.1 ps, skew 39.9 ps, 421 hold endpoints and 1,348 hold
+       buffers, 8,190 um^2
+   * - gated, flow of 3df682f
+     - 2fba0aa RTL with that flow merged onto 77217af (a clean merge)
+     - insertion 344.5 ps, skew 42.1 ps, 1,147 hold endpoints and 2,247 hold
+       buffers, 7,643 um^2
    * - equivalence
      - ``scripts/gate_equiv.sh``
      - the three gated modules equal to release 1.1 (PASS), the damaged
@@ -258,8 +267,11 @@ The findings are listed in the table below, each with the run that shows it.
        or three buffers beside the five-level register tree, and each gated
        net then gets a tree of its own. The partition insertion rises from
        293.8 to 341.2 ps, 9 ps inside the 350 ps partition budget, and the
-       skew from 27.1 to 38.8 ps. R15 had 87.4 ps of the 100 ps block skew,
-       so 11.7 ps more spread in each partition puts the top at about 99 ps.
+       skew from 27.1 to 38.8 ps. With the flow of 3df682f the insertion
+       rises from 308.1 to 344.5 ps and the skew from 39.9 to 42.1 ps. The
+       partition's 36 to 47 ps more latency reaches the top, which had
+       510.1 ps of the 590 ps insertion and 87.4 ps of the 100 ps block skew
+       in R15.
      - medium
      - The partition flow builds the gated branches to the register leaves'
        latency, for example by hanging each local gate on the register tree
@@ -281,7 +293,8 @@ The findings are listed in the table below, each with the run that shows it.
        1.8 mW that the README's RTL change rows expect the 49 gates to save.
      - medium
      - The fix of LG2, after which hold repair should return to the base's
-       count. Before repair, with no margin, the base has 487 hold endpoints
+       count. With the flow of 3df682f the gated partition takes 2,247 hold
+       buffers against the base's 1,348, so 899 (about 0.13 mW) remain. Before repair, with no margin, the base has 487 hold endpoints
        and the gated partition 1,492. The new ones lie between gated and free
        registers (465 gated to free, 339 free to gated, 216 between two
        local gates, against 17 in all in the base), at up to 31 ps. The
