@@ -282,26 +282,27 @@ The findings are listed in the table below, each with the run that shows it.
        check-clocks`` on a routed gated top (not run)
    * - LG3
      - Hold repair after the tree grows from 1,004 endpoints and 2,627
-       buffers to 3,617 endpoints and 6,463 buffers. Of these, 2,571 feed
-       gated registers (216 in the base on the same registers), among them
-       the holding register and the store words, whose inputs toggle in most
-       cycles. Half of the 730 um^2 that the enables' multiplexers gave back
-       at synthesis is spent again (8,300 to 7,957 um^2 after the tree). In
-       the partition's sign-off power of release 1.1 on the workload, its
-       2,686 hold buffers draw 0.387 mW, 0.144 uW each. At that rate the
-       3,836 added buffers cost about 0.55 mW, an estimate against the
-       1.8 mW that the README's RTL change rows expect the 49 gates to save.
+       buffers to 3,617 endpoints and 6,463 buffers. Before repair, with no
+       margin, the base has 487 hold endpoints and the gated partition 1,492,
+       and the new ones lie between gated and free registers (465 gated to
+       free, 339 free to gated, 216 between two local gates, against 17 in
+       all in the base), at up to 31 ps. Of the buffers, 2,571 feed gated
+       registers (216 in the base), among them the holding register and the
+       store words, whose inputs toggle in most cycles. In the partition's
+       sign-off power of release 1.1 on the workload, 2,686 hold buffers draw
+       0.387 mW, 0.144 uW each, so the 3,836 added buffers cost about
+       0.55 mW (an estimate) of the 1.8 mW that the README's RTL change rows
+       expect the 49 gates to save. Half of the 730 um^2 that the enables'
+       multiplexers gave back at synthesis is spent again.
      - medium
      - The fix of LG2, after which hold repair should return to the base's
        count. With the flow of 3df682f the gated partition takes 2,247 hold
-       buffers against the base's 1,348, so 899 (about 0.13 mW) remain. Before repair, with no margin, the base has 487 hold endpoints
-       and the gated partition 1,492. The new ones lie between gated and free
-       registers (465 gated to free, 339 free to gated, 216 between two
-       local gates, against 17 in all in the base), at up to 31 ps. The
-       power saving is then measured on the routed partition with the
-       workload's activity.
-     - CTS logs of the base and gated runs (RSZ-0046, RSZ-0032). Power on a
-       routed gated partition (not run)
+       buffers against the base's 1,348, so 899 (about 0.13 mW) remain. The
+       saving is then measured on the routed partition with the workload's
+       activity.
+     - CTS logs of the base and gated runs (RSZ-0046, RSZ-0032) and their
+       hold endpoints before repair. Power on a routed gated partition (not
+       run)
    * - LG4
      - The top holds ``tgt_index`` and ``tgt_value`` between target updates,
        so no run of the top bench shows whether the target file loads only
