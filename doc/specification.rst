@@ -890,9 +890,9 @@ engine, and the active group the active target set and active block fields.
 The holding group is the half-word register that each engine offers to the
 return bus, the store group one 48-bit word of the three-word read store of
 each engine, and the targets group the partition's 16-entry target file.
-Every enable comes from ``core_clk`` registers of the same partition through
-at most a few gates, and is timed to the gate's clock pin in func. In shift
-the path from ``scan_en`` to each gate's SE pin is timed instead.
+Every enable is decoded from ``core_clk`` registers of the same partition
+and is timed to the gate's clock pin in func. In shift the path from
+``scan_en`` to each gate's SE pin is timed instead.
 
 8.3 Start and stop sequences
 ----------------------------
