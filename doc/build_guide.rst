@@ -65,6 +65,8 @@ Command                              Result
                                      ideal point and at a weak-driver point that no calibration sees (``-bad`` twin on a damaged
                                      view)
 ``make gate-enables``                setup and hold of the six regional gate enables in both modes on the routed top (``-bad`` twin)
+``make gate-enables-chan``           setup and hold of the 49 local gate enables (ENA in func, SE from ``scan_en`` in shift) on the
+                                     routed partition alone (``-bad`` twin with a tied ENA and a tied SE)
 ``make check-release-sums``          in a checkout of release 1.1, the rebuilt databases, netlists and DEF of release 1.0 against
                                      ``runs/release_1.0.sha256`` (``-bad`` twin)
 ``make eco-route eco-final``         an ECO in ``build/eco`` on the routed top of ``build/top``, with ``ECO_PATCH`` and

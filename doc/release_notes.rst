@@ -360,6 +360,27 @@ Release  Change                                                              Fil
          1.1 as ``eco/release_1.1.patch`` on the routed release 1.0 top,                                   00a5fffffeca and by 00a5fffffed3"
          and applied as it stands to ``rtl/`` and ``tb/`` for release 1.2,
          whose bench runs ``cfg_reset_start`` beside ``resets``.
+1.2      Local clock gate ``u_local_gate_shadow`` in each engine: the        ``rtl/mlse_engine.sv``,       partition sign-off power at f76a46d (``power/instances.tsv``):
+         shadow target set and shadow block fields load on its clock,        ``rtl/engine_branch.sv``,     the 856 flops of ``u_branch.shadow_targets`` and ``shadow_*``
+         enabled by the block start (8 gates, 856 flops, enable low at       ``rtl/clock_gate.sv``,        drew 0.491 mW, 0.574 uW each, 96% of it internal clock power,
+         99.55% of the partition's clock edges on the workload, expected     ``designs/mlse_chan.json``    while they change once a block
+         saving 0.48 mW). Every local gate is the ``clock_gate`` wrapper
+         with its test enable on ``scan_en`` (specification 8.2).
+1.2      Local clock gate ``u_local_gate_active`` in each engine: the        ``rtl/mlse_engine.sv``,       the same report: the 856 flops of ``u_branch.active_targets``
+         active target set and active block fields load on its clock,        ``rtl/engine_branch.sv``      and ``active_*`` drew 0.491 mW, 0.574 uW each
+         enabled by symbol 0 of a block (8 gates, 856 flops, enable low at
+         99.55%, expected saving 0.48 mW).
+1.2      Local clock gate ``u_local_gate_holding`` in each engine's packer:  ``rtl/engine_pack.sv``        the same report: the 400 flops of ``out_upper``, ``out_word``,
+         the half-word holding register loads on its clock, enabled by                                     ``out_block``, ``out_data``, ``out_sample`` and ``out_fill``
+         ``half_done`` (8 gates, 400 flops, enable low at 95.53%, expected                                 drew 0.224 mW, 0.560 uW each
+         saving 0.21 mW).
+1.2      One local clock gate ``u_local_gate_store`` for each of the three   ``rtl/chan_feed.sv``          the same report: the 1,152 flops of
+         48-bit words of each engine's read store, enabled when a read word                                ``u_feed.g_engine[*].store`` drew 0.640 mW, 0.556 uW each
+         returns for that word (24 gates, 1,152 flops, enable low at
+         96.42%, expected saving 0.60 mW).
+1.2      Local clock gate ``u_local_gate_targets`` on the partition's        ``rtl/chan_targets.sv``,      the same report: the 96 target-file flops drew 0.056 mW, 0.581
+         16-entry target file, enabled by a target update (1 gate, 96        ``rtl/mlse_chan.sv``          uW each
+         flops, enable low at 99.62%, expected saving 0.055 mW).
 =======  ==================================================================  ============================  ==============================================================
 
 6 Known Weaknesses
