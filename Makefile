@@ -557,6 +557,24 @@ handoff: top-abstract $(TOP)/6_final.gds | check-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Continuous integration
+# The top holds tgt_index and tgt_value between target updates, so the
+# target file's gate is judged by a bench of its own, and its twin with the
+# gate held open must fail.
+.PHONY: check-targets check-targets-bad
+
+check-targets:
+	bash scripts/target_file_bench.sh
+
+check-targets-bad:
+	@mkdir -p $(BUILD)/checks
+	@if bash scripts/target_file_bench.sh stuck > $(BUILD)/checks/targets_stuck.log 2>&1; then \
+	  echo "the target file bench passed a gate held open"; exit 1; \
+	elif ! grep -q '^BENCH FAIL' $(BUILD)/checks/targets_stuck.log; then \
+	  tail -n 5 $(BUILD)/checks/targets_stuck.log; echo "the target file bench did not run with the gate held open"; exit 1; \
+	else \
+	  echo "the target file bench rejected the gate held open"; \
+	fi
+
 # ----------------------------------------------------------------------------
 
 .PHONY: ci

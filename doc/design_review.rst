@@ -319,7 +319,9 @@ The findings are listed in the table below, each with the run that shows it.
        updates.
      - ``scripts/gate_mutants.sh``: 9 of 10 enable mutants caught by the top
        bench, the target file's held open surviving; 10 of 10 with the target
-       file bench
+       file bench. The bench runs in CI as ``make check-targets``, and its
+       twin ``make check-targets-bad`` holds the file's gate open and must
+       fail (it does, ``BENCH FAIL``).
    * - LG5
      - The interface gives ``scan_en`` as unused in the RTL, and the partition's
        sign-off configuration says of it that the RTL only declares the scan
@@ -327,8 +329,10 @@ The findings are listed in the table below, each with the run that shows it.
        model or test written from the interface would leave the gated
        registers unclocked in shift.
      - low
-     - The interface row says that ``scan_en`` at 1 opens every local gate
-       and is 0 in func, and the ``[[inserted]]`` reason is reworded.
+     - The interface row now says that ``scan_en`` at 1 opens all 49 local
+       gates and is 0 in functional mode, and the ``[[inserted]]`` reason of
+       the partition's sign-off configuration says that the RTL uses it only
+       for that.
      - Scan shift simulation of the gated partition after the tree: all
        eight chains pass, and with the SE pin of one local gate tied low
        three chains fail (``scripts/scan_shift.sh chan --damage gate``)

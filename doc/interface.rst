@@ -228,7 +228,7 @@ Port                Dir  Width  Description
 ``dr_sample``       out  6      sample of beat symbol 31 in an upper half that is not filled, else 0
 ``dr_fill``         out  1      the word lies at or beyond the block's real units
 ``dr_overrun``      out  1      one-cycle pulse, a start found its engine busy
-``scan_en``         in   1      unused in the RTL
+``scan_en``         in   1      shift enable, 1 opens all 49 local gates, 0 in functional mode
 ``scan_in``         in   8      chain inputs, unused in the RTL
 ``scan_out``        out  8      chain outputs, 0 in the RTL
 ==================  ===  =====  ==============================================================

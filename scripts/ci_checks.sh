@@ -34,6 +34,10 @@ step model_selftest python3 model/selftest.py
 step reset_x bash tb/run_reset_x.sh
 step reset_x_sees_unknown bash -c '! bash tb/run_reset_x.sh +no_reset'
 
+# Target file gate, which the top bench cannot judge
+step target_file make check-targets
+step target_file_stuck make check-targets-bad
+
 # Partition through global placement, floorplan check and its damaged copy
 step flow_partition make THREADS=4 flow-ci
 

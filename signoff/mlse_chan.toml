@@ -58,7 +58,7 @@ load_ff = 5.0
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops and chains are added at placement; the RTL only declares the ports and ties scan_out low"
+reason = "scan flip-flops and chains are added at placement; the RTL declares scan_in and ties scan_out low, and uses scan_en only to hold the local clock gates open"
 
 # Release 1.2 power: 5% below release 1.1's 29.393 mW on the same workload
 [[goal]]
