@@ -495,15 +495,15 @@ Input contract               the 64-cycle engine wait bound rests on the contrac
 Statistics                   events are dropped, and counted, only when the event queue is
                              full, and none were dropped at a symbol error rate of 1e-3 in the
                              error-rate cases
-Resets                       a START right after a cfg reset can take a start time a few
-                             ``tb_clk`` cycles early, a very short tb reset leaves about one
-                             ``tb_clk`` cycle of margin, and no strobe is captured during a
-                             timebase reset's clear handshake
+Resets                       a very short tb reset leaves about one ``tb_clk`` cycle of margin,
+                             and no strobe is captured during a timebase reset's clear
+                             handshake (the early start time after a cfg reset was fixed in
+                             release 1.1)
 TARGET write                 a write in the last cycle with ``STAT_CLOCKED`` set is answered
                              OKAY but taken only when STAT next runs (Ports and Registers,
                              section 7)
 Counters                     the STAT flip-flop counters are not simulated across 2^32
-Mutants                      three control mutants survive that no input can show
+Mutants                      four control mutants survive that no input can show
                              (specification, section 10.3)
 Idle power                   leaves out the SRAMs and glitch power, so the ratio errs high
 Testbench                    at most 12 runs, its own models of the two SRAM macros, and
