@@ -27,6 +27,7 @@ override CHAN_PLACE_THREADS     := 4
 override CHAN_CTS_THREADS       := 4
 override CHAN_GROUTE_THREADS    := 4
 override CHAN_ROUTE_THREADS     := 8
+override CHAN_RECOVER_THREADS   := 4
 override CHAN_FINAL_THREADS     := 4
 override CHAN_ABSTRACT_THREADS  := 4
 
@@ -41,6 +42,7 @@ override TOP_ECO_THREADS        := 8
 override TOP_ECO_GROUTE_THREADS := 8
 override TOP_ECO_ROUTE_THREADS  := 8
 override TOP_ECO_DRIVE_THREADS  := 8
+override TOP_RECOVER_THREADS    := 4
 override TOP_FINAL_THREADS      := 4
 override TOP_ABSTRACT_THREADS   := 4
 
@@ -147,7 +149,7 @@ endef
 # Partition
 # ----------------------------------------------------------------------------
 
-.PHONY: chan-synth chan-floorplan chan-pdn chan-place chan-cts chan-groute chan-route chan-final chan-abstract chan-check
+.PHONY: chan-synth chan-floorplan chan-pdn chan-place chan-cts chan-groute chan-route chan-recover chan-final chan-abstract chan-check
 
 chan-synth:     $(CHAN)/1_synth.v
 chan-floorplan: $(CHAN)/2_floorplan.odb
@@ -155,7 +157,8 @@ chan-pdn:       $(CHAN)/3_pdn.odb
 chan-place:     $(CHAN)/4_place.odb
 chan-cts:       $(CHAN)/5_cts.odb
 chan-groute:    $(CHAN)/5_groute.odb
-chan-route:     $(CHAN)/6_final.odb
+chan-route:     $(CHAN)/5_route.odb
+chan-recover:   $(CHAN)/6_final.odb
 chan-final:     $(CHAN)/6_final.v $(CHAN)/6_final.gds
 chan-abstract:  $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_TT.lib $(CHAN)/mlse_chan_FF.lib $(CHAN)/views/mlse_chan_SS.lib
 
@@ -195,11 +198,20 @@ $(CHAN)/5_groute.odb.inputs: $(CHAN)/5_cts.odb flow/groute_chan.tcl constraints/
 $(CHAN)/5_groute.odb: $(CHAN)/5_groute.odb.inputs
 	$(call run_stage,$(CHAN)/groute.log,env BUILD_DIR=$(CHAN) $(call openroad,$(CHAN_GROUTE_THREADS)) flow/groute_chan.tcl,$(CHAN_GROUTE_THREADS))
 
-$(CHAN)/6_final.odb.inputs: $(CHAN)/5_groute.odb flow/route.tcl $(COMMON) FORCE
+$(CHAN)/5_route.odb.inputs: $(CHAN)/5_groute.odb flow/route.tcl $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(CHAN)/5_route.odb: $(CHAN)/5_route.odb.inputs
+	$(call run_stage,$(CHAN)/route.log,env BUILD_DIR=$(CHAN) TOP_LAYER=M6 ROUTE_ONLY=1 $(call openroad,$(CHAN_ROUTE_THREADS)) flow/route.tcl,$(CHAN_ROUTE_THREADS))
+
+# Threshold-voltage recovery on the routed partition, which is filled after
+# the swaps
+$(CHAN)/6_final.odb.inputs: $(CHAN)/5_route.odb flow/recover.tcl $(CHAN_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/6_final.odb: $(CHAN)/6_final.odb.inputs
-	$(call run_stage,$(CHAN)/route.log,env BUILD_DIR=$(CHAN) TOP_LAYER=M6 $(call openroad,$(CHAN_ROUTE_THREADS)) flow/route.tcl,$(CHAN_ROUTE_THREADS))
+	$(call run_stage,$(CHAN)/recover.log,env BUILD_DIR=$(CHAN) DESIGN=mlse_chan RECOVER_IN=5_route RECOVER_OUT=6_final RECOVER_FILL=1 \
+	  $(call openroad,$(CHAN_RECOVER_THREADS)) flow/recover.tcl,$(CHAN_RECOVER_THREADS))
 
 $(CHAN)/6_final.v.inputs: $(CHAN)/6_final.odb flow/final.tcl $(CHAN_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
@@ -225,7 +237,7 @@ chan-check: $(CHAN)/4_place.odb
 # Top
 # ----------------------------------------------------------------------------
 
-.PHONY: top-eco top-synth top-floorplan top-pdn top-place top-cts top-shift top-groute top-route top-final top-abstract top-check
+.PHONY: top-eco top-recover top-synth top-floorplan top-pdn top-place top-cts top-shift top-groute top-route top-final top-abstract top-check
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -235,7 +247,8 @@ top-cts:       $(TOP)/5_cts.odb
 top-shift:     $(TOP)/5_shift.odb
 top-groute:    $(TOP)/5_groute.odb
 top-route:     $(TOP)/5_route.odb
-top-eco:       $(TOP)/6_final.odb
+top-eco:       $(TOP)/6_drive.odb
+top-recover:   $(TOP)/6_final.odb
 top-final:     $(TOP)/6_final.v $(TOP)/6_final.gds
 top-abstract:  $(TOP)/amakihi_top.lef $(TOP)/views/amakihi_top_SS.lib
 
@@ -317,11 +330,20 @@ $(TOP)/6_eco_route.odb: $(TOP)/6_eco_route.odb.inputs
 # Last slew repair on the second route's wires, by threshold voltage alone
 $(TOP)/6_eco.spef: $(TOP)/6_eco_route.odb
 
-$(TOP)/6_final.odb.inputs: $(TOP)/6_eco_route.odb $(TOP)/6_eco.spef $(TOP_VIEWS) flow/eco_drive.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+$(TOP)/6_drive.odb.inputs: $(TOP)/6_eco_route.odb $(TOP)/6_eco.spef $(TOP_VIEWS) flow/eco_drive.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_drive.odb: $(TOP)/6_drive.odb.inputs
+	$(call run_stage,$(TOP)/eco_drive.log,$(call eco_run,$(TOP_ECO_DRIVE_THREADS)) flow/eco_drive.tcl,$(TOP_ECO_DRIVE_THREADS))
+
+# Threshold-voltage recovery on the last ECO stage's database. The swaps
+# change masters only, so the second route's parasitics still hold.
+$(TOP)/6_final.odb.inputs: $(TOP)/6_drive.odb $(TOP)/6_eco.spef $(TOP_VIEWS) $(CHAN)/mlse_chan_TT.lib flow/recover.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs
-	$(call run_stage,$(TOP)/eco_drive.log,$(call eco_run,$(TOP_ECO_DRIVE_THREADS)) flow/eco_drive.tcl,$(TOP_ECO_DRIVE_THREADS))
+	$(call run_stage,$(TOP)/recover.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top RECOVER_IN=6_drive RECOVER_OUT=6_final \
+	  RECOVER_SPEF=$(TOP)/6_eco.spef $(call openroad,$(TOP_RECOVER_THREADS)) flow/recover.tcl,$(TOP_RECOVER_THREADS))
 
 $(TOP)/6_final.v.inputs: $(TOP)/6_final.odb $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)

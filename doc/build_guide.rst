@@ -45,11 +45,14 @@ table below places in ``runs/``.
 ===================================  ================================================================================================
 Command                              Result
 ===================================  ================================================================================================
-``make chan-final chan-abstract``    partition from RTL to routed database, GDS, netlist, SPEF and views in ``build/chan``
+``make chan-final chan-abstract``    partition from RTL to routed database, GDS, netlist, SPEF and views in ``build/chan``. The
+                                     detailed route writes ``5_route.odb``, and the recovery stage (``flow/recover.tcl``, ``make
+                                     chan-recover``) swaps threshold voltages on it, fills it and writes ``6_final.odb``.
 ``make top-final top-abstract``      top from RTL to routed database and GDS in ``build/top``, on the partition's views. The routed
                                      top is repaired and routed again (``flow/eco.tcl``, ``eco_groute.tcl``, ``eco_route.tcl``) and
-                                     its last slew misses are taken by threshold-voltage swaps (``eco_drive.tcl``), each at eight
-                                     threads and 90 minutes at most.
+                                     its last slew misses are taken by threshold-voltage swaps (``eco_drive.tcl``, ``6_drive.odb``),
+                                     each at eight threads and 90 minutes at most. The recovery stage (``make top-recover``) then
+                                     writes ``6_final.odb``.
 ``make signoff``                     both levels from the sources, ``signoff run`` on each, the calibrated views, every own check and
                                      the hand-off, as one parallel graph with 15 job slots in which the flow stages go first (hours,
                                      outside CI)
@@ -94,6 +97,21 @@ repeats exactly. The count is four, and eight for the detailed routes and
 the repair and ECO stages. The detailed router gives byte-identical
 databases at four and at eight threads on both levels
 (``runs/r16_route_threads.rst``).
+
+The recovery stage of each level runs at four threads, and its rules are
+given in the specification, section 9.7. Beside its database it writes the
+files listed in the table below.
+
+==============================  ==============================================================
+File                            Contents
+==============================  ==============================================================
+``recover_swaps.txt``           every swapped cell with its master before and after, by name
+``recover_power_before.rpt``    power at SS before the swaps, with the timer's default activity
+``recover_power_after.rpt``     the same after the swaps
+``recover_downsize.rpt``        the same with the downsizing trial applied (not kept)
+``recover_shift_*.txt``         endpoints under a margin in the shift constraints
+``recover.log``                 each band's swaps, the swaps taken back and the worst slacks
+==============================  ==============================================================
 
 4 Job Slots in ``make signoff``
 ===============================

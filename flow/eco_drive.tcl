@@ -114,8 +114,8 @@ foreach name $left {
 
 # The swaps change masters only: no cell moves and no wire changes.
 check_placement -verbose
-write_db $out_dir/6_final.odb
+write_db $out_dir/6_drive.odb
 
-report_stage 6_final
+report_stage 6_drive
 set chan_latency [string trim [read_file $chan_dir/mlse_chan_latency_SS.txt]]
-report_clock_groups $chan_latency SS $out_dir/6_final.balance.rpt
+report_clock_groups $chan_latency SS $out_dir/6_drive.balance.rpt
