@@ -22,7 +22,8 @@ read_db $out_dir/6_final.odb
 # The DEF is written ahead of extraction, which drops the router's patches.
 # The netlist leaves out the cells that carry no logic (taps, fill, decap).
 write_def $out_dir/6_final.def
-write_verilog -remove_cells [concat $tap_cell $fill_cells [string map {_L _SL} $fill_cells]] $out_dir/6_final.v
+write_verilog -remove_cells [concat $tap_cell $fill_cells [string map {_L _SL} $fill_cells] [string map {_L _R} $fill_cells]] \
+  $out_dir/6_final.v
 
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/6_final.spef

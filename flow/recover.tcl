@@ -552,10 +552,10 @@ puts "downsizing trial: [dict size $larger] cells with a smaller size and 50 ps 
 # Fill and database
 # ----------------------------------------------------------------------------
 
-# The partition is filled here, after the swaps. The RVT and LVT cells share
-# one implant for the fill (the route stage fills with LVT and SLVT fillers).
+# The partition is filled here, after the swaps. The filler placer matches
+# each gap's implant to its neighbours, so RVT cells need RVT fillers.
 if {[info exists ::env(RECOVER_FILL)]} {
-  filler_placement [concat $fill_cells [string map {_L _SL} $fill_cells]]
+  filler_placement [concat $fill_cells [string map {_L _SL} $fill_cells] [string map {_L _R} $fill_cells]]
   connect_supplies
 }
 check_placement -verbose
