@@ -1536,6 +1536,58 @@ the same outline, pins and obstructions in the kit's LEF, so no cell moves
 and no wire changes. A swap that would leave a hold path through the driver
 under 10 ps of slack is undone. In R15 one driver was swapped.
 
+9.7 Power recovery after routing
+--------------------------------
+
+Both levels end with a recovery stage on the routed database
+(``flow/recover.tcl``). It gives a cell the next slower threshold voltage
+of the same function and size (SLVT to LVT, LVT to RVT) wherever the setup
+slack allows. The kit's twins have the same outline, pins and obstructions,
+so no cell moves and no wire changes, and the stage times the level on the
+parasitics of the routed wires. Cells are taken in bands of their worst
+setup slack, from 250 ps down to 15 ps. After each band the level is timed
+in the functional constraints at SS, TT and FF, and swaps are taken back as
+follows.
+
+* Setup. On each path that ends under the setup margin, the swapped cell
+  with the longest delay on the path goes back, until no such path is left.
+* Hold. On each path that ends under the 10 ps hold margin, every swap on
+  the path or on its nets goes back.
+* Slew and capacitance. At each new violator, every swap on its net goes
+  back.
+
+The shift constraints are judged in the same way on the result, in a
+session of their own. An endpoint that was already under a margin may lose
+at most 0.2 ps, because a swap changes input and clock-pin loads that no
+path report shows, and it may never fall below the level's worst slack
+before recovery. Clock tree cells, clock gates, flip-flops, latches, tie
+cells and the SRAMs are never swapped. The RVT flip-flops load the clock 4%
+less than the LVT ones, which would move the tree's latencies (R19). Cells
+are visited in order of name, so the stage gives the same database at its
+fixed thread count.
+
+The setup margin is 10 ps at SS, derived from two differences between the
+stage's timing and the timing that the level finally meets.
+
+* Extraction. The stage extracts the routed level before it is filled,
+  and the sign-off extracts the final layout again. On release 1.1's
+  partition the stage read 70.5 ps of setup at SS (R19) and the sign-off
+  70.7 ps, a difference of 0.2 ps.
+* Input transitions. Inside the top the partition's inputs are driven by
+  the top's cells and not by the driving cell of its own constraints. The
+  setup at the partition's inputs moved by up to 6.5 ps with the input
+  transition (*Amakihi-BERT Integration Notes*, section 6).
+
+Their sum, 6.7 ps, is rounded up to the next 5 ps.
+
+Downsizing is not part of the stage. A smaller size has other pin shapes,
+so every changed cell would need its nets routed again. In a trial on
+release 1.1's partition after the swaps, the 688 cells with a smaller
+allowed size and 50 ps of setup slack or more took that size, and the power
+at SS with the timer's default activity rose by 0.02 mW (R19). The
+flip-flops' internal power rose by 0.11 mW, more than the smaller cells
+saved.
+
 10 Verification
 ===============
 
