@@ -238,7 +238,11 @@ top-eco:       $(TOP)/6_final.odb
 top-final:     $(TOP)/6_final.v $(TOP)/6_final.gds
 top-abstract:  $(TOP)/amakihi_top.lef $(TOP)/views/amakihi_top_SS.lib
 
-TOP_VIEWS := $(CHAN)/mlse_chan.lef $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib
+# Every top stage times the partitions by their calibrated views, as sign-off
+# does. The models as written are optimistic at the partition pins by up to
+# 24 ps (R15), which the flow then had to cover with a hold margin.
+CHAN_VIEWS := $(CHAN)/views
+TOP_VIEWS  := $(CHAN)/mlse_chan.lef $(CHAN_VIEWS)/mlse_chan_SS.lib $(CHAN_VIEWS)/mlse_chan_FF.lib
 
 $(TOP)/1_synth.v.inputs: $(RTL) flow/synth_top.tcl $(COMMON) FORCE
 	$(call hash_inputs, $(RTL_PACKAGE) rtl/amakihi_top.sv)
@@ -250,37 +254,37 @@ $(TOP)/2_floorplan.odb.inputs: $(TOP)/1_synth.v $(TOP_VIEWS) flow/floorplan_top.
 	$(call hash_inputs)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.odb.inputs
-	$(call run_stage,$(TOP)/floorplan.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_FLOORPLAN_THREADS)) flow/floorplan_top.tcl,$(TOP_FLOORPLAN_THREADS))
+	$(call run_stage,$(TOP)/floorplan.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) CHAN_VIEWS=$(CHAN_VIEWS) $(call openroad,$(TOP_FLOORPLAN_THREADS)) flow/floorplan_top.tcl,$(TOP_FLOORPLAN_THREADS))
 
 $(TOP)/3_pdn.odb.inputs: $(TOP)/2_floorplan.odb flow/pdn_top.tcl $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.odb.inputs
-	$(call run_stage,$(TOP)/pdn.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_PDN_THREADS)) flow/pdn_top.tcl,$(TOP_PDN_THREADS))
+	$(call run_stage,$(TOP)/pdn.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) CHAN_VIEWS=$(CHAN_VIEWS) $(call openroad,$(TOP_PDN_THREADS)) flow/pdn_top.tcl,$(TOP_PDN_THREADS))
 
 $(TOP)/4_place.odb.inputs: $(TOP)/3_pdn.odb $(TOP_VIEWS) flow/place_top.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.odb.inputs
-	$(call run_stage,$(TOP)/place.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_PLACE_THREADS)) flow/place_top.tcl,$(TOP_PLACE_THREADS))
+	$(call run_stage,$(TOP)/place.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) CHAN_VIEWS=$(CHAN_VIEWS) $(call openroad,$(TOP_PLACE_THREADS)) flow/place_top.tcl,$(TOP_PLACE_THREADS))
 
 $(TOP)/5_cts.odb.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt flow/cts_top.tcl flow/clock.tcl flow/distribution.tcl flow/scan_order.tcl $(SCAN) constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.odb.inputs
-	$(call run_stage,$(TOP)/cts.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_CTS_THREADS)) flow/cts_top.tcl,$(TOP_CTS_THREADS))
+	$(call run_stage,$(TOP)/cts.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) CHAN_VIEWS=$(CHAN_VIEWS) $(call openroad,$(TOP_CTS_THREADS)) flow/cts_top.tcl,$(TOP_CTS_THREADS))
 
 $(TOP)/5_shift.odb.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) flow/hold_shift_top.tcl constraints/amakihi_top_shift.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_shift.odb: $(TOP)/5_shift.odb.inputs
-	$(call run_stage,$(TOP)/shift.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_SHIFT_THREADS)) flow/hold_shift_top.tcl,$(TOP_SHIFT_THREADS))
+	$(call run_stage,$(TOP)/shift.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) CHAN_VIEWS=$(CHAN_VIEWS) $(call openroad,$(TOP_SHIFT_THREADS)) flow/hold_shift_top.tcl,$(TOP_SHIFT_THREADS))
 
 $(TOP)/5_groute.odb.inputs: $(TOP)/5_shift.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt flow/groute_top.tcl flow/clock.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_groute.odb: $(TOP)/5_groute.odb.inputs
-	$(call run_stage,$(TOP)/groute.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) $(call openroad,$(TOP_GROUTE_THREADS)) flow/groute_top.tcl,$(TOP_GROUTE_THREADS))
+	$(call run_stage,$(TOP)/groute.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) CHAN_VIEWS=$(CHAN_VIEWS) $(call openroad,$(TOP_GROUTE_THREADS)) flow/groute_top.tcl,$(TOP_GROUTE_THREADS))
 
 $(TOP)/5_route.odb.inputs: $(TOP)/5_groute.odb flow/route.tcl $(COMMON) FORCE
 	$(call hash_inputs)
@@ -293,7 +297,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.odb.inputs
 ECO_SECONDS := 5400
 
 # eco_run THREADS
-eco_run = env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) THREADS=$(1) timeout $(ECO_SECONDS) openroad -no_init -threads $(1) -exit
+eco_run = env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(1) timeout $(ECO_SECONDS) openroad -no_init -threads $(1) -exit
 
 $(TOP)/6_eco.odb.inputs: $(TOP)/5_route.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_latency_SS.txt $(CHAN)/mlse_chan_latency_range_SS.txt flow/eco.tcl flow/clock.tcl flow/distribution.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)

@@ -9,12 +9,13 @@ source [file join $flow_dir scan_order.tcl]
 source [file join $flow_dir clock.tcl]
 source [file join $flow_dir distribution.tcl]
 
-set out_dir  $::env(BUILD_DIR)
-set chan_dir $::env(CHAN_DIR)
+set out_dir    $::env(BUILD_DIR)
+set chan_dir   $::env(CHAN_DIR)
+set chan_views $::env(CHAN_VIEWS)
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/4_place.odb
-read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
+read_repair_corners [list $chan_views/mlse_chan_SS.lib]
 
 # ----------------------------------------------------------------------------
 # Constraints and wire models

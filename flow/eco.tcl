@@ -18,12 +18,13 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir clock.tcl]
 source [file join $flow_dir distribution.tcl]
 
-set out_dir  $::env(BUILD_DIR)
-set chan_dir $::env(CHAN_DIR)
+set out_dir    $::env(BUILD_DIR)
+set chan_dir   $::env(CHAN_DIR)
+set chan_views $::env(CHAN_VIEWS)
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/5_route.odb
-read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
+read_repair_corners [list $chan_views/mlse_chan_SS.lib]
 set ::clock_tree_built 1
 
 # As after the tree, the functional constraints with the scan enable free

@@ -5,8 +5,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set out_dir  $::env(BUILD_DIR)
-set chan_dir $::env(CHAN_DIR)
+set out_dir    $::env(BUILD_DIR)
+set chan_views $::env(CHAN_VIEWS)
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/6_eco.odb
@@ -15,7 +15,7 @@ read_db $out_dir/6_eco.odb
 # them on the clock layers first. Without them it found no clock net and
 # routed the clocks as signals on M2 to M7 (R14), as the first route
 # (groute_top.tcl, 822 clock nets) did not.
-read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
+read_repair_corners [list $chan_views/mlse_chan_SS.lib]
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/amakihi_top_func.sdc
 set_propagated_clock [all_clocks]

@@ -6,8 +6,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir clock.tcl]
 
-set out_dir  $::env(BUILD_DIR)
-set chan_dir $::env(CHAN_DIR)
+set out_dir    $::env(BUILD_DIR)
+set chan_dir   $::env(CHAN_DIR)
+set chan_views $::env(CHAN_VIEWS)
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/6_eco_groute.odb
@@ -50,7 +51,7 @@ write_db $out_dir/6_eco_route.odb
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
 
-read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
+read_repair_corners [list $chan_views/mlse_chan_SS.lib]
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/amakihi_top_func.sdc
 set_propagated_clock [all_clocks]

@@ -5,12 +5,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set design   amakihi_top
-set out_dir  $::env(BUILD_DIR)
-set chan_dir $::env(CHAN_DIR)
+set design     amakihi_top
+set out_dir    $::env(BUILD_DIR)
+set chan_dir   $::env(CHAN_DIR)
+set chan_views $::env(CHAN_VIEWS)
 
 read_platform [list $chan_dir/mlse_chan.lef]
-read_timing_views [list $chan_dir/mlse_chan_SS.lib]
+read_timing_views [list $chan_views/mlse_chan_SS.lib]
 read_verilog $out_dir/1_synth.v
 link_design $design
 read_constraints $project_dir/constraints/amakihi_top_func.sdc

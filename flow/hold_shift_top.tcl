@@ -16,12 +16,12 @@ source [file join [file dirname [info script]] common.tcl]
 # R12 read 24 ps more after routing than the estimate at placement.
 set shift_hold_margin 40
 
-set out_dir  $::env(BUILD_DIR)
-set chan_dir $::env(CHAN_DIR)
+set out_dir    $::env(BUILD_DIR)
+set chan_views $::env(CHAN_VIEWS)
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/5_cts.odb
-read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
+read_repair_corners [list $chan_views/mlse_chan_SS.lib]
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/amakihi_top_shift.sdc
 set_propagated_clock [all_clocks]

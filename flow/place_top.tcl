@@ -6,12 +6,12 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scan.tcl]
 
-set out_dir  $::env(BUILD_DIR)
-set chan_dir $::env(CHAN_DIR)
+set out_dir    $::env(BUILD_DIR)
+set chan_views $::env(CHAN_VIEWS)
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/3_pdn.odb
-read_timing_views [list $chan_dir/mlse_chan_SS.lib]
+read_timing_views [list $chan_views/mlse_chan_SS.lib]
 
 # ----------------------------------------------------------------------------
 # Scan flops and ties

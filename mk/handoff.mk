@@ -208,7 +208,7 @@ liberty_tables = $(MAKE) --no-print-directory FLAT_TABLES_AS_BUILT=1 $(1)
 # The views that sign-off, the hand-off and a parent's abstract read are the
 # models of flow/abstract.tcl calibrated to the flat timing of the routed
 # level at its ports (scripts/calibrate_liberty.py, Amakihi-BERT Integration
-# Notes, section 6). The top's flow stages read the models as written.
+# Notes, section 6). The top's flow stages read them too.
 VIEW_CORNERS := SS TT FF
 
 # calibrated_views LEVEL, DESIGN: the raw model timed at every corner and
