@@ -101,10 +101,14 @@ if {$west_strip < $channel} {
   error [format "the west strip is %.2f um wide, the partitions do not fit" $west_strip]
 }
 # The partitions' M5 pins land on the top's M5 tracks (offset 12 nm, pitch
-# 48 nm) when an upright copy starts on a multiple of the pitch and a
-# mirrored one half a pitch off it.
+# 48 nm) when an upright copy starts on a multiple of the pitch. Mirroring
+# puts a pin at (width - x), so a mirrored copy starts at twice the track
+# offset less the width, modulo the pitch (half a pitch at 83.376 um).
+set m5_pitch  48
+set m5_offset 12
+set mirror_offset [expr {((2 * $m5_offset - round($chan_width * 1000)) % $m5_pitch + $m5_pitch) % $m5_pitch / 1000.0}]
 foreach index {0 1 2 3} orient {R0 MY R0 MY} {
-  set offset [expr {$orient eq "MY" ? 0.024 : 0.0}]
+  set offset [expr {$orient eq "MY" ? $mirror_offset : 0.0}]
   set left [expr {[snap [expr {$chan_left + $index * ($chan_width + $channel) - $offset}] 0.048] + $offset}]
   place_macro -macro_name u_ch$index -location [list $left $chan_bottom] -orientation $orient -exact
 }
