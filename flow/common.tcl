@@ -252,6 +252,19 @@ set fill_cells         [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILL
 }]
 set rc_rules           $platform_dir/rcx_patterns.rules
 
+# Hold repair may take the kit's delay cells, which give two to four times
+# the delay of a BUFx2 for about its area, so a path needs fewer cells. They
+# stay barred from every other repair, whose loads they are too weak for.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc repair_hold {args} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  set status [catch {repair_timing -hold {*}$args} message options]
+  set_dont_use $hold_cells
+  return -options $options $message
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -146,7 +146,7 @@ trim_partition_stages $partition_target SS
 estimate_parasitics -placement
 read_spef $out_dir/6_eco_before.spef
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
+repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
 # Port budgets count from the register nearest the mean clock arrival. In
@@ -166,7 +166,7 @@ foreach cell [all_registers] {
   }
 }
 set_false_path -hold -from $top_registers
-repair_timing -hold -hold_margin $boundary_hold_margin -setup_margin 0
+repair_hold -hold_margin $boundary_hold_margin -setup_margin 0
 unset_path_exceptions -hold -from $top_registers
 
 # Hold buffers on long nets broke the slew limit after R13's repair

@@ -63,7 +63,7 @@ if {[catch {
   repair_timing -setup -skip_last_gasp -repair_tns 100
   # R12 lost up to 18 ps of hold from global route to routing, on scan
   # paths inside the clusters.
-  repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -setup_margin 0
+  repair_hold -hold_margin [expr {$hold_margin + 5}] -setup_margin 0
 } message]} {
   puts "Warning: timing repair after global route stopped: $message"
 }

@@ -54,7 +54,7 @@ set_false_path -hold -to $other_pins
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 20 -format end > $out_dir/5_shift_before.hold.rpt
 puts [read_file $out_dir/5_shift_before.hold.rpt]
-repair_timing -hold -hold_margin $shift_hold_margin -setup_margin 0
+repair_hold -hold_margin $shift_hold_margin -setup_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
