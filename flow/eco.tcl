@@ -18,12 +18,13 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir clock.tcl]
 source [file join $flow_dir distribution.tcl]
 
-set out_dir  $::env(BUILD_DIR)
-set chan_dir $::env(CHAN_DIR)
+set out_dir    $::env(BUILD_DIR)
+set chan_dir   $::env(CHAN_DIR)
+set chan_views $::env(CHAN_VIEWS)
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/5_route.odb
-read_repair_corners [list $chan_dir/mlse_chan_SS.lib]
+read_repair_corners [list $chan_views/mlse_chan_SS.lib]
 set ::clock_tree_built 1
 
 # As after the tree, the functional constraints with the scan enable free
@@ -145,7 +146,7 @@ trim_partition_stages $partition_target SS
 estimate_parasitics -placement
 read_spef $out_dir/6_eco_before.spef
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
+repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
 # Port budgets count from the register nearest the mean clock arrival. In
@@ -165,7 +166,7 @@ foreach cell [all_registers] {
   }
 }
 set_false_path -hold -from $top_registers
-repair_timing -hold -hold_margin $boundary_hold_margin -setup_margin 0
+repair_hold -hold_margin $boundary_hold_margin -setup_margin 0
 unset_path_exceptions -hold -from $top_registers
 
 # Hold buffers on long nets broke the slew limit after R13's repair
