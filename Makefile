@@ -83,9 +83,11 @@ CHAN_SDC := constraints/mlse_chan_func.sdc constraints/mlse_chan_shift.sdc
 TOP_SDC  := constraints/amakihi_top_func.sdc constraints/amakihi_top_shift.sdc
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 CELL_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-            $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(PLATFORM)/lef/fakeregfile_128x64.lef \
             $(PLATFORM)/lef/fakeram_256x64.lef
 
 # ----------------------------------------------------------------------------

@@ -14,16 +14,17 @@ set lef_dir      $platform_dir/lef
 # ----------------------------------------------------------------------------
 
 # LVT gives the flops and clock buffers. SLVT is only offered to timing
-# repair, which keeps its share of cells low for leakage.
+# repair, which keeps its share of cells low for leakage. RVT is read for the
+# partition's hold buffers and stays barred from every other repair.
 set synth_vts {L}
-set place_vts {L SL}
+set place_vts {L SL R}
 
 set macro_names {fakeregfile_128x64 fakeram_256x64}
 
 # DFFHQx4 has no scan twin, so it is kept out of mapping. Scan flops are
 # placed by hand and may then be resized by repair.
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-set dont_resize_into {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+set dont_resize_into {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 
 set buffer_cell   BUFx4_ASAP7_75t_L
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
