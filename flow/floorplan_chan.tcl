@@ -22,7 +22,7 @@ require_constrained_endpoints $out_dir/floorplan_unconstrained.rpt
 # The core is sized for 54% on the routed database. The width is a multiple
 # of 0.432 um (sites and M5 tracks) and the height of 2.16 um (rows and M4
 # tracks), so that every mirrored copy lands on the same grids.
-set die_width   83.376
+set die_width   76.896
 set die_height  190.08
 set core_margin 1.08
 
