@@ -184,13 +184,13 @@ $(CHAN)/4_place.odb.inputs: $(CHAN)/3_pdn.odb flow/place_chan.tcl $(SCAN) constr
 $(CHAN)/4_place.odb: $(CHAN)/4_place.odb.inputs
 	$(call run_stage,$(CHAN)/place.log,env BUILD_DIR=$(CHAN) $(call openroad,$(CHAN_PLACE_THREADS)) flow/place_chan.tcl,$(CHAN_PLACE_THREADS))
 
-$(CHAN)/5_cts.odb.inputs: $(CHAN)/4_place.odb flow/cts_chan.tcl flow/clock.tcl $(SCAN) constraints/mlse_chan_func.sdc $(COMMON) FORCE
+$(CHAN)/5_cts.odb.inputs: $(CHAN)/4_place.odb flow/cts_chan.tcl flow/clock.tcl flow/clock_chan.tcl flow/scan_order.tcl $(SCAN) constraints/mlse_chan_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/5_cts.odb: $(CHAN)/5_cts.odb.inputs
 	$(call run_stage,$(CHAN)/cts.log,env BUILD_DIR=$(CHAN) $(call openroad,$(CHAN_CTS_THREADS)) flow/cts_chan.tcl,$(CHAN_CTS_THREADS))
 
-$(CHAN)/5_groute.odb.inputs: $(CHAN)/5_cts.odb flow/groute_chan.tcl constraints/mlse_chan_func.sdc $(COMMON) FORCE
+$(CHAN)/5_groute.odb.inputs: $(CHAN)/5_cts.odb flow/groute_chan.tcl flow/clock.tcl flow/clock_chan.tcl constraints/mlse_chan_func.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(CHAN)/5_groute.odb: $(CHAN)/5_groute.odb.inputs

@@ -4,6 +4,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir clock.tcl]
+source [file join $flow_dir clock_chan.tcl]
 
 set out_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
@@ -44,7 +46,7 @@ global_route -end_incremental -congestion_report_file $out_dir/5_groute_congesti
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_hold_rvt
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_groute_congestion_timing.rpt
