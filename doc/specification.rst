@@ -1256,8 +1256,13 @@ partition is sized from the measured area. With taps and the four SRAMs
     core area = placed area x 1.025 / 0.54 = 15,262 um^2,
 
 where the 2.5% allows for the clock tree and hold repair, so that the routed
-database lands at 54%. The height is fixed at 88 rows (187.92 um), which gives
-a core of 81.216 um by 187.92 um and a die of 83.376 um by 190.08 um.
+database lands at 54%. The height is fixed at 88 rows (187.92 um), which gave
+a core of 81.216 um by 187.92 um and a die of 83.376 um by 190.08 um up to
+release 1.1. The local clock gates of release 1.2 take the enable
+multiplexers out of the registers, and the placed area fell to 7,362 um^2
+(48.2% of that core, R20). The same rule then gives 13,974 um^2, and the
+width is rounded up to a multiple of 0.432 um, so the core is 74.736 um by
+187.92 um and the die 76.896 um by 190.08 um.
 
 The four sample SRAMs sit in a row above a 9.72 um pin band at the south
 edge, next to the ``sw_`` pins, and face each other in pairs (FN, N, FN, N)
