@@ -183,12 +183,79 @@ proc hang_buffer {buffer net} {
 }
 
 # ----------------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder bounds a cluster's diameter by its sinks alone, and a
+# leaf whose driver stands off to one side gave 76 ps of clock-pin slew at
+# TT. Every leaf whose sinks and driver span more than the limit (half
+# perimeter) is split in two along its longer side, and the second half gets
+# a driver of the same size on the same parent net.
+proc split_wide_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set split 0
+  foreach kind {free gated} {
+    foreach net [dict get [register_leaves] $kind] {
+      set driver [[$net getFirstOutput] getInst]
+      set parent [[$driver findITerm A] getNet]
+      if {$parent eq "NULL"} continue
+      set sinks {}
+      lassign [$driver getLocation] x_min y_min
+      set x_max $x_min
+      set y_max $y_min
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [iterm_centre $iterm] x y
+        lappend sinks [list $x $y $iterm]
+        set x_min [expr {min($x_min, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_max [expr {max($y_max, $y)}]
+      }
+      if {[llength $sinks] < 2 || ($x_max - $x_min) + ($y_max - $y_min) <= $limit} continue
+
+      set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}]
+      set sinks [lsort -integer -index $axis $sinks]
+      set half  [lrange $sinks [expr {[llength $sinks] / 2}] end]
+      lassign [$driver getLocation] driver_x driver_y
+      set near_start [expr {abs([lindex $sinks 0 $axis] - [lindex [list $driver_x $driver_y] $axis])}]
+      set near_end   [expr {abs([lindex $sinks end $axis] - [lindex [list $driver_x $driver_y] $axis])}]
+      if {$near_end < $near_start} {
+        set half [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+      }
+
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split]
+      set output [odb::dbNet_create $block clknet_split_$split]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach sink $half {
+        lassign $sink x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+  }
+  puts "Split $split leaves wider than $limit_um um"
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own, which first hangs two levels above the
-# nearest free leaf. Once its own delay is known it moves to the level of that
-# leaf's branch where the SRAM meets the free registers' mean latency.
+# Each SRAM gets a buffer of its own beside its pins, which first hangs two
+# levels above the nearest free leaf. Once its own delay is known it moves to
+# the level of that leaf's branch where the SRAM meets the free registers'
+# mean latency. Placed beside the tree net's driver instead, even a BUFx12
+# gave 87 ps of slew at the SRAM pins at TT.
 proc hang_sram_clocks {detached cell corner} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -222,7 +289,9 @@ proc hang_sram_clocks {detached cell corner} {
     foreach pin_name $pin_names {
       [$inst findITerm $pin_name] connect $output
     }
-    hang_buffer $buffer [lindex $nets [expr {min(2, [llength $nets] - 1)}]]
+    move_pins [list [$buffer findITerm A]] [lindex $nets [expr {min(2, [llength $nets] - 1)}]]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
     lappend hung [list $inst_name $buffer [$inst findITerm [lindex $pin_names 0]] $nets]
     incr count
   }
@@ -239,7 +308,7 @@ proc hang_sram_clocks {detached cell corner} {
   }
   foreach move $moves {
     lassign $move inst_name buffer net
-    hang_buffer $buffer $net
+    move_pins [list [$buffer findITerm A]] $net
     puts [format "%s on %s" $inst_name [$net getName]]
   }
   estimate_parasitics -placement

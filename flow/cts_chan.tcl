@@ -43,6 +43,8 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_enable -sink_clustering_size 32 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -dont_use_dummy_load
 
+split_wide_leaves 40
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -63,9 +65,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# An SRAM clock pin loads as much as 50 flip-flops, so each SRAM gets a BUFx4
+# An SRAM clock pin loads as much as 50 flip-flops, so each SRAM gets a BUFx12
 # of its own.
-hang_sram_clocks $sram_clocks BUFx4_ASAP7_75t_L SS
+hang_sram_clocks $sram_clocks BUFx12_ASAP7_75t_L SS
 
 # The local gates come off the tree builder's macro tree and go onto the
 # register tree at the level that matches their registers to the free ones.
