@@ -279,10 +279,10 @@ The findings are listed in the table below, each with the run that shows it.
        partition latency. ``clock_tree_synthesis -balance_levels`` was tried
        and built the same tree.
      - Clock check on the base and gated partitions (run). ``make
-       check-clocks`` on a routed gated top (not run). Open: in R20 the
-       gates hung on the register tree (T4) land within 15 ps of the free
-       registers' mean and the skew is 53.9 ps, but the insertion is
-       361.6 ps, since the SRAM buffers are too weak
+       check-clocks`` on a routed gated top (not run). Open: in R20 (T7) the
+       gates hang on the register tree within 15 ps of the free registers'
+       mean, with skew 40.3 ps and TT clock-pin slew 53.7 ps, but the
+       insertion is 348.5 ps, 1.5 ps inside the budget
    * - LG3
      - Hold repair after the tree grows from 1,004 endpoints and 2,627
        buffers to 3,617 endpoints and 6,463 buffers. Before repair, with no
@@ -304,9 +304,10 @@ The findings are listed in the table below, each with the run that shows it.
        saving is then measured on the routed partition with the workload's
        activity.
      - CTS logs of the base and gated runs (RSZ-0046, RSZ-0032) and their
-       hold endpoints before repair. Open: R20 reaches 2,435 RVT hold
-       buffers (T5) and 3,305 (T4), with the SRAM write registers' port
-       paths as the largest group. Power on a routed gated partition (not
+       hold endpoints before repair. Open: in R20 (T7) 1,506 endpoints
+       and 2,911 RVT hold buffers remain, about half of them on the SRAM
+       write registers' port paths and SRAM inputs, and 601 endpoints lie
+       between registers of two local gates. Power on a routed gated partition (not
        run)
    * - LG4
      - The top holds ``tgt_index`` and ``tgt_value`` between target updates,

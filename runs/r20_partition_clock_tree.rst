@@ -49,7 +49,7 @@ port to gated, scan input   3          -47.5       183.0
 total                       3,617
 ==========================  =========  ==========  ==================
 
-Scan inputs make up 2,611 of the 3,617 endpoints. The chains were stitched
+Scan inputs make up 2,614 of the 3,617 endpoints. The chains were stitched
 at placement in order of location, before the tree existed, so that most
 shift paths cross from one leaf or one local gate to another. The 240 port
 endpoints are the SRAM write registers beside the ``sw_`` pins, whose input
@@ -61,17 +61,19 @@ budget counts from the mean clock arrival.
 The partition flow was changed as follows (``flow/cts_chan.tcl``,
 ``flow/clock_chan.tcl``):
 
-* Sink clusters of 32 in place of 24, at the same 40 um diameter.
+* Sink clusters of 32 in place of 24, at the same 40 um diameter. A leaf
+  whose sinks and driver span more than 40 um (half perimeter) is then split
+  in two, the second half on a driver of the same size (31 leaves in T7).
 * The chains are stitched after the tree, leaf by leaf
   (``flow/scan_order.tcl``, as at the top).
-* Each SRAM clock pin hangs on a BUFx4 of its own on the free register
-  tree. The level is picked from the measured arrival, so that the SRAM
-  meets the free registers' mean latency.
-* Each local gate is taken off the macro tree and hung through a buffer of
-  its own on the branch of its nearest free leaf, at the latest net on
-  which its registers are not later than the free registers' mean, and
-  delay buffers in front of its clock pin make up the rest
-  (``5_cts.gates.rpt``).
+* Each SRAM hangs on a BUFx12 of its own beside its pins. The level on the
+  branch of the nearest free leaf is picked from the measured arrival, so
+  that the SRAM meets the free registers' mean latency.
+* Each local gate is taken off the macro tree and hung through a BUFx4 of
+  its own, placed beside the driver of a net on the branch of its nearest
+  free leaf. The net is the latest one on which the gate's registers are not
+  later than the free registers' mean, and BUFx2 delay buffers in front of
+  the gate's clock pin make up the rest (``5_cts.gates.rpt``).
 * Hold buffers are BUFx2 RVT. The resizer prunes buffers of a Vt that the
   design hardly uses and then stops with RSZ-0022 (no buffers found), so
   pruning is switched off for the hold step only.
@@ -95,36 +97,48 @@ old outline. Its die-area goal (15,900 um^2 at most) holds.
 
 The runs are compared in the table below. *Gated base* is the flow of
 9fffcf4 on the gated RTL in the old outline, and it gives exactly the
-figures of the design review's run. *T3* and *T4* are the new flow on the
-resized placement. T3 hung each gate's clock pin straight on the tree net.
-T4 hangs it through its own buffer placed beside the net's driver, and the
-SRAM buffers likewise. T5 keeps the tree builder's own trees for the local
-gates and hangs each SRAM on a BUFx12 beside its pins three levels above
-the nearest leaf (``attach_macro_clocks`` of ``flow/clock.tcl``), with the
-clusters, chains and RVT hold buffers of the new flow. The total power
-differs mostly in the combinational cells at the default activity, and the
-gated base sits in the wider outline, so only the clock group compares.
+figures of the design review's run. T3 to T7 are the new flow on the
+resized placement, in the order in which they were run:
 
-==================================  ==========  ==========  ==========  ==========
-Figure                              Gated base  T3          T4          T5
-==================================  ==========  ==========  ==========  ==========
-Insertion, SS (limit 350 ps)        341.2 ps    403.9 ps    361.6 ps    349.6 ps
-Skew in the partition, SS           38.8 ps     90.3 ps     53.9 ps     76.3 ps
-Clock-pin slew, TT (limit 60 ps)    61.2 ps     83.2 ps     217.4 ps    71.1 ps
-Hold endpoints before repair        3,617       1,825       1,586       1,055
-Hold buffers after repair           6,463 LVT   4,178 RVT   3,305 RVT   2,435 RVT
-Clock buffers                       546         537         575         511
-Cell, tap and SRAM area             7,957 um^2  7,770 um^2  7,711 um^2  7,644 um^2
-Clock group power, default activity 2.558 mW    2.352 mW    2.563 mW    2.413 mW
-Total power, default activity       97.11 mW    102.0 mW    101.9 mW    101.7 mW
-==================================  ==========  ==========  ==========  ==========
+* T3 hung each gate's clock pin straight on a tree net and each SRAM on a
+  BUFx4 beside its pins.
+* T4 hung the gates and the SRAM BUFx4s through buffers beside the tree
+  net's driver.
+* T5 kept the tree builder's own trees for the local gates and hung each
+  SRAM on a BUFx12 beside its pins three levels above the nearest leaf
+  (``attach_macro_clocks`` of ``flow/clock.tcl``).
+* T6 is T4 with the wide leaves split and BUFx12 for the SRAMs.
+* T7 is T6 with the SRAM buffers beside the SRAMs, and it is the committed
+  flow (``make chan-cts`` at 74faf77).
 
-In T3 the scan endpoints fell from 2,611 to 336, and gated against free
-from 335 to 354 (``5_cts.hold_endpoints.rpt``). The insertion and skew got
-worse, for a cause that the paths show. The gates and SRAMs hang on the
-third level, whose nets then run tens of microns to them. One such stage
-(``clkbuf_3_2_0_core_clk_regs``) takes 57 ps at FF against 25 ps for its
-neighbours, and every register below it is late:
+=======================  =========  =========  =========  =========  =========  =========
+Figure                   Gated      T3         T4         T5         T6         T7
+                         base
+=======================  =========  =========  =========  =========  =========  =========
+Insertion, SS (ps)       341.2      403.9      361.6      349.6      348.6      348.5
+Skew, SS (ps)            38.8       90.3       53.9       76.3       40.3       40.3
+Clock-pin slew, TT (ps)  61.2       83.2       217.4      71.1       86.5       53.7
+Hold endpoints           3,617      1,825      1,586      1,055      1,510      1,506
+Hold buffers             6,463 L    4,178 R    3,305 R    2,435 R    2,829 R    2,911 R
+Clock buffers            546        537        575        511        607        607
+Area (um^2)              7,957      7,770      7,711      7,644      7,683      7,689
+Clock power (mW)         2.558      2.352      2.563      2.413      2.643      2.640
+=======================  =========  =========  =========  =========  =========  =========
+
+The limits are 350 ps of insertion, 80 ps of skew and 60 ps of clock-pin
+slew at TT. Hold endpoints are those under the 10 ps margin at FF before
+repair, hold buffers are LVT (L) or RVT (R), and the area is that of cells,
+taps and SRAMs. The clock power is ``report_power``'s clock group at SS
+with the default activity, so it counts every gated net as running, and
+the gated base sits in the wider outline. The total power at that activity
+lies between 97.1 and 102.0 mW in every run and follows the combinational
+cells, so it is not given.
+
+In T3 the scan endpoints fell from 2,614 to 344. The insertion and skew got
+worse, for a cause that the paths show. The gates and SRAMs hung on the
+third level, whose nets then ran tens of microns to them. One such stage
+(``clkbuf_3_2_0_core_clk_regs``) took 57 ps at FF against 25 ps for its
+neighbours, and every register below it came late:
 
 ::
 
@@ -132,28 +146,48 @@ neighbours, and every register below it is late:
   57.1  177.0 ^ clkbuf_3_2_0_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
   13.7  242.4 ^ u_store.g_sram[0].u_sram.wr_addr[0]_reg/CLK (SDFHx1_ASAP7_75t_L)
 
-The SRAM write registers under that stage come 49 ps after the register
-that the port budget counts from, so the 232 port endpoints reach -110.9 ps
-and take about nine hold buffers each, about half of T3's 4,178. The worst
-TT clock-pin slew is at an SRAM clock pin (83.2 ps), where a BUFx4 drives
-two SRAM pins over a long wire.
+A buffer of its own beside the driver keeps that wire off the tree net. In
+T4 the gated registers land at 290 to 320 ps against the free registers'
+mean of 305.1 ps at SS, but a BUFx4 driving two SRAM pins over that wire
+gave the SRAMs 359.8 ps and 217.4 ps of slew. T5 had the fewest hold
+buffers, and its skew and TT slew (at ``g_engine[7].u_engine.shadow_block``,
+behind a local gate) show the unbalanced gated trees of LG2 again. The
+leaf split of T6 took that slew from 76 ps to 58 ps. A BUFx12 beside the
+driver still gave the SRAM pins 86.5 ps, and beside the SRAM (T7) it meets
+the limit.
 
-In T4 the gated registers land at 290 to 320 ps against the free
-registers' mean of 305.1 ps at SS (``5_cts.gates.rpt``), the skew falls to
-53.9 ps and gated against free falls to 133 endpoints. The SRAM buffers now
-drive the long wire themselves. A BUFx4 is too weak for two SRAM clock pins
-over it, so the SRAMs come last (359.8 ps), the insertion fails by 11.6 ps,
-the TT slew at ``u_store.g_sram[0].u_sram.u_macro/wclk`` is 217.4 ps, and
-free to SRAM grows to 234 endpoints at -64.0 ps. The port endpoints are
-still the largest group (240, down to -81.6 ps).
+The hold endpoints of T7 before repair, grouped as in section 1, are given
+in the table below.
 
-T5 has the fewest hold buffers (2,435) and meets insertion, with no room
-(349.6 ps). Its skew (76.3 ps) and TT slew (71.1 ps at
-``g_engine[7].u_engine.shadow_block[1]_reg/CLK``, a gated register) show
-the unbalanced gated trees of LG2 again. The committed flow is that of T4.
-The next step is a BUFx12 for each SRAM, placed beside the SRAM as in T5 but
-on the level that T4 picks, and leaves of the gated trees split at 40 um
-with the driver's distance counted.
+==========================  =========  ==========  =========  =========
+Launch to capture           Endpoints  Worst ps    Launch ps  Capture ps
+==========================  =========  ==========  =========  =========
+free to free                2          +9.5        182.0      188.2
+free to free, scan input    6          +4.0        182.8      187.5
+free to gated               83         -2.3        184.5      186.8
+free to gated, scan input   24         -10.4       185.2      185.3
+free to SRAM                228        -23.8       186.9      191.7
+gated to free               6          +7.8        177.5      187.4
+gated to free, scan input   73         -12.4       181.7      185.2
+gated to gated              601        -4.4        180.7      180.8
+gated to gated, scan input  243        -15.8       183.3      184.7
+port to free                232        -70.6       n/a        187.0
+port to free, scan input    3          -71.7       n/a        188.1
+port to gated, scan input   5          -58.1       n/a        186.5
+total                       1,506
+==========================  =========  ==========  =========  =========
+
+Against the gated base, the change removes 2,111 endpoints: the scan inputs
+fall from 2,614 to 354, and gated against free from 335 to 89. Gated to
+gated grows from 202 to 601. Each gate is matched to the free mean on its
+own, in steps of one delay buffer, so that two gates whose registers feed
+each other (such as ``active`` and ``shadow``) can differ by up to 30 ps,
+where the tree builder's macro tree had kept them level. The 240 port
+endpoints and the 228 SRAM write inputs are unchanged by the tree and take
+about half of the 2,911 hold buffers. The goal of about 1,400 hold buffers
+was therefore not reached.
+
+ROUTE_TEXT
 
 5 Not run
 =========
