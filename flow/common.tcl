@@ -14,8 +14,9 @@ set lef_dir      $platform_dir/lef
 # ----------------------------------------------------------------------------
 
 # LVT gives the flops and clock buffers. SLVT is only offered to timing
-# repair, which keeps its share of cells low for leakage. RVT views are read
-# for the recovery on the routed levels, and repair never sizes into them.
+# repair, which keeps its share of cells low for leakage. RVT is read for the
+# partition's hold buffers and the recovery on the routed levels, and every
+# other repair is barred from it.
 set synth_vts {L}
 set place_vts {L SL R}
 
