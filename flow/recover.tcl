@@ -23,8 +23,8 @@ set setup_margin 10.0
 set corners      {SS TT FF}
 
 # Clock-pin loads and input capacitances move endpoints that no swap lies
-# on by fractions of a picosecond. Such an endpoint under a limit may lose up to
-# the tolerance, but never more, and never fall under the worst slack
+# on by fractions of a picosecond. Such an endpoint under a limit may lose
+# up to the tolerance, but never more, and never fall under the worst slack
 # that the level had before.
 set tolerance 0.2
 
@@ -161,7 +161,6 @@ proc worst_slack {delay} {
 proc regressions {paths} {
   return [lmap path $paths { if {![dict size [lindex $path 2]]} continue; set path }]
 }
-
 
 proc slack_table {paths} {
   set table {}

@@ -35,6 +35,7 @@ R12     top        sign-off    met     0       -82.2    0             0     71,8
 R13     top        sign-off    +43.2   0       -21.2    0             fail  see R13        860b6be
 R14     top        sign-off    +18.8   0       -5.1     0             0     see R14        0ec21f7
 R15     top        sign-off    +21.2   0       +0.024   0             0     see R15        8596bc9
+R19     mlse_chan  recovery    +10.2   0       +6.1     n/a           0     8,304          f92e878
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
@@ -71,6 +72,8 @@ the top).
   routed release 1.0 top, and its sign-off.
 * ``r18_signoff_schedule.rst``: the job slots of ``make signoff`` and its
   clean-checkout wall-clock.
+* ``r19_power_recovery.rst``: threshold-voltage recovery on release 1.1's
+  routed partition, its timing and sign-off power, and the downsizing trial.
 
 The sign-off figures of each release, with the runs and commits that made
 them, are gathered in *Amakihi-BERT Release Notes*.
