@@ -111,8 +111,9 @@ partition timed without parasitics, the hold at the SRAM write ports
 with no swapped cell on or beside the path, and no swap in its fan-in. The
 RVT flip-flops load the clock 4% less than the LVT ones (SDFHx1 0.520
 against 0.540 fF at FF), which moves the leaf latencies against the SRAMs'
-own clock buffers. The flip-flops are therefore left as they are, and the
-sequential power of 5.342 mW in release 1.1 is not touched.
+own clock buffers and is the likely cause, though it was not traced. The
+flip-flops (5.342 mW of release 1.1's sign-off power) are therefore left
+as they are.
 
 6 Repeat
 ========
@@ -130,4 +131,5 @@ the first run has sha256 ``59ba3d0c...``.
 The top's recovery stage (``make top-recover``) was not run, since no
 routed top was built. The sign-off ran only the checks named above, so
 equivalence, LVS, IR drop and the gate-level simulation of the recovered
-netlist were not run.
+netlist were not run. The flip-flop trial was not repeated on the routed
+database.
