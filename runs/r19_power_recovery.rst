@@ -118,12 +118,14 @@ as they are.
 6 Repeat
 ========
 
-A second run of the stage at four threads from the same start database
-wrote the same swap list (``recover_swaps.txt``, sha256 ``7ab539bc...`` in
-both). That run stopped in the downsizing trial, after the list was
-written, because the script file changed while it was being read (OpenROAD
-reads a script as it runs it), so it wrote no database. The database of
-the first run has sha256 ``59ba3d0c...``.
+The stage was run twice more at four threads from the same start
+database, at 5ae70eb, whose ``flow/recover.tcl`` differs from f92e878 in
+comments only. The second run wrote the same swap list
+(``recover_swaps.txt``, sha256 ``7ab539bc...``) but stopped in the
+downsizing trial, because the script file changed while it was being read
+(OpenROAD reads a script as it runs it), so it wrote no database. The third
+run wrote the same swap list and the same ``6_final.odb`` as the first,
+byte for byte (sha256 ``59ba3d0c...``), in 519 s with a peak of 2.8 GB.
 
 7 Not run
 =========
