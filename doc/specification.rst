@@ -1567,7 +1567,7 @@ at most 0.2 ps, because a swap changes input and clock-pin loads that no
 path report shows, and it may never fall below the level's worst slack
 before recovery. Clock tree cells, clock gates, flip-flops, latches, tie
 cells and the SRAMs are never swapped. The RVT flip-flops load the clock 4%
-less than the LVT ones, which would move the tree's latencies (R19). Cells
+less than the LVT ones, which would move the tree's latencies (R22). Cells
 are visited in order of name, so the stage gives the same database at its
 fixed thread count.
 
@@ -1576,7 +1576,7 @@ stage's timing and the timing that the level finally meets.
 
 * Extraction. The stage extracts the routed level before it is filled,
   and the sign-off extracts the final layout again. On release 1.1's
-  partition the stage read 70.5 ps of setup at SS (R19) and the sign-off
+  partition the stage read 70.5 ps of setup at SS (R22) and the sign-off
   70.7 ps, a difference of 0.2 ps.
 * Input transitions. Inside the top the partition's inputs are driven by
   the top's cells and not by the driving cell of its own constraints. The
@@ -1589,7 +1589,7 @@ Downsizing is not part of the stage. A smaller size has other pin shapes,
 so every changed cell would need its nets routed again. In a trial on
 release 1.1's partition after the swaps, the 688 cells with a smaller
 allowed size and 50 ps of setup slack or more took that size, and the power
-at SS with the timer's default activity rose by 0.02 mW (R19). The
+at SS with the timer's default activity rose by 0.02 mW (R22). The
 flip-flops' internal power rose by 0.11 mW, more than the smaller cells
 saved.
 
