@@ -248,9 +248,10 @@ proc require_supply_connections {} {
 
 set hold_margin        10
 set slew_margin        15
-set fill_cells         [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  string cat ${name}_ASAP7_75t_L
-}]
+# The RVT hold buffers need fillers of their own implant (DPL-0050).
+set fill_cells         [concat {*}[lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  list ${name}_ASAP7_75t_L ${name}_ASAP7_75t_R
+}]]
 set rc_rules           $platform_dir/rcx_patterns.rules
 
 proc connect_supplies {} {
