@@ -10,14 +10,14 @@ R20 Partition Clock Tree
 R20 rebuilds the partition's clock tree and hold repair for the gated RTL of
 release 1.2 (49 local gates, 3,360 flip-flops behind them). The aim is the
 tree of release 1.1 in latency and skew, and fewer hold buffers, which draw
-power on the workload. Every figure below is from the clock tree stage
-(``5_cts.odb``) with placement parasitics. The clock figures come from
+power on the workload. Unless section 4 says otherwise, every figure is
+from the clock tree stage (``5_cts.odb``) with placement parasitics. The
+clock figures come from
 ``scripts/clock_check.tcl`` (func mode) on a netlist and SPEF written from
 that database. Power was taken with ``report_power`` at SS on the same
 database, with OpenSTA's default activity, because the workload's activity
 exists only for the final netlist at sign-off. Those power figures serve
-only to compare the runs. Global route, detailed route and sign-off were not
-run (section 4).
+only to compare the runs.
 
 1 Cause
 =======
@@ -187,21 +187,55 @@ endpoints and the 228 SRAM write inputs are unchanged by the tree and take
 about half of the 2,911 hold buffers. The goal of about 1,400 hold buffers
 was therefore not reached.
 
-ROUTE_TEXT
+The database of T7 was taken on through ``make chan-groute`` and ``make
+chan-route`` (eight threads), although the hold buffers were twice the
+goal. The tree met its limits and setup was met, so the routed power was
+the way to see what the hold buffers cost. Global route had no overflow
+(30.1% of the M2 to M6 capacity), added 128 hold buffers (124 endpoints)
+and left the figures in the table below.
+
+==================================  ==========================
+Figure                              Global route (5_groute)
+==================================  ==========================
+Overflow                            0
+Setup, worst at SS and FF           +16.6 ps
+Hold, worst at SS and FF            +10.0 ps
+Hold buffers                        2,911 after the tree, 128 after global route, all RVT
+Cell, tap and SRAM area             7,698 um^2 (54.8% of the core)
+Threshold voltage                   3,039 RVT cells (7.0%), 1 SLVT
+==================================  ==========================
+
+The detailed route's first pass left 9,666 violations::
+
+  [INFO DRT-0199]   Number of violations = 9666.
+
+The later passes went to 943, 502, 15, 5 and 0 violations, and antenna
+repair ended the route (``5_route.odb``, 45 minutes on a loaded machine).
+Filler placement then stopped, since the flow's fill list held no filler of
+the RVT implant:
+
+::
+
+  [ERROR DPL-0050] No fillers found for RVTN.
+
+The RVT fillers were added to the list. A fill of ``5_route.odb`` with
+them, in a session outside the flow, placed 58,835 fillers and passed
+``check_placement`` and the supply check. The list is read by every stage,
+so ``make`` rebuilds the partition from synthesis.
 
 5 Not run
 =========
 
-No gated partition was routed in R20. Global route, detailed route,
+No ``6_final.odb`` of the gated partition was made by the flow, and
 ``chan-final``, ``signoff run signoff/mlse_chan.toml`` and
-``scripts/power_breakdown.py`` were not run, because no tree met the
-targets for routing (insertion at most 350 ps with room, skew well inside
-80 ps, TT clock-pin slew at most 60 ps, about 1,400 hold buffers). The
-sign-off power of release 1.2 and the FF hold at sign-off are therefore
-not known. The leaf splitting at 40 um with the driver's distance counted
-was not tried. The trial of the old outline with the first version of the
-new flow (before the buffers beside the drivers) stopped in hold repair
-with RSZ-0022, since that placement had been written without the RVT
-views. A run before it stopped in ``buffer_ports`` with EST-0104
-(inconsistent parasitics state), because the chains were stitched after the
-first ``estimate_parasitics``. They are now stitched before it.
+``scripts/power_breakdown.py`` were not run. The sign-off power of release
+1.2, against the goal of 27.92 mW, and the FF hold at sign-off, which must
+stay at +6.1 ps or more with the 10 ps margin, are therefore not known. The
+hold margin was not changed.
+The leaf split at 40 um counts the driver's distance, as planned, but only
+for the leaves of the tree as built. The trial of the old outline with the
+first version of the new flow stopped in hold repair with RSZ-0022, since
+that placement had been written without the RVT views. A run before it
+stopped in ``buffer_ports`` with EST-0104 (inconsistent parasitics state),
+because the chains were stitched after the first ``estimate_parasitics``.
+They are now stitched before it.

@@ -35,7 +35,7 @@ R12     top        sign-off    met     0       -82.2    0             0     71,8
 R13     top        sign-off    +43.2   0       -21.2    0             fail  see R13        860b6be
 R14     top        sign-off    +18.8   0       -5.1     0             0     see R14        0ec21f7
 R15     top        sign-off    +21.2   0       +0.024   0             0     see R15        8596bc9
-R20     mlse_chan  tree        met     0       n/a      n/a           n/a   7,689          74faf77
+R20     mlse_chan  routed      +16.6   0       +10.0    0             0     7,698          74faf77
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
