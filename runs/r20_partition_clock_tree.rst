@@ -209,8 +209,8 @@ The detailed route's first pass left 9,666 violations::
 
   [INFO DRT-0199]   Number of violations = 9666.
 
-The later passes went to 943, 502, 15, 5 and 0 violations, and antenna
-repair ended the route (``5_route.odb``, 45 minutes on a loaded machine).
+The later passes went to 943, 502, 15, 5 and 0 violations, and the routed
+database was written (``5_route.odb``, 45 minutes on a loaded machine).
 Filler placement then stopped, since the flow's fill list held no filler of
 the RVT implant:
 
@@ -232,6 +232,7 @@ No ``6_final.odb`` of the gated partition was made by the flow, and
 1.2, against the goal of 27.92 mW, and the FF hold at sign-off, which must
 stay at +6.1 ps or more with the 10 ps margin, are therefore not known. The
 hold margin was not changed.
+
 The leaf split at 40 um counts the driver's distance, as planned, but only
 for the leaves of the tree as built. The trial of the old outline with the
 first version of the new flow stopped in hold repair with RSZ-0022, since
