@@ -554,7 +554,13 @@ puts "downsizing trial: [dict size $larger] cells with a smaller size and 50 ps 
 # The partition is filled here, after the swaps. The filler placer matches
 # each gap's implant to its neighbours, so RVT cells need RVT fillers.
 if {[info exists ::env(RECOVER_FILL)]} {
-  filler_placement [concat $fill_cells [string map {_L _SL} $fill_cells] [string map {_L _R} $fill_cells]]
+  set fills {}
+  foreach cell [concat $fill_cells [string map {_L _SL} $fill_cells] [string map {_L _R} $fill_cells]] {
+    if {$cell ni $fills} {
+      lappend fills $cell
+    }
+  }
+  filler_placement $fills
   connect_supplies
 }
 check_placement -verbose

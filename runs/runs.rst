@@ -36,7 +36,7 @@ R13     top        sign-off    +43.2   0       -21.2    0             fail  see 
 R14     top        sign-off    +18.8   0       -5.1     0             0     see R14        0ec21f7
 R15     top        sign-off    +21.2   0       +0.024   0             0     see R15        8596bc9
 R19     mlse_chan  sign-off    +70.7   0       +6.1     0             0     7,108          f76a46d
-R20     mlse_chan  tree        met     0       n/a      n/a           n/a   7,689          74faf77
+R20     mlse_chan  routed      +16.6   0       +10.0    0             0     7,698          74faf77
 R22     mlse_chan  recovery    +10.2   0       +6.1     n/a           0     8,304          f92e878
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
