@@ -1335,8 +1335,7 @@ The trees are built in this order at the top. One BUFx12 above the bank
 drives the six gate clock pins on one net. A BUFx12 beside each CH gate
 drives the branch to its partition, whose clock pin is the only sink. DIST
 and STAT then get the planned distribution described below, and the tree
-builder builds only the local trees below its cluster buffers and the
-``cfg_clk`` and ``tb_clk`` trees. The DIST and STAT clusters are then
+builder builds only the ``cfg_clk`` and ``tb_clk`` trees. The DIST and STAT clusters are then
 matched to one target mean latency, the latest of the clusters and the
 partitions' own latency without padding. The partition branches are
 delayed so that the range of each partition's clock pins (187.5 to
@@ -1362,10 +1361,11 @@ distribution is therefore laid out from the floorplan, as follows.
   of about 120 sinks and at most about 60 um across. Each cluster has a
   branch from its hub, with repeaters where it is longer than 90 um, which
   ends in a BUFx12 cluster buffer at the sink nearest the cluster's centre.
-* Local trees. Below each cluster buffer the tree builder adds a tree of
-  BUFx8 and BUFx12 with leaf clusters of at most 24 sinks within 40 um.
-  Each SRAM clock pin gets a BUFx12 of its own, hung two levels above the
-  nearest leaf, level with the flip-flops of that cluster.
+* Leaves. The cluster buffer (BUFx8) drives one level of leaf buffers,
+  each at the centre of a group of at most 24 sinks within 40 um. A group
+  of up to 8 sinks gets a BUFx4, up to 16 a BUFx6f and up to 24 a BUFx8.
+  Each SRAM clock pin gets a BUFx12 of its own on the cluster net, one
+  level above the nearest leaf, level with the flip-flops of that cluster.
 * Matching. Each cluster's mean latency is raised towards the target by
   BUFx4 delay stages in front of its cluster buffer, about 24 ps each at
   SS, as many as stay below the target (at least one for a cluster more

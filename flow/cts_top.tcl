@@ -71,24 +71,25 @@ foreach index {0 1 2 3} {
 }
 
 # DIST and STAT get the planned distribution of the specification, section
-# 9.3: a spine buffer, repeated arms to hubs in the bands and strips, and a
-# buffered branch to each cluster of about 120 sinks. The tree builder then
-# builds the local trees below the cluster buffers and the trees of cfg_clk
-# and tb_clk, and leaves everything above alone.
+# 9.3: a spine buffer, repeated arms to hubs in the bands and strips, a
+# buffered branch to each cluster of about 120 sinks, and one level of leaf
+# buffers below each cluster buffer. The tree builder builds only the trees
+# of cfg_clk and tb_clk.
 set sram_clocks [detach_macro_clocks]
 lassign [build_distribution u_gate_dist.u_icg dist] dist_clusters dist_plan
 lassign [build_distribution u_gate_stat.u_icg stat] stat_clusters stat_plan
 write_file $out_dir/5_cts.distribution.rpt "[join [concat $dist_plan $stat_plan] \n]\n"
 set clusters [concat $dist_clusters $stat_clusters]
+build_leaf_buffers $clusters
 
-clock_tree_synthesis -clk_nets [concat $clusters {cfg_clk tb_clk}] \
+clock_tree_synthesis -clk_nets {cfg_clk tb_clk} \
   -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -dont_use_dummy_load
 
-# SRAM buffers hang two levels above the nearest leaf, level with the
-# flip-flops below the local trees of three levels.
-attach_macro_clocks $sram_clocks 2
+# SRAM buffers hang on the cluster net, one level above the leaves, level
+# with the flip-flops.
+attach_macro_clocks $sram_clocks 1
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -153,7 +154,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 50
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_hold -hold_margin $hold_margin -allow_setup_violations
 
 detailed_placement
 optimize_mirroring

@@ -5,13 +5,18 @@
 
 # Cells and spacing of the plan (specification, section 9.3). The spine
 # and hub buffers drive up to six arms or ten branches, so they are the
-# strongest buffers of the kit.
+# strongest buffers of the kit. Below the cluster buffer a single level of
+# leaf buffers, each sized to its own group of sinks, stands in place of a
+# tree from the tree builder.
 set spine_cell         BUFx24_ASAP7_75t_L
 set repeater_cell      BUFx16f_ASAP7_75t_L
-set cluster_cell       BUFx12_ASAP7_75t_L
+set cluster_cell       BUFx8_ASAP7_75t_L
 set spine_pitch        90.0
 set cluster_sinks      120
 set cluster_span       60.0
+set leaf_sinks         24
+set leaf_span          40.0
+set leaf_sizes         {8 BUFx4_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L}
 set pad_cell           BUFx4_ASAP7_75t_L
 set pad_tolerance      8.0
 set pad_rounds         4
@@ -344,6 +349,66 @@ proc build_distribution {gate tag} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------------
+
+proc group_span {group} {
+  set xs [lmap point $group {lindex $point 0}]
+  set ys [lmap point $group {lindex $point 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# The sinks of each cluster net fall into groups of at most leaf_sinks
+# within leaf_span, each behind a buffer of its own at its centre. The
+# group count grows until every group fits. Returns the leaf count.
+proc build_leaf_buffers {cluster_nets} {
+  global leaf_sinks leaf_span leaf_sizes
+  set block [ord::get_db_block]
+  set leaves 0
+  set by_master {}
+  foreach name $cluster_nets {
+    set net   [$block findNet $name]
+    set sinks [net_sinks $net]
+    set count [expr {int(ceil(double([llength $sinks]) / $leaf_sinks))}]
+    for {set round 0} {$round < 20} {incr round} {
+      set groups [kmeans $sinks $count]
+      set fits 1
+      foreach group $groups {
+        if {[llength $group] > $leaf_sinks || [group_span $group] > $leaf_span} {
+          set fits 0
+        }
+      }
+      if {$fits} break
+      incr count
+    }
+    if {!$fits} {
+      error "$name: no grouping of [llength $sinks] sinks into leaves of $leaf_sinks within $leaf_span um"
+    }
+
+    foreach sink $sinks {
+      [lindex $sink 2] disconnect
+    }
+    set index 0
+    foreach group $groups {
+      foreach {most master} $leaf_sizes {
+        if {[llength $group] <= $most} break
+      }
+      lassign [cluster_centre $group] x y
+      set leaf [place_clock_buffer $master [string map {clkbranch_ clkleaf_} [string range $name 0 end-4]]_$index $net $x $y]
+      foreach sink $group {
+        [lindex $sink 2] connect $leaf
+      }
+      dict incr by_master $master
+      incr index
+      incr leaves
+    }
+  }
+  puts "Leaf buffers: $leaves below [llength $cluster_nets] clusters, by master $by_master"
+  return $leaves
+}
+
+# ----------------------------------------------------------------------------
 # Matching the clusters
 # ----------------------------------------------------------------------------
 
@@ -624,7 +689,7 @@ proc trim_cluster_pads {cluster_nets target corner} {
 # buffer (R12: 76 ps at SS and 65 ps at TT, at a cfg_clk leaf whose sinks
 # spread over 52 um).
 set leaf_slew_limit 66.0
-set leaf_cells [lmap name {BUFx8 BUFx12 BUFx16f BUFx24} { string cat ${name}_ASAP7_75t_L }]
+set leaf_cells [lmap name {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24} { string cat ${name}_ASAP7_75t_L }]
 
 proc strengthen_clock_leaves {} {
   global leaf_slew_limit leaf_cells
