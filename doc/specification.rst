@@ -1384,7 +1384,7 @@ distribution is therefore laid out from the floorplan, as follows.
 
 Clock nets are estimated on M5 while the trees are built and are routed on
 M4 to M7 at the default width. The latency of each segment at SS after the
-tree is given in the table below (R10).
+tree is given in the table below.
 
 ==========================================  ===========
 Segment                                     ps at SS
@@ -1395,9 +1395,12 @@ Spine buffer (BUFx24, six arms)             29 to 33
 Arm repeater (BUFx16f, 90 um), each         42 to 63
 Hub buffer (BUFx24, up to ten branches)     48 to 100
 Delay stage (BUFx4), each                   24 to 26
-Cluster buffer (BUFx12)                     22 to 34
-Local tree below the cluster buffer         77 to 96
+Cluster buffer (BUFx8, R21)                 about 38
+Leaf buffer (BUFx6f, R21)                   about 32
 ==========================================  ===========
+
+The cluster and leaf rows were read on one STAT path of R21 after the tree;
+the other rows are those of R10.
 
 Inside the partition the tree starts at ``core_clk`` with a BUFx12 and has
 five levels of BUFx8 and BUFx12, with leaf clusters of at most 24 sinks
@@ -1507,8 +1510,41 @@ Shift, synchronizer inputs   none         40 ps         placement
 Global route                 30%          15 ps         global route
 Routed top (eco.tcl)         15%          10 ps         extracted, new
                                                       nets from placement
+Routed top, boundary paths   none         23 ps         the same
 Second route (eco_drive)     none         10 ps         extracted
 ===========================  ===========  ============  ==============
+
+Every top stage times the partitions by their calibrated views, as the
+sign-off does. The paths from the input ports and through the partition
+pins still read less hold slack at sign-off than in the flow's own session,
+for two reasons. The flow times both corners in one session, so its port
+budgets count from another register near the mean clock arrival than a
+sign-off session of one corner does. The flat timing also counts the
+partitions' flip-flops in the mean arrival. These paths are therefore
+repaired once more on the routed top with a boundary margin of their own.
+
+The margin is derived from the residual, the flow's hold slack less the
+sign-off's, at every boundary endpoint within 100 ps of failing in the
+flow. ``make top-boundary-hold`` measures it on one database: the flow's
+session writes the netlist and parasitics, which one session for each
+corner reads as sign-off does and one reads flat, so that the wires are
+the same in all of them. The largest residual is then covered, and the
+hold margin of 10 ps is added for the second route, as on every path. On
+the database of R21 after global route the residuals at SS and FF in func
+were as given in the table below.
+
+==========================  ==========  ============  ====================================
+Reference                   Endpoints   Residual ps   Endpoint
+==========================  ==========  ============  ====================================
+Sign-off views, SS          350         6.4           ``s_axi_rvalid_reg/D``
+Sign-off views, FF          712         5.4           ``u_host_axi.state[0]_reg/D``
+Flat, SS                    342         13.0          ``u_reorder.return_block[21]_reg/D``
+Flat, FF                    607         10.9          ``beat_data[12]_reg/D``
+==========================  ==========  ============  ====================================
+
+The boundary margin is therefore 13 + 10 = 23 ps. With the partitions'
+models as written in the flow's session, as before release 1.2, the
+residual was 20.1 ps (13.6 ps at the partition pins in the views), which the check rejects (``make top-boundary-hold-bad``). Shift mode was not measured.
 
 The routed top is extracted and repaired once more (``make top-eco``, at
 eight threads and with a time bound of 90 minutes). The clusters and

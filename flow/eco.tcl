@@ -149,16 +149,13 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
-# Port budgets count from the register nearest the mean clock arrival. In
-# the flat timing of the sign-off that mean takes in the partitions'
-# flip-flops, which lie lower at FF than the top's own, and the partition
-# views give an early clock-to-output about 24 ps later than the flat
-# netlist (make check-liberty-chan). Paths from input ports and from the
-# partitions' pins therefore read up to 42 ps less hold slack flat than in
-# this session (R13: scan_in[35] to far_addr[9]_reg -32.2 ps at FF, u_ch1
-# to the return pipe -0.7 ps). They are repaired once more on their own,
-# with a margin of their own, behind an exception that is lifted again.
-set boundary_hold_margin 50
+# Paths from input ports and partition pins read less hold slack at
+# sign-off than here: the port budgets count from another register, and the
+# flat timing also counts the partitions' flip-flops in the mean arrival.
+# They are repaired once more on their own, behind an exception that is
+# lifted again, with the margin derived in the specification, section 9.6
+# (make top-boundary-hold).
+set boundary_hold_margin 23
 set top_registers {}
 foreach cell [all_registers] {
   if {[get_property $cell ref_name] ne "mlse_chan"} {
