@@ -35,6 +35,7 @@ R12     top        sign-off    met     0       -82.2    0             0     71,8
 R13     top        sign-off    +43.2   0       -21.2    0             fail  see R13        860b6be
 R14     top        sign-off    +18.8   0       -5.1     0             0     see R14        0ec21f7
 R15     top        sign-off    +21.2   0       +0.024   0             0     see R15        8596bc9
+R21     top        groute      -61.5   -60.8   +13.5    0             n/a   71,805         a580a08
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
@@ -71,6 +72,9 @@ the top).
   routed release 1.0 top, and its sign-off.
 * ``r18_signoff_schedule.rst``: the job slots of ``make signoff`` and its
   clean-checkout wall-clock.
+* ``r21_top_flow.rst``: the top to global route with calibrated views, leaf
+  buffers below the clusters, delay cells for hold and the derived boundary
+  margin, against the unchanged flow.
 
 The sign-off figures of each release, with the runs and commits that made
 them, are gathered in *Amakihi-BERT Release Notes*.
