@@ -37,6 +37,7 @@ R14     top        sign-off    +18.8   0       -5.1     0             0     see 
 R15     top        sign-off    +21.2   0       +0.024   0             0     see R15        8596bc9
 R19     mlse_chan  sign-off    +70.7   0       +6.1     0             0     7,108          f76a46d
 R20     mlse_chan  routed      +16.6   0       +10.0    0             0     7,698          74faf77
+R21     top        groute      -61.5   -60.8   +13.5    0             n/a   71,805         a580a08
 R22     mlse_chan  recovery    +10.2   0       +6.1     n/a           0     8,304          f92e878
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
@@ -78,6 +79,9 @@ the top).
   both levels, and the causes to be worked.
 * ``r20_partition_clock_tree.rst``: the gated partition's clock tree and
   hold repair, the resized outline, four trials at the tree stage.
+* ``r21_top_flow.rst``: the top to global route with calibrated views, leaf
+  buffers below the clusters, delay cells for hold and the derived boundary
+  margin, against the unchanged flow.
 * ``r22_power_recovery.rst``: threshold-voltage recovery on release 1.1's
   routed partition, its timing and sign-off power, and the downsizing trial.
 
