@@ -247,6 +247,8 @@ module timebase (
   logic swap_pending;
   logic swap_outstanding;
   logic swap_waiting;
+  logic swap_taken;
+  logic swap_open;
   logic swap_bank;
   logic swap_send;
 
@@ -255,6 +257,12 @@ module timebase (
   assign swap_waiting = swap_pending || swap_outstanding;
   assign swap_busy    = swap_waiting || strobe_event;
   assign swap_send    = swap_pending && !swap_outstanding && stat_clocked;
+
+  // A strobe while a swap is open is late and shares that swap. One counted
+  // at the edge that sees the swap taken comes after it and gets its own,
+  // since that edge labels the new bank with the number before the strobe.
+  assign swap_taken = swap_outstanding && active_bank == swap_bank;
+  assign swap_open  = swap_pending || (swap_outstanding && !swap_taken);
 
   // The toggle restarts at 0 with the core, so no request outlives a core reset.
   always_ff @(posedge clk) begin
@@ -265,15 +273,15 @@ module timebase (
       swap_bank        <= 1'b0;
       swap_late        <= 1'b0;
     end else begin
-      swap_late <= strobe_event && swap_waiting;
+      swap_late <= strobe_event && swap_open;
       if (swap_send) begin
         swap_toggle      <= !swap_toggle;
         swap_outstanding <= 1'b1;
         swap_bank        <= !active_bank;
-      end else if (swap_outstanding && active_bank == swap_bank) begin
+      end else if (swap_taken) begin
         swap_outstanding <= 1'b0;
       end
-      if (strobe_event) begin
+      if (strobe_event && !swap_open) begin
         swap_pending <= 1'b1;
       end else if (swap_send) begin
         swap_pending <= 1'b0;
