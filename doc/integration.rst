@@ -412,7 +412,7 @@ START ``h+2``               six regional gates open, measurement clear
 START ``h+27``              first cycle in which a beat in the sample pin register is accepted
 STOP ``h+3``                beats are refused from here on
 STOP ``a+N``                last output beat, for the last beat accepted in cycle ``a``
-STOP ``h+274`` or later     gates close, ``STATE`` IDLE, ``BANKS_FINAL`` 1
+STOP ``h+338`` or later     gates close, ``STATE`` IDLE, ``BANKS_FINAL`` 1
 ==========================  ==================================================================
 
 Beats are never stalled, so the lane receiver must keep to the input

@@ -292,7 +292,10 @@ Transaction                      Response valid at      Notes
 register write                   ``H+2``                the register changes at ``H+1``
 register read                    ``H+2``                value as sampled at edge ``H+1``
 ``HIST`` low read                ``H+4`` to ``H+6``     see the exceptions below
-SLVERR of a ``HIST`` read        ``H+2`` or later       when STAT stops before it answers
+SLVERR of a ``HIST`` read        ``H+2`` or later       when STAT stops before it answers, ``H+2`` if
+                                                        ``STAT_CLOCKED`` is 0 as the read arrives, else
+                                                        at the second ``cfg_clk`` edge after the edge at
+                                                        which ``STAT_CLOCKED`` falls
 ===============================  =====================  ==========================================
 
 A ``HIST`` read waits longer in two cases. After a core reset the statistics
@@ -354,7 +357,7 @@ Read-only counters whose region is stopped read their held value.
 Address            Name                       Access  Reset value     Cleared by
 =================  =========================  ======  ==============  ========================================
 ``0x0000``         ``ID``                     RO      ``0x414D4B42``  constant
-``0x0004``         ``PARAMS``                 RO      ``0x01080008``  constant, ``[7:0]`` E and ``[24:16]`` N
+``0x0004``         ``PARAMS``                 RO      ``0x01480008``  constant, ``[7:0]`` E and ``[24:16]`` N
 ``0x0008``         ``CTRL``                   WO      ``0x00000000``  reads 0
 ``0x000C``         ``CONFIG``                 RW      ``0x00000020``  cfg
 ``0x0010``         ``STATUS``                 RO      ``0x00000000``  see section 6.3
@@ -432,6 +435,9 @@ Register      Bits   Field         Meaning
 ``CONFIG``    8      STAT_OPEN     1 keeps the statistics region clocked between measurements
 ============  =====  ============  =================================================================
 
+Bits of ``CONFIG`` and ``IRQ_ENABLE`` that no field names read 0, and writes to
+them are ignored.
+
 ``CTRL`` bits are acted on only with ``WSTRB[0] = 1``. ``PATTERN``,
 ``ADAPT_EN`` and ``MU`` share byte 0 and ``STAT_OPEN`` is byte 1. ``PATTERN``,
 ``ADAPT_EN`` and ``MU`` reach the core as static levels and act as soon as they
@@ -448,7 +454,7 @@ Bits   Field             Meaning
 =====  ================  ====================================================================
 1:0    STATE             0 IDLE, 1 STARTING, 2 RUNNING, 3 STOPPING
 2      BANKS_FINAL       a stop sequence has ended, both banks are final
-3      LOCK              the checker is in lock
+3      LOCK              the checker is in lock; after a stop it keeps its last value until the next START
 4      ACTIVE_BANK       bank that collects the current interval
 5      BANK0_READY       bank 0 holds a finished interval that has fully drained
 6      BANK1_READY       bank 1 holds a finished interval that has fully drained

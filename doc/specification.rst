@@ -122,7 +122,8 @@ beat while it is open or waiting for its tail. With a beat accepted in cycle
 ``t`` and none in cycles ``t+1`` to ``t+16``, the start command is issued in
 cycle ``t+16``. The link-loss counter is incremented, and the missing-beat
 counter adds the payload rows that did not arrive. A stop request closes the
-open block at once in the same way, but counts neither. After a close, the
+open block at once in the same way, but counts neither. A link-loss close due
+in that cycle counts neither too. After a close, the
 ingress waits for the next beat, which begins a new head-filled block.
 
 The start command carries the number of real units, ``real``, counted over the
@@ -473,8 +474,9 @@ was checked in lock. In a cycle without a beat ``dec_valid`` is 0, and
 ``dec_data``, ``dec_err`` and ``dec_lock`` hold their last values. For the
 statistics the checker passes, for every beat checked in lock and not missing,
 the transmitted level of each symbol (from the reference), the decided level
-and the bit-error mask, with a resync mark when the run of checked beats was
-broken.
+and the bit-error mask. When a run of beats checked in lock ends, it sends a
+resync mark alone in the cycle of the first beat not checked in lock, which
+closes the running burst in the bank active then.
 
 6 Statistics
 ============
@@ -561,7 +563,8 @@ moves into a step register, where its burst or gap bin is formed, and in the
 next cycle into an eight-place event queue. A step is taken only while the
 step register and the event queue together hold fewer than eight events, and
 a held codeword event takes the step before the walk. After its last step a
-beat stays one more cycle in its place and then leaves.
+beat stays one more cycle in its place, in which no beat is walked (a held
+codeword event can step), and then leaves.
 
 The flush drains the event queue in order by read-modify-write on the bank
 that the event belongs to. The oldest event is taken in any cycle unless the
@@ -951,7 +954,8 @@ open and ``dec_valid`` is 0. STAT has drained when its pipeline, event queue
 and flush hold nothing and no swap is being taken or held. The gates close at
 ``h+2F+10`` (``h+338`` at ``N = 328``) when nothing is in flight, at
 ``h+2F+12`` after a beat accepted in ``h+2``, and later while the statistics
-still flush events. A block closed by
+still flush events. A beat checked in lock holds the close up to four core
+cycles more while it passes the statistics pipeline. A block closed by
 the stop counts neither as a link loss nor as missing beats. STAT stays open
 after the close when ``STAT_OPEN`` is 1.
 
@@ -1514,7 +1518,7 @@ After the trees              15%          10 ps         placement
 Shift, synchronizer inputs   none         40 ps         placement
 Global route                 30%          15 ps         global route
 Routed top (eco.tcl)         15%          10 ps         extracted, new
-                                                      nets from placement
+                                                        nets from placement
 Routed top, boundary paths   none         23 ps         the same
 Second route (eco_drive)     none         10 ps         extracted
 ===========================  ===========  ============  ==============
