@@ -41,11 +41,12 @@ step target_file_stuck make check-targets-bad
 # Partition through global placement, floorplan check and its damaged copy
 step flow_partition make THREADS=4 flow-ci
 
-# Partition constraints on the placed database, top synthesis. The top's
-# constraints need the routed partition's views, so they are judged by
-# make signoff.
+# Constraints of both levels: the partition on its placed database, the top
+# on its synthesized netlist. CI has no partition views, so the early run
+# leaves paths into and out of the partitions to the top's sign-off.
 step early_partition signoff run signoff/mlse_chan.toml --early "$BUILD/chan/4_place.odb" --out "$BUILD/signoff/ci_early_chan"
 step top_synthesis make THREADS=4 top-synth
+step early_top signoff run signoff/amakihi_top.toml --early "$BUILD/top/1_synth.v" --out "$BUILD/signoff/ci_early_top"
 
 wait "$function_job"
 

@@ -66,7 +66,11 @@ end with coverage (`signoff run signoff/amakihi_top.toml --only
 lock,design,bench,mutants,coverage` and the partition's coverage), the model
 self-test, the four-state reset simulation, the partition flow through
 placement with the floorplan check (and its check on a damaged copy),
-`signoff run --early` on the placed partition and the top synthesis.
+the target file bench and its twin with the gate held open, and
+`signoff run --early` on the placed partition and on the top's synthesized
+netlist. CI builds no partition views, so the top's early run does not judge
+the paths into and out of the partitions, which the top's sign-off in
+`make signoff` does.
 
 Make targets, build folders, thread counts, job slots, the ECO stages
 and the building of older releases are described in the
