@@ -561,6 +561,10 @@ check-liberty-chan:                                            $(CHAN)/views/mls
 check-liberty-bad:                                             $(CHAN_ROUTED) $(CHAN)/views/mlse_chan_SS.lib
 check-liberty-top:                                             $(TOP)/views/amakihi_top_SS.lib $(call flat_port_tables,$(TOP),$(LIBERTY_TABLES))
 check-handoff-sdc-bad:                                         $(CHAN_ROUTED) $(CHAN)/mlse_chan.lef
+$(foreach mode,func shift,check-handoff-sdc-chan-$(mode) resolve-sdc-chan-$(mode)): \
+    $(CHAN_ROUTED) $(CHAN)/mlse_chan.lef $(CHAN)/views/mlse_chan_SS.lib
+$(foreach mode,func shift,check-handoff-sdc-top-$(mode) resolve-sdc-top-$(mode)): \
+    $(CHAN_ROUTED) $(CHAN)/mlse_chan.lef $(CHAN)/views/mlse_chan_SS.lib $(TOP_ROUTED)
 
 ifeq ($(CHECK_STAGE),6_final)
 $(POWER)/chan.v:    $(CHAN)/6_final.v
