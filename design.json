@@ -99,7 +99,7 @@
       "+test=resets,start_sample_reset,cfg_reset_start",
       "+test=prbs",
       "+test=host,stat_alone",
-      "+test=counters,wide_counter"
+      "+test=counters,wide_counter,late_strobes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -96,6 +96,9 @@ module amakihi_tb;
 
   clock_mode_t clock_mode = CLOCKS_FUNCTIONAL;
 
+  // One longer low phase of tb_clk, which moves every later edge
+  realtime tb_stretch = 0;
+
   // cfg_clk toggles on every core_clk rising edge, so the two rise together.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -147,6 +150,10 @@ module amakihi_tb;
       #3.2;
       tb_clk = 1'b0;
       #3.2;
+      if (tb_stretch > 0) begin
+        #(tb_stretch);
+        tb_stretch = 0;
+      end
     end
   end
 
@@ -256,11 +263,14 @@ module amakihi_tb;
   // Timebase
   // ==========================================================================
 
-  // Strobes are two tb_clk cycles long and spaced by at least 20 cycles.
+  // Strobes are two tb_clk cycles long and spaced by at least 20 cycles,
+  // unless a test sets the minimum of one cycle high and 16 apart.
   // tb_time counts every tb_clk cycle, and the time that labels a strobe is
   // the one presented with its first high cycle.
   int          strobe_requests = 0;
   int          strobes_sent    = 0;
+  int          strobe_width    = 2;
+  int          strobe_spacing  = 20;
   logic [47:0] strobe_time     = '0;
   longint      tb_count        = 0;
   longint      last_strobe_tb  = -100;
@@ -281,9 +291,9 @@ module amakihi_tb;
       strobe_high--;
       if (strobe_high == 0)
         tb_strobe = 1'b0;
-    end else if (strobe_requests > strobes_sent && tb_count - last_strobe_tb >= 20) begin
+    end else if (strobe_requests > strobes_sent && tb_count - last_strobe_tb >= strobe_spacing) begin
       tb_strobe      = 1'b1;
-      strobe_high    = 2;
+      strobe_high    = strobe_width;
       strobe_time    = tb_time;
       last_strobe_tb = tb_count;
       strobes_sent++;
@@ -3590,6 +3600,369 @@ module amakihi_tb;
   endtask
 
   // ==========================================================================
+  // Tests: strobes while a swap is outstanding
+  // ==========================================================================
+
+  // The looped case with every odd symbol from beat 64 on moved to the
+  // neighbouring level of one Gray bit. Each beat then carries 16 one-bit
+  // errors, which keeps lock (a beat is bad above 16), and about 48 events,
+  // so the flush is saturated and a bank drains for hundreds of cycles.
+  localparam int DENSE_FROM     = 64;
+  localparam int LATE_BEATS     = 3200;
+  localparam int LATE_FIRST     = 2000;
+  localparam int LATE_WATCH_END = 3400;
+  localparam int SWEEP_BEATS    = 1000;
+  localparam int SWEEP_FIRST    = 110;
+  localparam int SWEEP_SHIFTS   = 32;
+
+  // Core cycles from a strobe raised on tb_strobe to its count in cfg_clk,
+  // two tb_clk edges and three cfg_clk edges at most
+  localparam int STROBE_TO_COUNT = 17;
+
+  task automatic make_dense_stream(input int count);
+    int          previous;
+    int          level;
+    logic [5:0]  sample;
+    logic [63:0] levels;
+    previous = gray_level(out_mem[case_beats - 1][63:62]);
+    for (int b = 0; b < count; b++) begin
+      levels = out_mem[b][63:0];
+      for (int s = 0; s < 32; s++) begin
+        level = gray_level(levels[2*s +: 2]);
+        if (b >= DENSE_FROM && s % 2 == 1)
+          level = level ^ 1;
+        sample = 6'(default_target(4 * previous + level) >> 4);
+        if (b < DENSE_FROM && sample !== in_mem[b][6*s +: 6])
+          fail($sformatf("looped beat %0d symbol %0d: sample %0d, the default channel gives %0d",
+                         b, s, in_mem[b][6*s +: 6], sample));
+        in_mem[b][6*s +: 6] = sample;
+        previous = level;
+      end
+    end
+  endtask
+
+  // Every counted beat of the dense stream has 16 symbol errors of one bit
+  task automatic check_dense_bank(input int bank, input string what);
+    read_bank_counters(bank);
+    if (bank_symbols == 0 || bank_symbol_errors != bank_symbols / 2 || bank_bit_errors != bank_symbol_errors)
+      fail($sformatf("%s: bank %0d counts %0d symbols, %0d symbol errors, %0d bit errors", what, bank,
+                     bank_symbols, bank_symbol_errors, bank_bit_errors));
+    if (bank_dropped == 0)
+      fail($sformatf("%s: bank %0d dropped no events, the flush was not saturated", what, bank));
+  endtask
+
+  task automatic test_late_strobes();
+    logic [31:0] status;
+    logic [31:0] first_interval;
+    logic [47:0] label [3];
+    longint      strobe_cycle [3];
+    longint      swap_cycle [4];
+    longint      start_cycle;
+    longint      ready_cycle;
+    logic [47:0] kept [8];
+    int          bank;
+    int          other;
+    int          last_bank;
+    int          swaps;
+    int          base;
+    load_case("looped");
+    if (!case_ok)
+      return;
+    restore_targets();
+    make_dense_stream(LATE_BEATS);
+    data_checks    = 1'b0;
+    strobe_width   = 1;
+    strobe_spacing = 16;
+    swaps          = 0;
+    ready_cycle    = -1;
+
+    // Three strobes at the minimum spacing, the third while swap 2 waits
+    // for the first bank's drain
+    fork
+      start_case(LATE_BEATS, cfg_mem[0] | STAT_OPEN, 1'b0);
+      begin
+        wait (streaming);
+        start_cycle = stream_open - accept_offset;
+        read_register(ADDR_INTERVAL, first_interval);
+        read_status(status);
+        bank      = int'(status[STATUS_ACTIVE_BANK]);
+        other     = 1 - bank;
+        last_bank = bank;
+        wait_until_cycle(start_cycle + LATE_FIRST);
+        base = strobes_sent;
+        fork
+          begin
+            strobe_requests += 3;
+            for (int i = 0; i < 3; i++) begin
+              @(strobe_raised);
+              strobe_cycle[i] = cycle;
+              label[i]        = strobe_time;
+            end
+          end
+          begin
+            wait (strobes_sent >= base + 2);
+            wait_core(40);
+            check_register(ADDR_EVENTS, 32'h0, 32'h20, "SWAP_LATE after the second strobe");
+          end
+          while (cycle < start_cycle + LATE_WATCH_END) begin
+            read_status(status);
+            if (int'(status[STATUS_ACTIVE_BANK]) != last_bank) begin
+              if (swaps < 4)
+                swap_cycle[swaps] = cycle;
+              swaps++;
+              last_bank = int'(status[STATUS_ACTIVE_BANK]);
+            end
+
+            // Read the finished interval as soon as it reads ready
+            if (ready_cycle < 0 && swaps == 2 && last_bank == bank && status[STATUS_BANK0_READY + other]) begin
+              ready_cycle = cycle;
+              check_labels(other, first_interval + 1, label[0], "late strobes, finished interval");
+              check_dense_bank(other, "late strobes, finished interval");
+              kept[0] = bank_symbols;
+              kept[1] = bank_symbol_errors;
+              kept[2] = bank_bit_errors;
+              kept[3] = bank_dropped;
+              read_bank_hist(other, 0, 64, 1'b0);
+              check_interval_sums("late strobes, finished interval");
+              kept[4] = 48'(hist_sum(0, 63));
+              kept[5] = bank_hist[64];
+            end
+          end
+        join
+        $display("late strobes: START at %0d, strobes at +%0d +%0d +%0d, %0d swaps", start_cycle,
+                 strobe_cycle[0] - start_cycle, strobe_cycle[1] - start_cycle, strobe_cycle[2] - start_cycle, swaps);
+        if (ready_cycle >= 0)
+          $display("late strobes: finished interval read ready at +%0d", ready_cycle - start_cycle);
+        for (int i = 0; i < swaps && i < 4; i++)
+          $display("late strobes: ACTIVE_BANK change %0d seen at +%0d", i + 1, swap_cycle[i] - start_cycle);
+
+        // Swap 1 at once, swap 2 after the drain and after strobe 3
+        if (swaps != 2)
+          fail($sformatf("late strobes: %0d swaps for three strobes, one of them late, expected 2", swaps));
+        if (swaps >= 2 && swap_cycle[1] < strobe_cycle[2] + 3 * STROBE_TO_COUNT)
+          fail("late strobes: swap 2 was taken before strobe 3 was counted, so the case did not arise");
+        if (swaps >= 1 && swap_cycle[0] > strobe_cycle[1])
+          fail("late strobes: swap 1 was not taken before strobe 2");
+        if (ready_cycle < 0)
+          fail($sformatf("late strobes: bank %0d never read ready with bank %0d active", other, bank));
+        check_register(ADDR_INTERVAL, first_interval + 3, 32'hFFFF_FFFF, "INTERVAL after three strobes");
+        check_register(ADDR_EVENTS, 32'h20, 32'h20, "EVENTS.SWAP_LATE after the late strobe");
+        check_labels(bank, first_interval + 3, label[2], "late strobes, shared swap");
+        check_labels(other, first_interval + 1, label[0], "late strobes, finished interval later");
+        check_register(ADDR_STATUS, 32'h10 * bank | 32'h20 << other, 32'h10 | 32'h20 << other,
+                       "ACTIVE_BANK and the finished bank ready");
+
+        // The finished interval must not have changed
+        check_dense_bank(other, "late strobes, finished interval later");
+        read_bank_hist(other, 0, 64, 1'b0);
+        if (bank_symbols != kept[0] || bank_symbol_errors != kept[1] || bank_bit_errors != kept[2] ||
+            bank_dropped != kept[3] || 48'(hist_sum(0, 63)) != kept[4] || bank_hist[64] != kept[5])
+          fail($sformatf("late strobes: bank %0d changed after it read ready (symbols %0d to %0d, bin 64 %0d to %0d)",
+                         other, kept[0], bank_symbols, kept[5], bank_hist[64]));
+      end
+    join
+    finish_case_outputs();
+    stop_and_wait();
+
+    // Intervals 3 and 4 end in one bank under the later number
+    check_register(ADDR_INTERVAL, first_interval + 3, 32'hFFFF_FFFF, "INTERVAL after the stop");
+    check_labels(bank, first_interval + 3, label[2], "late strobes after the stop");
+    check_labels(other, first_interval + 1, label[0], "finished interval after the stop");
+    check_dense_bank(bank, "late strobes, shared bank after the stop");
+    if (bank_symbols + kept[0] >= 48'(32 * shadow_locked))
+      fail($sformatf("late strobes: banks hold %0d and %0d symbols of %0d locked, interval 1 was not replaced",
+                     bank_symbols, kept[0], 32 * shadow_locked));
+    data_checks    = 1'b1;
+    strobe_width   = 2;
+    strobe_spacing = 20;
+
+    taken_edge_sweep();
+  endtask
+
+  // One measurement of the dense stream with strobes placed on tb_clk edges
+  // counted from a reference edge of fixed phase against cfg_clk, so that
+  // swap 2 is taken in the same cycle every time. Strobe 3 comes 'gap'
+  // tb_clk cycles after strobe 2, and 'shift' cfg_clk cycles later again by
+  // a longer low phase of tb_clk, which is asynchronous and may take any
+  // phase. With no strobe 3 the cycle at which swap 2 is seen is measured.
+  realtime sweep_phase = -1.0;
+  realtime sweep_start = 0;
+  longint  sweep_second = 0;
+  longint  sweep_before = -1;
+  longint  sweep_seen   = -1;
+
+  task automatic sweep_trial(input int gap, input int shift, output int outcome);
+    logic [31:0] status;
+    logic [31:0] first_interval;
+    logic [31:0] interval;
+    logic [31:0] events;
+    logic [31:0] labels [2];
+    realtime     phase;
+    realtime     reference;
+    longint      start_cycle;
+    longint      second_cycle;
+    int          bank;
+    int          final_bank;
+    int          writes;
+    measurement_reset();
+    compare_now = 1'b0;
+    write_register(ADDR_CONFIG, cfg_mem[0] | STAT_OPEN);
+    write_register(ADDR_EVENTS, 32'h3F);
+
+    // Reference tb_clk edge
+    do begin
+      @(posedge tb_clk);
+      phase = $realtime - core_rise_time + (cfg_clk ? 0.0 : period_ns);
+    end while (sweep_phase >= 0 && (phase < sweep_phase - 0.05 || phase > sweep_phase + 0.05));
+    if (sweep_phase < 0)
+      sweep_phase = phase;
+    reference = $realtime;
+
+    writes = host.write_count;
+    fork
+      begin
+        cfg_slot();
+        write_register(ADDR_CTRL, 32'h1);
+      end
+      begin
+        while (host.write_count == writes)
+          @(host.write_accepted);
+        start_cycle = host.write_cycle;
+        stream_beats(start_cycle + accept_offset, 0, SWEEP_BEATS);
+      end
+      begin
+        repeat (SWEEP_FIRST)
+          @(posedge tb_clk);
+        #0.5;
+        strobe_requests++;
+        repeat (16)
+          @(posedge tb_clk);
+        #0.5;
+        strobe_requests++;
+        second_cycle = cycle;
+        repeat (4)
+          @(posedge tb_clk);
+        tb_stretch = 2.0 * period_ns * real'(shift);
+        if (gap > 0) begin
+          repeat (gap - 4)
+            @(posedge tb_clk);
+          #0.5;
+          strobe_requests++;
+        end
+      end
+      begin
+        wait (streaming);
+        read_register(ADDR_INTERVAL, first_interval);
+        read_status(status);
+        bank = int'(status[STATUS_ACTIVE_BANK]);
+        if (gap == 0) begin
+          wait (second_cycle > start_cycle);
+          sweep_before = -1;
+          sweep_seen   = -1;
+          while (sweep_seen < 0 && cycle < second_cycle + 2000) begin
+            read_status(status);
+            if (int'(status[STATUS_ACTIVE_BANK]) == bank)
+              sweep_seen = cycle - start_cycle;
+            else
+              sweep_before = cycle - start_cycle;
+          end
+        end
+      end
+    join
+    finish_case_outputs();
+    stop_and_wait();
+
+    // Every trial must repeat the first one up to strobe 3
+    if (sweep_start == 0) begin
+      sweep_start  = real'(start_cycle) * period_ns - reference;
+      sweep_second = second_cycle - start_cycle;
+    end else if (real'(start_cycle) * period_ns - reference - sweep_start > 0.01 ||
+                 sweep_start - (real'(start_cycle) * period_ns - reference) > 0.01 ||
+                 second_cycle - start_cycle != sweep_second) begin
+      fail($sformatf("sweep: START %0.2f ns after the reference edge and strobe 2 at +%0d, first trial %0.2f ns and +%0d",
+                     real'(start_cycle) * period_ns - reference, second_cycle - start_cycle, sweep_start,
+                     sweep_second));
+    end
+
+    read_status(status);
+    read_register(ADDR_INTERVAL, interval);
+    read_register(ADDR_EVENTS, events);
+    read_register(ADDR_BANK_INTERVAL, labels[0]);
+    read_register(ADDR_BANK_INTERVAL + 16'h10, labels[1]);
+    final_bank = int'(status[STATUS_ACTIVE_BANK]);
+
+    // Shared swap: the bank of swap 2 holds intervals 3 and 4 under 4.
+    // Own swap: swap 2's bank is labelled 3 and strobe 3 makes the other
+    // bank active under 4.
+    outcome = -1;
+    if (gap == 0 && !events[5] && final_bank == bank && interval == first_interval + 2 &&
+        labels[bank] == first_interval + 2 && labels[1 - bank] == first_interval + 1)
+      outcome = 0;
+    if (gap > 0 && events[5] && final_bank == bank && interval == first_interval + 3 &&
+        labels[bank] == first_interval + 3 && labels[1 - bank] == first_interval + 1)
+      outcome = 0;
+    if (gap > 0 && !events[5] && final_bank == 1 - bank && interval == first_interval + 3 &&
+        labels[bank] == first_interval + 2 && labels[1 - bank] == first_interval + 3)
+      outcome = 1;
+    if (outcome < 0)
+      fail({$sformatf("sweep, strobe 3 %0d tb_clk and %0d cfg_clk cycles after strobe 2: ", gap, shift),
+            $sformatf("SWAP_LATE %0d, ACTIVE_BANK %0d from %0d, INTERVAL +%0d, labels +%0d and +%0d", events[5],
+                      final_bank, bank, interval - first_interval, labels[bank] - first_interval,
+                      labels[1 - bank] - first_interval)});
+  endtask
+
+  // Strobe 3 in steps of one cfg_clk cycle across the edge at which the cfg_clk
+  // side sees swap 2 taken. Before it strobe 3 is late and shares swap 2, from
+  // it on strobe 3 gets its own swap, and each bank is labelled with INTERVAL
+  // at the edge that made it active.
+  task automatic taken_edge_sweep();
+    int     gap;
+    int     outcome;
+    int     shared;
+    int     own;
+    longint first_count;
+    load_case("looped");
+    if (!case_ok)
+      return;
+    make_dense_stream(SWEEP_BEATS);
+    host.backpressure = 1'b0;
+    strobe_width      = 1;
+    strobe_spacing    = 16;
+
+    sweep_trial(0, 0, outcome);
+    if (sweep_seen < 0 || sweep_before < 0) begin
+      fail("sweep: swap 2 was not seen taken");
+    end else begin
+      // The first strobe 3 is counted a few cycles before the last read
+      // that still showed swap 2 outstanding, ahead of the taken edge.
+      first_count = sweep_before - 4;
+      gap = int'((first_count - STROBE_TO_COUNT - sweep_second) * period_ns / 6.4 - 0.5);
+      if (gap < 16)
+        gap = 16;
+      $display("sweep: strobe 2 at +%0d, swap 2 seen between +%0d and +%0d, strobe 3 from %0d tb_clk cycles later",
+               sweep_second, sweep_before, sweep_seen, gap);
+      shared = 0;
+      own    = 0;
+      for (int shift = 0; shift < SWEEP_SHIFTS && own < 2; shift++) begin
+        sweep_trial(gap, shift, outcome);
+        $display("sweep: strobe 3 %0d tb_clk and %0d cfg_clk cycles after strobe 2, %s", gap, shift,
+                 outcome == 1 ? "own swap" : (outcome == 0 ? "shared swap" : "inconsistent"));
+        if (outcome == 0 && own > 0)
+          fail("sweep: a later strobe 3 was late again");
+        if (outcome == 0)
+          shared++;
+        if (outcome == 1)
+          own++;
+      end
+      if (shared == 0 || own == 0)
+        fail($sformatf("sweep: %0d shared and %0d own swaps, the taken edge was not crossed", shared, own));
+    end
+    host.backpressure = 1'b1;
+    strobe_width      = 2;
+    strobe_spacing    = 20;
+  endtask
+
+  // ==========================================================================
   // Tests: TARGET write as STAT stops
   // ==========================================================================
 
@@ -4159,7 +4532,7 @@ module amakihi_tb;
       "link_losses", "stat_stopped", "resets", "prbs", "counters", "host", "preamble_stop", "edge_strobes",
       "tb_reset_phase", "start_sample_reset", "overruns", "scrambled", "ready_drain",
       "target_close", "wide_counter", "drop_rates", "region_sequence", "stat_alone", "scan_exit",
-      "region_resets", "cfg_reset_start":
+      "region_resets", "cfg_reset_start", "late_strobes":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -4442,6 +4815,16 @@ module amakihi_tb;
       @(test_go);
       if (test_now == "region_resets") begin
         test_region_resets();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_go);
+      if (test_now == "late_strobes") begin
+        test_late_strobes();
         test_finished = 1'b1;
       end
     end
