@@ -381,6 +381,10 @@ Release  Change                                                              Fil
 1.2      Local clock gate ``u_local_gate_targets`` on the partition's        ``rtl/chan_targets.sv``,      the same report: the 96 target-file flops drew 0.056 mW, 0.581
          16-entry target file, enabled by a target update (1 gate, 96        ``rtl/mlse_chan.sv``          uW each
          flops, enable low at 99.62%, expected saving 0.055 mW).
+1.2      A strobe while a swap is pending or outstanding sets ``SWAP_LATE``  ``rtl/timebase.sv``,          ``late_strobes`` (in the ``counters`` run): "late strobes: 3
+         and makes no request of its own, so one swap serves both            ``tb/amakihi_tb.sv``          swaps for three strobes, one of them late, expected 2"
+         intervals. A strobe counted at the edge that sees the swap taken
+         makes a request of its own (specification, section 8.4).
 =======  ==================================================================  ============================  ==============================================================
 
 6 Known Weaknesses

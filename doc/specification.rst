@@ -1026,6 +1026,8 @@ after that change, the bank that became active is labelled with ``INTERVAL``
 and ``INTERVAL_TIME``. A strobe that arrives while a swap is pending or
 outstanding sets ``SWAP_LATE``. It still counts ``INTERVAL`` up, but no second
 swap is made, so the bank then holds two intervals under the later number.
+A strobe counted at the edge that labels the bank is not late, because that
+swap has been seen taken, and makes a request of its own.
 
 A START counts ``INTERVAL`` up at ``h+2`` and swaps through the statistics
 clear at ``h+5``, not through a swap request. At ``h+4`` it labels the bank
