@@ -209,6 +209,26 @@ proc undo_on_paths {paths how} {
       }
       set chosen [lsort -unique $chosen]
     }
+    # A swapped flip-flop loads its clock net less and moves the arrival of
+    # every register on that net, so with still no swap found, the swapped
+    # flip-flops on the clock nets of the path's registers go back.
+    if {![llength $chosen]} {
+      set registers [dict keys $instances]
+      foreach pin [get_pins -quiet [lindex $path 0]] {
+        lappend registers [get_full_name [get_cells -of_objects $pin]]
+      }
+      foreach inst [lsort -unique $registers] {
+        foreach net [get_nets -quiet -of_objects [get_pins -quiet $inst/CLK]] {
+          foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]] {
+            set other [get_full_name $cell]
+            if {[dict exists $pass_swaps $other]} {
+              lappend chosen $other
+            }
+          }
+        }
+      }
+      set chosen [lsort -unique $chosen]
+    }
     foreach inst $chosen {
       replace_cell $inst [dict get $pass_swaps $inst]
       dict unset pass_swaps $inst
@@ -301,6 +321,13 @@ tee -file $out_dir/recover_power_before.rpt { report_power -scene SS -digits 4 }
 # on the partition the SRAM write ports lost hold that no swap on their
 # paths explained.
 set skipped {ICG* TIE* TAPCELL* FILLER* DECAP* SDF* DFF* DHL* DLL* ASYNC*}
+
+# Instances are named as the timer names them, as the paths give them, and
+# not with the database's escaped brackets.
+proc timer_name {name} {
+  return [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+}
+
 set candidates {}
 foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]] {
   set db_inst [[ord::get_db_block] findInst $inst]
@@ -325,7 +352,7 @@ foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
     }
   }
   if {!$kept} {
-    lappend candidates $inst
+    lappend candidates [timer_name $inst]
   }
 }
 puts "[llength $candidates] LVT and SLVT cells outside the clock network"
@@ -361,7 +388,8 @@ proc cell_slack {inst} {
 }
 
 proc master_of {inst} {
-  return [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+  set name [string map [list "\[" "\\\[" "\]" "\\\]"] $inst]
+  return [[[[ord::get_db_block] findInst $name] getMaster] getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -419,14 +447,45 @@ proc mend_functional {} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold under the margin
+# ----------------------------------------------------------------------------
+
+# The routed level takes no new buffer, so an endpoint under the hold margin
+# gets the RVT twin of the flip-flop that launches its worst path, which has
+# the same footprint and is about 8 ps slower from clock to output at FF. A
+# swap that costs setup under the margin, or thins another endpoint's hold,
+# goes back. The endpoints it mends set the hold table that the passes below
+# may not thin.
+set swapped  {}
+set rejected {}
+set pass_swaps {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} continue
+  set inst [get_full_name [get_cells -of_objects $start]]
+  set master [master_of $inst]
+  if {![regexp {^(SDF|DFF)\S*_ASAP7_75t_L$} $master] || [dict exists $pass_swaps $inst]} continue
+  if {[twin $master] eq {}} continue
+  dict set pass_swaps $inst $master
+}
+set hold_tried [dict size $pass_swaps]
+foreach inst [dict keys $pass_swaps] {
+  replace_cell $inst [twin [dict get $pass_swaps $inst]]
+}
+set hold_undone [mend_functional]
+set swapped $pass_swaps
+set hold_before [slack_table [thin_paths min $hold_margin all]]
+puts [format "hold: %d launching flip-flops tried, %d taken back, worst setup %.1f ps, worst hold %.1f ps, %d endpoints under the hold margin" \
+  $hold_tried $hold_undone [worst_slack max] [worst_slack min] [dict size $hold_before]]
+
+# ----------------------------------------------------------------------------
 # Passes by slack band
 # ----------------------------------------------------------------------------
 
 # Each pass swaps every cell whose worst setup slack is above its band, and
 # the checks then take back what they must. A cell that was taken back is
 # not tried again. An SLVT cell that became LVT may go on to RVT.
-set swapped  {}
-set rejected {}
 set bands [list 250 150 100 70 50 35 25 [expr {$setup_margin + 5}]]
 
 foreach band $bands {
