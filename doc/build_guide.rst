@@ -110,7 +110,7 @@ File                            Contents
 ``recover_power_after.rpt``     the same after the swaps
 ``recover_downsize.rpt``        the same with the downsizing trial applied (not kept)
 ``recover_shift_*.txt``         endpoints under a margin in the shift constraints
-``recover.log``                 each band's swaps, the swaps taken back and the worst slacks
+``recover.log``                 the hold pass's and each band's swaps, the swaps taken back and the worst slacks
 ==============================  ==============================================================
 
 4 Job Slots in ``make signoff``

@@ -1591,7 +1591,12 @@ Both levels end with a recovery stage on the routed database
 of the same function and size (SLVT to LVT, LVT to RVT) wherever the setup
 slack allows. The kit's twins have the same outline, pins and obstructions,
 so no cell moves and no wire changes, and the stage times the level on the
-parasitics of the routed wires. Cells are taken in bands of their worst
+parasitics of the routed wires. The routed level takes no new buffer, so
+the stage first mends hold. Each endpoint under the 10 ps hold margin gets
+the RVT twin of the flip-flop that launches its worst path, which is about
+8 ps slower from clock to output at FF. These swaps are taken back under
+the rules below, and the endpoints they mend set the hold that the bands
+may not thin. Cells are then taken in bands of their worst
 setup slack, from 250 ps down to 15 ps. After each band the level is timed
 in the functional constraints at SS, TT and FF, and swaps are taken back as
 follows.
@@ -1599,7 +1604,9 @@ follows.
 * Setup. On each path that ends under the setup margin, the swapped cell
   with the longest delay on the path goes back, until no such path is left.
 * Hold. On each path that ends under the 10 ps hold margin, every swap on
-  the path or on its nets goes back.
+  the path or on its nets goes back. With none there, the swapped
+  flip-flops on the clock nets of the path's registers go back, because a
+  swapped flip-flop loads its clock net less.
 * Slew and capacitance. At each new violator, every swap on its net goes
   back.
 
@@ -1607,9 +1614,10 @@ The shift constraints are judged in the same way on the result, in a
 session of their own. An endpoint that was already under a margin may lose
 at most 0.2 ps, because a swap changes input and clock-pin loads that no
 path report shows, and it may never fall below the level's worst slack
-before recovery. Clock tree cells, clock gates, flip-flops, latches, tie
-cells and the SRAMs are never swapped. The RVT flip-flops load the clock 4%
-less than the LVT ones, which would move the tree's latencies (R22). Cells
+before recovery. Clock tree cells, clock gates, latches, tie cells and the
+SRAMs are never swapped, and flip-flops only to mend hold. The RVT
+flip-flops load the clock 4% less than the LVT ones, which moves the tree's
+latencies (R22). Cells
 are visited in order of name, so the stage gives the same database at its
 fixed thread count.
 
