@@ -42,6 +42,7 @@ override TOP_ECO_THREADS        := 8
 override TOP_ECO_GROUTE_THREADS := 8
 override TOP_ECO_ROUTE_THREADS  := 8
 override TOP_ECO_DRIVE_THREADS  := 8
+override TOP_ECO_SLEW_THREADS   := 8
 override TOP_RECOVER_THREADS    := 4
 override TOP_FINAL_THREADS      := 4
 override TOP_ABSTRACT_THREADS   := 4
@@ -247,7 +248,7 @@ top-cts:       $(TOP)/5_cts.odb
 top-shift:     $(TOP)/5_shift.odb
 top-groute:    $(TOP)/5_groute.odb
 top-route:     $(TOP)/5_route.odb
-top-eco:       $(TOP)/6_drive.odb
+top-eco:       $(TOP)/6_slew.odb
 top-recover:   $(TOP)/6_final.odb
 top-final:     $(TOP)/6_final.v $(TOP)/6_final.gds
 top-abstract:  $(TOP)/amakihi_top.lef $(TOP)/views/amakihi_top_SS.lib
@@ -340,14 +341,40 @@ $(TOP)/6_drive.odb.inputs: $(TOP)/6_eco_route.odb $(TOP)/6_eco.spef $(TOP_VIEWS)
 $(TOP)/6_drive.odb: $(TOP)/6_drive.odb.inputs
 	$(call run_stage,$(TOP)/eco_drive.log,$(call eco_run,$(TOP_ECO_DRIVE_THREADS)) flow/eco_drive.tcl,$(TOP_ECO_DRIVE_THREADS))
 
-# Threshold-voltage recovery on the last ECO stage's database. The swaps
-# change masters only, so the second route's parasitics still hold.
-$(TOP)/6_final.odb.inputs: $(TOP)/6_drive.odb $(TOP)/6_eco.spef $(TOP_VIEWS) $(CHAN)/mlse_chan_TT.lib flow/recover.tcl $(TOP_SDC) $(COMMON) FORCE
+# Repeaters on the nets that the swaps left over the slew limit, routed with
+# every other wire held. The router's rule check of the start database is
+# the baseline by which the held route's new markers are found.
+$(TOP)/start_drc.rpt.inputs: $(TOP)/6_drive.odb flow/eco_drc.tcl $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/start_drc.rpt: $(TOP)/start_drc.rpt.inputs
+	$(call run_stage,$(TOP)/start_drc.log,env START_DB=$(TOP)/6_drive.odb OUT=$@.new \
+	  $(call eco_run,$(TOP_ECO_SLEW_THREADS)) flow/eco_drc.tcl,$(TOP_ECO_SLEW_THREADS))
+	mv $@.new $@
+
+$(TOP)/6_slew_patch.odb.inputs: $(TOP)/6_drive.odb $(TOP)/6_eco.spef $(TOP_VIEWS) flow/eco_slew.tcl constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_slew_patch.odb: $(TOP)/6_slew_patch.odb.inputs
+	$(call run_stage,$(TOP)/eco_slew.log,$(call eco_run,$(TOP_ECO_SLEW_THREADS)) flow/eco_slew.tcl,$(TOP_ECO_SLEW_THREADS))
+
+$(TOP)/6_slew.odb.inputs: $(TOP)/6_slew_patch.odb $(TOP)/start_drc.rpt flow/eco_patch_route.tcl flow/eco_markers.tcl \
+    constraints/amakihi_top_func.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_slew.odb: $(TOP)/6_slew.odb.inputs
+	$(call run_stage,$(TOP)/slew_route.log,env ROUTE_IN=6_slew_patch ROUTE_NETS=slew_nets.txt ROUTE_OUT=6_slew \
+	  ROUTE_NAME=slew_route START_DRC=$(TOP)/start_drc.rpt \
+	  $(call eco_run,$(TOP_ECO_SLEW_THREADS)) flow/eco_patch_route.tcl,$(TOP_ECO_SLEW_THREADS))
+
+# Threshold-voltage recovery on the last ECO stage's database, which it
+# extracts in a session of its own.
+$(TOP)/6_final.odb.inputs: $(TOP)/6_slew.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_TT.lib flow/recover.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs
-	$(call run_stage,$(TOP)/recover.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top RECOVER_IN=6_drive RECOVER_OUT=6_final \
-	  RECOVER_SPEF=$(TOP)/6_eco.spef $(call openroad,$(TOP_RECOVER_THREADS)) flow/recover.tcl,$(TOP_RECOVER_THREADS))
+	$(call run_stage,$(TOP)/recover.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top RECOVER_IN=6_slew RECOVER_OUT=6_final \
+	  $(call openroad,$(TOP_RECOVER_THREADS)) flow/recover.tcl,$(TOP_RECOVER_THREADS))
 
 $(TOP)/6_final.v.inputs: $(TOP)/6_final.odb $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib flow/final.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
