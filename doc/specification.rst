@@ -1583,6 +1583,13 @@ the same outline, pins and obstructions in the kit's LEF, so no cell moves
 and no wire changes. A swap that would leave a hold path through the driver
 under 10 ps of slack is undone. In R15 one driver was swapped.
 
+A net still over its limit after the swaps is routed again alone, with
+every other wire held (``eco_slew.tcl``, then ``eco_patch_route.tcl``),
+and the router's rule check over its window must find no marker that the
+start database lacks. In R23 two nets over the fourth partition came out
+of the second route at 331 and 322 ps with SLVT drivers and at 314 and
+300 ps after their own route.
+
 9.7 Power recovery after routing
 --------------------------------
 
