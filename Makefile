@@ -369,11 +369,11 @@ $(TOP)/6_slew.odb: $(TOP)/6_slew.odb.inputs
 
 # Threshold-voltage recovery on the last ECO stage's database, which it
 # extracts in a session of its own.
-$(TOP)/6_final.odb.inputs: $(TOP)/6_slew.odb $(TOP_VIEWS) $(CHAN)/mlse_chan_TT.lib flow/recover.tcl $(TOP_SDC) $(COMMON) FORCE
+$(TOP)/6_final.odb.inputs: $(TOP)/6_slew.odb $(TOP_VIEWS) $(CHAN_VIEWS)/mlse_chan_TT.lib flow/recover.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.odb.inputs
-	$(call run_stage,$(TOP)/recover.log,env BUILD_DIR=$(TOP) CHAN_DIR=$(CHAN) DESIGN=amakihi_top RECOVER_IN=6_slew RECOVER_OUT=6_final \
+	$(call run_stage,$(TOP)/recover.log,env BUILD_DIR=$(TOP) CHAN_VIEWS=$(CHAN_VIEWS) DESIGN=amakihi_top RECOVER_IN=6_slew RECOVER_OUT=6_final \
 	  $(call openroad,$(TOP_RECOVER_THREADS)) flow/recover.tcl,$(TOP_RECOVER_THREADS))
 
 $(TOP)/6_final.v.inputs: $(TOP)/6_final.odb $(CHAN)/mlse_chan_SS.lib $(CHAN)/mlse_chan_FF.lib flow/final.tcl $(TOP_SDC) $(COMMON) FORCE

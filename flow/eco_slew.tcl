@@ -62,6 +62,106 @@ foreach name [lsort -unique $violators] {
   lappend changed_nets [$db_net getName]
 }
 
+# A clock net whose pins see more than twice the 66 ps to which the tree's
+# leaves are held (distribution.tcl) came out of the second route on a
+# resistive path, and is routed again alone in the same way. In R23 the net
+# into the second partition's branch read 306 ps at SS, against 73 ps at
+# the fourth partition's on more wire, and made that partition's clock
+# 90 ps late.
+set clock_slew_limit 150.0
+set slow_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  set worst 0.0
+  set name [string map [list "\\\[" "\[" "\\\]" "\]"] [$net getName]]
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $clock_slew_limit} {
+    puts [format "clock net %s: %.1f ps at SS, routed again" [$net getName] $worst]
+    lappend changed_nets [$net getName]
+    lappend slow_clock_nets $net
+  }
+}
+
+# A delay cell that drives such a net is too weak for its wire. In R23
+# eco.tcl's trim had put an HB1xp67 at the end of the second partition's
+# delay stages, with 76 um of wire to the branch buffer, and the branch
+# came 54 ps after the fourth partition's, whose last stage is a BUFx4. It
+# takes the BUFx4 of the other branches, and moves into free sites beside
+# its place.
+set stage_cell BUFx4_ASAP7_75t_L
+set moving {}
+foreach net $slow_clock_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match HB* $master]} continue
+    replace_cell [$inst getName] $stage_cell
+    puts "[$inst getName]: $master to $stage_cell"
+    lappend moving $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# As for the ECO's hold buffers: fill is taken out around each changed
+# cell, and only those cells move into the freed sites.
+set locked {}
+if {[llength $moving]} {
+  set window_x [ord::microns_to_dbu 4.0]
+  set window_y [ord::microns_to_dbu 1.1]
+  set windows [lmap inst $moving {
+    lassign [$inst getLocation] x y
+    list [expr {$x - $window_x}] [expr {$y - $window_y}] [expr {$x + $window_x}] [expr {$y + $window_y}]
+  }]
+  set removed_fill 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed_fill
+        break
+      }
+    }
+  }
+  puts "Removed $removed_fill fill cells around the changed cells"
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $moving {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement -prefix ECO_SLEW_FILL_ [concat $fill_cells [string map {_L _SL} $fill_cells]]
+  connect_supplies
+  check_placement -verbose
+  require_supply_connections
+  foreach inst $moving {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend changed_nets [$net getName]
+      }
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------

@@ -10,9 +10,13 @@ set design  $::env(DESIGN)
 set threads $::env(THREADS)
 set_thread_count $threads
 
+# The partitions are timed by their calibrated views (CHAN_VIEWS), as at
+# sign-off. On the models as written the stage read +10.1 ps of setup at
+# SS where the sign-off read -152.9 ps, at a partition pin with a slow
+# input transition (R23).
 set abstracts {}
-if {[info exists ::env(CHAN_DIR)]} {
-  set abstracts [list $::env(CHAN_DIR)/mlse_chan.lef]
+if {[info exists ::env(CHAN_VIEWS)]} {
+  set abstracts [list $::env(CHAN_VIEWS)/mlse_chan.lef]
 }
 set in_db  $out_dir/$::env(RECOVER_IN).odb
 set out_db $out_dir/$::env(RECOVER_OUT).odb
