@@ -13,7 +13,9 @@ partition of 4ba6a91. Release 1.0.1 is the same layout with Liberty views
 calibrated to the flat timing, and release 1.1 adds one functional ECO on the
 routed release 1.0 top. Each release is a tag of this repository.
 ``make signoff`` in a clean checkout of the tag rebuilds releases 1.0.1 and
-1.1 (*Amakihi-BERT Build Guide*, section 7).
+1.1 (*Amakihi-BERT Build Guide*, section 7). Release 1.2 is a new layout of
+both levels from the sources. It is not signed off, since two own checks of
+its top miss, and has no tag.
 
 1 Release 1.0
 =============
@@ -325,6 +327,70 @@ simulation of the ECO netlist.
 4 Release 1.2
 =============
 
+4.1 Content
+-----------
+
+Release 1.2 carries release 1.1's fix in ``rtl/`` and ``tb/``, the local
+clock gates of the partition (section 5), and the swap request fix of the
+timebase: a strobe while a swap is pending or outstanding makes no request
+of its own, and one counted at the edge that sees the swap taken makes one
+(specification, section 8.4). The testbench's ``late_strobes`` test fails on
+the timebase before the fix with a third swap that clears the finished
+interval. Both levels are laid out anew with the release 1.2 flow: the
+partition's resized outline and clock tree (R20), the top's flow on the
+calibrated partition views with the derived boundary hold margin (R21), the
+recovery stage at both levels (R22), which now also mends hold by the
+launching flip-flop's RVT twin, and a route of the top's nets that the
+second route left over the slew limit, each alone with every other wire
+held. The run record is ``runs/r23_release_1.2.rst``.
+
+4.2 Sign-off
+------------
+
+The items are listed in the table below. The build ran in one build folder
+from commit 884c5a5 on. Stages whose inputs did not change were kept by
+their content stamps when the flow changed at 2b47784, 0f526c5 and 947c136
+(R23, section 1), so no clean-checkout ``make signoff`` of the final commit
+has been run.
+
+=================================  ============================================================================  ======================================
+Item                               Result                                                                        Record
+=================================  ============================================================================  ======================================
+Partition sign-off at 5517f83      SIGNOFF PASS, 28 passed. Power 25.91 mW (release 1.1: 29.39), setup +10.2     R23 section 2
+                                   ps at SS, hold +4.8 ps at FF, die 14,616 um^2
+Partition own checks               clocks in both modes at every corner (insertion 331.2 ps, skew 42.3 ps),      R23 section 2
+                                   scan shift through 8 chains, gate enables, Liberty views, hand-off SDC:
+                                   PASS; every bad twin rejected its input
+Top sign-off at 947c136            SIGNOFF PASS, 29 passed. Power 154.76 mW (release 1.1: 170.84), setup +10.1  R23 section 4
+                                   ps at SS, hold +4.5 ps at FF (release 1.1: +3.4), IR 0.51%
+Top own checks                     PASS: scan shift through 40 chains (33,245 flops), gate enables in both       R23 section 4
+                                   modes, idle power 2.53%, SLVT 0.04%, utilization 54.82%, channels 10.776 to
+                                   10.824 um, clocks at TT and FF and in shift mode, flat timing at SS. MISSED:
+                                   block skew 115.3 ps at SS in func mode (limit 100), flat hold -5.9 ps at FF
+                                   in both modes on 5 endpoints out of the second partition
+Liberty views, hand-off SDC        hand-off SDC check of both levels and modes PASS (every port's slack equal    R23 section 4
+                                   with the resolved files at SS, TT and FF); partition Liberty views PASS at
+                                   SS and FF; the top's Liberty check and the hand-off are listed in R23
+                                   section 5
+=================================  ============================================================================  ======================================
+
+4.3 Open items
+--------------
+
+The top's block skew and flat hold at FF miss (``signoff/pending``). Both
+come from the second partition's clock branch. The trim of ``eco.tcl`` left
+a weak delay cell driving 76 um of wire to the branch buffer, and the second
+route made its arrival 54 ps later than the other branches. The repair
+after the second route gave the stage a BUFx4, which brought the branch
+80 ps earlier, after the boundary hold repair had been made, and the
+earliest sinks now lie in that partition. The next attempt is to choose the
+branch's last stage by the arrival it gives, and to bring the clocks of
+reorder SRAMs 6 and 7, the latest sinks at 536.3 ps, back to the others.
+
+Of the release 1.2 plan, the partition's hold at FF (+4.8 ps) is thinner
+than release 1.1's +6.1 ps, and the README has not been cut to the
+requirements' list. A clean-checkout ``make signoff`` has not been run.
+
 5 RTL Changes since Freeze
 ==========================
 
@@ -392,6 +458,15 @@ Release  Change                                                              Fil
 
 The weaknesses below were found by simulation, by the sign-off runs or by
 reading the design, and are not yet fixed or tested.
+
+- The recovery stage takes back a swap that makes a new slew or capacitance
+  violator, but not one that makes an existing violator worse. In R23 it
+  made the drivers of the two nets that ``eco_slew.tcl`` now routes again
+  RVT, from 331.3 to 341.3 ps. It now runs after that route, with no
+  violator left, but the rule itself is unchanged.
+- ``eco_slew.tcl`` gives a delay cell that drives a slow clock net a BUFx4
+  without judging the arrival that results, which made the second
+  partition's branch 80 ps early in R23 (section 4.3).
 
 - Four mutants survive at the top, and no input can show them
   (specification, section 10.3): the HIST_STALE term of the histogram read
@@ -486,9 +561,10 @@ reading the design, and are not yet fixed or tested.
 - The flow's sessions time the partitions by their Liberty views, so port
   budgets count from the mean clock arrival of the top's own registers,
   while the flat timing takes in the partitions' flip-flops. Paths from
-  ports and partition pins read up to 42 ps less hold slack flat (R13). The
-  repair meets them with a 50 ps margin of their own, at the cost of 1,228
-  hold buffers in R15.
+  ports and partition pins read less hold slack flat. The repair meets them
+  with a boundary margin of 23 ps derived from the measured residual
+  (specification, section 9.6), made before the last clock changes of the
+  routed top, which in R23 left 5 endpoints at -5.9 ps flat at FF.
 - ``write_timing_model`` leaves the derates out of its arcs, writes one
   clock-to-output arc for late and early paths and single-value setup and
   hold arcs, so its models missed the flat timing at the ports by up to
@@ -499,14 +575,6 @@ reading the design, and are not yet fixed or tested.
   calibration is fitted at three input points and one load. A clock port
   with a real transition and input transitions far beyond the slow point
   are not judged.
-- The top's flow stages read the partition's models as written, which are
-  optimistic by up to 24.3 ps at the partition's pins, as they were when
-  R15 was built. Moving them onto the calibrated views rebuilds every top
-  stage after synthesis and was not done. Sign-off of the top reads the
-  calibrated views and gives the same figures as with the written ones
-  (setup +21.2 ps, hold +0.024 ps), since the worst paths lie in the top's
-  own logic, and the flat timing across the partition pins keeps at least
-  182.0 ps of setup (SS) and 20.2 ps of hold (FF).
 - A one-thread command in ``make signoff`` runs on its recipe's own job slot
   and does not pass through the precedence rules of ``scripts/cores.sh``
   (flow reserve, sign-off first). In the run at dabedcc the ECO's 11 flat

@@ -39,6 +39,8 @@ R19     mlse_chan  sign-off    +70.7   0       +6.1     0             0     7,10
 R20     mlse_chan  routed      +16.6   0       +10.0    0             0     7,698          74faf77
 R21     top        groute      -61.5   -60.8   +13.5    0             n/a   71,805         a580a08
 R22     mlse_chan  recovery    +10.2   0       +6.1     n/a           0     8,304          f92e878
+R23     mlse_chan  sign-off    +10.2   0       +4.8     0             0     7,698          5517f83
+R23     top        sign-off    +10.1   0       +4.5     0             0     66,899         947c136
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
@@ -84,6 +86,9 @@ the top).
   margin, against the unchanged flow.
 * ``r22_power_recovery.rst``: threshold-voltage recovery on release 1.1's
   routed partition, its timing and sign-off power, and the downsizing trial.
+* ``r23_release_1.2.rst``: release 1.2 built from the sources, the
+  partition's hold mended by recovery, the top's slew route and clock
+  branch, both sign-offs and the two own checks that miss.
 
 The sign-off figures of each release, with the runs and commits that made
 them, are gathered in *Amakihi-BERT Release Notes*.
