@@ -361,7 +361,7 @@ Partition sign-off at 5517f83      SIGNOFF PASS, 28 passed. Power 25.91 mW (rele
 Partition own checks               clocks in both modes at every corner (insertion 331.2 ps, skew 42.3 ps),      R23 section 2
                                    scan shift through 8 chains, gate enables, Liberty views, hand-off SDC:
                                    PASS; every bad twin rejected its input
-Top sign-off at 947c136            SIGNOFF PASS, 29 passed. Power 154.76 mW (release 1.1: 170.84), setup        R23 section 4
+Top sign-off at 947c136            SIGNOFF PASS, 29 passed. Power 154.76 mW (release 1.1: 170.84), setup         R23 section 4
                                    +10.1 ps at SS, hold +4.5 ps at FF (release 1.1: +3.4), IR 0.51%
 Top own checks                     PASS: scan shift through 40 chains (33,245 flops), gate enables in both       R23 section 4
                                    modes, idle power 2.53%, SLVT 0.04%, utilization 54.82%, channels 10.776 to
