@@ -246,7 +246,12 @@ The top's own checks gave:
   ``eco.tcl`` repaired the boundary hold. The sign-off's slack check, timed
   by the calibrated views, passes these paths.
 
-Every bad twin rejected its input. Both misses are listed in
+The Liberty check of the top's calibrated views passed at SS and FF (every
+difference 0.0 ps at the ideal point, -2.5 to +2.8 ps at the weak point,
+tolerance 5 ps), the hand-off SDC check passed on both levels in both modes
+(largest difference 0.0000 ps), and ``make handoff-views`` wrote the 36
+files of the hand-off with their manifest. Every bad twin rejected its
+input. Both misses are listed in
 ``signoff/pending``. The earlier version of section 3, with the branch
 routed again but its HB1xp67 kept, gave the second partition's clock pin
 at 227.2 ps, and the first layout gave insertion 600.4 ps and block skew
@@ -262,5 +267,5 @@ sign-off in the run's own graph was stopped before it started, so that it
 would not empty its folder while the top's sign-off read it; the run of
 section 2 stands for it, on the same partition database (sha256
 ``3b2bb3f8...``, written again byte for byte by the recovery stage at
-947c136). The hand-off of this layout is listed in the release notes,
-section 4.
+947c136). The top's own checks and the hand-off ran by their own targets
+after the top's sign-off, not in the graph of ``make signoff``.
