@@ -368,7 +368,7 @@ Top own checks                     PASS: scan shift through 40 chains (33,245 fl
                                    10.824 um, clocks at TT and FF and in shift mode, flat timing at SS. MISSED:
                                    block skew 115.3 ps at SS in func mode (limit 100), flat hold -5.9 ps at FF
                                    in both modes on 5 endpoints out of the second partition
-Liberty views, hand-off           hand-off SDC check of both levels and modes PASS (every port's slack equal    R23 section 4
+Liberty views, hand-off            hand-off SDC check of both levels and modes PASS (every port's slack equal    R23 section 4
                                    with the resolved files at SS, TT and FF); Liberty views of both levels
                                    PASS at SS and FF (top at the weak point within -2.5 to +2.8 ps, tolerance
                                    5 ps); ``make handoff-views`` wrote 36 files with ``MANIFEST.txt``
