@@ -1583,12 +1583,33 @@ the same outline, pins and obstructions in the kit's LEF, so no cell moves
 and no wire changes. A swap that would leave a hold path through the driver
 under 10 ps of slack is undone. In R15 one driver was swapped.
 
-A net still over its limit after the swaps is routed again alone, with
-every other wire held (``eco_slew.tcl``, then ``eco_patch_route.tcl``),
-and the router's rule check over its window must find no marker that the
-start database lacks. In R23 two nets over the fourth partition came out
-of the second route at 331 and 322 ps with SLVT drivers and at 314 and
-300 ps after their own route.
+A net still over its limit after the swaps gets a repeater of its driver's
+master half way along its routed wire (``eco_slew.tcl``). The partition
+obstructs M1 to M6 and M7 runs upright, so a net from the channel east of
+a partition to the channel west of it goes round through the band above or
+below it, and the point half way along the wire lies in the band, where
+cells can be placed. In R23 two such nets came out of the second route at
+331 and 322 ps with SLVT drivers, on 200 um of M2 and M3, and routed again
+alone they read 314 and 300 ps, and 367 and 325 ps in a later route, as
+the router's path varied. With the repeaters they read R24's figures in
+section 9.6.1.
+
+A clock net whose pins see more than 150 ps at SS is routed again alone.
+Its loads more than 60 um from the buffer that drives it move to a repeater
+of the buffer's master, half way between the buffer and their centre. If a
+delay cell drives it, the cell becomes a buffer. In R23 the net of a
+reorder SRAM branch reached 130 um from its buffer, read 171 ps at SRAMs 6
+and 7 after its own route, and made them the block's latest sinks. The
+second partition's last delay stage was an HB1xp67 driving 76 um (306 ps).
+That stage takes a BUFx2 and its branch buffer the RVT twin, which were
+chosen on R23's routed wires as the pair that brings the partition's clock
+pin nearest to the trim's target (186.3 ps at SS against 185.1 ps). A BUFx4
+there gave 144.8 ps and flat hold at FF of -5.9 ps.
+
+The new cells move into free sites beside their places, with every other
+cell fixed. The changed nets are then routed with every other wire held
+(``eco_patch_route.tcl``), and the router's rule check over their window
+must find no marker that the start database lacks.
 
 9.7 Power recovery after routing
 --------------------------------
