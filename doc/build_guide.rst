@@ -51,9 +51,9 @@ Command                              Result
 ``make top-final top-abstract``      top from RTL to routed database and GDS in ``build/top``, on the partition's views. The routed
                                      top is repaired and routed again (``flow/eco.tcl``, ``eco_groute.tcl``, ``eco_route.tcl``) and
                                      its last slew misses are taken by threshold-voltage swaps (``eco_drive.tcl``, ``6_drive.odb``)
-                                     and by a route of their nets alone (``eco_slew.tcl``, ``eco_patch_route.tcl``, ``6_slew.odb``),
-                                     each at eight threads and 90 minutes at most. The recovery stage (``make top-recover``) then
-                                     writes ``6_final.odb``.
+                                     and by repeaters and a route of their nets alone (``eco_slew.tcl``, ``eco_patch_route.tcl``,
+                                     ``6_slew.odb``), each at eight threads and 90 minutes at most. The recovery stage (``make
+                                     top-recover``) then writes ``6_final.odb``.
 ``make signoff``                     both levels from the sources, ``signoff run`` on each, the calibrated views, every own check and
                                      the hand-off, as one parallel graph with 15 job slots in which the flow stages go first (hours,
                                      outside CI)

@@ -342,16 +342,21 @@ calibrated partition views with the derived boundary hold margin (R21), the
 recovery stage at both levels (R22), which now also mends hold by the
 launching flip-flop's RVT twin, and a route of the top's nets that the
 second route left over the slew limit, each alone with every other wire
-held. The run record is ``runs/r23_release_1.2.rst``.
+held. The run record is ``runs/r23_release_1.2.rst``. The top's last ECO
+stage was then changed (R24, ``runs/r24_top_clock_and_slew.rst``): the two
+long data nets take a repeater half way along their wire, the reorder SRAM
+branch a repeater for its far loads, and the second partition's clock
+branch an RVT BUFx2 and an RVT branch buffer, which brought the block skew
+and the flat hold at FF within their limits.
 
 4.2 Sign-off
 ------------
 
 The items are listed in the table below. The build ran in one build folder
 from commit 884c5a5 on. Stages whose inputs did not change were kept by
-their content stamps when the flow changed at 2b47784, 0f526c5 and 947c136
-(R23, section 1), so no clean-checkout ``make signoff`` of the final commit
-has been run.
+their content stamps when the flow changed at 2b47784, 0f526c5, 947c136
+(R23, section 1) and 127bf08 (R24, from the top's slew stage on), so no
+clean-checkout ``make signoff`` of the final commit has been run.
 
 =================================  ============================================================================  ======================================
 Item                               Result                                                                        Record
@@ -361,14 +366,13 @@ Partition sign-off at 5517f83      SIGNOFF PASS, 28 passed. Power 25.91 mW (rele
 Partition own checks               clocks in both modes at every corner (insertion 331.2 ps, skew 42.3 ps),      R23 section 2
                                    scan shift through 8 chains, gate enables, Liberty views, hand-off SDC:
                                    PASS; every bad twin rejected its input
-Top sign-off at 947c136            SIGNOFF PASS, 29 passed. Power 154.76 mW (release 1.1: 170.84), setup         R23 section 4
-                                   +10.1 ps at SS, hold +4.5 ps at FF (release 1.1: +3.4), IR 0.51%
-Top own checks                     PASS: scan shift through 40 chains (33,245 flops), gate enables in both       R23 section 4
-                                   modes, idle power 2.53%, SLVT 0.04%, utilization 54.82%, channels 10.776 to
-                                   10.824 um, clocks at TT and FF and in shift mode, flat timing at SS. MISSED:
-                                   block skew 115.3 ps at SS in func mode (limit 100), flat hold -5.9 ps at FF
-                                   in both modes on 5 endpoints out of the second partition
-Liberty views, hand-off            hand-off SDC check of both levels and modes PASS (every port's slack equal    R23 section 4
+Top sign-off at 127bf08            SIGNOFF PASS, 29 passed. Power 154.75 mW (release 1.1: 170.84), setup         R24 section 3
+                                   +10.1 ps at SS, hold +5.9 ps at FF (release 1.1: +3.4), IR 0.51%
+Top own checks                     PASS: clocks in both modes at every corner (insertion 527.5 ps, block skew    R24 section 3
+                                   94.3 ps), flat timing in both modes at SS and FF (hold +4.3 ps at FF), scan
+                                   shift through 40 chains (33,245 flops), gate enables in both modes, idle
+                                   power 2.53%, SLVT 0.04%, utilization 54.82%, channels 10.776 to 10.824 um
+Liberty views, hand-off            hand-off SDC check of both levels and modes PASS (every port's slack equal    R23 section 4, R24 section 3
                                    with the resolved files at SS, TT and FF); Liberty views of both levels
                                    PASS at SS and FF (top at the weak point within -2.5 to +2.8 ps, tolerance
                                    5 ps); ``make handoff-views`` wrote 36 files with ``MANIFEST.txt``
@@ -377,19 +381,11 @@ Liberty views, hand-off            hand-off SDC check of both levels and modes P
 4.3 Open items
 --------------
 
-The top's block skew and flat hold at FF miss (``signoff/pending``). Both
-come from the second partition's clock branch. The trim of ``eco.tcl`` left
-a weak delay cell driving 76 um of wire to the branch buffer, and the second
-route made its arrival 54 ps later than the other branches. The repair
-after the second route gave the stage a BUFx4, which brought the branch
-80 ps earlier, after the boundary hold repair had been made, and the
-earliest sinks now lie in that partition. The next attempt is to choose the
-branch's last stage by the arrival it gives, and to bring the clocks of
-reorder SRAMs 6 and 7, the latest sinks at 536.3 ps, back to the others.
-
-Of the release 1.2 plan, the partition's hold at FF (+4.8 ps) is thinner
-than release 1.1's +6.1 ps, and the README has not been cut to the
-requirements' list. A clean-checkout ``make signoff`` has not been run.
+Release 1.2 meets every sign-off check and every own check at both levels
+(R23 for the partition, R24 for the top). Of the release 1.2 plan, the
+partition's hold at FF (+4.8 ps) is thinner than release 1.1's +6.1 ps, and
+the README has not been cut to the requirements' list. A clean-checkout
+``make signoff`` has not been run.
 
 5 RTL Changes since Freeze
 ==========================
@@ -461,19 +457,27 @@ reading the design, and are not yet fixed or tested.
 
 - The recovery stage takes back a swap that makes a new slew or capacitance
   violator, but not one that makes an existing violator worse. In R23 it
-  made the drivers of the two nets that ``eco_slew.tcl`` now routes again
-  RVT, from 331.3 to 341.3 ps. It now runs after that route, with no
-  violator left, but the rule itself is unchanged.
-- ``eco_slew.tcl`` gives a delay cell that drives a slow clock net a BUFx4
-  without judging the arrival that results, which made the second
-  partition's branch 80 ps early in R23 (section 4.3).
+  made the drivers of the two nets that ``eco_slew.tcl`` now repeats RVT,
+  from 331.3 to 341.3 ps, and in R24's first run one of them again. It now
+  runs after the repeaters, with no violator left, but the rule itself is
+  unchanged.
+- ``eco_slew.tcl`` gives the second partition's last delay stage and its
+  branch buffer masters that a trial on R23's routed wires chose, and does
+  not judge the arrival that its own route gives. In R24 the result met the
+  block skew by 5.7 ps and the flat hold at FF by 4.3 ps.
+- The recovery stage reads the partitions by their calibrated views, on
+  which the top's hold at FF read +5.9 ps in R24, and flat timing +4.3 ps
+  on the second partition's return paths. No stage of the flow times the
+  top flat.
 
-- Four mutants survive at the top, and no input can show them
-  (specification, section 10.3): the HIST_STALE term of the histogram read
-  issue, the clear of an engine's first-symbol flags, the valid of partition
-  2's tag write, and a ring term of the statistics queue's drain flag
-  (``queue_holds``). The mutant check counts them as survivors because its
-  proof does not finish on the top level.
+- Six mutants survive at the top in R24's sample, and no input can show
+  them (specification, section 10.3): the HIST_STALE term of the histogram
+  read issue, the clear of an engine's first-symbol flags and a bit of its
+  stage flags' clear value, the valid of partition 2's tag write, a ring
+  term of the statistics queue's drain flag (``queue_holds``), and a bit of
+  the host interface's READ_RESPONSE code. The mutant check counts them as
+  survivors because its proof does not finish on the top level. The check
+  drew a different sample in R23 on the same RTL.
 - The reorder tag holds a count of completed words per block, so a withheld
   word followed by a later word of the same block would read as present. The
   design relies on each engine returning its words in order. The

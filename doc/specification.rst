@@ -1591,8 +1591,8 @@ below it, and the point half way along the wire lies in the band, where
 cells can be placed. In R23 two such nets came out of the second route at
 331 and 322 ps with SLVT drivers, on 200 um of M2 and M3, and routed again
 alone they read 314 and 300 ps, and 367 and 325 ps in a later route, as
-the router's path varied. With the repeaters they read R24's figures in
-section 9.6.1.
+the router's path varied. With the repeaters (R24) the four pins read 110,
+83, 100 and 63 ps.
 
 A clock net whose pins see more than 150 ps at SS is routed again alone.
 Its loads more than 60 um from the buffer that drives it move to a repeater
@@ -1601,10 +1601,11 @@ delay cell drives it, the cell becomes a buffer. In R23 the net of a
 reorder SRAM branch reached 130 um from its buffer, read 171 ps at SRAMs 6
 and 7 after its own route, and made them the block's latest sinks. The
 second partition's last delay stage was an HB1xp67 driving 76 um (306 ps).
-That stage takes a BUFx2 and its branch buffer the RVT twin, which were
+That stage takes an RVT BUFx2 and its branch buffer its RVT twin, which were
 chosen on R23's routed wires as the pair that brings the partition's clock
 pin nearest to the trim's target (186.3 ps at SS against 185.1 ps). A BUFx4
-there gave 144.8 ps and flat hold at FF of -5.9 ps.
+there gave 144.8 ps and flat hold at FF of -5.9 ps. In R24 the SRAMs' clocks
+came 9 ps earlier (527.5 ps) and the block skew was 94.3 ps.
 
 The new cells move into free sites beside their places, with every other
 cell fixed. The changed nets are then routed with every other wire held
@@ -1759,7 +1760,7 @@ progress, which is how the counters run takes a counter across 2^32.
 10.3 Changes that no input can show
 -----------------------------------
 
-Four single-bit changes of the RTL leave every output unchanged under any
+Six single-bit changes of the RTL leave every output unchanged under any
 input, for the reasons below. They are counted as survivors by the mutant
 check because its proof does not finish on the top level.
 
@@ -1818,3 +1819,17 @@ queue empty. A START is taken only in IDLE, which is entered after a core reset,
 which empties the queue, or at the quiet edges of a stop, at which STAT has
 drained. No beat reaches STAT in IDLE, because DIST is stopped. The flag of
 the active bank is not used.
+
+An engine's clear need not leave its stage flags (``stage_valid``) all
+zero: with bit 1 set, one flag without a first-symbol flag reaches the
+packer two cycles after the clear. It counts the packer's step from 0 to 1
+and makes its decision valid for one cycle. A half is packed only at a step
+whose payload step (step less 31) ends in 15 and lies below 160, which step
+1 does not give, and the next block's symbol 0 sets the step to 0 again
+before any of its decisions is packed, at least 21 cycles after the clear.
+
+When a read's response comes, the host interface's state need not move to
+the code of READ_RESPONSE (5): with bit 1 set, it moves to 7, which no
+state of the enumeration uses. The state machine's default branch serves
+both codes alike, and no other logic compares the state with READ_RESPONSE
+or with 7.

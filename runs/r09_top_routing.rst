@@ -78,23 +78,23 @@ The routed top was judged by ``signoff run signoff/amakihi_top.toml`` and by
 the project's own checks on the same databases. The own checks gave the
 figures in the table below.
 
-======================================  ==================================
-Check                                   Result
-======================================  ==================================
-Scan shift, ``make check-scan``         PASS, 40 chains of the top and 8
-                                        of the partition, 32,661 flip-flops
-Gate arrivals, ``make check-clocks``    0.3 ps spread (limit 25 ps)
-One gate per core sink                  32,025 of 32,025
-Core insertion at SS, flat              701.4 ps maximum, 470.5 ps mean
-Skew across the block at SS             304.8 ps (limit 100 ps)
-Skew within each partition              27.9 ps (limit 80 ps)
-Flat timing, ``make check-flat``        setup -32.6 ps at SS; hold -161.4 ps at FF
-Hold inside each partition, flat        +7.0 ps at FF
-Hold across the partition boundary      -133.8 ps at FF (u_ch3 dr_data to reorder)
-SLVT share, ``make check-vt``           0.05% of 224,935 cells
-Utilization, ``make check-utilization`` 54.01%, channels 10.776 to 10.824 um
-Idle power, ``make check-power``        4.49% of full load (5.06 of 112.6 mW)
-======================================  ==================================
+========================================  ==========================================
+Check                                     Result
+========================================  ==========================================
+Scan shift, ``make check-scan``           PASS, 40 chains of the top and 8
+                                          of the partition, 32,661 flip-flops
+Gate arrivals, ``make check-clocks``      0.3 ps spread (limit 25 ps)
+One gate per core sink                    32,025 of 32,025
+Core insertion at SS, flat                701.4 ps maximum, 470.5 ps mean
+Skew across the block at SS               304.8 ps (limit 100 ps)
+Skew within each partition                27.9 ps (limit 80 ps)
+Flat timing, ``make check-flat``          setup -32.6 ps at SS; hold -161.4 ps at FF
+Hold inside each partition, flat          +7.0 ps at FF
+Hold across the partition boundary        -133.8 ps at FF (u_ch3 dr_data to reorder)
+SLVT share, ``make check-vt``             0.05% of 224,935 cells
+Utilization, ``make check-utilization``   54.01%, channels 10.776 to 10.824 um
+Idle power, ``make check-power``          4.49% of full load (5.06 of 112.6 mW)
+========================================  ==========================================
 
 The failures of the sign-off run are listed with their figures in
 ``signoff/pending``. A first run also failed structure (two constant and 36

@@ -66,7 +66,7 @@ Cluster and root delay stages      178             179
 Hold cells                         2,971 BUFx2     1,632 HB4xp67, 6 BUF
 Core insertion                     454.0 ps        452.0 ps
 Core skew                          57.5 ps         65.3 ps
-Clock-pin slew, worst corner       58.4 ps        58.8 ps
+Clock-pin slew, worst corner       58.4 ps         58.8 ps
 Setup SS / FF                      -133.1 / -8.5   -61.5 / +72.5 ps
 Hold SS / FF                       +15.4 / +11.4   +15.1 / +13.5 ps
 Clock cells, power                 5.887 mW        3.611 mW

@@ -41,6 +41,7 @@ R21     top        groute      -61.5   -60.8   +13.5    0             n/a   71,8
 R22     mlse_chan  recovery    +10.2   0       +6.1     n/a           0     8,304          f92e878
 R23     mlse_chan  sign-off    +10.2   0       +4.8     0             0     7,698          5517f83
 R23     top        sign-off    +10.1   0       +4.5     0             0     66,899         947c136
+R24     top        sign-off    +10.1   0       +5.9     0             0     66,900         127bf08
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
@@ -89,6 +90,10 @@ the top).
 * ``r23_release_1.2.rst``: release 1.2 built from the sources, the
   partition's hold mended by recovery, the top's slew route and clock
   branch, both sign-offs and the two own checks that miss.
+* ``r24_top_clock_and_slew.rst``: the top's slew stage again, with
+  repeaters on the long slew nets and the far SRAM clock loads and the
+  second partition's branch chosen by trial; the top's sign-off and every
+  own check pass.
 
 The sign-off figures of each release, with the runs and commits that made
 them, are gathered in *Amakihi-BERT Release Notes*.

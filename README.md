@@ -8,22 +8,20 @@ them against PRBS13Q or PRBS31Q, and keeps error statistics in ping-pong
 histogram banks. The top level `amakihi_top` holds the four partitions, 26
 SRAMs, six regional clock gates and an AXI4-Lite host interface.
 
-![Routed top level of release 1.2 (R23, flow 947c136), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
+![Routed top level of release 1.2 (R24, flow 127bf08), M5 to M7: four partitions, the bands above and below them, reorder and histogram SRAMs in the east strip](runs/top_6_final_small.png)
 
-Release 1.1 is the signed-off release: both levels and its ECO give
-SIGNOFF PASS, and every own check passes. Release 1.2 is a new layout of
-both levels from the sources, with the release 1.2 flow (local clock gates
-in the partition, a resized partition, recovery to slower threshold
-voltages at both levels) and the swap request fix of the timebase. Both
-levels give SIGNOFF PASS, but two own checks of the top miss (the block's
-clock skew and flat hold at FF, listed in `signoff/pending`), so release
-1.2 is not signed off and carries no tag.
+Release 1.2 is the signed-off release: a new layout of both levels from the
+sources, with the release 1.2 flow (local clock gates in the partition, a
+resized partition, recovery to slower threshold voltages at both levels)
+and the swap request fix of the timebase. Both levels give SIGNOFF PASS,
+and every own check passes. Its build continued one build folder through
+flow changes, and no clean-checkout `make signoff` of it has been run.
 
 ## Targets and results
 
-The table gives release 1.2, built by `make signoff` in one build folder at
-commits 884c5a5 to 947c136 (R23, section 1 says which stages ran at which
-commit). Release 1.1's figures are in the
+The table gives release 1.2, built in one build folder at commits 884c5a5
+to 127bf08 (R23, section 1, and R24 say which stages ran at which commit;
+the top from its slew stage on at 127bf08). Release 1.1's figures are in the
 [release notes](doc/release_notes.rst), sections 1 to 3. Timing is at SS
 (0.63 V, 100 C) unless stated, with extracted parasitics.
 
@@ -33,23 +31,23 @@ commit). Release 1.1's figures are in the
 | Latency, sample to flags | constant, at most 400 cycles | N = 328 (minimum 315 at E = 8) | specification 4.4 | met |
 | Statistics, no event dropped | at a symbol error rate of 1e-3 | 0 dropped in the bench cases; expected 6e-7 (model, 2,000,000 beats) | specification 6.6 | met |
 | Setup and hold, mlse_chan | closed in both modes | setup +10.2 ps, hold +4.8 ps (FF) | sign-off, R23, 5517f83 | met |
-| Setup and hold, amakihi_top | closed in both modes | setup +10.1 ps (SS), hold +4.5 ps (FF), met at every corner and mode | sign-off, R23, 947c136 | met |
-| Flat timing | setup at SS, hold at FF and SS, both modes | setup +10.1 ps (SS); hold +17.1 ps (SS); hold -5.9 ps at FF on 5 endpoints out of the second partition, both modes | R23, `make check-flat` | missed |
-| Core insertion delay | at most 590 ps | 536.3 ps maximum, 457.4 ps mean (flat) | R23, `make check-clocks` | met |
-| Skew | 100 ps block, 80 ps partition | 115.3 ps block (SS, func), 42.3 ps partition | R23, `make check-clocks` | block missed |
-| Regional gate arrivals, sinks behind one gate | within 25 ps, all | 0.3 ps, 32,594 of 32,594 | R23, `make check-clocks` | met |
-| Gate-enable paths | met in both modes | func setup +235.0 ps (SS), hold +281.1 ps (FF); shift +5063.6 ps, +837.9 ps | R23, `make gate-enables` | met |
-| Slew | 320 ps | no pin over (five drivers SLVT, two nets and two clock nets routed again alone) | R23 | met |
-| Idle power, six regions stopped | at most 15% of full load | 2.53% (2.228 of 88.155 mW, standard cells, flat) | R23, `make check-power` | met |
-| SLVT share | at most 32% of cells | 0.04% of 201,888 | R23, `make check-vt` | met |
-| Partition utilization | 54% | 54.82% | R23, `make check-utilization` | met |
-| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R23, `make check-utilization` | met |
-| Static IR drop | 3% (2% partition, 1% top) | partition 0.53%; top 0.51% VDD, 0.50% VSS | sign-off, R23 | met |
-| Routing, DRC, LVS | no violation | 0 | sign-off, R23 | met |
-| Power, nominal workload | reported; release 1.2 goal at most 162.3 mW top, 27.92 mW partition | 154.75 mW (170.84 in release 1.1), of it 103.6 mW the four partitions (25.91 mW each, own run); partition 25.91 mW (29.39) | sign-off, R23 | goals met |
-| Scan chains | shift through every chain | 40 top-level chains (33,245 flops) and 8 in the partition (6,992) pass | R23, `make check-scan` | met |
-| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 29 of 30, 17 of 20 (3 and 2 proved equivalent) | sign-off, R23 | met |
-| Die area | 115,000 um^2 top, 15,900 um^2 partition | 114,970 and 14,616 | sign-off, R23 | met |
+| Setup and hold, amakihi_top | closed in both modes | setup +10.1 ps (SS), hold +5.9 ps (FF), met at every corner and mode | sign-off, R24, 127bf08 | met |
+| Flat timing | setup at SS, hold at FF and SS, both modes | setup +10.1 ps (SS); hold +24.2 ps (SS), +4.3 ps (FF), both modes | R24, `make check-flat` | met |
+| Core insertion delay | at most 590 ps | 527.5 ps maximum, 466.5 ps mean (flat) | R24, `make check-clocks` | met |
+| Skew | 100 ps block, 80 ps partition | 94.3 ps block (SS, func), 42.3 ps partition | R24, `make check-clocks` | met |
+| Regional gate arrivals, sinks behind one gate | within 25 ps, all | 0.3 ps, 32,594 of 32,594 | R24, `make check-clocks` | met |
+| Gate-enable paths | met in both modes | func setup +235.0 ps (SS), hold +281.1 ps (FF); shift +5062.0 ps, +838.1 ps | R24, `make gate-enables` | met |
+| Slew | 320 ps | no pin over (five drivers SLVT, two nets with a repeater half way, two clock nets routed again alone) | R24 | met |
+| Idle power, six regions stopped | at most 15% of full load | 2.53% (2.228 of 88.152 mW, standard cells, flat) | R24, `make check-power` | met |
+| SLVT share | at most 32% of cells | 0.04% of 201,891 | R24, `make check-vt` | met |
+| Partition utilization | 54% | 54.82% | R24, `make check-utilization` | met |
+| Channels between partitions | at most 12 um | 10.776 to 10.824 um | R24, `make check-utilization` | met |
+| Static IR drop | 3% (2% partition, 1% top) | partition 0.53%; top 0.51% VDD, 0.50% VSS | sign-off, R23 and R24 | met |
+| Routing, DRC, LVS | no violation | 0 | sign-off, R23 and R24 | met |
+| Power, nominal workload | reported; release 1.2 goal at most 162.3 mW top, 27.92 mW partition | 154.75 mW (170.84 in release 1.1), of it 103.6 mW the four partitions (25.91 mW each, own run); partition 25.91 mW (29.39) | sign-off, R23 and R24 | goals met |
+| Scan chains | shift through every chain | 40 top-level chains (33,245 flops) and 8 in the partition (6,992) pass | R23 and R24, `make check-scan` | met |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 28 of 30, 16 of 20 (2 and 1 proved equivalent) | sign-off, R24 | met |
+| Die area | 115,000 um^2 top, 15,900 um^2 partition | 114,970 and 14,616 | sign-off, R23 and R24 | met |
 
 ## Build and test
 
@@ -89,8 +87,9 @@ rebuilt from their tags in a clean clone with an empty `build/`, for example
 by `git checkout v1.1` and then `make signoff` (build guide, section 7).
 Release 1.0 has the layout of release 1.0.1. The releases are listed in the
 table below, with the date of the run that gave their sign-off figures and
-the power of the top in the nominal workload. Release 1.2 has no tag while
-its two own checks miss.
+the power of the top in the nominal workload. Tag `v1.2` is the commit of
+release 1.2's records, whose flow, RTL and constraints are those of
+127bf08; release 1.2 has not yet been rebuilt from its tag.
 
 Release 1.1's ECO (its patch and register list in `eco/`, its sign-off
 configuration `signoff/amakihi_top_eco.toml` and the targets of
@@ -103,4 +102,4 @@ release 1.1's fix is now in `rtl/` and `tb/`. It runs at commit e9d8d2c
 | 1.0 | `v1.0` | 1230483 | 2026-12-25, R15 (flow 8596bc9) | 170.8 mW | [release notes](doc/release_notes.rst), section 1 |
 | 1.0.1 | `v1.0.1` | d31cf4e | 2026-12-26, R15 judged at b933ff6 | 170.8 mW | [release notes](doc/release_notes.rst), section 2 |
 | 1.1 | `v1.1` | e9d8d2c | 2026-12-27, ECO in the `make signoff` at 7951052 | 170.8 mW | [release notes](doc/release_notes.rst), section 3 |
-| 1.2, not signed off | none | 947c136 | 2026-12-29, R23 | 154.75 mW | [release notes](doc/release_notes.rst), section 4 |
+| 1.2 | `v1.2` | 127bf08 | 2026-12-29, R23 (partition) and R24 (top) | 154.75 mW | [release notes](doc/release_notes.rst), section 4 |
