@@ -355,8 +355,11 @@ and the flat hold at FF within their limits.
 The items are listed in the table below. The build ran in one build folder
 from commit 884c5a5 on. Stages whose inputs did not change were kept by
 their content stamps when the flow changed at 2b47784, 0f526c5, 947c136
-(R23, section 1) and 127bf08 (R24, from the top's slew stage on), so no
-clean-checkout ``make signoff`` of the final commit has been run.
+(R23, section 1) and 127bf08 (R24, from the top's slew stage on). ``make
+signoff`` in a clean clone of tag ``v1.2`` (R25, ``runs/r25_release_1.2_clean.rst``)
+then rebuilt both levels' routed databases byte for byte in 4 h 10 min,
+gave SIGNOFF PASS at both levels with the same figures (its mutant sample
+caught 29 of 30 and 17 of 20), and every own check passed.
 
 =================================  ============================================================================  ======================================
 Item                               Result                                                                        Record
@@ -384,8 +387,7 @@ Liberty views, hand-off            hand-off SDC check of both levels and modes P
 Release 1.2 meets every sign-off check and every own check at both levels
 (R23 for the partition, R24 for the top). Of the release 1.2 plan, the
 partition's hold at FF (+4.8 ps) is thinner than release 1.1's +6.1 ps, and
-the README has not been cut to the requirements' list. A clean-checkout
-``make signoff`` has not been run.
+the README has not been cut to the requirements' list.
 
 5 RTL Changes since Freeze
 ==========================
@@ -465,6 +467,12 @@ reading the design, and are not yet fixed or tested.
   branch buffer masters that a trial on R23's routed wires chose, and does
   not judge the arrival that its own route gives. In R24 the result met the
   block skew by 5.7 ps and the flat hold at FF by 4.3 ps.
+- The detailed placer's mirroring (``optimize_mirroring``) in the top's
+  placement and tree stages does not repeat from run to run: three runs of
+  the placement stage on the same inputs at four threads gave three HPWLs
+  within 0.3 um (R25). In release 1.2 the shift stage's output was the same
+  regardless, so the routed databases repeated, but a change upstream may
+  meet a different placement from the same inputs.
 - The recovery stage reads the partitions by their calibrated views, on
   which the top's hold at FF read +5.9 ps in R24, and flat timing +4.3 ps
   on the second partition's return paths. No stage of the flow times the

@@ -42,6 +42,7 @@ R22     mlse_chan  recovery    +10.2   0       +6.1     n/a           0     8,30
 R23     mlse_chan  sign-off    +10.2   0       +4.8     0             0     7,698          5517f83
 R23     top        sign-off    +10.1   0       +4.5     0             0     66,899         947c136
 R24     top        sign-off    +10.1   0       +5.9     0             0     66,900         127bf08
+R25     both       sign-off    +10.1   0       +5.9     0             0     as R23, R24    130125e
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
@@ -94,6 +95,9 @@ the top).
   repeaters on the long slew nets and the far SRAM clock loads and the
   second partition's branch chosen by trial; the top's sign-off and every
   own check pass.
+* ``r25_release_1.2_clean.rst``: ``make signoff`` in a clean checkout of
+  tag ``v1.2``: both levels' routed databases as in R23 and R24, byte for
+  byte, SIGNOFF PASS at both levels and every own check passed.
 
 The sign-off figures of each release, with the runs and commits that made
 them, are gathered in *Amakihi-BERT Release Notes*.

@@ -14,14 +14,17 @@ Release 1.2 is the signed-off release: a new layout of both levels from the
 sources, with the release 1.2 flow (local clock gates in the partition, a
 resized partition, recovery to slower threshold voltages at both levels)
 and the swap request fix of the timebase. Both levels give SIGNOFF PASS,
-and every own check passes. Its build continued one build folder through
-flow changes, and no clean-checkout `make signoff` of it has been run.
+and every own check passes. `make signoff` in a clean checkout of tag
+`v1.2` rebuilt both levels' routed databases byte for byte and signed them
+off in 4 h 10 min (R25).
 
 ## Targets and results
 
 The table gives release 1.2, built in one build folder at commits 884c5a5
 to 127bf08 (R23, section 1, and R24 say which stages ran at which commit;
-the top from its slew stage on at 127bf08). Release 1.1's figures are in the
+the top from its slew stage on at 127bf08). `make signoff` in a clean
+checkout of `v1.2` (R25) gave the same databases and figures, but for the
+mutant check's sample (29 of 30 and 17 of 20). Release 1.1's figures are in the
 [release notes](doc/release_notes.rst), sections 1 to 3. Timing is at SS
 (0.63 V, 100 C) unless stated, with extracted parasitics.
 
@@ -89,7 +92,7 @@ Release 1.0 has the layout of release 1.0.1. The releases are listed in the
 table below, with the date of the run that gave their sign-off figures and
 the power of the top in the nominal workload. Tag `v1.2` is the commit of
 release 1.2's records, whose flow, RTL and constraints are those of
-127bf08; release 1.2 has not yet been rebuilt from its tag.
+127bf08; it was rebuilt and signed off from its tag in R25.
 
 Release 1.1's ECO (its patch and register list in `eco/`, its sign-off
 configuration `signoff/amakihi_top_eco.toml` and the targets of
@@ -102,4 +105,4 @@ release 1.1's fix is now in `rtl/` and `tb/`. It runs at commit e9d8d2c
 | 1.0 | `v1.0` | 1230483 | 2026-12-25, R15 (flow 8596bc9) | 170.8 mW | [release notes](doc/release_notes.rst), section 1 |
 | 1.0.1 | `v1.0.1` | d31cf4e | 2026-12-26, R15 judged at b933ff6 | 170.8 mW | [release notes](doc/release_notes.rst), section 2 |
 | 1.1 | `v1.1` | e9d8d2c | 2026-12-27, ECO in the `make signoff` at 7951052 | 170.8 mW | [release notes](doc/release_notes.rst), section 3 |
-| 1.2 | `v1.2` | 127bf08 | 2026-12-29, R23 (partition) and R24 (top) | 154.75 mW | [release notes](doc/release_notes.rst), section 4 |
+| 1.2 | `v1.2` | 130125e | 2026-12-29, R23 (partition) and R24 (top), rebuilt clean in R25 | 154.75 mW | [release notes](doc/release_notes.rst), section 4 |
