@@ -98,15 +98,18 @@ the top).
 * ``r25_release_1.2_clean.rst``: ``make signoff`` in a clean checkout of
   tag ``v1.2``: both levels' routed databases as in R23 and R24, byte for
   byte, SIGNOFF PASS at both levels and every own check passed.
+* ``r26_release_1.2_figures.rst``: release 1.2's pins, clock figures, gate
+  enables, scan chains and timing-model differences, read from R25's views
+  and reports for the integration notes and the specification.
 
 The sign-off figures of each release, with the runs and commits that made
 them, are gathered in *Amakihi-BERT Release Notes*.
 
-The placement pictures are ``chan_4_place.png`` and ``top_4_place.png``,
-made by ``make pictures``. The routed pictures are ``chan_6_final.png`` and
-``top_6_final.png``, made by ``make routed-pictures``, and the top's clock
-network is ``top_clock_tree.png`` (``make clock-picture``). The IR maps of
-the top's rails are ``top_ir_VDD.png`` and ``top_ir_VSS.png`` (``make
-ir-pictures``, from the sign-off's analysis of R15). Hold is the worst
-hold slack before repair up to R06, and after repair from R07 on (R10 has
-none).
+The placement pictures ``chan_4_place.png`` and ``top_4_place.png`` are
+those of R02 and R03, made by ``make pictures``. The routed pictures
+``chan_6_final.png`` (R23) and ``top_6_final.png`` (R24) are made by ``make
+routed-pictures``, and the top's clock network ``top_clock_tree.png`` (R24)
+by ``make clock-picture``. The IR maps of the top's rails are
+``top_ir_VDD.png`` and ``top_ir_VSS.png`` (``make ir-pictures``, from the
+sign-off's analysis of R24). Hold is the worst hold slack before repair
+up to R06, and after repair from R07 on (R10 has none).
