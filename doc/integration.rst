@@ -11,19 +11,19 @@ Amakihi-BERT Integration Notes
 ==============
 
 ``amakihi_top`` is delivered as a hardened block that holds four copies of
-the hardened channel partition ``mlse_chan``. Release 1.1 is the partition
-of release 1.0 and the release 1.0 top with the functional ECO of
-``eco/release_1.1.patch`` (``runs/r17_release_1.1_eco.rst``). That patch is
-now part of the sources, so both levels built from this checkout carry its
-function. The releases and their sign-off records are given in
+the hardened channel partition ``mlse_chan``. The delivered block is
+release 1.2 (tag ``v1.2``), laid out from the sources at both levels. The
+figures in these notes are release 1.2's, from the records R23 (partition),
+R24 (top) and R26 (read from the hand-off views and the own checks'
+reports). The sign-off records of every release are given in
 *Amakihi-BERT Release Notes*.
+
 ``make handoff`` gathers the views of both levels from the routed databases
 into ``build/handoff``, one folder per level, and fails if any of them is
-missing. ``make signoff``
-rebuilds them from the sources. Ports, registers and their timing are given
-in *Amakihi-BERT Ports and Registers*, and the design in *Amakihi-BERT PAM4
-MLSE Bit-Error Analyzer*. The files of each level ``NAME`` are listed in the
-table below.
+missing. ``make signoff`` rebuilds them from the sources. Ports, registers
+and their timing are given in *Amakihi-BERT Ports and Registers*, and the
+design in *Amakihi-BERT PAM4 MLSE Bit-Error Analyzer*. The files of each
+level ``NAME`` are listed in the table below.
 
 =========================  ===================================================================================
 File                       Content
@@ -54,25 +54,24 @@ footprint and pins. Timing figures that pass through them are estimates.
 ==================
 
 The top is 479.52 um by 239.76 um. Its pins sit on the four edges as listed
-in the table below, from the LEF of the R09 layout, whose pin placement the
-current flow keeps (x and y from the lower left corner).
+in the table below, from its LEF (x and y from the lower left corner, R26).
 
 ======  =====  ====  =================  =====================================================
 Edge    Layer  Pins  Position um        Ports
 ======  =====  ====  =================  =====================================================
 west    M4     193   y 120.5 to 139.0   ``smp_valid``, ``smp_data``
-east    M4     98    y 120.9 to 130.2   ``dec_valid``, ``dec_data``, ``dec_err``, ``dec_lock``
+east    M4     98    y 123.1 to 132.4   ``dec_valid``, ``dec_data``, ``dec_err``, ``dec_lock``
 north   M5     121   x 204.3 to 215.8   ``s_axi_*``, ``irq``
 north   M5     6     x 239.3 to 239.8   ``cfg_clk``, ``tb_clk``, the three resets, ``core_clk``
 north   M5     49    x 264.1 to 268.7   ``tb_strobe``, ``tb_time``
-south   M5     81    x 182.3 to 189.9   ``scan_en``, ``scan_in``, ``scan_out``
+south   M5     81    x 201.5 to 209.1   ``scan_en``, ``scan_in``, ``scan_out``
 ======  =====  ====  =================  =====================================================
 
 ``core_clk`` is at x = 239.772 um, the middle of the north edge. The block
 routes signals on M2 to M7 and carries power on M8 and M9. Its LEF obstructs
 M1 to M9 over the whole outline, so the parent routes around the block.
 
-The partition is 83.376 um by 190.08 um and has all its signal pins on M5,
+The partition is 76.896 um by 190.08 um and has all its signal pins on M5,
 as listed in the table below for the master in orientation N. The top places
 ``u_ch0`` and ``u_ch2`` in N and ``u_ch1`` and ``u_ch3`` in FN, whose pins are
 mirrored in x. The partition routes signals on M2 to M6, and its LEF obstructs
@@ -81,11 +80,11 @@ M1 to M6.
 ======  =====  ====  ================  =================================================================
 Edge    Layer  Pins  Position um       Ports
 ======  =====  ====  ================  =================================================================
-north   M5     11    x 35.5 to 36.4    ``tgt_valid``, ``tgt_index``, ``tgt_value``
-north   M5     52    x 36.5 to 41.4    ``dr_*``
-north   M5     1     x 81.372          ``core_clk``
-south   M5     221   x 22.6 to 59.4    ``sw_*``, the beat bits and write enables below their SRAMs
-south   M5     17    x 43.8 to 45.4    ``scan_en``, ``scan_in``, ``scan_out``
+north   M5     11    x 30.3 to 31.3    ``tgt_valid``, ``tgt_index``, ``tgt_value``
+north   M5     52    x 31.4 to 36.3    ``dr_*``
+north   M5     1     x 74.892          ``core_clk``
+south   M5     221   x 12.5 to 55.5    ``sw_*``, the beat bits and write enables below their SRAMs
+south   M5     17    x 41.2 to 42.8    ``scan_en``, ``scan_in``, ``scan_out``
 ======  =====  ====  ================  =================================================================
 
 3 Supply
@@ -103,20 +102,19 @@ Level            Grid                            Supply pins
 ``amakihi_top``  M1, M2 rails, M5 to M9 straps   M9, vertical, 1.6 um wide, 10.8 um pitch
 ===============  ==============================  ==============================================
 
-``NAME_supply.txt`` lists the straps of each pin as the LEF has them. The
-top reaches each partition's M6 pins from M7 at a 5.4 um pitch. The top's M9
-pitch was 21.6 um in R09 and is 10.8 um in the current power grid
-(``flow/pdn_top.tcl``), so the supply file of the routed run is the
-reference.
+``NAME_supply.txt`` lists the straps of each pin as the LEF has them: 35
+straps of each rail in the partition and 44 in the top. The top reaches
+each partition's M6 pins from M7 at a 5.4 um pitch.
 
 The static drop limit of 3% of the supply is shared as 2% inside the
 partition and 1% in the top, from the top's M9 pins to every cell. The drop
 of the chip's own grid up to those pins comes on top and belongs to the
-chip's budget. Each partition draws about 46 mA at SS through its M6 pins.
-The IR analysis takes 1.2 mW per 128x64 SRAM and 1.5 mW per 256x64 SRAM,
-and the sign-off power analysis gave each SRAM of the top about 4.2 mW on
-the nominal workload (R09, R14). The static drop of R15 is 0.58% on VDD and
-0.57% on VSS in the top, and 0.62% in the partition (4ba6a91).
+chip's budget. Each partition draws about 41 mA at SS through its M6 pins
+(25.91 mW on the nominal workload, R23). The IR analysis takes 1.2 mW per
+128x64 SRAM and 1.5 mW per 256x64 SRAM, and the sign-off power analysis
+gave the top's ten SRAMs 42.08 mW on the nominal workload, about 4.2 mW
+each (R23). The static drop is 0.51% on VDD and 0.50% on VSS in the top
+(R24) and 0.53% in the partition (R26).
 
 4 Clocks
 ========
@@ -139,57 +137,66 @@ as synchronous, so the chip must deliver both edges balanced at the pins.
 ``tb_clk`` may have any phase.
 
 The partition's clock insertion, from its ``core_clk`` pin to its flip-flops
-and SRAMs, is given in the table below. The mean is the figure that the top
-balances its regions to (``mlse_chan_latency_*.txt``). The earliest and
-latest are the rising-edge clock-tree arcs of the partition's timing models.
-The pin loads 13.6 fF at SS.
+and SRAMs, is given in the table below (R26). The mean is the figure that
+the top balances its regions to (``mlse_chan_latency_*.txt``). The earliest
+and latest are the rising-edge clock-tree arcs of the partition's timing
+views, written with an ideal clock transition. The partition's own clock
+check drives ``core_clk`` through the constraints' driving cell and puts
+the sinks at 288.9 to 331.2 ps at SS (limit 350 ps), with 42.3 ps of skew
+(R23, R26).
 
-======  =========  ===========  ===========
-Corner  Mean ps    Earliest ps  Latest ps
-======  =========  ===========  ===========
-SS      199.8      183.5        218.5
-TT      156.1      142.9        170.0
-FF      130.2      118.8        141.6
-======  =========  ===========  ===========
+======  =========  ===========  ===========  ============
+Corner  Mean ps    Earliest ps  Latest ps    Pin load fF
+======  =========  ===========  ===========  ============
+SS      266.5      245.2        298.8        8.55
+TT      202.0      185.0        228.1        8.74
+FF      165.6      150.5        189.3        9.04
+======  =========  ===========  ===========  ============
 
-The top's clock figures of the routed top of R15 are given in the table
-below, at SS with extracted parasitics, flat across the hierarchy (``make
-check-clocks``), beside those of R09 with the earlier distribution. The gate
-enables come from ``make gate-enables``.
+The top's clock figures are given in the table below, at SS with extracted
+parasitics, flat across the hierarchy (``make check-clocks``, R24 and R26).
+The gate enables come from ``make gate-enables``.
 
-=============================================  ===============  ============  ===========
-Figure                                         R09              R15           Target
-=============================================  ===============  ============  ===========
-Trunk latency, ``core_clk`` pin to the gates   36.8 to 37.1 ps  36.4 to 37.3  100 ps
-Spread of the six gate arrivals                0.3 ps           1.0 ps        25 ps
-Core insertion delay, mean                     470.5 ps         455.0 ps
-Core insertion delay, maximum                  701.4 ps         510.1 ps      590 ps
-Skew across the block                          304.8 ps         87.4 ps       100 ps
-Skew within a partition                        27.9 ps          28.9 ps       80 ps
-``cfg_clk`` mean insertion                     469.2 ps         440.3 ps      core mean
-``tb_clk`` mean insertion                      472.5 ps         449.4 ps      core mean
-Gate-enable setup slack, worst of six          +269.5 ps        +261.6 ps     0
-Gate-enable hold slack, worst of six           +504.6 ps        +279.4 ps FF  0
-=============================================  ===============  ============  ===========
+=============================================  ================  ===========
+Figure                                         Release 1.2       Target
+=============================================  ================  ===========
+Trunk latency, ``core_clk`` pin to the gates   36.3 to 36.6 ps   100 ps
+Spread of the six gate arrivals                0.3 ps            25 ps
+Core insertion delay, mean                     466.5 ps
+Core insertion delay, maximum                  527.5 ps          590 ps
+Skew across the block                          94.3 ps           100 ps
+Skew within a partition                        42.3 ps           80 ps
+``cfg_clk`` mean insertion                     441.7 ps          core mean
+``tb_clk`` mean insertion                      448.8 ps          core mean
+Gate-enable setup slack, worst of six          +235.0 ps         0
+Gate-enable hold slack, worst of six           +281.1 ps FF      0
+=============================================  ================  ===========
+
+The earliest core sinks are in ``u_ch0`` (433.2 ps) and the latest are the
+clock pins of reorder SRAMs 6 and 7 (527.5 ps).
 
 Each regional gate's enable comes from a ``cfg_clk`` register and is
 captured at the next ``core_clk`` edge at the gate, and in shift ``scan_en``
-reaches every gate's SE pin. The paths on R15, the routed top of that run,
-are given in the table below (``make gate-enables``, latencies at SS, every
-figure in ps). One register launches the enables of CH0 to CH3 and DIST,
-because they always switch together.
+reaches every gate's SE pin. The paths are given in the table below (``make
+gate-enables``, latencies at SS, every figure in ps, R24). One register
+launches the enables of CH0 to CH3 and DIST, because they always switch
+together.
 
 ======  ==========================  =======  =======  =========  ========  =========  ========
 Gate    Enable register             Launch   Gate     Setup SS,  Hold FF,  Setup SS,  Hold FF,
         (func)                      latency  arrival  func       func      shift      shift
 ======  ==========================  =======  =======  =========  ========  =========  ========
-CH0     ``u_gate_ch0.enable_reg``   440.6    30.5     262.1      310.7     5071.6     865.7
-CH1     ``u_gate_ch0.enable_reg``   440.6    30.5     262.2      310.7     5071.7     865.7
-CH2     ``u_gate_ch0.enable_reg``   440.6    30.4     262.2      310.8     5071.5     866.0
-CH3     ``u_gate_ch0.enable_reg``   440.6    30.1     261.8      311.2     5070.9     866.5
-DIST    ``u_gate_ch0.enable_reg``   440.6    29.9     261.6      311.5     5070.6     866.8
-STAT    ``u_gate_stat.enable_reg``  438.8    30.0     332.6      279.4     5070.5     866.8
+CH0     ``u_gate_ch0.enable_reg``   439.7    30.0     235.0      326.6     5062.9     838.1
+CH1     ``u_gate_ch0.enable_reg``   439.7    29.9     235.0      326.6     5062.7     838.2
+CH2     ``u_gate_ch0.enable_reg``   439.7    29.8     235.1      326.6     5062.5     838.4
+CH3     ``u_gate_ch0.enable_reg``   439.7    29.8     235.2      326.6     5062.2     838.6
+DIST    ``u_gate_ch0.enable_reg``   439.7    29.8     235.3      326.5     5062.1     838.7
+STAT    ``u_gate_stat.enable_reg``  439.6    29.8     332.3      281.1     5062.0     838.7
 ======  ==========================  =======  =======  =========  ========  =========  ========
+
+The gate arrival is the capture clock latency of the enable check's own path
+report. It reads about 6.5 ps below the clock check's arrival at the same
+pins (36.3 to 36.6 ps), and the cause of that difference was not traced.
 
 5 Constraints and Port Budgets
 ==============================
@@ -200,19 +207,22 @@ The project's SDC finds that register with ``at_mean_arrival`` of the
 sign-off command's ``sdc.tcl``, which a parent's flow does not have. The
 hand-off's SDC files have it resolved (``scripts/resolve_sdc.tcl``): each
 budget names the clock pin of the register whose arrival lies nearest the
-mean, as ``-reference_pin``. That register differs between corners, and
-reading the SS file at FF moves port slack by up to 1.8 ps (partition) and
-2.4 ps (top), so there is one file for each mode and corner, to be read
-with that corner's views. ``make check-handoff-sdc`` times every port of
+mean, as ``-reference_pin``. That register differs between corners, so a
+file read at another corner moves port slack by the difference of the two
+registers' arrivals, and there is one file for each mode and corner, to be
+read with that corner's views. The size of that move was not measured on
+release 1.2 (R26). ``make check-handoff-sdc`` times every port of
 both levels with the project's SDC and with the resolved files, in a
 session that cannot read the sign-off command's files, and finds equal
-slack at every corner. In shift the top's reference pin lies behind the
-DIST clock gate, so every clock gate's ``SE`` pin must be held at 0 before
-the file is read, as its header says, or OpenSTA passes no clock to the pin
-and the port delays are dropped without a warning. A timing session that
+slack at every corner. In shift the top's reference pin lies behind a
+regional clock gate (STAT at SS, DIST at TT and FF), so every clock gate's
+``SE`` pin must be held at 0 before the file is read, as its header says,
+or OpenSTA passes no clock to the pin and the port delays are dropped
+without a warning. A timing session that
 reads the project's SDC after the clock tree must set ``::clock_tree_built``
-to 1 first. Otherwise the budgets count from the ideal clock edge, and on R12 the
-``dec_*`` outputs then read 178.9 ps short at SS instead of met. The external delays of the
+to 1 first. Otherwise the budgets count from the ideal clock edge, and
+every port loses about the mean arrival of the level's registers (429.6 ps
+in the top at SS, R26), so outputs such as ``dec_*`` read short. The external delays of the
 functional mode are listed in the table below. Minimum delays are 0
 throughout.
 
@@ -251,12 +261,11 @@ The Liberty views ``NAME_{SS,TT,FF}.lib`` are made in two steps. First
 ``write_timing_model``, from its functional constraints without driving
 cells, one corner a session. Then ``scripts/calibrate_liberty.py`` moves
 that model's arcs to the flat timing of the routed level at its ports
-(``build/LEVEL/views``). Sign-off of the top, the top's own views and the
-hand-off read the calibrated views of the partition. The top's flow stages
-read the models as written, as they did when R15 was built.
+(``build/LEVEL/views``). The top's flow stages, its sign-off, its own
+views and the hand-off read the calibrated views of the partition.
 
-The models as written miss the flat timing in three ways, all measured on
-R15 (figures in the table below, model less flat):
+The models as written miss the flat timing in three ways (figures in the
+table below, model less flat, R26):
 
 - ``write_timing_model`` leaves the derates of the constraints out of every
   arc, and a parent derates a model's delay arcs but not its setup and hold
@@ -265,12 +274,11 @@ R15 (figures in the table below, model less flat):
 - It writes one clock-to-output arc per edge. A parent takes the late and
   the early arrival from that one arc, while flat they differ by more than
   the derate, since the kit's cells have different rise and fall pin
-  capacitances, which the early and late analyses take apart. At SS the
-  partition's ``dr_block[0]`` leaves its pin at 350.2 ps late and 332.9 ps
-  early without any derate.
+  capacitances, which the early and late analyses take apart.
 - Its setup and hold arcs are single values. The flat figure moves with the
-  transition at the input, by up to 6.5 ps between an ideal input and the
-  constraints' driving cell at SS.
+  transition at the input, by up to 11.3 ps in the partition and 33.3 ps
+  in the top between an ideal input and the constraints' driving cell at
+  SS.
 
 The calibration takes six sessions of ``scripts/liberty_check.tcl`` at each
 corner: the flat level and the model as written, each at three points. Each
@@ -318,8 +326,8 @@ flat figure by more than 5 ps. It does so at two points:
 - weak, which no calibration sees: ``BUFx2_ASAP7_75t_L`` on every data input
   and four times the constraints' output load (20 fF), which lies between
   two written load indices. Its input transitions differ from every
-  calibration point's: at SS they are below the sdc point's on 253 of the
-  partition's 486 input transitions and 304 of the top's 734, between the
+  calibration point's: at SS they are below the sdc point's on 251 of the
+  partition's 486 input transitions and 407 of the top's 734, between the
   sdc and the slow point's on most of the rest, and above the slow point's,
   where the tables extrapolate, on 2 and 38.
 
@@ -328,7 +336,7 @@ any port keeps, so that a model error can never use up a hold margin. It is
 0.5% of the core period for setup. The reports are in
 ``build/checks/liberty``.
 
-The results on R15 are given in the table below: the largest difference of
+The results are given in the table below (R26): the largest difference of
 each figure, model less flat, over all ports and both transitions, before
 the calibration (the models as written, ideal point) and after it (the
 calibrated views at the weak point; at the ideal point every difference is
@@ -337,14 +345,14 @@ calibrated views at the weak point; at the ideal point every difference is
 ==========================  ===============  ===============  ===============  ===============
 Largest difference          Partition SS ps  Partition FF ps  Top SS ps        Top FF ps
 ==========================  ===============  ===============  ===============  ===============
-Setup, written              -20.8 to -13.6   -12.1 to -8.3    -36.1 to +8.5    -24.7 to +9.7
-Setup, calibrated           -1.1 to +0.2     -0.3 to +0.1     -1.2 to +2.3     -0.3 to +2.5
-Hold, written               -18.0 to -14.0   -10.8 to -8.5    -36.6 to -12.8   -24.9 to -6.5
-Hold, calibrated            -0.4 to +0.9     -0.2 to +0.2     -2.1 to +1.1     -2.2 to +0.3
-Late output, written        +8.5 to +9.1     +4.0 to +4.2     +5.8 to +9.3     +2.7 to +4.3
-Late output, calibrated     -1.4 to -0.6     -1.4 to -0.6     -1.5 to -0.7     -1.4 to -0.7
-Early output, written       +18.9 to +24.3   +9.5 to +12.2    +22.3 to +40.1   +10.3 to +24.3
-Early output, calibrated    -1.3 to -0.5     -1.3 to -0.5     -1.3 to -0.7     -1.3 to -0.6
+Setup, written              -27.0 to -17.5   -14.9 to -10.1   -43.1 to +12.9   -26.4 to +16.6
+Setup, calibrated           -0.2 to +0.2     -0.1 to -0.0     -1.7 to +2.4     -0.1 to +2.8
+Hold, written               -24.7 to -18.0   -13.8 to -10.4   -40.8 to -11.5   -26.4 to -5.2
+Hold, calibrated            -0.5 to -0.1     -0.2 to -0.1     -2.2 to +1.6     -2.5 to -0.1
+Late output, written        +10.8 to +12.2   +4.8 to +5.2     +6.4 to +12.0    +2.2 to +5.3
+Late output, calibrated     -1.5 to -0.6     -1.5 to -0.6     -1.8 to -0.7     -1.6 to -0.7
+Early output, written       +23.7 to +32.6   +12.1 to +15.8   +22.9 to +50.1   +10.7 to +25.2
+Early output, calibrated    -1.4 to -0.5     -1.4 to -0.5     -1.6 to -0.6     -1.4 to -0.6
 ==========================  ===============  ===============  ===============  ===============
 
 "Written" is the model as ``write_timing_model`` wrote it, at the ideal
@@ -352,14 +360,10 @@ point; "calibrated" is the calibrated view at the weak point. "Output" is
 the clock to output. The partition has 240 inputs and 60 outputs with
 figures, the top 328 inputs with setup figures, 325 with hold figures and
 178 outputs. A negative setup or hold difference and a positive
-clock-to-output one read the timing optimistic. The top's models as written here are those written
-with the partition's calibrated views; those of R15, written with the
-partition's models as written, missed by up to 60.0 ps (setup) and 40.1 ps
-(early clock to output) at SS. With two points in the constraint tables
-(ideal and sdc) the top's ``scan_in[25]`` missed its setup at the weak point
-by 5.4 ps: its pin loads 19.4 fF, and the weak driver gives it 116 ps of
-transition against 64 ps at the sdc point. The slow point was added for it,
-and every figure then passed.
+clock-to-output one read the timing optimistic. The top's models as
+written are written with the partition's calibrated views. The slow point
+serves inputs with a heavy pin load, such as the top's scan inputs, whose
+transition under the weak driver lies far above the sdc point's.
 
 What the check does not see: a clock port with a real transition (the
 arcs are indexed by load only, and the level's first clock buffer takes
@@ -445,8 +449,8 @@ Every flip-flop is an SDFH scan flip-flop, except the first stage of each
 synchronizer. The chains are stitched in the layout, each holds flip-flops
 of one clock domain, and each inverts once per flip-flop, since the SDFH has
 only an inverting output (specification, section 9.5). ``scan_en`` at 1
-selects the scan inputs and holds all six regional gates open, and it must be
-0 in functional mode. Shift runs at 100 MHz on all three clock pins, with the
+selects the scan inputs and holds the six regional gates and the 49 local
+gates of each partition open, and it must be 0 in functional mode. Shift runs at 100 MHz on all three clock pins, with the
 budgets of section 5. The clock pins are held low while ``scan_en`` changes,
 and all three resets are applied after shift, because the chains leave every
 flip-flop in an arbitrary state. The chains are listed in the table below.
@@ -456,34 +460,37 @@ chain of odd length returns its bits inverted.
 =========  ===================  ======  ========  ==================================
 Level      Ports                Chains  Clock     Length
 =========  ===================  ======  ========  ==================================
-mlse_chan  ``scan_in[7:0]``     8       core_clk  876
-top        ``[31:0]``           32      core_clk  876, partition ``p`` on ``[8p+7:8p]``
-top        ``[37:32]``          6       core_clk  762 or 763 (R15)
-top        ``[38]``             1       cfg_clk   544 (R15)
-top        ``[39]``             1       tb_clk    152 (R15)
+mlse_chan  ``scan_in[7:0]``     8       core_clk  874
+top        ``[31:0]``           32      core_clk  874, partition ``p`` on ``[8p+7:8p]``
+top        ``[37:32]``          6       core_clk  762 or 763
+top        ``[38]``             1       cfg_clk   549
+top        ``[39]``             1       tb_clk    152
 =========  ===================  ======  ========  ==================================
 
-The longest chain takes 876 shift cycles, 8.76 us at 100 MHz. ``make
-check-scan`` shifts a pseudo-random sequence through every chain of the
-final netlists of both levels.
+The partition holds 6,992 scan flip-flops and the top 33,245 in its 40
+chains (R26). The longest chain takes 874 shift cycles, 8.74 us at 100 MHz.
+``make check-scan`` shifts a pseudo-random sequence through every chain of
+the final netlists of both levels.
 
 10 Open Items
 =============
 
-Both levels give SIGNOFF PASS: the partition (R08, repeated at 4ba6a91 and
-from clean checkouts at 8596bc9 and b933ff6) and the top of R15 (flow
-8596bc9, rebuilt to the same netlist from a clean checkout at b933ff6). The
-open items are listed in the table below, with the figures of the last run
-that measured them. No check of the sign-off or of the project fails on
-them, so ``signoff/pending`` is empty.
+Both levels of release 1.2 give SIGNOFF PASS: the partition (R23, at
+5517f83) and the top (R24, at 127bf08), and ``make signoff`` in a clean
+checkout of tag ``v1.2`` rebuilt both to the same databases and figures
+(R25). The open items are listed in the table below. No check of the
+sign-off or of the project fails on them, so ``signoff/pending`` is empty.
 
 ===========================  =====================================================================
 Item                         State
 ===========================  =====================================================================
-Top hold margin              met at every corner, by 0.024 ps at FF on the path from
-                             ``u_reorder.return_valid[2]_reg`` into reorder SRAM 4 (R15): any
-                             change of the routed top must be judged again
-Timing models                calibrated to the flat timing at the ports; within 2.5 ps of it at
+Top margins                  met at every corner, hold by +5.9 ps at FF at sign-off and by
+                             +4.3 ps flat at FF on the second partition's return path
+                             (``u_ch1/dr_data[22]_reg`` into ``g_north_pipe[1]``), and block
+                             skew 94.3 ps against 100 ps (R24): any change of the routed top
+                             must be judged again
+Partition hold margin        +4.8 ps at FF, at the scan inputs of engine 5's read store (R23)
+Timing models                calibrated to the flat timing at the ports; within 2.8 ps of it at
                              a point that no calibration sees, but not judged for a clock port
                              with a real transition, input transitions beyond the slow point,
                              or scan shift (section 6)
@@ -497,18 +504,18 @@ Statistics                   events are dropped, and counted, only when the even
                              error-rate cases
 Resets                       a very short tb reset leaves about one ``tb_clk`` cycle of margin,
                              and no strobe is captured during a timebase reset's clear
-                             handshake (the early start time after a cfg reset was fixed in
-                             release 1.1)
+                             handshake
 TARGET write                 a write in the last cycle with ``STAT_CLOCKED`` set is answered
                              OKAY but taken only when STAT next runs (Ports and Registers,
                              section 7)
 Counters                     the STAT flip-flop counters are not simulated across 2^32
-Mutants                      four control mutants survive that no input can show
+Mutants                      the mutant check's sample differs from run to run: six survived
+                             in R24 and four in R25, each a change that no input can show
                              (specification, section 10.3)
 Idle power                   leaves out the SRAMs and glitch power, so the ratio errs high
 Testbench                    at most 12 runs, its own models of the two SRAM macros, and
                              expected values from the specification where the model leaves out
                              resets, the host interface, clock control and the timebase
 Own checks                   each seen failing on a damaged copy of a routed database; their
-                             figures on R15 are in the README
+                             figures on release 1.2 (R23, R24) are in the README
 ===========================  =====================================================================
