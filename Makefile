@@ -255,7 +255,7 @@ top-abstract:  $(TOP)/amakihi_top.lef $(TOP)/views/amakihi_top_SS.lib
 
 # Every top stage times the partitions by their calibrated views, as sign-off
 # does. The models as written are optimistic at the partition pins by up to
-# 24 ps (R15), which the flow then had to cover with a hold margin.
+# 33 ps at SS (R26), which the flow would have to cover with a hold margin.
 CHAN_VIEWS := $(CHAN)/views
 TOP_VIEWS  := $(CHAN)/mlse_chan.lef $(CHAN_VIEWS)/mlse_chan_SS.lib $(CHAN_VIEWS)/mlse_chan_FF.lib
 

@@ -185,12 +185,12 @@ Release 1.1's patch and register list are ``eco/release_1.1.patch`` and
 ``eco/registers.txt``. They have been part of ``rtl/`` and ``tb/`` since
 release 1.2, so release 1.1's ECO is rebuilt from its tag (section 7).
 
-7 Older Releases
-================
+7 Releases and Tags
+====================
 
-``rtl/`` and ``tb/`` carry release 1.1's function since its patch was folded
-into them, so the flow of this checkout no longer builds release 1.0 or
-1.1. Each release is built from its tag in a clean clone, with an empty
+This checkout builds release 1.2. ``rtl/`` and ``tb/`` carry release 1.1's
+fix and later changes, so releases 1.0 and 1.1 are built from their tags.
+Each release is built from its tag in a clean clone, with an empty
 ``build/``:
 
 ::
@@ -207,6 +207,8 @@ Release  Tag         Commit   What ``make signoff`` builds there
 1.0.1    ``v1.0.1``  d31cf4e  both levels of release 1.0 with the calibrated views, their sign-off, checks and hand-off
 1.1      ``v1.1``    e9d8d2c  release 1.0 as above, then the ECO of ``eco/release_1.1.patch``, its sign-off, checks and
                               hand-off
+1.2      ``v1.2``    130125e  both levels of release 1.2 from the sources, their sign-off, every own check and the hand-off
+                              (4 h 10 min in R25)
 =======  ==========  =======  ================================================================================================
 
 In the checkout of release 1.1, ``make check-release-sums`` compares the

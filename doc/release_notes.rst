@@ -8,14 +8,24 @@ Amakihi-BERT Release Notes
 ==========================
 
 Amakihi-BERT is released as the routed top ``amakihi_top`` with four copies
-of the hardened partition ``mlse_chan``. Release 1.0 is the top of R15 on the
-partition of 4ba6a91. Release 1.0.1 is the same layout with Liberty views
-calibrated to the flat timing, and release 1.1 adds one functional ECO on the
-routed release 1.0 top. Each release is a tag of this repository.
-``make signoff`` in a clean checkout of the tag rebuilds releases 1.0.1 and
-1.1 (*Amakihi-BERT Build Guide*, section 7). Release 1.2 is a new layout of
-both levels from the sources. It is not signed off, since two own checks of
-its top miss, and has no tag.
+of the hardened partition ``mlse_chan``. Each release is a tag of this
+repository, and ``make signoff`` in a clean checkout of the tag rebuilds it
+(*Amakihi-BERT Build Guide*, section 7). Release 1.2 (tag ``v1.2``) is the
+delivered release: both levels laid out anew from the sources, signed off
+at both levels with every own check passed (section 4), and rebuilt byte
+for byte from its tag (R25). The earlier releases are listed in the table
+below.
+
+=======  ==========  ===================================================================
+Release  Tag         Content
+=======  ==========  ===================================================================
+1.0      ``v1.0``    the top of R15 on the partition of 4ba6a91
+1.0.1    ``v1.0.1``  the layout of release 1.0 with Liberty views calibrated to the flat
+                     timing
+1.1      ``v1.1``    release 1.0 with one functional ECO on its routed top
+1.2      ``v1.2``    a new layout of both levels from the sources, with release 1.1's fix,
+                     the partition's local clock gates and the timebase's swap request fix
+=======  ==========  ===================================================================
 
 1 Release 1.0
 =============
@@ -477,15 +487,21 @@ reading the design, and are not yet fixed or tested.
   which the top's hold at FF read +5.9 ps in R24, and flat timing +4.3 ps
   on the second partition's return paths. No stage of the flow times the
   top flat.
-
-- Six mutants survive at the top in R24's sample, and no input can show
-  them (specification, section 10.3): the HIST_STALE term of the histogram
+- The recovery stage's setup margin of 10 ps (specification, section 9.7)
+  was derived from the 6.5 ps by which release 1.0's partition inputs
+  moved with their input transition. Release 1.2's partition inputs move
+  by up to 11.3 ps (R26), so the derivation gives 11.5 ps, above the
+  margin. The top's sign-off and flat timing see the real drivers at the
+  partition pins and met setup at SS by +10.1 ps (R24), but the margin
+  itself no longer covers the partition's inputs on its own.
+- Six mutants survived at the top in R24's sample, and four, all among
+  those six, in R25's on the same RTL. No input can show them
+  (specification, section 10.3): the HIST_STALE term of the histogram
   read issue, the clear of an engine's first-symbol flags and a bit of its
   stage flags' clear value, the valid of partition 2's tag write, a ring
   term of the statistics queue's drain flag (``queue_holds``), and a bit of
   the host interface's READ_RESPONSE code. The mutant check counts them as
-  survivors because its proof does not finish on the top level. The check
-  drew a different sample in R23 on the same RTL.
+  survivors because its proof does not finish on the top level.
 - The reorder tag holds a count of completed words per block, so a withheld
   word followed by a later word of the same block would read as present. The
   design relies on each engine returning its words in order. The
@@ -513,7 +529,7 @@ reading the design, and are not yet fixed or tested.
   checked on the layout, not in simulation.
 - After a very short tb reset the tb_clk side can re-sample while the
   cfg_clk side loads, with about one tb_clk cycle of margin.
-- The quiet time of release 1.1 after a cfg reset (20 cfg_clk cycles) is
+- The quiet time after a cfg reset (20 cfg_clk cycles) is
   sized for the tb_clk period of 6.4 ns. The handshake is at rest 31.6 ns
   after the withdrawal, and the first new request rises 46 ns after it. A
   tb_clk period above 10 ns would need a longer quiet time.
@@ -541,59 +557,57 @@ reading the design, and are not yet fixed or tested.
   timed from N.
 - The routed top is repaired once (``flow/eco.tcl``) on the extracted wires
   of its first route. It is routed again from a new global route that keeps
-  the first route's global route on 771 of its 891 clock nets, and its last
-  slew misses are taken by threshold-voltage swaps that change no wire
-  (``flow/eco_drive.tcl``). The 120 clock nets that the repair changes get a
-  new global route, and the south-east arm's clusters still came out of the
-  second route up to 37 ps later than the 436.6 ps they were matched to
-  (R15). Hold at FF is met by 0.024 ps (R15 sign-off), on the path from
-  ``u_reorder.return_valid[2]_reg`` into reorder SRAM 4, so any further
-  change of the routed top must be judged again.
+  the first route's global route on 570 of its 697 clock nets (R26), and
+  the clock nets that the repair made or changed get a new one. The later
+  stages change single nets with every other wire held. The routed top
+  meets block skew by 5.7 ps and hold at FF by +5.9 ps at sign-off and
+  +4.3 ps flat (R24), so any further change of the routed top must be
+  judged again.
 - The router cannot take a repair of many cells into the routed top
-  incrementally. With the old wires kept, its first pass reached 1,059,375
-  violations and then stopped with a segmentation fault (R15 trial), so the
-  release's repair is routed again from the start. The release 1.1 ECO is
-  routed with every other wire held as special wiring, but the router
-  checks neither held wires against the new cells' pin access nor corner
-  spacing against held wires. Each round of that route is therefore
-  followed by the router's rule check with every wire in place, and a held
-  net that a new marker names is routed in the next round (R17 section 5).
-  The check is judged against the released top's own 390 markers. The 354
-  of them and the 3 new ones that lie within one net are left to sign-off's
-  rule deck, which passes both releases, and the ECO's stages do not judge
-  them.
+  incrementally, so the repair is routed again from the start. The slew
+  stage's nets are routed with every other wire held as special wiring
+  (``flow/eco_patch_route.tcl``), but the router checks neither held wires
+  against the new cells' pin access nor corner spacing against held wires.
+  The route is therefore followed by the router's rule check with every
+  wire in place over the routed window, which must find no marker that the
+  start database lacks (138 in the window, none new, R24). Markers already
+  in the start database are left to sign-off's rule deck, which passes
+  release 1.2.
 - Parasitic extraction drops the router's patches from the database of the
   session it runs in. A database written after it fails the sign-off's
-  corner-spacing, minimum-area and enclosure rules by thousands and loses
-  wires in the GDS, as a first version of ``eco_drive.tcl`` did (R15). The
-  same failures met the second routes of R12 and R13, made in a session that
-  had extracted before. That they had this cause is likely but was not
-  checked. Every stage now writes its database before it extracts, or reads
-  the parasitics of an earlier stage.
+  corner-spacing, minimum-area and enclosure rules and loses wires in the
+  GDS. Every stage therefore writes its database before it extracts, or
+  reads the parasitics of an earlier stage.
 - The flow's sessions time the partitions by their Liberty views, so port
   budgets count from the mean clock arrival of the top's own registers,
   while the flat timing takes in the partitions' flip-flops. Paths from
   ports and partition pins read less hold slack flat. The repair meets them
-  with a boundary margin of 23 ps derived from the measured residual
-  (specification, section 9.6), made before the last clock changes of the
-  routed top, which in R23 left 5 endpoints at -5.9 ps flat at FF.
+  with a boundary margin of 23 ps derived from the residual measured on
+  R21's global-route database (specification, section 9.6), made before
+  the last clock changes of the routed top. The residual was not measured
+  on release 1.2, whose flat hold at FF is +4.3 ps, 1.6 ps below the
+  sign-off's +5.9 ps (R24).
+- The regional gate enable check gives a capture clock latency at the
+  gates about 6.5 ps below the clock check's arrival at the same pins
+  (29.8 to 30.0 ps against 36.3 to 36.6 ps at SS, R26). The cause was not
+  traced.
 - ``write_timing_model`` leaves the derates out of its arcs, writes one
   clock-to-output arc for late and early paths and single-value setup and
-  hold arcs, so its models missed the flat timing at the ports by up to
-  24.3 ps (partition) and 60.0 ps (top, R15), optimistic. The views that
-  sign-off, the top's views and the hand-off read are now calibrated to the
-  flat timing (``scripts/calibrate_liberty.py``, *Amakihi-BERT Integration
-  Notes*, section 6) and pass the Liberty check within 2.5 ps, but the
-  calibration is fitted at three input points and one load. A clock port
-  with a real transition and input transitions far beyond the slow point
-  are not judged.
+  hold arcs, so its models miss the flat timing at the ports by up to
+  32.6 ps (partition) and 50.1 ps (top) at SS (R26). The views that the
+  top's flow, sign-off, the top's views and the hand-off read are
+  calibrated to the flat timing (``scripts/calibrate_liberty.py``,
+  *Amakihi-BERT Integration Notes*, section 6) and pass the Liberty check
+  within 2.8 ps, but the calibration is fitted at three input points and
+  one load. A clock port with a real transition and input transitions far
+  beyond the slow point are not judged.
 - A one-thread command in ``make signoff`` runs on its recipe's own job slot
   and does not pass through the precedence rules of ``scripts/cores.sh``
-  (flow reserve, sign-off first). In the run at dabedcc the ECO's 11 flat
-  tables took eleven slots as the ECO's last flow stage ended, and the
-  ECO's sign-off waited about 13 minutes for eight slots (R18). No flow
-  stage waited in that run. A flow stage could wait behind one-thread
-  commands, which would lengthen the run but not change a result.
+  (flow reserve, sign-off first). In R25 the top's sign-off waited about
+  28 minutes for eight slots behind eleven one-thread Liberty table
+  sessions of the top. No flow stage waited in that run. A flow stage could
+  wait behind one-thread commands, which would lengthen the run but not
+  change a result.
 - Idle power leaves out the SRAMs and any glitch power, and OpenSTA passes
   no activity out of an SRAM, so full load reads low and the ratio errs
   high.

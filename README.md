@@ -85,14 +85,14 @@ make and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Releases
 
-Each release is a tag of this repository. Releases 1.0.1 and 1.1 are
-rebuilt from their tags in a clean clone with an empty `build/`, for example
-by `git checkout v1.1` and then `make signoff` (build guide, section 7).
-Release 1.0 has the layout of release 1.0.1. The releases are listed in the
-table below, with the date of the run that gave their sign-off figures and
-the power of the top in the nominal workload. Tag `v1.2` is the commit of
-release 1.2's records, whose flow, RTL and constraints are those of
-127bf08; it was rebuilt and signed off from its tag in R25.
+Each release is a tag of this repository and is rebuilt from its tag in a
+clean clone with an empty `build/`, for example by `git checkout v1.1` and
+then `make signoff` (build guide, section 7). Release 1.0 has the layout of
+release 1.0.1. The releases are listed in the table below, with the date of
+the run that gave their sign-off figures and the power of the top in the
+nominal workload. Tag `v1.2` is the commit of release 1.2's records, whose
+flow, RTL and constraints are those of 127bf08; it was rebuilt and signed
+off from its tag in R25.
 
 Release 1.1's ECO (its patch and register list in `eco/`, its sign-off
 configuration `signoff/amakihi_top_eco.toml` and the targets of
