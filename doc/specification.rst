@@ -1116,9 +1116,9 @@ up to three ``cfg_clk`` cycles, so the handshake is at rest 31.6 ns after the
 withdrawal at the latest. The earliest new request rises 46 ns after it
 (three cycles of internal reset and 20 of quiet time), and a START in that
 time takes its sample when the quiet time ends, up to 24 ``cfg_clk`` cycles
-after ``cfg_rst_n`` rises. Release 1.0 had no quiet time, and a START
-in the first cycles after a cfg reset could complete against the withdrawn
-request's late acknowledge and take a time count from before the START.
+after ``cfg_rst_n`` rises. Without the quiet time, a START in the first
+cycles after a cfg reset could complete against the withdrawn request's late
+acknowledge and take a time count from before the START.
 
 A tb reset alone clears the start-time acknowledge and starts a clear
 handshake of the strobe toggle (below), during which no strobe is captured. A
@@ -1236,39 +1236,47 @@ and Registers*, section 5.2.
 
 The requirements estimate 24,000 cells per partition and 14,000 for the
 top's own logic. The planned size is the measured one at E = 8, the least
-engine count for the lane (section 2.6), as given in the table below. One
-engine synthesizes to 4,573 cells, so the eight engines alone take about
-36,600 cells, about 80% of the partition (R01). The design is neither
-padded nor cut to meet the estimates.
+engine count for the lane (section 2.6). One engine synthesizes to 4,573
+cells, so the eight engines alone take about 36,600 cells, about 80% of the
+partition (R01). The design is neither padded nor cut to meet the estimates.
+The estimates, the planned size and the size of release 1.2 are given in the
+table below.
 
-==========================  ==========  ==================================
-Level                       Estimate    Planned (first synthesis, R01)
-==========================  ==========  ==================================
-``mlse_chan``               24,000      47,828
-``amakihi_top``, own logic  14,000      22,928
-Placed cells, whole block   --          224,935 (R09)
-==========================  ==========  ==================================
+============================  ==========  ===============  ===============
+Level                         Estimate    Planned          Release 1.2
+============================  ==========  ===============  ===============
+``mlse_chan``                 24,000      47,828 (R01)     43,143 (R23)
+``amakihi_top``, own logic    14,000      22,928 (R01)     29,346 (R23)
+Placed cells, whole block     --          224,935 (R09)    201,891 (R24)
+============================  ==========  ===============  ===============
+
+The planned cells of each level are those of the first synthesis, and the
+release 1.2 cells those of the routed level, which also holds the clock
+tree, the repair and hold buffers and the SRAMs. The last row gives the
+cells placed in the whole block in R09 and the standard cells of the whole
+routed block of release 1.2, as the SLVT check counts them. Release 1.2 has
+about 10% fewer than planned, mainly because the local clock gates of each
+partition (section 8.2) take the enable multiplexers out of the registers,
+which brought the routed partition from 49,813 cells in release 1.1 to
+43,143 (R23).
 
 9.1 Partition
 -------------
 
-The first synthesis of ``mlse_chan`` at E = 8 gave 47,828 cells (6,319 um^2,
-about 7,000 flip-flops), of which the eight engines are about 80%. The plan's
-24,000 cells per partition rested on a smaller engine; E cannot go below 8 at
-26.5625 GBd (section 2.6), so E = 8 is the count nearest the plan, and the
-partition is sized from the measured area. With taps and the four SRAMs
-(1,124 um^2) the placed area is 7,977 um^2. The core is sized as
+The first synthesis of ``mlse_chan`` at E = 8 gave 47,828 cells, of which
+the eight engines are about 80% (R01). The plan's 24,000 cells per partition
+rested on a smaller engine. E cannot go below 8 at 26.5625 GBd (section
+2.6), so E = 8 is the count nearest the plan, and the partition is sized
+from its measured area. With its local clock gates, taps and four SRAMs the
+partition places 7,362 um^2 (R20). The core is sized as
 
-    core area = placed area x 1.025 / 0.54 = 15,262 um^2,
+    core area = placed area x 1.025 / 0.54 = 13,974 um^2,
 
 where the 2.5% allows for the clock tree and hold repair, so that the routed
-database lands at 54%. The height is fixed at 88 rows (187.92 um), which gave
-a core of 81.216 um by 187.92 um and a die of 83.376 um by 190.08 um up to
-release 1.1. The local clock gates of release 1.2 take the enable
-multiplexers out of the registers, and the placed area fell to 7,362 um^2
-(48.2% of that core, R20). The same rule then gives 13,974 um^2, and the
+database lands at 54%. The height is fixed at 88 rows (187.92 um), and the
 width is rounded up to a multiple of 0.432 um, so the core is 74.736 um by
-187.92 um and the die 76.896 um by 190.08 um.
+187.92 um and the die 76.896 um by 190.08 um (14,616 um^2). The routed
+partition of release 1.2 fills 54.82% of its core (R23).
 
 The four sample SRAMs sit in a row above a 9.72 um pin band at the south
 edge, next to the ``sw_`` pins, and face each other in pairs (FN, N, FN, N)
@@ -1286,8 +1294,8 @@ M7.
 9.2 Top and bands
 -----------------
 
-The top's own logic synthesized to 22,928 cells (3,060 um^2), with 4,633
-flip-flops, six clock gates and ten SRAMs. Over a partition the top has only
+The top's own logic of release 1.2 holds 5,285 flip-flops, six regional
+clock gates and ten SRAMs (R23). Over a partition the top has only
 vertical M7, so every east-west top wire runs in a band on M4 and M6. At the
 ASAP7 pitches (48 nm on M4, 64 nm on M6) the two layers give 36.4 tracks per
 um. Half of them, less the straps, leaves about 17.5 wires per um for a band.
@@ -1349,11 +1357,12 @@ and STAT then get the planned distribution described below, and the tree
 builder builds only the ``cfg_clk`` and ``tb_clk`` trees. The DIST and STAT clusters are then
 matched to one target mean latency, the latest of the clusters and the
 partitions' own latency without padding. The partition branches are
-delayed so that the range of each partition's clock pins (187.5 to
-215.2 ps after its pin at SS, from the partition's own views) is centred
-on the range of the clusters' clock pins, since the skew across the block
-is the spread of the union of those ranges. ``cfg_clk`` and ``tb_clk`` are
-delayed to the clusters' mean.
+delayed so that the range of each partition's clock pins is centred on the
+range of the clusters' clock pins, since the skew across the block is the
+spread of the union of those ranges. The partition's range is read from its
+own views. In release 1.2 it is 252.6 to 292.6 ps after the partition's pin
+at SS, and the tree stage set the target of the partition pins to 153.0 ps
+(R26). ``cfg_clk`` and ``tb_clk`` are delayed to the clusters' mean.
 
 The DIST and STAT sinks lie in every part of the die outside the
 partitions, from the sample pins in the west to the reorder SRAMs in the
@@ -1394,60 +1403,67 @@ distribution is therefore laid out from the floorplan, as follows.
   larger buffer, which holds the clock-pin slew at typical under 60 ps.
 
 Clock nets are estimated on M5 while the trees are built and are routed on
-M4 to M7 at the default width. The latency of each segment at SS after the
-tree is given in the table below.
+M4 to M7 at the default width. The latency of each segment at SS is given
+in the table below. Only the trunk row is release 1.2's, read on the final
+layout (R24). The other rows were read after the tree in R10 and, for the
+cluster and leaf buffers, on one STAT path in R21. They were not measured
+on release 1.2.
 
-==========================================  ===========
-Segment                                     ps at SS
-==========================================  ===========
-Pin to gate clock pin (trunk)               34
-Clock gate                                  23 to 28
-Spine buffer (BUFx24, six arms)             29 to 33
-Arm repeater (BUFx16f, 90 um), each         42 to 63
-Hub buffer (BUFx24, up to ten branches)     48 to 100
-Delay stage (BUFx4), each                   24 to 26
-Cluster buffer (BUFx8, R21)                 about 38
-Leaf buffer (BUFx6f, R21)                   about 32
-==========================================  ===========
+==========================================  ============  =====
+Segment                                     ps at SS      Run
+==========================================  ============  =====
+Pin to gate clock pin (trunk)               36.3 to 36.6  R24
+Clock gate                                  23 to 28      R10
+Spine buffer (BUFx24, six arms)             29 to 33      R10
+Arm repeater (BUFx16f, 90 um), each         42 to 63      R10
+Hub buffer (BUFx24, up to ten branches)     48 to 100     R10
+Delay stage (BUFx4), each                   24 to 26      R10
+Cluster buffer (BUFx8)                      about 38      R21
+Leaf buffer (BUFx6f)                        about 32      R21
+==========================================  ============  =====
 
-The cluster and leaf rows were read on one STAT path of R21 after the tree;
-the other rows are those of R10.
-
-Inside the partition the tree starts at ``core_clk`` with a BUFx12 and has
-five levels of BUFx8 and BUFx12, with leaf clusters of at most 24 sinks
-within 40 um. Each SRAM clock pin loads 25 fF, about as much as 50
-flip-flops, so the SRAMs are taken off the tree before it is built and each
-gets a BUFx12 of its own, hung on the net one level above the nearest leaf.
-Wires of the tree are estimated on M5 during the build and routed on M4 to
-M6.
+Inside the partition the tree starts at ``core_clk`` with a BUFx12 and is
+built of BUFx8 and BUFx12, with leaf clusters of at most 32 sinks within
+40 um. A leaf whose sinks and driver span more than 40 um (half perimeter)
+is split in two, the second half on a driver of the same size. Each SRAM
+clock pin loads 25 fF, about as much as 50 flip-flops, so the SRAMs are
+taken off the tree before it is built. Each then gets a BUFx12 of its own
+beside its pins, hung on the branch of the nearest leaf of ungated
+flip-flops at the level where the SRAM meets the mean latency of the
+ungated flip-flops. Each local gate (section 8.2) is taken off the separate
+tree that the builder grows for the gates and hung through a BUFx4 on the
+branch of its nearest ungated leaf, on the latest net at which its
+flip-flops are not later than that mean. BUFx2 delay buffers in front of
+its clock pin make up the rest. Wires of the tree are estimated on M5
+during the build and routed on M4 to M6.
 
 Each enable path runs from a ``cfg_clk`` edge at its register to the next
 ``core_clk`` edge at the gate's CLK pin. Synthesis merges the five enables
 that always switch together (CH0 to CH3 and DIST) into one register, so
 ``u_gate_ch0.enable_reg`` launches five of the six paths. In shift the
 paths that matter run from ``scan_en`` to the gates' SE pins, and they are
-timed from its 3000 ps input delay. The paths of R15, the routed top of
-that run, are given in the table below (``make gate-enables``, with the
-top's SPEF and the partition's Liberty models as at sign-off). Latencies
+timed from its 3000 ps input delay. The paths of release 1.2 are given in
+the table below (``make gate-enables``, with the top's SPEF and the
+partition's Liberty models as at sign-off, R24 and R25 alike). Latencies
 are at SS, and every figure is in ps.
 
 ======  ==========================  =======  =======  =========  ========  =========  ========
 Gate    Enable register             Launch   Gate     Setup SS,  Hold FF,  Setup SS,  Hold FF,
         (func)                      latency  arrival  func       func      shift      shift
 ======  ==========================  =======  =======  =========  ========  =========  ========
-CH0     ``u_gate_ch0.enable_reg``   440.6    30.5     262.1      310.7     5071.6     865.7
-CH1     ``u_gate_ch0.enable_reg``   440.6    30.5     262.2      310.7     5071.7     865.7
-CH2     ``u_gate_ch0.enable_reg``   440.6    30.4     262.2      310.8     5071.5     866.0
-CH3     ``u_gate_ch0.enable_reg``   440.6    30.1     261.8      311.2     5070.9     866.5
-DIST    ``u_gate_ch0.enable_reg``   440.6    29.9     261.6      311.5     5070.6     866.8
-STAT    ``u_gate_stat.enable_reg``  438.8    30.0     332.6      279.4     5070.5     866.8
+CH0     ``u_gate_ch0.enable_reg``   439.7    30.0     235.0      326.6     5062.9     838.1
+CH1     ``u_gate_ch0.enable_reg``   439.7    29.9     235.0      326.6     5062.7     838.2
+CH2     ``u_gate_ch0.enable_reg``   439.7    29.8     235.1      326.6     5062.5     838.4
+CH3     ``u_gate_ch0.enable_reg``   439.7    29.8     235.2      326.6     5062.2     838.6
+DIST    ``u_gate_ch0.enable_reg``   439.7    29.8     235.3      326.5     5062.1     838.7
+STAT    ``u_gate_stat.enable_reg``  439.6    29.8     332.3      281.1     5062.0     838.7
 ======  ==========================  =======  =======  =========  ========  =========  ========
 
-The window of the DIST enable is 1000 - 440.6 + 29.9 = 589.3 ps, close to
-the planned 550 ps, and its setup slack is 261.6 ps at SS (R15). The func
-slacks equal those of the sign-off timing of R12, where the check was first
-run. Hold at SS and setup at FF are not in the table. The sign-off holds ``scan_en`` at 1 in shift, so it does
-not time the shift paths, and the check lifts that constant for them.
+The window of the DIST enable is 1000 - 439.7 + 29.8 = 590.1 ps, against
+the planned 550 ps, and its setup slack is 235.3 ps at SS. Hold at SS and
+setup at FF are not in the table. The sign-off holds ``scan_en`` at 1 in
+shift, so it does not time the shift paths, and the check lifts that
+constant for them.
 
 9.4 Power grid
 --------------
@@ -1456,18 +1472,21 @@ The partition has M2 rails and M5 and M6 straps, with its supply pins on M6.
 The top adds M5 and M6 straps over its own areas, M7 straps at a 5.4 um pitch
 over everything, and M8 and M9 straps at a 10.8 um pitch that carry power
 only, with the top's supply pins on M9. The static drop limit of 3% is shared
-as 2% inside the partition and 1% in the top. The sign-off power analysis of
-R09 gave each SRAM about 4.2 mW (6.6 mA) on the nominal workload.
+as 2% inside the partition and 1% in the top. On the sustained workload the
+sign-off power analysis gives the ten SRAMs of the top 42.08 mW and the four
+of each partition 16.775 mW, about 4.2 mW (6.7 mA) for each SRAM (R23).
 
-Each partition draws about 46 mA at SS through its M6 pins. With M7 at
-10.8 um and M8 and M9 at 21.6 um the drop at the partition pins reached
-1.33% of the supply (R09), so the upper three layers are twice as dense.
-The SRAM rails are M4 bars under the core M5 straps, which cross an 8.36 um
-wide SRAM only once or twice, so every SRAM has M5 straps of its own at a
-1.08 um pitch, joined to its M4 rails and to the core M6 straps. The core
-straps end at the 1.08 um halo around each macro, and the rail that lies on
-the halo's edge is then fed only along its own length (9.3% VSS drop in
-R09), so the rows above and below a macro stop one row short of that rail.
+Each partition draws about 41 mA at SS through its M6 pins (25.91 mW at
+0.63 V, R23). In R09, with M7 at 10.8 um and M8 and M9 at 21.6 um, the drop
+at the partition pins reached 1.33% of the supply, so the upper three layers
+are twice as dense. The SRAM rails are M4 bars under the core M5 straps,
+which cross an 8.36 um wide SRAM only once or twice, so every SRAM has M5
+straps of its own at a 1.08 um pitch, joined to its M4 rails and to the core
+M6 straps. The core straps end at the 1.08 um halo around each macro, and
+the rail that lies on the halo's edge is then fed only along its own length
+(9.3% VSS drop in R09), so the rows above and below a macro stop one row
+short of that rail. The static drop of release 1.2 is 0.53% in the partition
+(R26) and 0.51% on VDD and 0.50% on VSS at the top (R24).
 
 9.5 Scan chains
 ---------------
@@ -1475,23 +1494,27 @@ R09), so the rows above and below a macro stop one row short of that rail.
 Every flip-flop is an SDFH scan flip-flop except the first stage of each
 synchronizer, which stays a plain flip-flop so that no chain starts, ends or
 passes through it. The SDFH has only an inverting output, so each chain
-inverts once per flip-flop. The chains are stitched in the layout after
-placement at the partition and after the clock trees at the top. Each chain
-holds flip-flops of one clock domain only, in a serpentine over vertical
-stripes of the die, and the chains of one domain have equal lengths. At the
-top a stripe visits its clock leaves in that order and the flip-flops of one
+inverts once per flip-flop. The chains are stitched in the layout after the
+clock trees at both levels. Each chain holds flip-flops of one clock domain
+only, in a serpentine over vertical stripes of the die, and the chains of
+one domain that a level stitches differ in length by at most one flip-flop.
+A stripe visits its clock leaves in that order and the flip-flops of one
 leaf follow each other, so that most shift paths launch and capture on one
 leaf buffer. Every port has a buffer of its own, since the last flip-flop of
-a chain also drives logic and a scan input may reach a flip-flop directly. The chains are listed in the
-table below.
+a chain also drives logic and a scan input may reach a flip-flop directly.
+The chains of release 1.2 are listed in the table below (R26). The
+partition's eight chains hold 6,992 flip-flops and the top's 40 chains
+33,245. The top's ``core_clk`` chains through the partitions are the
+partition's own, so they are longer than the ``core_clk`` chains that the
+top stitches. The longest chain takes 874 cycles, 8.74 us at 100 MHz.
 
 =========  ================  ======  ========  ================
 Level      Ports             Chains  Domain    Length
 =========  ================  ======  ========  ================
-mlse_chan  ``scan_in[7:0]``  8       core_clk  876
-top        ``[31:0]``        32      core_clk  876 (partition ``p`` on ``[8p+7:8p]``)
-top        ``[37:32]``       6       core_clk  762 or 763 (R12, R14, R15)
-top        ``[38]``          1       cfg_clk   544
+mlse_chan  ``scan_in[7:0]``  8       core_clk  874
+top        ``[31:0]``        32      core_clk  874 (partition ``p`` on ``[8p+7:8p]``)
+top        ``[37:32]``       6       core_clk  762 or 763
+top        ``[38]``          1       cfg_clk   549
 top        ``[39]``          1       tb_clk    152
 =========  ================  ======  ========  ================
 
@@ -1554,8 +1577,10 @@ Flat, FF                    607         10.9          ``beat_data[12]_reg/D``
 ==========================  ==========  ============  ====================================
 
 The boundary margin is therefore 13 + 10 = 23 ps. With the partitions'
-models as written in the flow's session, as before release 1.2, the
-residual was 20.1 ps (13.6 ps at the partition pins in the views), which the check rejects (``make top-boundary-hold-bad``). Shift mode was not measured.
+models as written in place of the calibrated views, the same database gave
+a residual of 20.1 ps (13.6 ps at the partition pins in the views), which
+the check rejects (``make top-boundary-hold-bad``). Shift mode was not
+measured, and the residuals were not measured on release 1.2.
 
 The routed top is extracted and repaired once more (``make top-eco``, at
 eight threads and with a time bound of 90 minutes). The clusters and
@@ -1572,8 +1597,7 @@ nets on the clock layers (M4 to M7) ahead of the signals, as the first one
 does. Every clock net that the repair leaves as it was keeps the first
 route's global route, so that the detailed router follows the topology on
 which the clusters were matched; only the clock nets that the repair made
-or changed (the new delay stages and the nets they cut into, 120 of 891 in
-R15) get a new one.
+or changed (the new delay stages and the nets they cut into) get a new one.
 
 The second route rebuilds every signal net, and a long net can come out
 with more wire than the repair saw. The last stage (``eco_drive.tcl``)
@@ -1581,31 +1605,32 @@ therefore reads the second route's extracted parasitics and gives the
 driver of each pin over its slew limit its SLVT twin. The two cells have
 the same outline, pins and obstructions in the kit's LEF, so no cell moves
 and no wire changes. A swap that would leave a hold path through the driver
-under 10 ps of slack is undone. In R15 one driver was swapped.
+under 10 ps of slack is undone. In release 1.2 five drivers were swapped
+(R23).
 
 A net still over its limit after the swaps gets a repeater of its driver's
 master half way along its routed wire (``eco_slew.tcl``). The partition
 obstructs M1 to M6 and M7 runs upright, so a net from the channel east of
 a partition to the channel west of it goes round through the band above or
 below it, and the point half way along the wire lies in the band, where
-cells can be placed. In R23 two such nets came out of the second route at
-331 and 322 ps with SLVT drivers, on 200 um of M2 and M3, and routed again
-alone they read 314 and 300 ps, and 367 and 325 ps in a later route, as
-the router's path varied. With the repeaters (R24) the four pins read 110,
-83, 100 and 63 ps.
+cells can be placed. In release 1.2 two such nets left the second route at
+331 and 322 ps with SLVT drivers, on 200 um of M2 and M3 (R23). Routed
+again alone they read 300 to 367 ps, as the router's path varied, and with
+the repeaters the four pins read 110, 83, 100 and 63 ps (R24).
 
 A clock net whose pins see more than 150 ps at SS is routed again alone.
 Its loads more than 60 um from the buffer that drives it move to a repeater
 of the buffer's master, half way between the buffer and their centre. If a
-delay cell drives it, the cell becomes a buffer. In R23 the net of a
-reorder SRAM branch reached 130 um from its buffer, read 171 ps at SRAMs 6
-and 7 after its own route, and made them the block's latest sinks. The
-second partition's last delay stage was an HB1xp67 driving 76 um (306 ps).
+delay cell drives it, the cell becomes a buffer. In release 1.2 the net of
+a reorder SRAM branch reached 130 um from its buffer and read 171 ps at
+SRAMs 6 and 7, which made them the block's latest sinks, and the second
+partition's last delay stage was an HB1xp67 driving 76 um (306 ps, R23).
 That stage takes an RVT BUFx2 and its branch buffer its RVT twin, which were
 chosen on R23's routed wires as the pair that brings the partition's clock
 pin nearest to the trim's target (186.3 ps at SS against 185.1 ps). A BUFx4
-there gave 144.8 ps and flat hold at FF of -5.9 ps. In R24 the SRAMs' clocks
-came 9 ps earlier (527.5 ps) and the block skew was 94.3 ps.
+there gave 144.8 ps and flat hold at FF of -5.9 ps. With the repeater the
+SRAMs' clocks arrive 9 ps earlier, at 527.5 ps, and are still the latest
+sinks, and the block skew is 94.3 ps (R24).
 
 The new cells move into free sites beside their places, with every other
 cell fixed. The changed nets are then routed with every other wire held
@@ -1650,19 +1675,29 @@ latencies (R22). Cells
 are visited in order of name, so the stage gives the same database at its
 fixed thread count.
 
-The setup margin is 10 ps at SS, derived from two differences between the
+The setup margin is 10 ps at SS. It covers two differences between the
 stage's timing and the timing that the level finally meets.
 
 * Extraction. The stage extracts the routed level before it is filled,
   and the sign-off extracts the final layout again. On release 1.1's
-  partition the stage read 70.5 ps of setup at SS (R22) and the sign-off
-  70.7 ps, a difference of 0.2 ps.
+  partition the stage read 70.5 ps of setup at SS and the sign-off
+  70.7 ps, a difference of 0.2 ps (R22). In release 1.2 the stage and the
+  sign-off read the same worst setup at SS to the tenth of a picosecond,
+  +10.2 ps in the partition (R23) and +10.1 ps at the top (R24).
 * Input transitions. Inside the top the partition's inputs are driven by
-  the top's cells and not by the driving cell of its own constraints. The
-  setup at the partition's inputs moved by up to 6.5 ps with the input
-  transition (*Amakihi-BERT Integration Notes*, section 6).
+  the top's cells and not by the driving cell of its own constraints. In
+  release 1.2 the flat setup at a partition input moves by up to 11.3 ps
+  at SS (``sw_data[27]``, 5.1 ps at FF) between an ideal input transition
+  and the constraints' BUFx4 drive (R26, *Amakihi-BERT Integration Notes*,
+  section 6).
 
-Their sum, 6.7 ps, is rounded up to the next 5 ps.
+The margin was derived as 0.2 + 6.5 = 6.7 ps, rounded up to the next 5 ps,
+where 6.5 ps is the input transition figure of release 1.0's partition
+(R15). With release 1.2's 11.3 ps the sum is 11.5 ps, which exceeds the
+10 ps margin. The top's sign-off and its flat timing see the real
+transitions at the partition inputs, and both pass with +10.1 ps of setup
+at SS (R24). The difference is therefore covered at the top, and the
+margin is kept.
 
 Downsizing is not part of the stage. A smaller size has other pin shapes,
 so every changed cell would need its nets routed again. In a trial on
@@ -1761,8 +1796,11 @@ progress, which is how the counters run takes a counter across 2^32.
 -----------------------------------
 
 Six single-bit changes of the RTL leave every output unchanged under any
-input, for the reasons below. They are counted as survivors by the mutant
-check because its proof does not finish on the top level.
+input, for the reasons below. The mutant check counts them as survivors
+when its sample draws them, because its proof does not finish on the top
+level. The sample varies from run to run on the same RTL, and release 1.2
+left six survivors in R24 and four in R25 (mutants 9, 90, 98 and 100), all
+of them among the six changes below.
 
 A histogram read that finds an earlier request unanswered waits in the host
 interface (``hist_state == HIST_STALE``). This state is never entered. A
