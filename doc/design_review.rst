@@ -84,15 +84,16 @@ sign-off and fixed in release 1.1.
      - high
      - Returns as 32-bit halves, targets as index and value, band heights
        from track demand.
-     - trial global route of the top with no overflow on any layer (run
-       record R06), band derivation in specification 9.2
+     - the routed top, with 0 router and DRC violations (R24), and the band
+       derivation in specification 9.2
    * - DR9
      - At 60 x 140 um the partition is about 55% at synthesis and 58 to 65%
        once scan, the tree and repair are in.
      - medium
      - The partition is sized for 54% on the routed database from the first
        synthesis count.
-     - floorplan check on the placed database
+     - floorplan check on the placed database, utilization check on the
+       routed one (54.82%, R24)
    * - DR10
      - After a stop the timebase keeps running. Strobes then swap away the
        final histograms, and without a strobe the next start adds its counts
@@ -147,11 +148,10 @@ sign-off and fixed in release 1.1.
        still be in the ``tb_clk`` synchronizer. A START written in the first
        cycle after the reset raises a new request before the old
        acknowledge arrives, completes against it and takes a time count
-       from before the START (found in release 1.0).
+       from before the START.
      - medium
      - No request is raised for 20 ``cfg_clk`` cycles after the internal cfg
        reset, by which time the handshake is at rest (specification 8.5).
-       Fixed by the release 1.1 ECO.
      - ``cfg_reset_start``: a minimum cfg reset 0 to 23 cycles into a START,
        at every 0.4 ns ``tb_clk`` phase and at random, then a START at once
 
@@ -162,20 +162,20 @@ Release 1.2 puts 49 local clock gates into each partition, in front of the
 shadow and active target sets with their block fields, the holding register
 and the three store words of each engine, and the target file
 (specification 8.2). The change was reviewed in the same way as the plan, by
-working cases through the RTL, the partition flow and the project's clock
-checks, against release 1.1 as the base.
+working cases through the gated RTL, the partition flow and the project's
+clock checks, and comparing each result with the ungated RTL. The partition
+RTL of release 1.2 is the reviewed one, and each finding is given with its
+state on release 1.2.
 
 2.1 Runs
 --------
 
-Each figure below comes from one of the runs in the table below. The two
+The review's figures come from the runs in the table below. The two
 partitions were built from their own commits with the same flow scripts and
 settings, at three threads, as far as the clock tree and its repair
 (``5_cts.odb``). Netlist and SPEF were then written from placement
 parasitics, and the project's clock check (``scripts/clock_check.tcl``, func
-mode, SS) was run on them. These are not routed or sign-off figures. No
-routed gated partition or gated top was available to the review, so hold at
-FF, routed skew, power and IR drop were not checked.
+mode, SS) was run on them. These are not routed or sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +232,13 @@ FF, routed skew, power and IR drop were not checked.
      - ``tb/run_reset_x.sh`` on the gated RTL
      - RESET X PASS
 
+Hold at FF, routed skew, power and IR drop need a routed database, so they
+were judged on release 1.2. The partition passes every sign-off check,
+gate-level simulation included, with hold +4.8 ps at FF (R23) and a static
+IR drop of 0.53% (R26). The top signs off with hold +5.9 ps at FF, and its
+flat hold at FF is +4.3 ps (R24). Routed skew and power are given with LG2
+and LG3.
+
 2.2 Findings
 ------------
 
@@ -257,10 +264,11 @@ The findings are listed in the table below, each with the run that shows it.
        and the RTL bench cannot see it.
      - high
      - The walk stops at an ICG, and the clock check fails an SRAM clock pin
-       behind a local gate (both in 77217af).
+       behind a local gate.
      - Clock check on the gated partition: ``FAIL 4 SRAM clock pins behind a
-       local gate`` with the flow of 2fba0aa, PASS with that of 77217af, on
-       the same placement
+       local gate`` with the old walk. On release 1.2 it passes in both modes
+       at every corner, and its twin with an SRAM moved behind a local gate
+       fails (R23, R25)
    * - LG2
      - The tree builder takes the 49 ICG clock pins as macro sinks (``Clock
        net "core_clk" for macros has 49 sinks``) and gives them a tree of two
@@ -269,20 +277,18 @@ The findings are listed in the table below, each with the run that shows it.
        293.8 to 341.2 ps, 9 ps inside the 350 ps partition budget, and the
        skew from 27.1 to 38.8 ps. With the flow of 3df682f the insertion
        rises from 308.1 to 344.5 ps and the skew from 39.9 to 42.1 ps. The
-       partition's 36 to 47 ps more latency reaches the top, which had
-       510.1 ps of the 590 ps insertion and 87.4 ps of the 100 ps block skew
-       in R15.
+       partition's 36 to 47 ps more latency also reaches the top's insertion
+       and block skew.
      - medium
-     - The partition flow builds the gated branches to the register leaves'
-       latency, for example by hanging each local gate on the register tree
-       as is done for the SRAMs, and the top balances its regions to the new
-       partition latency. ``clock_tree_synthesis -balance_levels`` was tried
-       and built the same tree.
-     - Clock check on the base and gated partitions (run). ``make
-       check-clocks`` on a routed gated top (not run). Open: in R20 (T7) the
-       gates hang on the register tree within 15 ps of the free registers'
-       mean, with skew 40.3 ps and TT clock-pin slew 53.7 ps, but the
-       insertion is 348.5 ps, 1.5 ps inside the budget
+     - Each local gate hangs on the register tree through a buffer of its
+       own, on the latest net at which its registers are not later than the
+       free registers' mean, and delay buffers make up the rest (R20). The
+       top balances its regions to the partition latency.
+     - The clock checks of release 1.2 pass in both modes at every corner.
+       The partition reads insertion 331.2 ps and skew 42.3 ps, with 7,000 of
+       7,000 sinks behind at most one local gate (R23). The top reads
+       insertion 527.5 ps, block skew 94.3 ps and skew within each partition
+       42.3 ps (R24)
    * - LG3
      - Hold repair after the tree grows from 1,004 endpoints and 2,627
        buffers to 3,617 endpoints and 6,463 buffers. Before repair, with no
@@ -294,21 +300,17 @@ The findings are listed in the table below, each with the run that shows it.
        store words, whose inputs toggle in most cycles. In the partition's
        sign-off power of release 1.1 on the workload, 2,686 hold buffers draw
        0.387 mW, 0.144 uW each, so the 3,836 added buffers cost about
-       0.55 mW (an estimate) of the 1.8 mW that the README's RTL change rows
-       expect the 49 gates to save. Half of the 730 um^2 that the enables'
-       multiplexers gave back at synthesis is spent again.
+       0.55 mW (an estimate) of the 1.8 mW that the RTL change rows of
+       *Amakihi-BERT Release Notes*, section 5, expect the 49 gates to save.
+       Half of the 730 um^2 that the enables' multiplexers gave back at
+       synthesis is spent again.
      - medium
-     - The fix of LG2, after which hold repair should return to the base's
-       count. With the flow of 3df682f the gated partition takes 2,247 hold
-       buffers against the base's 1,348, so 899 (about 0.13 mW) remain. The
-       saving is then measured on the routed partition with the workload's
-       activity.
-     - CTS logs of the base and gated runs (RSZ-0046, RSZ-0032) and their
-       hold endpoints before repair. Open: in R20 (T7) 1,506 endpoints
-       and 2,911 RVT hold buffers remain, about half of them on the SRAM
-       write registers' port paths and SRAM inputs, and 601 endpoints lie
-       between registers of two local gates. Power on a routed gated partition (not
-       run)
+     - The fix of LG2, scan chains stitched after the tree, leaf by leaf,
+       and RVT hold buffers (R20).
+     - Partition sign-off power on the workload (R23). The routed partition
+       has 3,039 hold buffers drawing 0.296 mW, against 2,686 and 0.387 mW
+       in the ungated release 1.1, and draws 25.91 mW in all, against
+       29.39 mW. The hold buffers did not return to the base's count
    * - LG4
      - The top holds ``tgt_index`` and ``tgt_value`` between target updates,
        so no run of the top bench shows whether the target file loads only
@@ -323,11 +325,11 @@ The findings are listed in the table below, each with the run that shows it.
        is low (``tests/gating/chan_targets_tb.sv``, with the target file
        alone), or a sentence in the interface that the two hold between
        updates.
-     - ``scripts/gate_mutants.sh``: 9 of 10 enable mutants caught by the top
-       bench, the target file's held open surviving; 10 of 10 with the target
-       file bench. The bench runs in CI as ``make check-targets``, and its
-       twin ``make check-targets-bad`` holds the file's gate open and must
-       fail (it does, ``BENCH FAIL``).
+     - ``scripts/gate_mutants.sh`` on the reviewed RTL: 9 of 10 enable
+       mutants caught by the top bench, the target file's held open
+       surviving, and 10 of 10 with the target file bench. The bench runs in
+       CI as ``make check-targets``, and its twin ``make check-targets-bad``
+       holds the file's gate open and must fail.
    * - LG5
      - The interface gives ``scan_en`` as unused in the RTL, and the partition's
        sign-off configuration says of it that the RTL only declares the scan
@@ -335,13 +337,13 @@ The findings are listed in the table below, each with the run that shows it.
        model or test written from the interface would leave the gated
        registers unclocked in shift.
      - low
-     - The interface row now says that ``scan_en`` at 1 opens all 49 local
+     - The interface row says that ``scan_en`` at 1 opens all 49 local
        gates and is 0 in functional mode, and the ``[[inserted]]`` reason of
        the partition's sign-off configuration says that the RTL uses it only
        for that.
-     - Scan shift simulation of the gated partition after the tree: all
-       eight chains pass, and with the SE pin of one local gate tied low
-       three chains fail (``scripts/scan_shift.sh chan --damage gate``)
+     - Scan shift simulation on release 1.2: the partition's eight chains
+       (6,992 flip-flops) pass, and the twin with the SE pin of one local
+       gate tied low fails (``make check-scan-bad``, R23, R25)
 
 2.3 Cases without a fault
 -------------------------
@@ -354,11 +356,11 @@ run that covers it is named with it.
   reach 3 loads in neither version. The equivalence run proves this for the
   three changed modules, and its damaged twin (a holding gate shut while
   ``out_req`` is high) fails.
-- Resets. None of the gated registers had a reset in release 1.1, and each
-  is loaded before it is read after ``sw_clear``. The enables of the shadow,
+- Resets. None of the gated registers has a reset, and each is loaded
+  before it is read after ``sw_clear``. The enables of the shadow,
   active, holding and store gates come from registers that ``sw_clear``
   clears, so those gates stay shut during a clear. The target file gate
-  follows ``tgt_valid``, which is taken during a clear as before. The
+  follows ``tgt_valid``, which is taken during a clear. The
   four-state reset run passes, and the gate simulation passes from random
   and all-ones starts, so an ICG latch that powers up either way does no
   harm.
@@ -366,12 +368,11 @@ run that covers it is named with it.
   partition (``starting``, ``input_valid`` with ``input_index``,
   ``second_valid`` with ``second_engine`` and ``write_pointer``,
   ``decision_valid`` with ``step``, ``update_valid``), with no path from
-  another clock or from an asynchronous reset. The ICG clock pins arrive 94 to
-  153 ps before the launching registers, and the worst enable path still
-  has 439.5 ps of setup slack at SS.
+  another clock or from an asynchronous reset. On release 1.2 the worst
+  enable path has 356.9 ps of setup slack at SS (``make gate-enables-chan``,
+  R26).
 - Scan. ``scan_en`` drives SE of all 49 gates, every chain shifts through the
-  gated registers, and no SRAM clock pin is behind a local gate once LG1 is
-  fixed.
+  gated registers, and no SRAM clock pin is behind a local gate (LG1).
 - Power. Each gate holds 48 to 107 flip-flops, and its enable is low in 95.5
   to 99.6% of the workload's cycles (specification 8.2). With adaptation on,
   the target file's enable follows the update rate, about 60% of cycles with

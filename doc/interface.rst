@@ -52,7 +52,9 @@ Samples              core_clk   400 ps           none
 Decisions            core_clk   none             450 ps
 Host and ``irq``     cfg_clk    1100 ps          1100 ps
 Timebase             tb_clk     3200 ps          none
-Scan data            core_clk   300 ps           300 ps
+Scan bits 0 to 37    core_clk   300 ps           300 ps
+Scan bit 38          cfg_clk    600 ps           600 ps
+Scan bit 39          tb_clk     1920 ps          1920 ps
 Partition (all)      core_clk   600 ps           600 ps
 ===================  =========  ===============  ================
 
