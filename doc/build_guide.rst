@@ -199,7 +199,8 @@ Each release is built from its tag in a clean clone, with an empty
     make signoff
 
 The tags are listed in the table below. Release 1.0 has the layout of
-release 1.0.1, so tag ``v1.0.1`` rebuilds it.
+release 1.0.1, so tag ``v1.0.1`` rebuilds it. In a clone that carries no
+tags, the commit in the table stands for the tag.
 
 =======  ==========  =======  ================================================================================================
 Release  Tag         Commit   What ``make signoff`` builds there

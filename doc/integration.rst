@@ -110,9 +110,9 @@ The static drop limit of 3% of the supply is shared as 2% inside the
 partition and 1% in the top, from the top's M9 pins to every cell. The drop
 of the chip's own grid up to those pins comes on top and belongs to the
 chip's budget. Each partition draws about 41 mA at SS through its M6 pins
-(25.91 mW on the nominal workload, R23). The IR analysis takes 1.2 mW per
+(25.91 mW on the sustained workload, R23). The IR analysis takes 1.2 mW per
 128x64 SRAM and 1.5 mW per 256x64 SRAM, and the sign-off power analysis
-gave the top's ten SRAMs 42.08 mW on the nominal workload, about 4.2 mW
+gave the top's ten SRAMs 42.08 mW on the sustained workload, about 4.2 mW
 each (R23). The static drop is 0.51% on VDD and 0.50% on VSS in the top
 (R24) and 0.53% in the partition (R26).
 
@@ -477,8 +477,8 @@ the final netlists of both levels.
 
 Both levels of release 1.2 give SIGNOFF PASS: the partition (R23, at
 5517f83) and the top (R24, at 127bf08), and ``make signoff`` in a clean
-checkout of tag ``v1.2`` rebuilt both to the same databases and figures
-(R25). The open items are listed in the table below. No check of the
+checkout of tag ``v1.2`` rebuilt both to the same routed databases and
+sign-off figures (R25). The open items are listed in the table below. No check of the
 sign-off or of the project fails on them, so ``signoff/pending`` is empty.
 
 ===========================  =====================================================================
@@ -495,13 +495,16 @@ Timing models                calibrated to the flat timing at the ports; within 
                              with a real transition, input transitions beyond the slow point,
                              or scan shift (section 6)
 SRAM views                   typical-only Liberty and no layout, so SRAM timing is an estimate
+DRC and LVS                  the sign-off's rule deck ran on 36 of the partition's 160 windows
+                             and 231 of the top's 1,152 with 0 violations, and the kit has no
+                             LVS deck, so LVS traces metal to the cell pins (R26)
 Reorder order                relies on each engine returning its words in order, asserted in
                              every testbench run, not proved
 Input contract               the 64-cycle engine wait bound rests on the contract's third rule,
                              which a lane that returns at once after a link loss can break
-Statistics                   events are dropped, and counted, only when the event queue is
-                             full, and none were dropped at a symbol error rate of 1e-3 in the
-                             error-rate cases
+Statistics                   a beat's events are dropped, and counted, only when the queue of
+                             four beats is full, and none were dropped at a symbol error rate
+                             of 1e-3 in the error-rate cases
 Resets                       a very short tb reset leaves about one ``tb_clk`` cycle of margin,
                              and no strobe is captured during a timebase reset's clear
                              handshake

@@ -188,7 +188,7 @@ The scan ports are listed in the table below.
 ==============  ===  =====  ==============================================================
 Port            Dir  Width  Description
 ==============  ===  =====  ==============================================================
-``scan_en``     in   1      shift enable, drives the test enable of all six regional gates
+``scan_en``     in   1      shift enable, opens the six regional and every partition's 49 local gates
 ``scan_in``     in   40     chain inputs, ``[8p+7:8p]`` to partition ``p``, 39 to 32 unused in the RTL
 ``scan_out``    out  40     chain outputs
 ==============  ===  =====  ==============================================================
@@ -485,7 +485,7 @@ Bit    Event           Set when
 2      LINK_LOST       ``LINK_LOSSES`` changes while STATE is RUNNING or STOPPING
 3      LOCK_LOST       the checker loses lock while STATE is RUNNING or STOPPING
 4      BANK_READY      a ``BANKn_READY`` bit rises while the internal core reset is low
-5      SWAP_LATE       a strobe is taken while the previous swap has not yet been taken
+5      SWAP_LATE       a strobe is taken while a swap is pending or outstanding
 =====  ==============  ====================================================================
 
 Each source is compared with its value one ``cfg_clk`` cycle earlier, so a
@@ -572,7 +572,7 @@ lo and hi counter pair read across a swap      both halves come from the low rea
 ``EVENTS`` clear as the same bit is set        the bit stays set
 strobe during STARTING or STOPPING             taken as in RUNNING with its own swap, a close waits for its swap
 strobe in IDLE                                 ignored, INTERVAL is unchanged and no swap is made
-strobe while a swap is still pending           ``SWAP_LATE`` is set, one swap serves both intervals
+strobe while a swap is pending or outstanding  ``SWAP_LATE`` is set, one swap serves both intervals
 any access while the cfg reset is high         no handshake, a transaction in progress gets no response
 register access while the core reset is high   OKAY, counters read their reset values
 histogram read or target write in core reset   SLVERR, nothing written

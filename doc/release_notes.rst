@@ -27,6 +27,10 @@ Release  Tag         Content
                      the partition's local clock gates and the timebase's swap request fix
 =======  ==========  ===================================================================
 
+Where sections 1 to 3 cite the README or ``runs/signoff.csv`` for a figure,
+they mean the file as it stands at that release's tag. On this checkout
+both hold release 1.2's figures.
+
 1 Release 1.0
 =============
 
@@ -34,8 +38,8 @@ Release  Tag         Content
 -----------
 
 Release 1.0 is the top of R15 (flow 8596bc9) on the partition of 4ba6a91,
-with the figures of the targets table in the README. It was tagged ``v1.0``
-at 1230483.
+with the figures of the README's targets table at its tag. It was tagged
+``v1.0`` at 1230483.
 
 The requirements estimate 24,000 cells per partition and 14,000 for the
 top's own logic. At E = 8, the least engine count for the lane, the eight
@@ -364,7 +368,7 @@ and the flat hold at FF within their limits.
 
 The items are listed in the table below. The build ran in one build folder
 from commit 884c5a5 on. Stages whose inputs did not change were kept by
-their content stamps when the flow changed at 2b47784, 0f526c5, 947c136
+their content stamps when the run continued at 66b1a89, 0f526c5, 947c136
 (R23, section 1) and 127bf08 (R24, from the top's slew stage on). ``make
 signoff`` in a clean clone of tag ``v1.2`` (R25, ``runs/r25_release_1.2_clean.rst``)
 then rebuilt both levels' routed databases byte for byte in 4 h 10 min,
@@ -468,11 +472,17 @@ The weaknesses below were found by simulation, by the sign-off runs or by
 reading the design, and are not yet fixed or tested.
 
 - The recovery stage takes back a swap that makes a new slew or capacitance
-  violator, but not one that makes an existing violator worse. In R23 it
-  made the drivers of the two nets that ``eco_slew.tcl`` now repeats RVT,
-  from 331.3 to 341.3 ps, and in R24's first run one of them again. It now
-  runs after the repeaters, with no violator left, but the rule itself is
-  unchanged.
+  violator, but not one that makes an existing violator worse. In a trial
+  version of R24's slew stage without the data net repeaters it made the
+  driver of the first long net RVT while that net was over its limit (R24,
+  section 2). It now runs after the repeaters, with no violator left, but
+  the rule itself is unchanged.
+- The sign-off's rule deck runs on a sample of windows: 36 of the
+  partition's 160 and 231 of the top's 1,152 (R26). It found 0 violations
+  there, and the rest of each die was not checked against it. The markers
+  of the 14 and 19 rules that stock blocks break too are not judged. The
+  kit has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
+  pins and extracts no device.
 - ``eco_slew.tcl`` gives the second partition's last delay stage and its
   branch buffer masters that a trial on R23's routed wires chose, and does
   not judge the arrival that its own route gives. In R24 the result met the

@@ -1245,16 +1245,15 @@ table below.
 ============================  ==========  ===============  ===============
 Level                         Estimate    Planned          Release 1.2
 ============================  ==========  ===============  ===============
-``mlse_chan``                 24,000      47,828 (R01)     43,143 (R23)
-``amakihi_top``, own logic    14,000      22,928 (R01)     29,346 (R23)
-Placed cells, whole block     --          224,935 (R09)    201,891 (R24)
+``mlse_chan``                 24,000      47,828 (R01)     43,139 (R26)
+``amakihi_top``, own logic    14,000      22,928 (R01)     29,335 (R26)
+Placed cells, whole block     --          224,935 (R09)    201,891 (R26)
 ============================  ==========  ===============  ===============
 
 The planned cells of each level are those of the first synthesis, and the
-release 1.2 cells those of the routed level, which also holds the clock
-tree, the repair and hold buffers and the SRAMs. The last row gives the
-cells placed in the whole block in R09 and the standard cells of the whole
-routed block of release 1.2, as the SLVT check counts them. Release 1.2 has
+whole block's those placed in R09. The release 1.2 cells are the standard
+cells of the routed levels as the SLVT check counts them, with the clock
+tree and the repair and hold buffers, and without the SRAMs. Release 1.2 has
 about 10% fewer than planned, mainly because the local clock gates of each
 partition (section 8.2) take the enable multiplexers out of the registers,
 which brought the routed partition from 49,813 cells in release 1.1 to
@@ -1380,7 +1379,7 @@ distribution is therefore laid out from the floorplan, as follows.
   east strip, each channel between partitions) are grouped into clusters
   of about 120 sinks and at most about 60 um across. Each cluster has a
   branch from its hub, with repeaters where it is longer than 90 um, which
-  ends in a BUFx12 cluster buffer at the sink nearest the cluster's centre.
+  ends in a BUFx8 cluster buffer at the sink nearest the cluster's centre.
 * Leaves. The cluster buffer (BUFx8) drives one level of leaf buffers,
   each at the centre of a group of at most 24 sinks within 40 um. A group
   of up to 8 sinks gets a BUFx4, up to 16 a BUFx6f and up to 24 a BUFx8.

@@ -85,6 +85,7 @@ gives::
   INFO  u_gate_ch0.u_icg     CLK arrival    36.6 ps     7000 sinks
   INFO  u_gate_stat.u_icg    CLK arrival    36.4 ps     1898 sinks
   PASS  regional gate arrivals, spread of six              0.3 ps  limit    25.0 ps
+  PASS  core sinks behind exactly one regional gate      32594 of 32594
   INFO  core_clk   insertion min  433.2  mean  466.5  max  527.5 ps
   INFO  cfg_clk    insertion min  429.2  mean  441.7  max  447.4 ps, mean  -24.8 ps against core
   INFO  tb_clk     insertion min  444.8  mean  448.8  max  452.0 ps, mean  -17.7 ps against core
@@ -175,7 +176,33 @@ which see the top's own drivers at the partition pins, read +10.1 ps at
 SS (R24), so no path fails, but the derivation no longer covers the
 partition's inputs on its own.
 
-5 Not measured
+5 Cell counts and sign-off coverage
+===================================
+
+The SLVT check counts the standard cells of each level as given in the
+table below.
+
+===========  ======  ======  =======  ====  =======
+Level        Copies  LVT     RVT      SLVT  Cells
+===========  ======  ======  =======  ====  =======
+mlse_chan    4       8,416   34,722   1     43,139
+amakihi_top  1       7,005   22,244   86    29,335
+block                40,669  161,132  90    201,891
+===========  ======  ======  =======  ====  =======
+
+The sign-off reports (``report.json`` of each level) carry these notes on
+their DRC and LVS checks, which passed with 0 violations::
+
+  mlse_chan    drc  the deck ran on 36 of the die's 160 windows; --seed draws others
+  mlse_chan    drc  12685 markers lie in 14 rules that stock blocks break too, and are not judged
+  amakihi_top  drc  the deck ran on 231 of the die's 1152 windows; --seed draws others
+  amakihi_top  drc  226777 markers lie in 19 rules that stock blocks break too, and are not judged
+  both         lvs  asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+So the rule deck judged about a fifth of each die, and the rest of the die
+was not checked against it.
+
+6 Not measured
 ==============
 
 How far a hand-off SDC file of one corner moves port slack when it is

@@ -42,7 +42,8 @@ R22     mlse_chan  recovery    +10.2   0       +6.1     n/a           0     8,30
 R23     mlse_chan  sign-off    +10.2   0       +4.8     0             0     7,698          5517f83
 R23     top        sign-off    +10.1   0       +4.5     0             0     66,899         947c136
 R24     top        sign-off    +10.1   0       +5.9     0             0     66,900         127bf08
-R25     both       sign-off    +10.1   0       +5.9     0             0     as R23, R24    130125e
+R25     mlse_chan  sign-off    +10.2   0       +4.8     0             0     as R23         130125e
+R25     top        sign-off    +10.1   0       +5.9     0             0     as R24         130125e
 ======  =========  ==========  ======  ======  =======  ============  ====  =============  =======
 
 Area is the placed cell, tap and macro area (partitions counted as macros at
@@ -112,4 +113,6 @@ routed-pictures``, and the top's clock network ``top_clock_tree.png`` (R24)
 by ``make clock-picture``. The IR maps of the top's rails are
 ``top_ir_VDD.png`` and ``top_ir_VSS.png`` (``make ir-pictures``, from the
 sign-off's analysis of R24). Hold is the worst hold slack before repair
-up to R06, and after repair from R07 on (R10 has none).
+up to R06, and after repair from R07 on (R10 has none). Unlike the other
+columns it is the worst over every corner and mode that the run timed,
+which in the sign-off runs from R15 on lies at FF.

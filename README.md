@@ -23,16 +23,16 @@ off in 4 h 10 min (R25).
 The table gives release 1.2, built in one build folder at commits 884c5a5
 to 127bf08 (R23, section 1, and R24 say which stages ran at which commit;
 the top from its slew stage on at 127bf08). `make signoff` in a clean
-checkout of `v1.2` (R25) gave the same databases and figures, but for the
-mutant check's sample (29 of 30 and 17 of 20). Release 1.1's figures are in the
+checkout of `v1.2` (R25) gave the same routed databases and sign-off
+figures, but for the mutant check's sample (29 of 30 and 17 of 20). Release 1.1's figures are in the
 [release notes](doc/release_notes.rst), sections 1 to 3. Timing is at SS
 (0.63 V, 100 C) unless stated, with extracted parasitics.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | sign-off bench `+test=workload`, R23 | met |
+| Throughput of the sustained workload | at least 26.6 symbols/cycle | 26.67 | sign-off bench `+test=workload`, R24 | met |
 | Latency, sample to flags | constant, at most 400 cycles | N = 328 (minimum 315 at E = 8) | specification 4.4 | met |
-| Statistics, no event dropped | at a symbol error rate of 1e-3 | 0 dropped in the bench cases; expected 6e-7 (model, 2,000,000 beats) | specification 6.6 | met |
+| Statistics, no event dropped | at a symbol error rate of 1e-3 | 0 dropped in the bench cases; expected 5.6e-7 (model, 50,000,000 beats) | specification 6.6 | met |
 | Setup and hold, mlse_chan | closed in both modes | setup +10.2 ps, hold +4.8 ps (FF) | sign-off, R23, 5517f83 | met |
 | Setup and hold, amakihi_top | closed in both modes | setup +10.1 ps (SS), hold +5.9 ps (FF), met at every corner and mode | sign-off, R24, 127bf08 | met |
 | Flat timing | setup at SS, hold at FF and SS, both modes | setup +10.1 ps (SS); hold +24.2 ps (SS), +4.3 ps (FF), both modes | R24, `make check-flat` | met |
@@ -45,9 +45,9 @@ mutant check's sample (29 of 30 and 17 of 20). Release 1.1's figures are in the
 | SLVT share | at most 32% of cells | 0.04% of 201,891 | R24, `make check-vt` | met |
 | Partition utilization | 54% | 54.82% | R24, `make check-utilization` | met |
 | Channels between partitions | at most 12 um | 10.776 to 10.824 um | R24, `make check-utilization` | met |
-| Static IR drop | 3% (2% partition, 1% top) | partition 0.53%; top 0.51% VDD, 0.50% VSS | sign-off, R23 and R24 | met |
-| Routing, DRC, LVS | no violation | 0 | sign-off, R23 and R24 | met |
-| Power, nominal workload | reported; release 1.2 goal at most 162.3 mW top, 27.92 mW partition | 154.75 mW (170.84 in release 1.1), of it 103.6 mW the four partitions (25.91 mW each, own run); partition 25.91 mW (29.39) | sign-off, R23 and R24 | goals met |
+| Static IR drop | 3% (2% partition, 1% top) | partition 0.53%; top 0.51% VDD, 0.50% VSS | sign-off, R24 and R26 | met |
+| Routing, DRC, LVS | no violation | 0; the DRC deck ran on 36 of 160 windows of the partition and 231 of 1,152 of the top, and ASAP7 has no LVS deck, so LVS traces metal to the cell pins | sign-off, R23, R24 and R26 | met |
+| Power, sustained workload | reported; release 1.2 goal at most 162.3 mW top, 27.92 mW partition | 154.75 mW (170.84 in release 1.1), of it 103.6 mW the four partitions (25.91 mW each, own run); partition 25.91 mW (29.39) | sign-off, R23 and R24 | goals met |
 | Scan chains | shift through every chain | 40 top-level chains (33,245 flops) and 8 in the partition (6,992) pass | R23 and R24, `make check-scan` | met |
 | Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 28 of 30, 16 of 20 (2 and 1 proved equivalent) | sign-off, R24 | met |
 | Die area | 115,000 um^2 top, 15,900 um^2 partition | 114,970 and 14,616 | sign-off, R23 and R24 | met |
@@ -90,7 +90,7 @@ clean clone with an empty `build/`, for example by `git checkout v1.1` and
 then `make signoff` (build guide, section 7). Release 1.0 has the layout of
 release 1.0.1. The releases are listed in the table below, with the date of
 the run that gave their sign-off figures and the power of the top in the
-nominal workload. Tag `v1.2` is the commit of release 1.2's records, whose
+sustained workload. Tag `v1.2` is the commit of release 1.2's records, whose
 flow, RTL and constraints are those of 127bf08; it was rebuilt and signed
 off from its tag in R25.
 
