@@ -84,7 +84,8 @@ sign-off and fixed in release 1.1.
      - high
      - Returns as 32-bit halves, targets as index and value, band heights
        from track demand.
-     - the routed top, with 0 router and DRC violations (R24), and the band
+     - the routed top, with 0 router violations and 0 DRC violations on the
+       sign-off's sample of 231 of 1,152 windows (R24, R26), and the band
        derivation in specification 9.2
    * - DR9
      - At 60 x 140 um the partition is about 55% at synthesis and 58 to 65%

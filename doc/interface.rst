@@ -598,9 +598,11 @@ both edges, which sets the window of the core reset rows.
 ``cfg_clk`` must come from the same PLL as ``core_clk``, at half its frequency,
 with every rising edge on a rising edge of ``core_clk``. The paths between the
 two are timed as synchronous, so the chip must deliver both edges balanced at
-the pins. ``tb_clk`` may have any phase. All three clocks must run during a
-reset, because every reset is synchronized and then used synchronously. The
-resets may be asserted and released in any order. At power-up all three are
+the pins. ``tb_clk`` may have any phase. Every reset is synchronized and then
+used synchronously, so the clocks of its domain must run while it is low:
+``cfg_clk`` and ``core_clk`` for the core and cfg resets, ``tb_clk`` for the
+tb reset (specification, section 8.5). The resets may be asserted and
+released in any order. At power-up all three are
 asserted together for at least 2 ``tb_clk`` cycles (12.8 ns), which covers the
 minimum of each. The minimum lengths are derived in the specification, section
 8.5.

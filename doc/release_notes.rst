@@ -582,7 +582,8 @@ reading the design, and are not yet fixed or tested.
   wire in place over the routed window, which must find no marker that the
   start database lacks (138 in the window, none new, R24). Markers already
   in the start database are left to sign-off's rule deck, which passes
-  release 1.2.
+  release 1.2 on its sample of windows (R26). Whether that sample covers
+  the slew route's window was not checked.
 - Parasitic extraction drops the router's patches from the database of the
   session it runs in. A database written after it fails the sign-off's
   corner-spacing, minimum-area and enclosure rules and loses wires in the

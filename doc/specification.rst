@@ -340,7 +340,7 @@ SRAMs ``2p`` and ``2p+1``, so writes never collide. A half with block tag
 ``g`` and word ``w`` is written into SRAM ``2p + g[0]`` at address
 ``8 x g[4:1] + w``, with the write mask selecting the lower or upper 32 bits.
 Each SRAM holds 16 block slots of 8 words (5 used), 128 block slots in all,
-against about 45 blocks in flight.
+against fewer than 69 blocks in flight (section 4.4).
 
 A tag array of 128 entries sits beside the SRAMs, indexed by ``{p, g[4:0]}``.
 Each entry holds the epoch ``g[6:5]`` and a count of completed words. The
@@ -1272,8 +1272,9 @@ partition places 7,362 um^2 (R20). The core is sized as
     core area = placed area x 1.025 / 0.54 = 13,974 um^2,
 
 where the 2.5% allows for the clock tree and hold repair, so that the routed
-database lands at 54%. The height is fixed at 88 rows (187.92 um), and the
-width is rounded up to a multiple of 0.432 um, so the core is 74.736 um by
+database lands at 54%. The core height is fixed at 187.92 um, a multiple of
+2.16 um (rows and M4 tracks), and the width is rounded up to a multiple of
+0.432 um (sites and M5 tracks), so the core is 74.736 um by
 187.92 um and the die 76.896 um by 190.08 um (14,616 um^2). The routed
 partition of release 1.2 fills 54.82% of its core (R23).
 
@@ -1312,8 +1313,9 @@ the north band's gate bank and host logic). The die height is the partition
 height plus both bands and the margins, 239.76 um, and the width is twice the
 height, 479.52 um. Across the die the four partitions are placed N, FN, N, FN
 with 10.8 um channels, the two reorder SRAM columns and the histogram banks
-fill the east strip next to the decision pins, and the west strip (43.4 um)
-holds the ingress and dealer next to the sample pins. The mirroring puts the
+fill the east strip next to the decision pins, and the west strip (69.3 um
+wide in release 1.2, R26) holds the ingress and dealer next to the sample
+pins. The mirroring puts the
 clock pins of CH0 and CH1 on either side of their shared channel, and those of
 CH2 and CH3 likewise.
 
@@ -1478,13 +1480,14 @@ of each partition 16.775 mW, about 4.2 mW (6.7 mA) for each SRAM (R23).
 Each partition draws about 41 mA at SS through its M6 pins (25.91 mW at
 0.63 V, R23). In R09, with M7 at 10.8 um and M8 and M9 at 21.6 um, the drop
 at the partition pins reached 1.33% of the supply, so the upper three layers
-are twice as dense. The SRAM rails are M4 bars under the core M5 straps,
-which cross an 8.36 um wide SRAM only once or twice, so every SRAM has M5
-straps of its own at a 1.08 um pitch, joined to its M4 rails and to the core
-M6 straps. The core straps end at the 1.08 um halo around each macro, and
-the rail that lies on the halo's edge is then fed only along its own length
-(9.3% VSS drop in R09), so the rows above and below a macro stop one row
-short of that rail. The static drop of release 1.2 is 0.53% in the partition
+are twice as dense. The SRAM rails are M4 bars under the core M5 straps.
+In the partition the core M5 straps at 5.4 um cross them directly. In the
+top they cross an 8.36 um wide SRAM only once or twice, so every SRAM of
+the top has M5 straps of its own at a 1.08 um pitch, joined to its M4 rails
+and to the core M6 straps. The top's core straps end at the 1.08 um halo
+around each macro, and a rail that lies on the halo's edge is then fed only
+along its own length (9.3% VSS drop in R09), so the top's rows above and
+below a macro stop one row short of that rail (a 1.35 um vertical halo). The static drop of release 1.2 is 0.53% in the partition
 (R26) and 0.51% on VDD and 0.50% on VSS at the top (R24).
 
 9.5 Scan chains

@@ -34,7 +34,8 @@ south   17    ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``       x 41.244 to
 
 The top is 479.52 um by 239.76 um with 548 signal pins, as listed in the
 table below. The top places ``u_ch0`` and ``u_ch2`` in N and ``u_ch1`` and
-``u_ch3`` in FN (``6_final.def``).
+``u_ch3`` in FN (``6_final.def``). ``u_ch0`` stands at x = 71.472 um and the
+core starts at 2.16 um, so the west strip is 69.312 um wide.
 
 ======  =====  ====  =======================================================  =====================
 Edge    Layer  Pins  Ports                                                    Position um

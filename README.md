@@ -49,7 +49,7 @@ figures, but for the mutant check's sample (29 of 30 and 17 of 20). Release 1.1'
 | Routing, DRC, LVS | no violation | 0; the DRC deck ran on 36 of 160 windows of the partition and 231 of 1,152 of the top, and ASAP7 has no LVS deck, so LVS traces metal to the cell pins | sign-off, R23, R24 and R26 | met |
 | Power, sustained workload | reported; release 1.2 goal at most 162.3 mW top, 27.92 mW partition | 154.75 mW (170.84 in release 1.1), of it 103.6 mW the four partitions (25.91 mW each, own run); partition 25.91 mW (29.39) | sign-off, R23 and R24 | goals met |
 | Scan chains | shift through every chain | 40 top-level chains (33,245 flops) and 8 in the partition (6,992) pass | R23 and R24, `make check-scan` | met |
-| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 28 of 30, 16 of 20 (2 and 1 proved equivalent) | sign-off, R24 | met |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12; 99.2% lines, 98.7% branches; 28 of 30, 16 of 20 (2 and 1 proved equivalent) in R24, 29 of 30, 17 of 20 (3 and 2) in R25 | sign-off, R24 and R25 | met |
 | Die area | 115,000 um^2 top, 15,900 um^2 partition | 114,970 and 14,616 | sign-off, R23 and R24 | met |
 
 ## Build and test
